@@ -1,0 +1,475 @@
+=========================================
+Gardena-NDPS design specification
+=========================================
+
+The NDP separator receives the FFT output of four receive chains during the
+four LTF symbols of a trigger-based ranging NDP in an 80 MHz channel. Up to
+eight stations transmit together, each identified by one of four orthogonal
+LTF cover codes and one of two interleaved tone groups, so user u = 2c + g
+for code c and group g. For every user and antenna the block reports the
+arrival time of the first path and its peak power to the MAC. It is closed
+in ASAP7 at 960 MHz, twelve times the sample rate, and the chip carries one
+block per radio.
+
+What is seen at the ports and registers is specified in the Gardena-NDPS
+interface specification. This document gives the structure, the clocking
+and the floorplan, and derives the main sizes and margins.
+
+1 Data flow
+===========
+
+Data flows from south to north. Each antenna slice despreads its FFT stream
+in place into its own four SRAM banks and accumulates the adjacent-tone
+correlation of each user during the last symbol. When every slice has
+finished, the top hands 32 jobs (8 users on 4 antennas) to the eight search
+engines in four rounds of eight. The read allocator in the top streams each
+engine's tones out of the banks through the corner-turn crossbar. The
+engines write their delay profiles into the profile macros, the first-path
+unit finds the earliest bin above the programmed fraction of the peak, and
+the top sends one 64-bit report per job to the MAC.
+
+2 Levels and units
+==================
+
+The design has three levels. The slice and the search partition are
+hardened, and the top holds the glue logic in the channels between them.
+The levels are listed below with their planned size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cell estimate
+     - Macros
+     - Signal layers
+   * - Antenna slice
+     - ndps_slice
+     - u_slice0 to u_slice3
+     - 20,000 each
+     - 4 fakeram_256x128
+     - M1 to M5
+   * - Search partition
+     - ndps_search
+     - u_search
+     - 24,000 at b = 1
+     - 2 fakeram_256x64
+     - M1 to M5
+   * - Top
+     - ndps_top
+     - (top)
+     - 10,000
+     - none of its own
+     - M1 to M7
+
+The units of each level and their share of the estimate are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Function
+     - Cells
+   * - slice
+     - slice_input
+     - Input register, tone and symbol tracking, LTF sign, order check
+     - 1,500
+   * - slice
+     - slice_despread
+     - Read-modify-write pipeline, 4 x 4 cover matrix
+     - 4,000
+   * - slice
+     - slice_bank (x4)
+     - SRAM wrapper, port select between despread and search reads
+     - 1,000
+   * - slice
+     - slice_coarse
+     - Adjacent-tone correlation of eight users, CORDIC to coarse delay
+     - 11,000
+   * - slice
+     - slice_readport
+     - Search read requests, code field select, read data register
+     - 1,500
+   * - slice
+     - slice_control
+     - Capture state, status, configuration
+     - 1,000
+   * - search
+     - search_engine (x8)
+     - Twiddle phase and sine table, b complex MACs, bin power
+     - 2,600 each
+   * - search
+     - search_profile
+     - Two profile macros, write and read arbitration
+     - 1,000
+   * - search
+     - search_firstpath
+     - Peak, threshold, earliest bin above it
+     - 1,000
+   * - search
+     - search_result
+     - Result queue toward the top
+     - 500
+   * - top
+     - top_ring
+     - Ring node on ring_clk, register file, handshake into core_clk
+     - 1,500
+   * - top
+     - top_jobs
+     - Job table, coarse delay collection, dispatch
+     - 1,500
+   * - top
+     - top_alloc
+     - Eight tone pointers, sixteen round-robin bank arbiters
+     - 1,500
+   * - top
+     - top_xbar
+     - Request fan-out to 16 banks, 16 x 32 to 8 x 32 read return
+     - 4,500
+   * - top
+     - top_report
+     - Report assembly and output skid buffer
+     - 500
+   * - top
+     - top_reset
+     - Reset synchronizers and pipelined reset distribution
+     - 200
+
+The number of delay bins per sweep, b (BINS_PER_SWEEP), is 1 or 2. It is a
+constant of the shared package, read by the search partition and by the
+allocator, and it is chosen in section 8.
+
+3 Slice pipeline and banks
+==========================
+
+3.1 Banks
+---------
+
+Tone t is held in bank t[1:0] at address t[9:2]. A 128-bit word holds the
+four 32-bit estimates of codes 0 to 3. Consecutive beats of one symbol go
+to consecutive banks, so a bank is next addressed four beats later.
+
+3.2 Read-modify-write
+---------------------
+
+Symbol 0 writes its product without a read. Symbols 1 to 3 read the word
+in the cycle of the beat, add the sample times the LTF sign and the cover
+matrix row of the symbol to each field, and write the word back exactly two
+cycles later. The next access to the same bank comes at least four cycles
+after the read, after the write, however many idle cycles lie between
+beats. The despread pipeline always has the bank port, and the allocator
+makes no read on a slice that reports a capture in progress.
+
+3.3 Coarse correlation
+----------------------
+
+During symbol 3 each completed estimate is multiplied by the conjugate of
+the estimate two tones earlier in the same group and accumulated per user.
+The two previous write words are held in registers for this. Four complex
+16 x 16 products are formed per beat in a pipelined multiplier array. At the
+end of the capture one iterative CORDIC converts the eight sums to coarse
+delays, 14 iterations a user, about 130 cycles in all.
+
+3.4 Capture states
+------------------
+
+A slice is idle, capturing or finished, and while finished it may follow a
+rejected NDP. The rules are those of the interface specification, section
+2. A finished slice holds its banks and coarse delays until the top starts
+a search, so a later NDP can neither overwrite a capture that waits for its
+search nor mix two NDPs across the antennas.
+
+4 Allocator, crossbar and search
+================================
+
+4.1 Tone pointers and arbiters
+------------------------------
+
+Each engine owns a tone pointer in the top, holding slice, code, group and
+tone. Its bank request is slice x 4 + tone[1:0]. Each of the 16 banks has a
+round-robin arbiter over the eight engines. A granted engine advances by two
+tones, and a losing engine retries the same tone in the next cycle. The
+one-hot bank requests of the current and of the next tone are both held in
+registers, so the one-cycle loop contains only the arbiter, the grant select
+and the pointer register.
+
+4.2 Job order and search time
+-----------------------------
+
+In the default order round r holds code r for both groups on all four
+antennas, with engine e = 2 x antenna + group. Engines of different antennas
+read different slices, and the two engines of one antenna read even and odd
+banks, so no two requests meet on a bank. A round takes 16 / b sweeps of at
+most 501 tones, and the search streams for
+
+  4 x (16 / b) x 501 = 32,064 / b cycles.
+
+The required bound is 32,768 / b cycles, which leaves 704 / b cycles for
+the coarse-delay CORDIC, the collection of the 32 coarse delays, the first
+dispatch, the crossbar and engine latency and the drain of the last round.
+The interface specification counts the search time from the last beat of
+the NDP, so the CORDIC is inside the bound.
+
+4.3 Crossbar
+------------
+
+A grant is registered and sent to the slice, which registers it, reads the
+bank, selects the 32-bit field and registers the result. The crossbar has
+two halves that follow the floorplan. The west half selects for each engine
+one of the eight banks of slices 0 and 1, the east half one of the eight
+banks of slices 2 and 3, and a final 2:1 select stands next to the engine
+pins. Every stage ends in a register, so a read returns after a fixed
+latency, and the bank number of each grant travels in a delay line to drive
+the selects.
+
+4.4 Engines, profiles and first path
+------------------------------------
+
+An engine multiplies each estimate by a twiddle from a phase accumulator and
+a 64-entry quarter-wave table and accumulates b complex sums. At the end of
+a sweep the power of each bin is written to the profile macros, which hold
+32 jobs x 16 bins. After the last sweep of a job the first-path unit reads
+the 16 bins back, finds the peak, and returns the earliest bin whose power
+is strictly greater than the programmed fraction of the peak, compared
+exactly.
+
+4.5 Job table
+-------------
+
+The job table frees an entry only when its report has been taken at the
+report port. A search starts only when every slice has finished, no slice
+follows a rejected NDP and the job table is empty. Report back-pressure
+therefore delays the next search and never overwrites the profiles or the
+jobs of the current one.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The clocks are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Source port
+     - Period
+     - Uncertainty (setup, hold)
+     - Domain
+   * - core_clk
+     - core_clk
+     - 1.0417 ns (960 MHz)
+     - 31 ps, 8 ps
+     - every level
+   * - ring_clk
+     - ring_clk
+     - 10 ns (100 MHz), asynchronous
+     - 300 ps, 300 ps
+     - top_ring only
+
+5.2 Modes
+---------
+
+The two modes are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - func
+     - scan_en = 0, test_mode = 0
+     - core_clk 960 MHz, ring_clk 100 MHz
+   * - shift
+     - scan_en = 1, test_mode = 1
+     - core_clk and ring_clk at 100 MHz
+
+5.3 Resets
+----------
+
+core_rst_n and ring_rst_n are active low and asynchronous at the top ports.
+Each is synchronized in top_reset and used as a synchronous reset, because
+no ASAP7 scan flip-flop has an asynchronous reset. The core reset is
+pipelined to each partition, which receives it as a synchronous input on its
+own core_rst_n pin. Every clock gate is an ICG with its test enable on
+test_mode, and its wrapper holds the gate open while the local reset is
+asserted, so a synchronous reset reaches every gated register. Every
+synchronizer and clock gate sits behind a wrapper module.
+
+The minimum core reset is 48 core_clk cycles (50 ns). It covers the
+synchronizer and the pipelined distribution (under 8 cycles), the longest
+pipeline that a reset must clear, and two ring_clk periods in which the ring
+node samples the core's ready flag, so that every core reset cancels a
+handshake in progress. The minimum ring reset is four ring_clk cycles, two
+for the synchronizer and two for the node's registers.
+
+5.4 Configuration crossing
+--------------------------
+
+The register file holds one copy of each register in the core_clk domain,
+reset by core_rst_n. The ring node forwards each access through a
+four-phase request and acknowledge handshake with two-stage synchronizers,
+with address and data held stable while the request is up. The hold
+registers have no reset, so that a ring reset cannot change them while the
+core side may still sample them. The node drops a pending request when it
+sees the core in reset, and after a core reset the core side takes a request
+only after it has seen the request low, so a write can never be repeated
+after a core reset.
+
+6 Floorplan
+===========
+
+6.1 Row
+-------
+
+The die is 392 x 196 um, a 2:1 rectangle with its long edges north and
+south. Five full-height partitions stand in one row, as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - x (um)
+     - y (um)
+     - Size (um)
+     - Orientation
+   * - u_slice0
+     - 0 to 72
+     - 4 to 184
+     - 72 x 180
+     - R0
+   * - u_slice1
+     - 84 to 156
+     - 4 to 184
+     - 72 x 180
+     - R0
+   * - u_search
+     - 168 to 224
+     - 4 to 184
+     - 56 x 180
+     - R0
+   * - u_slice2
+     - 236 to 308
+     - 4 to 184
+     - 72 x 180
+     - MY
+   * - u_slice3
+     - 320 to 392
+     - 4 to 184
+     - 72 x 180
+     - MY
+
+The widths add up to 4 x 72 + 56 + 4 x 12 = 392 um. Channels of 12 um
+separate the partitions, a 12 um strip along the north edge holds the
+report, ring and job logic, and a 4 um strip along the south edge holds the
+FFT input buffers. Slices 2 and 3 are mirrored so that every slice's read
+port faces the search partition.
+
+6.2 Keep-out
+------------
+
+The keep-out of the process and thermal monitor is 40 x 40 um, centred at
+55 % of the width on the horizontal midline (x 195.6 to 235.6, y 78 to
+118). It falls on the east edge of the search partition and the channel east
+of it. The search partition carries a notch of 28.4 x 40 um there as a
+placement and M1 to M4 routing blockage, and the top carries the same
+blockage in the channel. Top nets pass the keep-out on M5 to M7.
+
+6.3 Slice
+---------
+
+In a slice the four banks stand in two columns against the west and east
+edges, flush with the south edge. Each bank's pin edge (M4, on the macro's
+west side) faces the logic strip between the columns, so the west column is
+mirrored. The east column, on the read-port side, leaves its north 12 um
+free for the read port, coarse port and status pins. The FFT input enters at
+the south of the logic strip, and the clock pin is on the north edge.
+
+6.4 Search partition
+--------------------
+
+The search partition takes engines 0 to 3 on the north part of its west
+edge and 4 to 7 on the north part of its east edge, and sends its results
+and takes its jobs on its north edge. The read ports, the crossbar halves
+and the allocator stand at the north end of the row, more than 50 um north
+of the keep-out, so the allocator loop stays in one cluster and the read data
+does not pass the keep-out on M1 to M4.
+
+6.5 Power grid and clock entry
+------------------------------
+
+Partitions route M1 to M5 and bring their supply pins out on M5. The top
+routes M1 to M7, straps M6 and M7 over the whole die and joins the
+partitions' M5 pins. core_clk enters at the north centre, and the top's tree
+runs along the north strip to a clock pin at the north edge of each
+partition.
+
+7 Budgets
+=========
+
+7.1 Ports
+---------
+
+Port budgets are taken from the mean clock arrival at the port registers.
+The FFT inputs have 420 ps outside the block, the report port 520 ps and the
+ring ports 4.5 ns of the 10 ns ring period. Every partition port is
+registered next to its pin, so a top path between partitions is one
+register-to-register hop of at most about 250 um.
+
+7.2 Other budgets
+-----------------
+
+The remaining budgets are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Split
+   * - Static IR drop, 3 % per rail
+     - 1.5 % in each partition, 1.5 % in the top
+   * - Macro power
+     - 3.5 mW per fakeram_256x128, 2.0 mW per fakeram_256x64
+   * - Utilization
+     - 52 % in a slice, 54 % in the search partition
+   * - SRAM hold
+     - 50 ps at every corner on every macro input, met by clocking each
+       macro ahead of the registers that drive it
+   * - Top channels
+     - at most 12 um wide
+   * - Threshold voltage
+     - LVT base library, SLVT at most 28 % of cells at every level
+
+Utilization is the standard-cell area over the core area less macros and
+blockages. A slice core of 72 x 180 um holds 5,618 um2 of macros, 43 %
+before any cell, so the sign-off tool's utilisation_pct, which counts
+macros, reads higher than this figure (about 73 % at 52 %).
+
+8 Choice of b
+=============
+
+The 114,000-cell size counts placed cells, which include the clock tree,
+repair buffers and hold buffers that a synthesized netlist lacks. b is
+therefore chosen from the search partition's synthesized counts at b = 1 and
+b = 2, each scaled by the placed-to-synthesized ratio of the b = 1
+placement, and the value whose scaled count is nearer 24,000 is kept. The
+counts and the choice are recorded in the run records.
+
+9 ECO provision
+===============
+
+The functional ECO adds a 2-bit loss counter per engine and gives an engine
+that has lost three consecutive arbitrations priority at its bank. A
+priority tier inside each of the 16 arbiters would cost about 250 cells, so
+the ECO takes the form that masks requests: in any cycle in which some
+engine is starved, the requests of the engines that are not starved are
+masked ahead of the arbiters. The base design keeps at least 150 ps of
+setup slack on the allocator loop at the slow corner and leaves free sites
+beside the allocator for the new cells. The ECO is applied to the routed top
+database with the clock tree frozen, and its 16 new flip-flops join existing
+clock leaf nets and scan chains.

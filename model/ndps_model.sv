@@ -1,0 +1,289 @@
+// ============================================================================
+// ndps_model.sv
+// Bit-exact reference model of the NDP separator
+// ============================================================================
+
+package ndps_model;
+
+  // ==========================================================================
+  // Tables
+  // ==========================================================================
+
+  // cover matrix, [code][symbol]
+  localparam int COVER [4][4] = '{
+    '{ 1, -1,  1,  1},
+    '{ 1,  1, -1,  1},
+    '{ 1,  1,  1, -1},
+    '{-1,  1,  1,  1}
+  };
+
+  // CORDIC angles, 65,536 units a turn
+  localparam int ARCTAN [14] = '{
+    8192, 4836, 2555, 1297,  651,  326,  163,
+      81,   41,   20,   10,    5,    3,    1
+  };
+
+  // quarter-wave sine, 511 sin(2 pi (i + 0.5) / 256)
+  localparam int SINE [64] = '{
+      6,  19,  31,  44,  56,  69,  81,  94,
+    106, 118, 130, 142, 154, 166, 178, 190,
+    201, 213, 224, 235, 246, 257, 268, 279,
+    289, 299, 309, 319, 329, 338, 348, 357,
+    366, 374, 383, 391, 399, 407, 414, 421,
+    428, 435, 441, 448, 454, 459, 465, 470,
+    474, 479, 483, 487, 491, 494, 497, 500,
+    502, 505, 506, 508, 509, 510, 511, 511
+  };
+
+  localparam int TONES  = 1024;
+  localparam int BINS   = 16;
+
+  // ==========================================================================
+  // Capture
+  // ==========================================================================
+
+  class ndp_capture;
+    int i [4][4][1024];
+    int q [4][4][1024];
+
+    // A capture receives the 4,096 beats of an NDP in order until it ends, so
+    // one count per antenna gives the beats that reached the banks. Only the
+    // coarse sum needs it, because a zero sample still adds earlier symbols.
+    int beats [4];
+
+    function new();
+      foreach (beats[antenna])
+        beats[antenna] = 4096;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Arithmetic helpers
+  // ==========================================================================
+
+  function automatic longint wrap(longint value, int width);
+    return (value <<< (64 - width)) >>> (64 - width);
+  endfunction
+
+  function automatic int signed_index(int tone);
+    int t = tone & (TONES - 1);
+    return (t < 512) ? t : t - TONES;
+  endfunction
+
+  function automatic int sample(ndp_capture ndp, int antenna, int symbol, int tone, bit quadrature);
+    int value;
+    if (symbol * TONES + tone >= ndp.beats[antenna])
+      return 0;
+    value = quadrature ? ndp.q[antenna][symbol][tone] : ndp.i[antenna][symbol][tone];
+    return int'(wrap(longint'(value), 12));
+  endfunction
+
+  // ==========================================================================
+  // Despreading
+  // ==========================================================================
+
+  function automatic int ltf_sign(int tone);
+    int t = tone & (TONES - 1);
+    int k = signed_index(t);
+    if (k > -3 && k < 3)
+      return 0;
+    if (k > 500 || k < -500)
+      return 0;
+    return ($countones(t & 'h2D3) % 2 == 1) ? -1 : 1;
+  endfunction
+
+  // cover is a keyword, so the agreed name is an escaped identifier, called
+  // as \cover (code, symbol) with a space before the parenthesis.
+  function automatic int cover_sign(int code, int symbol);
+    return COVER[code & 3][symbol & 3];
+  endfunction
+
+  function automatic int \cover (int code, int symbol);
+    return cover_sign(code, symbol);
+  endfunction
+
+  function automatic void estimate(ndp_capture ndp, int antenna, int code, int tone, output int e_i, output int e_q);
+    int t    = tone & (TONES - 1);
+    int sign = ltf_sign(t);
+    int sum_i = 0;
+    int sum_q = 0;
+    for (int symbol = 0; symbol < 4; symbol++) begin
+      sum_i += cover_sign(code, symbol) * sign * sample(ndp, antenna, symbol, t, 1'b0);
+      sum_q += cover_sign(code, symbol) * sign * sample(ndp, antenna, symbol, t, 1'b1);
+    end
+    e_i = int'(wrap(longint'(sum_i), 16));
+    e_q = int'(wrap(longint'(sum_q), 16));
+  endfunction
+
+  // ==========================================================================
+  // Coarse correlation and delay
+  // ==========================================================================
+
+  function automatic void coarse_sum(ndp_capture ndp, int antenna, int user, output longint s_re, output longint s_im);
+    int code  = (user >> 1) & 3;
+    int group = user & 1;
+    int e_i, e_q, p_i, p_q;
+    s_re = 0;
+    s_im = 0;
+    for (int tone = 2 + group; tone < TONES; tone += 2) begin
+      if (3 * TONES + tone >= ndp.beats[antenna])
+        break;
+      estimate(ndp, antenna, code, tone, e_i, e_q);
+      estimate(ndp, antenna, code, tone - 2, p_i, p_q);
+      s_re = wrap(s_re + longint'(e_i) * p_i + longint'(e_q) * p_q, 40);
+      s_im = wrap(s_im + longint'(e_q) * p_i - longint'(e_i) * p_q, 40);
+    end
+  endfunction
+
+  function automatic int cordic_delay(longint s_re, longint s_im);
+    longint x = wrap(s_re, 40);
+    longint y = wrap(s_im, 40);
+    longint x_next;
+    longint y_next;
+    int z = 0;
+
+    // half-plane fold
+    if (x < 0) begin
+      x = -x;
+      y = -y;
+      z = 32768;
+    end
+
+    // vectoring
+    for (int step = 0; step < 14; step++) begin
+      if (y >= 0) begin
+        x_next = x + (y >>> step);
+        y_next = y - (x >>> step);
+        z      = z + ARCTAN[step];
+      end else begin
+        x_next = x - (y >>> step);
+        y_next = y + (x >>> step);
+        z      = z - ARCTAN[step];
+      end
+      x = wrap(x_next, 42);
+      y = wrap(y_next, 42);
+      z = z & 'hFFFF;
+    end
+
+    return ((65536 - z) & 'hFFFF) >> 6;
+  endfunction
+
+  function automatic int coarse_delay(ndp_capture ndp, int antenna, int user);
+    longint s_re, s_im;
+    coarse_sum(ndp, antenna, user, s_re, s_im);
+    return cordic_delay(s_re, s_im);
+  endfunction
+
+  // ==========================================================================
+  // Fine search
+  // ==========================================================================
+
+  function automatic void twiddle(int phase, output int w_r, output int w_i);
+    int index    = (phase & 2047) >> 3;
+    int entry    = index & 63;
+    int quadrant = index >> 6;
+    int s        = SINE[entry];
+    int c        = SINE[63 - entry];
+    case (quadrant)
+      0:       begin w_r =  c; w_i =  s; end
+      1:       begin w_r = -s; w_i =  c; end
+      2:       begin w_r = -c; w_i = -s; end
+      default: begin w_r =  s; w_i = -c; end
+    endcase
+  endfunction
+
+  function automatic int bin_delay(int coarse, int bin);
+    return (coarse - 8 + bin) & (TONES - 1);
+  endfunction
+
+  // all 16 bins in one pass, returns D
+  function automatic int bin_powers(ndp_capture ndp, int antenna, int user, int tone_first, int tone_last,
+                                    output longint power [16]);
+    int     code  = (user >> 1) & 3;
+    int     group = user & 1;
+    int     first = tone_first & (TONES - 1);
+    int     span  = (tone_last - tone_first) & (TONES - 1);
+    int     start = ((first & 1) != group) ? 1 : 0;
+    longint sum_re [16];
+    longint sum_im [16];
+    longint a_r, a_i;
+    int     coarse;
+    int     tone, k, e_i, e_q, w_r, w_i;
+
+    coarse = coarse_delay(ndp, antenna, user);
+    foreach (sum_re[j]) begin
+      sum_re[j] = 0;
+      sum_im[j] = 0;
+    end
+
+    // sweep
+    for (int offset = start; offset <= span; offset += 2) begin
+      tone = (first + offset) & (TONES - 1);
+      k    = signed_index(tone);
+      estimate(ndp, antenna, code, tone, e_i, e_q);
+      for (int j = 0; j < BINS; j++) begin
+        twiddle(k * bin_delay(coarse, j), w_r, w_i);
+        sum_re[j] = wrap(sum_re[j] + longint'(e_i) * w_r - longint'(e_q) * w_i, 36);
+        sum_im[j] = wrap(sum_im[j] + longint'(e_i) * w_i + longint'(e_q) * w_r, 36);
+      end
+    end
+
+    // power
+    for (int j = 0; j < BINS; j++) begin
+      a_r      = sum_re[j] >>> 16;
+      a_i      = sum_im[j] >>> 16;
+      power[j] = a_r * a_r + a_i * a_i;
+    end
+    return coarse;
+  endfunction
+
+  function automatic longint bin_power(ndp_capture ndp, int antenna, int user, int bin, int tone_first, int tone_last);
+    longint power [16];
+    void'(bin_powers(ndp, antenna, user, tone_first, tone_last, power));
+    return power[bin & 15];
+  endfunction
+
+  // ==========================================================================
+  // First path and report
+  // ==========================================================================
+
+  function automatic logic [63:0] report_word(int antenna, int user, int coarse, longint power [16], int fraction);
+    longint      peak  = 0;
+    longint      ratio = longint'(fraction) & 'h1FF;
+    int          bin   = 0;
+    bit          found = 1'b0;
+    logic [63:0] word  = '0;
+
+    // peak
+    for (int j = 0; j < BINS; j++)
+      if (power[j] > peak)
+        peak = power[j];
+
+    // earliest bin over the fraction
+    for (int j = 0; j < BINS; j++) begin
+      if (!found && 256 * power[j] > ratio * peak) begin
+        found = 1'b1;
+        bin   = j;
+      end
+    end
+
+    word[2:0]   = 3'(user);
+    word[4:3]   = 2'(antenna);
+    word[58:19] = 40'(peak);
+    if (found) begin
+      word[14:5]  = 10'(bin_delay(coarse, bin));
+      word[18:15] = 4'(bin);
+    end else begin
+      word[61] = 1'b1;
+    end
+    return word;
+  endfunction
+
+  function automatic logic [63:0] job_report(ndp_capture ndp, int antenna, int user, int fraction, int tone_first, int tone_last);
+    longint power [16];
+    int     coarse;
+    coarse = bin_powers(ndp, antenna, user, tone_first, tone_last, power);
+    return report_word(antenna, user, coarse, power, fraction);
+  endfunction
+
+endpackage

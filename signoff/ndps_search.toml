@@ -1,0 +1,33 @@
+# ============================================================================
+# ndps_search.toml
+# Sign-off configuration of the search partition
+# ============================================================================
+
+include = "signoff/ndps_search.limits.toml"
+design  = "designs/ndps_search.json"
+
+[files]
+synth = "build/ndps_search/synth.v"
+odb   = "build/ndps_search/6_final.odb"
+gds   = "build/ndps_search/6_final.gds"
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/ndps_search/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ndps_search/shift.sdc"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched into chains after synthesis"
