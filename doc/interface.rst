@@ -158,7 +158,9 @@ finished. After reset it is idle.
 
 A finished antenna keeps its data until the next search starts on it. An
 NDP ended by an order error or a time-out is still searched, and every
-report of that search carries the order error flag.
+report of that search carries the order error flag. The arrival, bin and
+peak fields of such reports are undefined, because tones that the capture
+did not reach keep older data.
 
 2.3 NDP that arrives while an antenna is finished
 -------------------------------------------------
@@ -236,17 +238,20 @@ antenna a is E_c(t) for the tones with t mod 2 = g.
 
 For each user u, the antenna accumulates during symbol 3
 
-  S_u = sum over t = 2 to 1023 with t mod 2 = g of E_c(t) conj(E_c(t - 2)),
+  S_u = sum over t = 2 to 1023 with t mod 2 = g of e(t) conj(e(t - 2)),
 
-as a complex sum with real part e_I p_I + e_Q p_Q and imaginary part
-e_Q p_I - e_I p_Q, where e = E_c(t) and p = E_c(t - 2). The sums are exact
-in 40-bit two's complement. Beats that a capture did not receive before it
-ended contribute nothing.
+where e(t) is E_c(t) with I and Q each rounded to a 10-bit value as
+min((E + 8) >>> 4, 511), the shift being arithmetic (towards minus
+infinity). Rounding rather than truncation keeps a weak station's coarse
+delay unbiased. The complex product has real part
+e_I p_I + e_Q p_Q and imaginary part e_Q p_I - e_I p_Q, where e = e(t) and
+p = e(t - 2). The sums are exact in 32-bit two's complement. Beats that a
+capture did not receive before it ended contribute nothing.
 
 3.3 Coarse delay
 ----------------
 
-The angle of S_u is found by a vectoring CORDIC on 42-bit two's complement
+The angle of S_u is found by a vectoring CORDIC on 34-bit two's complement
 values x and y and a 16-bit angle z (65,536 units to a turn).
 
 1. With x0 = Re S_u and y0 = Im S_u: if x0 < 0, then x = -x0, y = -y0 and
@@ -255,8 +260,8 @@ values x and y and a 16-bit angle z (65,536 units to a turn).
    y' = y - (x >>> i) and z' = z + A[i]; otherwise x' = x - (y >>> i),
    y' = y + (x >>> i) and z' = z - A[i]. The shifts are arithmetic (towards
    minus infinity), and z wraps modulo 65,536.
-3. The coarse delay is D_u = ((65536 - z) mod 65536) >> 6, a 10-bit number
-   in half samples (6.25 ns), modulo 512 samples.
+3. The coarse delay is D_u = ((65536 - z + 32) mod 65536) >> 6, a 10-bit
+   number in half samples (6.25 ns), modulo 512 samples.
 
 The table A[i] = round(65536 atan(2^-i) / 2 pi) holds 8192, 4836, 2555,
 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3 and 1.
@@ -295,8 +300,9 @@ eight entries a row.
 
 The bin sum is the complex sum over the sweep of E_c(t) (w_r + j w_i), with
 real part e_I w_r - e_Q w_i and imaginary part e_I w_i + e_Q w_r, exact in
-36-bit two's complement. With a_r and a_i the real and imaginary sums shifted
-right arithmetically by 16, the bin power is P_j = a_r^2 + a_i^2.
+36-bit two's complement. With a_r = (A_r + 32768) >>> 16 and
+a_i = (A_i + 32768) >>> 16, where A_r and A_i are the real and imaginary
+sums and the shifts are arithmetic, the bin power is P_j = a_r^2 + a_i^2.
 
 3.5 First path
 --------------
@@ -306,6 +312,10 @@ F = FRACTION[8:0], the first path is the smallest j for which
 256 P_j > F M, compared exactly. When no bin passes, which is always the case
 for M = 0 or F >= 256, the report carries the no-path flag. The arrival time
 is d_j of the first path, in half samples.
+
+The no-path flag marks a job whose bins are all zero. With receiver noise an
+absent station still gives a small peak and a path, so the MAC judges a
+station's presence from the peak field.
 
 4 Reports
 =========

@@ -35,8 +35,8 @@ package ndps_model;
     502, 505, 506, 508, 509, 510, 511, 511
   };
 
-  localparam int TONES  = 1024;
-  localparam int BINS   = 16;
+  localparam int TONES = 1024;
+  localparam int BINS  = 16;
 
   // ==========================================================================
   // Capture
@@ -46,9 +46,10 @@ package ndps_model;
     int i [4][4][1024];
     int q [4][4][1024];
 
-    // A capture receives the 4,096 beats of an NDP in order until it ends, so
-    // one count per antenna gives the beats that reached the banks. Only the
-    // coarse sum needs it, because a zero sample still adds earlier symbols.
+    // A capture takes the 4,096 beats of an NDP in order until it ends, so one
+    // count per antenna tells which beats reached the banks. Lower it for a
+    // capture that ended early, because the coarse sum skips the symbol 3
+    // beats that never came, while a zero sample would still add symbols 0 to 2.
     int beats [4];
 
     function new();
@@ -70,6 +71,7 @@ package ndps_model;
     return (t < 512) ? t : t - TONES;
   endfunction
 
+  // Only the low 12 bits of a sample count, as on the fft_i and fft_q pins.
   function automatic int sample(ndp_capture ndp, int antenna, int symbol, int tone, bit quadrature);
     int value;
     if (symbol * TONES + tone >= ndp.beats[antenna])
@@ -103,8 +105,8 @@ package ndps_model;
   endfunction
 
   function automatic void estimate(ndp_capture ndp, int antenna, int code, int tone, output int e_i, output int e_q);
-    int t    = tone & (TONES - 1);
-    int sign = ltf_sign(t);
+    int t     = tone & (TONES - 1);
+    int sign  = ltf_sign(t);
     int sum_i = 0;
     int sum_q = 0;
     for (int symbol = 0; symbol < 4; symbol++) begin
@@ -119,6 +121,11 @@ package ndps_model;
   // Coarse correlation and delay
   // ==========================================================================
 
+  function automatic int coarse_operand(int value);
+    int rounded = (value + 8) >>> 4;
+    return (rounded > 511) ? 511 : rounded;
+  endfunction
+
   function automatic void coarse_sum(ndp_capture ndp, int antenna, int user, output longint s_re, output longint s_im);
     int code  = (user >> 1) & 3;
     int group = user & 1;
@@ -130,17 +137,24 @@ package ndps_model;
         break;
       estimate(ndp, antenna, code, tone, e_i, e_q);
       estimate(ndp, antenna, code, tone - 2, p_i, p_q);
-      s_re = wrap(s_re + longint'(e_i) * p_i + longint'(e_q) * p_q, 40);
-      s_im = wrap(s_im + longint'(e_q) * p_i - longint'(e_i) * p_q, 40);
+
+      // 10-bit operands, rounded and saturated
+      e_i = coarse_operand(e_i);
+      e_q = coarse_operand(e_q);
+      p_i = coarse_operand(p_i);
+      p_q = coarse_operand(p_q);
+
+      s_re = wrap(s_re + longint'(e_i) * p_i + longint'(e_q) * p_q, 32);
+      s_im = wrap(s_im + longint'(e_q) * p_i - longint'(e_i) * p_q, 32);
     end
   endfunction
 
   function automatic int cordic_delay(longint s_re, longint s_im);
-    longint x = wrap(s_re, 40);
-    longint y = wrap(s_im, 40);
+    longint x = wrap(s_re, 32);
+    longint y = wrap(s_im, 32);
     longint x_next;
     longint y_next;
-    int z = 0;
+    int     z = 0;
 
     // half-plane fold
     if (x < 0) begin
@@ -160,12 +174,12 @@ package ndps_model;
         y_next = y + (x >>> step);
         z      = z - ARCTAN[step];
       end
-      x = wrap(x_next, 42);
-      y = wrap(y_next, 42);
+      x = wrap(x_next, 34);
+      y = wrap(y_next, 34);
       z = z & 'hFFFF;
     end
 
-    return ((65536 - z) & 'hFFFF) >> 6;
+    return ((65536 - z + 32) & 'hFFFF) >> 6;
   endfunction
 
   function automatic int coarse_delay(ndp_capture ndp, int antenna, int user);
@@ -230,8 +244,8 @@ package ndps_model;
 
     // power
     for (int j = 0; j < BINS; j++) begin
-      a_r      = sum_re[j] >>> 16;
-      a_i      = sum_im[j] >>> 16;
+      a_r      = (sum_re[j] + 32768) >>> 16;
+      a_i      = (sum_im[j] + 32768) >>> 16;
       power[j] = a_r * a_r + a_i * a_i;
     end
     return coarse;

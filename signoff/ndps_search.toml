@@ -25,6 +25,16 @@ sdc  = ["constraints/ndps_search/func.sdc"]
 name = "shift"
 sdc  = ["constraints/ndps_search/shift.sdc"]
 
+# ---------------------------------------------------------------- ports
+# Every partition port is registered at its pin; the top keeps 390 ps of
+# each 1,010.7 ps cycle for its register-to-register hop.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.70]
+output_ns = [0.0, 0.70]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }

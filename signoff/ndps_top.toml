@@ -22,16 +22,18 @@ name  = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
 [[macro]]
-name = "ndps_slice"
-lef  = "build/ndps_slice/ndps_slice.lef"
-gds  = "build/ndps_slice/6_final.gds"
-lib  = { slow = "build/ndps_slice/ndps_slice_slow.lib", fast = "build/ndps_slice/ndps_slice_fast.lib", typical = "build/ndps_slice/ndps_slice_typical.lib" }
+name  = "ndps_slice"
+model = ["rtl/ndps_slice.sv", "rtl/slice_*.sv"]
+lef   = "build/ndps_slice/ndps_slice.lef"
+gds   = "build/ndps_slice/6_final.gds"
+lib   = { slow = "build/ndps_slice/ndps_slice_slow.lib", fast = "build/ndps_slice/ndps_slice_fast.lib", typical = "build/ndps_slice/ndps_slice_typical.lib" }
 
 [[macro]]
-name = "ndps_search"
-lef  = "build/ndps_search/ndps_search.lef"
-gds  = "build/ndps_search/6_final.gds"
-lib  = { slow = "build/ndps_search/ndps_search_slow.lib", fast = "build/ndps_search/ndps_search_fast.lib", typical = "build/ndps_search/ndps_search_typical.lib" }
+name  = "ndps_search"
+model = ["rtl/ndps_search.sv", "rtl/search_*.sv"]
+lef   = "build/ndps_search/ndps_search.lef"
+gds   = "build/ndps_search/6_final.gds"
+lib   = { slow = "build/ndps_search/ndps_search_slow.lib", fast = "build/ndps_search/ndps_search_fast.lib", typical = "build/ndps_search/ndps_search_typical.lib" }
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -42,6 +44,41 @@ sdc  = ["constraints/ndps_top/func.sdc"]
 name = "shift"
 sdc  = ["constraints/ndps_top/shift.sdc"]
 
+# ---------------------------------------------------------------- ports
+# drivers and loads of every port; the budgets are the locked ones
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# scan ports, not in the specification's limits: the report port's budget
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.52]
+output_ns = [0.0, 0.52]
+
+# the functional budgets hold in shift mode too
+[[timing.port]]
+name     = "fft*"
+modes    = ["shift"]
+input_ns = [0.0, 0.42]
+
+[[timing.port]]
+name      = "report_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.52]
+output_ns = [0.0, 0.52]
+
+[[timing.port]]
+name     = "ring_in_*"
+modes    = ["shift"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["shift"]
+output_ns = [0.0, 4.5]
+
 # ---------------------------------------------------------------- crossings
 [[crossing]]
 scheme = "reset"
@@ -50,9 +87,20 @@ modes  = ["func"]
 reason = "asynchronous reset inputs, each synchronized in its own clock"
 
 [[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "asynchronous reset inputs, each synchronized in its own clock; held inactive while shifting"
+
+[[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring*"]
-reason = "four-phase request and acknowledge between ring_clk and core_clk, two stages each way"
+from   = ["u_ring.access_req", "u_ring.access_ack", "u_ring.core_ready"]
+reason = "four-phase request and acknowledge, and the core's ready flag, each through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.access_addr", "u_ring.access_write", "u_ring.access_wdata", "u_ring.access_rdata"]
+reason = "held stable while the request or acknowledge that the synchronizers carry is up"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]

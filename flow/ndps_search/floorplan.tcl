@@ -1,0 +1,72 @@
+# ============================================================================
+# floorplan.tcl
+# Search partition floorplan: profiles, notch, pins and supply grid
+# ============================================================================
+
+# ---------------------------------------------------------------- die and core
+lassign $die_area - - die_width die_height
+
+# one row of margin at the south and two at the north, as in the slice
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0.27 $die_width [expr {$die_height - 0.45}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
+
+set core [ord::get_db_core]
+set core_east  [ord::dbu_to_microns [$core xMax]]
+set core_south [ord::dbu_to_microns [$core yMin]]
+set core_north [ord::dbu_to_microns [$core yMax]]
+
+# ---------------------------------------------------------------- keep-out notch
+# The monitor's keep-out covers 28.4 um of the east edge from y 74 to 114,
+# closed to cells and to M1 to M4.
+set notch [list [expr {$die_width - 28.4}] 74.0 $die_width 114.0]
+add_keepout $notch {M1 M2 M3 M4}
+cut_rows_at $notch
+
+# ---------------------------------------------------------------- profiles
+# Both profile macros stand on the south edge of the core, one against each
+# side edge, pins turned to the logic between them.  The origin sits on the
+# M4 pitch.
+lassign [master_size fakeram_256x64] profile_width profile_height
+set profiles [instances_of fakeram_256x64]
+if {[llength $profiles] != 2} {
+  utl::error FLW 11 "expected 2 fakeram_256x64 profiles, found [llength $profiles]"
+}
+set south_y [expr {0.048 * ceil($core_south / 0.048)}]
+place_fixed [lindex $profiles 0] 0.0 $south_y MY
+place_fixed [lindex $profiles 1] [expr {$core_east - $profile_width}] $south_y R0
+
+# ---------------------------------------------------------------- rows and taps
+rows_and_taps 1.08 0.54
+
+# ---------------------------------------------------------------- pins
+# engines 0 to 3 on the west edge and 4 to 7 on the east edge, north of the
+# notch
+set engine_low  [expr {[lindex $notch 3] + 1.0}]
+set engine_high [expr {$core_north - 0.5}]
+for {set engine 0} {$engine < 8} {incr engine} {
+  set edge [expr {$engine < 4 ? "left" : "right"}]
+  set ports [list est_valid\[$engine\] est_first\[$engine\] est_last\[$engine\]]
+  for {set bit [expr {32 * $engine}]} {$bit < 32 * $engine + 32} {incr bit} {
+    lappend ports est_data\[$bit\]
+  }
+  dict lappend engine_pins $edge {*}$ports
+}
+set_io_pin_constraint -region left:$engine_low-$engine_high -pin_names [dict get $engine_pins left]
+set_io_pin_constraint -region right:$engine_low-$engine_high -pin_names [dict get $engine_pins right]
+
+# jobs, results, configuration and controls on the north edge, clock in
+# the middle
+set clock_x [expr {0.012 + 0.048 * round(($die_width / 2 - 0.012) / 0.048)}]
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x $die_height] \
+  -pin_size {0.024 0.240} -force_to_die_boundary
+set_io_pin_constraint -region top:1.0-[expr {$die_width - 1.0}] \
+  -pin_names [port_names job_* result_* cfg_* core_rst_n test_mode scan_en scan_in* scan_out*]
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks \
+  -corner_avoidance 0.5
+
+# ---------------------------------------------------------------- supply grid
+partition_grid fakeram_256x64

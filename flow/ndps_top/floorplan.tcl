@@ -1,0 +1,107 @@
+# ============================================================================
+# floorplan.tcl
+# Top floorplan: partition row, keep-out, pins and die straps
+# ============================================================================
+
+# ---------------------------------------------------------------- die and core
+lassign $die_area - - die_width die_height
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0.27 $die_width [expr {$die_height - 0.45}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
+
+set core [ord::get_db_core]
+set core_east [ord::dbu_to_microns [$core xMax]]
+
+# ---------------------------------------------------------------- partitions
+# One row west to east with 12 um channels.  Slices 2 and 3 are mirrored so
+# that every read port faces the search partition.  Each copy's pins must
+# land on the top's M4 and M5 tracks (48 nm pitch, 12 nm offset): the row
+# rises to y 4.032, an upright copy sits on the 48 nm grid and a mirrored
+# one 24 nm off it.  Mirrored copies move west to the track, so that no
+# channel grows past 12 um.
+proc on_track {x orient} {
+  set shift [expr {$orient eq "MY" ? 0.024 : 0.0}]
+  return [expr {$shift + 0.048 * floor(($x - $shift) / 0.048 + 1e-6)}]
+}
+
+set slices [instances_of ndps_slice]
+set search [instances_of ndps_search]
+if {[llength $slices] != 4 || [llength $search] != 1} {
+  utl::error FLW 12 "expected four ndps_slice and one ndps_search"
+}
+lassign [master_size ndps_slice] slice_width slice_height
+set row_y [expr {0.048 * ceil(4.0 / 0.048)}]
+set slice_x [list 0.0 84.0 236.0 [expr {$core_east - $slice_width}]]
+foreach slice $slices x $slice_x orient {R0 R0 MY MY} {
+  place_fixed $slice [on_track $x $orient] $row_y $orient
+}
+place_fixed $search [on_track 168.0 R0] $row_y R0
+
+# ---------------------------------------------------------------- keep-out
+# 40 x 40 um at 55 % of the width on the midline.  Its west part lies in
+# the search partition's notch, its east part in the channel.
+set keepout_x [expr {0.55 * $die_width}]
+set keepout_y [expr {$die_height / 2}]
+set keepout [list [expr {$keepout_x - 20}] [expr {$keepout_y - 20}] \
+                  [expr {$keepout_x + 20}] [expr {$keepout_y + 20}]]
+add_keepout $keepout {M1 M2 M3 M4}
+cut_rows_at $keepout
+
+# ---------------------------------------------------------------- rows and taps
+rows_and_taps 0.54 0.54
+
+# ---------------------------------------------------------------- pins
+# FFT inputs under their slices, antenna 0 at the west
+foreach antenna {0 1 2 3} slice $slices {
+  set box [$slice getBBox]
+  set west [expr {[ord::dbu_to_microns [$box xMin]] + 1.0}]
+  set east [expr {[ord::dbu_to_microns [$box xMax]] - 1.0}]
+  set_io_pin_constraint -region bottom:$west-$east -pin_names [port_names fft${antenna}_*]
+}
+
+# report west of the centre, ring east of it, clocks and resets between
+set centre [expr {$die_width / 2}]
+set_io_pin_constraint -region top:[expr {$centre - 4}]-[expr {$centre + 4}] \
+  -pin_names [port_names core_clk core_rst_n ring_clk ring_rst_n]
+set_io_pin_constraint -region top:[expr {$centre - 60}]-[expr {$centre - 6}] \
+  -pin_names [port_names report_*]
+set_io_pin_constraint -region top:[expr {$centre + 6}]-[expr {$centre + 60}] \
+  -pin_names [port_names ring_in_* ring_out_*]
+
+# test controls and scan inputs at the north-west corner, outputs at the
+# north-east corner
+set_io_pin_constraint -region top:1-30 -pin_names [port_names scan_en test_mode scan_in*]
+set_io_pin_constraint -region top:[expr {$die_width - 30}]-[expr {$die_width - 1}] \
+  -pin_names [port_names scan_out*]
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
+  -corner_avoidance 0.5
+
+# ---------------------------------------------------------------- supply grid
+# Rails and M5 straps feed the top's own cells in the channels and strips.
+# M6 and M7 strap the whole die and take the partitions' M5 pins through a
+# macro grid.  Vias between M6 and M7 are spread to 78 nm, as V6 spacing
+# needs 45 nm between cuts.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name core -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.976 -offset 1.488
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 1.504
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.800 -offset 2.000
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+define_pdn_grid -name partitions -macro -cells {ndps_slice ndps_search} -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M5 M6}
+
+pdngen

@@ -1,0 +1,54 @@
+# ============================================================================
+# setup.tcl
+# Settings of the top level
+# ============================================================================
+
+# ------------------------------------------------------------------ design
+# The partitions are hardened apart and stay black boxes here. slang still
+# parses their RTL, so it is read with the views of the macros inside.
+set design_name  ndps_top
+set rtl_dir      [env_or RTL_DIR rtl]
+set package      [env_or NDPS_PKG $rtl_dir/ndps_pkg.sv]
+set rtl_files    [concat $package [lsort [glob -nocomplain \
+  $rtl_dir/ndps_sync.sv $rtl_dir/ndps_clock_gate.sv \
+  $rtl_dir/ndps_slice.sv $rtl_dir/slice_*.sv \
+  $rtl_dir/ndps_search.sv $rtl_dir/search_*.sv \
+  $rtl_dir/ndps_top.sv $rtl_dir/top_*.sv]]]
+set units        {top_ring top_jobs top_alloc top_xbar top_report top_reset}
+set blackboxes   {ndps_slice ndps_search}
+set hard_blocks  $blackboxes
+set macros       {}
+set inner_macros {fakeram_256x128 fakeram_256x64}
+
+# ------------------------------------------------------------------ libraries
+# LVT is the base library, SLVT is allowed on at most 28 % of the cells.
+set vt_base      L
+set vt_list      {L SL}
+set slvt_max_pct 28
+set lib_setup    [kit_libs SS $vt_list]
+set lib_hold     [kit_libs FF $vt_list]
+set lef_files    [kit_lefs $vt_list]
+
+# Only the DFFHQN family has a scan twin (SDFH), so every other flop is
+# barred. Synthesis also leaves out the scan flops, which the scan swap
+# brings in, and the clock gates, which the RTL instantiates.
+set dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHL* DLL*
+}
+set synth_dont_use [concat $dont_use {SDF* ICG*}]
+
+# ------------------------------------------------------------------ synthesis
+set clock_period 1041.7
+set tie_high     {TIEHIx1_ASAP7_75t_L H}
+set tie_low      {TIELOx1_ASAP7_75t_L L}
+set min_buffer   {BUFx2_ASAP7_75t_L A Y}
+
+# ------------------------------------------------------------------ floorplan
+set die_area     {0 0 392 196}
+set min_layer    M1
+set max_layer    M7
+set supply_layer M7
+
+# ------------------------------------------------------------------ run
+set threads [env_or THREADS 4]

@@ -1,0 +1,93 @@
+# ============================================================================
+# place.mk
+# Floorplan, placement and floorplan check targets
+# ============================================================================
+
+OPENROAD       ?= openroad -no_init -exit
+PARTITIONS     := ndps_slice ndps_search
+PLACE_LEVELS   := ndps_slice ndps_search ndps_top
+FLOW_LIBS      := flow/lib/common.tcl flow/lib/floorplan_lib.tcl
+FLOORPLAN_DEPS  = flow/floorplan.tcl $(FLOW_LIBS)
+PLACE_DEPS      = flow/place.tcl flow/scan_swap.tcl $(FLOW_LIBS) flow/lib/place_lib.tcl
+BLOCK_VIEWS     = $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/$(b).lef $(BUILD)/$(b)/$(b)_ss.lib $(BUILD)/$(b)/$(b)_ff.lib)
+
+.PHONY: floorplan place place-ci check-floorplan \
+        $(addprefix floorplan-,$(PLACE_LEVELS)) $(addprefix place-,$(PLACE_LEVELS))
+
+floorplan: $(addprefix floorplan-,$(PLACE_LEVELS))
+place: $(addprefix place-,$(PLACE_LEVELS))
+
+# ---------------------------------------------------------------- stages
+# $(1) level, $(2) extra floorplan inputs
+define place_level
+floorplan-$(1): $(BUILD)/$(1)/1_floorplan.odb
+place-$(1): $(BUILD)/$(1)/3_place_detail.odb
+
+$(BUILD)/$(1)/floorplan.key: $(BUILD)/$(1)/synth.v $(2) FORCE
+	scripts/stage_key $$@ $(FLOORPLAN_DEPS) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $$(filter-out FORCE,$$^)
+
+$(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/floorplan.key
+	mkdir -p $(BUILD)/$(1)/logs
+	DESIGN=$(1) $(OPENROAD) -log $(BUILD)/$(1)/logs/1_floorplan.log flow/floorplan.tcl
+
+$(BUILD)/$(1)/global.key: $(BUILD)/$(1)/1_floorplan.odb FORCE
+	scripts/stage_key $$@ $(PLACE_DEPS) flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
+
+$(BUILD)/$(1)/2_place_global.odb: $(BUILD)/$(1)/global.key
+	DESIGN=$(1) STAGE=global $(OPENROAD) -log $(BUILD)/$(1)/logs/2_place_global.log flow/place.tcl
+
+$(BUILD)/$(1)/detail.key: $(BUILD)/$(1)/2_place_global.odb FORCE
+	scripts/stage_key $$@ $(PLACE_DEPS) flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
+
+$(BUILD)/$(1)/3_place_detail.odb: $(BUILD)/$(1)/detail.key
+	DESIGN=$(1) STAGE=detail $(OPENROAD) -log $(BUILD)/$(1)/logs/3_place_detail.log flow/place.tcl
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call place_level,$(level),)))
+$(eval $(call place_level,ndps_top,$(BLOCK_VIEWS)))
+
+# ---------------------------------------------------------------- partition views
+# One session a corner, so that each view keeps its own clock-to-output.
+define block_views
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib &: $(BUILD)/$(1)/detail.key $(BUILD)/$(1)/3_place_detail.odb
+	DESIGN=$(1) STAGE=abstract CORNER=ss $(OPENROAD) -log $(BUILD)/$(1)/logs/abstract_ss.log flow/place.tcl
+
+$(BUILD)/$(1)/$(1)_ff.lib: $(BUILD)/$(1)/detail.key $(BUILD)/$(1)/3_place_detail.odb
+	DESIGN=$(1) STAGE=abstract CORNER=ff $(OPENROAD) -log $(BUILD)/$(1)/logs/abstract_ff.log flow/place.tcl
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call block_views,$(level))))
+
+# ---------------------------------------------------------------- CI
+# The slice through global placement.  The stages stop on SDC warnings,
+# unconstrained endpoints, illegal macros and unconnected supply pins.
+place-ci: $(BUILD)/ndps_slice/2_place_global.odb
+
+check-floorplan:
+	for level in $(PLACE_LEVELS); do \
+	  CHECK_LEVEL=$$level $(OPENROAD) -log $(BUILD)/check_floorplan_$$level.log \
+	    scripts/check_floorplan.tcl || exit 1; \
+	done
+
+# ---------------------------------------------------------------- test cases
+# make place-case CASE=tests/cases/NAME runs the slice through global
+# placement with one broken input: an SDC (.sdc), a floorplan patch
+# (*_floorplan.tcl) or a placement patch (*_place.tcl).  It must fail.
+CASE_OUT = $(BUILD)/place_work/cases/$(basename $(notdir $(CASE)))
+CASE_ENV = $(if $(filter %.sdc,$(CASE)),SDC=$(CASE)) \
+           $(if $(filter %_floorplan.tcl,$(CASE)),FLOORPLAN_PATCH=$(CASE)) \
+           $(if $(filter %_place.tcl,$(CASE)),PLACE_PATCH=$(CASE))
+
+.PHONY: place-case check-case
+place-case: $(BUILD)/ndps_slice/synth.v
+	mkdir -p $(CASE_OUT)/logs
+	DESIGN=ndps_slice OUT=$(CASE_OUT) $(CASE_ENV) \
+	  $(OPENROAD) -log $(CASE_OUT)/logs/1_floorplan.log flow/floorplan.tcl
+	DESIGN=ndps_slice OUT=$(CASE_OUT) STAGE=global $(CASE_ENV) \
+	  $(OPENROAD) -log $(CASE_OUT)/logs/2_place_global.log flow/place.tcl
+
+# make check-case CASE=tests/cases/NAME_floorplan.tcl checks that case's
+# placed slice, which the floorplan check must reject.
+check-case: place-case
+	CHECK_LEVEL=ndps_slice CHECK_DB=$(CASE_OUT)/2_place_global.odb \
+	  $(OPENROAD) -log $(CASE_OUT)/logs/check_floorplan.log scripts/check_floorplan.tcl

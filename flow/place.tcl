@@ -1,0 +1,122 @@
+# ============================================================================
+# place.tcl
+# Placement stage driver: global, detail and block views
+# ============================================================================
+
+set design $::env(DESIGN)
+set build  $::env(BUILD)
+set stage  $::env(STAGE)
+set out    [expr {[info exists ::env(OUT)] ? $::env(OUT) : "$build/$design"}]
+set sdc    [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$design/func.sdc"}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
+file mkdir $out/reports
+
+source flow/lib/common.tcl
+source flow/$design/setup.tcl
+source flow/lib/floorplan_lib.tcl
+source flow/lib/place_lib.tcl
+set_thread_count $threads
+
+# ---------------------------------------------------------------- views
+# A block view is written with one corner loaded, so that each view keeps
+# its own clock-to-output.
+set libs [expr {$corner eq "ff" ? $lib_hold : $lib_setup}]
+foreach lib $libs {
+  read_liberty $lib
+}
+if {[info exists hard_blocks]} {
+  foreach block $hard_blocks {
+    read_liberty $build/$block/${block}_$corner.lib
+  }
+}
+
+# ---------------------------------------------------------------- global placement
+if {$stage eq "global"} {
+  read_db $out/1_floorplan.odb
+  set_dont_use $dont_use
+
+  set scan_step swap
+  source flow/scan_swap.tcl
+
+  read_checked_sdc $sdc
+  timing_setup
+
+  # Target density: the cells' share of the free area plus 10 points for
+  # the timing-driven buffers and spreading, at least 0.65.
+  set figures [utilization]
+  set density [expr {min(0.95, max(0.65, [dict get $figures utilization] / 100.0 + 0.10))}]
+  utl::info FLW 61 [format "cells fill %.1f %% of the free area, target density %.2f" \
+    [dict get $figures utilization] $density]
+  global_placement -timing_driven -density $density
+  global_connect
+
+  set scan_step stitch
+  source flow/scan_swap.tcl
+
+  if {[info exists ::env(PLACE_PATCH)] && $::env(PLACE_PATCH) ne ""} {
+    # a test case that breaks the placed design on purpose
+    source $::env(PLACE_PATCH)
+  }
+
+  estimate_parasitics -placement
+  check_constrained
+  check_macros
+  check_supply
+  report_stage_timing $out/reports global
+  report_utilization $out/reports/global_utilization.rpt
+  write_db $out/2_place_global.odb
+}
+
+# ---------------------------------------------------------------- detailed placement
+if {$stage eq "detail"} {
+  read_db $out/2_place_global.odb
+  set_dont_use $dont_use
+  read_checked_sdc $sdc
+  timing_setup
+
+  estimate_parasitics -placement
+  repair_design
+  global_connect
+
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+
+  estimate_parasitics -placement
+  check_constrained
+  check_supply 1
+  report_stage_timing $out/reports detail
+  set figures [report_utilization $out/reports/detail_utilization.rpt]
+  utl::info FLW 60 [format "utilization %.1f %% of %.0f um2 free" \
+    [dict get $figures utilization] [dict get $figures free_area]]
+
+  # allocator loop: the engines' pointer registers through the bank
+  # arbiters and grants back to themselves
+  set pointers {}
+  foreach cell [all_registers -cells] {
+    if {[string match *u_alloc.g_engine* [get_full_name $cell]]} {
+      lappend pointers $cell
+    }
+  }
+  if {[llength $pointers]} {
+    report_worst_paths $out/reports/detail_alloc_loop.rpt 10 -from $pointers -to $pointers
+  }
+
+  write_db $out/3_place_detail.odb
+}
+
+# ---------------------------------------------------------------- block views
+# The timing model is written from the SDC without driving cells, since
+# write_timing_model would fold the clock port's driver into every arc.
+# NDPS_TIMING_VIEW tells the SDC to leave them out.
+if {$stage eq "abstract"} {
+  read_db $out/3_place_detail.odb
+  set ::env(NDPS_TIMING_VIEW) 1
+  read_checked_sdc $sdc
+  timing_setup
+  estimate_parasitics -placement
+  write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+  if {$corner eq "ss"} {
+    write_abstract_lef $out/$design.lef
+  }
+}

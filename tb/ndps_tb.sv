@@ -1,0 +1,1043 @@
+// ============================================================================
+// ndps_tb.sv
+// Self-checking top-level testbench of ndps_top
+// ============================================================================
+
+module ndps_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ndps_model::*;
+  import ndps_tb_pkg::*;
+
+  localparam int BINS = ndps_pkg::BINS_PER_SWEEP;
+
+  // Tone ranges of the shorter searches (64 and 128 tones, through DC)
+  localparam int SHORT_FIRST = 992;
+  localparam int SHORT_LAST  = 31;
+  localparam int WIDE_FIRST  = 960;
+  localparam int WIDE_LAST   = 63;
+
+  // --------------------------------------------------------------------------
+  // Run options
+  // --------------------------------------------------------------------------
+  string        test          = "workload";
+  int           seed          = 1;
+  real          core_period   = 1.0417;
+  real          ring_period   = 10.0;
+  real          ring_offset   = 0.0;
+  random_source source        = new(1);
+  random_source ready_source  = new(2);
+  int           ready_percent = 0;
+
+  // --------------------------------------------------------------------------
+  // Design ports
+  // --------------------------------------------------------------------------
+  logic        core_clk      = 0;
+  logic        ring_clk      = 0;
+  logic        core_rst_n    = 0;
+  logic        ring_rst_n    = 0;
+  logic        fft_valid  [4];
+  logic [11:0] fft_i      [4];
+  logic [11:0] fft_q      [4];
+  logic [9:0]  fft_tone   [4];
+  logic [1:0]  fft_symbol [4];
+  logic        report_valid;
+  logic [63:0] report_data;
+  logic        report_ready  = 0;
+  logic        ring_in_valid;
+  logic [15:0] ring_in_data;
+  logic        ring_out_valid;
+  logic [15:0] ring_out_data;
+  logic        scan_en       = 0;
+  logic        test_mode     = 0;
+  logic [15:0] scan_in       = 16'h0000;
+  logic [15:0] scan_out;
+  logic [15:0] shadow [10];
+
+  ndps_top dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .fft0_valid     (fft_valid[0]),
+    .fft0_i         (fft_i[0]),
+    .fft0_q         (fft_q[0]),
+    .fft0_tone      (fft_tone[0]),
+    .fft0_symbol    (fft_symbol[0]),
+    .fft1_valid     (fft_valid[1]),
+    .fft1_i         (fft_i[1]),
+    .fft1_q         (fft_q[1]),
+    .fft1_tone      (fft_tone[1]),
+    .fft1_symbol    (fft_symbol[1]),
+    .fft2_valid     (fft_valid[2]),
+    .fft2_i         (fft_i[2]),
+    .fft2_q         (fft_q[2]),
+    .fft2_tone      (fft_tone[2]),
+    .fft2_symbol    (fft_symbol[2]),
+    .fft3_valid     (fft_valid[3]),
+    .fft3_i         (fft_i[3]),
+    .fft3_q         (fft_q[3]),
+    .fft3_tone      (fft_tone[3]),
+    .fft3_symbol    (fft_symbol[3]),
+    .report_valid   (report_valid),
+    .report_data    (report_data),
+    .report_ready   (report_ready),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  ndps_tb_fft u_fft (
+    .core_clk   (core_clk),
+    .fft_valid  (fft_valid),
+    .fft_i      (fft_i),
+    .fft_q      (fft_q),
+    .fft_tone   (fft_tone),
+    .fft_symbol (fft_symbol)
+  );
+
+  ndps_tb_ring u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .core_rst_n     (core_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .shadow         (shadow)
+  );
+
+  ndps_tb_score u_score (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .fft_valid    (fft_valid),
+    .fft_i        (fft_i),
+    .fft_q        (fft_q),
+    .fft_tone     (fft_tone),
+    .fft_symbol   (fft_symbol),
+    .report_valid (report_valid),
+    .report_data  (report_data),
+    .report_ready (report_ready),
+    .shadow       (shadow)
+  );
+
+  // --------------------------------------------------------------------------
+  // Port assertions
+  // --------------------------------------------------------------------------
+  bit checking = 0;
+
+  a_report_hold: assert property (@(posedge core_clk) disable iff (!checking || !core_rst_n)
+                                  report_valid && !report_ready |=> report_valid && $stable(report_data))
+    else fail("assertion: report word not held while report_ready was low");
+
+  a_report_known: assert property (@(posedge core_clk) disable iff (!checking || !core_rst_n)
+                                   !$isunknown(report_valid))
+    else fail("assertion: report_valid unknown");
+
+  a_ring_known: assert property (@(posedge ring_clk) disable iff (!checking || !ring_rst_n)
+                                 !$isunknown(ring_out_valid))
+    else fail("assertion: ring_out_valid unknown");
+
+  always @(posedge core_clk)
+    report_ready <= ready_percent >= 100 ? 1'b1 :
+                    ready_percent <= 0   ? 1'b0 : 1'(ready_source.range(0, 99) < ready_percent);
+
+  // --------------------------------------------------------------------------
+  // Common steps
+  // --------------------------------------------------------------------------
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Both resets are asynchronous, so every edge falls at a random point of a
+  // clock period and a pulse of n edges is the minimum length for n = 48
+  // (core) and n = 4 (ring).
+  task automatic core_reset_fall();
+    #(core_period * (0.05 + 0.9 * source.uniform()));
+    core_rst_n = 0;
+  endtask
+
+  task automatic core_reset_rise(int edges);
+    repeat (edges) @(posedge core_clk);
+    #(core_period * (0.05 + 0.9 * source.uniform()));
+    core_rst_n = 1;
+  endtask
+
+  task automatic core_reset(int edges = 48);
+    core_reset_fall();
+    core_reset_rise(edges);
+  endtask
+
+  task automatic ring_reset(int edges = 4);
+    #(ring_period * (0.05 + 0.9 * source.uniform()));
+    ring_rst_n = 0;
+    repeat (edges) @(posedge ring_clk);
+    #(ring_period * (0.05 + 0.9 * source.uniform()));
+    ring_rst_n = 1;
+  endtask
+
+  function automatic ndp_signal new_ndp(int stations = 8);
+    station_set set    = new;
+    ndp_signal  signal = new;
+    int         placed = 0;
+    if (stations >= 8)
+      set.place_all(source);
+    else
+      while (placed < stations) begin
+        int u = source.range(0, 7);
+        if (!set.present[u]) begin
+          set.place(source, u);
+          placed++;
+        end
+      end
+    signal.build(set, source, 2.0);
+    return signal;
+  endfunction
+
+  task automatic send(ndp_signal signal, int percent = 0, int longest = 1);
+    for (int a = 0; a < 4; a++)
+      u_fft.send(a, percent == 0 ? signal.beats(a) : scatter(signal.beats(a), source, percent, longest));
+  endtask
+
+  task automatic wait_fft();
+    while (!u_fft.idle())
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_searches(int total);
+    while (u_score.closed.size() < total)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_quiet();
+    wait_fft();
+    while (u_score.open_searches() != 0 || !u_ring.idle())
+      @(posedge core_clk);
+    core_cycles(COARSE_MAX);
+  endtask
+
+  task automatic configure(int fraction, int tone_first, int tone_last, int order);
+    if (shadow[ADDR_FRACTION] != 16'(fraction))
+      u_ring.write(ADDR_FRACTION, 16'(fraction));
+    if (shadow[ADDR_TONE_FIRST] != 16'(tone_first))
+      u_ring.write(ADDR_TONE_FIRST, 16'(tone_first));
+    if (shadow[ADDR_TONE_LAST] != 16'(tone_last))
+      u_ring.write(ADDR_TONE_LAST, 16'(tone_last));
+    if (shadow[ADDR_CONTROL] != 16'(order))
+      u_ring.write(ADDR_CONTROL, 16'(order));
+  endtask
+
+  task automatic expect_status(logic [15:0] mask, string what);
+    logic [15:0] expected = u_score.status();
+    logic [15:0] value;
+    bit          ok;
+    u_ring.read(ADDR_STATUS, value, ok);
+    if (ok && (value & mask) !== (expected & mask))
+      fail($sformatf("STATUS reads 0x%04h, expected 0x%04h under mask 0x%04h (%s)", value, expected, mask, what));
+  endtask
+
+  task automatic check_counters(string what);
+    u_ring.expect_register(ADDR_NDP_COUNT, 16'(u_score.searches), what);
+    u_ring.expect_register(ADDR_LOST_COUNT, 16'(u_score.lost_count), what);
+    u_ring.expect_register(ADDR_REPORT_COUNT, 16'(u_score.reports_taken), what);
+    expect_status(16'hFFFF, what);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Ring checks of every run
+  // --------------------------------------------------------------------------
+  task automatic ring_smoke();
+    ring_result_t result;
+    int           id;
+    scenario = "ring read-back";
+    for (int r = 0; r < 10; r++)
+      u_ring.expect_register(r, RESET_VALUE[r], "reset value");
+    u_ring.expect_register(8'h0A, 16'h0000, "unlisted address");
+
+    // frames that the node passes without acting
+    u_ring.wait_free();
+    u_ring.frame(header(3, OP_WRITE, 0, 0, ADDR_FRACTION), 16'h0011, result);
+    u_ring.frame(header(0, OP_WRITE, 1, 1, ADDR_FRACTION), 16'h0012, result);
+    u_ring.frame(header(0, OP_NONE, 0, 0, ADDR_FRACTION), 16'h0013, result);
+    id = u_ring.queue_frame(header(0, OP_WRITE, 0, 0, ADDR_FRACTION), 16'h0, 0);
+    u_ring.queue_idle(2);
+    u_ring.wait_result(id, result);
+    u_ring.wait_free();
+    u_ring.expect_register(ADDR_FRACTION, RESET_VALUE[ADDR_FRACTION], "after frames not addressed to the node");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // workload
+  // --------------------------------------------------------------------------
+  task automatic test_workload();
+    ndp_signal signal = new_ndp(8);
+    longint    cycles;
+    scenario      = "workload";
+    ready_percent = 100;
+    send(signal);
+    wait_searches(1);
+    cycles = u_score.last_search_cycles;
+    $display("FIGURE search_cycles %0d", cycles);
+    $display("FIGURE bins_per_sweep %0d", BINS);
+    if (cycles > 32768 / BINS)
+      fail($sformatf("search took %0d cycles from the last beat, over 32768 / %0d", cycles, BINS));
+    wait_quiet();
+    check_counters("after the workload search");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // conflicts
+  // --------------------------------------------------------------------------
+  task automatic test_conflicts();
+    ndp_signal signal = new_ndp(8);
+    longint    antenna_major;
+    longint    code_major;
+    ready_percent = 100;
+
+    scenario = "conflicts: job_order 1";
+    configure(128, WIDE_FIRST, WIDE_LAST, 1);
+    u_ring.expect_register(ADDR_CONTROL, 16'h0001);
+    send(signal);
+    wait_searches(1);
+    antenna_major = u_score.last_search_cycles;
+
+    scenario = "conflicts: job_order 0";
+    wait_quiet();
+    configure(128, WIDE_FIRST, WIDE_LAST, 0);
+    send(signal);
+    wait_searches(2);
+    code_major = u_score.last_search_cycles;
+
+    note($sformatf("search cycles %0d with job_order 1, %0d with job_order 0", antenna_major, code_major));
+    if (antenna_major <= code_major)
+      fail($sformatf("job_order 1 search took %0d cycles, not longer than %0d with job_order 0",
+                     antenna_major, code_major));
+    wait_quiet();
+    check_counters("after both orders");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // backpressure
+  // --------------------------------------------------------------------------
+  task automatic test_backpressure();
+    ndp_signal    first  = new_ndp(8);
+    ndp_signal    second = new_ndp(8);
+    ndp_signal    third  = new_ndp(6);
+    ndp_signal    fourth = new_ndp(8);
+    search_record record;
+
+    scenario = "backpressure: setup";
+    configure(128, SHORT_FIRST, SHORT_LAST, 0);
+    ready_percent = 0;
+
+    scenario = "backpressure: first NDP held";
+    send(first);
+    wait_fft();
+    while (u_score.open_searches() == 0)
+      @(posedge core_clk);
+    record = u_score.newest;
+    while (u_score.cycle < u_score.streaming_end(record) + 64)
+      @(posedge core_clk);
+
+    scenario = "backpressure: second NDP during held reports";
+    send(second, 3, 4);
+    wait_fft();
+    core_cycles(COARSE_MAX + 64);
+    expect_status(16'hFEFF, "second NDP finished while reports are held");
+
+    scenario = "backpressure: third NDP rejected";
+    send(third);
+    core_cycles(1500);
+    expect_status(16'hFEFF, "third NDP followed");
+    wait_fft();
+    core_cycles(200);
+    u_ring.expect_register(ADDR_LOST_COUNT, 16'd4, "third NDP rejected on four antennas");
+    if (u_score.closed.size() != 0)
+      fail("bench: a search closed while report_ready was held low");
+
+    scenario = "backpressure: release";
+    ready_percent = 40;
+    wait_searches(2);
+
+    scenario = "backpressure: fourth NDP";
+    send(fourth);
+    wait_searches(3);
+    wait_quiet();
+    check_counters("after four NDPs");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // capture
+  // --------------------------------------------------------------------------
+  task automatic test_capture();
+    ndp_signal  signal;
+    beat_list_t beats;
+    int         done = 0;
+    ready_percent = 75;
+
+    scenario = "capture: reset released mid-NDP";
+    signal = new_ndp(8);
+    core_reset_fall();
+    core_cycles(48);
+    send(signal);
+    core_cycles(1500 + source.range(0, 400));
+    core_reset_rise(0);
+    configure(128, SHORT_FIRST, SHORT_LAST, 0);
+    u_ring.write(ADDR_TIMEOUT, 16'd4);
+    wait_fft();
+    core_cycles(100);
+    if (u_score.open_searches() != 0 || u_score.closed.size() != done)
+      fail("bench: the partial NDP started a search in the tracker");
+    send(new_ndp(8));
+    wait_searches(++done);
+
+    scenario = "capture: missing tones";
+    wait_quiet();
+    signal = new_ndp(8);
+    for (int a = 0; a < 4; a++) begin
+      beats = signal.beats(a);
+      if (a == 1)
+        beats = remove_beat(remove_beat(beats, 1, 509), 1, 510);
+      u_fft.send(a, beats);
+    end
+    wait_searches(++done);
+    wait_quiet();
+    expect_status(16'hFFFF, "order error on antenna 1");
+
+    scenario = "capture: repeated tone";
+    signal = new_ndp(8);
+    for (int a = 0; a < 4; a++) begin
+      beats = signal.beats(a);
+      if (a == 2)
+        beats = repeat_beat(beats, 2, 77);
+      u_fft.send(a, beats);
+    end
+    wait_searches(++done);
+    wait_quiet();
+    expect_status(16'hFFFF, "order error on antenna 2");
+
+    scenario = "capture: skipped symbol";
+    signal = new_ndp(8);
+    for (int a = 0; a < 4; a++) begin
+      beats = signal.beats(a);
+      if (a == 3)
+        beats = drop_symbol(beats, 1);
+      u_fft.send(a, beats);
+    end
+    wait_searches(++done);
+    wait_quiet();
+    expect_status(16'hFFFF, "order error on antenna 3");
+
+    scenario = "capture: time-out";
+    signal = new_ndp(8);
+    for (int a = 0; a < 4; a++) begin
+      beats = signal.beats(a);
+      if (a == 0)
+        beats = head(beats, 3, 600);
+      u_fft.send(a, beats);
+    end
+    wait_searches(++done);
+    wait_quiet();
+    expect_status(16'hFFFF, "time-out on antenna 0");
+
+    scenario = "capture: abandoned capture";
+    signal = new_ndp(8);
+    for (int a = 0; a < 4; a++) begin
+      beat_list_t rest;
+      beats = head(new_ndp(8).beats(a), 1, 100 + 300 * a);
+      rest  = signal.beats(a);
+      rest[0].gap = 40;
+      foreach (rest[k])
+        beats.push_back(rest[k]);
+      u_fft.send(a, beats);
+    end
+    wait_searches(++done);
+    wait_quiet();
+    u_ring.write(ADDR_TIMEOUT, RESET_VALUE[ADDR_TIMEOUT]);
+    check_counters("after the capture cases");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // idle
+  // --------------------------------------------------------------------------
+  task automatic test_idle();
+    ndp_signal  signal = new_ndp(8);
+    beat_list_t beats;
+    ready_percent = 70;
+
+    scenario = "idle: uneven gaps";
+    configure(128, WIDE_FIRST, WIDE_LAST, 0);
+    for (int a = 0; a < 4; a++) begin
+      case (a)
+        0: beats = scatter(signal.beats(a), source, 5, 3);
+        1: beats = scatter(signal.beats(a), source, 50, 2);
+        2: beats = scatter(signal.beats(a), source, 1, 200);
+        default: beats = scatter(signal.beats(a), source, 20, 12);
+      endcase
+      beats[0].gap = source.range(0, 900);
+      u_fft.send(a, beats);
+    end
+    wait_searches(1);
+
+    scenario = "idle: antennas out of step";
+    wait_quiet();
+    signal = new_ndp(7);
+    for (int a = 0; a < 4; a++) begin
+      beats = scatter(signal.beats(a), source, 10, 6);
+      beats[0].gap = source.range(0, 1500);
+      u_fft.send(a, beats);
+    end
+    wait_searches(2);
+    wait_quiet();
+    check_counters("after the idle cases");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // resets
+  // --------------------------------------------------------------------------
+  task automatic register_map();
+    ring_result_t first;
+    ring_result_t second;
+    logic [15:0]           value;
+    bit                    ok;
+    int                    id;
+
+    scenario = "resets: register map";
+    for (int r = 0; r < 10; r++)
+      u_ring.write(r, 16'hFFFF);
+    u_ring.write(8'h0A, 16'h1234);
+    u_ring.write(8'hFF, 16'h4321);
+    for (int r = 0; r < 10; r++)
+      u_ring.expect_register(r, FIELD_MASK[r] == 0 ? RESET_VALUE[r] : FIELD_MASK[r], "after writing 0xFFFF");
+    u_ring.expect_register(8'h0A, 16'h0000, "unlisted address after a write");
+    u_ring.expect_register(8'hFF, 16'h0000, "unlisted address after a write");
+    for (int r = 1; r < 6; r++)
+      u_ring.write(r, RESET_VALUE[r]);
+
+    scenario = "resets: back-to-back writes";
+    u_ring.wait_free();
+    id = u_ring.queue_frame(header(0, OP_WRITE, 0, 0, ADDR_FRACTION), 16'h0011, 1);
+    void'(u_ring.queue_frame(header(0, OP_WRITE, 0, 0, ADDR_TONE_LAST), 16'h01F0, 1));
+    u_ring.queue_idle(1);
+    u_ring.wait_result(id, first);
+    u_ring.wait_result(id + 1, second);
+    if (!first.accepted || second.accepted)
+      fail($sformatf("back-to-back writes: accepted %0d then %0d, expected 1 then 0", first.accepted, second.accepted));
+    u_ring.write(ADDR_TONE_LAST, 16'h01F0);
+    u_ring.expect_register(ADDR_FRACTION, 16'h0011);
+    u_ring.expect_register(ADDR_TONE_LAST, 16'h01F0);
+
+    scenario = "resets: read request and fetch";
+    u_ring.wait_free();
+    id = u_ring.queue_frame(header(0, OP_REQUEST, 0, 0, ADDR_FRACTION), 16'h5555, 1);
+    void'(u_ring.queue_frame(header(0, OP_FETCH, 0, 0, ADDR_FRACTION), 16'hA5A5, 1));
+    u_ring.queue_idle(1);
+    u_ring.wait_result(id, first);
+    u_ring.wait_result(id + 1, second);
+    if (!first.accepted || second.accepted || second.out_data !== 16'hA5A5)
+      fail($sformatf("request then fetch in one run: accepted %0d then %0d, fetch data 0x%04h, expected 1, 0, 0xA5A5",
+                     first.accepted, second.accepted, second.out_data));
+    for (int k = 0; k < 2; k++) begin
+      u_ring.wait_free();
+      u_ring.frame(header(0, OP_FETCH, 0, 0, ADDR_FRACTION), 16'h0F0F, first);
+      if (!first.accepted || first.out_data !== 16'h0011)
+        fail($sformatf("fetch %0d of a completed read: accepted %0d data 0x%04h, expected 1 and 0x0011",
+                       k, first.accepted, first.out_data));
+    end
+    u_ring.wait_free();
+    u_ring.frame(header(0, OP_FETCH, 0, 0, ADDR_TONE_LAST), 16'h0F0F, first);
+    if (first.accepted)
+      fail("fetch of an address with no completed read was accepted");
+    u_ring.expect_register(ADDR_TONE_LAST, 16'h01F0);
+    u_ring.wait_free();
+    u_ring.frame(header(0, OP_FETCH, 0, 0, ADDR_FRACTION), 16'h0F0F, first);
+    if (first.accepted)
+      fail("fetch of an address whose read was replaced by a later request was accepted");
+
+    scenario = "resets: write then request";
+    u_ring.wait_free();
+    id = u_ring.queue_frame(header(0, OP_WRITE, 0, 0, ADDR_TIMEOUT), 16'h0777, 1);
+    void'(u_ring.queue_frame(header(0, OP_REQUEST, 0, 0, ADDR_TIMEOUT), 16'h0000, 1));
+    void'(u_ring.queue_frame(header(2, OP_WRITE, 0, 0, ADDR_TIMEOUT), 16'h0888, 1));
+    u_ring.queue_idle(1);
+    u_ring.wait_result(id, first);
+    u_ring.wait_result(id + 1, second);
+    u_ring.wait_result(id + 2, second);
+    u_ring.expect_register(ADDR_TIMEOUT, 16'h0777);
+    for (int r = 1; r < 6; r++)
+      u_ring.write(r, RESET_VALUE[r]);
+  endtask
+
+  // Core reset at a swept delay after a write header, then an access in the
+  // first ring cycle after the reset or in the first one that must accept.
+  task automatic core_reset_in_write(int step, int steps);
+    ring_result_t result;
+    logic [15:0]           value = 16'(source.range(0, 511));
+    int                    id;
+    longint                rise;
+    if (value == 16'h0080)
+      value = 16'h0081;
+    u_ring.wait_free();
+    id = u_ring.queue_frame(header(0, OP_WRITE, 0, 0, ADDR_FRACTION), value, 1);
+    u_ring.queue_idle(1);
+    while (u_ring.presented.frame != id)
+      @(posedge ring_clk);
+    #(ring_period * 13.0 * (step + source.uniform()) / steps);
+    core_reset_fall();
+    core_cycles(48);
+    @(posedge ring_clk);
+    #(0.1);
+    if (step % 2 == 0)
+      void'(u_ring.queue_frame(header(0, OP_WRITE, 0, 0, ADDR_TONE_LAST), 16'(source.range(0, 1023)), 1));
+    @(posedge ring_clk);
+    #(ring_period * (0.1 + 0.8 * source.uniform()));
+    core_rst_n = 1;
+    u_ring.wait_result(id, result);
+    @(posedge ring_clk);
+    rise = u_ring.core_rise;
+    if (step % 2 == 1) begin
+      while (u_ring.edge_count < rise + 3)
+        @(posedge ring_clk);
+      u_ring.frame(header(0, OP_REQUEST, 0, 0, ADDR_FRACTION), 16'h0000, result);
+    end
+    u_ring.edges(BUSY_EDGES + 2);
+    u_ring.expect_register(ADDR_FRACTION, 16'h0080, $sformatf("core reset %0d of %0d in a write", step, steps));
+    u_ring.expect_register(ADDR_TONE_LAST, shadow[ADDR_TONE_LAST], "access at the first cycle after a core reset");
+  endtask
+
+  task automatic ring_reset_in_write(int step, int steps);
+    logic [15:0] value = 16'(source.range(0, 511));
+    int          id;
+    u_ring.wait_free();
+    if (step % 2 == 0) begin
+      id = u_ring.queue_frame(header(0, OP_WRITE, 0, 0, ADDR_FRACTION), value, 1);
+      u_ring.queue_idle(1);
+      while (u_ring.presented.frame != id)
+        @(posedge ring_clk);
+      #(ring_period * 13.0 * (step + source.uniform()) / steps);
+    end
+    #(ring_period * (0.05 + 0.9 * source.uniform()));
+    ring_rst_n = 0;
+    repeat (4) @(posedge ring_clk);
+    #(0.1);
+    if (step % 4 == 2)
+      void'(u_ring.queue_frame(header(0, OP_WRITE, 0, 0, ADDR_TONE_LAST), 16'(source.range(0, 1023)), 1));
+    u_ring.queue_idle(4);
+    @(posedge ring_clk);
+    #(ring_period * (0.1 + 0.8 * source.uniform()));
+    ring_rst_n = 1;
+    if (step % 2 == 1) begin
+      ring_result_t result;
+      @(posedge ring_clk);
+      while (u_ring.edge_count < u_ring.ring_rise + 3)
+        @(posedge ring_clk);
+      u_ring.frame(header(0, OP_WRITE, 0, 0, ADDR_TONE_FIRST), 16'(source.range(0, 1023)), result);
+    end
+    u_ring.wait_free();
+    u_ring.settle_register(ADDR_FRACTION);
+    u_ring.settle_register(ADDR_TONE_LAST);
+    u_ring.expect_register(ADDR_TONE_FIRST, shadow[ADDR_TONE_FIRST], "registers keep their values over a ring reset");
+  endtask
+
+  bit traffic_stop = 0;
+
+  task automatic ring_traffic();
+    logic [15:0] value;
+    bit          ok;
+    while (!traffic_stop) begin
+      u_ring.write(ADDR_TIMEOUT, 16'(source.range(16'h0400, 16'hFFFF)));
+      if (traffic_stop)
+        break;
+      u_ring.read(ADDR_TIMEOUT, value, ok);
+      if (traffic_stop)
+        break;
+      u_ring.read(ADDR_ID, value, ok);
+    end
+  endtask
+
+  // kind 0: core reset, 1: ring reset, 2: both
+  task automatic reset_in_traffic(int kind);
+    ndp_signal signal = new_ndp(8);
+    int        done   = u_score.closed.size();
+    int        delay  = source.range(500, 4096 + 2000);
+    ready_percent = 50;
+    configure(128, SHORT_FIRST, SHORT_LAST, 0);
+    wait_quiet();
+    traffic_stop = 0;
+    fork
+      ring_traffic();
+    join_none
+    send(signal);
+    core_cycles(delay);
+    note($sformatf("reset kind %0d at %0d cycles into the NDP", kind, delay));
+
+    if (kind == 1) begin
+      ring_reset(4);
+      traffic_stop = 1;
+      wait_searches(done + 1);
+      u_ring.wait_free();
+      u_ring.settle_register(ADDR_TIMEOUT);
+      u_ring.expect_register(ADDR_TONE_FIRST, 16'(SHORT_FIRST), "after a ring reset in traffic");
+      u_ring.expect_register(ADDR_TONE_LAST, 16'(SHORT_LAST), "after a ring reset in traffic");
+      wait_quiet();
+      check_counters("after a ring reset in traffic");
+      return;
+    end
+
+    if (kind == 2) begin
+      fork
+        core_reset(48);
+        begin
+          #(core_period * source.range(0, 30));
+          ring_reset(4);
+        end
+      join
+    end else
+      core_reset(48);
+    traffic_stop = 1;
+    u_fft.flush();
+
+    // start beat at the 16th core edge after the reset
+    signal = new_ndp(8);
+    for (int a = 0; a < 4; a++) begin
+      beat_list_t beats = signal.beats(a);
+      beats[0].gap = TAKE_EDGE - 2;
+      u_fft.send(a, beats);
+    end
+    u_ring.wait_free();
+    u_ring.settle_register(ADDR_TIMEOUT);
+    check_counters("right after the reset");
+    configure(128, SHORT_FIRST, SHORT_LAST, 0);
+    wait_searches(done + 1);
+    wait_quiet();
+    check_counters("after the NDP that follows the reset");
+  endtask
+
+  task automatic test_resets();
+    register_map();
+
+    scenario = "resets: core reset in a write";
+    for (int step = 0; step < 12; step++)
+      core_reset_in_write(step, 12);
+
+    scenario = "resets: ring reset in a write";
+    for (int step = 0; step < 8; step++)
+      ring_reset_in_write(step, 8);
+
+    scenario = "resets: core reset in traffic";
+    reset_in_traffic(0);
+    scenario = "resets: ring reset in traffic";
+    reset_in_traffic(1);
+    scenario = "resets: both resets in traffic";
+    reset_in_traffic(2);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // gated
+  // --------------------------------------------------------------------------
+  task automatic test_gated();
+    ndp_signal signal = new_ndp(8);
+    ready_percent = 80;
+
+    scenario = "gated: reset with the stream idle";
+    configure(128, SHORT_FIRST, SHORT_LAST, 0);
+    for (int a = 0; a < 4; a++)
+      u_fft.send(a, head(signal.beats(a), 1, 700));
+    wait_fft();
+    core_cycles(300);
+    core_reset(48);
+    core_cycles(40);
+    check_counters("right after the reset");
+
+    scenario = "gated: rest of the cut NDP";
+    configure(128, SHORT_FIRST, SHORT_LAST, 0);
+    for (int a = 0; a < 4; a++)
+      u_fft.send(a, tail(signal.beats(a), 1, 701));
+    wait_fft();
+    core_cycles(COARSE_MAX + START_MAX);
+    if (u_score.open_searches() != 0)
+      fail("bench: the tracker started a search on the rest of a cut NDP");
+
+    scenario = "gated: full NDP";
+    send(new_ndp(8));
+    wait_searches(1);
+    wait_quiet();
+    check_counters("after the full NDP");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // firstpath
+  // --------------------------------------------------------------------------
+  // Each job holds two tones of its group with small values, so that bin
+  // powers are small integers and a bin power of exactly F / 256 of the peak
+  // is found for some F below 256.
+  function automatic ndp_signal tie_ndp(int tone_first, int tone_last, int absent);
+    ndp_signal signal = new;
+    signal.clear();
+    for (int a = 0; a < 4; a++)
+      for (int u = 0; u < 8; u++) begin
+        int code  = u / 2;
+        int group = u % 2;
+        int first = tone_first % 2 == group ? tone_first : tone_first + 1;
+        int count = sweep_tones(tone_first, tone_last, group);
+        if (u == absent || u == (absent + 3) % 8)
+          continue;
+        for (int p = 0; p < 2; p++) begin
+          int t  = (first + 2 * source.range(0, count - 1)) % 1024;
+          int hi = source.range(-100, 100);
+          int hq = source.range(-100, 100);
+          for (int n = 0; n < 4; n++) begin
+            signal.i[a][n][t] += ltf_sign(t) * cover_matrix(code, n) * hi;
+            signal.q[a][n][t] += ltf_sign(t) * cover_matrix(code, n) * hq;
+          end
+        end
+      end
+    return signal;
+  endfunction
+
+  function automatic int find_tie(ndp_signal signal, int tone_first, int tone_last, output int jobs);
+    ndp_capture capture = new;
+    int         hits [256];
+    int         best = -1;
+    foreach (hits[f])
+      hits[f] = 0;
+    for (int a = 0; a < 4; a++)
+      for (int n = 0; n < 4; n++)
+        for (int t = 0; t < 1024; t++) begin
+          capture.i[a][n][t] = signal.i[a][n][t];
+          capture.q[a][n][t] = signal.q[a][n][t];
+        end
+    for (int a = 0; a < 4; a++)
+      for (int u = 0; u < 8; u++) begin
+        longint power [16];
+        longint peak = 0;
+        for (int j = 0; j < 16; j++) begin
+          power[j] = bin_power(capture, a, u, j, tone_first, tone_last);
+          if (power[j] > peak)
+            peak = power[j];
+        end
+        if (peak == 0)
+          continue;
+        for (int f = 1; f < 256; f++)
+          for (int j = 0; j < 16; j++) begin
+            if (256 * power[j] > f * peak)
+              break;
+            if (256 * power[j] == f * peak) begin
+              hits[f]++;
+              break;
+            end
+          end
+      end
+    jobs = 0;
+    for (int f = 1; f < 256; f++)
+      if (hits[f] > jobs) begin
+        jobs = hits[f];
+        best = f;
+      end
+    return best;
+  endfunction
+
+  task automatic test_firstpath();
+    localparam int FIRST = 200;
+    localparam int LAST  = 263;
+    ndp_signal signal;
+    int        fraction = -1;
+    int        jobs;
+    ready_percent = 90;
+
+    scenario = "firstpath: tie below 256";
+    for (int attempt = 0; attempt < 20 && fraction < 0; attempt++) begin
+      signal   = tie_ndp(FIRST, LAST, source.range(0, 7));
+      fraction = find_tie(signal, FIRST, LAST, jobs);
+    end
+    if (fraction < 0)
+      fail("bench: no NDP with a bin exactly at the threshold was found");
+    else begin
+      note($sformatf("FRACTION %0d puts a bin exactly on the threshold in %0d jobs", fraction, jobs));
+      configure(fraction, FIRST, LAST, 0);
+      send(signal);
+      wait_searches(1);
+    end
+
+    scenario = "firstpath: F = 256";
+    wait_quiet();
+    configure(256, FIRST, LAST, 0);
+    send(signal);
+    wait_searches(2);
+
+    scenario = "firstpath: F = 0";
+    wait_quiet();
+    configure(0, FIRST, LAST, 0);
+    send(signal);
+    wait_searches(3);
+
+    scenario = "firstpath: five stations, F = 200";
+    wait_quiet();
+    configure(200, SHORT_FIRST, SHORT_LAST, 0);
+    send(new_ndp(5));
+    wait_searches(4);
+    wait_quiet();
+    check_counters("after the first-path cases");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // tones
+  // --------------------------------------------------------------------------
+  task automatic test_tones();
+    int first [3] = '{401, 1001, 600};
+    int last  [3] = '{620, 40, 601};
+    ready_percent = 90;
+    for (int k = 0; k < 3; k++) begin
+      scenario = $sformatf("tones: %0d to %0d", first[k], last[k]);
+      wait_quiet();
+      configure(128, first[k], last[k], 0);
+      send(new_ndp(8));
+      wait_searches(k + 1);
+    end
+    wait_quiet();
+    check_counters("after the tone ranges");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // overrun
+  // --------------------------------------------------------------------------
+  // The second NDP starts on each antenna at its own distance from a job
+  // boundary of the running search: well before, well after or inside the
+  // margin where either outcome is legal.
+  task automatic test_overrun();
+    localparam int FIRST = 924;
+    localparam int LAST  = 100;
+    ndp_signal    first  = new_ndp(8);
+    ndp_signal    second = new_ndp(8);
+    search_record record;
+    longint       base;
+    longint       start [4];
+    int           order [4] = '{0, 1, 2, 3};
+    int           length;
+    int           round  [4] = '{1, 1, 2, 3};
+    int           offset [4];
+    ready_percent = 100;
+
+    scenario = "overrun: first NDP";
+    configure(128, FIRST, LAST, 0);
+    send(first);
+    while (u_score.open_searches() == 0 || u_score.newest.first_report < 0)
+      @(posedge core_clk);
+    record = u_score.newest;
+    length = record.job_cycles(0, BINS);
+    base   = record.first_report - record.job_cycles(1, BINS);
+    offset = '{-500, 500, source.range(-100, 100), 600};
+    for (int k = 3; k > 0; k--) begin
+      int j = source.range(0, k);
+      int swap = order[k];
+      order[k] = order[j];
+      order[j] = swap;
+    end
+
+    scenario = "overrun: second NDP in the search";
+    for (int k = 0; k < 4; k++) begin
+      int         a     = order[k];
+      beat_list_t beats = second.beats(a);
+      start[a] = base + longint'(round[k] + 1) * length + offset[k];
+      beats[0].gap = int'(start[a] - u_score.cycle - 2);
+      note($sformatf("antenna %0d starts at cycle %0d, %0d from the end of round %0d", a, start[a], offset[k], round[k]));
+      u_fft.send(a, beats);
+    end
+    wait_searches(2);
+    for (int a = 0; a < 4; a++)
+      if (record.capture_start[a] < 0)
+        fail($sformatf("bench: the second NDP did not start on antenna %0d during the search", a));
+    wait_quiet();
+    check_counters("after the overrun case");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run
+  // --------------------------------------------------------------------------
+  task automatic watchdog();
+    longint limit;
+    case (test)
+      "workload":     limit = 60000;
+      "conflicts":    limit = 60000;
+      "backpressure": limit = 60000;
+      "capture":      limit = 80000;
+      "idle":         limit = 60000;
+      "resets":       limit = 80000;
+      "gated":        limit = 40000;
+      "firstpath":    limit = 60000;
+      "tones":        limit = 60000;
+      "overrun":      limit = 60000;
+      default:        limit = 10000;
+    endcase
+    while (u_score.cycle < limit) begin
+      core_cycles(1000);
+      if ($test$plusargs("trace")) $display("trace %0d %t %s", u_score.cycle, $realtime, scenario);
+    end
+    $display("ERROR [%s] cycle %0d: watchdog", scenario, u_score.cycle);
+    $display("BENCH FAIL (watchdog)");
+    u_score.show_missing();
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("period_ns=%f", core_period));
+    source       = new(seed);
+    ready_source = new(seed + 7919);
+    ring_offset  = 0.137 + 9.7 * (seed * 0.6180339887 - $floor(seed * 0.6180339887));
+    $display("ndps_tb: test %s seed %0d core_clk %.4f ns ring_clk %.1f ns offset %.3f ns",
+             test, seed, core_period, ring_period, ring_offset);
+
+    fork
+      forever #(core_period / 2.0) core_clk = ~core_clk;
+      begin
+        #(ring_offset);
+        forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+      end
+      watchdog();
+    join_none
+
+    // power-on reset, both resets together
+    scenario = "power-on reset";
+    core_cycles(64);
+    #(ring_period * (0.05 + 0.9 * source.uniform()));
+    ring_rst_n = 1;
+    core_reset_rise(1);
+    core_cycles(20);
+    checking = 1;
+
+    ring_smoke();
+    case (test)
+      "workload":     test_workload();
+      "conflicts":    test_conflicts();
+      "backpressure": test_backpressure();
+      "capture":      test_capture();
+      "idle":         test_idle();
+      "resets":       test_resets();
+      "gated":        test_gated();
+      "firstpath":    test_firstpath();
+      "tones":        test_tones();
+      "overrun":      test_overrun();
+      default:        fail($sformatf("unknown test %s", test));
+    endcase
+
+    scenario = "end of run";
+    wait_quiet();
+    check_counters("end of run");
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  end
+
+endmodule
