@@ -26,7 +26,7 @@ foreach lib $lib_setup {
 if {[info exists hard_blocks]} {
   foreach block $hard_blocks {
     read_lef $build/$block/$block.lef
-    read_liberty $build/$block/${block}_ss.lib
+    read_liberty $build/$block/${block}_slow.lib
   }
 }
 

@@ -9,7 +9,9 @@ PLACE_LEVELS   := ndps_slice ndps_search ndps_top
 FLOW_LIBS      := flow/lib/common.tcl flow/lib/floorplan_lib.tcl
 FLOORPLAN_DEPS  = flow/floorplan.tcl $(FLOW_LIBS)
 PLACE_DEPS      = flow/place.tcl flow/scan_swap.tcl $(FLOW_LIBS) flow/lib/place_lib.tcl
-BLOCK_VIEWS     = $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/$(b).lef $(BUILD)/$(b)/$(b)_ss.lib $(BUILD)/$(b)/$(b)_ff.lib)
+BLOCK_CORNERS  := slow fast typical
+BLOCK_VIEWS     = $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/$(b).lef \
+                    $(foreach c,$(BLOCK_CORNERS),$(BUILD)/$(b)/$(b)_$(c).lib))
 
 .PHONY: floorplan place place-ci check-floorplan \
         $(addprefix floorplan-,$(PLACE_LEVELS)) $(addprefix place-,$(PLACE_LEVELS))
@@ -49,11 +51,14 @@ $(eval $(call place_level,ndps_top,$(BLOCK_VIEWS)))
 # ---------------------------------------------------------------- partition views
 # One session a corner, so that each view keeps its own clock-to-output.
 define block_views
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib &: $(BUILD)/$(1)/detail.key $(BUILD)/$(1)/3_place_detail.odb
-	DESIGN=$(1) STAGE=abstract CORNER=ss $(OPENROAD) -log $(BUILD)/$(1)/logs/abstract_ss.log flow/place.tcl
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib &: $(BUILD)/$(1)/detail.key $(BUILD)/$(1)/3_place_detail.odb
+	DESIGN=$(1) STAGE=abstract CORNER=slow $(OPENROAD) -log $(BUILD)/$(1)/logs/abstract_slow.log flow/place.tcl
 
-$(BUILD)/$(1)/$(1)_ff.lib: $(BUILD)/$(1)/detail.key $(BUILD)/$(1)/3_place_detail.odb
-	DESIGN=$(1) STAGE=abstract CORNER=ff $(OPENROAD) -log $(BUILD)/$(1)/logs/abstract_ff.log flow/place.tcl
+$(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/detail.key $(BUILD)/$(1)/3_place_detail.odb
+	DESIGN=$(1) STAGE=abstract CORNER=fast $(OPENROAD) -log $(BUILD)/$(1)/logs/abstract_fast.log flow/place.tcl
+
+$(BUILD)/$(1)/$(1)_typical.lib: $(BUILD)/$(1)/detail.key $(BUILD)/$(1)/3_place_detail.odb
+	DESIGN=$(1) STAGE=abstract CORNER=typical $(OPENROAD) -log $(BUILD)/$(1)/logs/abstract_typical.log flow/place.tcl
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call block_views,$(level))))
@@ -64,10 +69,12 @@ $(foreach level,$(PARTITIONS),$(eval $(call block_views,$(level))))
 place-ci: $(BUILD)/ndps_slice/2_place_global.odb
 
 check-floorplan:
+	status=0; \
 	for level in $(PLACE_LEVELS); do \
 	  CHECK_LEVEL=$$level $(OPENROAD) -log $(BUILD)/check_floorplan_$$level.log \
-	    scripts/check_floorplan.tcl || exit 1; \
-	done
+	    scripts/check_floorplan.tcl || status=1; \
+	done; \
+	exit $$status
 
 # ---------------------------------------------------------------- test cases
 # make place-case CASE=tests/cases/NAME runs the slice through global

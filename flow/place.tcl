@@ -8,8 +8,11 @@ set build  $::env(BUILD)
 set stage  $::env(STAGE)
 set out    [expr {[info exists ::env(OUT)] ? $::env(OUT) : "$build/$design"}]
 set sdc    [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$design/func.sdc"}]
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 file mkdir $out/reports
+if {$stage ni {global detail abstract} || $corner ni {slow fast typical}} {
+  error "unknown stage $stage or corner $corner"
+}
 
 source flow/lib/common.tcl
 source flow/$design/setup.tcl
@@ -20,7 +23,11 @@ set_thread_count $threads
 # ---------------------------------------------------------------- views
 # A block view is written with one corner loaded, so that each view keeps
 # its own clock-to-output.
-set libs [expr {$corner eq "ff" ? $lib_hold : $lib_setup}]
+switch $corner {
+  slow    { set libs $lib_setup }
+  fast    { set libs $lib_hold }
+  typical { set libs [concat [kit_libs TT $vt_list] [macro_libs $macros]] }
+}
 foreach lib $libs {
   read_liberty $lib
 }
@@ -116,7 +123,7 @@ if {$stage eq "abstract"} {
   timing_setup
   estimate_parasitics -placement
   write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
-  if {$corner eq "ss"} {
+  if {$corner eq "slow"} {
     write_abstract_lef $out/$design.lef
   }
 }

@@ -278,9 +278,9 @@ module search_engine
   // Profile write request
   // --------------------------------------------------------------------------
 
-  // A sweep result waits here for its profile write. The next one can only
-  // arrive a full sweep later, which covers the longest wait at the
-  // profile arbiter.
+  // A sweep result waits here for its profile write, at most 16 cycles
+  // (eight engines, two cycles each). A sweep of fewer estimates than that
+  // would overwrite it before it is written.
   always_ff @(posedge out_clk) begin
     write_id  <= sum_id;
     write_bin <= sum_bin;

@@ -88,14 +88,16 @@ module search_mac (
   logic [SUM_W-1:0] base;
   logic [SUM_W-1:0] total;
 
-  assign base  = first ? '0 : sum;
+  // The sum starts at 32768 instead of 0, so that its top 20 bits are the
+  // rounded amplitude (A + 32768) >>> 16 without a further adder.
+  assign base  = first ? SUM_W'(32768) : sum;
   assign total = base + SUM_W'(held_sum) + SUM_W'(held_carry) + CORRECTION;
 
   always_ff @(posedge sum_clk) begin
     sum <= total;
   end
 
-  // a_r or a_i, the sum shifted right by 16
+  // a_r or a_i
   assign amplitude = total[SUM_W-1:16];
 
 endmodule

@@ -32,22 +32,50 @@ module slice_coarse (
   assign capture_begin = estimate_valid & (estimate_symbol == 2'd0) & (estimate_tone == 10'd0);
 
   // ==========================================================================
-  // Scaled estimates of tones t - 1 and t - 2
+  // Rounded estimates of tones t, t - 1 and t - 2
   // ==========================================================================
-  // An estimate never exceeds 8,191 in magnitude, so bits 13:4 hold the
-  // estimate shifted right by 4.
-  logic [3:0][9:0] e_i;
-  logic [3:0][9:0] e_q;
+  // The operand is min((E + 8) >>> 4, 511), taken as ((E >>> 3) + 1) >>> 1.
+  // An estimate never exceeds 8,191 in magnitude, so bits 13:3 hold E >>> 3,
+  // and only its largest value 1,023 rounds past 511.
+  logic [3:0][9:0] rounded_i;
+  logic [3:0][9:0] rounded_q;
+
+  for (genvar c = 0; c < 4; c++) begin : g_round
+    logic [10:0] scaled_i;
+    logic [10:0] scaled_q;
+    logic [10:0] sum_i;
+    logic [10:0] sum_q;
+
+    assign scaled_i = estimates[32*c+3+:11];
+    assign scaled_q = estimates[32*c+19+:11];
+
+    slice_adder #(.WIDTH(11)) u_round_i (
+      .first    (scaled_i),
+      .second   (11'd0),
+      .carry_in (1'b1),
+      .sum      (sum_i)
+    );
+
+    slice_adder #(.WIDTH(11)) u_round_q (
+      .first    (scaled_q),
+      .second   (11'd0),
+      .carry_in (1'b1),
+      .sum      (sum_q)
+    );
+
+    assign rounded_i[c] = (scaled_i == 11'd1023) ? 10'd511 : sum_i[10:1];
+    assign rounded_q[c] = (scaled_q == 11'd1023) ? 10'd511 : sum_q[10:1];
+  end
+
+  // The products of tone t are formed one beat after its estimate, from the
+  // first and third stages of this chain.
   logic [3:0][9:0] lag1_i;
   logic [3:0][9:0] lag1_q;
   logic [3:0][9:0] lag2_i;
   logic [3:0][9:0] lag2_q;
+  logic [3:0][9:0] lag3_i;
+  logic [3:0][9:0] lag3_q;
   logic            clk_lag;
-
-  for (genvar c = 0; c < 4; c++) begin : g_scale
-    assign e_i[c] = estimates[32*c+4+:10];
-    assign e_q[c] = estimates[32*c+20+:10];
-  end
 
   ndps_clock_gate u_gate_lag (
     .clk       (clk),
@@ -58,15 +86,22 @@ module slice_coarse (
   );
 
   always_ff @(posedge clk_lag) begin
-    lag1_i <= e_i;
-    lag1_q <= e_q;
+    lag1_i <= rounded_i;
+    lag1_q <= rounded_q;
     lag2_i <= lag1_i;
     lag2_q <= lag1_q;
+    lag3_i <= lag2_i;
+    lag3_q <= lag2_q;
   end
 
   // ==========================================================================
   // Products
   // ==========================================================================
+  logic lagged_valid;
+  logic lagged_first;
+  logic lagged_group;
+  logic lagged_clear;
+  logic lagged_end;
   logic rows_valid;
   logic rows_first;
   logic rows_group;
@@ -80,6 +115,11 @@ module slice_coarse (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      lagged_valid  <= 1'b0;
+      lagged_first  <= 1'b0;
+      lagged_group  <= 1'b0;
+      lagged_clear  <= 1'b0;
+      lagged_end    <= 1'b0;
       rows_valid    <= 1'b0;
       rows_first    <= 1'b0;
       rows_group    <= 1'b0;
@@ -91,11 +131,16 @@ module slice_coarse (
       product_clear <= 1'b0;
       product_end   <= 1'b0;
     end else begin
-      rows_valid    <= accumulate;
-      rows_first    <= first_term;
-      rows_group    <= estimate_tone[0];
-      rows_clear    <= capture_begin;
-      rows_end      <= estimate_end;
+      lagged_valid  <= accumulate;
+      lagged_first  <= first_term;
+      lagged_group  <= estimate_tone[0];
+      lagged_clear  <= capture_begin;
+      lagged_end    <= estimate_end;
+      rows_valid    <= lagged_valid;
+      rows_first    <= lagged_first;
+      rows_group    <= lagged_group;
+      rows_clear    <= lagged_clear;
+      rows_end      <= lagged_end;
       product_valid <= rows_valid;
       product_first <= rows_first;
       product_group <= rows_group;
@@ -109,7 +154,7 @@ module slice_coarse (
 
   ndps_clock_gate u_gate_rows (
     .clk       (clk),
-    .enable    (accumulate),
+    .enable    (lagged_valid),
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .gated_clk (clk_rows)
@@ -131,20 +176,20 @@ module slice_coarse (
     slice_multiplier #(.NEGATE_SECOND(1'b0)) u_real (
       .clk_rows            (clk_rows),
       .clk_product         (clk_product),
-      .multiplicand_first  (e_i[c]),
-      .multiplier_first    (lag2_i[c]),
-      .multiplicand_second (e_q[c]),
-      .multiplier_second   (lag2_q[c]),
+      .multiplicand_first  (lag1_i[c]),
+      .multiplier_first    (lag3_i[c]),
+      .multiplicand_second (lag1_q[c]),
+      .multiplier_second   (lag3_q[c]),
       .product             (product_re[c])
     );
 
     slice_multiplier #(.NEGATE_SECOND(1'b1)) u_imaginary (
       .clk_rows            (clk_rows),
       .clk_product         (clk_product),
-      .multiplicand_first  (e_q[c]),
-      .multiplier_first    (lag2_i[c]),
-      .multiplicand_second (e_i[c]),
-      .multiplier_second   (lag2_q[c]),
+      .multiplicand_first  (lag1_q[c]),
+      .multiplier_first    (lag3_i[c]),
+      .multiplicand_second (lag1_i[c]),
+      .multiplier_second   (lag3_q[c]),
       .product             (product_im[c])
     );
   end
@@ -297,7 +342,8 @@ module slice_coarse (
   // ==========================================================================
   // CORDIC iteration
   // ==========================================================================
-  // The angle is kept negated (w = -z), so the delay is its top ten bits.
+  // The angle is kept as w = 32 - z, so the rounded delay is its top ten
+  // bits.
   logic [33:0] x;
   logic [33:0] y;
   logic [15:0] w;
@@ -368,7 +414,7 @@ module slice_coarse (
     if (loading) begin
       x <= start_x;
       y <= start_y;
-      w <= {fold, 15'd0};
+      w <= {fold, 15'd32};
     end else begin
       x <= x_next;
       y <= y_next;

@@ -79,24 +79,35 @@ module slice_readport (
       field_valid <= request_valid;
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++)
-      for (int c = 0; c < 4; c++)
-        field[b][c] <= (request_code[b] == 2'(c)) & ({1'b0, request_address[b], 2'(b)} < extent);
+  for (genvar b = 0; b < 4; b++) begin : g_field
+    logic [10:0] tone;
+    logic        written;
+
+    assign tone    = {1'b0, request_address[b], 2'(b)};
+    assign written = tone < extent;
+
+    always_ff @(posedge clk) begin
+      field[b] <= {4{written}} & (4'd1 << request_code[b]);
+    end
   end
 
   // ==========================================================================
   // Read data register
   // ==========================================================================
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    logic [31:0] selected;
-    logic [31:0] data;
-    logic        clk_data;
+    logic [3:0][31:0] word;
+    logic [3:0]       select;
+    logic [31:0]      selected;
+    logic [31:0]      data;
+    logic             clk_data;
+
+    assign word   = bank_data[b];
+    assign select = field[b];
 
     always_comb begin
       selected = 32'd0;
       for (int c = 0; c < 4; c++)
-        selected = selected | ({32{field[b][c]}} & bank_data[b][32*c+:32]);
+        selected = selected | ({32{select[c]}} & word[c]);
     end
 
     ndps_clock_gate u_gate_data (

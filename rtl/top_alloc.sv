@@ -68,9 +68,12 @@ module top_alloc
     logic               last;
     logic               final_tone;
 
-    // one-hot bank of the current and of the next tone
+    // One-hot bank of the current tone, and of the next tone within the
+    // engine's slice. Only a job start changes the slice, and it decodes
+    // its bank from the slot.
     logic [BANKS-1:0]   bank_now;
-    logic [BANKS-1:0]   bank_next;
+    logic [3:0]         bank_next;
+    logic [BANKS-1:0]   bank_step;
 
     logic               grant;
     logic               load_here;
@@ -137,12 +140,10 @@ module top_alloc
         final_tone <= near_end & (sweep == SWEEP_LAST);
       end
 
-      // The next-tone request is used only inside a job, because the first
-      // tone of a job is decoded from the slot.
       if (start)
-        bank_next <= BANKS'(1) << {slot_id[4:3], job_next_lsb};
+        bank_next <= 4'(1) << job_next_lsb;
       else if (grant)
-        bank_next <= BANKS'(1) << {slice, step_lsb};
+        bank_next <= 4'(1) << step_lsb;
 
       if (!rst_n) begin
         slot_valid  <= 1'b0;
@@ -158,9 +159,13 @@ module top_alloc
           point_valid <= 1'b0;
           bank_now    <= '0;
         end else if (grant) begin
-          bank_now    <= bank_next;
+          bank_now    <= bank_step;
         end
       end
+    end
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_step
+      assign bank_step[b] = (slice == 2'(b / 4)) & bank_next[b % 4];
     end
 
     assign slot_free[e]     = ~slot_valid;

@@ -114,11 +114,27 @@ module top_xbar
     logic        half_first;
     logic        half_last;
 
-    assign bank = line_bank[RETURN_DELAY];
+    // One-hot select shared by both halves, so that each data bit is an
+    // AND-OR of eight banks rather than a mux tree.
+    logic [7:0]  bank_select;
+    logic [31:0] west_next;
+    logic [31:0] east_next;
+
+    assign bank        = line_bank[RETURN_DELAY];
+    assign bank_select = 8'(1) << bank[2:0];
+
+    always_comb begin
+      west_next = '0;
+      east_next = '0;
+      for (int k = 0; k < 8; k++) begin
+        west_next = west_next | ({32{bank_select[k]}} & bank_data[k]);
+        east_next = east_next | ({32{bank_select[k]}} & bank_data[8 + k]);
+      end
+    end
 
     always_ff @(posedge clk) begin
-      west_data <= bank_data[{1'b0, bank[2:0]}];
-      east_data <= bank_data[{1'b1, bank[2:0]}];
+      west_data <= west_next;
+      east_data <= east_next;
       half_east <= bank[3];
 
       if (!rst_n) begin

@@ -14,7 +14,8 @@ twin and stitched into chains by location before the figures were taken.
 
 The slice and the top were placed. The search partition does not fit its
 56 x 180 um outline, so the top was placed against stand-in views of the
-search partition written from its floorplan database. Figures that rest on
+search partition (abstract and slow, fast and typical timing models)
+written from its floorplan database in a scratch session. Figures that rest on
 those views, and every figure of the fakeram macros, which have a typical
 view only, are estimates.
 
@@ -62,9 +63,11 @@ level and 150 ps of slack on the allocator loop. The slice meets its
 timing and misses its utilization. The top misses its timing by 85 ps and
 meets the loop target (217.6 ps). The floorplan check (``make
 check-floorplan``) fails on the slice for utilization alone. The sign-off
-tool's early run (``signoff run signoff/ndps_slice.toml --early
-build/ndps_slice/2_place_global.odb``) gave SIGNOFF PARTIAL with lock,
-placement (taps), constrained, exceptions and sdc passed.
+tool's early run (``signoff run signoff/NAME.toml --early``) gave SIGNOFF
+PARTIAL, with lock, placement (taps), constrained, exceptions
+and sdc passed, on the slice's and the top's 2_place_global.odb and on the
+search partition's 1_floorplan.odb. On the search partition no cell was
+placed, so its tap rule was judged by the rows alone.
 
 2 Slice
 =======

@@ -40,11 +40,13 @@ module ndps_tb_ring (
   int          next_frame   = 0;
   int unsigned junk         = 32'h9E37_79B9;
   longint      edge_count   = 0;
+  longint      last_sent    = 0;
 
   bit          seen_valid  [DEPTH];
   logic [15:0] seen_data   [DEPTH];
   int          seen_frame  [DEPTH];
   role_t       seen_role   [DEPTH];
+  role_t       raw_role    [DEPTH];
   bit          seen_core   [DEPTH];
   bit          seen_acted  [DEPTH];
   bit          seen_taken  [DEPTH];
@@ -67,6 +69,7 @@ module ndps_tb_ring (
   longint      read_edge    = -1000;
   logic [15:0] read_value   = 0;
   bit          read_known   = 0;
+  bit          read_unsure  = 0;
 
   bit          shadow_known [10];
   logic [15:0] shadow_other [10];
@@ -85,6 +88,7 @@ module ndps_tb_ring (
       seen_data[k]  = 0;
       seen_frame[k] = -1;
       seen_role[k]  = ROLE_IDLE;
+      raw_role[k]   = ROLE_IDLE;
       seen_core[k]  = 0;
       seen_acted[k] = 0;
       seen_taken[k] = 0;
@@ -130,6 +134,8 @@ module ndps_tb_ring (
     if (m - last_access < BUSY_EDGES || m - last_fetch < BUSY_EDGES || m < settle_until)
       outcome = EITHER;
     if (op == OP_FETCH) begin
+      if (read_unsure)
+        return EITHER;
       if (!read_ready || read_address != address)
         return REFUSE;
       if (m - read_edge == 2)
@@ -159,6 +165,7 @@ module ndps_tb_ring (
         last_op      = op;
         last_address = address;
         read_ready   = 1;
+        read_unsure  = 0;
         read_address = address;
         read_edge    = m;
         read_value   = register_value(address);
@@ -174,6 +181,7 @@ module ndps_tb_ring (
     last_access = -1000;
     last_fetch  = -1000;
     read_ready  = 0;
+    read_unsure = 0;
     for (int r = 0; r < 10; r++) begin
       shadow[r]       = RESET_VALUE[r];
       shadow_known[r] = 1;
@@ -183,7 +191,7 @@ module ndps_tb_ring (
   // A write whose handshake a ring reset cuts may or may not reach its
   // register, so that register is marked open until it is read back.
   function automatic void ring_reset_seen(longint n);
-    bit in_flight = n - last_access < BUSY_EDGES + 2;
+    bit in_flight = n - last_access < BUSY_EDGES;
     if (in_flight && last_op == OP_WRITE && last_address < 10 && FIELD_MASK[last_address] != 0) begin
       shadow_known[last_address] = 0;
       shadow_other[last_address] = last_old;
@@ -214,9 +222,29 @@ module ndps_tb_ring (
     end
   endfunction
 
+  // A beat near a ring reset may be dropped or passed. An addressed write or
+  // read among them may or may not reach the core, so the register it names
+  // and the read state are left open.
   function automatic void check_loose(longint m, bit out_valid, logic [15:0] out);
     int          k = m % DEPTH;
     logic [15:0] in = seen_data[k];
+    if (seen_valid[k] && raw_role[k] == ROLE_HEADER && seen_valid[(m + 1) % DEPTH]
+        && in[15:12] == 0 && !in[9] && in[11:10] != OP_NONE) begin
+      int address = int'(in[7:0]);
+      if (in[11:10] == OP_WRITE && address < 10 && FIELD_MASK[address] != 0) begin
+        if (shadow_known[address])
+          shadow_other[address] = shadow[address];
+        shadow[address]       = seen_data[(m + 1) % DEPTH] & FIELD_MASK[address];
+        shadow_known[address] = 0;
+      end
+      if (in[11:10] == OP_REQUEST) begin
+        read_ready  = 0;
+        read_unsure = 1;
+        read_known  = 0;
+      end
+      if (out_valid && out[9] && out[8] && in[11:10] != OP_FETCH && m >= ring_rise && !ring_low)
+        last_access = m;
+    end
     if (!out_valid) begin
       record_data(m, 16'h0, 0);
       return;
@@ -228,10 +256,8 @@ module ndps_tb_ring (
     if (out[7:0] == in[7:0] && out[15:10] == in[15:10] && out[9] && in[15:12] == 0) begin
       // taken as an addressed header during the reset window
       record_header(m, out, 1, out[8]);
-      if (out[8] && in[11:10] == OP_WRITE && in[7:0] < 10 && FIELD_MASK[in[7:0]] != 0) begin
-        shadow_known[in[7:0]] = 0;
-        shadow_other[in[7:0]] = shadow[in[7:0]];
-      end
+      seen_acted[k] = 1;
+      seen_taken[k] = out[8];
     end else if (out != in && out != {in[15:12] - 4'd1, in[11:0]} && !seen_taken[(m - 1) % DEPTH])
       fail($sformatf("ring: beat of edge %0d near a ring reset left as 0x%04h, arrived 0x%04h", m, out, in));
     record_data(m, out, 1);
@@ -346,6 +372,12 @@ module ndps_tb_ring (
     seen_core[k]  = core_rst_n;
     seen_acted[k] = 0;
     seen_taken[k] = 0;
+    if (!in_valid)
+      raw_role[k] = ROLE_IDLE;
+    else if (seen_valid[slot(n - 1)] && raw_role[slot(n - 1)] == ROLE_HEADER)
+      raw_role[k] = ROLE_DATA;
+    else
+      raw_role[k] = ROLE_HEADER;
     if (!in_valid || ring_window(n))
       seen_role[k] = ROLE_IDLE;
     else if (seen_valid[slot(n - 1)] && seen_role[slot(n - 1)] == ROLE_HEADER)
@@ -358,9 +390,11 @@ module ndps_tb_ring (
     junk ^= junk << 13;
     junk ^= junk >> 17;
     junk ^= junk << 5;
-    if (transmit.size() != 0)
+    if (transmit.size() != 0) begin
       presented = transmit.pop_front();
-    else
+      if (presented.valid)
+        last_sent = n;
+    end else
       presented = '{0, 16'h0, -1};
     ring_in_valid <= presented.valid;
     ring_in_data  <= presented.valid ? presented.data : junk[15:0];
@@ -472,7 +506,7 @@ module ndps_tb_ring (
   endtask
 
   function automatic bit idle();
-    return transmit.size() == 0 && results.size() == 0;
+    return transmit.size() == 0 && edge_count > last_sent + 5;
   endfunction
 
 endmodule
