@@ -10,12 +10,15 @@ THREADS ?= 4
 
 export BUILD THREADS
 
-.PHONY: all synth place check signoff clean FORCE
+.PHONY: all synth place check signoff ci clean FORCE
 
 all: place
 
--include flow/synth.mk
--include flow/place.mk
+include flow/synth.mk
+include flow/place.mk
+
+ci:
+	scripts/ci_checks
 
 clean:
 	rm -rf $(BUILD)/*

@@ -277,7 +277,8 @@ The sweep covers the tones of group g from TONE_FIRST upward modulo 1,024,
 through DC, to TONE_LAST. Its first tone is TONE_FIRST, or TONE_FIRST + 1
 where the parity of TONE_FIRST differs from g. A tone t is in the sweep when
 (t - TONE_FIRST) mod 1024 <= (TONE_LAST - TONE_FIRST) mod 1024. The range
-must hold at least two tones. With the reset values (524 and 500, frequency
+must hold at least 40 tones, because a sweep's bin powers wait up to 16
+cycles for their profile write; a shorter range gives undefined reports. With the reset values (524 and 500, frequency
 index -500 to +500) group 0 has 501 tones and group 1 has 500.
 
 For tone t and bin j, the twiddle phase is p = (k(t) d_j) mod 2048 and its
@@ -563,8 +564,9 @@ listed below.
 While core_rst_n is low and for up to 16 core_clk cycles after it rises, the
 FFT inputs ignore beats and report_valid is low. From the 16th core_clk cycle
 after core_rst_n rises the FFT inputs take beats. Every frame addressed to
-the node is passed on with accepted clear while core_rst_n is low and for up
-to 4 ring_clk cycles after it rises, and is accepted from then on. The
+the node is passed on with accepted clear from at most 4 ring_clk cycles
+after core_rst_n falls until at most 4 ring_clk cycles after it rises, and is
+accepted from then on. The
 minimum length lets the ring node see every core reset, so that it cancels
 a request in progress (section 7, last paragraph).
 
@@ -781,7 +783,9 @@ are listed below.
      - 9, 10
      - FRACTION and TONE_FIRST of the running search
 
-An engine takes at most one pending job. The top sends a job to engine e only
+A job or a result is taken on an edge at which its valid and ready are
+both high at the pins. job_ready[e] falls within 4 edges of the edge that
+takes a job for engine e. An engine takes at most one pending job. The top sends a job to engine e only
 when job_ready[e] is high, and a job reaches its engine before the first
 estimate of that job. An engine counts 16 / b sweeps a job, each from an
 est_first beat to an est_last beat, and then starts its pending job. Each

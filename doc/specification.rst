@@ -339,52 +339,62 @@ south. Five full-height partitions stand in one row, as listed below.
      - Size (um)
      - Orientation
    * - u_slice0
-     - 0 to 72
+     - 0 to 62
      - 4 to 184
-     - 72 x 180
+     - 62 x 180
      - R0
    * - u_slice1
-     - 84 to 156
+     - 74 to 136
      - 4 to 184
-     - 72 x 180
+     - 62 x 180
      - R0
    * - u_search
-     - 168 to 224
+     - 148 to 244
      - 4 to 184
-     - 56 x 180
+     - 96 x 180
      - R0
    * - u_slice2
-     - 236 to 308
+     - 256 to 318
      - 4 to 184
-     - 72 x 180
+     - 62 x 180
      - MY
    * - u_slice3
-     - 320 to 392
+     - 330 to 392
      - 4 to 184
-     - 72 x 180
+     - 62 x 180
      - MY
 
-The widths add up to 4 x 72 + 56 + 4 x 12 = 392 um. Channels of 12 um
+The widths add up to 4 x 62 + 96 + 4 x 12 = 392 um. Channels of 12 um
 separate the partitions, a 12 um strip along the north edge holds the
 report, ring and job logic, and a 4 um strip along the south edge holds the
 FFT input buffers. Slices 2 and 3 are mirrored so that every slice's read
 port faces the search partition.
+
+The widths were first 72 um for a slice and 56 um for the search partition,
+from the cell estimates at about 0.15 um2 a cell. The first synthesis and
+placement gave a slice of about 2,400 um2 of cells and a search partition
+of about 7,100 um2 (section 8 and the run records), so the search partition
+would have been full at 56 um while a slice used under 40 % of 72 um. The
+row was re-derived from those figures: at 62 um a slice has 5,542 um2 of
+free area (48 % for 2,700 um2 after scan and repair), and at 96 um the
+search partition has 14,276 um2 (about 52 % for 7,450 um2).
 
 6.2 Keep-out
 ------------
 
 The keep-out of the process and thermal monitor is 40 x 40 um, centred at
 55 % of the width on the horizontal midline (x 195.6 to 235.6, y 78 to
-118). It falls on the east edge of the search partition and the channel east
-of it. The search partition carries a notch of 28.4 x 40 um there as a
-placement and M1 to M4 routing blockage, and the top carries the same
-blockage in the channel. Top nets pass the keep-out on M5 to M7.
+118). With the re-derived row it lies inside the search partition, at x
+47.6 to 87.6 and y 74 to 114 of the partition, 8.4 um from its east edge.
+The search partition carries it as a placement and M1 to M4 routing
+blockage, and no top channel meets it. Top nets pass over it on M6 and M7.
 
 6.3 Slice
 ---------
 
 In a slice the four banks stand in two columns against the west and east
-edges, flush with the south edge. Each bank's pin edge (M4, on the macro's
+edges, flush with the south edge, with a logic strip of 28.6 um between
+them. Each bank's pin edge (M4, on the macro's
 west side) faces the logic strip between the columns, so the west column is
 mirrored. The east column, on the read-port side, leaves its north 12 um
 free for the read port, coarse port and status pins. The FFT input enters at
@@ -394,7 +404,7 @@ the south of the logic strip, and the clock pin is on the north edge.
 --------------------
 
 The search partition takes engines 0 to 3 on the north part of its west
-edge and 4 to 7 on the north part of its east edge, and sends its results
+edge and 4 to 7 on the north part of its east edge, above the keep-out, and sends its results
 and takes its jobs on its north edge. The read ports, the crossbar halves
 and the allocator stand at the north end of the row, more than 50 um north
 of the keep-out, so the allocator loop stays in one cluster and the read data
@@ -446,9 +456,9 @@ The remaining budgets are listed below.
      - LVT base library, SLVT at most 28 % of cells at every level
 
 Utilization is the standard-cell area over the core area less macros and
-blockages. A slice core of 72 x 180 um holds 5,618 um2 of macros, 43 %
+blockages. A slice core of 62 x 180 um holds 5,618 um2 of macros, 50 %
 before any cell, so the sign-off tool's utilisation_pct, which counts
-macros, reads higher than this figure (about 73 % at 52 %).
+macros, reads higher than this figure (about 76 % at 52 %).
 
 8 Choice of b
 =============

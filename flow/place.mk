@@ -6,7 +6,7 @@
 OPENROAD       ?= openroad -no_init -exit
 PARTITIONS     := ndps_slice ndps_search
 PLACE_LEVELS   := ndps_slice ndps_search ndps_top
-FLOW_LIBS      := flow/lib/common.tcl flow/lib/floorplan_lib.tcl
+FLOW_LIBS      := flow/lib/common.tcl flow/lib/row.tcl flow/lib/floorplan_lib.tcl
 FLOORPLAN_DEPS  = flow/floorplan.tcl $(FLOW_LIBS)
 PLACE_DEPS      = flow/place.tcl flow/scan_swap.tcl $(FLOW_LIBS) flow/lib/place_lib.tcl
 BLOCK_CORNERS  := slow fast typical

@@ -8,6 +8,9 @@ yosys -import
 source flow/lib/common.tcl
 source flow/lib/synth_lib.tcl
 source flow/$::env(DESIGN)/setup.tcl
+if {![info exists synth_map]} {
+  set synth_map [env_or SYNTH_MAP delay]
+}
 
 set out_dir    [env_or SYNTH_OUT [env_or BUILD build]/$design_name]
 set report_dir $out_dir/reports
@@ -34,8 +37,14 @@ strip_box_parameters $blackboxes
 # The stock adder map (FAx1, HAxp5) and the early ABC pass are left out,
 # because both were slower after placement on ASAP7 at this size.
 synth_keep_units $units
-synth -top $design_name -flatten -noabc \
-  -extra-map $flow_home/platforms/common/lcu_kogge_stone.v
+# A level whose paths have room maps for area: ripple-free Brent-Kung
+# adders from the generic library and ABC's default script.
+if {$synth_map eq "delay"} {
+  synth -top $design_name -flatten -noabc \
+    -extra-map $flow_home/platforms/common/lcu_kogge_stone.v
+} else {
+  synth -top $design_name -flatten -noabc
+}
 chformal -remove
 delete t:\$print
 opt -purge
@@ -56,9 +65,14 @@ puts $constraints "set_driving_cell [lindex $min_buffer 0]"
 puts $constraints "set_load 3.898"
 close $constraints
 
-abc -script $flow_home/scripts/abc_area.script \
-  {*}[liberty_args $base_libs] {*}[dont_use_args $synth_dont_use] \
-  -constr $work_dir/abc.constr -D $clock_period
+if {$synth_map eq "delay"} {
+  abc -script $flow_home/scripts/abc_area.script \
+    {*}[liberty_args $base_libs] {*}[dont_use_args $synth_dont_use] \
+    -constr $work_dir/abc.constr -D $clock_period
+} else {
+  abc {*}[liberty_args $base_libs] {*}[dont_use_args $synth_dont_use] \
+    -constr $work_dir/abc.constr
+}
 opt_clean -purge
 
 # ------------------------------------------------------------------ units

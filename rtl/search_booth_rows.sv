@@ -35,14 +35,12 @@ module search_booth_rows #(
     assign flipped = chosen ^ {~invert, {SAMPLE_W{invert}}};
 
     assign rows[k] = WIDTH'(flipped) << (2 * k);
+
+    // +1 of the row when inverted
+    assign ones[2*k]   = invert;
+    assign ones[2*k+1] = 1'b0;
   end
 
-  // +1 of every inverted row
-  always_comb begin
-    ones = '0;
-    for (int k = 0; k < DIGITS; k++) begin
-      ones[2*k] = digits[k][2] ^ negate;
-    end
-  end
+  assign ones[WIDTH-1:2*DIGITS] = '0;
 
 endmodule

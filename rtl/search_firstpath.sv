@@ -76,14 +76,12 @@ module search_firstpath
   // Read port and return tags
   // --------------------------------------------------------------------------
 
-  typedef enum logic [1:0] {
-    IDLE,
-    MULTIPLY,
-    SCAN,
-    RESULT
-  } threshold_state_t;
+  localparam logic [1:0] IDLE     = 2'd0;
+  localparam logic [1:0] MULTIPLY = 2'd1;
+  localparam logic [1:0] SCAN     = 2'd2;
+  localparam logic [1:0] RESULT   = 2'd3;
 
-  threshold_state_t state;
+  logic [1:0] state;
 
   logic [4:0] peak_id;
   logic [3:0] peak_issued;
@@ -227,14 +225,10 @@ module search_firstpath
   );
 
   // two bits of F a cycle, most significant first
-  always_comb begin
-    case (step)
-      2'd0:    digit = fraction[7:6];
-      2'd1:    digit = fraction[5:4];
-      2'd2:    digit = fraction[3:2];
-      default: digit = fraction[1:0];
-    endcase
-  end
+  assign digit = (step == 2'd0) ? fraction[7:6]
+               : (step == 2'd1) ? fraction[5:4]
+               : (step == 2'd2) ? fraction[3:2]
+               :                  fraction[1:0];
 
   always_ff @(posedge product_clk) begin
     if (handoff) begin
@@ -279,7 +273,6 @@ module search_firstpath
                          : !handoff      ? IDLE
                          : nopath_now    ? RESULT
                          :                 MULTIPLY;
-        default:  state <= IDLE;
       endcase
     end
   end

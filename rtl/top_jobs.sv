@@ -109,7 +109,8 @@ module top_jobs
 
   // The coarse delays are read while every slice is still finished, and
   // the search starts only if no slice has begun to follow a rejected NDP
-  // in the meantime.
+  // in the meantime. A user's row is written four edges after its select,
+  // so phase 12 comes after the last of the eight rows.
   assign can_start = (&finished_q) & ~(|tracking_q);
   assign start     = (state == COLLECT) & (phase == 4'd12) & can_start;
   assign running   = state == RUN;
@@ -255,7 +256,6 @@ module top_jobs
   logic [2:0]              pick_engine;
   logic [1:0]              pick_round;
   logic [4:0]              pick_id;
-
   logic [1:0]              round_low [ENGINES];
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_dispatch

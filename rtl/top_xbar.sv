@@ -114,7 +114,7 @@ module top_xbar
     logic        half_first;
     logic        half_last;
 
-    // One-hot select shared by both halves, so that each data bit is an
+    // One-hot select used by both halves, so that each data bit is an
     // AND-OR of eight banks rather than a mux tree.
     logic [7:0]  bank_select;
     logic [31:0] west_next;

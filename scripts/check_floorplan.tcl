@@ -11,45 +11,54 @@ set level $::env(CHECK_LEVEL)
 set required {ndps_slice}
 
 # ---------------------------------------------------------------- targets
+source flow/lib/row.tcl
+
 # utilization in percent of the core less macros and blockages
 set target_utilization {ndps_slice 52.0 ndps_search 54.0}
 
 # highest signal layer
 set top_signal_layer {ndps_slice M5 ndps_search M5 ndps_top M7}
 
-# keep-out, in the level's own coordinates, with the layers kept clear
-set keepouts {
-  ndps_search {{27.6 74.0 56.0 114.0}}
-  ndps_top    {{195.6 78.0 235.6 118.0}}
-}
+# Keep-out, in the level's own coordinates, with the layers kept clear.  The
+# search partition blocks it itself, and the top relies on that
+# partition's abstract.
+set keepouts [dict create \
+  ndps_search [list [keepout_in u_search]] \
+  ndps_top    [list $keepout_box]]
+set keepout_owner {ndps_top u_search}
 set keepout_layers {M1 M2 M3 M4}
 
-# pin groups: ports, edge, and the span along the edge in um
-set pin_sides {
-  ndps_slice {
-    {{rd_req_* rd_data* coarse_* status_*} right 168.0 180.0}
-    {{fft_*}                               bottom 16.72 55.28}
-    {{core_clk}                            top    0.0   72.0}
-  }
-  ndps_search {
-    {{job_* result_*} top 0.0 56.0}
-    {{core_clk}       top 0.0 56.0}
-  }
-  ndps_top {
-    {{fft*}                          bottom 0.0   392.0}
-    {{report_* ring_* core_* ring_*} top    0.0   392.0}
-  }
-}
+# Pin groups: ports, edge, and the span along the edge in um.  The slice's
+# read port takes the north 12 um of its east edge, and its FFT stream the
+# logic strip between the bank columns.
+proc pin_plan {} {
+  global slice_width search_width row_height row_die_width
+  set bank [[ord::get_db] findMaster fakeram_256x128]
+  set bank_width [expr {$bank eq "NULL" ? 0.0 : [ord::dbu_to_microns [$bank getWidth]]}]
+  set plan [dict create \
+    ndps_slice [list \
+      [list {rd_req_* rd_data* coarse_* status_*} right [expr {$row_height - 12.0}] $row_height] \
+      [list {fft_*}     bottom $bank_width [expr {$slice_width - $bank_width}]] \
+      [list {core_clk}  top    0.0 $slice_width]] \
+    ndps_search [list \
+      [list {job_* result_*} top 0.0 $search_width] \
+      [list {core_clk}       top 0.0 $search_width]] \
+    ndps_top [list \
+      [list {fft*}                          bottom 0.0 $row_die_width] \
+      [list {report_* ring_* core_* ring_*} top    0.0 $row_die_width]]]
 
-# The search engines' estimate pins: engines 0 to 3 on the north part of the
-# west edge, 4 to 7 on the east edge.
-for {set engine 0} {$engine < 8} {incr engine} {
-  set edge [expr {$engine < 4 ? "left" : "right"}]
-  set ports [list est_valid\[$engine\] est_first\[$engine\] est_last\[$engine\]]
-  for {set bit [expr {32 * $engine}]} {$bit < 32 * $engine + 32} {incr bit} {
-    lappend ports est_data\[$bit\]
+  # search engines 0 to 3 on the north part of the west edge, 4 to 7 on
+  # the east edge north of the keep-out
+  set engine_low [lindex [keepout_in u_search] 3]
+  for {set engine 0} {$engine < 8} {incr engine} {
+    set edge [expr {$engine < 4 ? "left" : "right"}]
+    set ports [list est_valid\[$engine\] est_first\[$engine\] est_last\[$engine\]]
+    for {set bit [expr {32 * $engine}]} {$bit < 32 * $engine + 32} {incr bit} {
+      lappend ports est_data\[$bit\]
+    }
+    dict lappend plan ndps_search [list $ports $edge $engine_low $row_height]
   }
-  dict lappend pin_sides ndps_search [list $ports $edge 114.0 180.0]
+  return $plan
 }
 
 # ---------------------------------------------------------------- helpers
@@ -113,8 +122,79 @@ proc check_utilization {level block} {
   }
 }
 
+# Union of rectangles {llx lly urx ury} against a box, slab by slab in y
+proc covers {rects box} {
+  lassign $box llx lly urx ury
+  set ys [list $lly $ury]
+  set clipped {}
+  foreach rect $rects {
+    lassign $rect x0 y0 x1 y1
+    set x0 [expr {max($x0, $llx)}]
+    set y0 [expr {max($y0, $lly)}]
+    set x1 [expr {min($x1, $urx)}]
+    set y1 [expr {min($y1, $ury)}]
+    if {$x0 < $x1 && $y0 < $y1} {
+      lappend clipped [list $x0 $y0 $x1 $y1]
+      lappend ys $y0 $y1
+    }
+  }
+  set ys [lsort -real -unique $ys]
+  for {set i 1} {$i < [llength $ys]} {incr i} {
+    set bottom [lindex $ys [expr {$i - 1}]]
+    set top    [lindex $ys $i]
+    set spans {}
+    foreach rect $clipped {
+      lassign $rect x0 y0 x1 y1
+      if {$y0 <= $bottom && $y1 >= $top} {
+        lappend spans [list $x0 $x1]
+      }
+    }
+    set reach $llx
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span x0 x1
+      if {$x0 > $reach} {
+        break
+      }
+      set reach [expr {max($reach, $x1)}]
+    }
+    if {$reach < $urx} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A master's obstructions on one layer, in the block's coordinates
+proc instance_obstructions {inst layer} {
+  set master [$inst getMaster]
+  set box    [$inst getBBox]
+  set width  [um [$master getWidth]]
+  set height [um [$master getHeight]]
+  set flip_x [expr {[$inst getOrient] in {MY R180}}]
+  set flip_y [expr {[$inst getOrient] in {MX R180}}]
+  set rects {}
+  foreach obs [$master getObstructions] {
+    if {[$obs getTechLayer] eq "NULL" || [[$obs getTechLayer] getName] ne $layer} {
+      continue
+    }
+    set x0 [um [$obs xMin]]
+    set x1 [um [$obs xMax]]
+    set y0 [um [$obs yMin]]
+    set y1 [um [$obs yMax]]
+    if {$flip_x} {
+      lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+    }
+    if {$flip_y} {
+      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+    }
+    lappend rects [list [expr {[um [$box xMin]] + $x0}] [expr {[um [$box yMin]] + $y0}] \
+                        [expr {[um [$box xMin]] + $x1}] [expr {[um [$box yMin]] + $y1}]]
+  }
+  return $rects
+}
+
 proc check_keepout {level block} {
-  global keepouts keepout_layers
+  global keepouts keepout_layers keepout_owner
   if {![dict exists $keepouts $level]} {
     return
   }
@@ -132,28 +212,40 @@ proc check_keepout {level block} {
       pass $level "keep-out $box free of cells"
     }
 
-    # placement blockage and routing obstructions over the whole box
-    set blocked 0
-    foreach blockage [$block getBlockages] {
-      set b [$blockage getBBox]
-      if {[um [$b xMin]] <= $llx && [um [$b yMin]] <= $lly && [um [$b xMax]] >= $urx && [um [$b yMax]] >= $ury} {
-        set blocked 1
+    # placement blockage and routing obstructions over the whole box, in
+    # the level itself or in the abstract of the partition that holds it
+    if {[dict exists $keepout_owner $level]} {
+      set owner [$block findInst [dict get $keepout_owner $level]]
+      if {$owner eq "NULL"} {
+        fail $level "no instance [dict get $keepout_owner $level] to hold the keep-out"
+        continue
       }
-    }
-    if {!$blocked} {
-      fail $level "no placement blockage covers the keep-out $box"
-    }
-    foreach layer $keepout_layers {
-      set covered 0
-      foreach obstruction [$block getObstructions] {
-        set b [$obstruction getBBox]
-        if {[[$b getTechLayer] getName] eq $layer &&
-            [um [$b xMin]] <= $llx && [um [$b yMin]] <= $lly && [um [$b xMax]] >= $urx && [um [$b yMax]] >= $ury} {
-          set covered 1
+      foreach layer $keepout_layers {
+        if {[covers [instance_obstructions $owner $layer] $box]} {
+          pass $level "[$owner getName] abstract obstructs $layer over the keep-out"
+        } else {
+          fail $level "[$owner getName] abstract leaves part of the keep-out $box open on $layer"
         }
       }
-      if {!$covered} {
-        fail $level "no $layer routing obstruction covers the keep-out $box"
+    } else {
+      set blockages [lmap blockage [$block getBlockages] {
+        set b [$blockage getBBox]
+        list [um [$b xMin]] [um [$b yMin]] [um [$b xMax]] [um [$b yMax]]
+      }]
+      if {![covers $blockages $box]} {
+        fail $level "no placement blockage covers the keep-out $box"
+      }
+      foreach layer $keepout_layers {
+        set rects {}
+        foreach obstruction [$block getObstructions] {
+          set b [$obstruction getBBox]
+          if {[[$b getTechLayer] getName] eq $layer} {
+            lappend rects [list [um [$b xMin]] [um [$b yMin]] [um [$b xMax]] [um [$b yMax]]]
+          }
+        }
+        if {![covers $rects $box]} {
+          fail $level "no $layer routing obstruction covers the keep-out $box"
+        }
       }
     }
 
@@ -205,11 +297,10 @@ proc check_routed {level block} {
 }
 
 proc check_pins {level block} {
-  global pin_sides
   set die [$block getDieArea]
   set bad 0
   set total 0
-  foreach group [dict get $pin_sides $level] {
+  foreach group [dict get [pin_plan] $level] {
     lassign $group patterns edge low high
     foreach bterm [$block getBTerms] {
       set name [$bterm getName]
@@ -309,6 +400,30 @@ proc check_partitions {level block} {
       fail $level "[$slice getName] [$slice getOrient] turns its read port away from the search partition"
     }
   }
+
+  # Each partition within 0.1 um of its place in the row, as the track
+  # allows, in its orientation and as wide as the row wants.
+  set nominal 0.0
+  foreach {name master width orient} $::row_partitions {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+      fail $level "no $name of $master"
+      set nominal [expr {$nominal + $width + $::row_channel}]
+      continue
+    }
+    set box [$inst getBBox]
+    set x [um [$box xMin]]
+    set y [um [$box yMin]]
+    set text [format "%s %s at x %.3f y %.3f, %.3f um wide" $name [$inst getOrient] $x $y [um [$box dx]]]
+    if {abs($x - $nominal) > 0.1 || abs($y - $::row_south) > 0.05 ||
+        [$inst getOrient] ne $orient || abs([um [$box dx]] - $width) > 1e-3} {
+      fail $level "$text, wanted $orient at x $nominal y $::row_south, $width um wide"
+    } else {
+      pass $level $text
+    }
+    set nominal [expr {$nominal + $width + $::row_channel}]
+  }
+
   set edges {}
   foreach inst [concat $slices [list $search]] {
     lappend edges [list [um [[$inst getBBox] xMin]] [um [[$inst getBBox] xMax]]]
@@ -316,8 +431,8 @@ proc check_partitions {level block} {
   set edges [lsort -real -index 0 $edges]
   for {set i 1} {$i < [llength $edges]} {incr i} {
     set gap [expr {[lindex $edges $i 0] - [lindex $edges [expr {$i - 1}] 1]}]
-    if {$gap > 12.0 + 1e-6} {
-      fail $level [format "channel of %.3f um is wider than 12 um" $gap]
+    if {$gap > $::row_channel + 1e-6} {
+      fail $level [format "channel of %.3f um is wider than %.0f um" $gap $::row_channel]
     } else {
       pass $level [format "channel of %.3f um" $gap]
     }

@@ -646,11 +646,13 @@ module ndps_tb;
     u_ring.expect_register(ADDR_TONE_FIRST, shadow[ADDR_TONE_FIRST], "registers keep their values over a ring reset");
   endtask
 
-  bit traffic_stop = 0;
+  bit traffic_stop    = 0;
+  bit traffic_running = 0;
 
   task automatic ring_traffic();
     logic [15:0] value;
     bit          ok;
+    traffic_running = 1;
     while (!traffic_stop) begin
       u_ring.write(ADDR_TIMEOUT, 16'(source.range(16'h0400, 16'hFFFF)));
       if (traffic_stop)
@@ -660,6 +662,13 @@ module ndps_tb;
         break;
       u_ring.read(ADDR_ID, value, ok);
     end
+    traffic_running = 0;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_stop = 1;
+    while (traffic_running)
+      @(posedge ring_clk);
   endtask
 
   // kind 0: core reset, 1: ring reset, 2: both
@@ -680,7 +689,7 @@ module ndps_tb;
 
     if (kind == 1) begin
       ring_reset(4);
-      traffic_stop = 1;
+      stop_traffic();
       wait_searches(done + 1);
       u_ring.wait_free();
       u_ring.settle_register(ADDR_TIMEOUT);
@@ -701,7 +710,6 @@ module ndps_tb;
       join
     end else
       core_reset(48);
-    traffic_stop = 1;
     u_fft.flush();
 
     // start beat at the 16th core edge after the reset
@@ -711,7 +719,7 @@ module ndps_tb;
       beats[0].gap = TAKE_EDGE - 2;
       u_fft.send(a, beats);
     end
-    u_ring.wait_free();
+    stop_traffic();
     u_ring.settle_register(ADDR_TIMEOUT);
     check_counters("right after the reset");
     configure(128, SHORT_FIRST, SHORT_LAST, 0);

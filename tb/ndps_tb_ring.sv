@@ -116,6 +116,20 @@ module ndps_tb_ring (
     return n >= ring_fall && (ring_low || n < ring_rise + 4);
   endfunction
 
+  function automatic string op_name(int op);
+    case (op)
+      OP_WRITE:   return "write";
+      OP_REQUEST: return "read request";
+      OP_FETCH:   return "fetch";
+      default:    return "frame";
+    endcase
+  endfunction
+
+  function automatic string node_state(longint m);
+    return $sformatf("core reset fell at edge %0d, rose at %0d, last access %0d, last read request %0d, ring reset rose at %0d",
+                     core_fall, core_rise, last_access, read_edge, ring_rise);
+  endfunction
+
   // --------------------------------------------------------------------------
   // Node model
   // --------------------------------------------------------------------------
@@ -126,7 +140,7 @@ module ndps_tb_ring (
     else if (core_rise > core_fall && m - core_rise < 4)
       outcome = EITHER;
     else if (core_fall > m)
-      outcome = EITHER;
+      return EITHER;
     if (outcome == REFUSE)
       return outcome;
     if (m - last_access == 2)
@@ -306,14 +320,16 @@ module ndps_tb_ring (
         if (out[15:9] != {in[15:10], 1'b1} || out[7:0] != in[7:0])
           fail($sformatf("ring: header 0x%04h of edge %0d left as 0x%04h, expected done set, hop, op and address kept",
                          in, m, out));
-        if (outcome == ACCEPT && !out[8])
-          fail($sformatf("ring: %s of %s at edge %0d refused, expected accepted",
-                         in[11:10] == OP_WRITE ? "write" : in[11:10] == OP_REQUEST ? "read request" : "fetch",
-                         name_of(int'(in[7:0])), m));
-        if (outcome == REFUSE && out[8])
-          fail($sformatf("ring: %s of %s at edge %0d accepted, expected refused",
-                         in[11:10] == OP_WRITE ? "write" : in[11:10] == OP_REQUEST ? "read request" : "fetch",
-                         name_of(int'(in[7:0])), m));
+        if (outcome != EITHER && out[8] != (outcome == ACCEPT)) begin
+          string seen = "accepted";
+          string want = "refused";
+          if (!out[8]) begin
+            seen = "refused";
+            want = "accepted";
+          end
+          fail($sformatf("ring: %s of %s at edge %0d %s, expected %s (%s)", op_name(int'(in[11:10])),
+                         name_of(int'(in[7:0])), m, seen, want, node_state(m)));
+        end
         seen_acted[k] = 1;
         seen_taken[k] = out[8];
         record_header(m, out, 1, out[8]);
@@ -458,25 +474,29 @@ module ndps_tb_ring (
     fail($sformatf("ring: write of %s never accepted", name_of(address)));
   endtask
 
+  // A reset between request and fetch cancels the read, so the request is
+  // made again.
   task automatic read(int address, output logic [15:0] value, output bit ok);
     ring_result_t result;
     ok    = 0;
     value = 0;
-    for (int attempt = 0; attempt < 8 && !ok; attempt++) begin
-      wait_free();
-      frame(header(0, OP_REQUEST, 0, 0, address), junk[31:16], result);
-      ok = result.accepted;
-    end
-    if (!ok) begin
-      fail($sformatf("ring: read request of %s never accepted", name_of(address)));
-      return;
-    end
-    ok = 0;
-    for (int attempt = 0; attempt < 8 && !ok; attempt++) begin
-      wait_free();
-      frame(header(0, OP_FETCH, 0, 0, address), junk[15:0], result);
-      ok = result.accepted;
-      value = result.out_data;
+    for (int round = 0; round < 4 && !ok; round++) begin
+      bit requested = 0;
+      for (int attempt = 0; attempt < 8 && !requested; attempt++) begin
+        wait_free();
+        frame(header(0, OP_REQUEST, 0, 0, address), junk[31:16], result);
+        requested = result.accepted;
+      end
+      if (!requested) begin
+        fail($sformatf("ring: read request of %s never accepted", name_of(address)));
+        return;
+      end
+      for (int attempt = 0; attempt < 8 && !ok && (read_ready || read_unsure); attempt++) begin
+        wait_free();
+        frame(header(0, OP_FETCH, 0, 0, address), junk[15:0], result);
+        ok    = result.accepted;
+        value = result.out_data;
+      end
     end
     if (!ok)
       fail($sformatf("ring: fetch of %s never accepted", name_of(address)));

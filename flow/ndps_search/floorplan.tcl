@@ -1,6 +1,6 @@
 # ============================================================================
 # floorplan.tcl
-# Search partition floorplan: profiles, notch, pins and supply grid
+# Search partition floorplan: profiles, keep-out, pins and supply grid
 # ============================================================================
 
 # ---------------------------------------------------------------- die and core
@@ -18,12 +18,14 @@ set core_east  [ord::dbu_to_microns [$core xMax]]
 set core_south [ord::dbu_to_microns [$core yMin]]
 set core_north [ord::dbu_to_microns [$core yMax]]
 
-# ---------------------------------------------------------------- keep-out notch
-# The monitor's keep-out covers 28.4 um of the east edge from y 74 to 114,
-# closed to cells and to M1 to M4.
-set notch [list [expr {$die_width - 28.4}] 74.0 $die_width 114.0]
-add_keepout $notch {M1 M2 M3 M4}
-cut_rows_at $notch
+# ---------------------------------------------------------------- keep-out
+# The monitor's keep-out lies wholly inside the partition, 8.3 um from its
+# east edge, closed to cells and to M1 to M4.  It is taken from the die
+# through the partition's placed origin, so that it stays on the die's box
+# after the row is put on track.
+set keepout [keepout_in u_search]
+add_keepout $keepout {M1 M2 M3 M4}
+cut_rows_at $keepout
 
 # ---------------------------------------------------------------- profiles
 # Both profile macros stand on the south edge of the core, one against each
@@ -43,8 +45,8 @@ rows_and_taps 1.08 0.54
 
 # ---------------------------------------------------------------- pins
 # engines 0 to 3 on the west edge and 4 to 7 on the east edge, north of the
-# notch
-set engine_low  [expr {[lindex $notch 3] + 1.0}]
+# keep-out
+set engine_low  [expr {[lindex $keepout 3] + 1.0}]
 set engine_high [expr {$core_north - 0.5}]
 for {set engine 0} {$engine < 8} {incr engine} {
   set edge [expr {$engine < 4 ? "left" : "right"}]

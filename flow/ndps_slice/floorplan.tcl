@@ -8,7 +8,7 @@ lassign $die_area - - die_width die_height
 
 # One row of margin at the south and two at the north keep the rails and
 # the M5 straps off the edge pins.  Rows come in whole sites, so the core
-# also ends 18 nm short of the east edge.
+# also ends a few nm short of the east edge.
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list 0 0.27 $die_width [expr {$die_height - 0.45}]]

@@ -39,7 +39,8 @@ set tie_low      {TIELOx1_ASAP7_75t_L L}
 set min_buffer   {BUFx2_ASAP7_75t_L A Y}
 
 # ------------------------------------------------------------------ floorplan
-set die_area        {0 0 72 180}
+source flow/lib/row.tcl
+set die_area        [list 0 0 $slice_width $row_height]
 set utilization_pct 52
 set min_layer       M1
 set max_layer       M5

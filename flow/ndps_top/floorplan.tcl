@@ -1,6 +1,6 @@
 # ============================================================================
 # floorplan.tcl
-# Top floorplan: partition row, keep-out, pins and die straps
+# Top floorplan: partition row, pins and die straps
 # ============================================================================
 
 # ---------------------------------------------------------------- die and core
@@ -12,43 +12,26 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
 
-set core [ord::get_db_core]
-set core_east [ord::dbu_to_microns [$core xMax]]
-
 # ---------------------------------------------------------------- partitions
 # One row west to east with 12 um channels.  Slices 2 and 3 are mirrored so
-# that every read port faces the search partition.  Each copy's pins must
-# land on the top's M4 and M5 tracks (48 nm pitch, 12 nm offset): the row
-# rises to y 4.032, an upright copy sits on the 48 nm grid and a mirrored
-# one 24 nm off it.  Mirrored copies move west to the track, so that no
-# channel grows past 12 um.
-proc on_track {x orient} {
-  set shift [expr {$orient eq "MY" ? 0.024 : 0.0}]
-  return [expr {$shift + 0.048 * floor(($x - $shift) / 0.048 + 1e-6)}]
+# that every read port faces the search partition.  row_places puts each
+# copy on the top's tracks.
+set places [row_places]
+foreach {name master width orient} $row_partitions {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+    utl::error FLW 12 "expected $name as a $master"
+  }
+  if {abs([lindex [master_size $master] 0] - $width) > 1e-3} {
+    utl::error FLW 13 "the $master view is [lindex [master_size $master] 0] um wide, the row wants $width"
+  }
+  lassign [dict get $places $name] x y orient
+  place_fixed $inst $x $y $orient
 }
-
 set slices [instances_of ndps_slice]
-set search [instances_of ndps_search]
-if {[llength $slices] != 4 || [llength $search] != 1} {
-  utl::error FLW 12 "expected four ndps_slice and one ndps_search"
-}
-lassign [master_size ndps_slice] slice_width slice_height
-set row_y [expr {0.048 * ceil(4.0 / 0.048)}]
-set slice_x [list 0.0 84.0 236.0 [expr {$core_east - $slice_width}]]
-foreach slice $slices x $slice_x orient {R0 R0 MY MY} {
-  place_fixed $slice [on_track $x $orient] $row_y $orient
-}
-place_fixed $search [on_track 168.0 R0] $row_y R0
 
-# ---------------------------------------------------------------- keep-out
-# 40 x 40 um at 55 % of the width on the midline.  Its west part lies in
-# the search partition's notch, its east part in the channel.
-set keepout_x [expr {0.55 * $die_width}]
-set keepout_y [expr {$die_height / 2}]
-set keepout [list [expr {$keepout_x - 20}] [expr {$keepout_y - 20}] \
-                  [expr {$keepout_x + 20}] [expr {$keepout_y + 20}]]
-add_keepout $keepout {M1 M2 M3 M4}
-cut_rows_at $keepout
+# The monitor's keep-out lies inside the search partition, whose abstract
+# carries its blockage, so the top adds none.
 
 # ---------------------------------------------------------------- rows and taps
 rows_and_taps 0.54 0.54

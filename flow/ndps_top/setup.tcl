@@ -45,7 +45,8 @@ set tie_low      {TIELOx1_ASAP7_75t_L L}
 set min_buffer   {BUFx2_ASAP7_75t_L A Y}
 
 # ------------------------------------------------------------------ floorplan
-set die_area     {0 0 392 196}
+source flow/lib/row.tcl
+set die_area     [list 0 0 $row_die_width $row_die_height]
 set min_layer    M1
 set max_layer    M7
 set supply_layer M7
