@@ -154,9 +154,32 @@ it. Bench runs are named by their +test argument.
        included. Reports of completed jobs stay valid and unflagged.
      - overrun
 
+   * - DR-16
+     - high
+     - The first synthesis gave the search partition about 7,100 um2 of
+       cells, more than the free area of a 56 um partition, while a slice
+       needed under 40 % of 72 um. The search partition could not be
+       placed.
+     - The row was re-derived from the first synthesis and placement:
+       slices 62 um and the search partition 96 um wide, so the row still
+       closes at 392 um. The keep-out now lies inside the search
+       partition, 8.4 um from its east edge, and no channel meets it.
+     - placement record, floorplan check
+
 2 Open items
 ============
 
 The runs that cover each finding are listed in the run records together
-with their results. A finding whose run has not passed yet is listed there
-as open.
+with their results. The weaknesses below were found by reasoning and are
+not yet closed.
+
+* A (symbol 0, tone 0) beat that reaches one antenna up to about three
+  cycles before a search starts can be rejected there while a later antenna
+  captures the same NDP after the release. The window is the latency from a
+  slice's tracking status to the top's start decision. It needs antennas
+  that are out of step by those cycles at that moment. No bench run
+  provokes it.
+* The ECO's masking form stalls every engine that is not starved while
+  any engine is starved, also on other banks. In the antenna order this
+  slows a search from about 68,500 to about 131,000 cycles. The default
+  order is unaffected.

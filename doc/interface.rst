@@ -715,7 +715,9 @@ A read request registered by the slice at edge n returns its 32-bit field on
 rd_data for sampling by the top at edge n + 3. The coarse delay of
 coarse_sel registered at edge n is on coarse_delay for sampling at edge
 n + 2. Tone t of code c lies in bank t[1:0] at address t[9:2], field c, with
-I in bits 15:0 and Q in bits 31:16 of the field.
+I in bits 15:0 and Q in bits 31:16 of the field. A port of 4 x N bits holds bank b
+in bits N b + N - 1 to N b, and est_data holds engine e in bits 32 e + 31
+to 32 e.
 
 9.2 Search partition (ndps_search)
 ----------------------------------

@@ -76,6 +76,24 @@ check-floorplan:
 	done; \
 	exit $$status
 
+# ---------------------------------------------------------------- pictures
+# Layout pictures of the placed levels for the documents, drawn from the
+# databases in the build as they stand, like check-floorplan.  Each must
+# stay under 300 KB.
+PYTHON_EXE ?= python3
+
+.PHONY: pictures
+pictures:
+	mkdir -p $(BUILD)/pictures
+	for level in $(PLACE_LEVELS); do \
+	  PICTURE_DB=$(BUILD)/$$level/3_place_detail.odb PICTURE_LEVEL=$$level \
+	  PICTURE_BOXES=$(BUILD)/pictures/$$level.boxes \
+	    $(OPENROAD) -log $(BUILD)/pictures/$$level.log scripts/layout_picture.tcl && \
+	  $(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/pictures/$$level.boxes \
+	    doc/images/$${level}_placed.png && \
+	  test $$(stat -c %s doc/images/$${level}_placed.png) -lt 307200 || exit 1; \
+	done
+
 # ---------------------------------------------------------------- test cases
 # make place-case CASE=tests/cases/NAME runs the slice through global
 # placement with one broken input: an SDC (.sdc), a floorplan patch
