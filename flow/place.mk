@@ -98,7 +98,7 @@ pictures:
 # make place-case CASE=tests/cases/NAME runs the slice through global
 # placement with one broken input: an SDC (.sdc), a floorplan patch
 # (*_floorplan.tcl) or a placement patch (*_place.tcl).  It must fail.
-CASE_OUT = $(BUILD)/place_work/cases/$(basename $(notdir $(CASE)))
+CASE_OUT = $(BUILD)/cases/$(basename $(notdir $(CASE)))
 CASE_ENV = $(if $(filter %.sdc,$(CASE)),SDC=$(CASE)) \
            $(if $(filter %_floorplan.tcl,$(CASE)),FLOORPLAN_PATCH=$(CASE)) \
            $(if $(filter %_place.tcl,$(CASE)),PLACE_PATCH=$(CASE))

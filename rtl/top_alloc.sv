@@ -52,6 +52,21 @@ module top_alloc
     end
   end
 
+  // ------------------------------------------------------------------ capture mask
+  // The slices' capture flags are registered again here, next to the
+  // pointers, because the job table sits by the slices' status pins and
+  // its flags would otherwise cross the die inside the one-cycle loop.
+  // Reads granted in the extra cycle after a capture starts are in flight
+  // and carry the overrun flag.
+  logic [ANTENNAS-1:0] active_near;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      active_near <= '0;
+    else
+      active_near <= slice_active;
+  end
+
   // ------------------------------------------------------------------ tone pointers
   logic [ENGINES-1:0][BANKS-1:0] request;
   logic [ENGINES-1:0]            engine_enable;
@@ -180,7 +195,7 @@ module top_alloc
 
     // An engine reads only from its own slice, so masking the engine masks
     // every request that it makes to a slice in capture.
-    assign engine_enable[e] = ~slice_active[slice];
+    assign engine_enable[e] = ~active_near[slice];
   end
 
   // ------------------------------------------------------------------ bank arbiters

@@ -122,7 +122,8 @@ proc check_utilization {level block} {
   }
 }
 
-# Union of rectangles {llx lly urx ury} against a box, slab by slab in y
+# Union of rectangles {llx lly urx ury} against a box, slab by slab in y,
+# to within 1e-6 um of rounding
 proc covers {rects box} {
   lassign $box llx lly urx ury
   set ys [list $lly $ury]
@@ -142,22 +143,25 @@ proc covers {rects box} {
   for {set i 1} {$i < [llength $ys]} {incr i} {
     set bottom [lindex $ys [expr {$i - 1}]]
     set top    [lindex $ys $i]
+    if {$top - $bottom < 1e-6} {
+      continue
+    }
     set spans {}
     foreach rect $clipped {
       lassign $rect x0 y0 x1 y1
-      if {$y0 <= $bottom && $y1 >= $top} {
+      if {$y0 <= $bottom + 1e-6 && $y1 >= $top - 1e-6} {
         lappend spans [list $x0 $x1]
       }
     }
     set reach $llx
     foreach span [lsort -real -index 0 $spans] {
       lassign $span x0 x1
-      if {$x0 > $reach} {
+      if {$x0 > $reach + 1e-6} {
         break
       }
       set reach [expr {max($reach, $x1)}]
     }
-    if {$reach < $urx} {
+    if {$reach < $urx - 1e-6} {
       return 0
     }
   }

@@ -152,30 +152,30 @@ module ndps_tb;
   // --------------------------------------------------------------------------
   // Common steps
   // --------------------------------------------------------------------------
-  task automatic core_cycles(int count); /*verilator no_inline_task*/
+  task automatic core_cycles(int count);
     repeat (count) @(posedge core_clk);
   endtask
 
   // Both resets are asynchronous, so every edge falls at a random point of a
   // clock period and a pulse of n edges is the minimum length for n = 48
   // (core) and n = 4 (ring).
-  task automatic core_reset_fall(); /*verilator no_inline_task*/
+  task automatic core_reset_fall();
     #(core_period * (0.05 + 0.9 * source.uniform()));
     core_rst_n = 0;
   endtask
 
-  task automatic core_reset_rise(int edges); /*verilator no_inline_task*/
+  task automatic core_reset_rise(int edges);
     repeat (edges) @(posedge core_clk);
     #(core_period * (0.05 + 0.9 * source.uniform()));
     core_rst_n = 1;
   endtask
 
-  task automatic core_reset(int edges = 48); /*verilator no_inline_task*/
+  task automatic core_reset(int edges = 48);
     core_reset_fall();
     core_reset_rise(edges);
   endtask
 
-  task automatic ring_reset(int edges = 4); /*verilator no_inline_task*/
+  task automatic ring_reset(int edges = 4);
     #(ring_period * (0.05 + 0.9 * source.uniform()));
     ring_rst_n = 0;
     repeat (edges) @(posedge ring_clk);
@@ -183,7 +183,7 @@ module ndps_tb;
     ring_rst_n = 1;
   endtask
 
-  function automatic ndp_signal new_ndp(int stations = 8); /*verilator no_inline_task*/
+  function automatic ndp_signal new_ndp(int stations = 8);
     station_set set    = new;
     ndp_signal  signal = new;
     int         placed = 0;
@@ -201,29 +201,29 @@ module ndps_tb;
     return signal;
   endfunction
 
-  task automatic send(ndp_signal signal, int percent = 0, int longest = 1); /*verilator no_inline_task*/
+  task automatic send(ndp_signal signal, int percent = 0, int longest = 1);
     for (int a = 0; a < 4; a++)
       u_fft.send(a, percent == 0 ? signal.beats(a) : scatter(signal.beats(a), source, percent, longest));
   endtask
 
-  task automatic wait_fft(); /*verilator no_inline_task*/
+  task automatic wait_fft();
     while (!u_fft.idle())
       @(posedge core_clk);
   endtask
 
-  task automatic wait_searches(int total); /*verilator no_inline_task*/
+  task automatic wait_searches(int total);
     while (u_score.closed.size() < total)
       @(posedge core_clk);
   endtask
 
-  task automatic wait_quiet(); /*verilator no_inline_task*/
+  task automatic wait_quiet();
     wait_fft();
     while (u_score.open_searches() != 0 || !u_ring.idle())
       @(posedge core_clk);
     core_cycles(COARSE_MAX);
   endtask
 
-  task automatic configure(int fraction, int tone_first, int tone_last, int order); /*verilator no_inline_task*/
+  task automatic configure(int fraction, int tone_first, int tone_last, int order);
     if (shadow[ADDR_FRACTION] != 16'(fraction))
       u_ring.write(ADDR_FRACTION, 16'(fraction));
     if (shadow[ADDR_TONE_FIRST] != 16'(tone_first))
@@ -234,7 +234,7 @@ module ndps_tb;
       u_ring.write(ADDR_CONTROL, 16'(order));
   endtask
 
-  task automatic expect_status(logic [15:0] mask, string what); /*verilator no_inline_task*/
+  task automatic expect_status(logic [15:0] mask, string what);
     logic [15:0] expected = u_score.status();
     logic [15:0] value;
     bit          ok;
@@ -243,7 +243,7 @@ module ndps_tb;
       fail($sformatf("STATUS reads 0x%04h, expected 0x%04h under mask 0x%04h (%s)", value, expected, mask, what));
   endtask
 
-  task automatic check_counters(string what); /*verilator no_inline_task*/
+  task automatic check_counters(string what);
     u_ring.expect_register(ADDR_NDP_COUNT, 16'(u_score.searches), what);
     u_ring.expect_register(ADDR_LOST_COUNT, 16'(u_score.lost_count), what);
     u_ring.expect_register(ADDR_REPORT_COUNT, 16'(u_score.reports_taken), what);
@@ -253,7 +253,7 @@ module ndps_tb;
   // --------------------------------------------------------------------------
   // Ring checks of every run
   // --------------------------------------------------------------------------
-  task automatic ring_smoke(); /*verilator no_inline_task*/
+  task automatic ring_smoke();
     ring_result_t result;
     int           id;
     scenario = "ring read-back";
@@ -276,7 +276,7 @@ module ndps_tb;
   // --------------------------------------------------------------------------
   // workload
   // --------------------------------------------------------------------------
-  task automatic test_workload(); /*verilator no_inline_task*/
+  task automatic test_workload();
     ndp_signal signal = new_ndp(8);
     longint    cycles;
     scenario      = "workload";
@@ -295,7 +295,7 @@ module ndps_tb;
   // --------------------------------------------------------------------------
   // conflicts
   // --------------------------------------------------------------------------
-  task automatic test_conflicts(); /*verilator no_inline_task*/
+  task automatic test_conflicts();
     ndp_signal signal = new_ndp(8);
     longint    antenna_major;
     longint    code_major;
@@ -326,7 +326,7 @@ module ndps_tb;
   // --------------------------------------------------------------------------
   // backpressure
   // --------------------------------------------------------------------------
-  task automatic test_backpressure(); /*verilator no_inline_task*/
+  task automatic test_backpressure();
     ndp_signal    first  = new_ndp(8);
     ndp_signal    second = new_ndp(8);
     ndp_signal    third  = new_ndp(6);
@@ -376,7 +376,7 @@ module ndps_tb;
   // --------------------------------------------------------------------------
   // capture
   // --------------------------------------------------------------------------
-  task automatic test_capture(); /*verilator no_inline_task*/
+  task automatic test_capture();
     ndp_signal  signal;
     beat_list_t beats;
     int         done = 0;
@@ -467,7 +467,7 @@ module ndps_tb;
   // --------------------------------------------------------------------------
   // idle
   // --------------------------------------------------------------------------
-  task automatic test_idle(); /*verilator no_inline_task*/
+  task automatic test_idle();
     ndp_signal  signal = new_ndp(8);
     beat_list_t beats;
     ready_percent = 70;
@@ -502,7 +502,7 @@ module ndps_tb;
   // --------------------------------------------------------------------------
   // resets
   // --------------------------------------------------------------------------
-  task automatic register_map(); /*verilator no_inline_task*/
+  task automatic register_map();
     ring_result_t first;
     ring_result_t second;
     logic [15:0]           value;
@@ -577,7 +577,7 @@ module ndps_tb;
 
   // Core reset at a swept delay after a write header, then an access in the
   // first ring cycle after the reset or in the first one that must accept.
-  task automatic core_reset_in_write(int step, int steps); /*verilator no_inline_task*/
+  task automatic core_reset_in_write(int step, int steps);
     ring_result_t result;
     logic [15:0]           value = 16'(source.range(0, 511));
     int                    id;
@@ -612,7 +612,7 @@ module ndps_tb;
     u_ring.expect_register(ADDR_TONE_LAST, shadow[ADDR_TONE_LAST], "access at the first cycle after a core reset");
   endtask
 
-  task automatic ring_reset_in_write(int step, int steps); /*verilator no_inline_task*/
+  task automatic ring_reset_in_write(int step, int steps);
     logic [15:0] value = 16'(source.range(0, 511));
     int          id;
     u_ring.wait_free();
@@ -649,7 +649,7 @@ module ndps_tb;
   bit traffic_stop    = 0;
   bit traffic_running = 0;
 
-  task automatic ring_traffic(); /*verilator no_inline_task*/
+  task automatic ring_traffic();
     logic [15:0] value;
     bit          ok;
     traffic_running = 1;
@@ -665,14 +665,14 @@ module ndps_tb;
     traffic_running = 0;
   endtask
 
-  task automatic stop_traffic(); /*verilator no_inline_task*/
+  task automatic stop_traffic();
     traffic_stop = 1;
     while (traffic_running)
       @(posedge ring_clk);
   endtask
 
   // kind 0: core reset, 1: ring reset, 2: both
-  task automatic reset_in_traffic(int kind); /*verilator no_inline_task*/
+  task automatic reset_in_traffic(int kind);
     ndp_signal signal = new_ndp(8);
     int        done   = u_score.closed.size();
     int        delay  = source.range(500, 4096 + 2000);
@@ -728,7 +728,7 @@ module ndps_tb;
     check_counters("after the NDP that follows the reset");
   endtask
 
-  task automatic test_resets(); /*verilator no_inline_task*/
+  task automatic test_resets();
     register_map();
 
     scenario = "resets: core reset in a write";
@@ -750,7 +750,7 @@ module ndps_tb;
   // --------------------------------------------------------------------------
   // gated
   // --------------------------------------------------------------------------
-  task automatic test_gated(); /*verilator no_inline_task*/
+  task automatic test_gated();
     ndp_signal signal = new_ndp(8);
     ready_percent = 80;
 
@@ -786,7 +786,7 @@ module ndps_tb;
   // Each job holds two tones of its group with small values, so that bin
   // powers are small integers and a bin power of exactly F / 256 of the peak
   // is found for some F below 256.
-  function automatic ndp_signal tie_ndp(int tone_first, int tone_last, int absent); /*verilator no_inline_task*/
+  function automatic ndp_signal tie_ndp(int tone_first, int tone_last, int absent);
     ndp_signal signal = new;
     signal.clear();
     for (int a = 0; a < 4; a++)
@@ -810,7 +810,7 @@ module ndps_tb;
     return signal;
   endfunction
 
-  function automatic int find_tie(ndp_signal signal, int tone_first, int tone_last, output int jobs); /*verilator no_inline_task*/
+  function automatic int find_tie(ndp_signal signal, int tone_first, int tone_last, output int jobs);
     ndp_capture capture = new;
     int         hits [256];
     int         best = -1;
@@ -852,7 +852,7 @@ module ndps_tb;
     return best;
   endfunction
 
-  task automatic test_firstpath(); /*verilator no_inline_task*/
+  task automatic test_firstpath();
     localparam int FIRST = 200;
     localparam int LAST  = 263;
     ndp_signal signal;
@@ -898,7 +898,7 @@ module ndps_tb;
   // --------------------------------------------------------------------------
   // tones
   // --------------------------------------------------------------------------
-  task automatic test_tones(); /*verilator no_inline_task*/
+  task automatic test_tones();
     int first [3] = '{401, 1001, 600};
     int last  [3] = '{620, 40, 601};
     ready_percent = 90;
@@ -919,7 +919,7 @@ module ndps_tb;
   // The second NDP starts on each antenna at its own distance from a job
   // boundary of the running search: well before, well after or inside the
   // margin where either outcome is legal.
-  task automatic test_overrun(); /*verilator no_inline_task*/
+  task automatic test_overrun();
     localparam int FIRST = 924;
     localparam int LAST  = 100;
     ndp_signal    first  = new_ndp(8);
@@ -969,7 +969,7 @@ module ndps_tb;
   // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
-  task automatic watchdog(); /*verilator no_inline_task*/
+  task automatic watchdog();
     longint limit;
     case (test)
       "workload":     limit = 60000;

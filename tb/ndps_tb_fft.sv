@@ -31,19 +31,19 @@ module ndps_tb_fft (
   // --------------------------------------------------------------------------
   // Queue access
   // --------------------------------------------------------------------------
-  function automatic void send(int antenna, beat_list_t beats); /*verilator no_inline_task*/
+  function automatic void send(int antenna, beat_list_t beats);
     foreach (beats[k])
       pending[antenna].push_back(beats[k]);
   endfunction
 
-  function automatic bit idle(); /*verilator no_inline_task*/
+  function automatic bit idle();
     for (int a = 0; a < 4; a++)
       if (loaded[a] || pending[a].size() != 0)
         return 0;
     return 1;
   endfunction
 
-  function automatic void flush(); /*verilator no_inline_task*/
+  function automatic void flush();
     for (int a = 0; a < 4; a++) begin
       pending[a].delete();
       loaded[a] = 0;

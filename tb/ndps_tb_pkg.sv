@@ -49,11 +49,11 @@ package ndps_tb_pkg;
   localparam int OP_NONE    = 3;
 
   // Sign of symbol n in cover code c
-  function automatic int cover_matrix(int code, int symbol); /*verilator no_inline_task*/
+  function automatic int cover_matrix(int code, int symbol);
     return (code == 3 ? symbol == 0 : symbol == code + 1) ? -1 : 1;
   endfunction
 
-  function automatic logic [15:0] header(int hop, int op, int done, int accepted, int address); /*verilator no_inline_task*/
+  function automatic logic [15:0] header(int hop, int op, int done, int accepted, int address);
     return {4'(hop), 2'(op), 1'(done), 1'(accepted), 8'(address)};
   endfunction
 
@@ -74,7 +74,7 @@ package ndps_tb_pkg;
   longint now_cycle   = 0;
   string  scenario    = "startup";
 
-  function automatic void fail(string message); /*verilator no_inline_task*/
+  function automatic void fail(string message);
     error_count++;
     $display("ERROR [%s] cycle %0d: %s", scenario, now_cycle, message);
     if (error_count >= max_errors) begin
@@ -83,11 +83,11 @@ package ndps_tb_pkg;
     end
   endfunction
 
-  function automatic void note(string message); /*verilator no_inline_task*/
+  function automatic void note(string message);
     $display("NOTE  [%s] cycle %0d: %s", scenario, now_cycle, message);
   endfunction
 
-  function automatic string describe(logic [63:0] word); /*verilator no_inline_task*/
+  function automatic string describe(logic [63:0] word);
     return $sformatf("user %0d antenna %0d arrival %0d bin %0d peak %0d order_error %0d overrun %0d no_path %0d lost %0d parity %0d",
                      word[2:0], word[4:3], word[14:5], word[18:15], word[58:19],
                      word[59], word[60], word[61], word[62], word[63]);
@@ -176,7 +176,7 @@ package ndps_tb_pkg;
     endfunction
   endclass
 
-  function automatic real magnitude(real value); /*verilator no_inline_task*/
+  function automatic real magnitude(real value);
     return value < 0.0 ? -value : value;
   endfunction
 
@@ -252,7 +252,7 @@ package ndps_tb_pkg;
   // --------------------------------------------------------------------------
   // Sweep arithmetic
   // --------------------------------------------------------------------------
-  function automatic int sweep_tones(int tone_first, int tone_last, int group); /*verilator no_inline_task*/
+  function automatic int sweep_tones(int tone_first, int tone_last, int group);
     int span  = (tone_last - tone_first + 1024) % 1024;
     int start = (tone_first % 2 == group) ? 0 : 1;
     return start > span ? 0 : (span - start) / 2 + 1;
@@ -305,28 +305,28 @@ package ndps_tb_pkg;
   // --------------------------------------------------------------------------
   // Beat list edits
   // --------------------------------------------------------------------------
-  function automatic int find_beat(beat_list_t list, int symbol, int tone); /*verilator no_inline_task*/
+  function automatic int find_beat(beat_list_t list, int symbol, int tone);
     foreach (list[k])
       if (list[k].symbol == symbol && list[k].tone == tone)
         return k;
     return -1;
   endfunction
 
-  function automatic beat_list_t remove_beat(beat_list_t list, int symbol, int tone); /*verilator no_inline_task*/
+  function automatic beat_list_t remove_beat(beat_list_t list, int symbol, int tone);
     int k = find_beat(list, symbol, tone);
     if (k >= 0)
       list.delete(k);
     return list;
   endfunction
 
-  function automatic beat_list_t repeat_beat(beat_list_t list, int symbol, int tone); /*verilator no_inline_task*/
+  function automatic beat_list_t repeat_beat(beat_list_t list, int symbol, int tone);
     int k = find_beat(list, symbol, tone);
     if (k >= 0)
       list.insert(k + 1, list[k]);
     return list;
   endfunction
 
-  function automatic beat_list_t drop_symbol(beat_list_t list, int symbol); /*verilator no_inline_task*/
+  function automatic beat_list_t drop_symbol(beat_list_t list, int symbol);
     beat_list_t kept;
     foreach (list[k])
       if (list[k].symbol != symbol)
@@ -335,18 +335,18 @@ package ndps_tb_pkg;
   endfunction
 
   // Beats up to and including (symbol, tone)
-  function automatic beat_list_t head(beat_list_t list, int symbol, int tone); /*verilator no_inline_task*/
+  function automatic beat_list_t head(beat_list_t list, int symbol, int tone);
     int k = find_beat(list, symbol, tone);
     return list[0:k];
   endfunction
 
   // Beats from (symbol, tone) on
-  function automatic beat_list_t tail(beat_list_t list, int symbol, int tone); /*verilator no_inline_task*/
+  function automatic beat_list_t tail(beat_list_t list, int symbol, int tone);
     int k = find_beat(list, symbol, tone);
     return list[k:$];
   endfunction
 
-  function automatic beat_list_t scatter(beat_list_t list, random_source source, int percent, int longest); /*verilator no_inline_task*/
+  function automatic beat_list_t scatter(beat_list_t list, random_source source, int percent, int longest);
     foreach (list[k])
       if (source.range(0, 99) < percent)
         list[k].gap = source.range(1, longest);

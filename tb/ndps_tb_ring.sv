@@ -95,28 +95,28 @@ module ndps_tb_ring (
     end
   end
 
-  function automatic int slot(longint n); /*verilator no_inline_task*/
+  function automatic int slot(longint n);
     return int'(n % DEPTH);
   endfunction
 
-  function automatic bit volatile_register(int address); /*verilator no_inline_task*/
+  function automatic bit volatile_register(int address);
     return address >= ADDR_STATUS && address <= ADDR_REPORT_COUNT;
   endfunction
 
-  function automatic logic [15:0] register_value(int address); /*verilator no_inline_task*/
+  function automatic logic [15:0] register_value(int address);
     return address < 10 ? shadow[address] : 16'h0000;
   endfunction
 
-  function automatic string name_of(int address); /*verilator no_inline_task*/
+  function automatic string name_of(int address);
     return address < 10 ? register_name[address] : $sformatf("0x%02h", address);
   endfunction
 
   // A node is inside the window of a ring reset while beats may be dropped.
-  function automatic bit ring_window(longint n); /*verilator no_inline_task*/
+  function automatic bit ring_window(longint n);
     return n >= ring_fall && (ring_low || n < ring_rise + 4);
   endfunction
 
-  function automatic string op_name(int op); /*verilator no_inline_task*/
+  function automatic string op_name(int op);
     case (op)
       OP_WRITE:   return "write";
       OP_REQUEST: return "read request";
@@ -125,7 +125,7 @@ module ndps_tb_ring (
     endcase
   endfunction
 
-  function automatic string node_state(longint m); /*verilator no_inline_task*/
+  function automatic string node_state(longint m);
     return $sformatf("core reset fell at edge %0d, rose at %0d, last access %0d, last read request %0d, ring reset rose at %0d",
                      core_fall, core_rise, last_access, read_edge, ring_rise);
   endfunction
@@ -133,7 +133,7 @@ module ndps_tb_ring (
   // --------------------------------------------------------------------------
   // Node model
   // --------------------------------------------------------------------------
-  function automatic outcome_t predict(longint m, int op, int address); /*verilator no_inline_task*/
+  function automatic outcome_t predict(longint m, int op, int address);
     outcome_t outcome = ACCEPT;
     if (!seen_core[m % DEPTH])
       outcome = (m - core_fall < CORE_FALL_EDGES) ? EITHER : REFUSE;
@@ -161,7 +161,7 @@ module ndps_tb_ring (
   endfunction
 
   // A core reset that falls after the header cancels the access.
-  function automatic void take(longint m, int op, int address, logic [15:0] data); /*verilator no_inline_task*/
+  function automatic void take(longint m, int op, int address, logic [15:0] data);
     if (!seen_core[m % DEPTH] || core_fall > m)
       return;
     case (op)
@@ -191,7 +191,7 @@ module ndps_tb_ring (
     endcase
   endfunction
 
-  function automatic void core_reset_seen(); /*verilator no_inline_task*/
+  function automatic void core_reset_seen();
     last_access = -1000;
     last_fetch  = -1000;
     read_ready  = 0;
@@ -204,7 +204,7 @@ module ndps_tb_ring (
 
   // A write whose handshake a ring reset cuts may or may not reach its
   // register, so that register is marked open until it is read back.
-  function automatic void ring_reset_seen(longint n); /*verilator no_inline_task*/
+  function automatic void ring_reset_seen(longint n);
     bit in_flight = n - last_access < BUSY_EDGES;
     if (in_flight && last_op == OP_WRITE && last_address < 10 && FIELD_MASK[last_address] != 0) begin
       shadow_known[last_address] = 0;
@@ -218,7 +218,7 @@ module ndps_tb_ring (
   // --------------------------------------------------------------------------
   // Output check
   // --------------------------------------------------------------------------
-  function automatic void record_header(longint m, logic [15:0] out, bit acted, bit accepted); /*verilator no_inline_task*/
+  function automatic void record_header(longint m, logic [15:0] out, bit acted, bit accepted);
     int frame = seen_frame[m % DEPTH];
     if (frame >= 0 && results.exists(frame)) begin
       results[frame].header_seen = 1;
@@ -228,7 +228,7 @@ module ndps_tb_ring (
     end
   endfunction
 
-  function automatic void record_data(longint m, logic [15:0] out, bit valid); /*verilator no_inline_task*/
+  function automatic void record_data(longint m, logic [15:0] out, bit valid);
     int frame = seen_frame[m % DEPTH];
     if (frame >= 0 && results.exists(frame)) begin
       results[frame].out_data = out;
@@ -239,7 +239,7 @@ module ndps_tb_ring (
   // A beat near a ring reset may be dropped or passed. An addressed write or
   // read among them may or may not reach the core, so the register it names
   // and the read state are left open.
-  function automatic void check_loose(longint m, bit out_valid, logic [15:0] out); /*verilator no_inline_task*/
+  function automatic void check_loose(longint m, bit out_valid, logic [15:0] out);
     int          k = m % DEPTH;
     logic [15:0] in = seen_data[k];
     if (seen_valid[k] && raw_role[k] == ROLE_HEADER && seen_valid[(m + 1) % DEPTH]
@@ -277,7 +277,7 @@ module ndps_tb_ring (
     record_data(m, out, 1);
   endfunction
 
-  function automatic void check_output(longint n, bit out_valid, logic [15:0] out); /*verilator no_inline_task*/
+  function automatic void check_output(longint n, bit out_valid, logic [15:0] out);
     longint      m = n - 3;
     int          k;
     logic [15:0] in;
@@ -420,11 +420,11 @@ module ndps_tb_ring (
   // --------------------------------------------------------------------------
   // Frame tasks
   // --------------------------------------------------------------------------
-  task automatic edges(int count); /*verilator no_inline_task*/
+  task automatic edges(int count);
     repeat (count) @(posedge ring_clk);
   endtask
 
-  function automatic int queue_frame(logic [15:0] head, logic [15:0] data, bit complete); /*verilator no_inline_task*/
+  function automatic int queue_frame(logic [15:0] head, logic [15:0] data, bit complete);
     int id = next_frame++;
     results[id] = '{default: 0};
     transmit.push_back('{1, head, id});
@@ -433,12 +433,12 @@ module ndps_tb_ring (
     return id;
   endfunction
 
-  function automatic void queue_idle(int count); /*verilator no_inline_task*/
+  function automatic void queue_idle(int count);
     repeat (count)
       transmit.push_back('{0, 16'h0, -1});
   endfunction
 
-  task automatic wait_result(int id, output ring_result_t result); /*verilator no_inline_task*/
+  task automatic wait_result(int id, output ring_result_t result);
     int patience = 64;
     while (!results[id].done && patience > 0) begin
       @(posedge ring_clk);
@@ -448,7 +448,7 @@ module ndps_tb_ring (
     results.delete(id);
   endtask
 
-  task automatic frame(logic [15:0] head, logic [15:0] data, output ring_result_t result); /*verilator no_inline_task*/
+  task automatic frame(logic [15:0] head, logic [15:0] data, output ring_result_t result);
     int id = queue_frame(head, data, 1);
     queue_idle(1);
     wait_result(id, result);
@@ -456,14 +456,14 @@ module ndps_tb_ring (
 
   // Waits until an access must be accepted: no access in flight and no reset
   // window of either clock.
-  task automatic wait_free(); /*verilator no_inline_task*/
+  task automatic wait_free();
     while (core_low || ring_low || edge_count < core_rise + 5 || edge_count < settle_until + 1
            || edge_count < last_access + BUSY_EDGES + 1 || edge_count < last_fetch + BUSY_EDGES + 1
            || transmit.size() != 0)
       @(posedge ring_clk);
   endtask
 
-  task automatic write(int address, logic [15:0] value); /*verilator no_inline_task*/
+  task automatic serve_write(int address, logic [15:0] value);
     ring_result_t result;
     for (int attempt = 0; attempt < 8; attempt++) begin
       wait_free();
@@ -476,7 +476,7 @@ module ndps_tb_ring (
 
   // A reset between request and fetch cancels the read, so the request is
   // made again.
-  task automatic read(int address, output logic [15:0] value, output bit ok); /*verilator no_inline_task*/
+  task automatic serve_read(int address, output logic [15:0] value, output bit ok);
     ring_result_t result;
     ok    = 0;
     value = 0;
@@ -502,22 +502,22 @@ module ndps_tb_ring (
       fail($sformatf("ring: fetch of %s never accepted", name_of(address)));
   endtask
 
-  task automatic expect_register(int address, logic [15:0] expected, string what = ""); /*verilator no_inline_task*/
+  task automatic serve_expect(int address, logic [15:0] expected, string what);
     logic [15:0] value;
     bit          ok;
-    read(address, value, ok);
+    serve_read(address, value, ok);
     if (ok && value !== expected)
       fail($sformatf("ring: %s reads 0x%04h, expected 0x%04h%s", name_of(address), value, expected,
                      what == "" ? "" : {" (", what, ")"}));
   endtask
 
   // Reads back a register that a ring reset left open and takes its value.
-  task automatic settle_register(int address); /*verilator no_inline_task*/
+  task automatic serve_settle(int address);
     logic [15:0] value;
     bit          ok;
     if (shadow_known[address])
       return;
-    read(address, value, ok);
+    serve_read(address, value, ok);
     if (ok && value !== shadow[address] && value !== shadow_other[address])
       fail($sformatf("ring: %s reads 0x%04h after a ring reset cut its write, expected 0x%04h or 0x%04h",
                      name_of(address), value, shadow_other[address], shadow[address]));
@@ -525,7 +525,69 @@ module ndps_tb_ring (
     shadow_known[address] = 1;
   endtask
 
-  function automatic bit idle(); /*verilator no_inline_task*/
+
+  // --------------------------------------------------------------------------
+  // Access server
+  // --------------------------------------------------------------------------
+  // Every register access runs in this one process, so that the access tasks
+  // are expanded once rather than at every call site.
+  typedef enum int {DO_WRITE, DO_READ, DO_EXPECT, DO_SETTLE} request_kind_t;
+
+  typedef struct {
+    request_kind_t kind;
+    int            address;
+    logic [15:0]   value;
+    string         what;
+  } request_t;
+
+  request_t    requests [$];
+  int          requests_served = 0;
+  int          requests_posted = 0;
+  logic [15:0] reply_value     = 0;
+  bit          reply_ok        = 0;
+
+  initial
+    forever begin
+      request_t request;
+      while (requests.size() == 0)
+        @(posedge ring_clk);
+      request = requests[0];
+      case (request.kind)
+        DO_WRITE:  serve_write(request.address, request.value);
+        DO_READ:   serve_read(request.address, reply_value, reply_ok);
+        DO_EXPECT: serve_expect(request.address, request.value, request.what);
+        default:   serve_settle(request.address);
+      endcase
+      void'(requests.pop_front());
+      requests_served++;
+    end
+
+  task automatic post(request_kind_t kind, int address, logic [15:0] value, string what);
+    int ticket = ++requests_posted;
+    requests.push_back('{kind, address, value, what});
+    while (requests_served < ticket)
+      @(posedge ring_clk);
+  endtask
+
+  task automatic write(int address, logic [15:0] value);
+    post(DO_WRITE, address, value, "");
+  endtask
+
+  task automatic read(int address, output logic [15:0] value, output bit ok);
+    post(DO_READ, address, 16'h0, "");
+    value = reply_value;
+    ok    = reply_ok;
+  endtask
+
+  task automatic expect_register(int address, logic [15:0] expected, string what = "");
+    post(DO_EXPECT, address, expected, what);
+  endtask
+
+  task automatic settle_register(int address);
+    post(DO_SETTLE, address, 16'h0, "");
+  endtask
+
+  function automatic bit idle();
     return transmit.size() == 0 && edge_count > last_sent + 5;
   endfunction
 

@@ -62,7 +62,7 @@ module ndps_tb_score (
     for (int a = 0; a < 4; a++)
       idle_antenna(a);
 
-  function automatic void idle_antenna(int a); /*verilator no_inline_task*/
+  function automatic void idle_antenna(int a);
     state[a]         = IDLE;
     following[a]     = 0;
     expect_symbol[a] = 0;
@@ -73,7 +73,7 @@ module ndps_tb_score (
     order_error[a]   = 0;
   endfunction
 
-  function automatic void clear_all(); /*verilator no_inline_task*/
+  function automatic void clear_all();
     for (int a = 0; a < 4; a++)
       idle_antenna(a);
     lost_count    = 0;
@@ -84,7 +84,7 @@ module ndps_tb_score (
     newest        = null;
   endfunction
 
-  function automatic search_record current(); /*verilator no_inline_task*/
+  function automatic search_record current();
     return open_records.size() != 0 ? open_records[0] : null;
   endfunction
 
@@ -95,7 +95,7 @@ module ndps_tb_score (
   // of one antenna and group back to back. When the reports flowed freely,
   // the first report anchors the schedule, otherwise the search condition
   // bounds it from both sides.
-  function automatic void last_read(search_record record, int a, int u, output longint early, output longint late); /*verilator no_inline_task*/
+  function automatic void last_read(search_record record, int a, int u, output longint early, output longint late);
     int     group  = u % 2;
     int     length = record.job_cycles(group, BINS);
     int     short_length = record.job_cycles(0, BINS) < record.job_cycles(1, BINS) ?
@@ -122,7 +122,7 @@ module ndps_tb_score (
   endfunction
 
   // 0: no overrun, 1: overrun, 2: either
-  function automatic int overrun_expected(search_record record, int a, int u); /*verilator no_inline_task*/
+  function automatic int overrun_expected(search_record record, int a, int u);
     longint early, late;
     longint start = record.capture_start[a];
     if (start < 0)
@@ -135,7 +135,7 @@ module ndps_tb_score (
     return 2;
   endfunction
 
-  function automatic longint streaming_end(search_record record); /*verilator no_inline_task*/
+  function automatic longint streaming_end(search_record record);
     longint early, late;
     longint latest = 0;
     for (int a = 0; a < 4; a++)
@@ -150,12 +150,12 @@ module ndps_tb_score (
   // --------------------------------------------------------------------------
   // Report check
   // --------------------------------------------------------------------------
-  function automatic void compare_field(string where, string field, longint expected, longint seen); /*verilator no_inline_task*/
+  function automatic void compare_field(string where, string field, longint expected, longint seen);
     if (expected != seen)
       fail($sformatf("%s: %s expected %0d seen %0d", where, field, expected, seen));
   endfunction
 
-  function automatic void check_report(search_record record, logic [63:0] word, longint c); /*verilator no_inline_task*/
+  function automatic void check_report(search_record record, logic [63:0] word, longint c);
     int          u = int'(word[2:0]);
     int          a = int'(word[4:3]);
     logic [63:0] expected = record.expected[a][u];
@@ -189,7 +189,7 @@ module ndps_tb_score (
     end
   endfunction
 
-  function automatic void report_port(longint c); /*verilator no_inline_task*/
+  function automatic void report_port(longint c);
     search_record record = current();
 
     if (was_valid && !was_ready && !in_reset) begin
@@ -226,18 +226,18 @@ module ndps_tb_score (
   // --------------------------------------------------------------------------
   // Capture tracker
   // --------------------------------------------------------------------------
-  function automatic void lose(int a); /*verilator no_inline_task*/
+  function automatic void lose(int a);
     lost_count++;
     lost_pending = 1;
   endfunction
 
-  function automatic void store(int a, int symbol, int tone, int i, int q); /*verilator no_inline_task*/
+  function automatic void store(int a, int symbol, int tone, int i, int q);
     buffer.i[a][symbol][tone] = i;
     buffer.q[a][symbol][tone] = q;
     advance(a, symbol, tone);
   endfunction
 
-  function automatic void advance(int a, int symbol, int tone); /*verilator no_inline_task*/
+  function automatic void advance(int a, int symbol, int tone);
     if (tone == 1023) begin
       expect_symbol[a] = symbol + 1;
       expect_tone[a]   = 0;
@@ -247,7 +247,7 @@ module ndps_tb_score (
     end
   endfunction
 
-  function automatic void start_capture(int a, longint c); /*verilator no_inline_task*/
+  function automatic void start_capture(int a, longint c);
     search_record record = current();
     for (int n = 0; n < 4; n++)
       for (int t = 0; t < 1024; t++) begin
@@ -262,7 +262,7 @@ module ndps_tb_score (
       record.capture_start[a] = c;
   endfunction
 
-  function automatic void end_capture(int a, longint c, bit error); /*verilator no_inline_task*/
+  function automatic void end_capture(int a, longint c, bit error);
     state[a]       = FINISHED;
     following[a]   = 0;
     order_error[a] = order_error[a] | error;
@@ -271,13 +271,13 @@ module ndps_tb_score (
 
   // A slice is released some time after the search condition, so a start
   // beat must not fall between the condition and the first report.
-  function automatic void check_start_window(int a, longint c); /*verilator no_inline_task*/
+  function automatic void check_start_window(int a, longint c);
     if (newest != null && newest.count == 0 && c - newest.condition_cycle < START_MAX)
       fail($sformatf("bench: start beat on antenna %0d only %0d cycles after search %0d could start",
                      a, c - newest.condition_cycle, newest.index));
   endfunction
 
-  function automatic void antenna_edge(int a, longint c); /*verilator no_inline_task*/
+  function automatic void antenna_edge(int a, longint c);
     bit     valid   = fft_valid[a];
     int     symbol  = int'(fft_symbol[a]);
     int     tone    = int'(fft_tone[a]);
@@ -363,7 +363,7 @@ module ndps_tb_score (
   // --------------------------------------------------------------------------
   // Search start
   // --------------------------------------------------------------------------
-  function automatic void search_condition(longint c); /*verilator no_inline_task*/
+  function automatic void search_condition(longint c);
     search_record record;
     if (in_reset || c - reset_rise < TAKE_EDGE - 1 || current() != null)
       return;
@@ -430,11 +430,11 @@ module ndps_tb_score (
   // --------------------------------------------------------------------------
   // Queries for the test sequences
   // --------------------------------------------------------------------------
-  function automatic int open_searches(); /*verilator no_inline_task*/
+  function automatic int open_searches();
     return open_records.size();
   endfunction
 
-  function automatic bit settled(); /*verilator no_inline_task*/
+  function automatic bit settled();
     for (int a = 0; a < 4; a++)
       if (state[a] != IDLE)
         return 0;
@@ -442,7 +442,7 @@ module ndps_tb_score (
   endfunction
 
   // Expected STATUS, for a read made away from every state change.
-  function automatic logic [15:0] status(); /*verilator no_inline_task*/
+  function automatic logic [15:0] status();
     logic [15:0] value = 0;
     for (int a = 0; a < 4; a++) begin
       value[a]     = state[a] == CAPTURE;
@@ -454,7 +454,7 @@ module ndps_tb_score (
     return value;
   endfunction
 
-  function automatic void show_missing(); /*verilator no_inline_task*/
+  function automatic void show_missing();
     foreach (open_records[k]) begin
       string list = "";
       for (int a = 0; a < 4; a++)
