@@ -28,7 +28,11 @@
       "rtl/ndps_top.sv",
       "rtl/top_*.sv",
       "model/ndps_model.sv",
-      "tb/ndps_tb*.sv"
+      "tb/ndps_tb_pkg.sv",
+      "tb/ndps_tb_fft.sv",
+      "tb/ndps_tb_ring.sv",
+      "tb/ndps_tb_score.sv",
+      "tb/ndps_tb.sv"
     ],
     "inc": [],
     "data": [],

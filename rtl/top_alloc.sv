@@ -56,8 +56,8 @@ module top_alloc
   // The slices' capture flags are registered again here, next to the
   // pointers, because the job table sits by the slices' status pins and
   // its flags would otherwise cross the die inside the one-cycle loop.
-  // Reads granted in the extra cycle after a capture starts are in flight
-  // and carry the overrun flag.
+  // Reads granted in the two extra cycles after a capture starts are in
+  // flight and carry the overrun flag.
   logic [ANTENNAS-1:0] active_near;
 
   always_ff @(posedge clk) begin
@@ -194,8 +194,19 @@ module top_alloc
     assign engine_final[e]  = final_tone;
 
     // An engine reads only from its own slice, so masking the engine masks
-    // every request that it makes to a slice in capture.
-    assign engine_enable[e] = ~active_near[slice];
+    // every request that it makes to a slice in capture. The mask is a
+    // register of its own, taken for the slice of the next cycle, so that
+    // the capture flags reach the arbiters from beside each pointer.
+    logic enable_next;
+
+    assign enable_next = ~active_near[start ? slot_id[4:3] : slice];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        engine_enable[e] <= 1'b0;
+      else
+        engine_enable[e] <= enable_next;
+    end
   end
 
   // ------------------------------------------------------------------ bank arbiters

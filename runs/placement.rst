@@ -249,3 +249,289 @@ any routed database. The search partition has no placed database, so the
 floorplan check skips it and no layout picture of it exists. The
 stand-in search views carry no wire parasitics. Scan chains were traced by
 the floorplan check but not simulated.
+
+8 Second run on the re-derived row
+==================================
+
+The first run showed that the search partition could not fit 56 x 180 um
+while a slice used under 40 % of 72 um. The row was re-derived in the
+specification (sections 6.1 and 6.2): slices of 62 x 180 um, a search
+partition of 96 x 180 um and the keep-out wholly inside the search
+partition. All three levels were synthesized again from the RTL as it
+stood (``make synth THREADS=4``: 20,190 cells in the slice, 62,120 in the
+search partition and 21,994 in the top, the top with the allocator's own
+copy of the capture flags) and placed with the same stages and settings as
+before (``make place-ndps_top THREADS=6``, which places the slice and the
+search partition, writes their views and then places the top). The search
+partition was placed on its own floorplan for the first time, and the top
+against views written from the placed partitions.
+
+8.1 Changes to the flow
+-----------------------
+
+The row is held in flow/lib/row.tcl: die, partition widths, row height,
+channel, and the keep-out as 40 x 40 um centred at 55 % of the width on the
+midline. Each level's die area comes from it, and the top's floorplan and
+the search partition's keep-out are derived from it.
+
+Every partition's pins must land on the top's M4 and M5 tracks (48 nm
+pitch, 12 nm offset). A 62 um slice is not a whole number of pitches, so a
+mirrored slice needs an origin 40 nm past the grid, where the 72 um slice
+needed 24 nm. Each copy moves west to its track, never leaving a channel
+wider than 12 um, and the moves add up along the row. The placed row is
+listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Specified x (um)
+     - Placed x (um)
+     - Orientation
+   * - u_slice0
+     - 0
+     - 0.000
+     - R0
+   * - u_slice1
+     - 74
+     - 73.968
+     - R0
+   * - u_search
+     - 148
+     - 147.936
+     - R0
+   * - u_slice2
+     - 256
+     - 255.928
+     - MY
+   * - u_slice3
+     - 330
+     - 329.896
+     - MY
+
+Every copy stands at y 4.032. The channels are 11.968, 11.968, 11.992 and
+11.968 um wide. The search partition takes the keep-out from the die
+through its placed origin, so that the keep-out stays on the die's box (x
+195.6 to 235.6, y 78 to 118). In the partition's coordinates it is x
+47.664 to 87.664 and y 73.968 to 113.968, 64 nm and 32 nm off the
+specification's 47.6 and 74, and 8.336 um from the east edge. It is a
+placement blockage and M1 to M4 obstructions, with the rows cut around it.
+Engines 4 to 7 take the east edge from y 114.968 up. The top has no
+keep-out blockage of its own, and its floorplan stops if a partition's view
+is not as wide as the row wants.
+
+The floorplan check takes its figures from the same file. At the top it
+checks each partition's place (within 0.2 um of the specified x) and that
+the search partition's abstract obstructs M1 to M4 over the whole keep-out.
+The pictures are made by ``make pictures`` (scripts/layout_picture.tcl and
+scripts/layout_picture.py), and the failing cases now write to
+build/cases.
+
+8.2 Results
+-----------
+
+The table below compares the first run with this one. Timing is at SS with
+estimated parasitics, 5 % OCV and ideal clocks, after detailed placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Figure
+     - First run
+     - This run
+   * - ndps_slice
+     - Placed cells
+     - 37,032
+     - 20,249
+   * - ndps_slice
+     - Utilization (target 52 %)
+     - 63.1 %
+     - 49.2 %
+   * - ndps_slice
+     - Setup WNS, TNS
+     - +106.0 ps, 0
+     - +107.5 ps, 0
+   * - ndps_search
+     - Stage reached
+     - floorplan (GPL-0301)
+     - detailed placement
+   * - ndps_search
+     - Placed cells
+     - (none)
+     - 61,457
+   * - ndps_search
+     - Utilization (target 54 %)
+     - 108.7 % (global placer's figure)
+     - 53.4 %
+   * - ndps_search
+     - Setup WNS, TNS
+     - (not timed)
+     - +90.5 ps, 0
+   * - ndps_top
+     - Placed cells
+     - 24,424
+     - 22,667
+   * - ndps_top
+     - Utilization
+     - 26.0 %
+     - 22.8 %
+   * - ndps_top
+     - Setup WNS, TNS
+     - -136.6 ps, -23,293 ps
+     - -60.1 ps, -224.9 ps
+   * - ndps_top
+     - Allocator loop slack (target 150 ps)
+     - 217.6 ps
+     - 142.9 ps
+
+The slice holds 2,704 um2 of cells and taps in 5,496 um2 of free area, and
+the search partition 7,587 um2 in 14,199 um2 (17,203 um2 of core less 1,404
+um2 of profile macros and 1,600 um2 of keep-out). The ratio of placed to
+synthesized cells is 1.003 in the slice and 0.989 in the search partition.
+Each worst path stays inside one unit:
+
+.. code-block:: text
+
+    ndps_slice
+     slack_ps  depth   wire_um  startpoint                        endpoint
+        107.5     19     212.5  u_coarse.group$_SDFFE_PP0P_/QN    u_coarse.u_y.first[27]$_DFF_P_/D
+    ndps_search
+     slack_ps  depth   wire_um  startpoint                                            endpoint
+         90.5     21     137.5  u_profile.g_power[0].u_power.select_imag$_SDFF_PN0_/QN  u_profile.g_power[0].u_power.held_sum[31]$_DFF_P_/D
+
+8.3 Top
+-------
+
+The allocator now registers the slices' capture flags again
+(u_alloc.active_near), and no path from u_jobs.slice_active fails. Four
+endpoints fail, all from u_alloc.active_near[2] to
+u_alloc.g_engine[6].bank_next, and the allocator loop misses its target by
+7 ps:
+
+.. code-block:: text
+
+     slack_ps  depth   wire_um  startpoint                              endpoint
+        -60.1     29     504.6  u_alloc.active_near[2]$_SDFF_PN0_/QN    u_alloc.g_engine[6].bank_next[0]$_SDFFCE_PP0P_/D
+        -52.6     29     503.5  u_alloc.active_near[2]$_SDFF_PN0_/QN    u_alloc.g_engine[6].bank_next[2]$_SDFFCE_PN0P_/D
+          0.7     27     439.2  u_alloc.active_near[2]$_SDFF_PN0_/QN    u_alloc.g_engine[5].bank_now[3]$_SDFFE_PN0P_/D
+    allocator loop
+        142.9     23     303.9  u_alloc.g_engine[1].bank_now[7]$_SDFFE_PN0P_/QN  u_alloc.g_engine[6].bank_next[0]$_SDFFCE_PP0P_/D
+
+The placer put the allocator's arbiters in the north end of the channel
+between slices 0 and 1 (x 63 to 88, y 149 to 191). The new flags
+active_near[0] and [1] stand beside them (x 95 to 98), but active_near[2]
+and [3] stand at x 165 and y 189, half way to u_jobs.slice_active[2] (x
+222) and [3] (x 323), since a flop with one load and one driver settles
+between them. The worst path spends 160 ps to reach the arbiters at x 64
+(arrival 202.8 ps), which is the crossing that the copy was meant to
+remove.
+
+Both the worst path and the loop end in the same tail. From the bank
+arbiter at x 73, y 155 (arrival 607.5 ps on the loop) the path goes east to
+x 108, y 186 (cells _22898_ and _22899_), then through a BUFx6f at x 136.6,
+y 153.9 at the mouth of the channel between slice 1 and the search
+partition, and back to engine 6's bank_next at x 72, y 150 (837.2 ps). This
+tail of five stages takes 230 ps. In a placement made earlier in this run,
+before the allocator's copy of the flags, the same kind of detour passed
+engine 6's slot logic (u_alloc.g_engine[6].slot_valid at x 118, y 190),
+which the placer drew toward the search partition's west edge. The cells of
+this run's detour were not traced to their logic.
+
+Two fixes follow for the next run. The capture-flag copies must be placed
+beside the arbiters, for example by fixing u_alloc.active_near next to
+their loads after global placement, or by a second register stage in the
+RTL. The allocator's arbiters and engine 6's slot logic must stay in one
+cluster, which needs the allocator kept as a group in placement (its
+combinational cells are flattened, so a region by name catches only its
+registers).
+
+8.4 Checks
+----------
+
+``make place-ci`` and ``make check-floorplan`` pass. The floorplan check
+passes on all three levels, with the slice at 49.2 % and the search
+partition at 53.4 %. At the top it finds the keep-out free of the top's own
+cells and M1 to M4 shapes, and the search partition's abstract obstructing
+M1 to M4 over all of it. The new checks were seen to fail on a bad input: a
+copy of the top database with u_search moved 20 um east gave four failures
+(M3 and M4 open over the keep-out, u_search off its place, a 31.968 um
+channel). The first version of the coverage check also failed M3 and M4 on
+the good database by rounding of the um figures, and now allows 1e-6 um.
+
+The sign-off tool's early run (``signoff run signoff/NAME.toml --early
+build/NAME/2_place_global.odb --out build/signoff/NAME.early2 -j 4``) gave
+SIGNOFF PARTIAL on every level, with lock, placement, constrained,
+exceptions and sdc passed.
+
+Each input in tests/cases/ was run again and failed as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stage
+     - Message
+   * - unmatched_constraint.sdc
+     - global placement
+     - FLW-0041, 2 warnings while reading the SDC
+   * - unconstrained_endpoint.sdc
+     - global placement
+     - FLW-0044, 1 ports unconstrained: status_lost
+   * - overlapping_bank_floorplan.tcl
+     - floorplan
+     - FLW-0025, 2 macro placement errors
+   * - floating_supply_place.tcl
+     - global placement
+     - FLW-0031, 1 supply pins unconnected
+   * - bank_facing_edge_floorplan.tcl
+     - floorplan check
+     - FAIL on both west banks, pins toward the near core edge
+
+8.5 Pictures
+------------
+
+doc/images/ndps_slice_placed.png, ndps_search_placed.png and
+ndps_top_placed.png show each placed level in two panels. In the first,
+cells are shaded by the share of each pixel that they cover (standard cells
+blue, flops orange, taps grey), macros are grey with their signal pins in
+magenta, I/O pins are green and blockages red. The second gives the wire
+density of the signal nets (each net's half perimeter spread over its box,
+in 2 um bins), from white through yellow to red at 50 um of wire per um2.
+
+Every bank and profile turns its pins to the logic, and the keep-out is
+clear in the search partition. The peaks of wire density are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Peak (um/um2)
+     - 99th percentile (um/um2)
+     - Where
+   * - ndps_slice
+     - 69.2
+     - 61.9
+     - along the bank pin edges of the logic strip
+   * - ndps_search
+     - 47.5
+     - 28.9
+     - east edge just north of the keep-out, at engines 4 to 7
+   * - ndps_top
+     - 77.6
+     - 42.9
+     - north strip along the partitions' north edges
+
+The top's cells fill the 12 um north strip and run down the channels beside
+the search partition to about y 90, while the channel between slices 2 and
+3 is nearly empty.
+
+8.6 Not checked
+---------------
+
+No level was routed, so the wire-density hot spots above are estimates and
+routability at the bank pin edges and in the top's north strip is not
+known. Hold, the clock tree and IR drop are not judged. The keep-out in the
+search partition is 64 nm east and 32 nm south of the specification's
+figures in its own coordinates, and on the specified box in the die. The
+fakeram figures rest on typical views only.

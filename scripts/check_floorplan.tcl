@@ -405,8 +405,8 @@ proc check_partitions {level block} {
     }
   }
 
-  # Each partition within 0.1 um of its place in the row, as the track
-  # allows, in its orientation and as wide as the row wants.
+  # Each partition within 0.2 um of its place in the row, as the tracks
+  # allow, in its orientation and as wide as the row wants.
   set nominal 0.0
   foreach {name master width orient} $::row_partitions {
     set inst [$block findInst $name]
@@ -418,9 +418,9 @@ proc check_partitions {level block} {
     set box [$inst getBBox]
     set x [um [$box xMin]]
     set y [um [$box yMin]]
-    set text [format "%s %s at x %.3f y %.3f, %.3f um wide" $name [$inst getOrient] $x $y [um [$box dx]]]
-    if {abs($x - $nominal) > 0.1 || abs($y - $::row_south) > 0.05 ||
-        [$inst getOrient] ne $orient || abs([um [$box dx]] - $width) > 1e-3} {
+    set text [format "%s %s at x %.3f y %.3f, %.3f um wide" $name [$inst getOrient] $x $y [um [$box getDX]]]
+    if {abs($x - $nominal) > 0.2 || abs($y - $::row_south) > 0.05 ||
+        [$inst getOrient] ne $orient || abs([um [$box getDX]] - $width) > 1e-3} {
       fail $level "$text, wanted $orient at x $nominal y $::row_south, $width um wide"
     } else {
       pass $level $text

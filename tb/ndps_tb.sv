@@ -282,6 +282,9 @@ module ndps_tb;
     scenario      = "workload";
     ready_percent = 100;
     send(signal);
+    wait_fft();
+    core_cycles(8000);
+    expect_status(16'hFFFF, "during the search");
     wait_searches(1);
     cycles = u_score.last_search_cycles;
     $display("FIGURE search_cycles %0d", cycles);
@@ -302,7 +305,7 @@ module ndps_tb;
     ready_percent = 100;
 
     scenario = "conflicts: job_order 1";
-    configure(128, WIDE_FIRST, WIDE_LAST, 1);
+    configure(128, RESET_VALUE[ADDR_TONE_FIRST], RESET_VALUE[ADDR_TONE_LAST], 1);
     u_ring.expect_register(ADDR_CONTROL, 16'h0001);
     send(signal);
     wait_searches(1);
@@ -310,7 +313,7 @@ module ndps_tb;
 
     scenario = "conflicts: job_order 0";
     wait_quiet();
-    configure(128, WIDE_FIRST, WIDE_LAST, 0);
+    configure(128, RESET_VALUE[ADDR_TONE_FIRST], RESET_VALUE[ADDR_TONE_LAST], 0);
     send(signal);
     wait_searches(2);
     code_major = u_score.last_search_cycles;
@@ -460,8 +463,51 @@ module ndps_tb;
     end
     wait_searches(++done);
     wait_quiet();
-    u_ring.write(ADDR_TIMEOUT, RESET_VALUE[ADDR_TIMEOUT]);
-    check_counters("after the capture cases");
+    check_counters("after the abandoned capture");
+
+    // pauses just inside the time-out of 256 cycles must not end a capture
+    scenario = "capture: pauses under the time-out";
+    signal = new_ndp(8);
+    for (int a = 0; a < 4; a++) begin
+      beats = signal.beats(a);
+      for (int k = 0; k < 4; k++)
+        beats[source.range(1, 4095)].gap = 256 - TIMEOUT_TOL - 1 - source.range(0, 8);
+      u_fft.send(a, beats);
+    end
+    wait_searches(++done);
+
+    scenario = "capture: time-out off";
+    wait_quiet();
+    u_ring.write(ADDR_TIMEOUT, 16'h0000);
+    signal = new_ndp(8);
+    for (int a = 0; a < 4; a++) begin
+      beats = signal.beats(a);
+      beats[source.range(1, 4095)].gap = 3000 + source.range(0, 1000);
+      u_fft.send(a, beats);
+    end
+    wait_searches(++done);
+
+    // an order error and a loss, then a core reset that must clear both
+    scenario = "capture: reset after an order error";
+    wait_quiet();
+    u_ring.write(ADDR_TIMEOUT, 16'd4);
+    signal = new_ndp(8);
+    for (int a = 0; a < 4; a++) begin
+      beats = signal.beats(a);
+      if (a == 2)
+        beats = remove_beat(beats, 3, 1000);
+      u_fft.send(a, beats);
+    end
+    wait_searches(++done);
+    wait_quiet();
+    u_fft.send(0, signal.beats(0));
+    core_cycles(300);
+    expect_status(16'hFFFF, "before the reset");
+    core_reset(48);
+    core_cycles(40);
+    check_counters("after the reset");
+    for (int r = 1; r < 6; r++)
+      u_ring.expect_register(r, RESET_VALUE[r], "after the reset");
   endtask
 
   // --------------------------------------------------------------------------
@@ -672,13 +718,21 @@ module ndps_tb;
   endtask
 
   // kind 0: core reset, 1: ring reset, 2: both
+  // Kinds 0 and 2 reset the core after one finished search, in the middle of
+  // the next NDP or its search, with every read-write register away from its
+  // reset value.
   task automatic reset_in_traffic(int kind);
     ndp_signal signal = new_ndp(8);
     int        done   = u_score.closed.size();
-    int        delay  = source.range(500, 4096 + 2000);
+    int        delay  = source.range(300, 7000);
     ready_percent = 50;
-    configure(128, SHORT_FIRST, SHORT_LAST, 0);
+    configure(kind == 1 ? 128 : 100, SHORT_FIRST, SHORT_LAST, kind == 0 ? 1 : 0);
     wait_quiet();
+    if (kind != 1) begin
+      send(new_ndp(8));
+      wait_searches(++done);
+      wait_quiet();
+    end
     traffic_stop = 0;
     fork
       ring_traffic();
@@ -722,22 +776,44 @@ module ndps_tb;
     stop_traffic();
     u_ring.settle_register(ADDR_TIMEOUT);
     check_counters("right after the reset");
+    for (int r = 1; r < 6; r++)
+      u_ring.expect_register(r, RESET_VALUE[r], "right after the reset");
     configure(128, SHORT_FIRST, SHORT_LAST, 0);
     wait_searches(done + 1);
     wait_quiet();
     check_counters("after the NDP that follows the reset");
   endtask
 
+  task automatic read_cancelled(bit core);
+    ring_result_t result;
+    u_ring.wait_free();
+    u_ring.frame(header(0, OP_REQUEST, 0, 0, ADDR_TONE_FIRST), 16'h0000, result);
+    u_ring.edges(BUSY_EDGES + 2);
+    if (core)
+      core_reset(48);
+    else
+      ring_reset(4);
+    u_ring.wait_free();
+    u_ring.frame(header(0, OP_FETCH, 0, 0, ADDR_TONE_FIRST), 16'h3C3C, result);
+    if (result.accepted)
+      fail($sformatf("fetch of a read requested before a %s reset was accepted", core ? "core" : "ring"));
+  endtask
+
   task automatic test_resets();
     register_map();
 
+    scenario = "resets: read cancelled by a core reset";
+    read_cancelled(1);
+    scenario = "resets: read cancelled by a ring reset";
+    read_cancelled(0);
+
     scenario = "resets: core reset in a write";
-    for (int step = 0; step < 12; step++)
-      core_reset_in_write(step, 12);
+    for (int step = 0; step < 24; step++)
+      core_reset_in_write(step, 24);
 
     scenario = "resets: ring reset in a write";
-    for (int step = 0; step < 8; step++)
-      ring_reset_in_write(step, 8);
+    for (int step = 0; step < 12; step++)
+      ring_reset_in_write(step, 12);
 
     scenario = "resets: core reset in traffic";
     reset_in_traffic(0);
@@ -899,8 +975,8 @@ module ndps_tb;
   // tones
   // --------------------------------------------------------------------------
   task automatic test_tones();
-    int first [3] = '{401, 1001, 600};
-    int last  [3] = '{620, 40, 601};
+    int first [3] = '{401, 1001, 509};
+    int last  [3] = '{620, 40, 548};
     ready_percent = 90;
     for (int k = 0; k < 3; k++) begin
       scenario = $sformatf("tones: %0d to %0d", first[k], last[k]);
@@ -973,7 +1049,7 @@ module ndps_tb;
     longint limit;
     case (test)
       "workload":     limit = 60000;
-      "conflicts":    limit = 60000;
+      "conflicts":    limit = 140000;
       "backpressure": limit = 60000;
       "capture":      limit = 80000;
       "idle":         limit = 60000;

@@ -40,6 +40,7 @@ module ndps_tb_score (
   longint        capture_begin [4];
   longint        capture_end   [4];
   bit            order_error   [4];
+  int            received      [4];
   ndp_capture    buffer        = new;
 
   int            lost_count    = 0;
@@ -71,6 +72,7 @@ module ndps_tb_score (
     capture_begin[a] = -1;
     capture_end[a]   = -1;
     order_error[a]   = 0;
+    received[a]      = 0;
   endfunction
 
   function automatic void clear_all();
@@ -176,7 +178,9 @@ module ndps_tb_score (
     compare_field(where, "parity", record.parity, word[63]);
     if (overrun != 2)
       compare_field(where, "overrun", overrun, word[60]);
-    if (!word[60] && {word[61], word[58:5]} !== {expected[61], expected[58:5]}) begin
+    // A capture ended by an order error leaves older data in the banks, so
+    // only the flags of its reports are defined.
+    if (!word[60] && !record.order_error && {word[61], word[58:5]} !== {expected[61], expected[58:5]}) begin
       fail($sformatf("%s: expected %s", where, describe(expected)));
       fail($sformatf("%s: seen     %s", where, describe(word)));
     end
@@ -234,6 +238,7 @@ module ndps_tb_score (
   function automatic void store(int a, int symbol, int tone, int i, int q);
     buffer.i[a][symbol][tone] = i;
     buffer.q[a][symbol][tone] = q;
+    received[a] = 1024 * symbol + tone + 1;
     advance(a, symbol, tone);
   endfunction
 
@@ -255,6 +260,7 @@ module ndps_tb_score (
         buffer.q[a][n][t] = 0;
       end
     state[a]         = CAPTURE;
+    received[a]      = 0;
     following[a]     = 0;
     order_error[a]   = 0;
     capture_begin[a] = c;
@@ -386,6 +392,7 @@ module ndps_tb_score (
     for (int a = 0; a < 4; a++) begin
       if (capture_end[a] > record.last_beat_cycle)
         record.last_beat_cycle = capture_end[a];
+      record.capture.beats[a] = received[a];
       for (int n = 0; n < 4; n++)
         for (int t = 0; t < 1024; t++) begin
           record.capture.i[a][n][t] = buffer.i[a][n][t];

@@ -33,8 +33,8 @@ set keepout_box [lmap value [list \
 # Every copy's pins must land on the top's M4 and M5 tracks (48 nm pitch,
 # 12 nm offset), so the row rises to y 4.032 and each copy moves west to
 # the nearest x that puts its pins on track.  A move never leaves the
-# channel to its west wider than 12 um, so a copy can sit up to 96 nm
-# west of its nominal x.  A mirrored copy's pin at local x p lands at
+# channel to its west wider than 12 um, so the moves add up along the row
+# (104 nm for u_slice3).  A mirrored copy's pin at local x p lands at
 # x + width - p, which sets its phase on the pitch.  Returns
 # {name {x y orient} ...} in um.
 proc row_places {} {
