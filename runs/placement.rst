@@ -535,3 +535,44 @@ known. Hold, the clock tree and IR drop are not judged. The keep-out in the
 search partition is 64 nm east and 32 nm south of the specification's
 figures in its own coordinates, and on the specified box in the die. The
 fakeram figures rest on typical views only.
+
+9 Third run of the top
+======================
+
+The second run missed the top's target by 8 ps and the allocator loop's
+margin by 7 ps, on paths from the allocator's copy of the capture flags
+(u_alloc.active_near) to the pointers' next-bank registers, 29 levels and
+about 500 um of wire. The copy had been placed halfway between the job
+table and the arbiters. The RTL now registers the capture mask once more,
+per engine and for the slice of the next cycle, so each engine's mask
+stands beside its pointer and the flags reach the arbiters from a local
+register. The partitions were unchanged and kept their databases. The top
+was synthesized and placed again with the same flow and settings
+(``make place-ndps_top THREADS=6``).
+
+The table below compares the two runs of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second run
+     - Third run
+   * - Placed cells
+     - 22,667
+     - 21,989
+   * - Utilization
+     - 22.8 %
+     - 22.4 %
+   * - Setup WNS, TNS
+     - -60.1 ps, -224.9 ps
+     - +35.9 ps, 0
+   * - Allocator loop slack (target 150 ps)
+     - 142.9 ps
+     - 150.0 ps
+
+The worst paths now run from scan_in pins to the scan inputs of slice 3, 3
+levels and about 310 um of wire. The loop's worst path is
+u_alloc.g_engine[3].bank_now[7] to bank_now[4], 19 levels and 286 um, at
+150.0 ps, so the loop meets its margin with none to spare. Global placement
+read -124.8 ps before repair. Hold, clock trees and routing were not run.

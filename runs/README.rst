@@ -1,0 +1,108 @@
+=====================
+Gardena-NDPS run list
+=====================
+
+Each run that decided something is listed below, newest last, with the
+stage it reached and its main figures. Timing is setup at SS with 5 % OCV,
+estimated parasitics and ideal clocks after detailed placement. Hold,
+overflow and DRC are not measured before clock-tree synthesis and routing,
+so those columns are empty. Area is the standard-cell area of the level.
+The records give the commands, the report lines and the diagnosis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-1
+     - all
+     - synthesis
+     - (netlist only)
+     -
+     -
+     -
+     -
+     - 4,576 / 7,010 / 2,961
+     - synth_counts.rst
+   * - place-1
+     - ndps_slice
+     - detailed placement
+     - +106.0
+     - 0
+     -
+     -
+     -
+     - 4,550 (63.1 %)
+     - placement.rst, sections 1 to 7
+   * - place-1
+     - ndps_search
+     - global placement failed (GPL-0301, 108.7 %)
+     -
+     -
+     -
+     -
+     -
+     - 7,314
+     - placement.rst, sections 1 to 7
+   * - place-1
+     - ndps_top
+     - detailed placement
+     - -136.6
+     - -23,293
+     -
+     -
+     -
+     - 2,961 (26.0 %)
+     - placement.rst, sections 1 to 7
+   * - place-2
+     - ndps_slice
+     - detailed placement, 62 um row
+     - +107.5
+     - 0
+     -
+     -
+     -
+     - 49.2 %
+     - placement.rst, section 8
+   * - place-2
+     - ndps_search
+     - detailed placement, 96 um row
+     - +90.5
+     - 0
+     -
+     -
+     -
+     - 53.4 %
+     - placement.rst, section 8
+   * - place-2
+     - ndps_top
+     - detailed placement
+     - -60.1
+     - -224.9
+     -
+     -
+     -
+     - 22.8 %
+     - placement.rst, section 8
+
+   * - place-3
+     - ndps_top
+     - detailed placement, capture mask per engine
+     - +35.9
+     - 0
+     -
+     -
+     -
+     - 3,092 (22.4 %)
+     - placement.rst, section 9
+
+Utilization in parentheses is standard-cell area over the core less macros
+and blockages. The run names are those used in the records.
