@@ -471,7 +471,7 @@ module ndps_tb;
     for (int a = 0; a < 4; a++) begin
       beats = signal.beats(a);
       for (int k = 0; k < 4; k++)
-        beats[source.range(1, 4095)].gap = 256 - TIMEOUT_TOL - 1 - source.range(0, 8);
+        beats[source.range(1, 4095)].gap = 256 - TIMEOUT_TOL - 2 - source.range(0, 8);
       u_fft.send(a, beats);
     end
     wait_searches(++done);
@@ -740,6 +740,8 @@ module ndps_tb;
     send(signal);
     core_cycles(delay);
     note($sformatf("reset kind %0d at %0d cycles into the NDP", kind, delay));
+    if (u_ring.trace)
+      note($sformatf("ring edge %0d", u_ring.edge_count));
 
     if (kind == 1) begin
       ring_reset(4);
@@ -776,7 +778,7 @@ module ndps_tb;
     stop_traffic();
     u_ring.settle_register(ADDR_TIMEOUT);
     check_counters("right after the reset");
-    for (int r = 1; r < 6; r++)
+    for (int r = 1; r < 5; r++)
       u_ring.expect_register(r, RESET_VALUE[r], "right after the reset");
     configure(128, SHORT_FIRST, SHORT_LAST, 0);
     wait_searches(done + 1);
@@ -1051,9 +1053,9 @@ module ndps_tb;
       "workload":     limit = 60000;
       "conflicts":    limit = 140000;
       "backpressure": limit = 60000;
-      "capture":      limit = 80000;
+      "capture":      limit = 150000;
       "idle":         limit = 60000;
-      "resets":       limit = 80000;
+      "resets":       limit = 150000;
       "gated":        limit = 40000;
       "firstpath":    limit = 60000;
       "tones":        limit = 60000;

@@ -74,6 +74,7 @@ module ndps_tb_ring (
   bit          shadow_known [10];
   logic [15:0] shadow_other [10];
   int          frames_checked = 0;
+  bit          trace          = $test$plusargs("ring_trace");
 
   initial begin
     ring_in_valid = 0;
@@ -332,6 +333,9 @@ module ndps_tb_ring (
         end
         seen_acted[k] = 1;
         seen_taken[k] = out[8];
+        if (trace)
+          note($sformatf("ring: %s of %s, data 0x%04h, at edge %0d %s", op_name(int'(in[11:10])), name_of(int'(in[7:0])),
+                         seen_data[(m + 1) % DEPTH], m, out[8] ? "accepted" : "refused"));
         record_header(m, out, 1, out[8]);
         if (out[8])
           take(m, int'(in[11:10]), int'(in[7:0]), seen_data[(m + 1) % DEPTH]);
