@@ -184,18 +184,22 @@ placed-to-synthesized ratio of the b = 1 placement, as the one nearer
      - Placed-to-synthesized ratio
      - Scaled cells
    * - 1
-     - 59,080
-     - not yet measured
-     -
+     - 62,120
+     - 0.989
+     - 61,457
    * - 2
-     - 110,524
-     - (the b = 1 ratio)
-     -
+     - 112,402
+     - 0.989
+     - about 111,200
 
-The b = 1 placement has not been run, so the ratio is still open. Both
-synthesized counts exceed 24,000, and a placement adds cells, so its ratio
-is above 1. b = 1 is then nearer for any ratio, and b = 1 is kept. The search partition at b = 1 is still about 2.5 times its planned
-size, so its area and the die must be re-derived from the first placement.
+The ratio is that of the b = 1 placement on the re-derived row (placement
+record, section 8: 61,457 placed cells from the 62,120 synthesized in the
+second synthesis; its counts supersede the first ones above for this
+choice). It is under 1 because detailed placement removed buffers that
+synthesis had inserted, and it leaves out the clock tree and hold buffers,
+which come later. b = 1 is nearer 24,000 by far and is kept. The search
+partition at b = 1 is still about 2.5 times its planned size, which is why
+the row was re-derived (design specification, section 6.1).
 
 4 Partition port budgets
 ========================
