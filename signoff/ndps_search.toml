@@ -16,6 +16,11 @@ gds   = "build/ndps_search/6_final.gds"
 name  = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
+# the slices' bank macro, simulated by the top-level bench around this level
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"

@@ -16,6 +16,11 @@ gds   = "build/ndps_slice/6_final.gds"
 name  = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
 
+# the search partition's profile macro, simulated by the top-level bench around this level
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
