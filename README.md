@@ -17,8 +17,10 @@ done yet.
 
 ## Targets and results
 
-The figures below come from commit `ccf4947` and the runs named in
-[runs/README.rst](runs/README.rst). Placed timing is setup at SS with 5 % OCV,
+The figures below come from the runs named in
+[runs/README.rst](runs/README.rst), made on the RTL of commit `ccf4947`
+(unchanged since), and the bench figures from the bench of commit
+`bfd6075`. Placed timing is setup at SS with 5 % OCV,
 estimated parasitics and ideal clocks.
 
 | Target | Required | Measured | Run | Status |
@@ -48,6 +50,13 @@ partition (Gardena-NDPS design specification, section 6).
   spare (placement record, section 9); clock tree and routing will move it.
 - The search partition and the top are about 2.5 and 2.2 times their cell
   estimates, which is why the row was re-derived.
+- The mutant draws pass their bars at every level, but the survivors still
+  need better tests: at the top the first-path state logic, the slice's
+  time-out compare, the crossbar's line-valid reset and a clock-gate reset
+  term; in the slice a coarse adder carry, the despread valid reset and the
+  coarse-delay done flag; in the search partition the peak-pair select,
+  one phase bit and the first-path handoff.
+- The bench runs take about 80 s together, over the 40 s aimed at.
 - Scan chains are swapped and stitched at placement but not simulated; no
   clock tree, routing, GDS, views for hand-off or full sign-off run exists
   yet.
