@@ -59,7 +59,7 @@ package ndps_model;
   endclass
 
   // ==========================================================================
-  // Arithmetic helpers
+  // Arithmetic functions
   // ==========================================================================
 
   function automatic longint wrap(longint value, int width);

@@ -61,7 +61,7 @@ proc pin_plan {} {
   return $plan
 }
 
-# ---------------------------------------------------------------- helpers
+# ---------------------------------------------------------------- procedures
 set failures 0
 
 proc fail {level message} {
