@@ -12,10 +12,12 @@ export BUILD THREADS
 
 .PHONY: all synth place check signoff ci clean FORCE
 
-all: place
+all: gds views
 
 include flow/synth.mk
 include flow/place.mk
+include flow/route.mk
+include flow/sim.mk
 
 ci:
 	scripts/ci_checks

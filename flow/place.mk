@@ -48,21 +48,6 @@ endef
 $(foreach level,$(PARTITIONS),$(eval $(call place_level,$(level),)))
 $(eval $(call place_level,ndps_top,$(BLOCK_VIEWS)))
 
-# ---------------------------------------------------------------- partition views
-# One session a corner, so that each view keeps its own clock-to-output.
-define block_views
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib &: $(BUILD)/$(1)/detail.key $(BUILD)/$(1)/3_place_detail.odb
-	DESIGN=$(1) STAGE=abstract CORNER=slow $(OPENROAD) -log $(BUILD)/$(1)/logs/abstract_slow.log flow/place.tcl
-
-$(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/detail.key $(BUILD)/$(1)/3_place_detail.odb
-	DESIGN=$(1) STAGE=abstract CORNER=fast $(OPENROAD) -log $(BUILD)/$(1)/logs/abstract_fast.log flow/place.tcl
-
-$(BUILD)/$(1)/$(1)_typical.lib: $(BUILD)/$(1)/detail.key $(BUILD)/$(1)/3_place_detail.odb
-	DESIGN=$(1) STAGE=abstract CORNER=typical $(OPENROAD) -log $(BUILD)/$(1)/logs/abstract_typical.log flow/place.tcl
-endef
-
-$(foreach level,$(PARTITIONS),$(eval $(call block_views,$(level))))
-
 # ---------------------------------------------------------------- CI
 # The slice through global placement.  The stages stop on SDC warnings,
 # unconstrained endpoints, illegal macros and unconnected supply pins.

@@ -1,0 +1,21 @@
+# ============================================================================
+# droute.tcl
+# Detailed route stage: routing and fill
+# ============================================================================
+
+source flow/lib/stage.tcl
+read_corners
+
+read_db $out/5_1_grt.odb
+read_built_sdc $sdc
+timing_setup
+set_routing_layers -signal M2-$max_layer -clock $clock_layers
+
+detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 \
+  -output_drc $out/reports/route_drc.rpt
+check_antennas -report_file $out/reports/route_antenna.rpt
+
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+write_db $out/5_2_route.odb

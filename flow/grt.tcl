@@ -1,0 +1,43 @@
+# ============================================================================
+# grt.tcl
+# Global route stage: route, repair and antennas
+# ============================================================================
+
+source flow/lib/stage.tcl
+read_corners
+
+read_db $out/4_cts.odb
+set_dont_use $dont_use
+read_built_sdc $sdc
+timing_setup
+
+set_routing_layers -signal M2-$max_layer -clock $clock_layers
+# The stock 0.25 left 340 overflows around the slice's read port, where
+# 191 pins share 11 um of the east edge; at 0.10 the router takes them.
+set_global_routing_layer_adjustment M2-$max_layer 0.10
+global_route -congestion_iterations 60 -verbose \
+  -congestion_report_file $out/reports/grt_congestion.rpt
+
+# repair against routed wire estimates, then route what changed
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+# The HB delay cells, barred with every xp cell, are freed for hold
+# repair alone, where they give the most delay for their area.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/grt_incremental.rpt
+
+repair_antennas -ratio_margin 20 -iterations 5
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+check_supply 1
+report_corner_timing $out/reports grt
+report_alloc_loop $out/reports/grt_alloc_loop.rpt
+report_utilization $out/reports/grt_utilization.rpt
+write_db $out/5_1_grt.odb

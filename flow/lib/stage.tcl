@@ -1,0 +1,22 @@
+# ============================================================================
+# stage.tcl
+# Common start of the clock, route and final stages
+# ============================================================================
+
+set design $::env(DESIGN)
+set build  $::env(BUILD)
+set out    [expr {[info exists ::env(OUT)] ? $::env(OUT) : "$build/$design"}]
+set sdc    constraints/$design/func.sdc
+file mkdir $out/reports
+
+source flow/lib/common.tcl
+source flow/$design/setup.tcl
+source flow/lib/floorplan_lib.tcl
+source flow/lib/place_lib.tcl
+source flow/lib/route_lib.tcl
+set_thread_count $threads
+
+# ---------------------------------------------------------------- settings
+set hold_margin  15
+set fill_cells   {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set clock_layers M4-$max_layer

@@ -1,0 +1,95 @@
+# ============================================================================
+# route.mk
+# Clock tree, routing, final, GDS and view targets
+# ============================================================================
+
+ROUTE_DEPS  = $(FLOW_LIBS) flow/lib/place_lib.tcl flow/lib/route_lib.tcl flow/lib/stage.tcl
+KLAYOUT    ?= klayout
+LYT_TOOL   := $(FLOW_HOME)/util/generate_klayout_tech.py
+STREAM     := $(FLOW_HOME)/util/def2stream.py
+ASAP7      := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: cts grt route final gds views \
+        $(addprefix cts-,$(PLACE_LEVELS)) $(addprefix grt-,$(PLACE_LEVELS)) \
+        $(addprefix route-,$(PLACE_LEVELS)) $(addprefix final-,$(PLACE_LEVELS)) \
+        $(addprefix gds-,$(PLACE_LEVELS))
+
+cts:   $(addprefix cts-,$(PLACE_LEVELS))
+grt:   $(addprefix grt-,$(PLACE_LEVELS))
+route: $(addprefix route-,$(PLACE_LEVELS))
+final: $(addprefix final-,$(PLACE_LEVELS))
+gds:   $(addprefix gds-,$(PLACE_LEVELS))
+views: $(BLOCK_VIEWS)
+
+# ---------------------------------------------------------------- stages
+# $(1) level, $(2) GDS of the hardened blocks inside it, $(3) their LEFs
+define route_level
+cts-$(1):   $(BUILD)/$(1)/4_cts.odb
+grt-$(1):   $(BUILD)/$(1)/5_1_grt.odb
+route-$(1): $(BUILD)/$(1)/5_2_route.odb
+final-$(1): $(BUILD)/$(1)/6_final.odb
+gds-$(1):   $(BUILD)/$(1)/6_final.gds
+
+$(BUILD)/$(1)/cts.key: $(BUILD)/$(1)/3_place_detail.odb FORCE
+	scripts/stage_key $$@ $(ROUTE_DEPS) flow/cts.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
+
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.key
+	DESIGN=$(1) $(OPENROAD) -log $(BUILD)/$(1)/logs/4_cts.log flow/cts.tcl
+
+$(BUILD)/$(1)/grt.key: $(BUILD)/$(1)/4_cts.odb FORCE
+	scripts/stage_key $$@ $(ROUTE_DEPS) flow/grt.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
+
+$(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/grt.key
+	DESIGN=$(1) $(OPENROAD) -log $(BUILD)/$(1)/logs/5_1_grt.log flow/grt.tcl
+
+$(BUILD)/$(1)/route.key: $(BUILD)/$(1)/5_1_grt.odb FORCE
+	scripts/stage_key $$@ $(ROUTE_DEPS) flow/droute.tcl flow/$(1)/setup.tcl $$(filter-out FORCE,$$^)
+
+$(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/route.key
+	DESIGN=$(1) $(OPENROAD) -log $(BUILD)/$(1)/logs/5_2_route.log flow/droute.tcl
+
+$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/5_2_route.odb FORCE
+	scripts/stage_key $$@ $(ROUTE_DEPS) flow/final.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
+
+$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/final.key
+	DESIGN=$(1) $(OPENROAD) -log $(BUILD)/$(1)/logs/6_final.log flow/final.tcl
+
+# The layer table's LEF paths count from the DEF's folder, so it is
+# written beside the DEF.
+$(BUILD)/$(1)/klayout.lyt: $(BUILD)/$(1)/6_final.def
+	$(PYTHON_EXE) $(LYT_TOOL) --template $(ASAP7)/KLayout/asap7.lyt --output $$@ \
+	  --lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(3) \
+	  --reference-dir $(BUILD)/$(1)
+
+# fakeram has a LEF and no layout, so its cells stay empty in the stream.
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/klayout.lyt $(2)
+	GDS_ALLOW_EMPTY='fakeram_.*' $(KLAYOUT) -zz -rd design_name=$(1) \
+	  -rd in_def=$(BUILD)/$(1)/6_final.def \
+	  -rd in_files="$(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds $(2)" \
+	  -rd seal_file="" -rd out_file=$$@ -rd tech_file=$(BUILD)/$(1)/klayout.lyt \
+	  -rd layer_map="" -r $(STREAM) > $(BUILD)/$(1)/logs/6_gds.log 2>&1
+	! grep -E '^\[?ERROR' $(BUILD)/$(1)/logs/6_gds.log
+	test -s $$@
+endef
+
+PARTITION_GDS  := $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/6_final.gds)
+PARTITION_LEFS := $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/$(b).lef)
+
+$(foreach level,$(PARTITIONS),$(eval $(call route_level,$(level),,$(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram_256x64.lef)))
+$(eval $(call route_level,ndps_top,$(PARTITION_GDS),$(PARTITION_LEFS)))
+
+# ---------------------------------------------------------------- partition views
+# One session a corner, so that each view keeps its own clock-to-output.
+define block_views
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib &: $(BUILD)/$(1)/6_final.odb flow/views.tcl
+	DESIGN=$(1) CORNER=slow $(OPENROAD) -log $(BUILD)/$(1)/logs/views_slow.log flow/views.tcl
+
+$(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/6_final.odb flow/views.tcl
+	DESIGN=$(1) CORNER=fast $(OPENROAD) -log $(BUILD)/$(1)/logs/views_fast.log flow/views.tcl
+
+$(BUILD)/$(1)/$(1)_typical.lib: $(BUILD)/$(1)/6_final.odb flow/views.tcl
+	DESIGN=$(1) CORNER=typical $(OPENROAD) -log $(BUILD)/$(1)/logs/views_typical.log flow/views.tcl
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call block_views,$(level))))

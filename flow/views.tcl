@@ -1,0 +1,27 @@
+# ============================================================================
+# views.tcl
+# Partition views: abstract and timing model
+# ============================================================================
+
+source flow/lib/stage.tcl
+set corner $::env(CORNER)
+
+# A partition's timing view is written with one corner loaded, from the
+# extracted parasitics and an SDC without driving cells, since
+# write_timing_model would fold the clock port's driver into every arc.
+switch $corner {
+  slow    { set libs $lib_setup }
+  fast    { set libs $lib_hold }
+  typical { set libs [concat [kit_libs TT $vt_list] [macro_libs $macros]] }
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db $out/6_final.odb
+set ::env(NDPS_TIMING_VIEW) 1
+read_built_sdc $sdc
+read_spef $out/6_final.spef
+write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+}
