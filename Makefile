@@ -18,6 +18,7 @@ include flow/synth.mk
 include flow/place.mk
 include flow/route.mk
 include flow/sim.mk
+include flow/checks.mk
 
 ci:
 	scripts/ci_checks
