@@ -102,9 +102,10 @@ parity bit, and counts lost NDPs by the lost flag and LOST_COUNT.
 ======
 
 The block has 16 scan chains. Chains 0 to 11 run through the slices (three
-each, in antenna order), chains 12 and 13 through the search partition,
-chain 14 through the top's core_clk logic and chain 15 through the ring
-node on ring_clk. In shift mode scan_en and test_mode are both high. The
+each, in antenna order) and then through part of the top's core_clk logic.
+Chains 12 and 13 run through the search partition alone, whose chains are
+about three times as long as a slice's. Chain 14 holds the rest of the
+top's core_clk logic and chain 15 the ring node on ring_clk. In shift mode scan_en and test_mode are both high. The
 scan flip-flops of ASAP7 have an inverting output, so a chain may invert the
 shifted data. The chain order is given with the netlist.
 

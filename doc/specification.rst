@@ -419,6 +419,31 @@ partitions' M5 pins. core_clk enters at the north centre, and the top's tree
 runs along the north strip to a clock pin at the north edge of each
 partition.
 
+6.6 Clock trees
+---------------
+
+Each partition builds its tree from its own clock pin with BUFx4, BUFx8 and
+BUFx12f buffers, routed on M4 and M5. The tree reaches the registers after
+about 270 ps at SS. Three rules are added to the stock tree.
+
+1. The bank clock pins are left out of the tree and then hung on the tree
+   net whose arrival lies closest to 100 ps ahead of the registers' mean.
+   The 50 ps input hold of a bank is then met by the early clock, and the
+   bank's 218 ps clock-to-output still covers the hold of the registers that
+   take its read data.
+2. A clock gate whose registers arrive more than 10 ps after the ungated
+   registers is moved up the tree by that difference, onto the nearest
+   ungated net within 40 um that corrects at least half of it.
+3. The scan enable and test mode nets, which case analysis hides from
+   repair, are buffered as trees before the clock tree is built.
+
+Hold is repaired with a 15 ps margin, which covers the few picoseconds that
+flat timing reads worse than a partition's own run. The HB delay cells are
+allowed for hold repair alone. The top's tree treats each partition's clock
+pin as a sink with the insertion delay that the partition's timing view
+gives, so the top's registers are balanced against the partitions'
+registers and not against their pins.
+
 7 Budgets
 =========
 

@@ -118,6 +118,40 @@ if {$scan_step eq "stitch"} {
     }
   }
 
+  # At the top, a chain that passes through a partition goes on from the
+  # partition's scan output.  Chains through the partitions named in
+  # scan_full_partitions, whose chains are already the longest, take no
+  # top flop.  The chains are ordered west to east by their partition.
+  set chain_start {}
+  set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+  set full [expr {[info exists scan_full_partitions] ? $scan_full_partitions : {}}]
+  dict for {clock chains} $chains_by_clock {
+    set kept {}
+    foreach chain $chains {
+      set x $die_middle
+      set partition ""
+      set net [[$block findBTerm scan_out\[$chain\]] getNet]
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            set partition [$iterm getInst]
+          }
+        }
+      }
+      if {$partition ne ""} {
+        if {[[$partition getMaster] getName] in $full} {
+          utl::info FLW 78 "chain $chain runs through [$partition getName] alone"
+          continue
+        }
+        dict set chain_start $chain $net
+        set box [$partition getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+      lappend kept [list $x $chain]
+    }
+    dict set chains_by_clock $clock [lmap entry [lsort -integer -index 0 $kept] {lindex $entry 1}]
+  }
+
   set flops_by_clock {}
   foreach flop [scan_flops] {
     set source [clock_source [$flop findITerm CLK]]
@@ -158,7 +192,8 @@ if {$scan_step eq "stitch"} {
         set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
       }
 
-      set previous [port_net scan_in\[$chain\]]
+      set previous [expr {[dict exists $chain_start $chain] ? [dict get $chain_start $chain] \
+                            : [port_net scan_in\[$chain\]]}]
       foreach flop $order {
         [$flop findITerm SI] connect $previous
         set qn [[$flop findITerm QN] getNet]

@@ -44,6 +44,11 @@ set tie_high     {TIEHIx1_ASAP7_75t_L H}
 set tie_low      {TIELOx1_ASAP7_75t_L L}
 set min_buffer   {BUFx2_ASAP7_75t_L A Y}
 
+# ------------------------------------------------------------------ scan
+# The search partition's two chains hold about 2,090 flops each, three
+# times a slice's, so the top's own flops go on the slice chains and chain 14.
+set scan_full_partitions {ndps_search}
+
 # ------------------------------------------------------------------ floorplan
 source flow/lib/row.tcl
 set die_area     [list 0 0 $row_die_width $row_die_height]
