@@ -152,7 +152,9 @@ finished. After reset it is idle.
   the unfinished capture and starts a new one in its place, with its order
   error clear. The abandoned NDP is counted as lost (section 2.4).
 * A capture that receives no beat for TIMEOUT x 64 cycles ends with the
-  order error set. TIMEOUT = 0 disables the timeout.
+  order error set. TIMEOUT = 0 disables the timeout. The wait is compared
+  with TIMEOUT at every multiple of 64 cycles, so a TIMEOUT written below
+  the wait already elapsed ends the capture at the next such multiple.
 * A capture that has ended, completed or not, computes the coarse delays of
   its eight users (section 3.3) and the antenna becomes finished.
 

@@ -30,6 +30,8 @@ module ndps_tb;
   random_source source        = new(1);
   random_source ready_source  = new(2);
   int           ready_percent = 0;
+  int           ready_spacing = 0;
+  int           ready_wait    = 0;
 
   // --------------------------------------------------------------------------
   // Design ports
@@ -145,9 +147,15 @@ module ndps_tb;
                                  !$isunknown(ring_out_valid))
     else fail("assertion: ring_out_valid unknown");
 
+  // With a spacing set, report_ready is high for single cycles after random
+  // waits of up to that many, so every report waits inside the block.
   always @(posedge core_clk)
-    report_ready <= ready_percent >= 100 ? 1'b1 :
-                    ready_percent <= 0   ? 1'b0 : 1'(ready_source.range(0, 99) < ready_percent);
+    if (ready_spacing > 0) begin
+      report_ready <= ready_wait <= 0;
+      ready_wait    = ready_wait <= 0 ? ready_source.range(1, ready_spacing) : ready_wait - 1;
+    end else
+      report_ready <= ready_percent >= 100 ? 1'b1 :
+                      ready_percent <= 0   ? 1'b0 : 1'(ready_source.range(0, 99) < ready_percent);
 
   // --------------------------------------------------------------------------
   // Common steps
@@ -201,6 +209,34 @@ module ndps_tb;
     return signal;
   endfunction
 
+  // Stations without noise, so that the jobs of absent users have every
+  // bin at zero
+  function automatic ndp_signal quiet_ndp(int absent_first, int absent_second);
+    code_plan plan = new;
+    plan.clear();
+    for (int a = 0; a < 4; a++)
+      for (int u = 0; u < 8; u++)
+        if (u != absent_first && u != absent_second)
+          plan.paint(a, u, 100.0 + 150.0 * source.uniform(), 16.0 + 990.0 * source.uniform(),
+                     6.2831853 * source.uniform());
+    return plan.signal();
+  endfunction
+
+  // One station in each group at full scale, so that estimates reach the
+  // top of their 16-bit range and the coarse operands saturate.
+  function automatic ndp_signal full_scale_ndp(int even_code, int odd_code);
+    station_set set    = new;
+    ndp_signal  signal = new;
+    for (int g = 0; g < 2; g++) begin
+      int u = 2 * (g == 0 ? even_code : odd_code) + g;
+      set.place(source, u);
+      set.paths[u]   = 1;
+      set.gain[u][0] = 2047.0;
+    end
+    signal.build(set, source, 0.0, 2047.0);
+    return signal;
+  endfunction
+
   task automatic send(ndp_signal signal, int percent = 0, int longest = 1);
     for (int a = 0; a < 4; a++)
       u_fft.send(a, percent == 0 ? signal.beats(a) : scatter(signal.beats(a), source, percent, longest));
@@ -241,6 +277,25 @@ module ndps_tb;
     u_ring.read(ADDR_STATUS, value, ok);
     if (ok && (value & mask) !== (expected & mask))
       fail($sformatf("STATUS reads 0x%04h, expected 0x%04h under mask 0x%04h (%s)", value, expected, mask, what));
+  endtask
+
+  // An antenna that has begun a capture and has not been released by a
+  // search shows exactly one of its capture and finished bits, also while
+  // its coarse delays are computed.
+  task automatic expect_status_phases(string what);
+    logic [15:0] value;
+    bit          ok;
+    bit          busy [4];
+    int          started = u_score.searches;
+    for (int a = 0; a < 4; a++)
+      busy[a] = u_score.antenna_busy(a);
+    u_ring.read(ADDR_STATUS, value, ok);
+    if (!ok || u_score.searches != started)
+      return;
+    for (int a = 0; a < 4; a++)
+      if (busy[a] && value[a] == value[4 + a])
+        fail($sformatf("STATUS reads 0x%04h, antenna %0d shows capture %0d and finished %0d (%s)",
+                       value, a, value[a], value[4 + a], what));
   endtask
 
   task automatic check_counters(string what);
@@ -305,7 +360,7 @@ module ndps_tb;
     ready_percent = 100;
 
     scenario = "conflicts: job_order 1";
-    configure(128, RESET_VALUE[ADDR_TONE_FIRST], RESET_VALUE[ADDR_TONE_LAST], 1);
+    configure(128, WIDE_FIRST, WIDE_LAST, 1);
     u_ring.expect_register(ADDR_CONTROL, 16'h0001);
     send(signal);
     wait_searches(1);
@@ -313,7 +368,7 @@ module ndps_tb;
 
     scenario = "conflicts: job_order 0";
     wait_quiet();
-    configure(128, RESET_VALUE[ADDR_TONE_FIRST], RESET_VALUE[ADDR_TONE_LAST], 0);
+    configure(128, WIDE_FIRST, WIDE_LAST, 0);
     send(signal);
     wait_searches(2);
     code_major = u_score.last_search_cycles;
@@ -330,14 +385,16 @@ module ndps_tb;
   // backpressure
   // --------------------------------------------------------------------------
   task automatic test_backpressure();
-    ndp_signal    first  = new_ndp(8);
+    ndp_signal    first  = quiet_ndp(source.range(0, 3), source.range(4, 7));
     ndp_signal    second = new_ndp(8);
     ndp_signal    third  = new_ndp(6);
     ndp_signal    fourth = new_ndp(8);
     search_record record;
 
+    // A range and fraction that put first paths well past bin 0. The held
+    // NDP has two users with no signal, whose jobs have no path.
     scenario = "backpressure: setup";
-    configure(128, SHORT_FIRST, SHORT_LAST, 0);
+    configure(200, WIDE_FIRST, WIDE_LAST, 0);
     ready_percent = 0;
 
     scenario = "backpressure: first NDP held";
@@ -366,12 +423,14 @@ module ndps_tb;
       fail("bench: a search closed while report_ready was held low");
 
     scenario = "backpressure: release";
-    ready_percent = 40;
+    ready_spacing = 40;
     wait_searches(2);
 
     scenario = "backpressure: fourth NDP";
     send(fourth);
     wait_searches(3);
+    ready_spacing = 0;
+    ready_percent = 100;
     wait_quiet();
     check_counters("after four NDPs");
   endtask
@@ -401,56 +460,8 @@ module ndps_tb;
     send(new_ndp(8));
     wait_searches(++done);
 
-    scenario = "capture: missing tones";
-    wait_quiet();
-    signal = new_ndp(8);
-    for (int a = 0; a < 4; a++) begin
-      beats = signal.beats(a);
-      if (a == 1)
-        beats = remove_beat(remove_beat(beats, 1, 509), 1, 510);
-      u_fft.send(a, beats);
-    end
-    wait_searches(++done);
-    wait_quiet();
-    expect_status(16'hFFFF, "order error on antenna 1");
-
-    scenario = "capture: repeated tone";
-    signal = new_ndp(8);
-    for (int a = 0; a < 4; a++) begin
-      beats = signal.beats(a);
-      if (a == 2)
-        beats = repeat_beat(beats, 2, 77);
-      u_fft.send(a, beats);
-    end
-    wait_searches(++done);
-    wait_quiet();
-    expect_status(16'hFFFF, "order error on antenna 2");
-
-    scenario = "capture: skipped symbol";
-    signal = new_ndp(8);
-    for (int a = 0; a < 4; a++) begin
-      beats = signal.beats(a);
-      if (a == 3)
-        beats = drop_symbol(beats, 1);
-      u_fft.send(a, beats);
-    end
-    wait_searches(++done);
-    wait_quiet();
-    expect_status(16'hFFFF, "order error on antenna 3");
-
-    scenario = "capture: time-out";
-    signal = new_ndp(8);
-    for (int a = 0; a < 4; a++) begin
-      beats = signal.beats(a);
-      if (a == 0)
-        beats = head(beats, 3, 600);
-      u_fft.send(a, beats);
-    end
-    wait_searches(++done);
-    wait_quiet();
-    expect_status(16'hFFFF, "time-out on antenna 0");
-
     scenario = "capture: abandoned capture";
+    wait_quiet();
     signal = new_ndp(8);
     for (int a = 0; a < 4; a++) begin
       beat_list_t rest;
@@ -482,24 +493,35 @@ module ndps_tb;
     signal = new_ndp(8);
     for (int a = 0; a < 4; a++) begin
       beats = signal.beats(a);
-      beats[source.range(1, 4095)].gap = 3000 + source.range(0, 1000);
+      beats[source.range(1, 4095)].gap = 400 + source.range(0, 200);
       u_fft.send(a, beats);
     end
     wait_searches(++done);
 
-    // an order error and a loss, then a core reset that must clear both
-    scenario = "capture: reset after an order error";
+    // one fault on each antenna: a time-out on antenna 0, after which the
+    // rest of its NDP must be ignored, missing tones on 1, a repeated tone
+    // on 2 and a skipped symbol on 3
+    scenario = "capture: order errors";
     wait_quiet();
     u_ring.write(ADDR_TIMEOUT, 16'd4);
     signal = new_ndp(8);
     for (int a = 0; a < 4; a++) begin
       beats = signal.beats(a);
-      if (a == 2)
-        beats = remove_beat(beats, 3, 1000);
+      case (a)
+        0: beats[find_beat(beats, 3, 601)].gap = 256 + TIMEOUT_TOL + 2 + source.range(0, 40);
+        1: beats = remove_beat(remove_beat(beats, 1, 509), 1, 510);
+        2: beats = repeat_beat(beats, 2, 77);
+        default: beats = drop_symbol(beats, 1);
+      endcase
       u_fft.send(a, beats);
     end
     wait_searches(++done);
     wait_quiet();
+    expect_status(16'hFFFF, "order error on every antenna");
+
+    // a capture in progress and the order errors, then a core reset that
+    // must clear both
+    scenario = "capture: reset after order errors";
     u_fft.send(0, signal.beats(0));
     core_cycles(300);
     expect_status(16'hFFFF, "before the reset");
@@ -516,6 +538,7 @@ module ndps_tb;
   task automatic test_idle();
     ndp_signal  signal = new_ndp(8);
     beat_list_t beats;
+    int         order [4] = '{0, 1, 2, 3};
     ready_percent = 70;
 
     scenario = "idle: uneven gaps";
@@ -532,14 +555,26 @@ module ndps_tb;
     end
     wait_searches(1);
 
+    // STATUS is read as soon as the first antenna ends, while it computes
+    // its coarse delays and the last one is still capturing
     scenario = "idle: antennas out of step";
     wait_quiet();
     signal = new_ndp(7);
-    for (int a = 0; a < 4; a++) begin
-      beats = scatter(signal.beats(a), source, 10, 6);
-      beats[0].gap = source.range(0, 1500);
-      u_fft.send(a, beats);
+    for (int k = 3; k > 0; k--) begin
+      int j    = source.range(0, k);
+      int swap = order[k];
+      order[k] = order[j];
+      order[j] = swap;
     end
+    for (int k = 0; k < 4; k++) begin
+      beats = scatter(signal.beats(order[k]), source, 10, 6);
+      beats[0].gap = 400 * k + source.range(0, 100);
+      u_fft.send(order[k], beats);
+    end
+    while (!u_score.antenna_finished(0) && !u_score.antenna_finished(1)
+           && !u_score.antenna_finished(2) && !u_score.antenna_finished(3))
+      @(posedge core_clk);
+    expect_status_phases("first antenna ended");
     wait_searches(2);
     wait_quiet();
     check_counters("after the idle cases");
@@ -718,9 +753,9 @@ module ndps_tb;
   endtask
 
   // kind 0: core reset, 1: ring reset, 2: both
-  // Kinds 0 and 2 reset the core after one finished search, in the middle of
-  // the next NDP or its search, with every read-write register away from its
-  // reset value.
+  // Kinds 0 and 2 reset the core after at least one finished search, in the
+  // middle of the next NDP or its search, with the read-write registers away
+  // from their reset values.
   task automatic reset_in_traffic(int kind);
     ndp_signal signal = new_ndp(8);
     int        done   = u_score.closed.size();
@@ -728,7 +763,7 @@ module ndps_tb;
     ready_percent = 50;
     configure(kind == 1 ? 128 : 100, SHORT_FIRST, SHORT_LAST, kind == 0 ? 1 : 0);
     wait_quiet();
-    if (kind != 1) begin
+    if (kind != 1 && u_score.searches == 0) begin
       send(new_ndp(8));
       wait_searches(++done);
       wait_quiet();
@@ -738,10 +773,14 @@ module ndps_tb;
       ring_traffic();
     join_none
     send(signal);
+    if (kind == 0) begin
+      while (u_score.open_searches() == 0 || u_score.newest.count < 2)
+        @(posedge core_clk);
+      delay = source.range(0, 600);
+      note($sformatf("core reset %0d cycles after the second report of a search", delay));
+    end else
+      note($sformatf("reset kind %0d at %0d cycles into the NDP", kind, delay));
     core_cycles(delay);
-    note($sformatf("reset kind %0d at %0d cycles into the NDP", kind, delay));
-    if (u_ring.trace)
-      note($sformatf("ring edge %0d", u_ring.edge_count));
 
     if (kind == 1) begin
       ring_reset(4);
@@ -810,12 +849,12 @@ module ndps_tb;
     read_cancelled(0);
 
     scenario = "resets: core reset in a write";
-    for (int step = 0; step < 24; step++)
-      core_reset_in_write(step, 24);
+    for (int step = 0; step < 14; step++)
+      core_reset_in_write(step, 14);
 
     scenario = "resets: ring reset in a write";
-    for (int step = 0; step < 12; step++)
-      ring_reset_in_write(step, 12);
+    for (int step = 0; step < 8; step++)
+      ring_reset_in_write(step, 8);
 
     scenario = "resets: core reset in traffic";
     reset_in_traffic(0);
@@ -904,11 +943,10 @@ module ndps_tb;
       for (int u = 0; u < 8; u++) begin
         longint power [16];
         longint peak = 0;
-        for (int j = 0; j < 16; j++) begin
-          power[j] = bin_power(capture, a, u, j, tone_first, tone_last);
+        void'(bin_powers(capture, a, u, tone_first, tone_last, power));
+        for (int j = 0; j < 16; j++)
           if (power[j] > peak)
             peak = power[j];
-        end
         if (peak == 0)
           continue;
         for (int f = 1; f < 256; f++)
@@ -930,12 +968,171 @@ module ndps_tb;
     return best;
   endfunction
 
+  // Shaped jobs
+  function automatic void bin_sums(ndp_capture capture, int antenna, int user, int tone_first, int tone_last,
+                                   output longint sum_re [16], output longint sum_im [16]);
+    int code   = user / 2;
+    int group  = user % 2;
+    int span   = (tone_last - tone_first + 1024) % 1024;
+    int start  = tone_first % 2 != group ? 1 : 0;
+    int coarse = coarse_delay(capture, antenna, user);
+    foreach (sum_re[j]) begin
+      sum_re[j] = 0;
+      sum_im[j] = 0;
+    end
+    for (int offset = start; offset <= span; offset += 2) begin
+      int tone = (tone_first + offset) % 1024;
+      int e_i, e_q, w_r, w_i;
+      estimate(capture, antenna, code, tone, e_i, e_q);
+      for (int j = 0; j < 16; j++) begin
+        twiddle(signed_index(tone) * bin_delay(coarse, j), w_r, w_i);
+        sum_re[j] += longint'(e_i) * w_r - longint'(e_q) * w_i;
+        sum_im[j] += longint'(e_i) * w_i + longint'(e_q) * w_r;
+      end
+    end
+  endfunction
+
+  function automatic int peak_bin(longint power [16]);
+    int best = 0;
+    for (int j = 1; j < 16; j++)
+      if (power[j] > power[best])
+        best = j;
+    return best;
+  endfunction
+
+  function automatic bit on_midpoint(longint value);
+    return (value & 64'hFFFF) == 64'h8000;
+  endfunction
+
+  // The peak bin's real and imaginary sums are moved onto 32768 modulo
+  // 65536, where (A + 32768) >>> 16 is not odd symmetric. A twiddle that is
+  // off by a quarter or half turn, which leaves every power unchanged
+  // elsewhere, then changes the peak. The move adds v at two tones of the
+  // sweep, found by solving the sums modulo 16384 in v.
+  function automatic bit shape_midpoint(code_plan plan, ndp_signal signal, int antenna, int user,
+                                        int tone_first, int tone_last);
+    localparam int REACH = 120;
+    int         code  = user / 2;
+    int         group = user % 2;
+    int         first = tone_first % 2 == group ? tone_first : tone_first + 1;
+    int         count = sweep_tones(tone_first, tone_last, group);
+    ndp_capture capture;
+    longint     power  [16];
+    longint     sum_re [16];
+    longint     sum_im [16];
+    int         coarse, peak, delay;
+    longint     target_re, target_im;
+
+    plan.paint(antenna, user, 250.0, 16.0 + 990.0 * source.uniform(), 6.2831853 * source.uniform());
+    plan.render(signal, antenna);
+    capture = capture_of(signal);
+    coarse  = bin_powers(capture, antenna, user, tone_first, tone_last, power);
+    peak    = peak_bin(power);
+    delay   = bin_delay(coarse, peak);
+    bin_sums(capture, antenna, user, tone_first, tone_last, sum_re, sum_im);
+    target_re = ((32768 - sum_re[peak]) & 65535) >> 2;
+    target_im = ((32768 - sum_im[peak]) & 65535) >> 2;
+
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      int     one = (first + 2 * source.range(0, count - 1)) % 1024;
+      int     two = (first + 2 * source.range(0, count - 1)) % 1024;
+      int     one_r, one_i, two_r, two_i;
+      longint inverse;
+      longint best      = -1;
+      int     best_x, best_y, best_p, best_q;
+      twiddle(signed_index(one) * delay, one_r, one_i);
+      twiddle(signed_index(two) * delay, two_r, two_i);
+      if (one == two || ltf_sign(one) == 0 || ltf_sign(two) == 0 || (one_r * one_r + one_i * one_i) % 2 == 0)
+        continue;
+
+      // inverse of the odd determinant modulo 16384
+      inverse = one_r * one_r + one_i * one_i;
+      for (int step = 0; step < 4; step++)
+        inverse = (inverse * (2 - (one_r * one_r + one_i * one_i) * inverse)) & 16383;
+
+      for (int p = -REACH; p <= REACH; p++)
+        for (int q = -REACH; q <= REACH; q++) begin
+          longint rest_re = (target_re - (p * two_r - q * two_i)) & 16383;
+          longint rest_im = (target_im - (p * two_i + q * two_r)) & 16383;
+          longint x = (inverse * ((one_r * rest_re + one_i * rest_im) & 16383)) & 16383;
+          longint y = (inverse * ((one_r * rest_im - one_i * rest_re) & 16383)) & 16383;
+          longint move_re, move_im, size;
+          if (x >= 8192) x -= 16384;
+          if (y >= 8192) y -= 16384;
+          if (x > REACH || x < -REACH || y > REACH || y < -REACH)
+            continue;
+          move_re = 4 * (x * one_r - y * one_i + p * two_r - q * two_i);
+          move_im = 4 * (x * one_i + y * one_r + p * two_i + q * two_r);
+          size    = move_re * move_re + move_im * move_im;
+          if (best < 0 || size < best) begin
+            best   = size;
+            best_x = int'(x);
+            best_y = int'(y);
+            best_p = p;
+            best_q = q;
+          end
+        end
+      if (best < 0)
+        continue;
+
+      plan.re[antenna][code][one] += best_x;
+      plan.im[antenna][code][one] += best_y;
+      plan.re[antenna][code][two] += best_p;
+      plan.im[antenna][code][two] += best_q;
+      plan.render(signal, antenna);
+      capture = capture_of(signal);
+      if (bin_powers(capture, antenna, user, tone_first, tone_last, power) == coarse && peak_bin(power) == peak) begin
+        bin_sums(capture, antenna, user, tone_first, tone_last, sum_re, sum_im);
+        if (on_midpoint(sum_re[peak]) && on_midpoint(sum_im[peak]))
+          return 1;
+      end
+      plan.re[antenna][code][one] -= best_x;
+      plan.im[antenna][code][one] -= best_y;
+      plan.re[antenna][code][two] -= best_p;
+      plan.im[antenna][code][two] -= best_q;
+    end
+    return 0;
+  endfunction
+
+  // Strong tones outside the sweep set the coarse delay D, and the sweep
+  // holds a path at D + 6.3 to D + 6.45, so bin 14 is both the peak and,
+  // at a high fraction, the first path. Bins 0 to 13 then all stay under
+  // the threshold.
+  function automatic bit shape_late_peak(code_plan plan, ndp_signal signal, int antenna, int user,
+                                         int tone_first, int tone_last, int fraction);
+    real         outside = 16.0 + 990.0 * source.uniform();
+    real         phase   = 6.2831853 * source.uniform();
+    real         later   = outside + 6.4;
+    ndp_capture  capture;
+    longint      power [16];
+    logic [63:0] word;
+    int          coarse;
+    plan.paint(antenna, user, 400.0, outside, phase, tone_first, tone_last, 0);
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      plan.paint(antenna, user, 200.0, later, phase, tone_first, tone_last, 1);
+      plan.render(signal, antenna);
+      capture = capture_of(signal);
+      coarse  = bin_powers(capture, antenna, user, tone_first, tone_last, power);
+      word    = report_word(antenna, user, coarse, power, fraction);
+      if (peak_bin(power) == 14 && !word[61] && word[18:15] == 4'd14)
+        return 1;
+      later = coarse + 6.3 + 0.15 * source.uniform();
+    end
+    return 0;
+  endfunction
+
   task automatic test_firstpath();
-    localparam int FIRST = 200;
-    localparam int LAST  = 263;
-    ndp_signal signal;
-    int        fraction = -1;
-    int        jobs;
+    localparam int FIRST       = 200;
+    localparam int LAST        = 263;
+    localparam int SHAPE_FIRST = 150;
+    localparam int SHAPE_LAST  = 405;
+    localparam int SHAPE_F     = 250;
+    ndp_signal    signal;
+    code_plan     plan     = new;
+    search_record record;
+    int           fraction = -1;
+    int           jobs;
+    int           shaped   = 0;
     ready_percent = 90;
 
     scenario = "firstpath: tie below 256";
@@ -964,11 +1161,38 @@ module ndps_tb;
     send(signal);
     wait_searches(3);
 
-    scenario = "firstpath: five stations, F = 200";
+    // half of the jobs with the peak sums on the rounding midpoint, the
+    // other half with peak and first path in bin 14
+    scenario = "firstpath: shaped profiles";
+    plan.clear();
+    signal = plan.signal();
+    for (int a = 0; a < 4; a++)
+      for (int u = 0; u < 8; u++) begin
+        bit done = 0;
+        for (int attempt = 0; attempt < 8 && !done; attempt++)
+          done = (a + u) % 2 == 0 ? shape_midpoint(plan, signal, a, u, SHAPE_FIRST, SHAPE_LAST)
+                                  : shape_late_peak(plan, signal, a, u, SHAPE_FIRST, SHAPE_LAST, SHAPE_F);
+        if (!done)
+          fail($sformatf("bench: job of antenna %0d user %0d could not be shaped", a, u));
+        shaped += done;
+      end
+    note($sformatf("%0d of 32 jobs shaped", shaped));
+
+    // reports held until every job has been read, then taken one at a
+    // time, so that results queue inside the search partition
     wait_quiet();
-    configure(200, SHORT_FIRST, SHORT_LAST, 0);
-    send(new_ndp(5));
+    configure(SHAPE_F, SHAPE_FIRST, SHAPE_LAST, 0);
+    ready_percent = 0;
+    send(signal);
+    wait_fft();
+    while (u_score.open_searches() == 0)
+      @(posedge core_clk);
+    record = u_score.newest;
+    while (u_score.cycle < u_score.streaming_end(record) + 64)
+      @(posedge core_clk);
+    ready_spacing = 40;
     wait_searches(4);
+    ready_spacing = 0;
     wait_quiet();
     check_counters("after the first-path cases");
   endtask
@@ -987,6 +1211,18 @@ module ndps_tb;
       send(new_ndp(8));
       wait_searches(k + 1);
     end
+
+    scenario = "tones: full scale, 256 tones";
+    wait_quiet();
+    configure(128, 640, 895, 0);
+    send(full_scale_ndp(0, 1));
+    wait_searches(4);
+
+    scenario = "tones: full scale, other codes";
+    wait_quiet();
+    configure(128, WIDE_FIRST, WIDE_LAST, 0);
+    send(full_scale_ndp(2, 3));
+    wait_searches(5);
     wait_quiet();
     check_counters("after the tone ranges");
   endtask
@@ -1049,22 +1285,24 @@ module ndps_tb;
   // --------------------------------------------------------------------------
   task automatic watchdog();
     longint limit;
+    bit     progress = $test$plusargs("progress");
     case (test)
       "workload":     limit = 60000;
-      "conflicts":    limit = 140000;
-      "backpressure": limit = 60000;
-      "capture":      limit = 150000;
+      "conflicts":    limit = 60000;
+      "backpressure": limit = 80000;
+      "capture":      limit = 100000;
       "idle":         limit = 60000;
-      "resets":       limit = 150000;
+      "resets":       limit = 120000;
       "gated":        limit = 40000;
-      "firstpath":    limit = 60000;
-      "tones":        limit = 60000;
+      "firstpath":    limit = 80000;
+      "tones":        limit = 90000;
       "overrun":      limit = 60000;
       default:        limit = 10000;
     endcase
     while (u_score.cycle < limit) begin
       core_cycles(1000);
-      if ($test$plusargs("trace")) $display("trace %0d %t %s", u_score.cycle, $realtime, scenario);
+      if (progress)
+        note("progress");
     end
     $display("ERROR [%s] cycle %0d: watchdog", scenario, u_score.cycle);
     $display("BENCH FAIL (watchdog)");

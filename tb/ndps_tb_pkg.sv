@@ -10,7 +10,7 @@ package ndps_tb_pkg;
   // --------------------------------------------------------------------------
   // Bench limits
   // --------------------------------------------------------------------------
-  // Latencies that the specification leaves open are bounded here. A stimulus
+  // Latencies left open at the ports are bounded here. A stimulus
   // whose outcome would depend on a value inside one of these windows is a
   // bench error, so every run stays decidable.
   localparam int COARSE_MAX      = 1024;  // capture end to antenna finished
@@ -59,10 +59,8 @@ package ndps_tb_pkg;
 
   typedef struct {
     bit          done;
-    bit          header_seen;
     bit          acted;
     bit          accepted;
-    logic [15:0] out_header;
     logic [15:0] out_data;
   } ring_result_t;
 
@@ -196,9 +194,9 @@ package ndps_tb_pkg;
           end
     endfunction
 
-    // Levels are scaled so that the largest sample stays below 1900, clear
-    // of the 12-bit limit.
-    function void build(station_set stations, random_source source, real noise);
+    // Levels are scaled so that the largest sample stays below the limit,
+    // 1900 by default, clear of the 12-bit range.
+    function void build(station_set stations, random_source source, real noise, real limit = 1900.0);
       real re [4][4][1024];
       real im [4][4][1024];
       real largest = 1.0;
@@ -231,7 +229,7 @@ package ndps_tb_pkg;
             if (magnitude(im[a][n][t]) > largest) largest = magnitude(im[a][n][t]);
           end
         end
-      scale = largest > 1900.0 ? 1900.0 / largest : 1.0;
+      scale = largest > limit ? limit / largest : 1.0;
       for (int a = 0; a < 4; a++)
         for (int n = 0; n < 4; n++)
           for (int t = 0; t < 1024; t++) begin
@@ -250,6 +248,76 @@ package ndps_tb_pkg;
   endclass
 
   // --------------------------------------------------------------------------
+  // NDP written code by code
+  // --------------------------------------------------------------------------
+  // Samples are built so that every tone with a nonzero LTF sign despreads to
+  // E_c(t) = 4 v_c(t) exactly, because the cover matrix rows are orthogonal.
+  // One job can then be shaped without touching any other.
+  class code_plan;
+    int re [4][4][1024];
+    int im [4][4][1024];
+
+    function void clear();
+      for (int a = 0; a < 4; a++)
+        for (int c = 0; c < 4; c++)
+          for (int t = 0; t < 1024; t++) begin
+            re[a][c][t] = 0;
+            im[a][c][t] = 0;
+          end
+    endfunction
+
+    // v of one job at one delay in half samples, on the tones of the group
+    // from tone_first to tone_last (the tones outside it when in_sweep is 0)
+    function void paint(int antenna, int user, real amplitude, real delay, real phase,
+                        int tone_first = 0, int tone_last = 1023, bit in_sweep = 1);
+      int code  = user / 2;
+      int group = user % 2;
+      for (int t = group; t < 1024; t += 2) begin
+        int  k      = t < 512 ? t : t - 1024;
+        bit  swept = ((t - tone_first + 1024) % 1024) <= ((tone_last - tone_first + 1024) % 1024);
+        real angle  = phase - 6.2831853 * k * delay / 2048.0;
+        if (swept != in_sweep)
+          continue;
+        re[antenna][code][t] = $rtoi(amplitude * $cos(angle) + (amplitude * $cos(angle) < 0 ? -0.5 : 0.5));
+        im[antenna][code][t] = $rtoi(amplitude * $sin(angle) + (amplitude * $sin(angle) < 0 ? -0.5 : 0.5));
+      end
+    endfunction
+
+    function void render(ndp_signal signal, int antenna);
+      for (int n = 0; n < 4; n++)
+        for (int t = 0; t < 1024; t++) begin
+          int s = ltf_sign(t);
+          int i = 0;
+          int q = 0;
+          for (int c = 0; c < 4; c++) begin
+            i += s * cover_matrix(c, n) * re[antenna][c][t];
+            q += s * cover_matrix(c, n) * im[antenna][c][t];
+          end
+          signal.i[antenna][n][t] = i;
+          signal.q[antenna][n][t] = q;
+        end
+    endfunction
+
+    function ndp_signal signal();
+      ndp_signal result = new;
+      for (int a = 0; a < 4; a++)
+        render(result, a);
+      return result;
+    endfunction
+  endclass
+
+  function automatic ndp_capture capture_of(ndp_signal signal);
+    ndp_capture capture = new;
+    for (int a = 0; a < 4; a++)
+      for (int n = 0; n < 4; n++)
+        for (int t = 0; t < 1024; t++) begin
+          capture.i[a][n][t] = signal.i[a][n][t];
+          capture.q[a][n][t] = signal.q[a][n][t];
+        end
+    return capture;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Sweep arithmetic
   // --------------------------------------------------------------------------
   function automatic int sweep_tones(int tone_first, int tone_last, int group);
@@ -257,7 +325,6 @@ package ndps_tb_pkg;
     int start = (tone_first % 2 == group) ? 0 : 1;
     return start > span ? 0 : (span - start) / 2 + 1;
   endfunction
-
 
   // --------------------------------------------------------------------------
   // One search as the bench expects it

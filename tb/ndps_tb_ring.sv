@@ -73,7 +73,6 @@ module ndps_tb_ring (
 
   bit          shadow_known [10];
   logic [15:0] shadow_other [10];
-  int          frames_checked = 0;
   bit          trace          = $test$plusargs("ring_trace");
 
   initial begin
@@ -219,17 +218,15 @@ module ndps_tb_ring (
   // --------------------------------------------------------------------------
   // Output check
   // --------------------------------------------------------------------------
-  function automatic void record_header(longint m, logic [15:0] out, bit acted, bit accepted);
+  function automatic void record_header(longint m, bit acted, bit accepted);
     int frame = seen_frame[m % DEPTH];
     if (frame >= 0 && results.exists(frame)) begin
-      results[frame].header_seen = 1;
-      results[frame].out_header  = out;
-      results[frame].acted       = acted;
-      results[frame].accepted    = accepted;
+      results[frame].acted    = acted;
+      results[frame].accepted = accepted;
     end
   endfunction
 
-  function automatic void record_data(longint m, logic [15:0] out, bit valid);
+  function automatic void record_data(longint m, logic [15:0] out);
     int frame = seen_frame[m % DEPTH];
     if (frame >= 0 && results.exists(frame)) begin
       results[frame].out_data = out;
@@ -261,7 +258,7 @@ module ndps_tb_ring (
         last_access = m;
     end
     if (!out_valid) begin
-      record_data(m, 16'h0, 0);
+      record_data(m, 16'h0);
       return;
     end
     if (!seen_valid[k]) begin
@@ -270,12 +267,12 @@ module ndps_tb_ring (
     end
     if (out[7:0] == in[7:0] && out[15:10] == in[15:10] && out[9] && in[15:12] == 0) begin
       // taken as an addressed header during the reset window
-      record_header(m, out, 1, out[8]);
+      record_header(m, 1, out[8]);
       seen_acted[k] = 1;
       seen_taken[k] = out[8];
     end else if (out != in && out != {in[15:12] - 4'd1, in[11:0]} && !seen_taken[(m - 1) % DEPTH])
       fail($sformatf("ring: beat of edge %0d near a ring reset left as 0x%04h, arrived 0x%04h", m, out, in));
-    record_data(m, out, 1);
+    record_data(m, out);
   endfunction
 
   function automatic void check_output(longint n, bit out_valid, logic [15:0] out);
@@ -305,10 +302,9 @@ module ndps_tb_ring (
     end
     if (!out_valid) begin
       fail($sformatf("ring: beat 0x%04h of edge %0d missing at edge %0d", in, m, n));
-      record_data(m, 16'h0, 0);
+      record_data(m, 16'h0);
       return;
     end
-    frames_checked++;
 
     if (seen_role[k] == ROLE_HEADER) begin
       bit complete = seen_valid[(m + 1) % DEPTH] && !ring_window(m + 1);
@@ -336,16 +332,16 @@ module ndps_tb_ring (
         if (trace)
           note($sformatf("ring: %s of %s, data 0x%04h, at edge %0d %s", op_name(int'(in[11:10])), name_of(int'(in[7:0])),
                          seen_data[(m + 1) % DEPTH], m, out[8] ? "accepted" : "refused"));
-        record_header(m, out, 1, out[8]);
+        record_header(m, 1, out[8]);
         if (out[8])
           take(m, int'(in[11:10]), int'(in[7:0]), seen_data[(m + 1) % DEPTH]);
         return;
       end
       if (out != expected)
         fail($sformatf("ring: header 0x%04h of edge %0d left as 0x%04h, expected 0x%04h", in, m, out, expected));
-      record_header(m, out, 0, 0);
+      record_header(m, 0, 0);
       if (!complete)
-        record_data(m, out, 1);
+        record_data(m, out);
       return;
     end
 
@@ -354,7 +350,7 @@ module ndps_tb_ring (
       expected = read_known ? read_value : out;
     if (out != expected)
       fail($sformatf("ring: data beat 0x%04h of edge %0d left as 0x%04h, expected 0x%04h", in, m, out, expected));
-    record_data(m, out, 1);
+    record_data(m, out);
   endfunction
 
   // --------------------------------------------------------------------------

@@ -441,6 +441,14 @@ module ndps_tb_score (
     return open_records.size();
   endfunction
 
+  function automatic bit antenna_busy(int a);
+    return state[a] != IDLE;
+  endfunction
+
+  function automatic bit antenna_finished(int a);
+    return state[a] == FINISHED;
+  endfunction
+
   function automatic bit settled();
     for (int a = 0; a < 4; a++)
       if (state[a] != IDLE)
