@@ -130,12 +130,24 @@ if {$scan_step eq "stitch"} {
     foreach chain $chains {
       set x $die_middle
       set partition ""
+      # traced back through the buffers that placement may have added
       set net [[$block findBTerm scan_out\[$chain\]] getNet]
-      if {$net ne "NULL"} {
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-            set partition [$iterm getInst]
+      set trace $net
+      while {$trace ne "NULL" && $partition eq ""} {
+        set driver ""
+        foreach iterm [$trace getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
           }
+        }
+        set trace "NULL"
+        if {$driver eq ""} {
+          break
+        }
+        if {[[$driver getMaster] isBlock]} {
+          set partition $driver
+        } elseif {[string match BUF* [[$driver getMaster] getName]]} {
+          set trace [[$driver findITerm A] getNet]
         }
       }
       if {$partition ne ""} {
