@@ -166,6 +166,21 @@ it. Bench runs are named by their +test argument.
        partition, 8.4 um from its east edge, and no channel meets it.
      - placement record, floorplan check
 
+   * - DR-17
+     - high
+     - Every partition interface of the top sits at the north end of the
+       row: the slices' read ports on the north 12 um of their east edges
+       and the engine ports on the north part of the search partition.
+       About 700 read signals therefore cross the row horizontally in a
+       band of about 26 um, on M6 over the partitions and M2 and M4 in the
+       north strip. The top's first global route overflowed 29,621 times,
+       19,608 of them on M6, while M7 carried 1.8 % of its capacity.
+     - Open. The read ports must be spread along the partitions' height,
+       or the crossbar split so that each slice pair feeds the search
+       partition from its own side. Either changes the slice floorplan
+       and pin plan, so it is a new floorplan revision.
+     - routing record, section 3
+
 2 Open items
 ============
 

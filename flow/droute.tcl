@@ -11,7 +11,10 @@ read_built_sdc $sdc
 timing_setup
 set_routing_layers -signal M2-$max_layer -clock $clock_layers
 
-detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 \
+# The slice's route went from 9 violations at the 16th iteration to 7 at
+# the 60th, an hour later, so the router stops at the 10th and what is
+# left goes to the ECO stage.
+detailed_route -droute_end_iter 10 -or_seed 1 -verbose 1 \
   -output_drc $out/reports/route_drc.rpt
 check_antennas -report_file $out/reports/route_antenna.rpt
 

@@ -90,9 +90,8 @@ set_max_delay 1041.7 -ignore_clock_latency -from [get_ports ring_rst_n] \
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # ------------------------------------------------------------------ ring to core
-# Four-phase handshake. Each crossing is bounded by one core cycle, so the
-# held fields settle well before the request has passed two synchronizer
-# stages. Hold is not checked across the asynchronous clocks.
+# Four-phase handshake. Each synchronized crossing is bounded by one core
+# cycle. Hold is not checked across the asynchronous clocks.
 
 # Request into its core_clk synchronizer.
 set_max_delay 1041.7 -ignore_clock_latency -from [get_cells {u_ring.*access_req*}] \
@@ -101,9 +100,14 @@ set_max_delay 1041.7 -ignore_clock_latency -from [get_cells {u_ring.*access_req*
 set_false_path -hold -from [get_cells {u_ring.*access_req*}] \
   -to [get_pins {u_ring.*u_req_sync.stage1*/D}]
 
-# Address, write flag and data, held stable while the request is up.
+# Address, write flag and data, held stable while the request is up. They
+# are launched on the same ring edge as the request, and the core first
+# acts on them at the edge after the request leaves its second stage, at
+# least two core cycles later, so they are bounded to two core cycles.
+# The ring domain's 300 ps hold uncertainty puts delay cells on the
+# address, which a one-cycle bound could not carry.
 set ring_held [get_cells {u_ring.*access_addr* u_ring.*access_write* u_ring.*access_wdata*}]
-set_max_delay 1041.7 -ignore_clock_latency -from $ring_held -to [get_clocks core_clk]
+set_max_delay 2083.4 -ignore_clock_latency -from $ring_held -to [get_clocks core_clk]
 # The fields are held from before the request until after the acknowledge.
 set_false_path -hold -from $ring_held -to [get_clocks core_clk]
 
