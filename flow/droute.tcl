@@ -17,8 +17,11 @@ set_routing_layers -signal M2-$max_layer -clock $clock_layers
 detailed_route -droute_end_iter 10 -or_seed 1 -verbose 1 \
   -output_drc $out/reports/route_drc.rpt
 check_antennas -report_file $out/reports/route_antenna.rpt
+write_db $out/5_2_route_unfilled.odb
 
-filler_placement $fill_cells
+# Each flavour's rows need their own fillers, since repair swaps a few
+# cells to SLVT.
+filler_placement [concat $fill_cells {FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}]
 check_placement -verbose
 global_connect
 write_db $out/5_2_route.odb
