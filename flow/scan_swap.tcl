@@ -238,6 +238,10 @@ if {$scan_step eq "stitch"} {
             }
           }
           odb::dbNet_destroy $old
+        } else {
+          # The net that joins a partition to the top's stripe keeps the
+          # port's name, which a netlist reader takes for the port bit.
+          $old rename "scan_join_$chain"
         }
       }
       utl::info FLW 77 "chain $chain on $clock: [llength $order] flops"

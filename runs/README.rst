@@ -104,5 +104,76 @@ The records give the commands, the report lines and the diagnosis.
      - 3,092 (22.4 %)
      - placement.rst, section 9
 
+   * - cts-4
+     - ndps_slice
+     - clock tree
+     - +1.7
+     - 0
+     - +13.7
+     -
+     -
+     - 52.9 %
+     - routing.rst, section 1
+   * - cts-4
+     - ndps_search
+     - clock tree
+     - +3.1
+     - 0
+     - +13.3
+     -
+     -
+     - 56.7 %
+     - routing.rst, section 1
+   * - grt-1
+     - ndps_slice
+     - global route failed to converge (adjustment 0.25)
+     -
+     -
+     -
+     - 340
+     -
+     -
+     - routing.rst, section 2
+   * - grt-2
+     - ndps_slice
+     - global route
+     - -2.7
+     - -6.5
+     - +10.6
+     - 0
+     -
+     - 52.9 %
+     - routing.rst, section 2
+   * - grt-2
+     - ndps_search
+     - global route
+     - -7.1
+     - -13.4
+     - +1.8
+     - 0
+     -
+     - 56.7 %
+     - routing.rst, section 2
+   * - route-1
+     - ndps_slice, ndps_search
+     - detailed route lost (DPL-0050 at fill, database not written)
+     -
+     -
+     -
+     -
+     - 6 (slice, 64th iteration)
+     -
+     - routing.rst, section 2
+   * - top-1
+     - ndps_top
+     - global route failed (estimated partition views)
+     - (+77.5 placed)
+     -
+     - -193.8 (tree)
+     - 29,621
+     -
+     - 22.3 %
+     - routing.rst, section 3
+
 Utilization in parentheses is standard-cell area over the core less macros
 and blockages. The run names are those used in the records.

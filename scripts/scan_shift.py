@@ -61,13 +61,14 @@ def held_ports(sdc):
     return held
 
 
-def chain_owner(index):
-    """instance that a chain of the chip runs through"""
+def chain_owners(index):
+    """instances whose flops a chain of the chip may hold"""
     # Integration notes, section 5: three chains a slice in antenna order,
-    # two for the search partition, 14 and 15 for the top itself.
+    # each going on through part of the top, two for the search partition
+    # alone, 14 and 15 for the top itself.
     if index < 12:
-        return f"u_slice{index // 3}"
-    return "u_search" if index < 14 else "top"
+        return {f"u_slice{index // 3}", "top"}
+    return {"u_search"} if index < 14 else {"top"}
 
 
 # ------------------------------------------------------------------ structure
@@ -239,11 +240,11 @@ class Chains:
                 for number in chain["flops"]:
                     owner = self.name(number).split("/")[0] if "/" in self.name(number) else "top"
                     owners[owner] = owners.get(owner, 0) + 1
-                wanted = chain_owner(chain["index"])
-                if set(owners) - {wanted}:
+                wanted = chain_owners(chain["index"])
+                if set(owners) - wanted:
                     detail = ", ".join(f"{owner} ({count})" for owner, count in sorted(owners.items()))
                     self.problems.append(f"chain {chain['index']} holds flops of {detail}, "
-                                         f"expected {wanted} only")
+                                         f"expected {' and '.join(sorted(wanted))} only")
             expected = "ring_clk" if (top_level and chain["index"] == 15) else "core_clk"
             if clocks and set(clocks) != {expected}:
                 self.problems.append(f"chain {chain['index']} is on {chain['clocks']}, "

@@ -11,57 +11,89 @@ corner-turn crossbar, report port and configuration ring.
 
 ![Top level after placement](doc/images/ndps_top_placed.png)
 
-The design is **not signed off**. It has been taken through placement at
-every level; clock trees, routing, GDS and the full sign-off run are not
-done yet.
+The design is **not signed off**. Every level is placed. The two partitions
+have clock trees and global routes without overflow, and their detailed
+routes are being run again after the first ones were lost to a filler
+fault. The top's first global route overflowed, because every partition
+interface sits at the north end of the row (design review record, DR-17),
+so the top has no routed database and no level has a GDS or a full
+sign-off run yet.
 
 ## Targets and results
 
 The figures below come from the runs named in
-[runs/README.rst](runs/README.rst), made on the RTL of commit `ccf4947`
-(unchanged since), and the bench figures from the bench of commit
-`bfd6075`. Placed timing is setup at SS with 5 % OCV,
-estimated parasitics and ideal clocks.
+[runs/README.rst](runs/README.rst), all on the RTL of commit `ccf4947`,
+which is the frozen RTL (`RTL_FREEZE`), and the bench of commit `29c3e04`.
+Timing is setup at SS and hold at FF with 5 % OCV.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
 | Search time, 8 users x 4 antennas, b = 1 | at most 32,768 cycles | 32,319 cycles | bench `test=workload` | met |
 | Bins per sweep b | 1 or 2 | 1 | synth-1, place-2 | chosen |
-| Slice placed setup WNS | no worse than -52 ps | +107.5 ps | place-2 | met |
-| Search placed setup WNS | no worse than -52 ps | +90.5 ps | place-2 | met |
-| Top placed setup WNS | no worse than -52 ps | +35.9 ps | place-3 | met |
-| Allocator loop slack | at least 150 ps | 150.0 ps | place-3 | met, no margin |
-| Slice utilization | 52 % | 49.2 % | place-2 | met |
-| Search utilization | 54 % | 53.4 % | place-2 | met |
-| SLVT share | at most 28 % of cells | 0 % | synth-1 | met |
+| Bench coverage, lines / branches | 90 % / 90 % | top 99.6 / 99.1 %, slice and search 100 / 100 % | coverage at each level | met |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 18, slice 29 / 19, search 29 / 20 | mutants at each level | met |
+| Slice setup / hold after the clock tree | no worse than -52 ps / 0 | +1.7 ps / +13.7 ps | cts-4 | met |
+| Slice setup / hold at global route | 0 / 0 | -2.7 ps / +10.6 ps | grt-2 | setup open |
+| Search setup / hold after the clock tree | no worse than -52 ps / 0 | +3.1 ps / +13.3 ps | cts-4 | met |
+| Search setup / hold at global route | 0 / 0 | -7.1 ps / +1.8 ps | grt-2 | setup open |
+| Top placed setup (estimated partition views) | no worse than -52 ps | +77.5 ps | top-1 | met |
+| Slice utilization | 52 % | 49.2 % placed, 52.9 % after the tree | place-2, cts-4 | over after the tree |
+| Search utilization | 54 % | 53.4 % placed, 56.7 % after the tree | place-2, cts-4 | over after the tree |
+| Global route overflow | 0 | slice 0, search 0, top 29,621 | grt-2, top-1 | top open |
+| Top channels | at most 12 um | at most 11.99 um | `make checks-final` on the placed databases | met |
+| Core clock, hold at FF, IR drop, DRC, LVS with extracted parasitics | sign-off | not run | | open |
+| Allocator loop slack (placed) | at least 150 ps | 150.0 ps | place-3 | met, no margin |
+| SLVT share | at most 28 % of cells | 0 % at synthesis | synth-1 | met |
 | ECO size (masking form) | under 150 cells, 120 gates | 93 cells (16 flops, 77 gates) | `scripts/eco_size.sh` | sized |
-| Slice cells (estimate 20,000) | | 20,190 synthesized | place-2 | |
-| Search cells (estimate 24,000) | | 62,120 synthesized | place-2 | over |
-| Top cells (estimate 10,000) | | 21,994 synthesized | place-3 | over |
-| Core clock, IR drop, hold at FF, DRC, LVS | sign-off | not run | | open |
-
-The row was re-derived from the first placement: slices are 62 um and the
-search partition 96 um wide, and the keep-out now lies inside the search
-partition (Gardena-NDPS design specification, section 6).
+| Slice cells (estimate 20,000) | | 20,190 synthesized | synth-1 | |
+| Search cells (estimate 24,000) | | 62,120 synthesized | synth-1 | over |
+| Top cells (estimate 10,000) | | 21,994 synthesized | synth-1 | over |
 
 ## What is open
 
-- The allocator loop meets its 150 ps margin at placement with nothing to
-  spare (placement record, section 9); clock tree and routing will move it.
+- The top does not route: its global route overflows 29,621 times, almost
+  all horizontally on M6 in the band where the read ports cross the row
+  (DR-17). The pin plan of the row must change, which is a new floorplan
+  revision of the slices and the top.
+- The partitions' detailed routes were lost once (filler fault, now
+  fixed) and are being run again. No level has a GDS, views written from a
+  routed database or a full sign-off run. The items in `signoff/pending`
+  are the failing checks of the sign-off command, each with its reason.
+- Both partitions are over their utilization targets after the clock
+  tree, by the hold buffers (52.9 % against 52 %, 56.7 % against 54 %).
+  The 5 % derate on about 270 ps of clock latency takes some 26 ps of each
+  hold margin, which is where most of the 1,048 and 2,558 hold buffers
+  come from.
+- Setup at global route is a few picoseconds short in both partitions
+  (-2.7 and -7.1 ps). The slice's clock tree has about 60 ps of spread
+  inside one gated branch.
 - The search partition and the top are about 2.5 and 2.2 times their cell
   estimates, which is why the row was re-derived.
-- The mutant draws pass their bars at every level, but the survivors still
-  need better tests: at the top the first-path state logic, the slice's
-  time-out compare, the crossbar's line-valid reset and a clock-gate reset
-  term; in the slice a coarse adder carry, the despread valid reset and the
-  coarse-delay done flag; in the search partition the peak-pair select,
-  one phase bit and the first-path handoff.
-- The bench runs take about 80 s together, over the 40 s aimed at.
-- Scan chains are swapped and stitched at placement but not simulated; no
-  clock tree, routing, GDS, views for hand-off or full sign-off run exists
-  yet.
-- The items in `signoff/pending` are the failing checks of the sign-off
-  command, each with its reason.
+- The scan shift, flat timing and layout checks have run on placed and
+  post-tree databases only; on the placed top the scan check found the
+  partitions cut out of the chains, which the stitch now fixes, but the top
+  has not been placed again since.
+- Six mutant survivors remain. Three have no test that can reach them
+  from the ports: the slice's time-out compare bit (it differs only when
+  TIMEOUT is lowered below the wait already elapsed, inside the write's
+  96-cycle window), one handoff delay in the first-path unit (a cycle per
+  job, which the report order and the search bound do not show), and the
+  slice's read-data gate reset (its data is qualified by the estimate-valid
+  signal at the top). Three are equivalent under the 48-cycle minimum
+  reset: a clock gate's reset term in the despread, the crossbar's
+  line-valid reset and the despread's first valid reset.
+- Synthesis merged the six top_reset distribution registers into one that
+  drives every partition.
+- The allocator loop meets its 150 ps margin at placement with nothing to
+  spare; the top has not been timed after its clock tree on routed views.
+
+## RTL freeze
+
+The RTL is frozen at commit `ccf4947` (first line of `RTL_FREEZE`), which
+is the RTL that every layout figure above was made from. A later RTL change
+needs a reason from a report, a review or a failing test, and
+`make port-trace` compares the top's port traces of the frozen RTL with the
+current RTL over the ten bench runs, which must not differ in any cycle.
 
 ## Layout
 
@@ -74,7 +106,7 @@ partition (Gardena-NDPS design specification, section 6).
 ## Documents
 
 - [Design specification](doc/specification.rst): structure, clocking,
-  floorplan and budgets.
+  floorplan, clock trees and budgets.
 - [Interface specification](doc/interface.rst): ports, registers, report
   format, ring frames, arithmetic and resets.
 - [Integration notes](doc/integration.rst).
@@ -85,14 +117,24 @@ partition (Gardena-NDPS design specification, section 6).
 
 The project needs the `signoff` command installed on the machine, which is
 its sign-off, together with Yosys (with read_slang), OpenROAD, OpenSTA,
-Verilator and the ASAP7 platform of OpenROAD-flow-scripts. Only a
-`SIGNOFF PASS` from `signoff` counts as signed off.
+Verilator, Icarus Verilog, KLayout and the ASAP7 platform of
+OpenROAD-flow-scripts. Only a `SIGNOFF PASS` from `signoff` counts as
+signed off.
 
 The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at each level,
-synthesis of every level, the slice flow through global placement, the
-floorplan check and its failing case, and `signoff run --early` on each
-level. `make` builds the placed databases of every level under `build/`.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at each
+level, synthesis of every level, the slice flow through global placement,
+the floorplan check and its failing case, the four-state reset check on the
+synthesized netlists with its failing case, and `signoff run --early` on
+each level.
+
+`make` builds every level to GDS and gathers the hand-off views (GDS, LEF,
+Liberty, netlist, SPEF and SDC) in `build/handoff`. `make signoff` runs the
+sign-off command at every level and the project's own checks: flat timing
+across the hierarchy, utilization, top channels, keep-out, SLVT share,
+clock slew and IR drop of the two levels added (`make checks-final`, with
+`make checks-cases` for their failing inputs), the scan shift through every
+chain (`make scan-shift`), the reset check and the port-trace comparison.
