@@ -191,3 +191,15 @@ read signals cross it horizontally in a band of about 26 um, while the
 vertical M7 stays nearly empty. The row's pin plan has to change, which
 is recorded as DR-17 in the design review record. The top was not
 detailed-routed, and it has no GDS.
+
+The same scratch build checked the top's scan stitch. On the first
+placement the stitch had cut the partitions out of the chains, and then
+left the port's name on the net that joins a partition to the top's
+stripe. With both mended, ``make scan-shift-chip`` on the top's global
+placement and the partitions' global-route netlists passes:
+
+.. code-block:: text
+
+   chip: 189904 cells, 15949 scan flops, 16 chains
+   SCAN STRUCTURE PASS chip
+   SCAN SHIFT PASS chip, 2153 cycles, 16 chains

@@ -70,9 +70,11 @@ Timing is setup at SS and hold at FF with 5 % OCV.
 - The search partition and the top are about 2.5 and 2.2 times their cell
   estimates, which is why the row was re-derived.
 - The scan shift, flat timing and layout checks have run on placed and
-  post-tree databases only; on the placed top the scan check found the
-  partitions cut out of the chains, which the stitch now fixes, but the top
-  has not been placed again since.
+  post-tree databases only. On the top placed again with estimated
+  partition views, the whole-chip scan structure and shift pass with the
+  partitions' global-route netlists (16 chains; 950 or 951 flops on the
+  slice chains, 2,088 and 2,089 on the search chains, 252 and 115 on the
+  top's own chains).
 - Six mutant survivors remain. Three have no test that can reach them
   from the ports: the slice's time-out compare bit (it differs only when
   TIMEOUT is lowered below the wait already elapsed, inside the write's
