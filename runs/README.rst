@@ -164,6 +164,16 @@ The records give the commands, the report lines and the diagnosis.
      - 6 (slice, 64th iteration)
      -
      - routing.rst, section 2
+   * - route-2
+     - ndps_slice, ndps_search
+     - detailed route stopped unfinished (4th and 2nd iteration)
+     -
+     -
+     -
+     -
+     - 1,065 (slice), 10,026 (search)
+     -
+     - routing.rst, section 2
    * - top-1
      - ndps_top
      - global route failed (estimated partition views)

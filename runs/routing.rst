@@ -156,6 +156,12 @@ point, since it would have met the same fault after some 50 more
 iterations. route-2 writes the routed database ahead of fill, places both
 flavours' fillers and stops the router at its tenth iteration.
 
+route-2 did not finish at either level. With the machine shared with
+other runs, the slice's route reached its fourth iteration (1,065
+violations after the third) and the search partition's its second
+(10,026 after the first, 50 minutes each) before they were stopped. No
+routed database exists yet.
+
 3 Top
 =====
 

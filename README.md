@@ -12,9 +12,9 @@ corner-turn crossbar, report port and configuration ring.
 ![Top level after placement](doc/images/ndps_top_placed.png)
 
 The design is **not signed off**. Every level is placed. The two partitions
-have clock trees and global routes without overflow, and their detailed
-routes are being run again after the first ones were lost to a filler
-fault. The top's first global route overflowed, because every partition
+have clock trees and global routes without overflow. Their first detailed
+routes were lost to a filler fault, and the second ones have not
+finished. The top's first global route overflowed, because every partition
 interface sits at the north end of the row (design review record, DR-17),
 so the top has no routed database and no level has a GDS or a full
 sign-off run yet.
@@ -55,8 +55,8 @@ Timing is setup at SS and hold at FF with 5 % OCV.
   all horizontally on M6 in the band where the read ports cross the row
   (DR-17). The pin plan of the row must change, which is a new floorplan
   revision of the slices and the top.
-- The partitions' detailed routes were lost once (filler fault, now
-  fixed) and are being run again. No level has a GDS, views written from a
+- The partitions' first detailed routes were lost (filler fault, now
+  fixed), and the second ones did not finish (routing record, section 2). No level has a GDS, views written from a
   routed database or a full sign-off run. The items in `signoff/pending`
   are the failing checks of the sign-off command, each with its reason.
 - Both partitions are over their utilization targets after the clock
