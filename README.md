@@ -24,6 +24,9 @@ sign-off run yet.
 The figures below come from the runs named in
 [runs/README.rst](runs/README.rst), all on the RTL of commit `ccf4947`,
 which is the frozen RTL (`RTL_FREEZE`), and the bench of commit `29c3e04`.
+The partitions' clock tree and global route figures come from the flow of
+commit `47f3ecc`, whose clock tree and global route scripts are unchanged
+since, and the placement figures from commit `3594242`.
 Timing is setup at SS and hold at FF with 5 % OCV.
 
 | Target | Required | Measured | Run | Status |
