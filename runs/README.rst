@@ -165,13 +165,23 @@ The records give the commands, the report lines and the diagnosis.
      -
      - routing.rst, section 2
    * - route-2
-     - ndps_slice, ndps_search
-     - detailed route stopped unfinished (4th and 2nd iteration)
+     - ndps_slice
+     - detailed route, fill, final, GDS and views
+     - +22.7 (flow, extracted)
+     - 0
+     - -34.4 (flow); slack check passed in sign-off
+     - 0
+     - 15
+     - 52.9 % before fill
+     - routing.rst, section 2
+   * - route-2
+     - ndps_search
+     - detailed route stopped at the 2nd iteration
      -
      -
      -
      -
-     - 1,065 (slice), 10,026 (search)
+     - 10,026
      -
      - routing.rst, section 2
    * - top-1

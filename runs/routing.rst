@@ -156,11 +156,33 @@ point, since it would have met the same fault after some 50 more
 iterations. route-2 writes the routed database ahead of fill, places both
 flavours' fillers and stops the router at its tenth iteration.
 
-route-2 did not finish at either level. With the machine shared with
-other runs, the slice's route reached its fourth iteration (1,065
-violations after the third) and the search partition's its second
-(10,026 after the first, 50 minutes each) before they were stopped. No
-routed database exists yet.
+route-2 finished at the slice and not at the search partition. The slice's
+route ended at its tenth iteration with 15 violations (47 after the fifth,
+22 after the seventh) and no antenna fault, and 78,825 fillers were placed.
+The final stage extracted its parasitics, wrote the netlist and DEF, and
+the GDS and the three timing views followed. The flow's own report of the
+extracted slice, with both corners loaded in one session:
+
+.. code-block:: text
+
+   [INFO FLW-0051] final setup WNS 22.7 TNS 0.0, hold WNS -34.4 TNS -200.6 ps
+
+A sign-off run of the slice's timing, layout and deck groups
+(``signoff run signoff/ndps_slice.toml --only timing,layout,decks``) then
+passed placement, macros, grid, antenna, parasitics, corners and slack,
+each of which it times one corner a session, and left routing (the 15
+router violations: M5 end-of-line and one M5 short between the supply
+straps and FFT pins at the south edge, V4 cut spacing, two M4 spacings
+at bank pins), LVS (that short) and electrical open. Its DRC deck and
+clock check had not reported when this record was written. The search
+partition's route-2 reached its second iteration (10,026 violations after
+the first, 50 minutes each) before it was stopped, and it has no routed
+database.
+
+.. figure:: ../doc/images/ndps_slice_routed.png
+
+   The routed slice: cells (left) and signal wire density (right). The
+   bank pin edges carry the densest wiring.
 
 3 Top
 =====

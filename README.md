@@ -11,13 +11,14 @@ corner-turn crossbar, report port and configuration ring.
 
 ![Top level after placement](doc/images/ndps_top_placed.png)
 
-The design is **not signed off**. Every level is placed. The two partitions
-have clock trees and global routes without overflow. Their first detailed
-routes were lost to a filler fault, and the second ones have not
-finished. The top's first global route overflowed, because every partition
+The design is **not signed off**. Every level is placed. The slice is routed, with 15 router
+violations left, and streamed to GDS with its abstract and timing views;
+its sign-off run of the timing, layout and deck groups passes slack,
+placement, grid, macros and antenna and leaves routing and LVS open. The
+search partition has a clock tree and a global route without overflow, and
+its detailed route has not finished. The top's first global route overflowed, because every partition
 interface sits at the north end of the row (design review record, DR-17),
-so the top has no routed database and no level has a GDS or a full
-sign-off run yet.
+so the top has no routed database. No level has a whole sign-off run yet.
 
 ## Targets and results
 
@@ -26,7 +27,8 @@ The figures below come from the runs named in
 which is the frozen RTL (`RTL_FREEZE`), and the bench of commit `29c3e04`.
 The partitions' clock tree and global route figures come from the flow of
 commit `47f3ecc`, whose clock tree and global route scripts are unchanged
-since, and the placement figures from commit `3594242`.
+since, the slice's route and final figures from the detailed route script
+of commit `091db8d`, and the placement figures from commit `3594242`.
 Timing is setup at SS and hold at FF with 5 % OCV.
 
 | Target | Required | Measured | Run | Status |
@@ -36,7 +38,9 @@ Timing is setup at SS and hold at FF with 5 % OCV.
 | Bench coverage, lines / branches | 90 % / 90 % | top 99.6 / 99.1 %, slice and search 100 / 100 % | coverage at each level | met |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 18, slice 29 / 19, search 29 / 20 | mutants at each level | met |
 | Slice setup / hold after the clock tree | no worse than -52 ps / 0 | +1.7 ps / +13.7 ps | cts-4 | met |
-| Slice setup / hold at global route | 0 / 0 | -2.7 ps / +10.6 ps | grt-2 | setup open |
+| Slice setup / hold at global route | 0 / 0 | -2.7 ps / +10.6 ps | grt-2 | |
+| Slice setup / hold, extracted | 0 / 0 | +22.7 ps / -34.4 ps in the flow's two-corner session; sign-off's slack check passes | route-2 | met in sign-off |
+| Slice router violations | 0 | 15 | route-2 | open |
 | Search setup / hold after the clock tree | no worse than -52 ps / 0 | +3.1 ps / +13.3 ps | cts-4 | met |
 | Search setup / hold at global route | 0 / 0 | -7.1 ps / +1.8 ps | grt-2 | setup open |
 | Top placed setup (estimated partition views) | no worse than -52 ps | +77.5 ps | top-1 | met |
@@ -59,7 +63,9 @@ Timing is setup at SS and hold at FF with 5 % OCV.
   (DR-17). The pin plan of the row must change, which is a new floorplan
   revision of the slices and the top.
 - The partitions' first detailed routes were lost (filler fault, now
-  fixed), and the second ones did not finish (routing record, section 2). No level has a GDS, views written from a
+  fixed). The slice's second route left 15 violations, among them one M5
+  short of VDD to an FFT pin at the south edge, for the ECO stage; the
+  search partition's did not finish (routing record, section 2). No level has a GDS, views written from a
   routed database or a full sign-off run. The items in `signoff/pending`
   are the failing checks of the sign-off command, each with its reason.
 - Both partitions are over their utilization targets after the clock
@@ -104,7 +110,8 @@ current RTL over the ten bench runs, which must not differ in any cycle.
 
 | Level | Picture |
 |---|---|
-| ndps_slice (62 x 180 um) | [doc/images/ndps_slice_placed.png](doc/images/ndps_slice_placed.png) |
+| ndps_slice (62 x 180 um), placed | [doc/images/ndps_slice_placed.png](doc/images/ndps_slice_placed.png) |
+| ndps_slice, routed | [doc/images/ndps_slice_routed.png](doc/images/ndps_slice_routed.png) |
 | ndps_search (96 x 180 um) | [doc/images/ndps_search_placed.png](doc/images/ndps_search_placed.png) |
 | ndps_top (392 x 196 um) | [doc/images/ndps_top_placed.png](doc/images/ndps_top_placed.png) |
 
