@@ -68,6 +68,11 @@ Timing is setup at SS and hold at FF with 5 % OCV.
   search partition's did not finish (routing record, section 2). No level has a GDS, views written from a
   routed database or a full sign-off run. The items in `signoff/pending`
   are the failing checks of the sign-off command, each with its reason.
+- In the slice's sign-off run the clock check fails on port-register skew
+  (71 ps from the mean at SS against 52 ps) and clock-pin slew (129 ps at
+  TT against 60 ps), and the electrical check on the scan enable tree
+  (658 ps of slew at an SE pin against 320 ps) and five unbuffered scan
+  ports. The DRC deck had not reported when the run was read.
 - Both partitions are over their utilization targets after the clock
   tree, by the hold buffers (52.9 % against 52 %, 56.7 % against 54 %).
   The 5 % derate on about 270 ps of clock latency takes some 26 ps of each
