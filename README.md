@@ -48,7 +48,8 @@ Timing is setup at SS and hold at FF with 5 % OCV.
 | Search utilization | 54 % | 53.4 % placed, 56.7 % after the tree | place-2, cts-4 | over after the tree |
 | Global route overflow | 0 | slice 0, search 0, top 29,621 | grt-2, top-1 | top open |
 | Top channels | at most 12 um | at most 11.99 um | `make checks-final` on the placed databases | met |
-| Core clock, hold at FF, IR drop, DRC, LVS with extracted parasitics | sign-off | not run | | open |
+| Slice LVS, DRC, power and IR drop in sign-off | pass | LVS open (one M5 short of VDD to fft_i[4]); DRC had not reported; power and IR not run | `signoff --only timing,layout,decks` on route-2 | open |
+| Search and top timing, DRC, LVS, IR drop in sign-off | pass | not run (no routed database) | | open |
 | Allocator loop slack (placed) | at least 150 ps | 150.0 ps | place-3 | met, no margin |
 | SLVT share | at most 28 % of cells | 0 % at synthesis | synth-1 | met |
 | ECO size (masking form) | under 150 cells, 120 gates | 93 cells (16 flops, 77 gates) | `scripts/eco_size.sh` | sized |
@@ -146,7 +147,9 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at each
 level, synthesis of every level, the slice flow through global placement,
 the floorplan check and its failing case, the four-state reset check on the
 synthesized netlists with its failing case, and `signoff run --early` on
-each level.
+each level. On a clean clone of commit `debcfa8` with an empty HOME it
+passed all 11 steps in 44 minutes, on a machine that was running two
+detailed routes at the same time.
 
 `make` builds every level to GDS and gathers the hand-off views (GDS, LEF,
 Liberty, netlist, SPEF and SDC) in `build/handoff`. `make signoff` runs the
