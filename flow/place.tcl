@@ -1,6 +1,6 @@
 # ============================================================================
 # place.tcl
-# Placement stage driver: global, detail and block views
+# Placement stage driver: global and detail
 # ============================================================================
 
 set design $::env(DESIGN)
@@ -8,10 +8,9 @@ set build  $::env(BUILD)
 set stage  $::env(STAGE)
 set out    [expr {[info exists ::env(OUT)] ? $::env(OUT) : "$build/$design"}]
 set sdc    [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$design/func.sdc"}]
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 file mkdir $out/reports
-if {$stage ni {global detail abstract} || $corner ni {slow fast typical}} {
-  error "unknown stage $stage or corner $corner"
+if {$stage ni {global detail}} {
+  error "unknown stage $stage"
 }
 
 source flow/lib/common.tcl
@@ -20,20 +19,14 @@ source flow/lib/floorplan_lib.tcl
 source flow/lib/place_lib.tcl
 set_thread_count $threads
 
-# ---------------------------------------------------------------- views
-# A block view is written with one corner loaded, so that each view keeps
-# its own clock-to-output.
-switch $corner {
-  slow    { set libs $lib_setup }
-  fast    { set libs $lib_hold }
-  typical { set libs [concat [kit_libs TT $vt_list] [macro_libs $macros]] }
-}
-foreach lib $libs {
+# ---------------------------------------------------------------- libraries
+# Placement is timed at the slow corner, hardened blocks by their views.
+foreach lib $lib_setup {
   read_liberty $lib
 }
 if {[info exists hard_blocks]} {
   foreach block $hard_blocks {
-    read_liberty $build/$block/${block}_$corner.lib
+    read_liberty $build/$block/${block}_slow.lib
   }
 }
 
@@ -110,20 +103,4 @@ if {$stage eq "detail"} {
   }
 
   write_db $out/3_place_detail.odb
-}
-
-# ---------------------------------------------------------------- block views
-# The timing model is written from the SDC without driving cells, since
-# write_timing_model would fold the clock port's driver into every arc.
-# NDPS_TIMING_VIEW tells the SDC to leave them out.
-if {$stage eq "abstract"} {
-  read_db $out/3_place_detail.odb
-  set ::env(NDPS_TIMING_VIEW) 1
-  read_checked_sdc $sdc
-  timing_setup
-  estimate_parasitics -placement
-  write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
-  if {$corner eq "slow"} {
-    write_abstract_lef $out/$design.lef
-  }
 }

@@ -45,14 +45,20 @@ foreach antenna {0 1 2 3} slice $slices {
   set_io_pin_constraint -region bottom:$west-$east -pin_names [port_names fft${antenna}_*]
 }
 
-# report west of the centre, ring east of it, clocks and resets between
+# core clock and reset at the centre, report west of them.  The ring and
+# its clock and reset stand over slices 2 and 3: the ring domain's 300 ps
+# hold uncertainty puts about eight delay cells on every ring register
+# input, and over the search partition these crowded the strip where the
+# job table, report and allocator meet (routing record, section 3).
 set centre [expr {$die_width / 2}]
 set_io_pin_constraint -region top:[expr {$centre - 4}]-[expr {$centre + 4}] \
-  -pin_names [port_names core_clk core_rst_n ring_clk ring_rst_n]
+  -pin_names [port_names core_clk core_rst_n]
 set_io_pin_constraint -region top:[expr {$centre - 60}]-[expr {$centre - 6}] \
   -pin_names [port_names report_*]
-set_io_pin_constraint -region top:[expr {$centre + 6}]-[expr {$centre + 60}] \
-  -pin_names [port_names ring_in_* ring_out_*]
+set slice2_box [[[ord::get_db_block] findInst u_slice2] getBBox]
+set ring_west [expr {[ord::dbu_to_microns [$slice2_box xMin]] + 6}]
+set_io_pin_constraint -region top:$ring_west-[expr {$die_width - 36}] \
+  -pin_names [port_names ring_clk ring_rst_n ring_in_* ring_out_*]
 
 # test controls and scan inputs at the north-west corner, outputs at the
 # north-east corner
