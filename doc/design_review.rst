@@ -168,17 +168,21 @@ it. Bench runs are named by their +test argument.
 
    * - DR-17
      - high
-     - Every partition interface of the top sits at the north end of the
-       row: the slices' read ports on the north 12 um of their east edges
-       and the engine ports on the north part of the search partition.
-       About 700 read signals therefore cross the row horizontally in a
-       band of about 26 um, on M6 over the partitions and M2 and M4 in the
-       north strip. The top's first global route overflowed 29,621 times,
-       19,608 of them on M6, while M7 carried 1.8 % of its capacity.
-     - Open. The read ports must be spread along the partitions' height,
-       or the crossbar split so that each slice pair feeds the search
-       partition from its own side. Either changes the slice floorplan
-       and pin plan, so it is a new floorplan revision.
+     - The top's first global route overflowed 29,621 times, 19,608 of
+       them on M6, in a band over the north part of the search partition.
+       The first reading was that every partition interface sits at the
+       north end of the row. A two-iteration probe of the routes on the
+       same databases showed the placed top routing with about 1,200
+       overflows and the top after its clock tree with 43,374. Between the
+       two, hold repair had put some 2,100 delay cells into the north strip
+       over the search partition: the ring domain's 300 ps hold
+       uncertainty needs about eight of them on every ring register input,
+       and the ring pins stood at the north centre. The cells pushed the
+       job table, report and allocator logic apart, and their wires spread
+       over the search partition on M6.
+     - The ring port, its clock and its reset move over slices 2 and 3, where
+       the north strip is free. The same probe then gave 1,636 overflows,
+       none vertical. The slices' pin plan is unchanged.
      - routing record, section 3
 
 2 Open items

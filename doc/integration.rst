@@ -24,11 +24,12 @@ grouped by interface and edge as listed below.
    * - Report
      - report_valid, report_data, report_ready
      - north, west of centre
-   * - Ring
-     - ring_in_valid, ring_in_data, ring_out_valid, ring_out_data
-     - north, east of centre
-   * - Clocks and resets
-     - core_clk, core_rst_n, ring_clk, ring_rst_n
+   * - Ring, with its clock and reset
+     - ring_clk, ring_rst_n, ring_in_valid, ring_in_data, ring_out_valid,
+       ring_out_data
+     - north, over slices 2 and 3 (x 262 to 356 um)
+   * - Core clock and reset
+     - core_clk, core_rst_n
      - north, centre
    * - Test
      - scan_en, test_mode, scan_in, scan_out

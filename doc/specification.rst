@@ -417,7 +417,12 @@ Partitions route M1 to M5 and bring their supply pins out on M5. The top
 routes M1 to M7, straps M6 and M7 over the whole die and joins the
 partitions' M5 pins. core_clk enters at the north centre, and the top's tree
 runs along the north strip to a clock pin at the north edge of each
-partition.
+partition. The report port stands west of the centre. The ring port, with
+ring_clk and ring_rst_n, stands over slices 2 and 3 (x 262 to 356 um): the
+ring domain's 300 ps hold uncertainty puts about eight delay cells on every
+ring register input, some 2,100 cells, and at the centre these filled the
+north strip over the search partition, where the job table, the report and
+the allocator meet (design review record, DR-17).
 
 6.6 Clock trees
 ---------------

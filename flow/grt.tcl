@@ -15,21 +15,28 @@ set_routing_layers -signal M2-$max_layer -clock $clock_layers
 # The stock 0.25 left 340 overflows around the slice's read port, where
 # 191 pins share 11 um of the east edge; at 0.10 the router takes them.
 set_global_routing_layer_adjustment M2-$max_layer 0.10
-global_route -congestion_iterations 60 -verbose \
+# A level's setup may bound the congestion iterations, let the route end
+# with what overflow is left for the detailed router, and leave out the
+# repair below (grt_iterations, grt_allow_congestion, grt_repair).
+set iterations [expr {[info exists grt_iterations] ? $grt_iterations : 60}]
+set congestion [expr {[info exists grt_allow_congestion] && $grt_allow_congestion ? "-allow_congestion" : ""}]
+global_route -congestion_iterations $iterations {*}$congestion -verbose \
   -congestion_report_file $out/reports/grt_congestion.rpt
 
 # repair against routed wire estimates, then route what changed
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-# The HB delay cells, barred with every xp cell, are freed for hold
-# repair alone, where they give the most delay for their area.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/grt_incremental.rpt
+if {![info exists grt_repair] || $grt_repair} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  # The HB delay cells, barred with every xp cell, are freed for hold
+  # repair alone, where they give the most delay for their area.
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/reports/grt_incremental.rpt
+}
 
 repair_antennas -ratio_margin 20 -iterations 5
 check_placement -verbose

@@ -184,6 +184,46 @@ database.
    The routed slice: cells (left) and signal wire density (right). The
    bank pin edges carry the densest wiring.
 
+route-3 (search partition, ``make route-ndps_search`` with 10 threads,
+the flow of route-2 unchanged) ran its ten iterations in 58 minutes (7 h
+13 min of processor time, 19 GB at its peak). The violations fell from
+10,026 after the first pass to 1,537 after the third, 231 after the
+fourth, 154 after the ninth and 33 at the end; no antenna fault, and
+216,556 fillers placed. The final stage, the GDS and the three timing
+views followed (``make final-ndps_search gds-ndps_search views``). The
+flow's report of the extracted partition, both corners in one session:
+
+.. code-block:: text
+
+   [INFO FLW-0051] final setup WNS 28.4 TNS 0.0, hold WNS -23.8 TNS -50.5 ps
+
+Whole sign-off runs of both partitions followed (``signoff run
+signoff/NAME.toml -j 3``). Besides the record, which the first run with
+``--record`` writes, the slice's run leaves five checks open and the
+search partition's three:
+
+.. code-block:: text
+
+   ndps_slice   routing      15 router violations (section 2 above)
+   ndps_slice   lvs          1 short: VDD to fft_i[4] on M5 at 31.494 0.263 um
+   ndps_slice   drc          M5.AUX.3 2, M5.S.1 4, M5.S.2 2, all at x 31.2 to 31.5 um, y 0.2 to 0.4 um
+   ndps_slice   electrical   38 pins over 320 ps at SS, worst u_despread.write_data[38]/SE 0.658 ns;
+                             scan_in[0], scan_in[2], scan_out[0..2] meet a flop with no buffer
+   ndps_slice   clocks       port skew 71.0 ps at SS (at most 52.1), 132 of 250 port registers over;
+                             clock-pin slew 129.4 ps at TT (at most 60), 27 of 2,097 pins over
+   ndps_search  routing      31 router violations, 23 of them against the keep-out obstruction
+   ndps_search  electrical   156 pins over 320 ps at SS, worst 4.307 ns on a tie-low net of 65 loads
+   ndps_search  slack        setup -6.2 ps at SS (1 endpoint), hold -6.5 ps at FF (3 scan hops)
+
+Every other check passes at both levels, DRC and LVS of the search
+partition included. The slice's DRC and LVS misses are the router's south
+edge: the 37 FFT pins stand on M5 within 1.8 um at the middle of the
+edge, where the supply straps and rails meet them. The scan enable and
+test mode trees were buffered on placement estimates in the tree stage
+and are held constant by case analysis in every later repair, so no
+stage saw their routed loads. The search partition's tie-low cell was
+never split, because the floorplan stage runs no tie fan-out repair.
+
 3 Top
 =====
 
@@ -214,11 +254,68 @@ The global route did not converge. With one congestion iteration at a
    M7       1641258    29996      1.83%        2 /  5 /   328
    Total    4271972   535385     12.53%       40 / 18 / 29621
 
-Every partition interface sits at the north end of the row, so about 700
-read signals cross it horizontally in a band of about 26 um, while the
-vertical M7 stays nearly empty. The row's pin plan has to change, which
-is recorded as DR-17 in the design review record. The top was not
-detailed-routed, and it has no GDS.
+Every partition interface sits at the north end of the row, so the first
+reading was that about 700 read signals cross it horizontally in a band
+of about 26 um. That reading was wrong; the probes below found the cause
+(design review record, DR-17).
+
+3.1 Congestion probes (top-2)
+-----------------------------
+
+A probe is ``global_route -congestion_iterations 2 -allow_congestion``
+at the flow's 0.10 adjustment on a saved database, 2 threads, with the
+overflow of its congestion report summed in 16 x 12 um bins. On the
+scratch build's placed top it gave 1,184 overflows and on the same top
+after its tree 32,527 horizontal and 13,448 vertical, all over the north
+part of the search partition (x 160 to 245 um, y 96 to 196 um). The same
+top placed with routability-driven placement, with a density of 0.40 or
+with both gave 1,062 to 1,380 before its tree, so placement was not the
+cause. Neither were the tree's non-default rules: with them taken off
+the probe still gave 25,902.
+
+The top was then built again in the project build on the partitions'
+final views (``make cts-ndps_top``; placed setup +59.8 ps, 22.3 %; tree
+setup -138.6 ps, hold +13.2 ps, 2,313 hold buffers in that pass), and
+its probe gave 43,374 horizontal and 21,243 vertical overflows. Counting
+the cells in the north strip over the search partition (x 180 to 245 um)
+showed 448 um2 of cells after placement and, after the tree, 2,108 HB4
+delay cells more. Following each delay chain to its load:
+
+.. code-block:: text
+
+   176 u_ring.u_node.in_data/D      160 u_ring.u_node.in_data/SI
+   158 u_ring.ring_out_data/SI      153 u_ring.access_wdata/SI
+   150 u_ring.u_node.read_data/SI    92 u_report.skid_data/SI
+    78 u_ring.u_node.addr/SI         77 u_ring.u_node.read_addr/SI
+
+The ring domain's 300 ps hold uncertainty asks for about eight delay
+cells on every ring register input, D and scan input alike, and the ring
+pins stood at the north centre, over the search partition, where the job
+table, the report and the allocator meet. top-2 moves the ring ports and
+ring_clk and ring_rst_n to x 262 to 356 um, over slices 2 and 3, whose
+strip was empty. After the tree (setup -0.6 ps, hold +9.7 ps, 3,971 hold
+buffers, 27,051 cells) the probe gave 1,636 horizontal overflows and none
+vertical, half of them around the ring at x 304 to 320 um.
+
+3.2 Global route (top-2)
+------------------------
+
+``make grt-ndps_top`` (8 threads) converged in 48 minutes of global
+routing:
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2        461223   114589     24.84%        0 /  0 /  0
+   M3        565168   174084     30.80%        0 /  0 /  0
+   M4        439295    93008     21.17%        0 /  0 /  0
+   M5        392832   106482     27.11%        0 /  0 /  0
+   M6        772287   106813     13.83%        0 /  0 /  0
+   M7       1641258   133013      8.10%        0 /  0 /  0
+   Total    4272063   727989     17.04%        0 /  0 /  0
+
+The allocator loop's placed slack is 114.4 ps in this build, against the
+150 ps that the specification asks at placement (48.8 ps after the tree).
 
 The same scratch build checked the top's scan stitch. On the first
 placement the stitch had cut the partitions out of the chains, and then
@@ -231,3 +328,30 @@ placement and the partitions' global-route netlists passes:
    chip: 189904 cells, 15949 scan flops, 16 chains
    SCAN STRUCTURE PASS chip
    SCAN SHIFT PASS chip, 2153 cycles, 16 chains
+
+4 ECO trials on the routed slice
+================================
+
+An ECO round on the routed slice was tried in a scratch folder and did
+not land; no database of it is used. The round read route-2's database,
+removed the fillers, extracted the wires, released scan_en and test_mode
+from case analysis for repair_design (5 slew misses, 12 buffers), put a
+buffer on each port that met logic directly (8 ports), legalized the new
+cells with every other cell locked, took the wires off the 48 nets whose
+pins had moved or that the router's report named, and ran global_route
+-end_incremental and detailed_route. The router's first pass then stood
+at 305,503 violations at 30 % of the die. With the guides of the untouched
+nets cleared, and again without the port buffers, it stood at 305,535
+and 306,797.
+
+Two control runs of detailed_route on the unchanged routed database, one
+with the fillers kept and one with them removed, showed 61 violations at
+60 % of the first pass, and both stopped there:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_coarse.latest_im\[56\]$_DFF_P_/SE does not have access point
+
+So the router cannot take up the routed slice as it stands, and the cause
+of the jump after the repairs was not found. The slice's misses stay open
+for a routed-database ECO or a new pass of the flow.

@@ -58,3 +58,14 @@ set supply_layer M7
 
 # ------------------------------------------------------------------ run
 set threads [env_or THREADS 4]
+
+# ------------------------------------------------------------------ global route
+# The top's global route converged only after about 50 congestion passes
+# (48 minutes), and repair with the router in incremental mode re-routed
+# the whole die for every repeater (no progress in 25 minutes). The tree
+# stage has already repaired the top (setup -0.6 ps, hold +9.7 ps), so the
+# route stops after 20 passes, leaves what overflow remains to the detailed
+# router, and skips the repair.
+set grt_iterations       20
+set grt_allow_congestion 1
+set grt_repair           0
