@@ -18,6 +18,19 @@ set_global_routing_layer_adjustment M2-$max_layer 0.10
 # A level's setup may bound the congestion iterations, let the route end
 # with what overflow is left for the detailed router, and leave out the
 # repair below (grt_iterations, grt_allow_congestion, grt_repair).
+# A level may also take the tree's non-default rules off its clock nets
+# (grt_clear_ndr): left on, the router's congestion fallback drops them
+# one group at a time and starts the whole route again for each.
+if {[info exists grt_clear_ndr] && $grt_clear_ndr} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  utl::info FLW 95 "non-default rule taken off $cleared clock nets"
+}
 set iterations [expr {[info exists grt_iterations] ? $grt_iterations : 60}]
 set congestion [expr {[info exists grt_allow_congestion] && $grt_allow_congestion ? "-allow_congestion" : ""}]
 global_route -congestion_iterations $iterations {*}$congestion -verbose \

@@ -166,10 +166,10 @@ The records give the commands, the report lines and the diagnosis.
      - routing.rst, section 2
    * - route-2
      - ndps_slice
-     - detailed route, fill, final, GDS and views
-     - +22.7 (flow, extracted)
+     - detailed route, fill, final, GDS and views; whole sign-off run
+     - +22.7 (flow); +3.5 in sign-off
      - 0
-     - -34.4 (flow); slack check passed in sign-off
+     - -34.4 (flow); +4.6 in sign-off
      - 0
      - 15
      - 52.9 % before fill
@@ -183,6 +183,16 @@ The records give the commands, the report lines and the diagnosis.
      -
      - 10,026
      -
+     - routing.rst, section 2
+   * - route-3
+     - ndps_search
+     - detailed route, fill, final, GDS and views; whole sign-off run
+     - +28.4 (flow); -6.2 in sign-off
+     - 0 (flow)
+     - -23.8 (flow); -6.5 in sign-off
+     - 0
+     - 33
+     - 53.4 % placed; 7,985 um2 of cells in sign-off
      - routing.rst, section 2
    * - top-1
      - ndps_top

@@ -65,7 +65,10 @@ set threads [env_or THREADS 4]
 # the whole die for every repeater (no progress in 25 minutes). The tree
 # stage has already repaired the top (setup -0.6 ps, hold +9.7 ps), so the
 # route stops after 20 passes, leaves what overflow remains to the detailed
-# router, and skips the repair.
+# router, and skips the repair. With the tree's non-default rules on, the
+# router's fallback started the route four times (9 minutes each), so the
+# rules come off first; sign-off holds clock nets to the LEF's spacing.
 set grt_iterations       20
 set grt_allow_congestion 1
 set grt_repair           0
+set grt_clear_ndr        1

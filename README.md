@@ -11,14 +11,14 @@ corner-turn crossbar, report port and configuration ring.
 
 ![Top level after placement](doc/images/ndps_top_placed.png)
 
-The design is **not signed off**. Every level is placed. The slice is routed, with 15 router
-violations left, and streamed to GDS with its abstract and timing views;
-its sign-off run of the timing, layout and deck groups passes slack,
-placement, grid, macros and antenna and leaves routing and LVS open. The
-search partition has a clock tree and a global route without overflow, and
-its detailed route has not finished. The top's first global route overflowed, because every partition
-interface sits at the north end of the row (design review record, DR-17),
-so the top has no routed database. No level has a whole sign-off run yet.
+The design is **not signed off**. Both partitions are routed, streamed to
+GDS with their abstracts and timing views, and have had a whole sign-off
+run each, which ends `SIGNOFF OPEN`: everything that fails is listed in
+`signoff/pending`. The slice leaves routing, DRC, LVS (one M5 short at the
+FFT pins), clocks and electrical open; the search partition leaves routing,
+electrical and a 6 ps setup and hold miss open. The top routes after its
+ring port moved over slices 2 and 3 (design review record, DR-17);
+TOP_STATUS
 
 ## Targets and results
 
