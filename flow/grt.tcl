@@ -54,10 +54,17 @@ if {![info exists grt_repair] || $grt_repair} {
 repair_antennas -ratio_margin 20 -iterations 5
 check_placement -verbose
 global_connect
+write_db $out/5_1_grt.odb
 
-estimate_parasitics -global_routing
+# A route left with overflow gives the timer no routed estimate, so its
+# report rests on placement estimates.
+if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
+  utl::info FLW 96 "the global route may hold overflow: timing from placement estimates"
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
 check_supply 1
 report_corner_timing $out/reports grt
 report_alloc_loop $out/reports/grt_alloc_loop.rpt
 report_utilization $out/reports/grt_utilization.rpt
-write_db $out/5_1_grt.odb

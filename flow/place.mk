@@ -67,7 +67,7 @@ check-floorplan:
 # stay under 300 KB.
 PYTHON_EXE ?= python3
 
-.PHONY: pictures
+.PHONY: pictures pictures-routed
 pictures:
 	mkdir -p $(BUILD)/pictures
 	for level in $(PLACE_LEVELS); do \
@@ -101,3 +101,15 @@ place-case: $(BUILD)/ndps_slice/synth.v
 check-case: place-case
 	CHECK_LEVEL=ndps_slice CHECK_DB=$(CASE_OUT)/2_place_global.odb \
 	  $(OPENROAD) -log $(CASE_OUT)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# The same picture of each level's final database.
+pictures-routed:
+	mkdir -p $(BUILD)/pictures
+	for level in $(PLACE_LEVELS); do \
+	  PICTURE_DB=$(BUILD)/$$level/6_final.odb PICTURE_LEVEL=$$level \
+	  PICTURE_BOXES=$(BUILD)/pictures/$${level}_routed.boxes \
+	    $(OPENROAD) -log $(BUILD)/pictures/$${level}_routed.log scripts/layout_picture.tcl && \
+	  $(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/pictures/$${level}_routed.boxes \
+	    doc/images/$${level}_routed.png && \
+	  test $$(stat -c %s doc/images/$${level}_routed.png) -lt 307200 || exit 1; \
+	done
