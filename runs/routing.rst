@@ -314,6 +314,37 @@ routing:
    M7       1641258   133013      8.10%        0 /  0 /  0
    Total    4272063   727989     17.04%        0 /  0 /  0
 
+The repair that follows in grt.tcl then made no progress in 25 minutes: a
+stack sample showed repair_design inserting a repeater and the router,
+in incremental mode, re-routing the whole die for it
+(``FastRouteCore::getOverflow2D`` under ``updateDirtyRoutes`` under
+``makeRepeater``). The run was stopped and its route lost, since the
+stage wrote its database only at its end. The tree stage had already
+repaired the top (setup -0.6 ps, hold +9.7 ps), so top-3 bounds the route
+at 20 passes, leaves what overflow remains to the detailed router and
+skips the repair (settings in the top's setup). Its first try started the
+whole 20-pass route four times, about 9 minutes each, as the router's
+congestion fallback dropped the clock nets' non-default rules a group at
+a time (GRT-0273); the rules now come off the 68 clock nets before the
+route. Its second try routed in 13 minutes and then stopped on EST-0005,
+since a route left with overflow gives no routed estimate, again before
+its database was written. The stage now writes its database before its
+reports and times such a route on placement estimates. The third try's global
+route:
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2        461223   101515     22.01%        3 /  0 /  44
+   M3        565168   145247     25.70%        1 /  0 /   1
+   M4        439295    85163     19.39%        3 /  0 /  88
+   M5        392832    77952     19.84%        1 /  3 /  27
+   M6        772287   123932     16.05%        7 /  0 / 430
+   M7       1641258    63178      3.85%        1 /  3 /  50
+   Total    4272063   596987     13.97%       16 /  6 / 640
+
+   [INFO FLW-0051] grt setup WNS -14.8 TNS -28.7, hold WNS 9.7 TNS 0.0 ps
+
 The allocator loop's placed slack is 114.4 ps in this build, against the
 150 ps that the specification asks at placement (48.8 ps after the tree).
 

@@ -18,7 +18,9 @@ run each, which ends `SIGNOFF OPEN`: everything that fails is listed in
 FFT pins), clocks and electrical open; the search partition leaves routing,
 electrical and a 6 ps setup and hold miss open. The top routes after its
 ring port moved over slices 2 and 3 (design review record, DR-17);
-TOP_STATUS
+its global route ends with 640 overflows, left to the detailed router,
+whose run is in progress at this commit; the top has no GDS or sign-off
+run yet.
 
 ## Targets and results
 
@@ -26,10 +28,11 @@ The figures below come from the runs named in
 [runs/README.rst](runs/README.rst), all on the RTL of commit `ccf4947`,
 which is the frozen RTL (`RTL_FREEZE`), and the bench of commit `29c3e04`.
 The partitions' clock tree and global route figures come from the flow of
-commit `47f3ecc`, whose clock tree and global route scripts are unchanged
-since, the slice's route and final figures from the detailed route script
-of commit `091db8d`, and the placement figures from commit `3594242`.
-Timing is setup at SS and hold at FF with 5 % OCV.
+commit `47f3ecc`, their detailed routes from the route script of commit
+`091db8d` (the search partition's run with that script unchanged at
+commit `ca9e80c`), their sign-off figures from whole runs on those
+databases at commit `7dcd452`, and the top's figures from the flow of
+commit `6f0a435`. Timing is setup at SS and hold at FF with 5 % OCV.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
@@ -38,19 +41,18 @@ Timing is setup at SS and hold at FF with 5 % OCV.
 | Bench coverage, lines / branches | 90 % / 90 % | top 99.6 / 99.1 %, slice and search 100 / 100 % | coverage at each level | met |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 18, slice 29 / 19, search 29 / 20 | mutants at each level | met |
 | Slice setup / hold after the clock tree | no worse than -52 ps / 0 | +1.7 ps / +13.7 ps | cts-4 | met |
-| Slice setup / hold at global route | 0 / 0 | -2.7 ps / +10.6 ps | grt-2 | |
-| Slice setup / hold, extracted | 0 / 0 | +22.7 ps / -34.4 ps in the flow's two-corner session; sign-off's slack check passes | route-2 | met in sign-off |
+| Slice setup / hold, extracted, in sign-off | 0 / 0 | +3.5 ps / +4.6 ps | route-2, whole run | met |
 | Slice router violations | 0 | 15 | route-2 | open |
 | Search setup / hold after the clock tree | no worse than -52 ps / 0 | +3.1 ps / +13.3 ps | cts-4 | met |
-| Search setup / hold at global route | 0 / 0 | -7.1 ps / +1.8 ps | grt-2 | setup open |
-| Top placed setup (estimated partition views) | no worse than -52 ps | +77.5 ps | top-1 | met |
+| Search setup / hold, extracted, in sign-off | 0 / 0 | -6.2 ps (1 endpoint) / -6.5 ps (3 scan hops) | route-3, whole run | open |
+| Search router violations | 0 | 33 (31 in sign-off, 23 of them at the keep-out's edges) | route-3 | open |
+| Top setup / hold after the clock tree | no worse than -52 ps / 0 | -0.6 ps / +9.7 ps | top-2 | met |
+| Top global route overflow | 0 | 640 after 20 passes, left to the detailed router | top-2 | open |
 | Slice utilization | 52 % | 49.2 % placed, 52.9 % after the tree | place-2, cts-4 | over after the tree |
 | Search utilization | 54 % | 53.4 % placed, 56.7 % after the tree | place-2, cts-4 | over after the tree |
-| Global route overflow | 0 | slice 0, search 0, top 29,621 | grt-2, top-1 | top open |
 | Top channels | at most 12 um | at most 11.99 um | `make checks-final` on the placed databases | met |
-| Slice LVS, DRC, power and IR drop in sign-off | pass | LVS open (one M5 short of VDD to fft_i[4]); DRC had not reported; power and IR not run | `signoff --only timing,layout,decks` on route-2 | open |
-| Search and top timing, DRC, LVS, IR drop in sign-off | pass | not run (no routed database) | | open |
-| Allocator loop slack (placed) | at least 150 ps | 150.0 ps | place-3 | met, no margin |
+| Partition DRC, LVS, IR drop and power in sign-off | pass | slice: DRC 8 M5 errors and LVS one M5 short, both at the FFT pins; search: pass | route-2, route-3, whole runs | slice open |
+| Allocator loop slack (placed) | at least 150 ps | 114.4 ps (150.0 ps in place-3) | top-2 | open |
 | SLVT share | at most 28 % of cells | 0 % at synthesis | synth-1 | met |
 | ECO size (masking form) | under 150 cells, 120 gates | 93 cells (16 flops, 77 gates) | `scripts/eco_size.sh` | sized |
 | Slice cells (estimate 20,000) | | 20,190 synthesized | synth-1 | |
@@ -59,37 +61,39 @@ Timing is setup at SS and hold at FF with 5 % OCV.
 
 ## What is open
 
-- The top does not route: its global route overflows 29,621 times, almost
-  all horizontally on M6 in the band where the read ports cross the row
-  (DR-17). The pin plan of the row must change, which is a new floorplan
-  revision of the slices and the top.
-- The partitions' first detailed routes were lost (filler fault, now
-  fixed). The slice's second route left 15 violations, among them one M5
-  short of VDD to an FFT pin at the south edge, for the ECO stage; the
-  search partition's did not finish (routing record, section 2). No level has a GDS, views written from a
-  routed database or a full sign-off run. The items in `signoff/pending`
-  are the failing checks of the sign-off command, each with its reason.
-- In the slice's sign-off run the clock check fails on port-register skew
-  (71 ps from the mean at SS against 52 ps) and clock-pin slew (129 ps at
-  TT against 60 ps), and the electrical check on the scan enable tree
-  (658 ps of slew at an SE pin against 320 ps) and five unbuffered scan
-  ports. The DRC deck had not reported when the run was read.
+- Sign-off: both partitions end `SIGNOFF OPEN` (slice 22 checks passed,
+  search 24). The top has no whole run yet. Every failing check is a row of
+  `signoff/pending` with its figure.
+- The slice's router left 15 violations: at the south edge the 37 FFT
+  pins stand on M5 within 1.8 um, where the supply straps and rails meet
+  them (one M5 short of VDD to fft_i[4], which is also the LVS miss, and
+  the eight M5 DRC errors), plus V4 cut spacings and two M4 spacings where
+  a bank pin sits at the bottom edge of the bank above. The pin plan of
+  the FFT port and a gap between stacked banks are for the next floorplan
+  revision of the slice.
+- The search partition's router left 33 violations, most where wires meet
+  the keep-out obstruction's west and east edges.
+- Electrical: the scan enable and test mode trees were buffered on
+  placement estimates in the tree stage and are held constant by case
+  analysis in every later repair, so they are too weak after routing
+  (slice 658 ps, search 692 ps at SE pins, against 320 ps); a few scan
+  ports meet a flop with no buffer; in the search partition one tie-low
+  cell drives 65 loads (4.3 ns), because the floorplan stage runs no tie
+  fan-out repair.
+- Slice clocks: port registers spread 71 ps from the mean at SS (limit
+  52 ps), the read port's registers at the north-east corner arriving
+  late, and 27 clock pins over 60 ps of slew at TT.
+- No ECO stage landed. An ECO round on the routed slice (repairs, port
+  buffers, wires of the changed nets taken off) drove the router's first
+  pass to about 305,000 violations, and the router stopped on the
+  unchanged routed slice with DRT-1231 (a scan-enable pin without access
+  point); routing record, section 4.
+- The allocator loop has 114.4 ps of slack after the top's placement,
+  against 150 ps.
 - Both partitions are over their utilization targets after the clock
   tree, by the hold buffers (52.9 % against 52 %, 56.7 % against 54 %).
-  The 5 % derate on about 270 ps of clock latency takes some 26 ps of each
-  hold margin, which is where most of the 1,048 and 2,558 hold buffers
-  come from.
-- Setup at global route is a few picoseconds short in both partitions
-  (-2.7 and -7.1 ps). The slice's clock tree has about 60 ps of spread
-  inside one gated branch.
 - The search partition and the top are about 2.5 and 2.2 times their cell
   estimates, which is why the row was re-derived.
-- The scan shift, flat timing and layout checks have run on placed and
-  post-tree databases only. On the top placed again with estimated
-  partition views, the whole-chip scan structure and shift pass with the
-  partitions' global-route netlists (16 chains; 950 or 951 flops on the
-  slice chains, 2,088 and 2,089 on the search chains, 252 and 115 on the
-  top's own chains).
 - Six mutant survivors remain. Three have no test that can reach them
   from the ports: the slice's time-out compare bit (it differs only when
   TIMEOUT is lowered below the wait already elapsed, inside the write's
@@ -101,8 +105,6 @@ Timing is setup at SS and hold at FF with 5 % OCV.
   line-valid reset and the despread's first valid reset.
 - Synthesis merged the six top_reset distribution registers into one that
   drives every partition.
-- The allocator loop meets its 150 ps margin at placement with nothing to
-  spare; the top has not been timed after its clock tree on routed views.
 
 ## RTL freeze
 
@@ -118,8 +120,9 @@ current RTL over the ten bench runs, which must not differ in any cycle.
 |---|---|
 | ndps_slice (62 x 180 um), placed | [doc/images/ndps_slice_placed.png](doc/images/ndps_slice_placed.png) |
 | ndps_slice, routed | [doc/images/ndps_slice_routed.png](doc/images/ndps_slice_routed.png) |
-| ndps_search (96 x 180 um) | [doc/images/ndps_search_placed.png](doc/images/ndps_search_placed.png) |
-| ndps_top (392 x 196 um) | [doc/images/ndps_top_placed.png](doc/images/ndps_top_placed.png) |
+| ndps_search (96 x 180 um), placed | [doc/images/ndps_search_placed.png](doc/images/ndps_search_placed.png) |
+| ndps_search, routed | [doc/images/ndps_search_routed.png](doc/images/ndps_search_routed.png) |
+| ndps_top (392 x 196 um), placed | [doc/images/ndps_top_placed.png](doc/images/ndps_top_placed.png) |
 
 ## Documents
 
@@ -147,9 +150,9 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at each
 level, synthesis of every level, the slice flow through global placement,
 the floorplan check and its failing case, the four-state reset check on the
 synthesized netlists with its failing case, and `signoff run --early` on
-each level. On a clean clone of commit `debcfa8` with an empty HOME it
-passed all 11 steps in 44 minutes, on a machine that was running two
-detailed routes at the same time.
+each level. On a clean clone of commit `2f10575` with an empty HOME it
+passed all 11 steps in 46 minutes, on a machine that was routing the top
+at the same time.
 
 `make` builds every level to GDS and gathers the hand-off views (GDS, LEF,
 Liberty, netlist, SPEF and SDC) in `build/handoff`. `make signoff` runs the
