@@ -202,3 +202,17 @@ not yet closed.
   any engine is starved, also on other banks. In the antenna order this
   slows a search from about 68,500 to about 131,000 cycles. The default
   order is unaffected.
+* The floorplan stage runs no tie fan-out repair, so one tie-low cell in
+  the search partition drives 65 loads across it (4.3 ns of slew at SS in
+  the sign-off run).
+* The scan enable and test mode trees are buffered once, on placement
+  estimates, before the clock tree; every later repair sees them held
+  constant by case analysis. After routing their slew is about twice the
+  320 ps limit at the far SE pins of both partitions.
+* Stacked banks abut, so a bank pin at the bottom edge of the upper bank
+  sits too close to the lower bank's M4 obstruction (two router
+  violations in the slice), and the FFT pins crowd 1.8 um of the slice's
+  south edge against its supply straps (the slice's M5 short and DRC
+  errors).
+* The allocator loop keeps 114.4 ps of slack after the top's placement in
+  its latest build, under the 150 ps that the plan asks.
