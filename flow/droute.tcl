@@ -14,7 +14,9 @@ set_routing_layers -signal M2-$max_layer -clock $clock_layers
 # The slice's route went from 9 violations at the 16th iteration to 7 at
 # the 60th, an hour later, so the router stops at the 10th and what is
 # left goes to the ECO stage.
-detailed_route -droute_end_iter 10 -or_seed 1 -verbose 1 \
+# A level's setup may stop it sooner (droute_iterations).
+set iterations [expr {[info exists droute_iterations] ? $droute_iterations : 10}]
+detailed_route -droute_end_iter $iterations -or_seed 1 -verbose 1 \
   -output_drc $out/reports/route_drc.rpt
 check_antennas -report_file $out/reports/route_antenna.rpt
 write_db $out/5_2_route_unfilled.odb
