@@ -75,6 +75,7 @@ set grt_clear_ndr        1
 
 # ------------------------------------------------------------------ detailed route
 # The top's first pass left 33,649 violations after 21 minutes and the
-# second was going at about 30 minutes a pass, so the top stops after its
-# first pass and reaches GDS and a whole sign-off run with what is left.
+# second was going at about 30 minutes a pass, so the top stops at the
+# router's iteration 1, its second pass, and reaches GDS and a whole
+# sign-off run with what is left.
 set droute_iterations 1
