@@ -348,6 +348,30 @@ route:
 The allocator loop's placed slack is 114.4 ps in this build, against the
 150 ps that the specification asks at placement (48.8 ps after the tree).
 
+3.3 Detailed route (top-3)
+--------------------------
+
+The top's detailed route (10 threads) took 21 minutes for its first
+pass, which left 33,649 violations, and its second pass stood at 23,561
+after half of the die in 15 minutes. At that rate the ten passes would
+have taken about four hours, so the run was stopped and the top's setup
+now stops the router at its iteration 1, which is its second pass (12
+threads). That run left 15,840 violations after 40 minutes, and the
+final stage, the GDS with the five partitions merged, and the top's whole
+sign-off run followed. The flow's report of the extracted top, both
+corners in one session, with the partitions' own views:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 33649.
+   [INFO DRT-0199]   Number of violations = 15840.
+   [INFO FLW-0051] final setup WNS 169.8 TNS 0.0, hold WNS -118.4 TNS -6106.3 ps
+
+.. figure:: ../doc/images/ndps_top_routed.png
+
+   The routed top: cells and fillers (upper) and signal wire density
+   (lower). The densest wiring is the ring's delay cells over slice 2.
+
 The same scratch build checked the top's scan stitch. On the first
 placement the stitch had cut the partitions out of the chains, and then
 left the port's name on the net that joins a partition to the top's

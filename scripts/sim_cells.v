@@ -62,6 +62,10 @@ module FILLER_ASAP7_75t_L;
 endmodule
 module FILLERxp5_ASAP7_75t_L;
 endmodule
+module FILLER_ASAP7_75t_SL;
+endmodule
+module FILLERxp5_ASAP7_75t_SL;
+endmodule
 module DECAPx1_ASAP7_75t_L;
 endmodule
 module DECAPx2_ASAP7_75t_L;
