@@ -204,6 +204,26 @@ The records give the commands, the report lines and the diagnosis.
      -
      - 22.3 %
      - routing.rst, section 3
+   * - top-2
+     - ndps_top
+     - clock tree, ring port over slices 2 and 3; global route stopped (repair stalled)
+     - -0.6 (tree)
+     - -0.6
+     - +9.7 (tree)
+     - 0 after 60 passes
+     -
+     - 22.3 % placed
+     - routing.rst, section 3
+   * - top-3
+     - ndps_top
+     - global route (20 passes), two detailed-route passes, final, GDS, whole sign-off run
+     - +169.8 (flow); -626 in sign-off
+     -
+     - -118.4 (flow); -70 in sign-off
+     - 640
+     - 15,840
+     - 22.3 % placed
+     - routing.rst, section 3
 
 Utilization in parentheses is standard-cell area over the core less macros
 and blockages. The run names are those used in the records.

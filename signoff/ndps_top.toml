@@ -86,11 +86,6 @@ from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset inputs, each synchronized in its own clock"
 
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "asynchronous reset inputs, each synchronized in its own clock; held inactive while shifting"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -17,10 +17,13 @@ run each, which ends `SIGNOFF OPEN`: everything that fails is listed in
 `signoff/pending`. The slice leaves routing, DRC, LVS (one M5 short at the
 FFT pins), clocks and electrical open; the search partition leaves routing,
 electrical and a 6 ps setup and hold miss open. The top routes after its
-ring port moved over slices 2 and 3 (design review record, DR-17);
-its global route ends with 640 overflows, left to the detailed router,
-whose run is in progress at this commit; the top has no GDS or sign-off
-run yet.
+ring port moved over slices 2 and 3 (design review record, DR-17): its
+global route left 640 overflows after 20 passes, its detailed route was
+stopped after its second pass with 15,840 violations, and it is streamed
+to GDS with the five partitions merged. Its whole sign-off run is
+far from passing (slack, electrical, clocks, routing and the deck checks
+open); the checks of that run that had not reported when this commit was
+made are named in `signoff/pending`.
 
 ## Targets and results
 
@@ -47,10 +50,16 @@ commit `6f0a435`. Timing is setup at SS and hold at FF with 5 % OCV.
 | Search setup / hold, extracted, in sign-off | 0 / 0 | -6.2 ps (1 endpoint) / -6.5 ps (3 scan hops) | route-3, whole run | open |
 | Search router violations | 0 | 33 (31 in sign-off, 23 of them at the keep-out's edges) | route-3 | open |
 | Top setup / hold after the clock tree | no worse than -52 ps / 0 | -0.6 ps / +9.7 ps | top-2 | met |
-| Top global route overflow | 0 | 640 after 20 passes, left to the detailed router | top-2 | open |
+| Top global route overflow | 0 | 640 after 20 passes, left to the detailed router | top-3 | open |
+| Top router violations | 0 | 15,840 after two passes | top-3 | open |
+| Top setup / hold, extracted, in sign-off | 0 / 0 | -626 ps (434 endpoints) / -70 ps (139 endpoints) | top-3, whole run | open |
+| Flat timing across the hierarchy (own check) | 0 / 0 | setup -824.4 ps, hold -390.5 ps at partition inputs | `make checks-final` on top-3 | open |
+| IR drop of the two levels added (own check) | 3 % | passes | `make checks-final` on top-3 | met |
+| Scan shift through every chain, final netlists (own check) | pass | slice, search and whole chip (16 chains) pass | `make scan-shift` | met |
+| Port traces of the frozen RTL against the current RTL | no difference | 10 of 10 runs identical | `make port-trace` | met |
 | Slice utilization | 52 % | 49.2 % placed, 52.9 % after the tree | place-2, cts-4 | over after the tree |
 | Search utilization | 54 % | 53.4 % placed, 56.7 % after the tree | place-2, cts-4 | over after the tree |
-| Top channels | at most 12 um | at most 11.99 um | `make checks-final` on the placed databases | met |
+| Top channels | at most 12 um | passes | `make checks-final` on top-3 | met |
 | Partition DRC, LVS, IR drop and power in sign-off | pass | slice: DRC 8 M5 errors and LVS one M5 short, both at the FFT pins; search: pass | route-2, route-3, whole runs | slice open |
 | Allocator loop slack (placed) | at least 150 ps | 114.4 ps (150.0 ps in place-3) | top-2 | open |
 | SLVT share | at most 28 % of cells | 0 % at synthesis | synth-1 | met |
@@ -62,8 +71,20 @@ commit `6f0a435`. Timing is setup at SS and hold at FF with 5 % OCV.
 ## What is open
 
 - Sign-off: both partitions end `SIGNOFF OPEN` (slice 22 checks passed,
-  search 24). The top has no whole run yet. Every failing check is a row of
+  search 24). The top's whole run fails slack, electrical, clocks,
+  routing, DRC and LVS among others; every failing check is a row of
   `signoff/pending` with its figure.
+- The top's router was stopped after two passes with 15,840 violations,
+  because each pass took about 30 minutes; its global route left 640
+  overflows, and the repair after the global route was left out, because
+  in incremental mode it re-routed the whole die for every repeater. Flat
+  timing across the hierarchy misses hold by up to 390 ps at the
+  partitions' inputs and setup by 824 ps.
+- The project's own final checks (`make checks-final`) fail utilization in
+  both partitions, the keep-out (30 M1 to M4 shapes of the search
+  partition's routing inside it), the top's clock slew (343 ps at a leaf
+  buffer against 320 ps) and flat timing; IR drop, channels, SLVT share
+  and each level's own timing reference pass.
 - The slice's router left 15 violations: at the south edge the 37 FFT
   pins stand on M5 within 1.8 um, where the supply straps and rails meet
   them (one M5 short of VDD to fft_i[4], which is also the LVS miss, and
@@ -123,6 +144,7 @@ current RTL over the ten bench runs, which must not differ in any cycle.
 | ndps_search (96 x 180 um), placed | [doc/images/ndps_search_placed.png](doc/images/ndps_search_placed.png) |
 | ndps_search, routed | [doc/images/ndps_search_routed.png](doc/images/ndps_search_routed.png) |
 | ndps_top (392 x 196 um), placed | [doc/images/ndps_top_placed.png](doc/images/ndps_top_placed.png) |
+| ndps_top, routed | [doc/images/ndps_top_routed.png](doc/images/ndps_top_routed.png) |
 
 ## Documents
 
