@@ -80,6 +80,11 @@ commit `6f0a435`. Timing is setup at SS and hold at FF with 5 % OCV.
   in incremental mode it re-routed the whole die for every repeater. Flat
   timing across the hierarchy misses hold by up to 390 ps at the
   partitions' inputs and setup by 824 ps.
+- At the top, sign-off's comparison of the final netlist with the RTL
+  finds 1,243 of 2,959 registers whose next state differs, and 353 shorts
+  in the GDS; the first is not yet diagnosed, since the synthesized
+  netlist's equivalence check passes, and the shorts come from the
+  router's unfinished passes.
 - The project's own final checks (`make checks-final`) fail utilization in
   both partitions, the keep-out (30 M1 to M4 shapes of the search
   partition's routing inside it), the top's clock slew (343 ps at a leaf
