@@ -20,10 +20,12 @@ electrical and a 6 ps setup and hold miss open. The top routes after its
 ring port moved over slices 2 and 3 (design review record, DR-17): its
 global route left 640 overflows after 20 passes, its detailed route was
 stopped after its second pass with 15,840 violations, and it is streamed
-to GDS with the five partitions merged. Its whole sign-off run is
-far from passing (slack, electrical, clocks, routing and the deck checks
-open); the checks of that run that had not reported when this commit was
-made are named in `signoff/pending`.
+to GDS with the five partitions merged. Its whole sign-off run ends
+`SIGNOFF FAIL` with 15 checks passed (design, bench, coverage, mutants,
+equivalence, gate-level simulation, structure, power, IR drop, SDC and
+timing exceptions among them); slack, electrical, clocks, routing, DRC,
+LVS, the RTL comparison and the level check fail, and each is a row of
+`signoff/pending` with its figure.
 
 ## Targets and results
 
