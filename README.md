@@ -36,8 +36,15 @@ The partitions' clock tree and global route figures come from the flow of
 commit `47f3ecc`, their detailed routes from the route script of commit
 `091db8d` (the search partition's run with that script unchanged at
 commit `ca9e80c`), their sign-off figures from whole runs on those
-databases at commit `7dcd452`, and the top's figures from the flow of
-commit `6f0a435`. Timing is setup at SS and hold at FF with 5 % OCV.
+databases at commit `7dcd452`. The top's placement and clock tree come
+from the pin plan of commit `425fc43`, its route, final stage and GDS from
+the flow of commit `ee57f94` (whose setup comment `5c19e6d` corrects), and
+its whole sign-off run and `make checks-final` from commit `5c19e6d`; the
+crossing entry that matched nothing was removed after that run and the
+crossings check alone then passed (`build/signoff/ndps_top-crossings`).
+The scan shift on the final netlists ran at commit `1be20cf` and the
+port-trace comparison at commit `6f0a435`. Timing is setup at SS and hold
+at FF with 5 % OCV.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
@@ -87,6 +94,8 @@ commit `6f0a435`. Timing is setup at SS and hold at FF with 5 % OCV.
   in the GDS; the first is not yet diagnosed, since the synthesized
   netlist's equivalence check passes, and the shorts come from the
   router's unfinished passes.
+- `make checks-cases` (the failing inputs of the final checks) was not
+  run again on the final databases this session.
 - The project's own final checks (`make checks-final`) fail utilization in
   both partitions, the keep-out (30 M1 to M4 shapes of the search
   partition's routing inside it), the top's clock slew (343 ps at a leaf
@@ -181,7 +190,16 @@ the floorplan check and its failing case, the four-state reset check on the
 synthesized netlists with its failing case, and `signoff run --early` on
 each level. On a clean clone of commit `2f10575` with an empty HOME it
 passed all 11 steps in 46 minutes, on a machine that was routing the top
-at the same time.
+at the same time. Later commits change the route scripts (not run by
+CI), the scan simulation models (the reset check was run again and
+passes), the top's sign-off configuration (its lock and design checks
+were run again and pass), documents and pending rows; a CI run on a clean
+clone of the last commit was started and had not ended when this was
+written.
+
+`runs/signoff.csv` is written by `signoff run --record` and holds each
+level's main figures from its last whole run. `make pictures` and
+`make pictures-routed` draw the layout pictures in `doc/images`.
 
 `make` builds every level to GDS and gathers the hand-off views (GDS, LEF,
 Liberty, netlist, SPEF and SDC) in `build/handoff`. `make signoff` runs the
