@@ -372,6 +372,33 @@ corners in one session, with the partitions' own views:
    The routed top: cells and fillers (upper) and signal wire density
    (lower). The densest wiring is the ring's delay cells over slice 2.
 
+The top's whole sign-off run (``signoff run signoff/ndps_top.toml -j 8
+--record``, 70 minutes, at commit 5c19e6d) ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ndps_top (not signed off): 15 passed; failed: rtl, crossings,
+   placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics,
+   clocks, electrical; open: slack, levels
+
+   slack       setup -626 ps at SS (434 of 7,529 endpoints), hold -70 ps at FF (139)
+   electrical  1,310 pins over 320 ps at SS, worst 1.353 ns at a scan-enable fan-out buffer
+   lvs         353 shorts, VDD to VSS among them
+   rtl         1,243 of 2,959 registers' next states differ from the RTL
+   drc         M4.AUX.3 1,162, M4.S.1 942, M4.S.2 1,025 and 13 more rules
+
+Placement, macros, grid, antenna, corners and parasitics failed only on
+pending rows written before the top was routed, under which nothing
+failed; those rows are removed. Crossings failed on a shift-mode reset
+entry that matched no crossing; it is removed, and ``signoff run
+signoff/ndps_top.toml --only crossings`` then passes. The project's own
+final checks on the same databases (``make checks-final``, 638 s at 4
+jobs) pass IR drop, channels, SLVT share and every level's own timing,
+and fail flat timing (setup -824.4 ps, hold -390.5 ps at the partitions'
+inputs), utilization of both partitions, the keep-out (30 M1 to M4 shapes
+of the search partition's routing inside it) and the top's clock slew
+(343 ps at a leaf buffer against 320 ps).
+
 The same scratch build checked the top's scan stitch. On the first
 placement the stitch had cut the partitions out of the chains, and then
 left the port's name on the net that joins a partition to the top's
