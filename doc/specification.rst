@@ -379,6 +379,14 @@ row was re-derived from those figures: at 62 um a slice has 5,542 um2 of
 free area (48 % for 2,700 um2 after scan and repair), and at 96 um the
 search partition has 14,276 um2 (about 52 % for 7,450 um2).
 
+These outlines are the sign-off limits' goals on die area: a slice at most
+11,160 um2 (62 x 180 um, the outline that 52 % utilization gives at the
+frozen RTL), the search partition at most 17,280 um2 (96 x 180 um, 54 %,
+with the two profile macros and the keep-out inside it) and the top at most
+76,832 um2 (392 x 196 um, the 2:1 rectangle that holds the row with channels
+of at most 12 um). Utilization is then met by the cells that the tree and
+repairs add, never by a larger outline.
+
 6.2 Keep-out
 ------------
 

@@ -29,3 +29,10 @@ name           = "core_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.031]
+
+# ---------------------------------------------------------------- outline
+# 96 x 180 um, the outline that 54 % utilization gives at the frozen RTL,
+# with the two profile macros and the monitor keep-out inside it
+[[goal]]
+figure = "die_area_um2"
+max    = 17280

@@ -29,3 +29,9 @@ name           = "core_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.031]
+
+# ---------------------------------------------------------------- outline
+# 62 x 180 um, the outline that 52 % utilization gives at the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max    = 11160

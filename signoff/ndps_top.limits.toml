@@ -70,3 +70,10 @@ output_ns = [0.0, 4.5]
 figure = "search_cycles_times_bins"
 value  = "bench_search_cycles * bench_bins_per_sweep"
 max    = 32768
+
+# ---------------------------------------------------------------- outline
+# 392 x 196 um, a 2:1 rectangle holding the row of partitions with
+# channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max    = 76832
