@@ -185,6 +185,25 @@ it. Bench runs are named by their +test argument.
        none vertical. The slices' pin plan is unchanged.
      - routing record, section 3
 
+   * - DR-18
+     - high
+     - Report-driven RTL change under the freeze. After the move of
+       DR-17, the routed top still carried about 1,500 HB4 cells on ring
+       register inputs and ports (908 on functional hops, 407 on scan
+       hops, 169 on the ring input registers), and the M4 errors sat
+       around them. Every ring hop launched and captured on the rising
+       edge, so the 300 ps hold uncertainty asked for about 280 ps of data
+       delay on each.
+     - The ring node is timed on both edges (specification, section 5.1).
+       Each rising register that the node reads has a falling-edge copy,
+       the inputs are taken on the falling edge, and the request fields
+       are clock gated in place of their enable muxes. Ports and
+       crossings keep their rising-edge registers, so the port traces are
+       unchanged. On the synthesized top, ring endpoints short of hold at
+       FF went from 129 to 20 (about 1,180 to 180 estimated delay cells).
+       The scan hops depend on the order of chain 15.
+     - ring hold record, port trace
+
 2 Open items
 ============
 

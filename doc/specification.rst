@@ -271,6 +271,48 @@ The clocks are listed below.
      - 300 ps, 300 ps
      - top_ring only
 
+The ring domain is timed on both edges of ring_clk. With one edge, the
+300 ps hold uncertainty asked for about eight delay cells on every ring
+register input (design review record, DR-17). The registers that face the
+ring outputs and the core domain stay on the rising edge, so the ports and
+the crossings keep their timing cycle for cycle. Every hop between two ring
+registers runs from one edge to the other, which gives its logic half a
+period less the setup uncertainty and gives it 5 ns of hold margin. The
+register groups are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Registers
+   * - Ring input capture
+     - falling
+     - valid_early, data_early
+   * - Beat pipeline, output and handshake state
+     - rising
+     - in_*, expect_data, mid_*, ring_out_*, replace, read_data,
+       read_addr, read_done, state, access_req
+   * - Copies read by the node's logic
+     - falling
+     - one *_fall copy of each rising register that the logic reads,
+       of the two synchronizer outputs and of the ring reset
+   * - Request fields
+     - rising, clock gated
+     - access_write and access_addr (enable take_write or take_read),
+       access_wdata (enable take_write)
+   * - Synchronizers
+     - rising
+     - u_ack_sync, u_ready_sync, u_ring_sync
+
+The ring inputs are taken on the falling edge, so 500 ps of the half
+period remain inside the block for the input path, less the 300 ps setup
+uncertainty. Same-edge hold checks remain at the second stage of each of
+the three synchronizers and at the ring outputs, whose minimum output delay
+is 0 ps. A scan hop of chain 15 between two flops of one edge also keeps a
+same-edge check, so the chain's order decides how many delay cells the
+shift mode needs.
+
 5.2 Modes
 ---------
 
@@ -298,7 +340,9 @@ no ASAP7 scan flip-flop has an asynchronous reset. The core reset is
 pipelined to each partition, which receives it as a synchronous input on its
 own core_rst_n pin. Every clock gate is an ICG with its test enable on
 test_mode, and its wrapper holds the gate open while the local reset is
-asserted, so a synchronous reset reaches every gated register. Every
+asserted, so a synchronous reset reaches every gated register. The two
+gates of the ring request fields are the exception. Their registers have
+no reset, and the gates are not opened by it. Every
 synchronizer and clock gate sits behind a wrapper module.
 
 The minimum core reset is 48 core_clk cycles (50 ns). It covers the

@@ -40,10 +40,23 @@ module top_reset (
   assign top_rst_n    = top_rst_q;
 
   // ------------------------------------------------------------------ ring
+  logic ring_rst_sync;
+
   ndps_sync u_ring_sync (
     .clk      (ring_clk),
     .async_in (ring_rst_n),
-    .sync_out (ring_node_rst_n)
+    .sync_out (ring_rst_sync)
   );
+
+  // The node's registers take their reset from a falling-edge copy, so the
+  // hop from the synchronizer spans half a ring period and needs no delay
+  // cells for hold.
+  logic ring_rst_fall;
+
+  always_ff @(negedge ring_clk) begin
+    ring_rst_fall <= ring_rst_sync;
+  end
+
+  assign ring_node_rst_n = ring_rst_fall;
 
 endmodule

@@ -43,6 +43,7 @@ module top_ring
   top_ring_node u_node (
     .clk            (ring_clk),
     .rst_n          (ring_rst_n),
+    .test_mode      (test_mode),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),

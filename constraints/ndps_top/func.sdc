@@ -14,6 +14,11 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 300 [get_clocks ring_clk]
+# The ring node launches on one edge and captures on the other, so every
+# hop inside ring_clk is a half-period path with 5 ns of hold margin. The
+# timer derives these relations from the clock itself, and no exception
+# is set for them. Only the synchronizers' own second stages and the
+# output ports keep a same-edge hold check.
 
 # ------------------------------------------------------------------ mode
 # scan_en is held low in functional mode, so every scan mux passes data.
@@ -51,6 +56,8 @@ set_output_delay {*}$core_outside -max 520 [get_ports {report_valid report_data*
 set_output_delay {*}$core_outside -min 0   [get_ports {report_valid report_data*}]
 
 # configuration ring
+# ring_in_* is taken on the falling edge, so the block's share of the
+# input path is the 500 ps left of the half period.
 set_input_delay  {*}$ring_outside -max 4500 [get_ports ring_in_*]
 set_input_delay  {*}$ring_outside -min 0    [get_ports ring_in_*]
 set_output_delay {*}$ring_outside -max 4500 [get_ports ring_out_*]

@@ -14,6 +14,10 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 300 [get_clocks ring_clk]
+# The ring node launches on one edge and captures on the other, so its
+# functional hops are half-period paths, set by the clock itself and not
+# by an exception. A scan hop of chain 15 between two flops of one edge
+# keeps a same-edge hold check, and so do the output ports.
 
 # ------------------------------------------------------------------ mode
 # scan_en is held high in shift mode, so every scan flop takes its scan input.
@@ -52,6 +56,8 @@ set_output_delay {*}$core_outside -max 520 [get_ports {report_valid report_data*
 set_output_delay {*}$core_outside -min 0   [get_ports {report_valid report_data*}]
 
 # configuration ring
+# ring_in_* is taken on the falling edge, so the block's share of the
+# input path is the 500 ps left of the half period.
 set_input_delay  {*}$ring_outside -max 4500 [get_ports ring_in_*]
 set_input_delay  {*}$ring_outside -min 0    [get_ports ring_in_*]
 set_output_delay {*}$ring_outside -max 4500 [get_ports ring_out_*]

@@ -1,0 +1,149 @@
+========================
+Ring domain hold runs
+========================
+
+The ring domain (ring_clk, 10 ns, 300 ps setup and hold uncertainty) was
+moved from one clock edge to both, at RTL, to remove the hold delay cells
+that DR-17 traced in the top. Two runs are recorded. hold-1 is the
+synthesized top at the RTL before the change and hold-2 the same at the
+RTL after it, both made with ``make synth-ndps_top`` in a build of their
+own.
+
+1 Cause
+=======
+
+Every ring register launched and captured on the rising edge. A hop from
+one ring register to the next has only a few gates of logic, so the 300 ps
+hold uncertainty asked for about 280 ps of added delay on each hop, and
+the same on the ring input registers, whose minimum input delay is 0 ps.
+In the routed top of the project build (top-3), the HB4 cells were
+followed forward to the registers and ports they reach. About 1,500 of its
+3,963 HB4 cells end at ring endpoints (1,501 counted):
+
+.. code-block:: text
+
+   169 u_ring.u_node.in_data/D         (ring_in_data port)
+   908 other ring register D pins      (access_wdata, ring_out_data, access_addr, ...)
+   407 ring register SI pins           (scan hops of chain 15)
+    17 ring_out_* and scan_out[15]
+
+2 Change
+========
+
+The node is timed on both edges (specification, section 5.1):
+
+* ring_in_valid and ring_in_data are taken on the falling edge
+  (valid_early, data_early), inside their 4.5 ns budget.
+* Every rising register that the node's logic reads has a falling-edge
+  copy (``*_fall``), and the logic reads only the copies. The ring reset
+  gets its copy in top_reset, after its synchronizer.
+* access_write, access_addr and access_wdata are clock gated with the
+  project's ICG wrapper in place of their enable muxes. Their gates are
+  not opened by the reset, because these registers have no reset.
+* access_req is taken from the next state, with which it is always equal,
+  so it needs no copy.
+
+The ports and the crossings keep their rising-edge registers. The top
+gained 83 flops and 2 clock gates (3,384 to 3,467 flops). No timing
+exception was added, and the SDC comments state the half-period paths.
+
+3 Results
+=========
+
+Both runs were timed with OpenSTA on the synthesized netlist, the FF
+Liberty files of the flow's hold list, func.sdc and ideal clocks. The
+hold slack of every ring register data pin and ring output was read, and
+the delay cells were estimated at 31 ps each (HB4xp67 at FF gives 30.6 to
+34.1 ps at 10 to 20 ps of slew and 0.7 to 1.4 fF, less the 5 % early
+derate). The synchronizers' first stages, whose hold is false by
+constraint, and scan_out[15], which the RTL ties, are not timed. The
+endpoints are compared below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - hold-1
+     - hold-2
+   * - Ring endpoints timed for hold (data pins and outputs)
+     - 129
+     - 212
+   * - Endpoints short of hold at FF
+     - 129
+     - 20
+   * - Worst hold slack of a register data pin
+     - -307.7 ps (in_data)
+     - -279.0 ps (ack_sync)
+   * - Hold slack of every other ring endpoint
+     - -307.7 to -236.8 ps
+     - +4,692.3 to +4,750.5 ps
+   * - Estimated delay cells, functional mode
+     - 1,179
+     - 182
+   * - Setup slack of ring_in_* at SS
+     - (rising capture)
+     - +183.3 ps
+
+The 20 endpoints left in hold-2 are the 17 ring outputs (-252.0 ps,
+minimum output delay 0 ps) and the second stages of the three ring
+synchronizers (-276.6 to -279.0 ps), which sit inside the shared
+synchronizer wrapper:
+
+.. code-block:: text
+
+   u_reset.ring_rst_sync$_DFF_P_/D          rise  -276.6
+   u_ring.u_node.ack_sync$_DFF_P_/D         rise  -279.0
+   u_ring.u_node.ready_sync$_DFF_P_/D       rise  -279.0
+   ring_out_valid                           port  -252.0
+   u_ring.u_node.data_early[0]$_DFF_N_/D    fall  4692.3
+   u_ring.u_node.mid_data[0]$_DFF_P_/D      rise  4722.4
+
+The ring_in setup slack is the half period less the 4.5 ns budget, the
+300 ps uncertainty and the 15.8 ps setup time, before placement.
+
+4 Scan chain 15
+===============
+
+The stitch walks the flops of each clock in a snake through bands of 20
+rows, blind to their clock edge. In hold-1 every hop of chain 15 joins two
+rising flops, so each of its 114 inner hops and its two port ends asks for
+about nine delay cells in shift mode. A chain is only shifted correctly if
+no hop runs from a rising flop to a falling flop, or if such a falling
+flop holds nothing that the test needs, because that flop takes its
+predecessor's new value in the same cycle. The falling copies of hold-2
+hold nothing of their own, so each may follow its own rising register as
+a lock-up stage. The snake as it stands mixes the two edges at random,
+and the scan shift check, which expects one cycle for every flop, would
+fail on the chain. Chain 15 must therefore be stitched in pairs, each
+falling copy directly after its rising register, before the flow is run
+on this RTL, and the scan shift check must count such a pair as one
+stage. hold-2 has 113 rising and 85 falling ring flops, so at least 28
+hops stay on one edge, besides the two port ends. The 17 input capture
+flops have no rising register ahead of them. Placed after a rising flop
+without a copy, they lose their own captured value in the shift, and
+their port paths are then seen only through a second capture pulse.
+
+5 What was run
+==============
+
+The checks below were run on the changed RTL, and each passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make port-trace``
+     - 10 of 10 runs identical to the frozen RTL, and the case patch
+       differs as it must
+   * - Sign-off of the top, lock, design, bench, coverage and mutants
+     - 2, 14, 14, 3 and 2 items passed
+   * - ``make reset-xcheck`` on the synthesized netlists
+     - PASS at all three levels, and the case is refused
+
+Placement, the clock tree and routing of the changed top were not run, so
+no delay cell count from the flow's own hold repair stands behind the
+hold-2 column, and the shift-mode figures of section 4 are estimates. The
+crossings check was not run. Its configuration reads the top netlist of
+the project build, which still holds the RTL before the change. The scan
+shift check was not run either, because it needs the final netlist.
