@@ -1,41 +1,47 @@
 --- a/rtl/top_alloc.sv
 +++ b/rtl/top_alloc.sv
-@@ -55,6 +55,8 @@
+@@ -70,6 +70,8 @@
    // ------------------------------------------------------------------ tone pointers
    logic [ENGINES-1:0][BANKS-1:0] request;
    logic [ENGINES-1:0]            engine_enable;
-+  logic [ENGINES-1:0]            starved;
-+  logic                          any_starved;
++  logic [ENGINES-1:0]            starved_next;
++  logic                          any_starved_next;
  
    for (genvar e = 0; e < ENGINES; e++) begin : g_engine
      logic               slot_valid;
-@@ -179,10 +181,28 @@
-     assign engine_final[e]  = final_tone;
- 
-     // An engine reads only from its own slice, so masking the engine masks
--    // every request that it makes to a slice in capture.
--    assign engine_enable[e] = ~slice_active[slice];
-+    // every request that it makes to a slice in capture. While an engine is
-+    // starved, the engines that are not starved are masked as well.
-+    logic       wants;
+@@ -197,18 +199,32 @@
+     // every request that it makes to a slice in capture. The mask is a
+     // register of its own, taken for the slice of the next cycle, so that
+     // the capture flags reach the arbiters from beside each pointer.
+-    logic enable_next;
++    // While any engine is starved, the mask also holds back every engine
++    // that is not.
++    logic       enable_next;
 +    logic [1:0] loss;
++    logic [1:0] loss_next;
+ 
+     assign enable_next = ~active_near[start ? slot_id[4:3] : slice];
+ 
++    // consecutive losses, saturating at 3, kept while the engine is masked
++    assign loss_next       = grant ? 2'b00 :
++                             (point_valid & engine_enable[e]) ? {loss[1] | loss[0], loss[1] | ~loss[0]} : loss;
++    assign starved_next[e] = (&loss_next) & enable_next;
 +
-+    assign wants            = point_valid & ~slice_active[slice];
-+    assign starved[e]       = &loss;
-+    assign engine_enable[e] = ~slice_active[slice] & (starved[e] | ~any_starved);
-+
-+    // consecutive lost cycles, saturating at 3
-+    always_ff @(posedge clk) begin
-+      if (!rst_n)
-+        loss <= '0;
-+      else if (wants & ~grant)
-+        loss <= {loss[1] | loss[0], loss[1] | ~loss[0]};
-+      else
-+        loss <= '0;
-+    end
+     always_ff @(posedge clk) begin
+-      if (!rst_n)
++      if (!rst_n) begin
++        loss             <= '0;
+         engine_enable[e] <= 1'b0;
+-      else
+-        engine_enable[e] <= enable_next;
++      end else begin
++        loss             <= loss_next;
++        engine_enable[e] <= starved_next[e] | (enable_next & ~any_starved_next);
++      end
+     end
    end
  
-+  assign any_starved = |starved;
++  assign any_starved_next = |starved_next;
 +
    // ------------------------------------------------------------------ bank arbiters
    for (genvar b = 0; b < BANKS; b++) begin : g_bank
