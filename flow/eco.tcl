@@ -1,22 +1,7 @@
 # ============================================================================
 # eco.tcl
-# ECO stage on the routed database: electrical repair and router leftovers
+# ECO stage on the routed database: repairs and router leftovers
 # ============================================================================
-# Not in the make chain yet. Its trial on the routed slice drove the
-# router's first pass to about 305,000 violations, and the router stopped
-# on the unchanged routed slice with DRT-1231 (routing record, section 4).
-# Run by hand: DESIGN=NAME BUILD=build OUT=FOLDER openroad flow/eco.tcl,
-# with FOLDER holding 5_2_route.odb and reports/route_drc.rpt.
-# One round on 5_2_route.odb, written as 5_3_eco.odb:
-#   - the scan enable and test mode trees are released from case analysis
-#     and repaired against the extracted wires, like every other slew and
-#     capacitance miss;
-#   - a port that meets logic with no buffer between gets one;
-#   - unchanged cells are locked while the new and resized ones are
-#     legalized;
-#   - every net whose pins changed or moved loses its wires, and so does
-#     every net that the router's violation report names;
-#   - the router and the fill run again.
 
 source flow/lib/stage.tcl
 read_corners
@@ -27,13 +12,14 @@ read_built_sdc $sdc
 timing_setup
 set_routing_layers -signal M2-$max_layer -clock $clock_layers
 set block [ord::get_db_block]
+set eco_iterations [expr {[info exists droute_iterations] ? $droute_iterations : 10}]
 
 remove_fillers
-# The extracted wires reach the timer through a SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/eco_before.spef
-read_spef $out/eco_before.spef
+# The routed wires reach the timer through the SPEF that a session of its
+# own extracted, since extraction drops the router's patches from the
+# database it runs on.  Nets that the ECO adds are estimated.
+read_spef -corner slow $out/5_2_route.spef
+read_spef -corner fast $out/5_2_route.spef
 
 # ---------------------------------------------------------------- snapshot
 set before [dict create]
@@ -93,6 +79,12 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 90 "$port_buffers port buffers inserted"
 read_built_sdc $sdc
+
+# setup and hold against the extracted wires
+repair_timing -setup -setup_margin 0 -repair_tns 100
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 
 # ---------------------------------------------------------------- legalize
 # Only new and resized cells move.
@@ -170,21 +162,43 @@ utl::info FLW 91 "[dict size $reroute] nets rerouted, $violations router violati
 
 global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
 
-# The router keeps the wires of every other net: only the nets without
-# wires keep their guides.
-set kept 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $reroute [$net getName]]} {
-    continue
+# A pin that the router finds without access (DRT-1231) stops it even on
+# nets that were not touched.  Their wires go as well, and the router runs
+# again.
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  if {![catch {detailed_route -droute_end_iter $eco_iterations -or_seed 2 -verbose 1 \
+                 -output_drc $out/reports/eco_drc.rpt} message]} {
+    break
   }
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr kept
+  # the router names the pins in the log, not in the error
+  set text $message
+  if {[info exists ::env(STAGE_LOG)] && [file exists $::env(STAGE_LOG)]} {
+    set log [open $::env(STAGE_LOG)]
+    append text "\n" [read $log]
+    close $log
   }
+  set freed 0
+  foreach {- inst_name pin_name} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  utl::warn FLW 94 "detailed route stopped ($message); $freed nets freed, attempt $attempt"
+  if {$freed == 0 || $attempt == 3} {
+    error "ECO route failed: $message"
+  }
+  global_route -start_incremental
+  global_route -end_incremental
 }
-utl::info FLW 93 "$kept routed nets kept as they are"
-detailed_route -droute_end_iter 10 -or_seed 2 -verbose 1 \
-  -output_drc $out/reports/eco_drc.rpt
 check_antennas -report_file $out/reports/eco_antenna.rpt
 
 filler_placement [concat $fill_cells {FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}]
@@ -192,10 +206,3 @@ check_placement -verbose
 global_connect
 
 write_db $out/5_3_eco.odb
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/eco_after.spef
-read_spef $out/eco_after.spef
-read_built_sdc $sdc
-report_check_types -max_slew -max_capacitance -violators > $out/reports/eco_electrical.rpt
-report_corner_timing $out/reports eco

@@ -40,7 +40,12 @@ global_route -congestion_iterations $iterations {*}$congestion -verbose \
 if {![info exists grt_repair] || $grt_repair} {
   estimate_parasitics -global_routing
   global_route -start_incremental
+  # The scan enable and test mode trees are repaired on routed estimates as
+  # well, with their case analysis lifted so that they are not constants.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_max_fanout 32 [current_design]
   repair_design
+  read_built_sdc $sdc
   repair_timing -setup -setup_margin 0 -repair_tns 100
   # The HB delay cells, barred with every xp cell, are freed for hold
   # repair alone, where they give the most delay for their area.

@@ -38,6 +38,11 @@ if {$stage eq "global"} {
   set scan_step swap
   source flow/scan_swap.tcl
 
+  # one tie cell for every few loads, placed beside them, in place of the
+  # synthesized tie that drove 65 pins at 4.3 ns
+  repair_tie_fanout -separation 0.5 -max_fanout 4 [join $tie_low /]
+  repair_tie_fanout -separation 0.5 -max_fanout 4 [join $tie_high /]
+
   read_checked_sdc $sdc
   timing_setup
 
@@ -75,7 +80,15 @@ if {$stage eq "detail"} {
   timing_setup
 
   estimate_parasitics -placement
-  repair_design
+  # A level may bound wire length, so that long wires are buffered on
+  # placement estimates rather than after the global route.
+  if {[info exists repair_max_wire]} {
+    repair_design -max_wire_length $repair_max_wire
+  } else {
+    repair_design
+  }
+  repair_alloc_loop $clock_period 150
+  read_checked_sdc $sdc
   global_connect
 
   detailed_placement

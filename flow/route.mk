@@ -25,13 +25,14 @@ views: $(BLOCK_VIEWS)
 # $(1) level, $(2) GDS of the hardened blocks inside it, $(3) their LEFs
 define route_level
 cts-$(1):   $(BUILD)/$(1)/4_cts.odb
+eco-$(1):   $(BUILD)/$(1)/5_3_eco.odb
 grt-$(1):   $(BUILD)/$(1)/5_1_grt.odb
 route-$(1): $(BUILD)/$(1)/5_2_route.odb
 final-$(1): $(BUILD)/$(1)/6_final.odb
 gds-$(1):   $(BUILD)/$(1)/6_final.gds
 
-$(BUILD)/$(1)/cts.key: $(BUILD)/$(1)/3_place_detail.odb FORCE
-	scripts/stage_key $$@ $(ROUTE_DEPS) flow/cts.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
+$(BUILD)/$(1)/cts.key: $(BUILD)/$(1)/3_place_detail.odb $(4) FORCE
+	scripts/stage_key $$@ $(ROUTE_DEPS) flow/cts.tcl flow/scan_swap.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.key
 	DESIGN=$(1) $(OPENROAD) -log $(BUILD)/$(1)/logs/4_cts.log flow/cts.tcl
@@ -48,7 +49,16 @@ $(BUILD)/$(1)/route.key: $(BUILD)/$(1)/5_1_grt.odb FORCE
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/route.key
 	DESIGN=$(1) $(OPENROAD) -log $(BUILD)/$(1)/logs/5_2_route.log flow/droute.tcl
 
-$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/5_2_route.odb FORCE
+$(BUILD)/$(1)/5_2_route.spef: $(BUILD)/$(1)/5_2_route.odb flow/extract.tcl
+	DESIGN=$(1) EXTRACT_DB=$$< EXTRACT_SPEF=$$@ $(OPENROAD) -log $(BUILD)/$(1)/logs/5_2_extract.log flow/extract.tcl
+
+$(BUILD)/$(1)/eco.key: $(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/5_2_route.spef FORCE
+	scripts/stage_key $$@ $(ROUTE_DEPS) flow/eco.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
+
+$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/eco.key
+	DESIGN=$(1) STAGE_LOG=$(BUILD)/$(1)/logs/5_3_eco.log $(OPENROAD) -log $(BUILD)/$(1)/logs/5_3_eco.log flow/eco.tcl
+
+$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/5_3_eco.odb FORCE
 	scripts/stage_key $$@ $(ROUTE_DEPS) flow/final.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/final.key
@@ -77,12 +87,13 @@ PARTITION_GDS  := $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/6_final.gds)
 PARTITION_LEFS := $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/$(b).lef)
 
 $(foreach level,$(PARTITIONS),$(eval $(call route_level,$(level),,$(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram_256x64.lef)))
-$(eval $(call route_level,ndps_top,$(PARTITION_GDS),$(PARTITION_LEFS)))
+PARTITION_INSERTION := $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/$(b)_slow_insertion.txt)
+$(eval $(call route_level,ndps_top,$(PARTITION_GDS),$(PARTITION_LEFS),$(PARTITION_INSERTION)))
 
 # ---------------------------------------------------------------- partition views
 # One session a corner, so that each view keeps its own clock-to-output.
 define block_views
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib &: $(BUILD)/$(1)/6_final.odb flow/views.tcl
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_slow_insertion.txt &: $(BUILD)/$(1)/6_final.odb flow/views.tcl
 	DESIGN=$(1) CORNER=slow $(OPENROAD) -log $(BUILD)/$(1)/logs/views_slow.log flow/views.tcl
 
 $(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/6_final.odb flow/views.tcl

@@ -247,4 +247,161 @@ if {$scan_step eq "stitch"} {
       utl::info FLW 77 "chain $chain on $clock: [llength $order] flops"
     }
   }
+
+  # ---------------------------------------------------------------- port buffers
+  # Every scan port meets a buffer beside its pin, not a flop, so that the
+  # chain ends see a known drive and load at the next level.
+  set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^scan_(in|out)\[([0-9]+)\]$} $name - direction chain]} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $buffer_master scan_${direction}_buffer_$chain]
+    set port_side [odb::dbNet_create $block scan_${direction}_port_$chain]
+    $bterm disconnect
+    $bterm connect $port_side
+    if {$direction eq "in"} {
+      [$buffer findITerm A] connect $port_side
+      [$buffer findITerm Y] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_side
+    }
+    set pin_box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr buffered
+  }
+  global_connect
+  utl::info FLW 79 "$buffered scan ports buffered"
+}
+
+# ---------------------------------------------------------------- reorder
+# Sourced by the clock tree stage with scan_step "reorder".  Each chain keeps
+# its flops and its ends, and is re-ordered so that the flops of one clock
+# leaf follow each other, leaves in the order of the placed snake.  A hop
+# inside a leaf sees almost no skew, so it needs no hold buffer.
+if {$scan_step eq "reorder"} {
+
+  proc single_driver {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return $iterm
+      }
+    }
+    return ""
+  }
+
+  # the net that drives a pin, followed back through plain buffers
+  proc source_net {net} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set driver [single_driver $net]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return $net
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+  }
+
+  set moved 0
+  set dropped 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] - chain]} {
+      continue
+    }
+
+    # the port's own buffer, then back along SI from the last flop
+    set end_pin $bterm
+    set end_is_port 1
+    set net [$bterm getNet]
+    set driver [single_driver $net]
+    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set end_pin [[$driver getInst] findITerm A]
+      set end_is_port 0
+      set net [$end_pin getNet]
+    }
+    set flops {}
+    while {1} {
+      set driver [single_driver [source_net $net]]
+      if {$driver eq "" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set flop [$driver getInst]
+      set flops [linsert $flops 0 $flop]
+      set net [[$flop findITerm SI] getNet]
+    }
+    if {[llength $flops] < 3} {
+      continue
+    }
+    set start_net $net
+
+    # leaves ranked by the mean place of their flops along the chain
+    set position 0
+    set leaves {}
+    foreach flop $flops {
+      dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $position
+      incr position
+    }
+    set position 0
+    set order {}
+    foreach flop $flops {
+      set places [dict get $leaves [[[$flop findITerm CLK] getNet] getName]]
+      set rank [expr {[tcl::mathop::+ {*}$places] / double([llength $places])}]
+      lappend order [list $rank $position $flop]
+      incr position
+    }
+    set order [lmap entry [lsort -real -index 0 [lsort -integer -index 1 $order]] {lindex $entry 2}]
+    if {[string match *stage1* [[lindex $order end] getName]]} {
+      set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    }
+
+    # re-stitch, then drop the buffers that fed nothing but an old SI
+    set previous $start_net
+    set old_nets {}
+    foreach flop $order {
+      set si [$flop findITerm SI]
+      lappend old_nets [$si getNet]
+      $si disconnect
+      $si connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+    if {!$end_is_port} {
+      lappend old_nets [$end_pin getNet]
+    }
+    $end_pin disconnect
+    $end_pin connect $previous
+    foreach old $old_nets {
+      while {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+        set loads 0
+        foreach iterm [$old getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        set driver [single_driver $old]
+        if {$loads || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set buffer [$driver getInst]
+        set upstream [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $old
+        incr dropped
+        set old $upstream
+      }
+    }
+    incr moved
+    utl::info FLW 86 "chain $chain re-ordered: [llength $order] flops on [dict size $leaves] clock leaves"
+  }
+  utl::info FLW 87 "$moved chains re-ordered by clock leaf, $dropped buffers dropped"
 }

@@ -25,3 +25,25 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $out/${des
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }
+
+# ---------------------------------------------------------------- insertion
+# mean clock arrival at the registers, from which the top clocks the
+# partition's pin ahead of its own registers
+set sum 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "INF" && $arrival ne ""} {
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+}
+if {!$count} {
+  utl::error FLW 88 "no register clock arrival in $design"
+}
+set file [open $out/${design}_${corner}_insertion.txt w]
+puts $file [format "%.1f" [expr {$sum / $count}]]
+close $file

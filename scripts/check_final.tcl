@@ -410,6 +410,9 @@ foreach lib [kit_libs SS $vt_list] {
   }
 }
 
+if {[tree_built]} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc
 timing_setup
 if {$stage eq "6_final"} {

@@ -105,6 +105,11 @@ if {$view eq "flat"} {
 # ---------------------------------------------------------------- constraints
 # Any warning while the SDC is read, such as a name that matches nothing,
 # fails the run.
+# Once the tree stands the SDC takes its port budgets from the registers'
+# clock arrival, as the flow and sign-off read it (::clock_tree_built).
+if {[tree_built]} {
+  set ::clock_tree_built 1
+}
 sta::redirect_string_begin
 set sdc_failed [catch {read_sdc $sdc} message]
 set sdc_log [sta::redirect_string_end]

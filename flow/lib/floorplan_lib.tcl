@@ -58,6 +58,49 @@ proc add_keepout {box layers} {
   }
 }
 
+# The keep-out's routing obstructions stand a guard outside its box, each
+# edge half-way between two tracks: x edges between M3 tracks, y edges
+# between the tracks of M2 (M1 to M3) or of M4.  Edges off the grid left
+# part-blocked tracks, on which the router put wires into the obstruction
+# and against its edges.  Returns the largest obstruction box.
+proc mid_track {layer_name axis value outward} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+  set best ""
+  foreach low [lrange $tracks 0 end-1] high [lrange $tracks 1 end] {
+    set mid [expr {($low + $high) / 2}]
+    if {$outward < 0 && $mid <= $value} {
+      set best $mid
+    } elseif {$outward > 0 && $mid >= $value} {
+      return $mid
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 12 "no $layer_name track beside $value"
+  }
+  return $best
+}
+
+proc add_keepout_on_grid {box layers guard} {
+  set block [ord::get_db_block]
+  lassign [lmap v $box {ord::microns_to_dbu $v}] llx lly urx ury
+  set guard [ord::microns_to_dbu $guard]
+  set outer [list $llx $lly $urx $ury]
+  foreach name $layers {
+    set across [expr {$name eq "M4" ? "M4" : "M2"}]
+    set x0 [mid_track M3 x [expr {$llx - $guard}] -1]
+    set x1 [mid_track M3 x [expr {$urx + $guard}] 1]
+    set y0 [mid_track $across y [expr {$lly - $guard}] -1]
+    set y1 [mid_track $across y [expr {$ury + $guard}] 1]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] $x0 $y0 $x1 $y1
+    set outer [list [expr {min([lindex $outer 0], $x0)}] [expr {min([lindex $outer 1], $y0)}] \
+                    [expr {max([lindex $outer 2], $x1)}] [expr {max([lindex $outer 3], $y1)}]]
+  }
+  lassign $outer x0 y0 x1 y1
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  return [lmap v $outer {ord::dbu_to_microns $v}]
+}
+
 # ---------------------------------------------------------------- rows and taps
 
 # Rows are split around a keep-out, so that it gets no rail, tap or via.
@@ -101,6 +144,23 @@ proc rows_and_taps {halo_x halo_y} {
   set tap TAPCELL_ASAP7_75t_L
   tapcell -distance 25 -tapcell_master $tap -endcap_master $tap \
     -halo_width_x $halo_x -halo_width_y $halo_y
+}
+
+# ---------------------------------------------------------------- strap pin gaps
+
+# place_pins -exclude arguments that keep edge pins 0.3 um clear of each
+# M5 strap pair of partition_grid (VDD then VSS, 0.12 wide, 0.072 apart,
+# every 2.976 um from 1.488).
+proc strap_pin_excludes {width edges} {
+  set excludes {}
+  for {set x 1.488} {$x < $width} {set x [expr {$x + 2.976}]} {
+    set low  [expr {max(0.0, $x - 0.3)}]
+    set high [expr {min($width, $x + 0.312 + 0.3)}]
+    foreach edge $edges {
+      lappend excludes -exclude [format "%s:%.3f-%.3f" $edge $low $high]
+    }
+  }
+  return $excludes
 }
 
 # ---------------------------------------------------------------- partition grid

@@ -183,3 +183,26 @@ proc report_stage_timing {dir stage} {
     -digits 1 > $dir/${stage}_checks.rpt
   utl::info FLW 50 [format "%s setup WNS %.1f ps, TNS %.1f ps" $stage $wns $tns]
 }
+
+# ---------------------------------------------------------------- allocator loop
+# The allocator loop keeps 150 ps of setup slack at the slow corner for the
+# ECO's priority logic.  Repair sees that margin as a tighter bound on the
+# loop alone, which the sign-off SDC does not carry.
+proc alloc_pointers {} {
+  set pointers {}
+  foreach cell [all_registers -cells] {
+    if {[string match *u_alloc.g_engine* [get_full_name $cell]]} {
+      lappend pointers $cell
+    }
+  }
+  return $pointers
+}
+
+proc repair_alloc_loop {period margin} {
+  set pointers [alloc_pointers]
+  if {![llength $pointers]} {
+    return
+  }
+  set_max_delay [expr {$period - $margin}] -from $pointers -to $pointers
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+}

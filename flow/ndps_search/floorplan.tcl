@@ -24,8 +24,8 @@ set core_north [ord::dbu_to_microns [$core yMax]]
 # through the partition's placed origin, so that it stays on the die's box
 # after the row is put on track.
 set keepout [keepout_in u_search]
-add_keepout $keepout {M1 M2 M3 M4}
-cut_rows_at $keepout
+set keepout_guard [add_keepout_on_grid $keepout {M1 M2 M3 M4} 0.1]
+cut_rows_at $keepout_guard
 
 # ---------------------------------------------------------------- profiles
 # Both profile macros stand on the south edge of the core, one against each

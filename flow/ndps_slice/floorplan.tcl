@@ -31,11 +31,15 @@ if {[llength $banks] != 4} {
   utl::error FLW 10 "expected 4 fakeram_256x128 banks, found [llength $banks]"
 }
 
+# The upper bank stands 0.48 um (10 M4 pitches) above the lower one, so
+# that the router can reach the lowest pins of the upper bank without
+# running along the lower bank's obstruction.
 set west_x 0.0
 set east_x [expr {$core_east - $bank_width}]
 set south_y [expr {0.048 * ceil($core_south / 0.048)}]
+set bank_gap 0.48
 foreach bank $banks column {west west east east} tier {0 1 0 1} {
-  set y [expr {$south_y + $tier * $bank_height}]
+  set y [expr {$south_y + $tier * ($bank_height + $bank_gap)}]
   if {$column eq "west"} {
     place_fixed $bank $west_x $y MY
   } else {
@@ -45,7 +49,7 @@ foreach bank $banks column {west west east east} tier {0 1 0 1} {
 
 set strip_west [expr {$west_x + $bank_width}]
 set strip_east $east_x
-set port_bottom [expr {$south_y + 2 * $bank_height}]
+set port_bottom [expr {$south_y + 2 * $bank_height + $bank_gap}]
 
 # ---------------------------------------------------------------- rows and taps
 rows_and_taps 1.08 0.54
@@ -68,8 +72,13 @@ place_pin -pin_name core_clk -layer M5 -location [list $clock_x $die_height] \
 set_io_pin_constraint -region top:[expr {$strip_west + 1.0}]-[expr {$strip_east - 1.0}] \
   -pin_names [port_names core_rst_n test_mode scan_en scan_in* scan_out* cfg_*]
 
+# Pins on the north and south edges keep clear of the M5 supply straps,
+# which the grid below lays from the core's edge.  A pin under a strap
+# pair left its wire no way into the core but a bend into the strap (the
+# M5 short of VDD to fft_i[4] and the M5 spacing errors beside it).
+set strap_excludes [strap_pin_excludes $die_width {bottom top}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks \
-  -corner_avoidance 0.5
+  -corner_avoidance 0.5 {*}$strap_excludes
 
 # ---------------------------------------------------------------- supply grid
 partition_grid fakeram_256x128

@@ -44,6 +44,11 @@ set tie_high     {TIEHIx1_ASAP7_75t_L H}
 set tie_low      {TIELOx1_ASAP7_75t_L L}
 set min_buffer   {BUFx2_ASAP7_75t_L A Y}
 
+# The top's registers stay one for one with the RTL (no merged reset
+# flops, no recoded state machines, no flops folded into read ports), so
+# that sign-off's RTL comparison can pair every one of them.
+set synth_keep_registers 1
+
 # ------------------------------------------------------------------ scan
 # The search partition's two chains hold about 2,090 flops each, three
 # times a slice's, so the top's own flops go on the slice chains and chain 14.
@@ -59,23 +64,18 @@ set supply_layer M7
 # ------------------------------------------------------------------ run
 set threads [env_or THREADS 4]
 
-# ------------------------------------------------------------------ global route
-# The top's global route converged only after about 50 congestion passes
-# (48 minutes), and repair with the router in incremental mode re-routed
-# the whole die for every repeater (no progress in 25 minutes). The tree
-# stage has already repaired the top (setup -0.6 ps, hold +9.7 ps), so the
-# route stops after 20 passes, leaves what overflow remains to the detailed
-# router, and skips the repair. With the tree's non-default rules on, the
-# router's fallback started the route four times (9 minutes each), so the
-# rules come off first; sign-off holds clock nets to the LEF's spacing.
-set grt_iterations       20
-set grt_allow_congestion 1
-set grt_repair           0
-set grt_clear_ndr        1
+# ------------------------------------------------------------------ placement
+# Wires over 150 um are buffered on placement estimates, so that the
+# global route needs no repair of its own.
+set repair_max_wire 150
 
-# ------------------------------------------------------------------ detailed route
-# The top's first pass left 33,649 violations after 21 minutes and the
-# second was going at about 30 minutes a pass, so the top stops at the
-# router's iteration 1, its second pass, and reaches GDS and a whole
-# sign-off run with what is left.
-set droute_iterations 1
+# ------------------------------------------------------------------ global route
+# The tree stage repairs the top on placement estimates, and the route
+# runs its congestion passes to zero overflow with no repair after it:
+# repair with the router in incremental mode re-routed the whole die for
+# every repeater.  The tree's non-default rules come off first, since the
+# router's fallback started the route again for each group of them;
+# sign-off holds clock nets to the LEF's spacing.
+set grt_iterations 60
+set grt_repair     0
+set grt_clear_ndr  1
