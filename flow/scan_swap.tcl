@@ -107,6 +107,63 @@ if {$scan_step eq "stitch"} {
     return ""
   }
 
+  # clock edge, from the inverters between CLK and the port
+  proc falling_edge {flop} {
+    set inverted 0
+    set iterm [$flop findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        break
+      }
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      if {[string match INV* [[$driver getMaster] getName]]} {
+        set inverted [expr {!$inverted}]
+      }
+      set iterm [$driver findITerm CLK]
+      if {$iterm eq "NULL"} {
+        set iterm [$driver findITerm A]
+      }
+      if {$iterm eq "NULL"} {
+        break
+      }
+    }
+    return $inverted
+  }
+
+  # scan flop behind a D pin, through buffers and inverters
+  proc data_source {flop} {
+    set net [[$flop findITerm D] getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq ""} {
+        return ""
+      }
+      set master [[$driver getMaster] getName]
+      if {[string match SDFH* $master]} {
+        return $driver
+      }
+      if {![regexp {^(BUF|INV|HB)} $master]} {
+        return ""
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    return ""
+  }
+
   # Chain 15 of the top shifts on ring_clk, every other chain on core_clk.
   set chains_by_clock {}
   set chain_count [llength [get_ports scan_in*]]
@@ -183,6 +240,56 @@ if {$scan_step eq "stitch"} {
       utl::error FLW 76 "no flop on $clock for chains $chains"
     }
     set flops [lsort -integer -index 0 [dict get $flops_by_clock $clock]]
+
+    # A falling flop takes its predecessor's new value in the same cycle,
+    # so it must follow a rising flop and then adds no shift stage.  Each
+    # copy rides behind its own register, each input capture flop behind
+    # the nearest rising flop without a copy.
+    set followers {}
+    if {$clock eq "ring_clk"} {
+      set rising {}
+      set falling {}
+      foreach entry $flops {
+        if {[falling_edge [lindex $entry 2]]} {
+          lappend falling $entry
+        } else {
+          lappend rising $entry
+        }
+      }
+      set rising_flops [lmap entry $rising {lindex $entry 2}]
+      set captures {}
+      foreach entry $falling {
+        set source [data_source [lindex $entry 2]]
+        if {$source in $rising_flops && ![dict exists $followers $source]} {
+          dict set followers $source [lindex $entry 2]
+        } else {
+          lappend captures $entry
+        }
+      }
+      set copies [dict size $followers]
+      foreach entry $captures {
+        lassign $entry x y flop
+        set host ""
+        foreach candidate $rising {
+          lassign $candidate host_x host_y candidate_flop
+          if {[dict exists $followers $candidate_flop]} {
+            continue
+          }
+          set distance [expr {abs($host_x - $x) + abs($host_y - $y)}]
+          if {$host eq "" || $distance < $nearest} {
+            set host $candidate_flop
+            set nearest $distance
+          }
+        }
+        if {$host eq ""} {
+          utl::error FLW 62 "no rising flop on $clock left for [$flop getName]"
+        }
+        dict set followers $host $flop
+      }
+      utl::info FLW 63 "$clock: [llength $rising] rising flops, $copies copies behind\
+        their registers, [llength $captures] capture flops behind rising flops"
+      set flops $rising
+    }
     set total [llength $flops]
     set stripes [llength $chains]
     foreach chain $chains index [lsearch -all $chains *] {
@@ -197,6 +304,34 @@ if {$scan_step eq "stitch"} {
       }
       set order [lsort -integer -index 1 $order]
       set order [lmap entry [lsort -integer -index 0 $order] {lindex $entry 2}]
+
+      # pairs in place, ending on the last rising flop without a follower
+      if {[dict size $followers]} {
+        set end ""
+        foreach flop $order {
+          if {![dict exists $followers $flop] && ![string match *stage1* [$flop getName]]} {
+            set end $flop
+          }
+        }
+        if {$end eq ""} {
+          utl::error FLW 64 "chain $chain has no rising flop to end on"
+        }
+        set place [lsearch -exact $order $end]
+        set order [linsert [lreplace $order $place $place] end $end]
+        set paired {}
+        set same_edge 0
+        set lone 0
+        foreach flop $order {
+          incr same_edge $lone
+          lappend paired $flop
+          set lone [expr {![dict exists $followers $flop]}]
+          if {!$lone} {
+            lappend paired [dict get $followers $flop]
+          }
+        }
+        set order $paired
+        utl::info FLW 65 "chain $chain: $same_edge same-edge hops between flops"
+      }
 
       # A chain must not end on a synchronizer's first stage, which would
       # then drive a port.
@@ -317,6 +452,13 @@ if {$scan_step eq "reorder"} {
   set dropped 0
   foreach bterm [$block getBTerms] {
     if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] - chain]} {
+      continue
+    }
+
+    # Chain 15 stays as stitched, since a re-order by leaf would part the
+    # ring_clk copies from their registers.
+    if {$chain == 15 && [$block findBTerm ring_clk] ne "NULL"} {
+      utl::info FLW 66 "chain 15 on ring_clk kept as stitched"
       continue
     }
 
