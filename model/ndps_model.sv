@@ -258,6 +258,274 @@ package ndps_model;
   endfunction
 
   // ==========================================================================
+  // Read allocator
+  // ==========================================================================
+
+  // The ECO revision gives a starved engine priority at the bank arbiters.
+  // The bench of that revision is built with NDPS_ECO defined.
+`ifdef NDPS_ECO
+  localparam bit STARVATION_PRIORITY = 1'b1;
+`else
+  localparam bit STARVATION_PRIORITY = 1'b0;
+`endif
+
+  localparam int ENGINES = 8;
+  localparam int BANKS   = 16;
+
+  // Cycle model of the tone pointers and the 16 round-robin arbiters. A call
+  // of clock() is one core cycle: it takes the inputs of the cycle, returns
+  // the grants made in it and advances every register.
+  class bank_allocator;
+    bit starvation;
+    int sweeps;
+    int tone_first;
+    int tone_last;
+
+    bit slot_valid  [ENGINES];
+    int slot_id     [ENGINES];
+    int job         [ENGINES];
+    bit point_valid [ENGINES];
+    int tone        [ENGINES];
+    int slice       [ENGINES];
+    int sweep       [ENGINES];
+    bit last        [ENGINES];
+    bit final_tone  [ENGINES];
+    bit enable      [ENGINES];
+    bit pass        [ENGINES];
+    int loss        [ENGINES];
+    int above       [BANKS];
+    bit active_near [4];
+
+    // statistics
+    int priority_cycles;
+    int longest_wait;
+    int wait_now    [ENGINES];
+
+    function new(bit starvation = STARVATION_PRIORITY, int sweeps = 16, int tone_first = 524, int tone_last = 500);
+      this.starvation = starvation;
+      this.sweeps     = sweeps;
+      this.tone_first = tone_first;
+      this.tone_last  = tone_last;
+      reset();
+    endfunction
+
+    function void reset();
+      for (int e = 0; e < ENGINES; e++) begin
+        slot_valid[e]  = 0;
+        slot_id[e]     = 0;
+        job[e]         = 0;
+        point_valid[e] = 0;
+        tone[e]        = 0;
+        slice[e]       = 0;
+        sweep[e]       = 0;
+        last[e]        = 0;
+        final_tone[e]  = 0;
+        enable[e]      = 0;
+        pass[e]        = 0;
+        loss[e]        = 0;
+        wait_now[e]    = 0;
+      end
+      foreach (above[b])
+        above[b] = ENGINES;
+      foreach (active_near[a])
+        active_near[a] = 0;
+      priority_cycles = 0;
+      longest_wait    = 0;
+    endfunction
+
+    // first tone of group g, and the last one
+    function int group_first(int g);
+      return (tone_first + ((tone_first & 1) ^ g)) & (TONES - 1);
+    endfunction
+
+    function int group_last(int g);
+      return (tone_last - ((tone_last & 1) ^ g)) & (TONES - 1);
+    endfunction
+
+    function int bank(int e);
+      return 4 * slice[e] + (tone[e] & 3);
+    endfunction
+
+    function bit starved(int e);
+      return loss[e] == 3 && pass[e];
+    endfunction
+
+    // Engines numbered above the previous winner come first, then the lowest.
+    function void arbitrate(output bit granted [ENGINES]);
+      foreach (granted[e])
+        granted[e] = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        int winner = -1;
+        for (int e = above[b]; e < ENGINES && winner < 0; e++)
+          if (point_valid[e] && pass[e] && bank(e) == b)
+            winner = e;
+        for (int e = 0; e < above[b] && winner < 0; e++)
+          if (point_valid[e] && pass[e] && bank(e) == b)
+            winner = e;
+        if (winner >= 0) begin
+          granted[winner] = 1;
+          above[b]        = winner + 1;
+        end
+      end
+    endfunction
+
+    function void clock(bit load_valid, int load_engine, int load_id, bit slice_active [4],
+                        output bit granted [ENGINES]);
+      bit start        [ENGINES];
+      bit enable_next  [ENGINES];
+      int loss_next    [ENGINES];
+      bit starved_next [ENGINES];
+      bit any_starved  = 0;
+
+      for (int e = 0; e < ENGINES; e++)
+        if (starved(e))
+          any_starved = 1;
+      if (any_starved)
+        priority_cycles++;
+
+      arbitrate(granted);
+
+      // Counts and masks of the next cycle. An engine loses when its request
+      // reached the arbiter and another engine was granted. A grant clears
+      // the count, and a cycle with no request or a masked one holds it, so
+      // that a held engine never becomes starved. An engine is starved at a
+      // count of 3 while its slice is not in capture, and while any engine is
+      // starved every other engine is masked.
+      for (int e = 0; e < ENGINES; e++) begin
+        start[e]       = slot_valid[e] && (!point_valid[e] || (granted[e] && final_tone[e]));
+        enable_next[e] = !active_near[start[e] ? slot_id[e] >> 3 : slice[e]];
+        if (granted[e])
+          loss_next[e] = 0;
+        else if (point_valid[e] && pass[e])
+          loss_next[e] = loss[e] == 3 ? 3 : loss[e] + 1;
+        else
+          loss_next[e] = loss[e];
+        starved_next[e] = loss_next[e] == 3 && enable_next[e];
+      end
+      any_starved = 0;
+      for (int e = 0; e < ENGINES; e++)
+        if (starved_next[e])
+          any_starved = 1;
+
+      // pointers
+      for (int e = 0; e < ENGINES; e++) begin
+        int g;
+        if (granted[e])
+          wait_now[e] = 0;
+        else if (point_valid[e] && enable[e])
+          wait_now[e]++;
+        if (wait_now[e] > longest_wait)
+          longest_wait = wait_now[e];
+
+        if (start[e]) begin
+          g              = slot_id[e] & 1;
+          point_valid[e] = 1;
+          job[e]         = slot_id[e];
+          tone[e]        = group_first(g);
+          slice[e]       = slot_id[e] >> 3;
+          sweep[e]       = 0;
+          last[e]        = group_first(g) == group_last(g);
+          final_tone[e]  = last[e] && sweeps == 1;
+          wait_now[e]    = 0;
+        end else if (granted[e] && final_tone[e]) begin
+          point_valid[e] = 0;
+        end else if (granted[e] && last[e]) begin
+          g             = tone[e] & 1;
+          tone[e]       = group_first(g);
+          sweep[e]++;
+          last[e]       = group_first(g) == group_last(g);
+          final_tone[e] = last[e] && sweep[e] == sweeps - 1;
+        end else if (granted[e]) begin
+          g             = tone[e] & 1;
+          tone[e]       = (tone[e] + 2) & (TONES - 1);
+          last[e]       = tone[e] == group_last(g);
+          final_tone[e] = last[e] && sweep[e] == sweeps - 1;
+        end
+
+        loss[e] = loss_next[e];
+        enable[e] = enable_next[e];
+        pass[e]   = starvation ? starved_next[e] || (enable_next[e] && !any_starved) : enable_next[e];
+        if (!starvation)
+          loss[e] = 0;
+        slot_valid[e] = (load_valid && load_engine == e) || (slot_valid[e] && !start[e]);
+        if (load_valid && load_engine == e)
+          slot_id[e] = load_id;
+      end
+
+      foreach (active_near[a])
+        active_near[a] = slice_active[a];
+    endfunction
+
+    function bit slot_free(int e);
+      return !slot_valid[e];
+    endfunction
+
+    function bit engine_busy(int e);
+      return point_valid[e] || slot_valid[e];
+    endfunction
+  endclass
+
+  // Job of engine e in round r: {e[2:1], r, e[0]} in the default order and
+  // {r, e} with job_order 1.
+  function automatic int round_job(int job_order, int engine, int round);
+    return job_order ? 8 * round + engine : 8 * (engine >> 1) + 2 * round + (engine & 1);
+  endfunction
+
+  // Streaming of one search with report_ready high, from the cycle in which
+  // engine 0 takes its first job, as the job table hands out jobs: one
+  // engine a cycle, lowest first, and to each engine at most every eighth
+  // cycle. last_grant holds the cycle of each job's last read, by job id
+  // {antenna, user}, and the return value is the cycle of the last one.
+  function automatic int search_schedule(int job_order, int tone_first, int tone_last, bit starvation,
+                                         output int last_grant [32], output int priority_cycles,
+                                         output int longest_wait, input int sweeps = 16);
+    bank_allocator alloc = new(starvation, sweeps, tone_first, tone_last);
+    bit            quiet   [4] = '{0, 0, 0, 0};
+    bit            granted [ENGINES];
+    bit            ending  [ENGINES];
+    int            running [ENGINES];
+    int            round   [ENGINES];
+    int            since   [ENGINES];
+    int            done  = 0;
+    int            cycle = 0;
+    foreach (round[e]) begin
+      round[e] = 0;
+      since[e] = 8;
+    end
+    while (done < 32) begin
+      bit load_valid  = 0;
+      int load_engine = 0;
+      int load_id     = 0;
+      for (int e = 0; e < ENGINES && !load_valid; e++)
+        if (round[e] < 4 && alloc.slot_free(e) && since[e] >= 8) begin
+          load_valid  = 1;
+          load_engine = e;
+          load_id     = round_job(job_order, e, round[e]);
+        end
+      foreach (since[e])
+        since[e]++;
+      if (load_valid) begin
+        round[load_engine]++;
+        since[load_engine] = 0;
+      end
+      for (int e = 0; e < ENGINES; e++) begin
+        ending[e]  = alloc.point_valid[e] && alloc.final_tone[e];
+        running[e] = alloc.job[e];
+      end
+      alloc.clock(load_valid, load_engine, load_id, quiet, granted);
+      for (int e = 0; e < ENGINES; e++)
+        if (granted[e] && ending[e]) begin
+          last_grant[running[e]] = cycle;
+          done++;
+        end
+      cycle++;
+    end
+    priority_cycles = alloc.priority_cycles;
+    longest_wait    = alloc.longest_wait;
+    return cycle;
+  endfunction
+
+  // ==========================================================================
   // First path and report
   // ==========================================================================
 
