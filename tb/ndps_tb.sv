@@ -1281,6 +1281,151 @@ module ndps_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // priority
+  // --------------------------------------------------------------------------
+  // The allocator model of the revision under test gives the streaming time
+  // and each job's last read. A report follows its job's last read after a
+  // fixed delay unless it queues behind another, so the first report of each
+  // job_order 1 round moves with the round's first last read.
+  localparam int ROUND_TOL = 2;
+  localparam int TOTAL_TOL = 8;
+
+  function automatic int round_first(int grants [32], int round);
+    int first = grants[8 * round];
+    for (int u = 1; u < 8; u++)
+      if (grants[8 * round + u] < first)
+        first = grants[8 * round + u];
+    return first;
+  endfunction
+
+  function automatic longint round_taken(search_record record, int round);
+    longint first = record.taken[round][0];
+    for (int u = 1; u < 8; u++)
+      if (record.taken[round][u] < first)
+        first = record.taken[round][u];
+    return first;
+  endfunction
+
+  // One search in each order on one range, both against the model
+  task automatic orders_against_model(int first, int last, bit need_priority);
+    int           grants [32];
+    int           other  [32];
+    int           held, wait_longest, other_held;
+    int           model_default, model_antenna, model_other;
+    longint       measured_default, measured_antenna;
+    search_record record;
+
+    model_default = search_schedule(0, first, last, STARVATION_PRIORITY, grants, held, wait_longest, 16 / BINS);
+    model_antenna = search_schedule(1, first, last, STARVATION_PRIORITY, grants, held, wait_longest, 16 / BINS);
+    model_other   = search_schedule(1, first, last, !STARVATION_PRIORITY, other, other_held, wait_longest, 16 / BINS);
+    note($sformatf("model, tones %0d to %0d: job_order 0 streams %0d cycles, job_order 1 %0d with %0d priority cycles (%0d in the other revision)",
+                   first, last, model_default, model_antenna, held, model_other));
+    if (need_priority && STARVATION_PRIORITY && held == 0)
+      fail($sformatf("bench: no engine is starved in the model for tones %0d to %0d", first, last));
+
+    wait_quiet();
+    configure(128, first, last, 0);
+    send(new_ndp(8));
+    wait_searches(u_score.closed.size() + 1);
+    measured_default = u_score.last_search_cycles;
+
+    wait_quiet();
+    configure(128, first, last, 1);
+    send(new_ndp(8));
+    wait_searches(u_score.closed.size() + 1);
+    measured_antenna = u_score.last_search_cycles;
+    record = u_score.closed[$];
+
+    note($sformatf("measured %0d and %0d cycles, %0d and %0d over the model",
+                   measured_default, measured_antenna, measured_default - model_default, measured_antenna - model_antenna));
+    if ((measured_antenna - model_antenna) - (measured_default - model_default) > TOTAL_TOL ||
+        (measured_default - model_default) - (measured_antenna - model_antenna) > TOTAL_TOL)
+      fail($sformatf("job_order 1 search took %0d cycles, the model and the job_order 0 search give %0d",
+                     measured_antenna, model_antenna + measured_default - model_default));
+    for (int r = 1; r < 4; r++) begin
+      longint seen     = round_taken(record, r) - round_taken(record, 0);
+      longint expected = round_first(grants, r) - round_first(grants, 0);
+      if (seen - expected > ROUND_TOL || expected - seen > ROUND_TOL)
+        fail($sformatf("round %0d's first report came %0d cycles after round 0's, the model gives %0d (%0d in the other revision)",
+                       r, seen, expected, round_first(other, r) - round_first(other, 0)));
+    end
+  endtask
+
+  task automatic test_priority();
+    int     grants [32];
+    int     held, wait_longest, bound;
+    longint cycles;
+    ready_percent = 100;
+
+    scenario = "priority: tones 0 to 41";
+    orders_against_model(0, 41, 1);
+    scenario = "priority: tones 2 to 47";
+    orders_against_model(2, 47, 1);
+
+    // the default range in job_order 1 against the worst-case report time
+    scenario = "priority: default range, job_order 1";
+    wait_quiet();
+    configure(128, 524, 500, 1);
+    bound = search_schedule(1, 524, 500, STARVATION_PRIORITY, grants, held, wait_longest, 16 / BINS) - 8 + 704 / BINS;
+    send(new_ndp(8));
+    wait_searches(u_score.closed.size() + 1);
+    cycles = u_score.last_search_cycles;
+    $display("FIGURE antenna_order_cycles %0d", cycles);
+    note($sformatf("search took %0d cycles, worst-case report time %0d", cycles, bound));
+    if (cycles > bound)
+      fail($sformatf("job_order 1 search took %0d cycles, over the report time of %0d", cycles, bound));
+    wait_quiet();
+    check_counters("after the priority searches");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // starved
+  // --------------------------------------------------------------------------
+  // A job_order 1 search in which priority acts at every sweep wrap, and a
+  // capture that starts on the antenna of the running round. The engines
+  // held by the capture keep their counts, and the other engines go on.
+  task automatic test_starved();
+    localparam int FIRST = 0;
+    localparam int LAST  = 41;
+    ndp_signal    first  = new_ndp(8);
+    ndp_signal    second = new_ndp(8);
+    search_record record;
+    beat_list_t   beats;
+    int           grants [32];
+    int           held, wait_longest, bound;
+    ready_percent = 100;
+
+    scenario = "starved: search";
+    configure(128, FIRST, LAST, 1);
+    bound = search_schedule(1, FIRST, LAST, STARVATION_PRIORITY, grants, held, wait_longest, 16 / BINS);
+    send(first);
+    while (u_score.open_searches() == 0)
+      @(posedge core_clk);
+    record = u_score.newest;
+    while (record.first_report < 0)
+      @(posedge core_clk);
+
+    scenario = "starved: capture in round 1";
+    beats = second.beats(1);
+    beats[0].gap = source.range(100, 300);
+    u_fft.send(1, beats);
+    wait_searches(u_score.closed.size() + 1);
+    note($sformatf("search took %0d cycles, the model streams %0d without the capture", u_score.last_search_cycles, bound));
+    if (record.capture_start[1] < 0)
+      fail("bench: the capture did not start during the search");
+    if (u_score.last_search_cycles > bound - 8 + 704 / BINS + 4096 + COARSE_MAX)
+      fail($sformatf("search took %0d cycles, over the model's bound with one capture", u_score.last_search_cycles));
+
+    scenario = "starved: rest of the second NDP";
+    for (int a = 0; a < 4; a++)
+      if (a != 1)
+        u_fft.send(a, second.beats(a));
+    wait_searches(u_score.closed.size() + 1);
+    wait_quiet();
+    check_counters("after the capture in a priority search");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
   task automatic watchdog();
@@ -1297,6 +1442,8 @@ module ndps_tb;
       "firstpath":    limit = 80000;
       "tones":        limit = 90000;
       "overrun":      limit = 60000;
+      "priority":     limit = 150000;
+      "starved":      limit = 60000;
       default:        limit = 10000;
     endcase
     while (u_score.cycle < limit) begin
@@ -1351,6 +1498,8 @@ module ndps_tb;
       "firstpath":    test_firstpath();
       "tones":        test_tones();
       "overrun":      test_overrun();
+      "priority":     test_priority();
+      "starved":      test_starved();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 

@@ -348,6 +348,7 @@ package ndps_tb_pkg;
     longint      capture_start [4];
     logic [63:0] expected [4][8];
     bit          seen [4][8];
+    longint      taken [4][8];
     int          count = 0;
 
     function new();

@@ -171,7 +171,8 @@ module ndps_tb_score (
     reports_taken++;
     if (record.seen[a][u])
       fail($sformatf("%s: second report of this job in one search", where));
-    record.seen[a][u] = 1;
+    record.seen[a][u]  = 1;
+    record.taken[a][u] = c;
 
     compare_field(where, "order_error", record.order_error, word[59]);
     compare_field(where, "lost", record.lost, word[62]);
