@@ -19,6 +19,7 @@ include flow/place.mk
 include flow/route.mk
 include flow/sim.mk
 include flow/checks.mk
+include flow/eco.mk
 
 # ---------------------------------------------------------------- hand-off
 # GDS, abstract, timing views, netlist, parasitics and constraints of each

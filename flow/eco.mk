@@ -1,0 +1,92 @@
+# ============================================================================
+# eco.mk
+# Starvation-priority ECO: patched RTL copy and its benches
+# ============================================================================
+
+ECO        := $(BUILD)/eco
+ECO_PATCH  := eco/alloc_starvation.patch
+ECO_RTL    := $(ECO)/rtl
+ECO_DESIGN := eco/ndps_top-eco.json
+ECO_JOBS   ?= $(THREADS)
+
+.PHONY: eco-rtl eco-size eco-alloc eco-bench eco-port-trace eco-function
+
+# ---------------------------------------------------------------- patched RTL
+# The frozen RTL is copied and patched, never edited in place, so that the
+# base revision still rebuilds from rtl/.
+$(ECO_RTL)/.applied: $(ECO_PATCH) $(wildcard rtl/*.sv)
+	rm -rf $(ECO_RTL)
+	mkdir -p $(ECO)
+	cp -r rtl $(ECO_RTL)
+	patch -d $(ECO) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	touch $@
+
+eco-rtl: $(ECO_RTL)/.applied
+
+# ---------------------------------------------------------------- size
+eco-size:
+	scripts/eco_size.sh $(ECO_PATCH)
+
+# ---------------------------------------------------------------- allocator bench
+# top_alloc alone, grant for grant against the model's allocator, on the
+# base RTL without NDPS_ECO and on the patched RTL with it.
+ECO_SEEDS        := 1 2 3
+ECO_ALLOC_FILES  := model/ndps_model.sv tb/ndps_tb_pkg.sv
+ECO_VERILATOR     = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(ECO_JOBS)
+
+# $(1) revision, $(2) RTL folder, $(3) defines
+define eco_alloc_rev
+eco-alloc-$(1): $(if $(filter eco,$(1)),eco-rtl)
+	mkdir -p $(ECO)/alloc/$(1)
+	$(ECO_VERILATOR) $(3) --top-module ndps_alloc_tb -Mdir $(ECO)/alloc/$(1)/obj \
+	  $(2)/ndps_pkg.sv $(ECO_ALLOC_FILES) $(2)/top_alloc.sv tb/ndps_alloc_tb.sv \
+	  > $(ECO)/alloc/$(1)/build.log 2>&1 || { tail -n 20 $(ECO)/alloc/$(1)/build.log; exit 1; }
+	status=0; for seed in $(ECO_SEEDS); do \
+	  $(ECO)/alloc/$(1)/obj/Vndps_alloc_tb +seed=$$$$seed > $(ECO)/alloc/$(1)/seed$$$$seed.log 2>&1; \
+	  grep -E '^(ndps_alloc_tb|EVENTS|ERROR|BENCH)' $(ECO)/alloc/$(1)/seed$$$$seed.log; \
+	  tail -n 5 $(ECO)/alloc/$(1)/seed$$$$seed.log | grep -q '^BENCH PASS' || status=1; \
+	done; exit $$$$status
+endef
+
+$(eval $(call eco_alloc_rev,base,rtl,))
+$(eval $(call eco_alloc_rev,eco,$(ECO_RTL),-DNDPS_ECO))
+
+eco-alloc: eco-alloc-base eco-alloc-eco
+
+# ---------------------------------------------------------------- top bench
+# The top-level bench on the patched RTL with the model's ECO behaviour,
+# every run of the ECO design file.  The runs' verdicts are the last
+# lines of their logs.
+ECO_BENCH       := $(ECO)/bench
+ECO_BENCH_FILES := model/ndps_model.sv tb/ndps_tb_pkg.sv tb/ndps_tb_fft.sv tb/ndps_tb_ring.sv \
+                   tb/ndps_tb_score.sv tb/ndps_tb.sv
+ECO_MODELS      := models/fakeram_256x128.v models/fakeram_256x64.v scripts/sim_cells.v
+ECO_RUNS         = $(shell $(PYTHON) -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))')
+ECO_PERIOD       = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(ECO_DESIGN)"))["clocks"][0]["period_ns"])')
+
+$(ECO_BENCH)/obj/bench: $(ECO_RTL)/.applied $(ECO_BENCH_FILES) $(ECO_DESIGN)
+	mkdir -p $(ECO_BENCH)
+	$(ECO_VERILATOR) --timescale 1ns/1ps -DNDPS_ECO --top-module ndps_tb -Mdir $(ECO_BENCH)/obj -o bench \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
+	  $(ECO_RTL)/ndps_pkg.sv $(filter-out $(ECO_RTL)/ndps_pkg.sv,$(wildcard $(ECO_RTL)/*.sv)) \
+	  $(ECO_MODELS) $(ECO_BENCH_FILES) > $(ECO_BENCH)/build.log 2>&1 \
+	  || { tail -n 20 $(ECO_BENCH)/build.log; exit 1; }
+
+eco-bench: $(ECO_BENCH)/obj/bench
+	@status=0; for run in $(ECO_RUNS); do \
+	  log=$(ECO_BENCH)/$$run.log; \
+	  $(ECO_BENCH)/obj/bench $$(echo $$run | tr , ' ') +period_ns=$(ECO_PERIOD) > $$log 2>&1; \
+	  verdict=$$(grep '^BENCH ' $$log | tail -n 1); \
+	  printf '%-32s %s\n' "$$run" "$${verdict:-no verdict}"; \
+	  grep -h '^FIGURE' $$log; \
+	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
+	done; exit $$status
+
+# ---------------------------------------------------------------- port traces
+# Base and ECO RTL under one bench, each with its own model revision.  The
+# conflict-free runs must give identical traces.
+eco-port-trace: eco-rtl
+	$(PYTHON) eco/eco_trace.py --design $(ECO_DESIGN) --eco-rtl $(ECO_RTL) --out $(ECO)/port_trace \
+	  --jobs $(ECO_JOBS)
+
+eco-function: eco-size eco-alloc eco-bench eco-port-trace
