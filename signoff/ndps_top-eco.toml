@@ -1,0 +1,75 @@
+# ============================================================================
+# ndps_top-eco.toml
+# Sign-off configuration of the top's ECO revision
+# ============================================================================
+
+include  = "signoff/ndps_top.limits.toml"
+design   = "eco/ndps_top-eco.json"
+patience = 4
+
+# ---------------------------------------------------------------- macros
+# The partitions are the base revision's, unchanged by the ECO.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "ndps_slice"
+model = ["rtl/ndps_slice.sv", "rtl/slice_*.sv"]
+lef   = "build/ndps_slice/ndps_slice.lef"
+gds   = "build/ndps_slice/6_final.gds"
+lib   = { slow = "build/ndps_slice/ndps_slice_slow.lib", fast = "build/ndps_slice/ndps_slice_fast.lib", typical = "build/ndps_slice/ndps_slice_typical.lib" }
+
+[[macro]]
+name  = "ndps_search"
+model = ["rtl/ndps_search.sv", "rtl/search_*.sv"]
+lef   = "build/ndps_search/ndps_search.lef"
+gds   = "build/ndps_search/6_final.gds"
+lib   = { slow = "build/ndps_search/ndps_search_slow.lib", fast = "build/ndps_search/ndps_search_fast.lib", typical = "build/ndps_search/ndps_search_typical.lib" }
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched into chains after synthesis"
+
+# ---------------------------------------------------------------- mutants
+# Mutants are drawn in the patched allocator alone.  Every other module is
+# the base revision's, whose own configuration draws its mutants.
+[[mutants.keep]]
+module = "ndps_*"
+reason = "unchanged from the base revision"
+
+[[mutants.keep]]
+module = "slice_*"
+reason = "unchanged from the base revision"
+
+[[mutants.keep]]
+module = "search_*"
+reason = "unchanged from the base revision"
+
+[[mutants.keep]]
+module = "top_[!a]*"
+reason = "unchanged from the base revision"
+
+# ---------------------------------------------------------------- frozen
+# The ECO starts from the base revision's routed top.  Its only new
+# registers are the allocator's loss counters.
+[frozen]
+start  = "build/ndps_top/6_final.odb"
+keep   = ["clock_tree", "ports", "pins", "outline"]
+except = ["*loss*"]
+reason = "the 16 loss-counter flip-flops of the starvation priority are the ECO's new registers, joined to existing clock leaf nets"
+
+[[goal]]
+figure = "cells_added"
+max    = 150
+
+[[goal]]
+figure = "cells_moved"
+max    = 400
