@@ -39,11 +39,25 @@ strip_box_parameters $blackboxes
 synth_keep_units $units
 # A level whose paths have room maps for area: ripple-free Brent-Kung
 # adders from the generic library and ABC's default script.
+set synth_args [list -top $design_name -flatten -noabc]
 if {$synth_map eq "delay"} {
-  synth -top $design_name -flatten -noabc \
-    -extra-map $flow_home/platforms/common/lcu_kogge_stone.v
+  lappend synth_args -extra-map $flow_home/platforms/common/lcu_kogge_stone.v
+}
+# A level that is compared with its RTL register by register keeps every
+# register apart and in its RTL encoding. A merged, widened or recoded
+# register has no partner in sign-off's RTL comparison, or one that rests
+# on random cycles only.
+if {![info exists synth_keep_registers]} {
+  set synth_keep_registers 0
+}
+if {$synth_keep_registers} {
+  lappend synth_args -nofsm
+  synth {*}$synth_args -run :coarse
+  yosys proc
+  keep_registers
+  synth {*}$synth_args -run coarse:
 } else {
-  synth -top $design_name -flatten -noabc
+  synth {*}$synth_args
 }
 chformal -remove
 delete t:\$print

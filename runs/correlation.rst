@@ -452,3 +452,136 @@ flat check's partition-alone references and the flat runs at slow read the
 SS libraries of every level, as the check does. The partitions' own runs
 report 187 (slice) and 372 (search) drivers without parasitics, which
 were not looked into.
+
+7 RTL comparison after the synthesis change
+===========================================
+
+The top is now synthesized with its registers one for one with the RTL,
+so that sign-off's check 'rtl' can pair and prove each of them. The
+setting synth_keep_registers in flow/ndps_top/setup.tcl turns this on.
+flow/synth.tcl then runs synth with -nofsm, and between proc and the
+coarse passes it maps every array to flops word by word and splits every
+flop to single bits marked keep (keep_registers in flow/lib/synth_lib.tcl).
+A ``(* keep *)`` on the net alone is not enough, because wreduce narrows
+slice_rst_q to one bit and opt_merge joins flops with equal inputs
+whatever the net says. The partitions leave the setting off. Their synth.v
+files from the changed flow are byte for byte those of the previous flow
+(cmp, ndps_slice and ndps_search, RTL of ed2fd68), and equal to
+build/ndps_slice/synth.v and build/ndps_search/synth.v.
+
+Every run below is signoff run --only rtl,equiv -j 2 on a scratch copy of
+signoff/ndps_top.toml. Its files.synth is the new synth.v, its files.odb is
+a database that OpenROAD linked from that netlist without placement, and
+its design file reads an exported copy of the commit's rtl folder. Runs A
+to C used the RTL of 8857fb9, which the layout of section 5 was built from.
+Each added step of the change removed one cause, as the following table
+shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Synthesis
+     - 'rtl'
+     - Registers
+     - Macro inputs
+     - RTL registers without partner
+   * - section 5
+     - previous flow (final netlist)
+     - fail
+     - 1,243 of 2,959 differ
+     - 21 of 767 differ
+     - 379
+   * - A
+     - reset flops kept, -nofsm, -nordff
+     - fail
+     - 82 of 3,359 differ
+     - 1 of 767 differs (u_search/job_id[0])
+     - 42
+   * - B
+     - A, with arrays mapped after proc
+     - pass
+     - 3,449 of 3,485 proved, 36 equal over 64 random runs
+     - 767 of 767
+     - 0
+   * - C
+     - B, with every flop kept
+     - pass
+     - 3,407 of 3,407 proved
+     - 767 of 767
+     - 0
+
+Run A left two causes, both visible in its rtl/points.txt. memory_share
+had widened u_jobs.blank and u_jobs.done_rounds to words of 12 and 24 bits
+(blank[0][0] to blank[0][11] in synth.v), so blank[2] to blank[7] and
+done_rounds[1] to done_rounds[7] had no partner. opt_merge had joined
+u_jobs.load_id[0] with load_engine[0], job_id[0] with job_engine[0], and
+u_ring.u_node.in_header with expect_data, since each pair takes the same
+input. In run B no register was left without a partner, but 36 points
+(u_alloc.engine_bank, slot_id[0] and the crossbar's line_bank bits among
+them) stayed undecided and rested on the random runs. With every flop kept
+(run C) all are proved. The -nordff option was then dropped, because no
+array is left for memory_dff, and synth.v is the same without it.
+
+The final run used the RTL of ed2fd68, which holds the ring-domain change
+of 06ca865. Its results are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 'rtl'
+     - 'equiv'
+   * - outputs
+     - 82 of 82 proved
+     - 82 of 82 proved
+   * - registers (next state)
+     - 3,493 of 3,493 proved
+     - 3,475 of 3,475 proved
+   * - clocks and resets
+     - 3,475 of 3,475 proved
+     - 3,475 of 3,475 proved
+   * - macro inputs
+     - 767 of 767 proved
+     - 767 of 767 proved
+
+The run's verdict for 'rtl' is still FAIL, solely because the pending row
+ndps_top:rtl now has nothing failing under it. 'equiv' compares the new
+synth.v with a database made from that same file, so here it shows only
+that the database holds the netlist unchanged.
+
+The change costs 132 cells and eight flops. Five are the reset flops
+that were merged into search_rst_n, four were merged with flops of equal
+input (in_header_fall of the new ring RTL among them), and u_jobs.state
+has one flop less without one-hot coding. The synth_counts of the top
+before and after, both on the RTL of ed2fd68, are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - Cells
+     - Logic
+     - Buffers
+     - Flops
+   * - previous flow
+     - 22,044
+     - 20,426
+     - 1,616
+     - 3,467
+   * - registers kept
+     - 22,176
+     - 20,549
+     - 1,625
+     - 3,475
+
+On the RTL of 8857fb9 the same change gave 22,043 cells and 3,389 flops
+against 21,948 and 3,384. Synthesis timing of the top in mode func (slow
+corner, ideal clocks) is the same before and after, with a worst setup
+slack of +183.3 ps and a worst hold slack of -252.2 ps.
+
+The top's layout was not rebuilt from the new netlist, and sign-off was
+not run again on build/ndps_top/6_final.odb, which still holds the
+previous synthesis. The pending row ndps_top:rtl therefore stays until the
+top is placed and routed again. Gate-level simulation, the size check and
+'equiv' against a new final netlist were not run on the new synthesis.

@@ -17,6 +17,17 @@ proc synth_keep_units {units} {
   }
 }
 
+# Arrays are mapped to flops word by word before memory_share can widen
+# their words, and every flop is split to single bits and marked keep, since
+# wreduce narrows a word of equal bits and opt_merge joins flops with equal
+# inputs, (* keep *) on the net notwithstanding.
+proc keep_registers {} {
+  memory_collect
+  memory_map
+  techmap -map +/techmap.v t:\$*dff*
+  setattr -set keep 1 t:\$_*DFF*_
+}
+
 proc dont_use_args {cells} {
   set args {}
   foreach cell $cells {

@@ -44,9 +44,9 @@ set tie_high     {TIEHIx1_ASAP7_75t_L H}
 set tie_low      {TIELOx1_ASAP7_75t_L L}
 set min_buffer   {BUFx2_ASAP7_75t_L A Y}
 
-# The top's registers stay one for one with the RTL (no merged reset
-# flops, no recoded state machines, no flops folded into read ports), so
-# that sign-off's RTL comparison can pair every one of them.
+# The top's registers stay one for one with the RTL (none merged, no
+# array word widened, no state machine recoded), so that sign-off's RTL
+# comparison can pair and prove every one of them.
 set synth_keep_registers 1
 
 # ------------------------------------------------------------------ scan
