@@ -552,16 +552,130 @@ b = 2, each scaled by the placed-to-synthesized ratio of the b = 1
 placement, and the value whose scaled count is nearer 24,000 is kept. The
 counts and the choice are recorded in the run records.
 
-9 ECO provision
-===============
+9 ECO revision
+==============
 
-The functional ECO adds a 2-bit loss counter per engine and gives an engine
-that has lost three consecutive arbitrations priority at its bank. A
-priority tier inside each of the 16 arbiters would cost about 250 cells, so
-the ECO takes the form that masks requests: in any cycle in which some
-engine is starved, the requests of the engines that are not starved are
-masked ahead of the arbiters. The base design keeps at least 150 ps of
-setup slack on the allocator loop at the slow corner and leaves free sites
-beside the allocator for the new cells. The ECO is applied to the routed top
-database with the clock tree frozen, and its 16 new flip-flops join existing
-clock leaf nets and scan chains.
+9.1 Starvation priority
+-----------------------
+
+The ECO revision gives an engine that has lost three consecutive
+arbitrations at a bank priority there over the round-robin choice. Each
+engine counts its consecutive losses in a 2-bit counter. While any engine is
+starved, the requests of every engine that is not starved are masked ahead
+of all 16 arbiters, and the starved engines arbitrate among themselves in
+the usual round-robin order. A priority tier inside each arbiter would cost
+about 250 cells, and the mask costs 68 gates and 16 flip-flops (section 9.4).
+
+The rules are listed below. Cycle t is a cycle of the allocator loop, in
+which each engine has at most one request, to the bank of its current tone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Rule
+   * - Loss
+     - The engine's request reached its bank's arbiter in cycle t and another
+       engine was granted there.
+   * - Count
+     - Consecutive losses, saturating at 3. A grant clears it. It is held in
+       a cycle in which the engine has no request or its request is masked,
+       by a capture or by priority.
+   * - Starved
+     - The count is 3 and the engine's slice is not in capture.
+   * - Priority cycle
+     - A cycle in which at least one engine is starved. Every request of an
+       engine that is not starved is masked in it.
+   * - Bank with no starved request
+     - Grants nothing in a priority cycle. Its requesters are held and keep
+       their counts.
+   * - Two or more starved engines at one bank
+     - The bank's round-robin pointer chooses among them. The others lose,
+       stay starved, and are granted in the following priority cycles, one a
+       cycle.
+   * - Starved engine whose slice enters capture
+     - Its request is masked by the capture, so it is not starved and sets no
+       priority. It keeps its count of 3 and is starved again in the first
+       cycle after its slice leaves capture.
+
+The count, the capture mask and the priority mask of cycle t + 1 are formed
+in cycle t and held in the engine's existing mask register, so the arbiters'
+inputs are the same as in the base revision and the new logic follows the
+grant.
+
+9.2 Cost and bound on waiting
+-----------------------------
+
+A masked engine never counts a loss, so no engine becomes starved while
+another is starved, and the set of starved engines only shrinks until it is
+empty. In every priority cycle each bank that holds a starved request grants
+one of them. A run of priority cycles therefore lasts at most eight cycles,
+unless a slice leaves capture during it and returns a starved engine, and an
+engine that keeps requesting is granted after at most three losses and a
+bounded number of held cycles. No engine can starve through the mask.
+
+The price is that a priority cycle stalls every engine that is not starved,
+also engines that have no conflict at other banks. With the default job
+order no two requests meet on a bank, no engine ever loses, and the ECO
+revision's ports are identical to the base revision's. With job_order 1 the
+four engines of one group share two banks of one slice. Their round-robin
+arbiters already grant every engine after at most three losses, so priority
+never shortens a search. It acts when an engine wraps from the last tone of
+a sweep to the first and finds the other engines of its group at that bank,
+and each such priority cycle holds the other engines for one cycle. Over the
+range scan of section 9.3 the ECO revision is never faster than the base and
+at most 120 cycles slower.
+
+9.3 Worst-case report time
+--------------------------
+
+The report time is counted from the last beat of the NDP on the last antenna
+to the last report taken, with report_ready held high, at b = 1. It is the
+streaming time of the model's allocator (the bank_allocator class of the
+reference model, built with NDPS_ECO for this revision) plus the 704 cycles
+that section 4.2 allows outside streaming, less the model's 8 cycles of
+dispatch stagger, which those 704 cycles already hold. The ranges scanned
+are the four starting phases of TONE_FIRST with every range of 40 to 1,024
+tones. The figures are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job order
+     - Tone range
+     - Base streaming
+     - ECO streaming
+     - ECO report time
+   * - 0
+     - every range
+     - equal
+     - equal
+     - 32,768 at the default range
+   * - 1
+     - 524 to 500 (default)
+     - 64,244
+     - 64,244
+     - 64,940 (67.65 us)
+   * - 1
+     - worst of the scan (1, 1,023 tones)
+     - 65,529
+     - 65,649
+     - 66,345 (69.11 us)
+
+The worst-case report time of the ECO revision is therefore 66,345 core
+cycles (69.11 us at 960 MHz), against 66,225 for the base revision. The
+bench's priority run measures a job_order 1 search at the default range
+against that range's figure of 64,940 cycles, as the run record of the ECO
+revision's function checks gives.
+
+9.4 Implementation
+------------------
+
+The ECO is a patch of top_alloc.sv, applied after netlist freeze to a copy
+of the frozen RTL, and the base revision is rebuilt unchanged. Synthesized
+against the base allocator, the patch adds 16 flip-flops and 68 gates (84
+cells). The base design keeps at least 150 ps of setup slack on the
+allocator loop at the slow corner and leaves free sites beside the allocator
+for the new cells. The ECO is applied to the routed top database with the
+clock tree frozen, and its 16 new flip-flops join existing clock leaf nets
+and scan chains.
