@@ -25,7 +25,7 @@ must_fail = if [ $$status -eq 0 ]; then echo "FAIL: the bad input passed, see $(
 	echo "bad input refused as it must be: $$(grep -m 1 'FAIL' $(1))"
 
 SCAN_UNITS := ndps_slice ndps_search chip
-SCAN_CASES := scan_flop_left_out scan_chain_cut
+SCAN_CASES := scan_flop_left_out scan_chain_cut scan_ring_copy_apart
 
 .PHONY: scan-shift scan-shift-case reset-xcheck reset-xcheck-case port-trace \
         $(addprefix scan-shift-,$(SCAN_UNITS) $(SCAN_CASES)) $(addprefix reset-xcheck-,$(SIM_LEVELS))
@@ -89,21 +89,26 @@ endef
 
 $(foreach unit,$(SCAN_UNITS),$(eval $(call scan_unit,$(unit))))
 
-# The cases break the slice netlist.  The structure must fail, and the
-# shift of the broken netlist against the chain table of the unbroken one
-# must fail too.
+# The cases break the slice netlist, and the ring case the top's chain 15.
+# The structure must fail, and the shift of the broken netlist against the
+# chain table of the unbroken one must fail too.
+SCAN_CASE_UNIT_scan_ring_copy_apart := chip
+
+# $(1) case, $(2) unit, $(3) its netlists
 define scan_case
 scan-shift-$(1): $(SIM_CELLS)
-	@$$(call need_files,$$(call netlists,$$(SCAN_NETLIST),ndps_slice))
+	@$$(call need_files,$(3))
 	@out=$(SIM)/scan/case_$(1); mkdir -p $$$$out; \
-	$(PYTHON) scripts/scan_shift.py structure --top ndps_slice --label ndps_slice \
-	  --models $(SIM_MODELS) --netlists $$(call netlists,$$(SCAN_NETLIST),ndps_slice) \
-	  --sdc constraints/ndps_slice/shift.sdc --chains $$$$out/good_chains.json > $$$$out/good.log 2>&1 \
-	  || { cat $$$$out/good.log; exit 1; }; \
+	$(PYTHON) scripts/scan_shift.py structure --top $(firstword $(SCAN_LEVELS_$(2))) --label $(2) \
+	  --models $(SIM_MODELS) --netlists $(3) \
+	  --sdc constraints/$(firstword $(SCAN_LEVELS_$(2)))/shift.sdc --chains $$$$out/good_chains.json \
+	  > $$$$out/good.log 2>&1 || { cat $$$$out/good.log; exit 1; }; \
 	$(PYTHON) scripts/scan_shift.py edit --case tests/cases/$(1).txt --models $(SIM_MODELS) \
-	  --netlist $$(call netlists,$$(SCAN_NETLIST),ndps_slice) --out $$$$out/ndps_slice.v || exit 1; \
-	status=0; $(PYTHON) scripts/scan_shift.py structure --top ndps_slice --label $(1) \
-	  --models $(SIM_MODELS) --netlists $$$$out/ndps_slice.v --sdc constraints/ndps_slice/shift.sdc \
+	  --netlist $(firstword $(3)) $(if $(word 2,$(3)),--context $(wordlist 2,9,$(3))) \
+	  --out $$$$out/$(firstword $(SCAN_LEVELS_$(2))).v || exit 1; \
+	status=0; $(PYTHON) scripts/scan_shift.py structure --top $(firstword $(SCAN_LEVELS_$(2))) --label $(1) \
+	  --models $(SIM_MODELS) --netlists $$$$out/$(firstword $(SCAN_LEVELS_$(2))).v $(wordlist 2,9,$(3)) \
+	  --sdc constraints/$(firstword $(SCAN_LEVELS_$(2)))/shift.sdc \
 	  --chains $$$$out/chains.json --bench $$$$out/scan_shift_tb.sv --cone $$$$out/cone.v \
 	  > $$$$out/structure.log 2>&1 || status=$$$$?; \
 	$$(call must_fail,$$$$out/structure.log,SCAN STRUCTURE FAIL); \
@@ -115,7 +120,8 @@ scan-shift-$(1): $(SIM_CELLS)
 	$$(call must_fail,$$$$out/judge.log,SCAN SHIFT FAIL)
 endef
 
-$(foreach case,$(SCAN_CASES),$(eval $(call scan_case,$(case))))
+$(foreach case,$(SCAN_CASES),$(eval $(call scan_case,$(case),$(or $(SCAN_CASE_UNIT_$(case)),ndps_slice),\
+  $(call netlists,$(SCAN_NETLIST),$(SCAN_LEVELS_$(or $(SCAN_CASE_UNIT_$(case)),ndps_slice))))))
 
 scan-shift-case: $(addprefix scan-shift-,$(SCAN_CASES))
 

@@ -7,7 +7,7 @@
 #                  [--bench SV] [--cone V] [--level-balance]
 #        python3 scripts/scan_shift.py judge --chains JSON --trace FILE
 #        python3 scripts/scan_shift.py edit --case FILE --models FILE...
-#                  --netlist IN --out OUT
+#                  --netlist IN [--context FILE...] --out OUT
 
 import argparse
 import glob
@@ -108,14 +108,16 @@ class Chains:
         return found
 
     def clock_of(self, net):
-        """clock port through buffers and clock gates"""
+        """clock port and inversions through buffers, inverters and clock gates"""
         path = []
         result = "(clock tree too deep)"
+        inversions = 0
         for _ in range(256):
             if net in self.clock_cache:
-                result = self.clock_cache[net]
+                result, beyond = self.clock_cache[net]
+                inversions += beyond
                 break
-            path.append(net)
+            path.append((net, inversions))
             ports = [port for port in self.design.net_ports.get(net, [])
                      if self.design.port_nets[port][1] == "input"]
             if ports:
@@ -129,14 +131,33 @@ class Chains:
             cell = self.cell(number)
             if BUFFER.match(cell):
                 net = self.design.net(number, "A")
+            elif INVERTER.match(cell):
+                inversions += 1
+                net = self.design.net(number, "A")
             elif CLOCK_GATE.match(cell) and pin == "GCLK":
                 net = self.design.net(number, "CLK")
             else:
                 result = f"({cell} {self.name(number)})"
                 break
-        for visited in path:
-            self.clock_cache[visited] = result
-        return result
+        for visited, before in path:
+            self.clock_cache[visited] = (result, inversions - before)
+        return result, inversions % 2
+
+    def data_source(self, number):
+        """scan flop whose QN reaches a D pin through buffers and inverters"""
+        net = self.design.net(number, "D")
+        for _ in range(16):
+            drivers = self.design.drivers.get(net, [])
+            if len(drivers) != 1:
+                return None
+            source, pin, _ = drivers[0]
+            cell = self.cell(source)
+            if SCAN_FLOP.match(cell) and pin == "QN":
+                return source
+            if not (BUFFER.match(cell) or INVERTER.match(cell)):
+                return None
+            net = self.design.net(source, "A")
+        return None
 
     def enable_of(self, net):
         """driving port and inversions of a scan enable"""
@@ -218,13 +239,16 @@ class Chains:
         for chain in chains:
             clocks = {}
             disabled = []
+            falling = []
             for number in chain["flops"]:
                 name = self.name(number)
                 match = pattern.search(name)
                 if match:
                     found_synchronizers.add(match.group(2))
-                source = self.clock_of(design.net(number, "CLK"))
+                source, inverted = self.clock_of(design.net(number, "CLK"))
                 clocks.setdefault(source, []).append(name)
+                if inverted:
+                    falling.append(number)
                 enable, inversions = self.enable_of(design.net(number, "SE"))
                 if enable != "scan_en" or inversions % 2:
                     disabled.append(name)
@@ -252,11 +276,55 @@ class Chains:
             if chain["flops"] and pattern.search(self.name(chain["flops"][-1])):
                 self.problems.append(f"chain {chain['index']} ends on the synchronizer "
                                      f"first stage {self.name(chain['flops'][-1])}")
+            self.edges(chain, set(falling))
         if top_level:
             missing = sorted(set(synchronizers) - found_synchronizers)
             if missing:
                 self.problems.append(f"synchronizer first stages not found on any chain: {missing}")
         return sorted(found_synchronizers)
+
+    def edges(self, chain, falling):
+        """shift stages of a chain whose flops take both clock edges"""
+        # A falling flop takes its predecessor's new value half a cycle
+        # after the rising edge, so behind a rising flop it adds no stage,
+        # and behind another falling flop it adds one.  A copy must follow
+        # its own register and every falling flop a rising one, and the
+        # chain must start and end on rising flops, where scan_in changes
+        # and scan_out is sampled.
+        index = chain["index"]
+        flops = chain["flops"]
+        chain["falling"] = len(falling)
+        chain["stages"] = len(flops)
+        if not falling:
+            return
+        stages = 0
+        same_edge = 0
+        previous = None
+        for number in flops:
+            if number not in falling:
+                stages += 1
+                if previous is not None and previous not in falling:
+                    same_edge += 1
+            elif previous is None:
+                self.problems.append(f"chain {index} starts on the falling-edge flop "
+                                     f"{self.name(number)}")
+            elif previous in falling:
+                stages += 1
+                self.problems.append(f"chain {index}: falling-edge flop {self.name(number)} "
+                                     f"follows falling-edge flop {self.name(previous)}")
+            else:
+                source = self.data_source(number)
+                if source is not None and source != previous and source in flops \
+                        and source not in falling:
+                    self.problems.append(f"chain {index}: copy {self.name(number)} follows "
+                                         f"{self.name(previous)}, not its register "
+                                         f"{self.name(source)}")
+            previous = number
+        if flops[-1] in falling:
+            self.problems.append(f"chain {index} ends on the falling-edge flop "
+                                 f"{self.name(flops[-1])}")
+        chain["stages"] = stages
+        chain["same_edge"] = same_edge
 
 
 def balance(chains, problems, label):
@@ -354,12 +422,19 @@ def structure(arguments):
     print(f"{arguments.label}: {len(design.instances)} cells, "
           f"{sum(1 for cell, _, _ in design.instances if SCAN_FLOP.match(cell))} scan flops, "
           f"{len(chains)} chains")
-    print(f"{'chain':>5} {'flops':>6} {'clock':<10} {'polarity':<9} last flop")
+    print(f"{'chain':>5} {'flops':>6} {'falling':>7} {'stages':>6} {'clock':<10} {'polarity':<9} "
+          f"last flop")
     for chain in chains:
         last = tracer.name(chain["flops"][-1]) if chain["flops"] else "-"
         polarity = "inverted" if chain["inversions"] % 2 else "true"
         clock = ",".join(chain.get("clocks", [])) or "-"
-        print(f"{chain['index']:>5} {len(chain['flops']):>6} {clock:<10} {polarity:<9} {last}")
+        print(f"{chain['index']:>5} {len(chain['flops']):>6} {chain.get('falling', 0):>7} "
+              f"{chain.get('stages', len(chain['flops'])):>6} {clock:<10} {polarity:<9} {last}")
+    for chain in chains:
+        if chain.get("falling"):
+            print(f"chain {chain['index']}: {len(chain['flops']) - chain['falling']} rising and "
+                  f"{chain['falling']} falling-edge flops, {chain['stages']} shift stages, "
+                  f"{chain['same_edge']} same-edge hops between flops")
     if found:
         print(f"synchronizer first stages ({register}) on chains: {', '.join(found)}")
 
@@ -375,6 +450,7 @@ def structure(arguments):
                   f"(ratio {max(core) / max(1, min(core)):.2f}, not judged)")
 
     table = [{"index": chain["index"], "length": len(chain["flops"]),
+              "stages": chain.get("stages", len(chain["flops"])),
               "inverted": chain["inversions"] % 2, "complete": chain["complete"],
               "clocks": chain.get("clocks", [])} for chain in chains]
     with open(arguments.chains, "w") as handle:
@@ -425,8 +501,9 @@ def judge(arguments):
     if len(rows) < longest + PATTERN_TAIL:
         problems.append(f"trace has {len(rows)} cycles, {longest + PATTERN_TAIL} needed")
 
-    # Row t - 1 holds the values after edge t.  Once a chain of n flops has
-    # seen n edges, scan_out shows the scan_in of edge t - n + 1.
+    # Row t - 1 holds the values after edge t.  Once a chain of n stages
+    # has seen n edges, scan_out shows the scan_in of edge t - n + 1.  A
+    # chain without falling-edge flops has one stage a flop.
     def matches(index, length, inverted):
         for cycle in range(length, len(rows) + 1):
             expected = rows[cycle - length][0][index]
@@ -436,9 +513,9 @@ def judge(arguments):
                 return cycle
         return None
 
-    print(f"{'chain':>5} {'flops':>6} {'polarity':<9} result")
+    print(f"{'chain':>5} {'stages':>6} {'polarity':<9} result")
     for chain in chains:
-        index, length = chain["index"], chain["length"]
+        index, length = chain["index"], chain.get("stages", chain["length"])
         polarity = "inverted" if chain["inverted"] else "true"
         if not chain["complete"] or length == 0:
             problems.append(f"chain {index} has no complete structure to shift through")
@@ -485,7 +562,8 @@ def edit(arguments):
     chain = int(case["chain"].strip())
     position = int(case["position"].strip())
     change = case["change"].strip()
-    design = sim_netlist.load([arguments.netlist], arguments.models, case["top"].strip())
+    design = sim_netlist.load([arguments.netlist] + arguments.context, arguments.models,
+                              case["top"].strip())
     tracer = Chains(design)
     traced = tracer.trace()
     flops = traced[chain]["flops"]
@@ -505,6 +583,15 @@ def edit(arguments):
         for begin, end, value in sorted(edits, reverse=True):
             text = text[:begin] + value + text[end:]
         print(f"{tracer.name(target)} left out of chain {chain}")
+    elif change == "swap":
+        # The flop and the following one change places on the chain.
+        after = flops[position + 2]
+        spans = [pin_text(number, "SI") for number in (target, following, after)]
+        edits = [spans[1][:2] + (spans[0][2],), spans[0][:2] + (spans[2][2],),
+                 spans[2][:2] + (spans[1][2],)]
+        for begin, end, value in sorted(edits, reverse=True):
+            text = text[:begin] + value + text[end:]
+        print(f"{tracer.name(target)} and {tracer.name(following)} swapped on chain {chain}")
     elif change == "cut":
         begin, end, _ = pin_text(target, "SI")
         text = text[:begin] + "1'b0" + text[end:]
@@ -537,6 +624,7 @@ def main():
     command.add_argument("--case", required=True)
     command.add_argument("--models", nargs="+", required=True)
     command.add_argument("--netlist", required=True)
+    command.add_argument("--context", nargs="+", default=[])
     command.add_argument("--out", required=True)
     arguments = parser.parse_args()
     try:
