@@ -147,3 +147,120 @@ hold-2 column, and the shift-mode figures of section 4 are estimates. The
 crossings check was not run. Its configuration reads the top netlist of
 the project build, which still holds the RTL before the change. The scan
 shift check was not run either, because it needs the final netlist.
+
+6 Chain 15 stitched in pairs
+============================
+
+The stitch now treats the flops of ring_clk by their clock edge, which is
+found from the inverters between each CLK pin and the port. The rising
+flops are walked in the usual snake. Each falling copy is placed directly
+after its own register (the rising flop that its D reaches through buffers
+and inverters), and each input capture flop after the nearest rising flop
+without a copy. The chain ends on the last rising flop of the snake that
+has no follower and is no synchronizer first stage. The re-order by clock
+leaf after the clock tree leaves chain 15 as stitched.
+
+The hop timings behind this were checked. A falling flop behind a rising
+one takes the new value half a cycle after the rising edge and adds no
+shift stage. A rising flop behind a falling one takes that value half a
+cycle later. Two falling flops in a row are one stage apart, like two
+rising flops. The scan shift check therefore counts one stage for every
+rising flop and for every falling flop behind another falling flop, and it
+fails a ring chain that starts or ends on a falling flop, has two falling
+flops in a row, or has a copy behind a register other than its own.
+
+The count of same-edge hops in section 4 is one too high. The 113 rising
+flops leave 112 gaps between them, and with a falling flop in 85 of them,
+27 rising-to-rising hops remain. The gap after the last rising flop is the
+scan_out end, where no falling flop may stand.
+
+6.1 What was run
+----------------
+
+Run chain15 is the top at the changed RTL, synthesized with the flow's
+synthesis script and placed by hand with flow/floorplan.tcl and
+flow/place.tcl (global, then detail), as the Makefile does. The partitions'
+abstracts, timing views and final netlists were copied from the project
+build. ``make place-ndps_top`` was not used, because it wanted to rebuild
+both partitions, whose synthesis keys no longer match the working tree.
+The stitch reported:
+
+.. code-block:: text
+
+   [INFO FLW-0063] ring_clk: 113 rising flops, 68 copies behind their registers, 17 capture flops behind rising flops
+   [INFO FLW-0065] chain 15: 27 same-edge hops between flops
+   [INFO FLW-0077] chain 15 on ring_clk: 198 flops
+
+A netlist was written from the detail-placed database, and the scan
+structure and shift check of the chip was run on it with the partitions'
+final netlists (``make scan-shift-chip`` with SCAN_NETLIST set to them):
+
+.. code-block:: text
+
+   chain  flops falling stages clock      polarity  last flop
+      15    198      85    113 ring_clk   true      u_ring.access_req$_SDFF_PN0_
+   chain 15: 113 rising and 85 falling-edge flops, 113 shift stages, 27 same-edge hops between flops
+   SCAN STRUCTURE PASS chip
+      15    113 true      pattern after 113 cycles
+   SCAN SHIFT PASS chip, 2153 cycles, 16 chains
+
+The figures of chain 15 are compared below with the top of the project
+build (top-3), which holds the RTL before the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-3
+     - chain15
+   * - Flops on chain 15
+     - 115
+     - 198
+   * - Falling-edge flops
+     - 0
+     - 85 (68 copies, 17 capture flops)
+   * - Shift stages
+     - 115
+     - 113
+   * - Same-edge hops between flops
+     - 114
+     - 27
+   * - Same-edge port ends
+     - 2
+     - 2
+   * - Chain 15 in the floorplan check
+     - 115 flops on ring_clk
+     - 198 flops on ring_clk
+
+The new case tests/cases/scan_ring_copy_apart.txt swaps a copy of the
+chip's chain 15 with the register after it, so that the next copy follows
+a falling flop. ``make scan-shift-case`` refuses it, as it still refuses
+the two slice cases, and the broken chain shifts in one cycle more, as the
+hop timings predict:
+
+.. code-block:: text
+
+   SCAN FAIL chain 15: copy u_ring.u_node.read_data_fall[12]$_DFF_N_ follows u_ring.u_node.read_data[11]$_DFF_P_, not its register u_ring.u_node.read_data[12]$_DFF_P_
+   SCAN FAIL chain 15: falling-edge flop u_ring.u_node.read_data_fall[11]$_DFF_N_ follows falling-edge flop u_ring.u_node.read_data_fall[12]$_DFF_N_
+   SCAN FAIL chain 15: scan_out differs at cycle 113 (expected 113 cycles, true; seen after 114 cycles, true)
+
+6.2 Not checked
+---------------
+
+The floorplan check of the top fails on chains 0 to 13, which it reports as
+broken where they enter a partition. It does the same on the project
+build's top database, so this is not caused by the stitch. Chain 15 passes
+it.
+
+The scan port buffers leave the first net of each chain under the name of
+its scan_in port and put the port on a net named scan_in_port_k, which
+write_verilog joins to the input port by no assign. The netlist as written
+has no chain at all in the scan check. For run chain15 both nets were
+renamed before the netlist was written, in that run only. The final
+netlist of the flow will have the same fault until the buffer step renames
+them.
+
+The clock tree, routing and the flow's hold repair were not run on
+chain15, so the shift-mode hold cells of the 27 same-edge hops, which the
+leaf re-order no longer groups, are not counted. The capture flops still
+lose their own value in the first shift cycle, as section 4 states.
