@@ -9,7 +9,7 @@ ECO_RTL    := $(ECO)/rtl
 ECO_DESIGN := eco/ndps_top-eco.json
 ECO_JOBS   ?= $(THREADS)
 
-.PHONY: eco-rtl eco-size eco-alloc eco-bench eco-port-trace eco-function
+.PHONY: eco-rtl eco-size eco-alloc eco-alloc-case eco-bench eco-port-trace eco-function
 
 # ---------------------------------------------------------------- patched RTL
 # The frozen RTL is copied and patched, never edited in place, so that the
@@ -53,6 +53,20 @@ $(eval $(call eco_alloc_rev,eco,$(ECO_RTL),-DNDPS_ECO))
 
 eco-alloc: eco-alloc-base eco-alloc-eco
 
+# The case lets a held engine count a loss, as the first ECO patch did.
+# The allocator bench must then part from the model.
+ECO_ALLOC_CASE := tests/cases/eco_held_engine_loses.patch
+
+eco-alloc-case: eco-rtl
+	@out=$(ECO)/alloc/case; rm -rf $$out; mkdir -p $$out; cp -r $(ECO_RTL) $$out/rtl; \
+	patch -d $$out -p1 --quiet --no-backup-if-mismatch < $(ECO_ALLOC_CASE) || exit 1; \
+	$(ECO_VERILATOR) -DNDPS_ECO --top-module ndps_alloc_tb -Mdir $$out/obj $$out/rtl/ndps_pkg.sv \
+	  $(ECO_ALLOC_FILES) $$out/rtl/top_alloc.sv tb/ndps_alloc_tb.sv > $$out/build.log 2>&1 \
+	  || { tail -n 20 $$out/build.log; exit 1; }; \
+	$$out/obj/Vndps_alloc_tb +seed=1 > $$out/run.log 2>&1; \
+	tail -n 5 $$out/run.log | grep -q '^BENCH PASS'; status=$$?; \
+	$(call must_fail,$$out/run.log,ERROR)
+
 # ---------------------------------------------------------------- top bench
 # The top-level bench on the patched RTL with the model's ECO behaviour,
 # every run of the ECO design file.  The runs' verdicts are the last
@@ -89,4 +103,4 @@ eco-port-trace: eco-rtl
 	$(PYTHON) eco/eco_trace.py --design $(ECO_DESIGN) --eco-rtl $(ECO_RTL) --out $(ECO)/port_trace \
 	  --jobs $(ECO_JOBS)
 
-eco-function: eco-size eco-alloc eco-bench eco-port-trace
+eco-function: eco-size eco-alloc eco-alloc-case eco-bench eco-port-trace

@@ -224,9 +224,13 @@ module ndps_alloc_tb;
   // all eight engines on the even banks of one slice, so that five or more
   // meet on a bank and two starved engines can share one
   task automatic crowded(int first, int last, int captures, bit chase);
-    int jobs [ENGINES][$];
-    scenario = $sformatf("eight engines on one group, tones %0d to %0d%s", first, last,
-                         chase ? ", captures on starved engines" : captures > 0 ? ", captures" : "");
+    int    jobs [ENGINES][$];
+    string with_captures = "";
+    if (chase)
+      with_captures = ", captures on starved engines";
+    else if (captures > 0)
+      with_captures = ", captures";
+    scenario = $sformatf("eight engines on one group, tones %0d to %0d%s", first, last, with_captures);
     restart(first, last);
     for (int e = 0; e < ENGINES; e++)
       for (int r = 0; r < 2; r++)
