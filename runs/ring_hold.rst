@@ -244,6 +244,23 @@ hop timings predict:
    SCAN FAIL chain 15: falling-edge flop u_ring.u_node.read_data_fall[11]$_DFF_N_ follows falling-edge flop u_ring.u_node.read_data_fall[12]$_DFF_N_
    SCAN FAIL chain 15: scan_out differs at cycle 113 (expected 113 cycles, true; seen after 114 cycles, true)
 
+A second run, chain15-b, repeated synthesis, placement and the chip's
+scan check with the synthesis that keeps every register (commit 2cfba1e),
+which the next top run will use. The partitions' slow views were rebuilt
+from the same final databases to give the clock tree their insertion
+delays. The clock tree stage reported chain 15 kept as stitched while it
+re-ordered the other 13 chains of the top.
+
+.. code-block:: text
+
+   [INFO FLW-0063] ring_clk: 114 rising flops, 69 copies behind their registers, 17 capture flops behind rising flops
+   [INFO FLW-0065] chain 15: 27 same-edge hops between flops
+   [INFO FLW-0077] chain 15 on ring_clk: 200 flops
+      15    114 true      pattern after 114 cycles
+   SCAN SHIFT PASS chip, 2153 cycles, 16 chains
+   [INFO FLW-0066] chain 15 on ring_clk kept as stitched
+   [INFO FLW-0087] 13 chains re-ordered by clock leaf, 16 buffers dropped
+
 6.2 Not checked
 ---------------
 
@@ -260,7 +277,10 @@ renamed before the netlist was written, in that run only. The final
 netlist of the flow will have the same fault until the buffer step renames
 them.
 
-The clock tree, routing and the flow's hold repair were not run on
-chain15, so the shift-mode hold cells of the 27 same-edge hops, which the
-leaf re-order no longer groups, are not counted. The capture flops still
+The clock tree stage of chain15-b had not finished its timing repair
+when this record was written, and routing was not run, so the hold cells
+of the 27 same-edge hops, which the leaf re-order no longer groups, are
+not counted. The position in the ring case depends on the placement, as
+the slice cases' positions do. It names a copy followed by a register
+with a copy in both runs. The capture flops still
 lose their own value in the first shift cycle, as section 4 states.
