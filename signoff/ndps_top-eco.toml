@@ -39,22 +39,35 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
 
 # ---------------------------------------------------------------- mutants
-# Mutants are drawn in the patched allocator alone.  Every other module is
-# the base revision's, whose own configuration draws its mutants.
+# Mutants are drawn in the patched allocator and the top's own glue.  The
+# other units are the base revision's, whose own configuration draws its
+# mutants there.
 [[mutants.keep]]
-module = "ndps_*"
+module = "top_reset"
 reason = "unchanged from the base revision"
 
 [[mutants.keep]]
-module = "slice_*"
+module = "ndps_slice"
 reason = "unchanged from the base revision"
 
 [[mutants.keep]]
-module = "search_*"
+module = "ndps_search"
 reason = "unchanged from the base revision"
 
 [[mutants.keep]]
-module = "top_[!a]*"
+module = "top_ring"
+reason = "unchanged from the base revision"
+
+[[mutants.keep]]
+module = "top_jobs"
+reason = "unchanged from the base revision"
+
+[[mutants.keep]]
+module = "top_xbar"
+reason = "unchanged from the base revision"
+
+[[mutants.keep]]
+module = "top_report"
 reason = "unchanged from the base revision"
 
 # ---------------------------------------------------------------- frozen
