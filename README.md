@@ -188,14 +188,43 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at each
 level, synthesis of every level, the slice flow through global placement,
 the floorplan check and its failing case, the four-state reset check on the
 synthesized netlists with its failing case, and `signoff run --early` on
-each level. On a clean clone of commit `2f10575` with an empty HOME it
-passed all 11 steps in 46 minutes, on a machine that was routing the top
-at the same time. Later commits change the route scripts (not run by
-CI), the scan simulation models (the reset check was run again and
-passes), the top's sign-off configuration (its lock and design checks
-were run again and pass), documents and pending rows; a CI run on a clean
-clone of the last commit was started and had not ended when this was
-written.
+each level. The three function runs and the flow run side by side, and
+`CI_THREADS` (15 unless set, in `.ci/run`) is shared out among them: 6
+cores for the top's function run, 3 each for the slice's and the search
+partition's, and 3 for the flow. In the flow the levels are synthesized as
+parallel make jobs, after which the slice's placement, floorplan checks and
+early run go beside the reset check and the other two early runs. The
+mutants check has no setting of its own for parallel runs, so it is sped
+up only through `-j`, and the top's mutants are its longest part.
+
+The times below come from a clean clone of commit `8857fb9` with an empty
+HOME, run with `CI_THREADS=8` (top 3, slice 2, search 2, flow 1) while
+other runs held the machine's load near 20 on its 15 cores. It passed all
+11 steps in 1,653 s, against 46 minutes for the serial steps on commit
+`2f10575`. With one core the flow is the longest lane.
+
+| Step | Cores | Time |
+|---|---|---|
+| function-ndps_top | 3 | 1,484 s |
+| function-ndps_slice | 2 | 1,050 s |
+| function-ndps_search | 2 | 1,082 s |
+| synth | 1 | 719 s |
+| place-ci | 1 | 209 s |
+| check-floorplan | 1 | 3 s |
+| early-ndps_slice | 1 | 168 s |
+| check-floorplan-case | 1 | 191 s |
+| reset-xcheck | 1 | 94 s |
+| early-ndps_search | 1 | 154 s |
+| early-ndps_top | 1 | 114 s |
+| whole run | 8 | 1,653 s |
+
+The 15-core split was not run whole, since the machine was shared. Its
+parts were run with the same commands from a clean clone of commit
+`5d27ce0` (later RTL, bench and top synthesis) at a similar load, in two
+batches of at most 8 cores. The top's function run at 6 cores took 870 s
+beside the flow at 2 cores, which took 929 s (synthesis 370 s), and the
+slice's and search partition's function runs at 3 cores each took 684 s
+and 719 s.
 
 `runs/signoff.csv` is written by `signoff run --record` and holds each
 level's main figures from its last whole run. `make pictures` and
