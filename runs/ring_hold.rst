@@ -261,6 +261,49 @@ re-ordered the other 13 chains of the top.
    [INFO FLW-0066] chain 15 on ring_clk kept as stitched
    [INFO FLW-0087] 13 chains re-ordered by clock leaf, 16 buffers dropped
 
+The clock tree stage of chain15-b (flow/cts.tcl, with its hold repair)
+was then finished. Its chain 15 was walked from scan_out[15] in the
+database, and the buffers on each hop were counted by the edges at its
+two ends. The port buffers of the stitch are left out. The same walk was
+made in the clock tree database of top-3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop kind
+     - top-3 hops
+     - top-3 buffers
+     - chain15-b hops
+     - chain15-b buffers
+   * - Rising to rising
+     - 114
+     - 1,101
+     - 27
+     - 267
+   * - Rising to falling
+     - 0
+     - 0
+     - 86
+     - 0
+   * - Falling to rising
+     - 0
+     - 0
+     - 86
+     - 0
+   * - scan_in[15] and scan_out[15] ends
+     - 2
+     - 15
+     - 2
+     - 13
+   * - Chain 15 in total
+     - 116
+     - 1,116
+     - 201
+     - 280
+
+The floorplan check passes chain 15 in this database as well (200 flops
+on ring_clk).
+
 6.2 Not checked
 ---------------
 
@@ -277,10 +320,8 @@ renamed before the netlist was written, in that run only. The final
 netlist of the flow will have the same fault until the buffer step renames
 them.
 
-The clock tree stage of chain15-b had not finished its timing repair
-when this record was written, and routing was not run, so the hold cells
-of the 27 same-edge hops, which the leaf re-order no longer groups, are
-not counted. The position in the ring case depends on the placement, as
+Routing was not run on either run, so the buffer counts above are those
+of the clock tree stage only. The position in the ring case depends on the placement, as
 the slice cases' positions do. It names a copy followed by a register
 with a copy in both runs. The capture flops still
 lose their own value in the first shift cycle, as section 4 states.
