@@ -67,6 +67,11 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_alloc_loop $clock_period 150
 read_built_sdc $sdc
 estimate_parasitics -placement
+# A level over its utilization target gives back the area of cells that
+# setup repair sized up beyond need (recover_area).
+if {[info exists recover_area] && $recover_area} {
+  repair_timing -recover_power 100
+}
 # The HB delay cells, barred with every xp cell, are freed for hold
 # repair alone, where they give the most delay for their area.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]

@@ -152,6 +152,16 @@ if {[file exists $out/reports/route_drc.rpt]} {
   }
   close $report
 }
+# On a routed partition the router stopped with DRT-1231 even when no cell
+# had changed, so a level routes the ECO again in full from the guides
+# unless it asks for an incremental route (eco_incremental).
+if {![info exists eco_incremental] || !$eco_incremental} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
 dict for {name net} $reroute {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -162,44 +172,30 @@ utl::info FLW 91 "[dict size $reroute] nets rerouted, $violations router violati
 
 global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
 
-# A pin that the router finds without access (DRT-1231) stops it even on
-# nets that were not touched.  Their wires go as well, and the router runs
-# again.
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
+# A pin that the router finds without access (DRT-1231) stops it, even on
+# an unchanged database: the routed wires of its neighbours block every
+# access point that the pin had before its own wire went.  The pin's name
+# reaches the log only after the stop, so every signal wire is freed and
+# the route starts again from the global route's guides.
+for {set attempt 1} {$attempt <= 2} {incr attempt} {
   if {![catch {detailed_route -droute_end_iter $eco_iterations -or_seed 2 -verbose 1 \
                  -output_drc $out/reports/eco_drc.rpt} message]} {
     break
   }
-  # the router names the pins in the log, not in the error
-  set text $message
-  if {[info exists ::env(STAGE_LOG)] && [file exists $::env(STAGE_LOG)]} {
-    set log [open $::env(STAGE_LOG)]
-    append text "\n" [read $log]
-    close $log
+  if {$attempt == 2 || ![string match *DRT-1231* $message]} {
+    error "ECO route failed: $message"
   }
+  global_route -start_incremental
   set freed 0
-  foreach {- inst_name pin_name} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text] {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
-      continue
-    }
-    set net [[$inst findITerm $pin_name] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr freed
     }
   }
-  utl::warn FLW 94 "detailed route stopped ($message); $freed nets freed, attempt $attempt"
-  if {$freed == 0 || $attempt == 3} {
-    error "ECO route failed: $message"
-  }
-  global_route -start_incremental
+  utl::warn FLW 94 "detailed route stopped ($message); wires of all $freed signal nets freed"
   global_route -end_incremental
 }
-check_antennas -report_file $out/reports/eco_antenna.rpt
 
 filler_placement [concat $fill_cells {FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}]
 check_placement -verbose

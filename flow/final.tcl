@@ -10,6 +10,25 @@ read_corners
 # router's patches.
 read_db $out/5_3_eco.odb
 read_built_sdc $sdc
+
+# Every port's net carries the port's name, which a netlist writer takes
+# for the port bit.  A buffer added at a port could leave the name on the
+# net behind it.
+set renamed 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getName] eq $name || [llength [$net getBTerms]] > 1} {
+    continue
+  }
+  set other [[ord::get_db_block] findNet $name]
+  if {$other ne "NULL"} {
+    $other rename "[string map {[ _ ] {}} $name]_core"
+  }
+  $net rename $name
+  incr renamed
+}
+utl::info FLW 97 "$renamed port nets renamed after their ports"
 write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog $out/6_final.v

@@ -56,7 +56,7 @@ $(BUILD)/$(1)/eco.key: $(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/5_2_route.spef 
 	scripts/stage_key $$@ $(ROUTE_DEPS) flow/eco.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
 
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/eco.key
-	DESIGN=$(1) STAGE_LOG=$(BUILD)/$(1)/logs/5_3_eco.log $(OPENROAD) -log $(BUILD)/$(1)/logs/5_3_eco.log flow/eco.tcl
+	DESIGN=$(1) $(OPENROAD) -log $(BUILD)/$(1)/logs/5_3_eco.log flow/eco.tcl
 
 $(BUILD)/$(1)/final.key: $(BUILD)/$(1)/5_3_eco.odb FORCE
 	scripts/stage_key $$@ $(ROUTE_DEPS) flow/final.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)

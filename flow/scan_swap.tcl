@@ -397,9 +397,14 @@ if {$scan_step eq "stitch"} {
     if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
       continue
     }
+    # The port's own net keeps the port's name, which a netlist writer
+    # takes for the port bit.
     set buffer [odb::dbInst_create $block $buffer_master scan_${direction}_buffer_$chain]
-    set port_side [odb::dbNet_create $block scan_${direction}_port_$chain]
     $bterm disconnect
+    if {[$net getName] eq $name} {
+      $net rename scan_${direction}_core_$chain
+    }
+    set port_side [odb::dbNet_create $block $name]
     $bterm connect $port_side
     if {$direction eq "in"} {
       [$buffer findITerm A] connect $port_side

@@ -82,7 +82,8 @@ proc detach_macro_clocks {masters} {
       continue
     }
     foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
+      # a partition's abstract marks its clock pin as a signal
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk core_clk}} {
         lappend pins [list $iterm [[$iterm getNet] getName]]
         $iterm disconnect
       }

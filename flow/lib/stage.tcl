@@ -17,6 +17,8 @@ source flow/lib/route_lib.tcl
 set_thread_count $threads
 
 # ---------------------------------------------------------------- settings
-set hold_margin  15
+# A level may take a smaller hold margin before routing (level_hold_margin),
+# since the ECO stage repairs hold again on the extracted wires.
+set hold_margin  [expr {[info exists level_hold_margin] ? $level_hold_margin : 15}]
 set fill_cells   {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set clock_layers M4-$max_layer

@@ -46,5 +46,14 @@ set min_layer       M1
 set max_layer       M5
 set supply_layer    M5
 
+# ------------------------------------------------------------------ repair
+# At a 15 ps hold margin the tree stage put 1,136 hold buffers in, 256 of
+# the endpoints at the engines' input registers, and left the partition at
+# 55.7 % against its 54 % target.  The margin before routing is 5 ps, the
+# ECO stage repairs hold again on the extracted wires, and cells that setup
+# repair sized up beyond need give their area back.
+set level_hold_margin 5
+set recover_area      1
+
 # ------------------------------------------------------------------ run
 set threads [env_or THREADS 4]
