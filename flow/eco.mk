@@ -9,7 +9,7 @@ ECO_RTL    := $(ECO)/rtl
 ECO_DESIGN := eco/ndps_top-eco.json
 ECO_JOBS   ?= $(THREADS)
 
-.PHONY: eco-rtl eco-size eco-alloc eco-alloc-case eco-bench eco-port-trace eco-function
+.PHONY: eco-rtl eco-size eco-alloc eco-alloc-case eco-schedule eco-bench eco-port-trace eco-function
 
 # ---------------------------------------------------------------- patched RTL
 # The frozen RTL is copied and patched, never edited in place, so that the
@@ -66,6 +66,17 @@ eco-alloc-case: eco-rtl
 	$$out/obj/Vndps_alloc_tb +seed=1 > $$out/run.log 2>&1; \
 	tail -n 5 $$out/run.log | grep -q '^BENCH PASS'; status=$$?; \
 	$(call must_fail,$$out/run.log,ERROR)
+
+# ---------------------------------------------------------------- search times
+# The model's job_order 1 search in both revisions over every range of 40
+# to 1,024 tones at each starting phase, and the report times that follow.
+# It takes about seven minutes on one thread.
+eco-schedule:
+	mkdir -p $(ECO)/schedule
+	$(ECO_VERILATOR) -O3 --top-module ndps_schedule_tb -Mdir $(ECO)/schedule/obj \
+	  model/ndps_model.sv tb/ndps_schedule_tb.sv > $(ECO)/schedule/build.log 2>&1 \
+	  || { tail -n 20 $(ECO)/schedule/build.log; exit 1; }
+	set -o pipefail; $(ECO)/schedule/obj/Vndps_schedule_tb | grep '^SCAN' | tee $(ECO)/schedule/scan.log
 
 # ---------------------------------------------------------------- top bench
 # The top-level bench on the patched RTL with the model's ECO behaviour,

@@ -29,9 +29,10 @@ and ABC at the SS corner and compares the statistics.
    difference       84       16       68
 
 The first try of the present rules combined the new mask with
-engine_enable in front of each arbiter. ABC then rebuilt all 16 arbiters
-around the late mask. Holding the mask in the existing register left the
-arbiters as they were. Both forms are compared below.
+engine_enable in front of each arbiter, and scripts/eco_size.sh gave it 224
+gates. With the mask held in the existing register, the arbiters' inputs
+are the same flip-flop outputs as in the base revision. Both forms are
+compared below.
 
 .. list-table::
    :header-rows: 1
@@ -103,20 +104,28 @@ more).
 3 Search times from the model
 =============================
 
-The model's search schedule was run for job_order 1 over the four starting
-phases of TONE_FIRST and every range of 40 to 1,024 tones (3,940 ranges) in
-both revisions. The ECO revision was equal in 1,972 ranges and 120 cycles
-slower in 1,968, and never faster. The longest streaming times were 65,529
-cycles in the base (TONE_FIRST 0, 1,024 tones) and 65,649 in the ECO revision
-(TONE_FIRST 1, 1,023 tones). The worst-case report time of the ECO
-revision, from these and the allowance of section 4.2, is 66,345 cycles
-(69.11 us), as the specification's table gives.
+``make eco-schedule`` runs the model's search schedule for job_order 1 over
+the four starting phases of TONE_FIRST and every range of 40 to 1,024 tones
+(3,940 ranges) in both revisions. It took 6 minutes on one thread and
+printed the lines below.
 
-Priority acts at the sweep wraps. At TONE_FIRST 0 and 42 tones, engine 0 of
-each round is starved at bank 0 when it returns to tone 0 for its second to
+.. code-block:: text
+
+   SCAN job_order 1, 3940 ranges: eco equal 1972, slower 1968, faster 0, worst difference 120
+   SCAN base: default range 64244 (report time 64940), longest 65529 at TONE_FIRST 0 with 1024 tones (report time 66225)
+   SCAN eco : default range 64244 (report time 64940), longest 65649 at TONE_FIRST 1 with 1023 tones (report time 66345)
+
+The ECO revision is never faster, and at most 120 cycles slower. Its
+worst-case report time, with the allowance of section 4.2 of the
+specification, is 66,345 cycles (69.11 us), as the specification's table
+gives.
+
+Priority acts at the sweep wraps. A listing of the model's starved engines
+for TONE_FIRST 0 and 42 tones, printed by a short harness that was not kept,
+shows that engine 0 of each round is starved at bank 0 when it returns to tone 0 for its second to
 sixteenth sweep, and engines 1 and 5 (bank 1) and 4 (bank 0) follow within
-nine cycles. Four priority cycles a sweep give 240 in the search, each of which
-holds the other engines for one cycle.
+nine cycles. Four priority cycles a sweep give the 240 of the search, each
+of which holds the other engines for one cycle.
 
 4 Top-level bench on the patched RTL
 ====================================
