@@ -197,26 +197,27 @@ early run go beside the reset check and the other two early runs. The
 mutants check has no setting of its own for parallel runs, so it is sped
 up only through `-j`, and the top's mutants are its longest part.
 
-The times below come from a clean clone of commit `8857fb9` with an empty
-HOME, run with `CI_THREADS=8` (top 3, slice 2, search 2, flow 1) while
-other runs held the machine's load near 20 on its 15 cores. It passed all
-11 steps in 1,653 s, against 46 minutes for the serial steps on commit
-`2f10575`. With one core the flow is the longest lane.
+The times below come from clean clones of commits `8857fb9` and `e2aa70e`
+with an empty HOME, each run with `CI_THREADS=8` (top 3, slice 2, search
+2, flow 1) while other runs held the machine's load between 11 and 22 on
+its 15 cores. Both passed all 11 steps, in 1,653 s and 1,380 s, against
+46 minutes for the serial steps on commit `2f10575`. With one core the
+flow is the longest lane.
 
-| Step | Cores | Time |
-|---|---|---|
-| function-ndps_top | 3 | 1,484 s |
-| function-ndps_slice | 2 | 1,050 s |
-| function-ndps_search | 2 | 1,082 s |
-| synth | 1 | 719 s |
-| place-ci | 1 | 209 s |
-| check-floorplan | 1 | 3 s |
-| early-ndps_slice | 1 | 168 s |
-| check-floorplan-case | 1 | 191 s |
-| reset-xcheck | 1 | 94 s |
-| early-ndps_search | 1 | 154 s |
-| early-ndps_top | 1 | 114 s |
-| whole run | 8 | 1,653 s |
+| Step | Cores | `8857fb9` | `e2aa70e` |
+|---|---|---|---|
+| function-ndps_top | 3 | 1,484 s | 1,180 s |
+| function-ndps_slice | 2 | 1,050 s | 769 s |
+| function-ndps_search | 2 | 1,082 s | 780 s |
+| synth | 1 | 719 s | 517 s |
+| place-ci | 1 | 209 s | 161 s |
+| check-floorplan | 1 | 3 s | 2 s |
+| early-ndps_slice | 1 | 168 s | 138 s |
+| check-floorplan-case | 1 | 191 s | 148 s |
+| reset-xcheck | 1 | 94 s | 104 s |
+| early-ndps_search | 1 | 154 s | 177 s |
+| early-ndps_top | 1 | 114 s | 133 s |
+| whole run | 8 | 1,653 s | 1,380 s |
 
 The 15-core split was not run whole, since the machine was shared. Its
 parts were run with the same commands from a clean clone of commit
