@@ -45,6 +45,12 @@ if {$stage eq "global"} {
 
   read_checked_sdc $sdc
   timing_setup
+  # The allocator loop's 150 ps margin stands in the constraints that the
+  # timing-driven placer reads, so that it keeps the loop together.
+  set pointers [alloc_pointers]
+  if {[llength $pointers]} {
+    set_max_delay [expr {$clock_period - 150}] -from $pointers -to $pointers
+  }
 
   # Target density: the cells' share of the free area plus 10 points for
   # the timing-driven buffers and spreading, at least 0.65.
@@ -55,6 +61,7 @@ if {$stage eq "global"} {
   global_placement -timing_driven -density $density
   global_connect
 
+  read_checked_sdc $sdc
   set scan_step stitch
   source flow/scan_swap.tcl
 
