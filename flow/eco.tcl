@@ -152,10 +152,10 @@ if {[file exists $out/reports/route_drc.rpt]} {
   }
   close $report
 }
-# On a routed partition the router stopped with DRT-1231 even when no cell
-# had changed, so a level routes the ECO again in full from the guides
-# unless it asks for an incremental route (eco_incremental).
-if {![info exists eco_incremental] || !$eco_incremental} {
+# On the routed slice the router stopped with DRT-1231 even when no cell
+# had changed, so a level may route the ECO again in full from the guides
+# at once (eco_full_reroute) instead of trying the incremental route first.
+if {[info exists eco_full_reroute] && $eco_full_reroute} {
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
       dict set reroute [$net getName] $net

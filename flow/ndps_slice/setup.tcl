@@ -46,5 +46,11 @@ set min_layer       M1
 set max_layer       M5
 set supply_layer    M5
 
+# ------------------------------------------------------------------ ECO
+# The router stopped with DRT-1231 at a scan enable pin of the routed slice
+# whether or not a cell had changed, so the ECO stage routes it again in
+# full from the global route's guides.
+set eco_full_reroute 1
+
 # ------------------------------------------------------------------ run
 set threads [env_or THREADS 4]
