@@ -224,6 +224,46 @@ The records give the commands, the report lines and the diagnosis.
      - 15,840
      - 22.3 % placed
      - routing.rst, section 3
+   * - close-1
+     - ndps_slice
+     - detailed route, final (no ECO stage), GDS, views; whole sign-off run
+     - +3.0 (tree); -6.2 (global route); -18.6 in sign-off
+     - -139.7 (final)
+     - +11.4 (tree); +2.7 (final); passes in sign-off
+     - 0
+     - 0
+     - 51.6 % after the global route
+     - closure.rst, sections 1 to 6
+   * - close-1
+     - ndps_search
+     - clock tree at 15 ps hold margin, global route; detailed route stopped
+     - +19.6 (tree); -0.3 (global route)
+     - 0
+     - +11.0 (tree)
+     - 0
+     -
+     - 55.7 % after the global route
+     - closure.rst, sections 1 and 2
+   * - close-1 (5 ps)
+     - ndps_search
+     - clock tree at 5 ps hold margin, global route, detailed route
+     - +12.6 (tree); +1.4 (global route)
+     - 0
+     - -1.1 (tree); +3.7 (global route)
+     - 0
+     - 0
+     - 55.3 % after the tree
+     - closure.rst, sections 1 and 2
+   * - top-4
+     - ndps_top
+     - placement, clock tree, global route (views from the partitions' close-1 global routes)
+     - -10.7 (placed); +3.3 (tree); -574.4 (global route)
+     - -103,068.5 (global route)
+     - +12.9 (tree); -349.3 (global route)
+     - 0 after 24 passes
+     -
+     - 22.7 % placed
+     - closure.rst, section 7
 
 Utilization in parentheses is standard-cell area over the core less macros
 and blockages. The run names are those used in the records.

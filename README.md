@@ -11,156 +11,125 @@ corner-turn crossbar, report port and configuration ring.
 
 ![Top level after placement](doc/images/ndps_top_placed.png)
 
-The design is **not signed off**. Both partitions are routed, streamed to
-GDS with their abstracts and timing views, and have had a whole sign-off
-run each, which ends `SIGNOFF OPEN`: everything that fails is listed in
-`signoff/pending`. The slice leaves routing, DRC, LVS (one M5 short at the
-FFT pins), clocks and electrical open; the search partition leaves routing,
-electrical and a 6 ps setup and hold miss open. The top routes after its
-ring port moved over slices 2 and 3 (design review record, DR-17): its
-global route left 640 overflows after 20 passes, its detailed route was
-stopped after its second pass with 15,840 violations, and it is streamed
-to GDS with the five partitions merged. Its whole sign-off run ends
-`SIGNOFF FAIL` with 15 checks passed (design, bench, coverage, mutants,
-equivalence, gate-level simulation, structure, power, IR drop, SDC and
-timing exceptions among them); slack, electrical, clocks, routing, DRC,
-LVS, the RTL comparison and the level check fail, and each is a row of
+The design is **not signed off**. In this round the slice was laid out
+again with the fixes of the closure record (runs/closure.rst) and its whole
+sign-off run (close-1) passes routing, DRC, LVS, IR drop, power,
+equivalence, the RTL comparison and gate-level simulation; it fails setup
+by 18.6 ps at 19 endpoints, clock skew and slew at its port registers and
+39 slew limits, because its final database was taken from the detailed
+route without the ECO stage. The search partition was routed again to no
+router violations (close-1, 5 ps hold margin) and is 55.3 % full after its
+clock tree against 54 %. The top was taken to a global route without
+overflow (top-4) but misses timing there by 574 ps of setup and 349 ps of
+hold, and was not routed in detail; its last whole sign-off run is still
+the first pass's (top-3), `SIGNOFF FAIL`. Every miss is a row of
 `signoff/pending` with its figure.
 
 ## Targets and results
 
-The figures below come from the runs named in
-[runs/README.rst](runs/README.rst), all on the RTL of commit `ccf4947`,
-which is the frozen RTL (`RTL_FREEZE`), and the bench of commit `29c3e04`.
-The partitions' clock tree and global route figures come from the flow of
-commit `47f3ecc`, their detailed routes from the route script of commit
-`091db8d` (the search partition's run with that script unchanged at
-commit `ca9e80c`), their sign-off figures from whole runs on those
-databases at commit `7dcd452`. The top's placement and clock tree come
-from the pin plan of commit `425fc43`, its route, final stage and GDS from
-the flow of commit `ee57f94` (whose setup comment `5c19e6d` corrects), and
-its whole sign-off run and `make checks-final` from commit `5c19e6d`; the
-crossing entry that matched nothing was removed after that run and the
-crossings check alone then passed (`build/signoff/ndps_top-crossings`).
-The scan shift on the final netlists ran at commit `1be20cf` and the
-port-trace comparison at commit `6f0a435`. Timing is setup at SS and hold
-at FF with 5 % OCV.
+The figures of run close-1 (slice and search partition) come from the flow
+of commits `ed2fd68` and `fb1bd60`, on the RTL and bench of commit
+`52f114a`; the slice's whole sign-off run was made at commit `e65356d`
+with `--record` (runs/signoff.csv). Run top-4 used the flow of commit
+`fb1bd60` with the RTL of DR-18 (commit `06ca865`), the register-keeping
+synthesis (`2cfba1e`) and the partitions' views written from their close-1
+global routes. Figures from the first pass name its runs (route-2, route-3,
+top-3) and are on the frozen RTL of commit `ccf4947`. Timing is setup at SS
+and hold at FF with 5 % OCV.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
 | Search time, 8 users x 4 antennas, b = 1 | at most 32,768 cycles | 32,319 cycles | bench `test=workload` | met |
 | Bins per sweep b | 1 or 2 | 1 | synth-1, place-2 | chosen |
-| Bench coverage, lines / branches | 90 % / 90 % | top 99.6 / 99.1 %, slice and search 100 / 100 % | coverage at each level | met |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 18, slice 29 / 19, search 29 / 20 | mutants at each level | met |
-| Slice setup / hold after the clock tree | no worse than -52 ps / 0 | +1.7 ps / +13.7 ps | cts-4 | met |
-| Slice setup / hold, extracted, in sign-off | 0 / 0 | +3.5 ps / +4.6 ps | route-2, whole run | met |
-| Slice router violations | 0 | 15 | route-2 | open |
-| Search setup / hold after the clock tree | no worse than -52 ps / 0 | +3.1 ps / +13.3 ps | cts-4 | met |
-| Search setup / hold, extracted, in sign-off | 0 / 0 | -6.2 ps (1 endpoint) / -6.5 ps (3 scan hops) | route-3, whole run | open |
-| Search router violations | 0 | 33 (31 in sign-off, 23 of them at the keep-out's edges) | route-3 | open |
-| Top setup / hold after the clock tree | no worse than -52 ps / 0 | -0.6 ps / +9.7 ps | top-2 | met |
-| Top global route overflow | 0 | 640 after 20 passes, left to the detailed router | top-3 | open |
-| Top router violations | 0 | 15,840 after two passes | top-3 | open |
-| Top setup / hold, extracted, in sign-off | 0 / 0 | -626 ps (434 endpoints) / -70 ps (139 endpoints) | top-3, whole run | open |
-| Flat timing across the hierarchy (own check) | 0 / 0 | setup -824.4 ps, hold -390.5 ps at partition inputs | `make checks-final` on top-3 | open |
-| IR drop of the two levels added (own check) | 3 % | passes | `make checks-final` on top-3 | met |
-| Scan shift through every chain, final netlists (own check) | pass | slice, search and whole chip (16 chains) pass | `make scan-shift` | met |
-| Port traces of the frozen RTL against the current RTL | no difference | 10 of 10 runs identical | `make port-trace` | met |
-| Slice utilization | 52 % | 49.2 % placed, 52.9 % after the tree | place-2, cts-4 | over after the tree |
-| Search utilization | 54 % | 53.4 % placed, 56.7 % after the tree | place-2, cts-4 | over after the tree |
-| Top channels | at most 12 um | passes | `make checks-final` on top-3 | met |
-| Partition DRC, LVS, IR drop and power in sign-off | pass | slice: DRC 8 M5 errors and LVS one M5 short, both at the FFT pins; search: pass | route-2, route-3, whole runs | slice open |
-| Allocator loop slack (placed) | at least 150 ps | 114.4 ps (150.0 ps in place-3) | top-2 | open |
+| Bench coverage, lines / branches | 90 % / 90 % | top 99.6 / 99.1 %, slice and search 100 / 100 % | coverage at each level (first pass) | met |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 18, slice 29 / 19, search 29 / 20 | mutants at each level (first pass) | met |
+| Slice setup / hold, extracted, in sign-off | 0 / 0 | -18.6 ps (19 endpoints) / pass | close-1, whole run, no ECO stage | open |
+| Slice router violations, DRC, LVS | 0 / pass / pass | 0 / pass / pass | close-1 | met |
+| Slice port-register skew / clock slew at TT | 52 ps / 60 ps | 67 ps / 142 ps (23 pins) | close-1, whole run | open |
+| Slice slew limits | 320 ps | 39 pins over at SS, worst 0.40 ns | close-1, whole run | open |
+| Slice utilization | 52 % | 51.6 % after the global route | close-1 | met before fill |
+| Slice hold buffers after the tree | | 517 (1,048 in the first pass) | close-1 | |
+| Search router violations | 0 | 0 after the detailed route | close-1, 5 ps | met in the flow |
+| Search utilization | 54 % | 55.3 % after the tree | close-1, 5 ps | open |
+| Search hold buffers after the tree | | 717 (2,558 in the first pass) | close-1, 5 ps | |
+| Search setup / hold, extracted, in sign-off | 0 / 0 | -6.2 ps / -6.5 ps | route-3, whole run (first pass) | open |
+| Top hold buffers after the tree | | 1,486 (3,971 in the first pass) | top-4 | |
+| Top global route overflow | 0 | 0 after 24 passes (14 min) | top-4 | met |
+| Top setup / hold on the global route's estimates | 0 / 0 | -574.4 ps / -349.3 ps | top-4 | open |
+| Top router violations | 0 | not routed in this round; 15,840 after two passes in top-3 | top-3 | open |
+| Top setup / hold, extracted, in sign-off | 0 / 0 | -626 ps / -70 ps | top-3, whole run | open |
+| Flow's final timing against sign-off, same database | agree | equal to 0.1 ps once the final stage reads its SPEF | correlation record | met |
+| Top RTL comparison | pass | 3,493 of 3,493 registers on the synthesized netlist; 1,243 differ in top-3's final netlist | correlation record, section 7 | open until the top is laid out again |
+| Allocator loop slack | at least 150 ps | +3.3 ps after the tree | top-4 | open |
+| Ring domain hold cells at the top | | 265 after the tree (1,443 in top-3) | top-4 | |
+| Flat timing across the hierarchy (own check) | 0 / 0 | setup -824.4 ps, hold -390.5 ps (-263.1 / -79.4 ps with the built-tree budgets) | `make checks-final` on top-3; correlation record | open |
+| Scan shift through every chain, final netlists (own check) | pass | slice, search and whole chip pass (first pass); chain 15 in rising and falling pairs passes on the placed top | `make scan-shift`; ring hold record | met where run |
+| Port traces of the frozen RTL against the current RTL | no difference | 10 of 10 runs identical after DR-18 | `make port-trace` | met |
+| ECO revision: cells added (function) | at most 150, under 120 gates | 84 (16 flops, 68 gates) | `make eco-size` | met |
+| ECO revision: worst-case report time | stated | 66,345 cycles (base 66,225) | `make eco-schedule` | given |
+| ECO revision function checks | pass | lock, design, bench, coverage, mutants pass | ECO function record | met |
 | SLVT share | at most 28 % of cells | 0 % at synthesis | synth-1 | met |
-| ECO size (masking form) | under 150 cells, 120 gates | 93 cells (16 flops, 77 gates) | `scripts/eco_size.sh` | sized |
 | Slice cells (estimate 20,000) | | 20,190 synthesized | synth-1 | |
 | Search cells (estimate 24,000) | | 62,120 synthesized | synth-1 | over |
-| Top cells (estimate 10,000) | | 21,994 synthesized | synth-1 | over |
+| Top cells (estimate 10,000) | | 22,176 synthesized | register-keeping synthesis | over |
 
 ## What is open
 
-- Sign-off: both partitions end `SIGNOFF OPEN` (slice 22 checks passed,
-  search 24). The top's whole run fails slack, electrical, clocks,
-  routing, DRC and LVS among others; every failing check is a row of
-  `signoff/pending` with its figure.
-- The top's router was stopped after two passes with 15,840 violations,
-  because each pass took about 30 minutes; its global route left 640
-  overflows, and the repair after the global route was left out, because
-  in incremental mode it re-routed the whole die for every repeater. Flat
-  timing across the hierarchy misses hold by up to 390 ps at the
-  partitions' inputs and setup by 824 ps.
-- At the top, sign-off's comparison of the final netlist with the RTL
-  finds 1,243 of 2,959 registers whose next state differs, and 353 shorts
-  in the GDS; the first is not yet diagnosed, since the synthesized
-  netlist's equivalence check passes, and the shorts come from the
-  router's unfinished passes.
-- `make checks-cases` (the failing inputs of the final checks) was not
-  run again on the final databases this session.
-- The project's own final checks (`make checks-final`) fail utilization in
-  both partitions, the keep-out (30 M1 to M4 shapes of the search
-  partition's routing inside it), the top's clock slew (343 ps at a leaf
-  buffer against 320 ps) and flat timing; IR drop, channels, SLVT share
-  and each level's own timing reference pass.
-- The slice's router left 15 violations: at the south edge the 37 FFT
-  pins stand on M5 within 1.8 um, where the supply straps and rails meet
-  them (one M5 short of VDD to fft_i[4], which is also the LVS miss, and
-  the eight M5 DRC errors), plus V4 cut spacings and two M4 spacings where
-  a bank pin sits at the bottom edge of the bank above. The pin plan of
-  the FFT port and a gap between stacked banks are for the next floorplan
-  revision of the slice.
-- The search partition's router left 33 violations, most where wires meet
-  the keep-out obstruction's west and east edges.
-- Electrical: the scan enable and test mode trees were buffered on
-  placement estimates in the tree stage and are held constant by case
-  analysis in every later repair, so they are too weak after routing
-  (slice 658 ps, search 692 ps at SE pins, against 320 ps); a few scan
-  ports meet a flop with no buffer; in the search partition one tie-low
-  cell drives 65 loads (4.3 ns), because the floorplan stage runs no tie
-  fan-out repair.
-- Slice clocks: port registers spread 71 ps from the mean at SS (limit
-  52 ps), the read port's registers at the north-east corner arriving
-  late, and 27 clock pins over 60 ps of slew at TT.
-- No ECO stage landed. An ECO round on the routed slice (repairs, port
-  buffers, wires of the changed nets taken off) drove the router's first
-  pass to about 305,000 violations, and the router stopped on the
-  unchanged routed slice with DRT-1231 (a scan-enable pin without access
-  point); routing record, section 4.
-- The allocator loop has 114.4 ps of slack after the top's placement,
-  against 150 ps.
-- Both partitions are over their utilization targets after the clock
-  tree, by the hold buffers (52.9 % against 52 %, 56.7 % against 54 %).
-- The search partition and the top are about 2.5 and 2.2 times their cell
-  estimates, which is why the row was re-derived.
-- Six mutant survivors remain. Three have no test that can reach them
-  from the ports: the slice's time-out compare bit (it differs only when
-  TIMEOUT is lowered below the wait already elapsed, inside the write's
-  96-cycle window), one handoff delay in the first-path unit (a cycle per
-  job, which the report order and the search bound do not show), and the
-  slice's read-data gate reset (its data is qualified by the estimate-valid
-  signal at the top). Three are equivalent under the 48-cycle minimum
-  reset: a clock gate's reset term in the despread, the crossbar's
-  line-valid reset and the despread's first valid reset.
-- Synthesis merged the six top_reset distribution registers into one that
-  drives every partition.
+- Sign-off: no level passes. The slice's whole run (close-1) fails slack
+  and leaves clocks and electrical open; the search partition's and the
+  top's last whole runs are the first pass's (route-3, top-3). Every miss
+  is a row of `signoff/pending`.
+- The ECO stage (flow/eco.tcl, in the make chain between the detailed
+  route and the final stage) was not in the slice's signed run: its first
+  run routed the slice to no violations and then stopped on a script that
+  changed while it ran, before writing its database. It repairs the
+  scan-enable trees, ports, setup and hold on the extracted wires; on the
+  routed slice its incremental route stopped with DRT-1231 even on an
+  unchanged database, so the slice routes again in full from the guides.
+- The top misses timing on the global route's estimates (setup -574 ps,
+  hold -349 ps): its clock tree is much slower on routed wires than on
+  placement estimates, and the top has no repair after the global route.
+  No detailed route, final stage or sign-off run of the top was made in
+  this round.
+- The allocator loop has 3.3 ps of slack after the top's tree, against the
+  150 ps the ECO needs. A max-delay bound in repair and in placement and an
+  exclusive region over the north strip (failed in legalization) did not
+  restore it (closure record, section 7).
+- The search partition is over its utilization target (55.3 % after the
+  tree against 54 %): its synthesized logic and flops alone fill 52.2 % of
+  its free area.
+- Slice clocks: port registers up to 67 ps from the mean at SS (52 ps
+  allowed) and 23 clock pins over 60 ps of slew at TT.
+- The ECO revision's physical stage on the routed top, the hand-off
+  views of both revisions and the release run were not started.
+- `make checks-final` and `make checks-cases` were not run on the new
+  databases.
+- Six mutant survivors remain in the base bench (listed in the first
+  pass's records), and six in the ECO revision's allocator draw (ECO
+  function record).
 
 ## RTL freeze
 
-The RTL is frozen at commit `ccf4947` (first line of `RTL_FREEZE`), which
-is the RTL that every layout figure above was made from. A later RTL change
-needs a reason from a report, a review or a failing test, and
-`make port-trace` compares the top's port traces of the frozen RTL with the
-current RTL over the ten bench runs, which must not differ in any cycle.
+The RTL was frozen at commit `ccf4947` (first line of `RTL_FREEZE`). Two
+report-driven changes followed, each recorded in the design review record:
+the ring node now uses both edges of ring_clk (DR-18), which removed most
+of the ring domain's hold delay cells, and the top's synthesis keeps its
+registers one for one with the RTL, so that sign-off's RTL comparison can
+pair them (correlation record, section 7). `make port-trace` compares the
+top's port traces of the frozen RTL with the current RTL over the ten
+bench runs, and they must not differ in any cycle; after the ring change
+all ten were identical (ring hold record).
 
 ## Layout
 
-| Level | Picture |
-|---|---|
-| ndps_slice (62 x 180 um), placed | [doc/images/ndps_slice_placed.png](doc/images/ndps_slice_placed.png) |
-| ndps_slice, routed | [doc/images/ndps_slice_routed.png](doc/images/ndps_slice_routed.png) |
-| ndps_search (96 x 180 um), placed | [doc/images/ndps_search_placed.png](doc/images/ndps_search_placed.png) |
-| ndps_search, routed | [doc/images/ndps_search_routed.png](doc/images/ndps_search_routed.png) |
-| ndps_top (392 x 196 um), placed | [doc/images/ndps_top_placed.png](doc/images/ndps_top_placed.png) |
-| ndps_top, routed | [doc/images/ndps_top_routed.png](doc/images/ndps_top_routed.png) |
+| Level | Picture | Run |
+|---|---|---|
+| ndps_slice (62 x 180 um), placed | [doc/images/ndps_slice_placed.png](doc/images/ndps_slice_placed.png) | close-1 |
+| ndps_slice, routed | [doc/images/ndps_slice_routed.png](doc/images/ndps_slice_routed.png) | close-1 |
+| ndps_search (96 x 180 um), placed | [doc/images/ndps_search_placed.png](doc/images/ndps_search_placed.png) | close-1 (5 ps) |
+| ndps_search, routed | [doc/images/ndps_search_routed.png](doc/images/ndps_search_routed.png) | route-3 (first pass) |
+| ndps_top (392 x 196 um), placed | [doc/images/ndps_top_placed.png](doc/images/ndps_top_placed.png) | top-4 |
+| ndps_top, routed | [doc/images/ndps_top_routed.png](doc/images/ndps_top_routed.png) | top-3 (first pass) |
 
 ## Documents
 
@@ -170,7 +139,10 @@ current RTL over the ten bench runs, which must not differ in any cycle.
   format, ring frames, arithmetic and resets.
 - [Integration notes](doc/integration.rst).
 - [Design review record](doc/design_review.rst).
-- [Run records](runs/README.rst).
+- [Run records](runs/README.rst), among them the closure record
+  (runs/closure.rst), the timing correlation record (runs/correlation.rst),
+  the ring hold record (runs/ring_hold.rst) and the ECO function record
+  (runs/eco_function.rst).
 
 ## Tools and tests
 
