@@ -226,14 +226,14 @@ The records give the commands, the report lines and the diagnosis.
      - routing.rst, section 3
    * - close-1
      - ndps_slice
-     - detailed route, final (no ECO stage), GDS, views; whole sign-off run
-     - +3.0 (tree); -6.2 (global route); -18.6 in sign-off
-     - -139.7 (final)
-     - +11.4 (tree); +2.7 (final); passes in sign-off
+     - detailed route, ECO stage, final, GDS, views; whole sign-off run (SIGNOFF OPEN, 25 passed)
+     - +3.0 (tree); -6.2 (global route); -2.9 in sign-off (-18.6 without the ECO stage)
+     - -6.9 (final)
+     - +11.4 (tree); -11.4 (final, one input port); passes in sign-off
      - 0
      - 0
      - 51.6 % after the global route
-     - closure.rst, sections 1 to 6
+     - closure.rst, sections 1 to 6 and 8
    * - close-1
      - ndps_search
      - clock tree at 15 ps hold margin, global route; detailed route stopped

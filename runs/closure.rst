@@ -294,39 +294,52 @@ The slice's detailed route (ten iterations) ended with no violations. The
 ECO stage's first run on it repaired 15 slew buffers, 12 resized cells and
 24 hold buffers and routed the slice again in full to no violations, but
 stopped before writing its database: its own script had been edited while
-it ran (eco.tcl, line 205). The final stage therefore took the detailed
-route's database, and the whole sign-off run (with --record, at commit
-e65356d) was made on it.
+it ran (eco.tcl, line 205). A first whole sign-off run was made with the
+final stage taken from the detailed route (no ECO), and a second after the
+ECO stage ran again to the end (its route reached no violations at the
+tenth pass); the second, with --record at commit a0686bb, is the slice's
+result.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - route-2 (first pass)
-     - close-1
+     - close-1, no ECO
+     - close-1 with the ECO stage
    * - routing
      - 15 router violations
+     - passes
      - passes
    * - drc
      - 8 M5 errors at the FFT pins
      - passes
+     - passes
    * - lvs
      - VDD short to fft_i[4]
      - passes
+     - passes
    * - slack
      - passes (+3.5 / +4.6 ps)
-     - setup -18.6 ps at 19 of 4,766 endpoints, hold passes
+     - setup -18.6 ps at 19 endpoints
+     - setup -2.9 ps at 4 endpoints, hold passes
    * - electrical
      - 38 pins over 320 ps, worst 658 ps at SE; 5 unbuffered scan ports
-     - 39 pins over 320 ps, worst 0.40 ns at a scan input; ports buffered
+     - 39 pins, worst 0.40 ns at a scan input
+     - 11 pins, worst 321.5 ps
    * - clocks
      - port skew 71 ps, 27 clock pins over 60 ps at TT (129 ps)
-     - port skew 67 ps, 23 clock pins over 60 ps at TT (142 ps)
+     - port skew 67 ps, 23 pins (142 ps)
+     - port skew 68 ps, 24 pins (144 ps)
+   * - verdict
+     - OPEN, 22 passed
+     - FAIL, 22 passed (stale pending rows)
+     - OPEN, 25 passed
 
-The run passed 22 checks. Its failing setup paths run from the coarse
-unit's has_terms registers into first[27:30], 195 um of wire, and the slew
-misses are on scan inputs whose hops grew longer when the chains were put
-in leaf order; both are the ECO stage's work. The clock misses did not
+The flow's own final report of the ECO'd slice read setup -2.9 ps and
+hold -11.4 ps (one input port); sign-off passes hold. The setup misses run
+from the coarse unit's latest_group and iteration registers into the
+first-term registers over about 200 um of wire. The clock misses did not
 move with the smaller leaf clusters: the slowest leaf pins are read-port
 registers at the north-east corner, as in the first pass.
 
@@ -336,7 +349,11 @@ registers at the north-east corner, as in the first pass.
 - No detailed route, ECO, final stage or sign-off run of the top in this
   round, and no flat timing of the new databases.
 - The search partition's close-1 run at the 15 ps margin was stopped in
-  its detailed route, in favour of the 5 ps run.
+  its detailed route, in favour of the 5 ps run. The 5 ps run's detailed
+  route reached no violations; its ECO stage's incremental route stopped
+  with DRT-1231 after its second pass (225 violations), freed every wire
+  and was routing in full from the guides when this round ended, so the
+  search partition has no final database and no sign-off run this round.
 - The ECO stage's incremental route (the default) has not routed a
-  design to the end: on the routed slice it stopped with DRT-1231 at 60 %
-  of its first pass.
+  design to the end: it stopped with DRT-1231 on the slice (60 % of its
+  first pass) and on the search partition (after its second pass).

@@ -12,25 +12,27 @@ corner-turn crossbar, report port and configuration ring.
 ![Top level after placement](doc/images/ndps_top_placed.png)
 
 The design is **not signed off**. In this round the slice was laid out
-again with the fixes of the closure record (runs/closure.rst) and its whole
-sign-off run (close-1) passes routing, DRC, LVS, IR drop, power,
-equivalence, the RTL comparison and gate-level simulation; it fails setup
-by 18.6 ps at 19 endpoints, clock skew and slew at its port registers and
-39 slew limits, because its final database was taken from the detailed
-route without the ECO stage. The search partition was routed again to no
-router violations (close-1, 5 ps hold margin) and is 55.3 % full after its
-clock tree against 54 %. The top was taken to a global route without
-overflow (top-4) but misses timing there by 574 ps of setup and 349 ps of
-hold, and was not routed in detail; its last whole sign-off run is still
-the first pass's (top-3), `SIGNOFF FAIL`. Every miss is a row of
-`signoff/pending` with its figure.
+again with the fixes of the closure record (runs/closure.rst), ECO stage
+included, and its whole sign-off run (close-1) ends `SIGNOFF OPEN` with 25
+checks passed, routing, DRC, LVS, IR drop, power, equivalence, the RTL
+comparison and gate-level simulation among them. It leaves setup (-2.9 ps
+at 4 endpoints), 11 slew limits (by at most 1.5 ps) and the clocks of its
+port registers (68 ps of skew against 52 ps, 144 ps of clock slew against
+60 ps) open. The search partition was routed again to no router violations
+(close-1, 5 ps hold margin) but its ECO stage had not finished when the
+round ended, so its last whole run is still the first pass's (route-3); it
+is 55.3 % full after its clock tree against 54 %. The top was taken to a
+global route without overflow (top-4) but misses timing there by 574 ps of
+setup and 349 ps of hold, and was not routed in detail; its last whole
+sign-off run is still the first pass's (top-3), `SIGNOFF FAIL`. Every miss
+is a row of `signoff/pending` with its figure.
 
 ## Targets and results
 
 The figures of run close-1 (slice and search partition) come from the flow
 of commits `ed2fd68` and `fb1bd60`, on the RTL and bench of commit
-`52f114a`; the slice's whole sign-off run was made at commit `e65356d`
-with `--record` (runs/signoff.csv). Run top-4 used the flow of commit
+`52f114a`; the slice's whole sign-off run, ECO stage included, was made
+at commit `a0686bb` with `--record` (runs/signoff.csv). Run top-4 used the flow of commit
 `fb1bd60` with the RTL of DR-18 (commit `06ca865`), the register-keeping
 synthesis (`2cfba1e`) and the partitions' views written from their close-1
 global routes. Figures from the first pass name its runs (route-2, route-3,
@@ -43,10 +45,10 @@ and hold at FF with 5 % OCV.
 | Bins per sweep b | 1 or 2 | 1 | synth-1, place-2 | chosen |
 | Bench coverage, lines / branches | 90 % / 90 % | top 99.6 / 99.1 %, slice and search 100 / 100 % | coverage at each level (first pass) | met |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 18, slice 29 / 19, search 29 / 20 | mutants at each level (first pass) | met |
-| Slice setup / hold, extracted, in sign-off | 0 / 0 | -18.6 ps (19 endpoints) / pass | close-1, whole run, no ECO stage | open |
-| Slice router violations, DRC, LVS | 0 / pass / pass | 0 / pass / pass | close-1 | met |
-| Slice port-register skew / clock slew at TT | 52 ps / 60 ps | 67 ps / 142 ps (23 pins) | close-1, whole run | open |
-| Slice slew limits | 320 ps | 39 pins over at SS, worst 0.40 ns | close-1, whole run | open |
+| Slice setup / hold, extracted, in sign-off | 0 / 0 | -2.9 ps (4 endpoints) / pass | close-1, whole run | open |
+| Slice router violations, DRC, LVS | 0 / pass / pass | 0 / pass / pass | close-1, whole run | met |
+| Slice port-register skew / clock slew at TT | 52 ps / 60 ps | 68 ps / 144 ps (24 pins) | close-1, whole run | open |
+| Slice slew limits | 320 ps | 11 pins over at SS, worst 321.5 ps | close-1, whole run | open |
 | Slice utilization | 52 % | 51.6 % after the global route | close-1 | met before fill |
 | Slice hold buffers after the tree | | 517 (1,048 in the first pass) | close-1 | |
 | Search router violations | 0 | 0 after the detailed route | close-1, 5 ps | met in the flow |
@@ -75,17 +77,17 @@ and hold at FF with 5 % OCV.
 
 ## What is open
 
-- Sign-off: no level passes. The slice's whole run (close-1) fails slack
-  and leaves clocks and electrical open; the search partition's and the
-  top's last whole runs are the first pass's (route-3, top-3). Every miss
-  is a row of `signoff/pending`.
+- Sign-off: no level passes. The slice's whole run (close-1) ends
+  `SIGNOFF OPEN`, with slack, electrical and clocks open; the search
+  partition's and the top's last whole runs are the first pass's
+  (route-3, top-3). Every miss is a row of `signoff/pending`.
 - The ECO stage (flow/eco.tcl, in the make chain between the detailed
-  route and the final stage) was not in the slice's signed run: its first
-  run routed the slice to no violations and then stopped on a script that
-  changed while it ran, before writing its database. It repairs the
-  scan-enable trees, ports, setup and hold on the extracted wires; on the
-  routed slice its incremental route stopped with DRT-1231 even on an
-  unchanged database, so the slice routes again in full from the guides.
+  route and the final stage) repairs the scan-enable trees, ports, setup
+  and hold on the extracted wires. Its incremental route stopped with
+  DRT-1231 on the slice (even on an unchanged database) and on the search
+  partition, and then routes again in full from the guides, which takes as
+  long as the detailed route. The search partition's ECO run was still
+  routing when the round ended.
 - The top misses timing on the global route's estimates (setup -574 ps,
   hold -349 ps): its clock tree is much slower on routed wires than on
   placement estimates, and the top has no repair after the global route.
