@@ -176,7 +176,9 @@ with an empty HOME, each run with `CI_THREADS=8` (top 3, slice 2, search
 2, flow 1) while other runs held the machine's load between 11 and 22 on
 its 15 cores. Both passed all 11 steps, in 1,653 s and 1,380 s, against
 46 minutes for the serial steps on commit `2f10575`. With one core the
-flow is the longest lane.
+flow is the longest lane. A clean clone of commit `52f114a` (flow of the
+closure round, top synthesis keeping its registers) passed all 11 steps in
+1,560 s at `CI_THREADS=8` while the partitions were being routed.
 
 | Step | Cores | `8857fb9` | `e2aa70e` |
 |---|---|---|---|
