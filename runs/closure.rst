@@ -102,6 +102,11 @@ registers (256 endpoints at in_data), whose input hold budget is 0 ps
 after the mean clock arrival. The top's ring domain is treated in the ring
 record (both edges of ring_clk) and its chain in section 2 of the same.
 
+The message of commit ed2fd68 gives 30 hold buffers for the slice and
+1,135 for the search partition: the first is the count that the global
+route's repair added, not the tree's, and the figures above are the ones
+counted on the databases.
+
 The search partition's tree stage was run twice in close-1: at the 15 ps
 hold margin of the first pass, and at 5 ps with power recovery after setup
 repair (flow/ndps_search/setup.tcl), since the ECO stage repairs hold
