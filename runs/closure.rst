@@ -266,6 +266,15 @@ insertion ahead of the top's registers (242.3 ps for a slice, from its view):
 every slice pin was clocked at 131 to 141 ps and the search partition's at
 153 ps, against 384 ps at the top's registers, on nets 11 to 128 um away.
 
+The stage reports of top-4 (build folder of the run, reports/):
+
+.. code-block:: text
+
+   cts  setup WNS 3.3 TNS 0.0, hold WNS 12.9 TNS 0.0 ps
+   grt  Total 4271440 531350 12.44%  0 / 0 / 0   (overflow after 24 passes)
+   grt  setup WNS -574.4 TNS -103068.5, hold WNS -349.3 TNS -95843.4 ps
+   grt_skew  693.8 source latency u_xbar.rd_req_addr[67]/CLK (373.4 ps after the tree)
+
 Diagnosis. On the global route's estimates the top's clock tree is much
 slower than on placement estimates: the latest register clock rose from
 373 ps to 694 ps (u_xbar.rd_req_addr[67]), and the SDC's reference
@@ -340,6 +349,19 @@ result.
      - OPEN, 22 passed
      - FAIL, 22 passed (stale pending rows)
      - OPEN, 25 passed
+
+The failing items of that run, as sign-off reported them
+(build/signoff/ndps_slice/report.json):
+
+.. code-block:: text
+
+   slack    setup/func/SS   -0.002859 ns, u_coarse.latest_group/QN to u_coarse.u_y.first[11]/D;
+                            4 of 4766 endpoints miss, by 0.006875 ns in all
+   clocks   port_skew/func/SS/core_clk  0.067573 ns (at most 0.052085),
+                            u_readport.request_code[0]/CLK at 0.3074, mean 0.2398; 21 of 249 over
+   clocks   slew/func/TT    143.74 ps (at most 60), u_readport.field[9]/CLK; 24 of 2097 pins over
+   electrical slew/func/SS  11 pins over; worst _19317_/B 0.3215 ns (at most 0.32)
+   SIGNOFF OPEN ndps_slice (not signed off): 25 passed; open: slack, clocks, electrical
 
 The flow's own final report of the ECO'd slice read setup -2.9 ps and
 hold -11.4 ps (one input port); sign-off passes hold. The setup misses run
