@@ -9,7 +9,7 @@ in ASAP7 at 960 MHz as three levels: four hardened antenna slices, one
 hardened search partition, and the top with the job table, read allocator,
 corner-turn crossbar, report port and configuration ring.
 
-![Top level after placement](doc/images/ndps_top_placed.png)
+![Top level after placement, run top-4](doc/images/ndps_top_placed.png)
 
 The design is **not signed off**. In this round the slice was laid out
 again with the fixes of the closure record (runs/closure.rst), ECO stage
