@@ -58,7 +58,10 @@ if {$stage eq "global"} {
   set density [expr {min(0.95, max(0.65, [dict get $figures utilization] / 100.0 + 0.10))}]
   utl::info FLW 61 [format "cells fill %.1f %% of the free area, target density %.2f" \
     [dict get $figures utilization] $density]
-  global_placement -timing_driven -density $density
+  # A level may spread its cells by the placer's routing estimate
+  # (place_routability), where one strip holds most of its logic.
+  set routability [expr {[info exists place_routability] && $place_routability ? "-routability_driven" : ""}]
+  global_placement -timing_driven {*}$routability -density $density
   global_connect
 
   read_checked_sdc $sdc

@@ -55,5 +55,9 @@ set supply_layer    M5
 set level_hold_margin 5
 set recover_area      1
 
+# The incremental ECO route stopped with DRT-1231 after its second pass on
+# the routed partition (run close-1): route the ECO in full from the guides.
+set eco_full_reroute  1
+
 # ------------------------------------------------------------------ run
 set threads [env_or THREADS 4]

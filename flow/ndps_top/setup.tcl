@@ -69,13 +69,21 @@ set threads [env_or THREADS 4]
 # global route needs no repair of its own.
 set repair_max_wire 150
 
+# Run top-4 packed the north strip to 65 % and its global route left the
+# tree's nets with detours up to three times their length (the register
+# tree's root net ran 50 um south and back), so the placer spreads the
+# top's cells by its routing estimate.
+set place_routability 1
+
 # ------------------------------------------------------------------ global route
-# The tree stage repairs the top on placement estimates, and the route
-# runs its congestion passes to zero overflow with no repair after it:
-# repair with the router in incremental mode re-routed the whole die for
-# every repeater.  The tree's non-default rules come off first, since the
-# router's fallback started the route again for each group of them;
-# sign-off holds clock nets to the LEF's spacing.
+# Repair with the router in incremental mode re-routed the whole die for
+# every repeater, and without repair after the route run top-4 missed
+# -574 ps on the routed estimates after +3 ps on placement estimates.  The
+# top is therefore repaired on the routed estimates and then routed again
+# in full (grt_reroute).  The tree's non-default rules come off first,
+# since the router's fallback started the route again for each group of
+# them; sign-off holds clock nets to the LEF's spacing.
 set grt_iterations 60
-set grt_repair     0
+set grt_repair     1
+set grt_reroute    1
 set grt_clear_ndr  1
