@@ -295,3 +295,67 @@ proc rebalance_gated_clocks {clock_port} {
   estimate_parasitics -placement
   utl::info FLW 85 [format "free registers on %s at %.0f ps" $clock_port $free]
 }
+
+# ---------------------------------------------------------------- far sinks
+# The tree builder leaves a few registers on a leaf buffer far from them
+# (run close-1: a read-port register 90 um from its leaf, 144 ps of clock
+# slew at TT against 60).  Each register farther than limit um from its
+# leaf buffer moves to the nearest leaf buffer of the same tree, that is of
+# the same clock gate or root.
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc gather_far_sinks {limit} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL" || ![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] - tree]} {
+      continue
+    }
+    dict lappend leaves $tree [list $inst $net]
+  }
+
+  set limit_dbu [ord::microns_to_dbu $limit]
+  set moved 0
+  dict for {tree members} $leaves {
+    foreach member $members {
+      lassign $member driver net
+      lassign [inst_center $driver] drive_x drive_y
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential]} {
+          continue
+        }
+        lassign [inst_center $inst] x y
+        set distance [expr {abs($x - $drive_x) + abs($y - $drive_y)}]
+        if {$distance <= $limit_dbu} {
+          continue
+        }
+        set best ""
+        set best_distance $distance
+        foreach other $members {
+          lassign $other other_driver other_net
+          lassign [inst_center $other_driver] other_x other_y
+          set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+          if {$other_distance < $best_distance} {
+            set best $other_net
+            set best_distance $other_distance
+          }
+        }
+        if {$best ne "" && $best_distance < $distance / 2} {
+          $iterm connect $best
+          incr moved
+          utl::info FLW 97 [format "%s moved from %s to %s, %.0f um to %.0f um" [$inst getName] \
+            [$net getName] [$best getName] [ord::dbu_to_microns $distance] [ord::dbu_to_microns $best_distance]]
+        }
+      }
+    }
+  }
+  utl::info FLW 98 "$moved registers moved to a nearer leaf buffer"
+}
