@@ -22,21 +22,9 @@ include flow/checks.mk
 include flow/eco.mk
 
 # ---------------------------------------------------------------- hand-off
-# GDS, abstract, timing views, netlist, parasitics and constraints of each
-# level, gathered in one folder.  The top has no abstract or timing view
-# of its own.
-HANDOFF := $(BUILD)/handoff
-
-handoff: gds views
-	mkdir -p $(HANDOFF)
-	for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level && \
-	  cp $(BUILD)/$$level/6_final.gds $(BUILD)/$$level/6_final.v $(BUILD)/$$level/6_final.spef \
-	    constraints/$$level/func.sdc constraints/$$level/shift.sdc $(HANDOFF)/$$level/ || exit 1; \
-	done
-	for level in $(PARTITIONS); do \
-	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(HANDOFF)/$$level/ || exit 1; \
-	done
+# Layouts, views, constraints and timing reports of both revisions, with a
+# manifest, in $(BUILD)/handoff.
+include flow/handoff.mk
 
 # ---------------------------------------------------------------- sign-off
 # The sign-off command at every level, partitions first, then the
