@@ -115,3 +115,21 @@ eco-port-trace: eco-rtl
 	  --jobs $(ECO_JOBS)
 
 eco-function: eco-size eco-alloc eco-alloc-case eco-bench eco-port-trace
+
+# ---------------------------------------------------------------- synthesis
+# The patched top is synthesized as the base top is, registers one for
+# one, so that its netlist can be compared with the base netlist register
+# by register.  The patch needs no define.
+ECO_TOP      := $(BUILD)/ndps_top-eco
+ECO_RTL_TOP   = $(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_ndps_top))
+
+.PHONY: eco-synth
+eco-synth: $(ECO_TOP)/synth.v
+
+$(ECO_TOP)/synth.key: $(ECO_RTL)/.applied FORCE
+	@scripts/stage_key $@ $(ECO_RTL_TOP) $(SYNTH_FLOW) flow/ndps_top/setup.tcl
+
+$(ECO_TOP)/synth.v: $(ECO_TOP)/synth.key
+	mkdir -p $(ECO_TOP)/reports
+	DESIGN=ndps_top RTL_DIR=$(ECO_RTL) SYNTH_OUT=$(ECO_TOP) SYNTH_LABEL=ndps_top-eco \
+	  $(YOSYS) -l $(ECO_TOP)/reports/synth.log -c flow/synth.tcl
