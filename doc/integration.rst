@@ -3,14 +3,22 @@ Gardena-NDPS integration notes
 ==============================
 
 The block is delivered as one hardened macro, ndps_top, of 392 x 196 um
-that contains four antenna slices and the search partition. These notes
-give what the chip integrator needs beyond the interface specification.
+that contains four antenna slices and the search partition. It is handed
+over in two revisions. The base revision is the frozen design. The ECO
+revision adds starvation priority to the top's read allocator
+(Gardena-NDPS design specification, section 9) and is built from the base
+revision's routed top with its clock tree, ports, pins and outline
+unchanged. Both revisions contain the same partitions, so their abstracts
+and timing views are shared. What is seen at the ports and registers is
+given in the Gardena-NDPS interface specification, and these notes give
+what the chip integrator needs beyond it.
 
 1 Placement and pins
 ====================
 
 The block is placed with its long edges north and south. The pins are
-grouped by interface and edge as listed below.
+placed on M5 along both long edges, grouped by interface as listed below
+(x counted from the west edge of the block).
 
 .. list-table::
    :header-rows: 1
@@ -18,31 +26,82 @@ grouped by interface and edge as listed below.
    * - Group
      - Ports
      - Edge
-   * - FFT input, one group per antenna
+     - x (um)
+   * - FFT input of antenna a
      - fft{a}_valid, fft{a}_i, fft{a}_q, fft{a}_tone, fft{a}_symbol
-     - south, antenna 0 at the west
+     - south, under slice a
+     - 1 to 61, 75 to 135, 257 to 317, 331 to 391 for a = 0 to 3
    * - Report
      - report_valid, report_data, report_ready
-     - north, west of centre
+     - north
+     - 136 to 190
+   * - Core clock and reset
+     - core_clk, core_rst_n
+     - north
+     - 192 to 200
    * - Ring, with its clock and reset
      - ring_clk, ring_rst_n, ring_in_valid, ring_in_data, ring_out_valid,
        ring_out_data
-     - north, over slices 2 and 3 (x 262 to 356 um)
-   * - Core clock and reset
-     - core_clk, core_rst_n
-     - north, centre
-   * - Test
-     - scan_en, test_mode, scan_in, scan_out
-     - north corners
+     - north, over slices 2 and 3
+     - 262 to 356
+   * - Test controls and scan inputs
+     - scan_en, test_mode, scan_in
+     - north
+     - 1 to 30
+   * - Scan outputs
+     - scan_out
+     - north
+     - 362 to 391
 
 The receive chains' FFT outputs abut the south edge. The MAC's ranging unit
-is farther away, to the north. The process and thermal monitor of the SoC
-sits in the 40 x 40 um keep-out at x 195.6 to 235.6 um, y 78 to 118 um,
-which the block leaves free of cells and of M1 to M4 routing. The SoC may
-route over it on M5 and above, outside the block's own M6 and M7 straps.
+is farther away, to the north. The pin plan is the same in both revisions.
 
-2 Timing at the boundary
-========================
+2 Clocks and timing at the boundary
+===================================
+
+2.1 Clocks
+----------
+
+core_clk is 960 MHz with 31 ps of setup and 8 ps of hold uncertainty.
+ring_clk is 100 MHz, asynchronous to core_clk, with 300 ps of uncertainty.
+In scan shift both clocks run at 100 MHz. The resets and test_mode are
+asynchronous or static inputs (Gardena-NDPS design specification,
+sections 5.1 and 5.2).
+
+2.2 Insertion delays
+--------------------
+
+Each partition's clock pin is a sink of the top's tree. The top balances
+it by the partition's insertion delay, which is the mean clock arrival at
+the partition's registers as its timing view gives it (design
+specification, section 6.6). The figures are listed below. The slice's
+are from run close-1, read from its views after the ECO stage. The search
+partition's will be filled from the final run, which has not been made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Slow (ps)
+     - Typical (ps)
+     - Fast (ps)
+     - Run
+   * - ndps_slice
+     - 236.2
+     - 178.0
+     - 145.1
+     - close-1
+   * - ndps_search
+     - to be filled
+     - to be filled
+     - to be filled
+     - final run
+
+The block's own latency from its core_clk pin is given on every path of
+the hand-off timing reports as the clock network delay (section 8).
+
+2.3 Port budgets
+----------------
 
 The block's port budgets are the time left outside it, counted from the
 mean clock arrival at the port registers, as listed below.
@@ -66,18 +125,23 @@ mean clock arrival at the port registers, as listed below.
      - ring_clk
      - 4.5 ns (output)
 
-core_clk is 960 MHz with 31 ps of setup and 8 ps of hold uncertainty.
-ring_clk is 100 MHz, asynchronous to core_clk, with 300 ps of uncertainty.
-In scan shift both clocks run at 100 MHz. The resets and test_mode are
-asynchronous or static inputs.
-
 3 Reset and start-up
 ====================
 
-Both clocks must run during a reset. core_rst_n must be held low for at
-least 48 core_clk cycles and ring_rst_n for at least 4 ring_clk cycles. The
-two resets are independent, so the ring can be reset without losing the
-configuration and the core without breaking the ring.
+Both clocks must run during a reset. The resets are independent, so the
+ring can be reset without losing the configuration and the core without
+breaking the ring. The start-up sequence is listed below, and the effect
+of each reset is given in the interface specification, section 7.
+
+1. Start core_clk and ring_clk.
+2. Drive core_rst_n and ring_rst_n low, in either order.
+3. Hold core_rst_n low for at least 48 core_clk cycles and ring_rst_n for
+   at least 4 ring_clk cycles.
+4. Release both resets. The FFT inputs take beats from the 16th core_clk
+   cycle after core_rst_n rises. The ring passes beats from at most 4
+   ring_clk cycles after ring_rst_n rises, and the node accepts frames from
+   at most 4 ring_clk cycles after core_rst_n rises. A frame refused in
+   between is sent again (section 4).
 
 After a core reset the registers hold their defaults, which give an 80 MHz
 search over frequency index -500 to +500 with a fraction of one half, and
@@ -99,20 +163,223 @@ starts, so these registers can be written at any time and take effect with
 the next search. The MAC tells the reports of consecutive NDPs apart by the
 parity bit, and counts lost NDPs by the lost flag and LOST_COUNT.
 
-5 Scan
+5 Power
+=======
+
+The block's supply pins are VDD and VSS on its M7 straps, which are
+0.544 um wide on a 10.8 um pitch over the whole die. M6 straps under them
+feed the partitions' M5 supply pins and the top's own M5 straps and rails.
+The block's IR analysis takes every M7 strap as an ideal source along its
+whole length, so the SoC grid must connect to the straps along their
+length and not at their ends alone.
+
+The static IR drop of 3 % per rail is counted from the block's M7 pins and
+shared between the levels, because a partition's drop adds to the drop of
+the top's grid above it. The split is listed below. Any drop in the SoC
+grid up to the block's pins is outside this budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the rail
+   * - ndps_top, M7 pins to the partitions' M5 pins and the top's cells
+     - 1.5 %
+   * - ndps_slice or ndps_search, M5 pins to its cells
+     - 1.5 %
+   * - Sum on any path
+     - 3 %
+
+The analysis uses 3.5 mW for each fakeram_256x128 and 2.0 mW for each
+fakeram_256x64 (design specification, section 7.2).
+
+6 Keep-out
+==========
+
+The process and thermal monitor of the SoC sits in the 40 x 40 um keep-out
+at x 195.6 to 235.6 um, y 78 to 118 um of the block. The area lies inside
+the search partition, which carries it as a placement and M1 to M4 routing
+blockage, so no cell and no M1 to M4 wire of any level is placed there
+(design specification, section 6.2). The search partition's M5 wires and
+the top's M6 and M7 straps cross it. The keep-out is the same in both
+revisions.
+
+7 Scan
 ======
 
 The block has 16 scan chains. Chains 0 to 11 run through the slices (three
 each, in antenna order) and then through part of the top's core_clk logic.
 Chains 12 and 13 run through the search partition alone, whose chains are
 about three times as long as a slice's. Chain 14 holds the rest of the
-top's core_clk logic and chain 15 the ring node on ring_clk. In shift mode scan_en and test_mode are both high. The
-scan flip-flops of ASAP7 have an inverting output, so a chain may invert the
-shifted data. The chain order is given with the netlist.
+top's core_clk logic and chain 15 the ring node on ring_clk. In shift mode
+scan_en and test_mode are both high. The scan flip-flops of ASAP7 have an
+inverting output, so a chain may invert the shifted data. The chain order
+is given by the netlist. The ECO revision's 16 new flip-flops join existing
+chains of the top, so its chain lengths can differ from the base
+revision's by those flip-flops.
 
-6 Power
-=======
+8 Hand-off files
+================
 
-The block's supply pins are VDD and VSS on its M7 straps. The static IR
-drop inside the block is held to 1.5 % of the supply, leaving the rest of
-the 3 % rail budget to the SoC grid.
+8.1 Contents
+------------
+
+``make handoff`` builds every level of both revisions and gathers them into
+build/handoff/<revision>/<level>/, with revision base or eco. With
+HANDOFF_REBUILD=0 it gathers the layouts as they stand and builds nothing.
+The files of each level are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Levels
+     - Content
+   * - 6_final.gds
+     - every level
+     - Layout. The top's stream contains the partitions' layouts. The
+       fakeram macros have no layout in the kit, so their cells are empty
+   * - 6_final.v
+     - every level
+     - Netlist with scan chains
+   * - 6_final.spef
+     - every level
+     - Extracted parasitics
+   * - <level>.lef
+     - partitions
+     - Abstract
+   * - <level>_<corner>.lib
+     - partitions
+     - Timing view at slow, fast and typical
+   * - <level>_<corner>_insertion.txt
+     - partitions
+     - Insertion delay of section 2.2, in ps
+   * - func.sdc, shift.sdc
+     - every level
+     - Constraints of each mode
+   * - timing_<mode>_<corner>_<check>.rpt
+     - every level
+     - Setup at slow, hold at fast, and both at typical, in func and shift
+   * - timing_flat_<corner>_<mode>.rpt
+     - ndps_top
+     - Flat timing through the partitions' netlists, with the worst path in
+       timing_flat_<corner>_<mode>_worst.txt
+   * - port_trace.rpt
+     - ndps_top
+     - Port traces against the frozen RTL (base), or of the ECO RTL against
+       the base RTL
+
+The level reports are written by scripts/handoff_timing.tcl from the final
+database, its SPEF, the kit's libraries of the corner and, at the top, the
+partitions' views of that corner. The clocks are propagated and every
+constraint follows the built tree, as in the flow's final stage. Every
+report gives the worst slack, WNS, TNS, the parasitic annotation, the 20
+worst endpoints and the five worst paths in full. The flat reports come
+from the project's flat timing check, the one that ``make checks-final``
+runs, made here on the revision's own top.
+The SDC derates every cell and net by 5 % and the fakeram cells, whose
+views are typical only, by 10 %, so timing through the macros is an
+estimate.
+
+In the ECO revision the top's files come from build/ndps_top-eco. Its
+partition folders are links to the base revision's.
+
+8.2 Manifest
+------------
+
+build/handoff/manifest.csv lists every file that the hand-off must hold,
+with the columns below. Its first line gives the commit that was checked
+out when the folder was gathered and notes whether tracked files had
+changes, in which case the commit is marked +dirty in every row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - revision, level
+     - base or eco, and the level
+   * - kind
+     - gds, netlist, spef, abstract, liberty, insertion delay, sdc, timing,
+       flat timing, port trace
+   * - file
+     - Path under build/handoff
+   * - commit
+     - Commit checked out at gather time
+   * - sha256
+     - Checksum of the file, or missing
+   * - note
+     - Verdict of a check report or worst slack of a timing report, and
+       whether the file is the base revision's
+
+A file that cannot be made fails the target, which still writes the
+manifest with the file marked missing. A timing report with negative slack
+or a check that failed is handed over as it is, with its verdict in the
+note.
+
+8.3 State of the hand-off
+-------------------------
+
+The hand-off was gathered once with HANDOFF_REBUILD=0 from the slice's
+close-1 layout alone, at commit 0458bd3. Every slice file was made, 50 of
+the 124 files in all. The slice's reports are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow (ps)
+     - Hold, fast (ps)
+     - Setup, typical (ps)
+     - Hold, typical (ps)
+   * - func
+     - -2.9 (TNS -6.9)
+     - +2.9
+     - +100.3
+     - +22.8
+   * - shift
+     - +8,933.9
+     - +15.0
+     - +9,044.5
+     - +23.2
+
+The setup figure is that of the slice's sign-off run close-1. Both port
+traces passed. The base RTL gave traces identical to the frozen RTL in 10
+of 10 runs, and the ECO RTL differed from the base only in the priority and
+starved runs, which have conflicts. The search partition's and the top's
+final databases and the ECO revision's layout did not exist, so the target
+failed on every file of theirs and on the flat timing of both revisions.
+No complete hand-off of either revision has been made.
+
+9 ECO revision
+==============
+
+The ECO revision differs from the base revision only inside top_alloc.
+Its pins, outline, keep-out, supply grid and partitions are those of the
+base revision, and with the default job order its ports behave identically
+(design specification, section 9.2). With job_order 1 an engine that has
+lost three arbitrations at a bank takes priority there, which can hold the
+other engines for a cycle and so lengthens the search.
+
+The worst-case report time, counted from the last beat of the NDP to the
+last report taken with report_ready held high at b = 1, is listed below
+from the model's search schedule over every range of 40 to 1,024 tones
+(``make eco-schedule``, as recorded in the run record of the ECO
+revision's function checks, section 3). The MAC's time-out for the reports
+of one NDP must cover the ECO revision's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job order
+     - Base (cycles)
+     - ECO (cycles)
+   * - 0, every range
+     - 32,768 at the default range
+     - equal to base
+   * - 1, default range
+     - 64,940 (67.65 us)
+     - 64,940 (67.65 us)
+   * - 1, worst of the scan
+     - 66,225 (68.98 us)
+     - 66,345 (69.11 us)
