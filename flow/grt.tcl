@@ -37,15 +37,9 @@ global_route -congestion_iterations $iterations {*}$congestion -verbose \
   -congestion_report_file $out/reports/grt_congestion.rpt
 
 # repair against routed wire estimates, then route what changed
-# A level may route the repaired placement again in full (grt_reroute)
-# instead of in incremental mode, which at the top re-routed the whole die
-# for every repeater.
-set reroute [expr {[info exists grt_reroute] && $grt_reroute}]
 if {![info exists grt_repair] || $grt_repair} {
   estimate_parasitics -global_routing
-  if {!$reroute} {
-    global_route -start_incremental
-  }
+  global_route -start_incremental
   # The scan enable and test mode trees are repaired on routed estimates as
   # well, with their case analysis lifted so that they are not constants.
   unset_case_analysis [get_ports {scan_en test_mode}]
@@ -59,12 +53,7 @@ if {![info exists grt_repair] || $grt_repair} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   detailed_placement
-  if {$reroute} {
-    global_route -congestion_iterations $iterations {*}$congestion -verbose \
-      -congestion_report_file $out/reports/grt_reroute.rpt
-  } else {
-    global_route -end_incremental -congestion_report_file $out/reports/grt_incremental.rpt
-  }
+  global_route -end_incremental -congestion_report_file $out/reports/grt_incremental.rpt
 }
 
 repair_antennas -ratio_margin 20 -iterations 5

@@ -76,14 +76,14 @@ set repair_max_wire 150
 set place_routability 1
 
 # ------------------------------------------------------------------ global route
-# Repair with the router in incremental mode re-routed the whole die for
-# every repeater, and without repair after the route run top-4 missed
-# -574 ps on the routed estimates after +3 ps on placement estimates.  The
-# top is therefore repaired on the routed estimates and then routed again
-# in full (grt_reroute).  The tree's non-default rules come off first,
-# since the router's fallback started the route again for each group of
-# them; sign-off holds clock nets to the LEF's spacing.
+# The top is repaired on routed parasitics in the ECO stage, not here.
+# Repair on the global route's estimates routes the die again for each
+# change, outside incremental mode too (run top-5 was stopped after 25
+# minutes in its first setup pass), and the estimates written as SPEF and
+# read back gave another slack (+15.5 ps against -2.5 ps on the slice).
+# The tree's non-default rules come off first, since the router's
+# fallback started the route again for each group of them; sign-off holds
+# clock nets to the LEF's spacing.
 set grt_iterations 60
-set grt_repair     1
-set grt_reroute    1
+set grt_repair     0
 set grt_clear_ndr  1
