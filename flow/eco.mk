@@ -123,7 +123,7 @@ eco-function: eco-size eco-alloc eco-alloc-case eco-bench eco-port-trace
 ECO_TOP      := $(BUILD)/ndps_top-eco
 ECO_RTL_TOP   = $(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_ndps_top))
 
-.PHONY: eco-synth
+.PHONY: eco-synth eco-cones eco-cones-case eco-layout
 eco-synth: $(ECO_TOP)/synth.v
 
 $(ECO_TOP)/synth.key: $(ECO_RTL)/.applied FORCE
@@ -133,3 +133,72 @@ $(ECO_TOP)/synth.v: $(ECO_TOP)/synth.key
 	mkdir -p $(ECO_TOP)/reports
 	DESIGN=ndps_top RTL_DIR=$(ECO_RTL) SYNTH_OUT=$(ECO_TOP) SYNTH_LABEL=ndps_top-eco \
 	  $(YOSYS) -l $(ECO_TOP)/reports/synth.log -c flow/synth.tcl
+
+# ---------------------------------------------------------------- cone copy
+# The base netlist and the ECO netlist are compared register by register,
+# and the changed registers' cones are written as an edit of the base
+# top's routed database, whose own netlist names the nets to reuse.
+ECO_BASE    := $(BUILD)/ndps_top
+ECO_EDIT    := $(ECO_TOP)/eco_edit.tcl
+ECO_LIB_DIR  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBERTY  = $(addprefix $(ECO_LIB_DIR)/asap7sc7p5t_,AO_LVT_SS_nldm_211120.lib.gz \
+                 INVBUF_LVT_SS_nldm_220122.lib.gz OA_LVT_SS_nldm_211120.lib.gz \
+                 SIMPLE_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib) \
+               $(ECO_LIB_DIR)/fakeram_256x128.lib $(ECO_LIB_DIR)/fakeram_256x64.lib \
+               $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/$(b)_slow.lib)
+
+eco-cones: $(ECO_EDIT)
+
+$(ECO_TOP)/cones.key: $(ECO_TOP)/synth.v FORCE
+	@scripts/stage_key $@ scripts/eco_cones.py $(ECO_BASE)/synth.v $(ECO_TOP)/synth.v \
+	  $(ECO_BASE)/6_final.v $(ECO_LIBERTY)
+
+$(ECO_EDIT): $(ECO_TOP)/cones.key
+	mkdir -p $(ECO_TOP)/reports
+	$(PYTHON) scripts/eco_cones.py --base $(ECO_BASE)/synth.v --eco $(ECO_TOP)/synth.v \
+	  --layout $(ECO_BASE)/6_final.v --liberty $(ECO_LIBERTY) --edit $@ \
+	  --report $(ECO_TOP)/reports/eco_cones.rpt
+
+# The case's database has lost the changed register, so the copy must
+# stop before it writes an edit.
+ECO_CONES_CASE := tests/cases/eco_register_gone
+
+eco-cones-case:
+	@out=$(ECO)/cones_case; rm -rf $$out; mkdir -p $$out; \
+	$(PYTHON) scripts/eco_cones.py --base $(ECO_CONES_CASE)/base.v --eco $(ECO_CONES_CASE)/eco.v \
+	  --layout $(ECO_CONES_CASE)/layout.v --liberty $(ECO_LIBERTY) --edit $$out/eco_edit.tcl \
+	  --report $$out/run.log > /dev/null; status=$$?; \
+	$(call must_fail,$$out/run.log,ECO CONES FAIL changed register); \
+	test ! -e $$out/eco_edit.tcl
+
+# ---------------------------------------------------------------- layout
+# The edit is applied to the base top's routed database, placed and routed
+# by ECO, and then written by the base's own final stage.
+$(ECO_TOP)/revision.key: $(ECO_EDIT) $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.spef FORCE
+	@scripts/stage_key $@ $(ROUTE_DEPS) flow/eco_revision.tcl flow/ndps_top/setup.tcl \
+	  constraints/ndps_top/func.sdc $(filter-out FORCE,$^)
+
+$(ECO_TOP)/5_3_eco.odb: $(ECO_TOP)/revision.key
+	mkdir -p $(ECO_TOP)/logs
+	DESIGN=ndps_top OUT=$(ECO_TOP) ECO_START=$(ECO_BASE)/6_final.odb ECO_SPEF=$(ECO_BASE)/6_final.spef \
+	  ECO_EDIT=$(ECO_EDIT) $(OPENROAD) -log $(ECO_TOP)/logs/5_3_eco.log flow/eco_revision.tcl
+
+$(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef &: $(ECO_TOP)/5_3_eco.odb flow/final.tcl
+	DESIGN=ndps_top OUT=$(ECO_TOP) $(OPENROAD) -log $(ECO_TOP)/logs/6_final.log flow/final.tcl
+
+$(ECO_TOP)/klayout.lyt: $(ECO_TOP)/6_final.def
+	$(PYTHON_EXE) $(LYT_TOOL) --template $(ASAP7)/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PARTITION_LEFS) \
+	  --reference-dir $(ECO_TOP)
+
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.def $(ECO_TOP)/klayout.lyt $(PARTITION_GDS)
+	GDS_ALLOW_EMPTY='fakeram_.*' $(KLAYOUT) -zz -rd design_name=ndps_top \
+	  -rd in_def=$(ECO_TOP)/6_final.def \
+	  -rd in_files="$(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds $(PARTITION_GDS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_TOP)/klayout.lyt \
+	  -rd layer_map="" -r $(STREAM) > $(ECO_TOP)/logs/6_gds.log 2>&1
+	! grep -E '^\[?ERROR' $(ECO_TOP)/logs/6_gds.log
+	test -s $@
+
+eco-layout: $(ECO_TOP)/6_final.gds

@@ -1,0 +1,582 @@
+# ============================================================================
+# eco_revision.tcl
+# Functional ECO on the routed top: cone copy, placement, route
+# ============================================================================
+
+source flow/lib/stage.tcl
+read_corners
+
+set start [env_or ECO_START $build/ndps_top/6_final.odb]
+set spef  [env_or ECO_SPEF ""]
+set edit  $::env(ECO_EDIT)
+set route [env_or ECO_ROUTE 1]
+
+read_db $start
+set_dont_use $dont_use
+read_built_sdc $sdc
+timing_setup
+set_routing_layers -signal M2-$max_layer -clock $clock_layers
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+remove_fillers
+# The base's routed wires reach the timer through its extracted SPEF.  Nets
+# that the ECO adds have none until the final stage extracts them.
+if {$spef ne ""} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+} else {
+  estimate_parasitics -placement
+}
+
+# ---------------------------------------------------------------- snapshot
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# pins by their database names, one at a time, since a list of names
+# loses the escapes of their brackets
+proc pins_of {names} {
+  return [lmap name $names {sta::find_pin $name}]
+}
+
+proc endpoint_slack {names} {
+  set worst ""
+  foreach pin [pins_of $names] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# The changed registers' setup slack on the base, for the record
+set stream [open $edit]
+set base_pins [lmap {- name} [regexp -all -inline -line {^eco_rewire \{(\S+)\} D } [read $stream]] {
+  string cat $name /D
+}]
+close $stream
+set slack_base [endpoint_slack $base_pins]
+report_worst_paths $out/reports/eco_revision_paths_base.rpt 20 -to [pins_of $base_pins]
+
+# ---------------------------------------------------------------- edit
+# The edit's commands, written by scripts/eco_cones.py.  Net names are
+# those of the database; a net of the eco_ prefix is new.
+set new_cells   {}
+set new_flops   {}
+set changed     {}
+set cut_nets    {}
+set edited_nets [dict create]
+set eco_clock   [dict create]
+
+proc eco_net {kind name} {
+  set block [ord::get_db_block]
+  if {$kind eq "port"} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      utl::error FLW 110 "ECO edit reads port $name, which the database lacks"
+    }
+    return [$bterm getNet]
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    if {![string match eco_* $name]} {
+      utl::error FLW 111 "ECO edit reads net $name, which the database lacks"
+    }
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
+proc eco_instance {name master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 112 "no cell $master_name for $name"
+  }
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    utl::error FLW 113 "ECO cell $name exists already"
+  }
+  return [odb::dbInst_create [ord::get_db_block] $master $name]
+}
+
+proc eco_gate {name master source} {
+  lappend ::new_cells [eco_instance $name $master]
+}
+
+proc eco_flop {name master} {
+  lappend ::new_flops [eco_instance $name $master]
+}
+
+proc eco_clock {name port} {
+  dict set ::eco_clock $name $port
+}
+
+proc eco_connect {name pin kind net_name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set net [eco_net $kind $net_name]
+  [$inst findITerm $pin] connect $net
+  dict set ::edited_nets [$net getName] 1
+}
+
+proc eco_rewire {name pin kind net_name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 114 "changed register $name is missing from the database"
+  }
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  $iterm disconnect
+  if {$old ne "NULL"} {
+    lappend ::cut_nets [$old getName]
+  }
+  set net [eco_net $kind $net_name]
+  $iterm connect $net
+  dict set ::edited_nets [$net getName] 1
+  lappend ::changed $inst
+}
+
+source $edit
+utl::info FLW 115 "[llength $new_cells] gates and [llength $new_flops] flops created, [llength $changed] registers rewired"
+
+# ---------------------------------------------------------------- sweep
+# Gates that only the rewired registers used lose their last load.  Each
+# goes, and so do the gates behind it that it was the last load of.
+set removed {}
+set queue $cut_nets
+while {[llength $queue]} {
+  set queue [lassign $queue name]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} {
+    continue
+  }
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$loads} {
+    dict set edited_nets $name 1
+    continue
+  }
+  if {$driver ne ""} {
+    set master [$driver getMaster]
+    if {[$master isSequential] || [$master isBlock] || [string match TIE* [$master getName]]} {
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [[$iterm getNet] getName]
+      }
+    }
+    lappend removed [$driver getName]
+    odb::dbInst_destroy $driver
+  }
+  dict unset edited_nets $name
+  odb::dbNet_destroy $net
+}
+utl::info FLW 116 "[llength $removed] gates swept"
+
+# ---------------------------------------------------------------- clock and scan
+# clock port behind a clock pin, through buffers and inverters only, so that
+# a gated branch never matches
+proc free_clock {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# SI pin that a flop's QN feeds along its chain, through buffers
+proc chain_successor {flop} {
+  set net [[$flop findITerm QN] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      if {[regexp {^(BUF|HB)} $master]} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc location_of {inst} {
+  lassign [$inst getLocation] x y
+  return [list $x $y]
+}
+
+# Every new cell starts at the mean place of the placed cells that it
+# shares nets with, and then moves to the mean place of all its neighbours,
+# new ones included, for a few rounds.  On a net of many pins only the
+# driver counts, so that a reused base net does not pull its readers to
+# the middle of its loads.
+proc neighbours {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set pins [$net getITerms]
+    foreach other $pins {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || !([llength $pins] <= 8 || [$other isOutputSignal])} {
+        continue
+      }
+      lappend found $neighbour
+    }
+  }
+  return $found
+}
+
+proc mean_place {insts} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    if {[$inst isPlaced]} {
+      lassign [location_of $inst] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    return ""
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+               [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+set unplaced [concat $new_cells $new_flops]
+for {set round 0} {$round < 16 && [llength $unplaced]} {incr round} {
+  set left {}
+  foreach inst $unplaced {
+    set place [mean_place [neighbours $inst]]
+    if {$place eq ""} {
+      lappend left $inst
+      continue
+    }
+    $inst setLocation {*}$place
+    $inst setPlacementStatus PLACED
+  }
+  set unplaced $left
+}
+if {[llength $unplaced]} {
+  utl::error FLW 117 "[llength $unplaced] new cells share no net with a placed cell"
+}
+for {set round 0} {$round < 12} {incr round} {
+  foreach inst [concat $new_cells $new_flops] {
+    set place [mean_place [neighbours $inst]]
+    if {$place ne ""} {
+      $inst setLocation {*}$place
+    }
+  }
+}
+
+# Each new flop joins the leaf net of the nearest flop of its unit that
+# the same clock port drives through buffers alone, and follows that flop
+# in its scan chain, or the next nearest one that has a successor there.
+set flops_of_unit [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && $inst ni $new_flops} {
+    dict lappend flops_of_unit [lindex [split [$inst getName] .] 0] $inst
+  }
+}
+set clock_report {}
+set scan_report {}
+foreach flop $new_flops {
+  set unit [lindex [split [$flop getName] .] 0]
+  set port [dict get $eco_clock [$flop getName]]
+  lassign [location_of $flop] x y
+  set ranked {}
+  foreach other [concat [dict get $flops_of_unit $unit] $new_flops] {
+    if {$other eq $flop || [[$other findITerm CLK] getNet] eq "NULL"} {
+      continue
+    }
+    if {[free_clock [$other findITerm CLK]] ne $port} {
+      continue
+    }
+    lassign [location_of $other] ox oy
+    lappend ranked [list [expr {abs($ox - $x) + abs($oy - $y)}] $other]
+  }
+  if {![llength $ranked]} {
+    utl::error FLW 118 "no flop of $unit on $port for [$flop getName]"
+  }
+  set ranked [lmap entry [lsort -integer -index 0 $ranked] {lindex $entry 1}]
+  set leaf [[[lindex $ranked 0] findITerm CLK] getNet]
+  [$flop findITerm CLK] connect $leaf
+  dict set edited_nets [$leaf getName] 1
+  lappend clock_report [list [$flop getName] [$leaf getName] [[lindex $ranked 0] getName]]
+
+  set inserted 0
+  foreach previous $ranked {
+    if {[[$previous findITerm CLK] getNet] ne $leaf} {
+      continue
+    }
+    set successor [chain_successor $previous]
+    if {$successor eq ""} {
+      continue
+    }
+    set feed [$successor getNet]
+    [$flop findITerm SI] connect $feed
+    [$flop findITerm SE] connect [[$previous findITerm SE] getNet]
+    $successor disconnect
+    $successor connect [[$flop findITerm QN] getNet]
+    foreach net [list $feed [[$flop findITerm QN] getNet] [[$previous findITerm SE] getNet]] {
+      dict set edited_nets [$net getName] 1
+    }
+    lappend scan_report [list [$flop getName] [$previous getName] [[$successor getInst] getName]]
+    set inserted 1
+    break
+  }
+  if {!$inserted} {
+    utl::error FLW 119 "no chain flop on [$leaf getName] to insert [$flop getName] behind"
+  }
+}
+global_connect
+
+# ---------------------------------------------------------------- legalize
+# Only the new cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+if {$spef eq ""} {
+  estimate_parasitics -placement
+}
+
+# ---------------------------------------------------------------- timing
+# Paths into the rewired registers and the new flops.  If one misses, the
+# new cells on failing paths take their SLVT twins, which share the LVT
+# footprint, and no cell of the base is touched.
+set eco_pins {}
+foreach inst [concat $changed $new_flops] {
+  lappend eco_pins "[$inst getName]/D"
+}
+report_worst_paths $out/reports/eco_revision_paths.rpt 20 -to [pins_of $eco_pins]
+set slack [endpoint_slack $eco_pins]
+utl::info FLW 120 [format "worst setup slack into the ECO registers %.1f ps" $slack]
+set swapped 0
+if {$slack ne "" && $slack < 0} {
+  foreach inst [concat $new_cells $new_flops] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_L $master]} {
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [[$iterm getMTerm] getName]
+      }
+    }
+    set pin_slack [get_property [sta::find_pin "[$inst getName]/$output"] slack_max]
+    if {$pin_slack eq "INF" || $pin_slack >= 0} {
+      continue
+    }
+    set twin [$db findMaster [string range $master 0 end-1]SL]
+    if {$twin ne "NULL"} {
+      $inst swapMaster $twin
+      incr swapped
+    }
+  }
+}
+set slack_swapped [endpoint_slack $eco_pins]
+utl::info FLW 125 [format "%d new cells to SLVT, worst setup slack into the ECO registers %.1f ps" $swapped $slack_swapped]
+
+# Sizing of the new cells alone, with every base cell held.  Buffering is
+# left out, since a buffer on a net that a held cell reads stops repair.
+set resized_new 0
+if {$slack_swapped ne "" && $slack_swapped < 0} {
+  set frozen {}
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch] && $inst ni $new_cells && $inst ni $new_flops} {
+      $inst setDoNotTouch 1
+      lappend frozen $inst
+    }
+  }
+  set masters [lmap inst [concat $new_cells $new_flops] {[$inst getMaster] getName}]
+  if {$spef eq ""} {
+    estimate_parasitics -placement
+  }
+  repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+    -skip_pin_swap -max_passes 20
+  foreach inst $frozen {
+    $inst setDoNotTouch 0
+  }
+  foreach inst [concat $new_cells $new_flops] master $masters {
+    if {[[$inst getMaster] getName] ne $master} {
+      incr resized_new
+    }
+  }
+  if {$resized_new} {
+    foreach inst $locked {
+      $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+  }
+}
+set slack_after [endpoint_slack $eco_pins]
+utl::info FLW 126 [format "%d new cells resized, worst setup slack into the ECO registers %.1f ps" $resized_new $slack_after]
+report_worst_paths $out/reports/eco_revision_paths_after.rpt 20 -to [pins_of $eco_pins]
+
+# ---------------------------------------------------------------- wires
+set reroute [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set moved 1
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    set moved [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]}]
+  }
+  if {$moved} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set reroute [$net getName] 1
+      }
+    }
+  }
+}
+foreach name [dict keys $edited_nets] {
+  dict set reroute $name 1
+}
+proc free_wires {names} {
+  set freed 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  return $freed
+}
+
+global_route -start_incremental
+set freed [free_wires [dict keys $reroute]]
+utl::info FLW 121 "[dict size $reroute] nets changed, $freed routed wires freed"
+global_route -end_incremental -congestion_report_file $out/reports/eco_revision_congestion.rpt
+
+# A pin without an access point (DRT-1231) stops the router on nets that
+# the ECO never touched.  The named pin's net and the nets of its cell are
+# freed and the route starts again, and after three such stops every
+# signal wire is freed, as the base's ECO stage does.
+set attempts 0
+while {$route} {
+  incr attempts
+  if {![catch {detailed_route -droute_end_iter 10 -or_seed 2 -verbose 1 \
+                 -output_drc $out/reports/eco_revision_drc.rpt} message]} {
+    break
+  }
+  if {![string match *DRT-1231* $message] || $attempts > 4} {
+    utl::error FLW 122 "ECO route failed: $message"
+  }
+  global_route -start_incremental
+  if {$attempts <= 3 && [regexp {Pin (\S+)/([^/\s]+) does not have access point} $message - inst_name pin_name]} {
+    set names {}
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $inst_name]
+    }
+    if {$inst ne "NULL"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend names [[$iterm getNet] getName]
+        }
+      }
+    }
+    set freed [free_wires $names]
+    utl::warn FLW 123 "detailed route stopped at $inst_name/$pin_name (DRT-1231); $freed wires of its cell's nets freed"
+  } else {
+    set freed [free_wires [lmap net [$block getNets] {$net getName}]]
+    utl::warn FLW 124 "detailed route stopped ($message); wires of all $freed signal nets freed"
+  }
+  global_route -end_incremental
+}
+
+filler_placement [concat $fill_cells {FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}]
+check_placement -verbose
+global_connect
+
+# ---------------------------------------------------------------- record
+set added [llength [concat $new_cells $new_flops]]
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [string match FILLER* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [dict get $before $name] master location
+  if {$location ne [$inst getLocation]} {
+    incr moved
+  }
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set stream [open $out/reports/eco_revision.rpt w]
+puts $stream [format "%-24s %s" start $start]
+puts $stream [format "%-24s %d" cells_added $added]
+puts $stream [format "%-24s %d" cells_removed [llength $removed]]
+puts $stream [format "%-24s %d" cells_moved $moved]
+puts $stream [format "%-24s %d" cells_resized $resized]
+puts $stream [format "%-24s %d" nets_rerouted [dict size $reroute]]
+puts $stream [format "%-24s %d" slvt_swaps $swapped]
+puts $stream [format "%-24s %d" route_attempts $attempts]
+puts $stream [format "%-24s %d" new_cells_resized $resized_new]
+foreach {label value} [list setup_base_ps $slack_base setup_edited_ps $slack setup_swapped_ps $slack_swapped \
+                         setup_resized_ps $slack_after] {
+  puts $stream [format "%-24s %s" $label [expr {$value eq "" ? "none" : [format %.1f $value]}]]
+}
+foreach entry $clock_report {
+  puts $stream [format "clock  %-40s %-32s beside %s" {*}$entry]
+}
+foreach entry $scan_report {
+  puts $stream [format "scan   %-40s after %-40s before %s" {*}$entry]
+}
+foreach name $removed {
+  puts $stream "swept  $name"
+}
+close $stream
+
+write_db $out/5_3_eco.odb

@@ -1,0 +1,12 @@
+module tiny(clk, a, b, c, y);
+  input clk;
+  input a;
+  input b;
+  input c;
+  output y;
+  wire n1;
+  wire q1;
+  NAND2x1_ASAP7_75t_L g1 (.A(a), .B(b), .Y(n1));
+  SDFHx1_ASAP7_75t_L \r1_spare$_DFF_P_  (.CLK(clk), .D(n1), .QN(q1), .SE(1'b0), .SI(1'b0));
+  INVx1_ASAP7_75t_L g2 (.A(q1), .Y(y));
+endmodule
