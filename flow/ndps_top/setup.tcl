@@ -81,9 +81,11 @@ set place_routability 1
 # change, outside incremental mode too (run top-5 was stopped after 25
 # minutes in its first setup pass), and the estimates written as SPEF and
 # read back gave another slack (+15.5 ps against -2.5 ps on the slice).
-# The tree's non-default rules come off first, since the router's
-# fallback started the route again for each group of them; sign-off holds
-# clock nets to the LEF's spacing.
+# The tree's root nets keep their non-default rule: without it (run
+# top-5) the router detoured the trunk nets to three times their length
+# around the north strip, and the global route's estimates read -476 ps;
+# with it (top-5n) the route ended with no overflow after 8 passes and
+# read -147.2 ps of setup and -122.8 ps of hold.
 set grt_iterations 60
 set grt_repair     0
-set grt_clear_ndr  1
+set grt_clear_ndr  0
