@@ -41,10 +41,10 @@ proc pins_of {names} {
   return [lmap name $names {sta::find_pin $name}]
 }
 
-proc endpoint_slack {names} {
+proc endpoint_slack {names {kind max}} {
   set worst ""
   foreach pin [pins_of $names] {
-    set slack [get_property $pin slack_max]
+    set slack [get_property $pin slack_$kind]
     if {$slack ne "INF" && ($worst eq "" || $slack < $worst)} {
       set worst $slack
     }
@@ -60,6 +60,10 @@ set base_pins [lmap {- name} [regexp -all -inline -line {^eco_rewire \{(\S+)\} D
 close $stream
 set slack_base [endpoint_slack $base_pins]
 report_worst_paths $out/reports/eco_revision_paths_base.rpt 20 -to [pins_of $base_pins]
+
+# The global router follows every net that the edit and the placement
+# change from here on.
+global_route -start_incremental
 
 # ---------------------------------------------------------------- edit
 # The edit's commands, written by scripts/eco_cones.py.  Net names are
@@ -415,6 +419,9 @@ if {$slack ne "" && $slack < 0} {
     }
   }
 }
+if {$spef eq ""} {
+  estimate_parasitics -placement
+}
 set slack_swapped [endpoint_slack $eco_pins]
 utl::info FLW 125 [format "%d new cells to SLVT, worst setup slack into the ECO registers %.1f ps" $swapped $slack_swapped]
 
@@ -430,9 +437,6 @@ if {$slack_swapped ne "" && $slack_swapped < 0} {
     }
   }
   set masters [lmap inst [concat $new_cells $new_flops] {[$inst getMaster] getName}]
-  if {$spef eq ""} {
-    estimate_parasitics -placement
-  }
   repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
     -skip_pin_swap -max_passes 20
   foreach inst $frozen {
@@ -457,6 +461,17 @@ if {$slack_swapped ne "" && $slack_swapped < 0} {
 set slack_after [endpoint_slack $eco_pins]
 utl::info FLW 126 [format "%d new cells resized, worst setup slack into the ECO registers %.1f ps" $resized_new $slack_after]
 report_worst_paths $out/reports/eco_revision_paths_after.rpt 20 -to [pins_of $eco_pins]
+report_checks -path_delay max -to [pins_of $eco_pins] -fields {slew cap fanout} -digits 1 \
+  > $out/reports/eco_revision_checks.rpt
+# hold into the ECO registers and along the scan hops that the new flops make
+set hold_pins $eco_pins
+foreach entry $scan_report {
+  lassign $entry flop previous next
+  lappend hold_pins "$flop/SI" "$next/SI"
+}
+set hold [endpoint_slack $hold_pins min]
+report_checks -path_delay min -to [pins_of $hold_pins] -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+  > $out/reports/eco_revision_hold.rpt
 
 # ---------------------------------------------------------------- wires
 set reroute [dict create]
@@ -491,7 +506,6 @@ proc free_wires {names} {
   return $freed
 }
 
-global_route -start_incremental
 set freed [free_wires [dict keys $reroute]]
 utl::info FLW 121 "[dict size $reroute] nets changed, $freed routed wires freed"
 global_route -end_incremental -congestion_report_file $out/reports/eco_revision_congestion.rpt
@@ -538,6 +552,51 @@ check_placement -verbose
 global_connect
 
 # ---------------------------------------------------------------- record
+# Each chain's top flops, walked back along SI from the scan output
+proc chain_driver {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set positions [dict create]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] - chain]} {
+    continue
+  }
+  set order {}
+  set flop [chain_driver [$bterm getNet]]
+  while {$flop ne "" && [llength $order] < 5000} {
+    set order [linsert $order 0 $flop]
+    set flop [chain_driver [[$flop findITerm SI] getNet]]
+  }
+  foreach flop $new_flops {
+    set index [lsearch -exact $order $flop]
+    if {$index >= 0} {
+      set previous [expr {$index > 0 ? [[lindex $order $index-1] getName] : "-"}]
+      set next [expr {$index + 1 < [llength $order] ? [[lindex $order $index+1] getName] : "-"}]
+      dict set positions [$flop getName] [list $chain [expr {$index + 1}] [llength $order] $previous $next]
+    }
+  }
+}
+
 set added [llength [concat $new_cells $new_flops]]
 set moved 0
 set resized 0
@@ -565,14 +624,15 @@ puts $stream [format "%-24s %d" slvt_swaps $swapped]
 puts $stream [format "%-24s %d" route_attempts $attempts]
 puts $stream [format "%-24s %d" new_cells_resized $resized_new]
 foreach {label value} [list setup_base_ps $slack_base setup_edited_ps $slack setup_swapped_ps $slack_swapped \
-                         setup_resized_ps $slack_after] {
+                         setup_resized_ps $slack_after hold_ps $hold] {
   puts $stream [format "%-24s %s" $label [expr {$value eq "" ? "none" : [format %.1f $value]}]]
 }
 foreach entry $clock_report {
   puts $stream [format "clock  %-40s %-32s beside %s" {*}$entry]
 }
-foreach entry $scan_report {
-  puts $stream [format "scan   %-40s after %-40s before %s" {*}$entry]
+foreach flop [lmap inst $new_flops {$inst getName}] {
+  set place [expr {[dict exists $positions $flop] ? [dict get $positions $flop] : {- - - - -}}]
+  puts $stream [format "scan   %-40s chain %-3s %4s of %-4s after %-40s before %s" $flop {*}$place]
 }
 foreach name $removed {
   puts $stream "swept  $name"
