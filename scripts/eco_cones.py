@@ -81,7 +81,8 @@ def tokens(text):
     text = re.sub(r'\(\*.*?\*\)', ' ', text, flags=re.S)
     for match in TOKEN.finditer(text):
         token = match.group(0)
-        yield token[1:] if token.startswith('\\') else token
+        # an escaped name keeps its backslash, which tells it from a bus bit
+        yield token
 
 
 class Netlist:
@@ -751,7 +752,9 @@ def tcl_word(text):
 
 def db_name(name):
     # the database escapes the brackets of names that the netlist escapes
-    return name.replace('[', '\\[').replace(']', '\\]')
+    if name.startswith('\\'):
+        return name[1:].replace('[', '\\[').replace(']', '\\]')
+    return name
 
 
 def net_word(reference):
@@ -879,9 +882,9 @@ def main():
         report.append('resubstituted    %6d' % copy.resubstituted)
         report.append('')
         for register in added:
-            report.append('added    ' + register)
+            report.append('added    ' + register.lstrip('\\'))
         for register in changed:
-            report.append('changed  ' + register)
+            report.append('changed  ' + register.lstrip('\\'))
         report.append('')
         gates = defaultdict(int)
         for instance, cell_type, source in copy.cells:
@@ -895,7 +898,7 @@ def main():
         report.append('ECO CONES PASS %d cells added' % total)
         status = 0
     except EcoError as error:
-        report.append('ECO CONES FAIL ' + str(error))
+        report.append('ECO CONES FAIL ' + str(error).replace(' \\', ' '))
         status = 1
     with open(arguments.report, 'w') as stream:
         stream.write('\n'.join(report) + '\n')
