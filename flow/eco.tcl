@@ -38,7 +38,10 @@ global_route -start_incremental
 # scan enable and test mode trees against the routed loads
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_max_fanout 32 [current_design]
-repair_design
+# Sign-off read 11 slice pins up to 1.5 ps over the 320 ps slew limit
+# after a repair to the limit itself (run close-1), so slews are repaired
+# with a 5 % margin.
+repair_design -slew_margin 5
 
 # ports that meet logic directly
 set port_buffers 0
@@ -81,7 +84,7 @@ utl::info FLW 90 "$port_buffers port buffers inserted"
 read_built_sdc $sdc
 
 # setup and hold against the extracted wires
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
