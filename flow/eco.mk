@@ -157,7 +157,7 @@ $(ECO_EDIT): $(ECO_TOP)/cones.key
 	mkdir -p $(ECO_TOP)/reports
 	$(PYTHON) scripts/eco_cones.py --base $(ECO_BASE)/synth.v --eco $(ECO_TOP)/synth.v \
 	  --layout $(ECO_BASE)/6_final.v --liberty $(ECO_LIBERTY) --edit $@ \
-	  --report $(ECO_TOP)/reports/eco_cones.rpt
+	  --report $(ECO_TOP)/reports/eco_cones.rpt --work $(ECO_TOP)/reports
 
 # The case's database has lost the changed register, so the copy must
 # stop before it writes an edit.
@@ -167,7 +167,7 @@ eco-cones-case:
 	@out=$(ECO)/cones_case; rm -rf $$out; mkdir -p $$out; \
 	$(PYTHON) scripts/eco_cones.py --base $(ECO_CONES_CASE)/base.v --eco $(ECO_CONES_CASE)/eco.v \
 	  --layout $(ECO_CONES_CASE)/layout.v --liberty $(ECO_LIBERTY) --edit $$out/eco_edit.tcl \
-	  --report $$out/run.log > /dev/null; status=$$?; \
+	  --report $$out/run.log --work $$out > /dev/null; status=$$?; \
 	$(call must_fail,$$out/run.log,ECO CONES FAIL changed register); \
 	test ! -e $$out/eco_edit.tcl
 

@@ -9,6 +9,7 @@ import gzip
 import hashlib
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -372,10 +373,18 @@ class Design:
 # ---------------------------------------------------------------- simulation
 # Both netlists see the same random word at a leaf of the same name, so
 # equal words mean equal functions of the leaves, save for functions that
-# differ on very few leaf values.  The result is proved by sign-off's
-# equivalence check, not here.
+# differ on very few leaf values.  Uniform words missed such a difference
+# in an arbiter's grant, which needs many requests at once, so the word is
+# cut into blocks in which a leaf is 1 with other odds (1/2, 3/4, 1/4,
+# 15/16, 1/16, 31/32, 1/32).  Sign-off's equivalence check is the proof.
 PATTERNS = 8192
 MASK = (1 << PATTERNS) - 1
+BLOCKS = ((1, 'or'), (1, 'or'), (2, 'or'), (2, 'and'), (4, 'or'), (4, 'and'), (5, 'or'), (5, 'and'))
+
+
+# Leaf values that the proof found to part two cones take the first bits
+# of every word.
+COUNTEREXAMPLES = []
 
 
 def leaf_value(key):
@@ -383,8 +392,19 @@ def leaf_value(key):
         return 0
     if key in ("const 1'b1", 'const TIEHI'):
         return MASK
-    seed = int(hashlib.sha256(key.encode()).hexdigest(), 16)
-    return random.Random(seed).getrandbits(PATTERNS)
+    generator = random.Random(int(hashlib.sha256(key.encode()).hexdigest(), 16))
+    size = PATTERNS // len(BLOCKS)
+    word = 0
+    for index, (count, operation) in enumerate(BLOCKS):
+        block = generator.getrandbits(size)
+        for _ in range(count - 1):
+            other = generator.getrandbits(size)
+            block = block | other if operation == 'or' else block & other
+        word |= block << (index * size)
+    for bit, example in enumerate(COUNTEREXAMPLES):
+        if key in example:
+            word = (word & ~(1 << bit)) | (example[key] << bit)
+    return word
 
 
 def informative(word):
@@ -541,29 +561,6 @@ class ConeCopy:
 
     def restore(self, state):
         self.cells, self.flops, self.connections, self.done, self.matched, self.resubstituted = state
-
-    def verify(self, library, targets):
-        """Every target again, from the built cells, on new random words."""
-        for design in (self.base, self.eco):
-            design.values = {}
-            design.leaf_value = lambda key: leaf_value('check ' + key)
-        values = {}
-        for reference, net in self.base_sources.items():
-            values[reference] = self.base.value(net)
-        for net, reference in self.done.items():
-            if self.plans.get(net, ('',))[0] == 'flop':
-                values[reference] = self.eco.value(net)
-        pins = defaultdict(dict)
-        for instance, pin, reference in self.connections:
-            pins[instance][pin] = reference
-        for instance, cell_type, source in self.cells:
-            output = [pin for pin in pins[instance] if library.directions[cell_type][pin] == 'output'][0]
-            words = dict((pin, values[reference]) for pin, reference in pins[instance].items() if pin != output)
-            evaluator = library.evaluator(cell_type, output)
-            values[pins[instance][output]] = eval(evaluator, {'pins': words, 'mask': MASK, 'zero': 0})
-        for net in targets:
-            if values[self.net_of(net)] != self.eco.value(net):
-                raise EcoError('the copy of %s fails the check on new random words' % net)
 
     def references(self):
         """Uses of each built net by the cells built, a net's share of its cost."""
@@ -738,6 +735,157 @@ class ConeCopy:
         return self.done[self.eco.source(net)[0]]
 
 
+# ---------------------------------------------------------------- proof
+# Each copied D function is proved against the ECO netlist's by Yosys's
+# SAT solver, both cones written over the same free leaves.  A failed proof
+# gives leaf values that part the two, and the copy is planned again with
+# them among its words.
+class Proof:
+    def __init__(self, library, work):
+        self.library = library
+        self.work = work
+        self.leaves = {}
+        self.lines = []
+        self.names = {}
+
+    def leaf(self, key):
+        if key not in self.leaves:
+            self.leaves[key] = 'leaf_%d' % len(self.leaves)
+        return self.leaves[key]
+
+    def signal(self, scope, net):
+        key = (scope, net)
+        if key not in self.names:
+            self.names[key] = 'n_%d' % len(self.names)
+        return self.names[key]
+
+    def expression(self, cell_type, output, inputs):
+        function = self.library.functions[cell_type][output]
+        text = function.replace('*', '&').replace('+', '|').replace('!', '~')
+        text = re.sub(r'\b([A-Za-z_]\w*)\b', lambda match: inputs[match.group(1)], text)
+        return re.sub(r'\b0\b', "1'b0", re.sub(r'\b1\b', "1'b1", text))
+
+    def cone(self, design, scope, net):
+        """Assignments of a netlist's cone, down to its leaves."""
+        top = self.signal(scope, net)
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            name = self.signal(scope, current)
+            source, driver = design.source(current)
+            if source != current:
+                self.lines.append('  assign %s = %s;' % (name, self.signal(scope, source)))
+                stack.append(source)
+                continue
+            leaf = design.leaf(driver)
+            evaluator = None
+            if leaf is None:
+                cell_type, pins = design.cell(driver[1])
+                evaluator = self.library.evaluator(cell_type, driver[2])
+            if evaluator is None:
+                key = leaf or 'cell %s %s %d' % driver[1:]
+                if key in ("const 1'b0", 'const TIELO'):
+                    self.lines.append("  assign %s = 1'b0;" % name)
+                elif key in ("const 1'b1", 'const TIEHI'):
+                    self.lines.append("  assign %s = 1'b1;" % name)
+                else:
+                    self.lines.append('  assign %s = %s;' % (name, self.leaf(key)))
+                continue
+            inputs = {}
+            for pin in pins:
+                if pin != driver[2]:
+                    fanin = design.input_net(driver[1], pin)
+                    inputs[pin] = self.signal(scope, fanin)
+                    stack.append(fanin)
+            self.lines.append('  assign %s = %s;' % (name, self.expression(cell_type, driver[2], inputs)))
+        return top
+
+    def copied(self, copy, reference):
+        """Signal of a net of the copy: a built cell, a new flop or a base net."""
+        pins = defaultdict(dict)
+        for instance, pin, net in copy.connections:
+            pins[instance][pin] = net
+        drivers = {}
+        types = dict((instance, cell_type) for instance, cell_type, source in copy.cells)
+        for instance, connected in pins.items():
+            for pin, net in connected.items():
+                if instance in types and self.library.directions[types[instance]][pin] == 'output':
+                    drivers[net] = (instance, pin)
+        flops = {}
+        for net, built in copy.done.items():
+            if copy.plans.get(net, ('',))[0] == 'flop':
+                flops[built] = copy.eco.leaf(copy.eco.source(net)[1])
+        stack = [reference]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            name = self.signal('copy', current)
+            if current in drivers:
+                instance, output = drivers[current]
+                inputs = {}
+                for pin, net in pins[instance].items():
+                    if pin != output:
+                        inputs[pin] = self.signal('copy', net)
+                        stack.append(net)
+                self.lines.append('  assign %s = %s;' % (name, self.expression(types[instance], output, inputs)))
+            elif current in flops:
+                self.lines.append('  assign %s = %s;' % (name, self.leaf(flops[current])))
+            else:
+                base_net = copy.base_sources[current]
+                self.lines.append('  assign %s = %s;' % (name, self.cone(copy.base, 'base', base_net)))
+        return self.signal('copy', reference)
+
+    def run(self, copy, targets):
+        """Counterexamples of the targets whose copy fails, by leaf key."""
+        differences = []
+        for net in targets:
+            built = self.copied(copy, copy.net_of(net))
+            wanted = self.cone(copy.eco, 'eco', net)
+            differences.append('(%s ^ %s)' % (built, wanted))
+        path = self.work + '/eco_proof.v'
+        with open(path, 'w') as stream:
+            ports = sorted(self.leaves.values()) + ['differ_%d' % index for index in range(len(differences))]
+            stream.write('module eco_proof(%s);\n' % ', '.join(ports))
+            for leaf in sorted(self.leaves.values()):
+                stream.write('  input %s;\n' % leaf)
+            for index in range(len(differences)):
+                stream.write('  output differ_%d;\n' % index)
+            for name in sorted(set(self.names.values())):
+                stream.write('  wire %s;\n' % name)
+            stream.write('\n'.join(sorted(set(self.lines))) + '\n')
+            for index, difference in enumerate(differences):
+                stream.write('  assign differ_%d = %s;\n' % (index, difference))
+            stream.write('endmodule\n')
+        script = ['read_verilog %s' % path, 'hierarchy -top eco_proof', 'proc', 'opt_clean']
+        for index in range(len(differences)):
+            script.append('sat -prove differ_%d 0 -show-inputs' % index)
+        result = subprocess.run(['yosys', '-q', '-p', '; '.join(script), '-l', self.work + '/eco_proof.log'],
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            raise EcoError('the proof of the copy did not run: ' + result.stderr.strip()[-200:])
+        keys = dict((name, key) for key, name in self.leaves.items())
+        with open(self.work + '/eco_proof.log') as stream:
+            blocks = stream.read().split('Solving problem')[1:]
+        if len(blocks) != len(differences):
+            raise EcoError('the proof of the copy ran %d of %d problems' % (len(blocks), len(differences)))
+        failed = []
+        for block in blocks:
+            if 'model found: FAIL' not in block:
+                continue
+            example = {}
+            for name, value in re.findall(r'^\s+\\(leaf_\d+)\s+(\d+)\s', block, re.M):
+                example[keys[name]] = int(value)
+            failed.append(example)
+        return failed
+
+
 def scan_twin(cell_type):
     match = re.match(r'^DFFHQNx(\d+)_ASAP7_75t_([A-Z]+)$', cell_type)
     if not match:
@@ -814,6 +962,7 @@ def main():
     parser.add_argument('--edit', required=True, help='Tcl edit to write')
     parser.add_argument('--report', required=True)
     parser.add_argument('--prefix', default='eco_')
+    parser.add_argument('--work', default='.', help='folder for the proof\'s files')
     parser.add_argument('--max-cells', type=int, default=150)
     arguments = parser.parse_args()
 
@@ -844,28 +993,39 @@ def main():
                 raise EcoError('changed register %s is missing from the database' % base.registers[register])
 
         # ---- cones
-        copy = ConeCopy(base, eco, layout, arguments.prefix)
-        copy.index_base()
         targets = []
         for register in changed + added:
             instance = eco.registers[register]
             targets.append(eco.input_net(instance, 'D'))
             if register in added:
                 targets.append(eco.netlist.resolve(eco.cell(instance)[1]['QN'][0]))
-        # A few rounds of area flow, each sharing a net's cost among the
-        # cells that the round before built on it.
-        best = None
-        shares = None
-        for round in range(3):
-            copy.reset()
-            copy.plan(targets, 'the ECO registers', shares)
-            for net in targets:
-                copy.build(net, 'the ECO registers')
-            if best is None or len(copy.cells) < len(best[0]):
-                best = copy.state()
-            shares = copy.references()
-        copy.restore(best)
-        copy.verify(library, targets)
+        proofs = 0
+        while True:
+            copy = ConeCopy(base, eco, layout, arguments.prefix)
+            copy.index_base()
+            # A few rounds of area flow, each sharing a net's cost among the
+            # cells that the round before built on it.
+            best = None
+            shares = None
+            for round in range(3):
+                copy.reset()
+                copy.plan(targets, 'the ECO registers', shares)
+                for net in targets:
+                    copy.build(net, 'the ECO registers')
+                if best is None or len(copy.cells) < len(best[0]):
+                    best = copy.state() + (copy.plans,)
+                shares = copy.references()
+            copy.restore(best[:-1])
+            copy.plans = best[-1]
+            proofs += 1
+            failed = Proof(library, arguments.work).run(copy, targets)
+            if not failed:
+                break
+            if len(COUNTEREXAMPLES) + len(failed) > 64:
+                raise EcoError('the copy still fails its proof after %d counterexamples' % len(COUNTEREXAMPLES))
+            COUNTEREXAMPLES.extend(failed)
+            for design in (base, eco):
+                design.values = {}
         for register in added:
             if eco.registers[register] not in copy.flops:
                 raise EcoError('new register %s drives no changed cone' % register)
@@ -880,6 +1040,8 @@ def main():
         report.append('new flops        %6d' % len(copy.flops))
         report.append('inverted         %6d' % copy.matched)
         report.append('resubstituted    %6d' % copy.resubstituted)
+        report.append('proofs           %6d' % proofs)
+        report.append('counterexamples  %6d' % len(COUNTEREXAMPLES))
         report.append('')
         for register in added:
             report.append('added    ' + register.lstrip('\\'))
