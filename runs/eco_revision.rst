@@ -1,0 +1,287 @@
+==============================================
+ECO revision: starvation priority, layout
+==============================================
+
+The ECO revision's layout is the base revision's routed top with the
+starvation priority of the specification, section 9, patched in. The
+patched RTL is synthesized as the base top is, the two netlists are
+compared register by register, and the changed registers' cones are
+copied into the base database as new cells beside the allocator. The new
+cells are placed in free sites with every base cell held, the changed nets
+are routed by ECO, and the base's final stage writes the database,
+netlist, parasitics and GDS.
+
+Every figure below names the run that made it. All runs used BUILD set to
+the ECO's own build folder and three threads.
+
+1 Synthesis of the patched top
+==============================
+
+``make eco-synth`` patches a copy of the RTL (eco-rtl) and synthesizes the
+top from it with flow/synth.tcl and the top's own settings, registers one
+for one. The patch uses no define, so none is given. The base top was
+synthesized the same way into a scratch folder and came out byte for byte
+equal to the netlist of run top-4, so the flow is repeatable and the base
+netlist of the databases below is the one that the comparison reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Logic
+     - Buffers
+     - Flip-flops
+   * - Base top (top-4)
+     - 22,176
+     - 20,549
+     - 1,625
+     - 3,475
+   * - ECO top (eco-synth)
+     - 22,228
+     - 20,554
+     - 1,672
+     - 3,491
+
+The synthesis took 40 s.
+
+2 Register cone diff
+====================
+
+scripts/eco_cones.py reads both netlists with the Liberty files of the
+kit, the fakeram views and the partitions' slow views, and gives each
+register's D and clock cones a signature of cell families, pins and leaf
+registers and ports, with buffers passed through and gate names ignored.
+Where the signatures agree, the register is unchanged.
+
+ABC maps the patched top_alloc anew, so the first run, on signatures
+alone, found 1,013 registers of other structure: 475 in the allocator and
+538 in the crossbar, job table and report unit, whose cones run through the
+allocator's grant outputs. A copy of all their cones would have added
+5,363 cells. Cones of other structure are therefore compared by their
+function. Every leaf of the same name gets the same word of 8,192 random
+bits in both netlists, in blocks in which a bit is 1 with odds of 1/2 to
+1/32 and 1/2 to 31/32, and the words of the D and clock pins are compared.
+The result is listed below.
+
+.. code-block:: text
+
+   base registers     3475
+   eco registers      3491
+   added registers      16
+   other structure    1013
+   changed cones         8
+
+The 16 new registers are the loss counters (u_alloc.g_engine[0..7].loss[1:0])
+and the 8 changed ones are the engines' mask registers
+(u_alloc.engine_enable[0..7]), as the patch predicts.
+
+3 Cone copy
+===========
+
+The copy builds, for each changed register and new flop, the logic of its D
+pin from nets that the base database holds. An ECO net whose word equals
+that of a base net, or its inverse, is taken from the base (with an
+inverter for the inverse). The rest is built either as a copy of the ECO
+netlist's gate or as one AND, NAND, OR or NOR gate of two or three inputs
+over nets that exist already (resubstitution), whichever costs fewer
+cells. Costs are shared among the cells that use a net (area flow), and
+three rounds are run. Each reused base net is looked up in the netlist
+that the final stage writes from the base database, by the pin of its
+driver, so that nets renamed or buffered by the flow are found. A register,
+net or port that the database lacks stops the copy.
+
+Equal words are no proof, and the first copy that passed the random words
+failed sign-off's equivalence check at 10 registers (section 5). On every
+word, engine 1 was granted whenever its request was up, so the copy had
+dropped the loss term of its counter and, through the priority mask,
+changed every mask register. Each copied D function is now proved against
+the ECO netlist's with Yosys's SAT solver, both cones written over the
+same free leaves. A failed proof gives the leaf values that part the two,
+they become the first bits of every word, and the copy is planned again.
+The kept copy took two rounds: 10 of 24 functions failed in the first,
+none in the second. The run takes 7 minutes, 4 of them in the solver.
+
+The tries are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Gates
+     - Flip-flops
+     - Cells added
+     - Proved
+   * - Cones of every register of other structure
+     - 5,347
+     - 16
+     - 5,363
+     - no
+   * - ECO gates, base nets by function
+     - 208
+     - 16
+     - 224
+     - no
+   * - As above, inverses of base nets by one inverter
+     - 189
+     - 16
+     - 205
+     - no
+   * - As above, resubstitution with two inputs
+     - 133
+     - 16
+     - 149
+     - no
+   * - Resubstitution with two or three inputs, area flow
+     - 124
+     - 16
+     - 140
+     - no, 10 registers differ
+   * - As above, proved with 10 counterexamples (kept)
+     - 130
+     - 16
+     - 146
+     - yes
+   * - Limit
+     -
+     -
+     - 150
+     -
+
+The kept copy takes 11 signals as inverses of base nets and builds 24
+gates by resubstitution. The eco_register_gone case (``make
+eco-cones-case``) gives the copy a database netlist that has lost the
+changed register, and the copy stops with the line below and writes no
+edit.
+
+.. code-block:: text
+
+   bad input refused as it must be: ECO CONES FAIL changed register r1$_DFF_P_ is missing from the database
+
+4 ECO stage on the placed top-4 database
+========================================
+
+flow/eco_revision.tcl was run on the database of run top-4 after
+placement, tree and global route (the only database of the present
+netlist that this session had), with the copy written against a netlist of
+that database and without detailed routing (ECO_ROUTE=0), since that
+database has no wires to keep. Parasitics are estimated from placement.
+
+.. code-block:: text
+
+   DESIGN=ndps_top OUT=<scratch> ECO_START=<top-4>/5_1_grt.odb ECO_EDIT=<copy> ECO_ROUTE=0 THREADS=3 \
+     openroad -no_init -exit -threads 3 flow/eco_revision.tcl
+
+The stage starts the incremental global route, creates the 130 gates and
+16 flops, rewires the 8 mask registers, and sweeps the gates that only
+their old D pins used. Only 2 gates went, because the new D functions
+reuse most of the old cones. Each new cell starts at the mean place of the
+cells that it shares nets with (on a net of more than eight pins only the
+driver counts), moves to the mean of all its neighbours for twelve rounds,
+and is legalized with every base cell locked. The legalizer moved no base
+cell and displaced the new ones by 13.9 um at most.
+
+Each new flop joins the clock leaf of the nearest allocator flop that
+core_clk drives through buffers alone, and follows that flop, or the next
+nearest on the same leaf with a successor, in its scan chain, taking the
+neighbour's scan enable net. The result is listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - Clock leaf (loss[0], loss[1])
+     - Chain 2 position (loss[0], loss[1])
+   * - 0
+     - clknet_leaf_50, clknet_leaf_57
+     - 107, 94
+   * - 1
+     - clknet_leaf_50, clknet_leaf_49
+     - 114, 206
+   * - 2
+     - clknet_leaf_56, clknet_leaf_56
+     - 47, 58
+   * - 3
+     - clknet_leaf_56, clknet_leaf_56
+     - 50, 51
+   * - 4
+     - clknet_leaf_56, clknet_leaf_56
+     - 49, 59
+   * - 5
+     - clknet_leaf_56, clknet_leaf_56
+     - 48, 60
+   * - 6
+     - clknet_leaf_61, clknet_leaf_59
+     - 267, 131
+   * - 7
+     - clknet_leaf_50, clknet_leaf_58
+     - 105, 177
+
+The leaves are those of the register tree (clknet_leaf_N_core_clk_regs).
+Chain 2 holds the allocator and has 268 top flops with the new ones.
+
+Setup into the mask registers and the new flops is listed below, at SS
+with placement estimates. The worst path starts at a mask register, runs
+through a bank arbiter to the engine's grant (1,367 ps of arrival where
+the register needs 1,335 ps) and then through 7 new gates (166 ps) to the
+mask register of engine 7. The base had 43.9 ps of slack on the mask
+registers in this database, not the 150 ps that the specification's
+section 9.4 assumes, and the new logic follows the grant, so the ECO
+cannot meet timing here. Hold into the same pins and along the new scan
+hops is +17.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Worst setup slack (ps)
+   * - Base, mask registers' D pins
+     - +43.9
+   * - After the edit
+     - -303.9
+   * - 60 new cells swapped to SLVT
+     - -259.9
+   * - 2 new cells upsized, base cells held
+     - -245.8
+
+5 Sign-off checks on the placed top-4 pair
+==========================================
+
+The sign-off command was run in a scratch clone of the repository whose
+build folder held the placed top-4 database as the start
+(ndps_top/6_final.odb), the ECO stage's database as the result
+(ndps_top-eco/6_final.odb) and the ECO netlist:
+
+.. code-block:: text
+
+   signoff run signoff/ndps_top-eco.toml --only equiv,frozen --out <scratch>
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 40 s
+           note: clock_tree: frozen.except allows 16 changes
+   PASS  equiv        6 of 6 items passed, 42 s
+           note: compared only with scan_en = 0
+
+Its figures were cells_added 146, cells_removed 2, cells_moved 0 and
+cells_resized 0, so the goals of the configuration (150 and 400) hold. The
+fill that the stage places is not counted. The copy of 140 cells, before
+the proof, failed equiv with "10 of 3491 registers' next states differ
+from the synthesised netlist" (the 8 mask registers and engine 1's two
+loss counters). The goals check itself could not close, since it also
+needs figures of the bench and placement checks, which were not run.
+
+6 Not done
+==========
+
+The routed top-5 database did not appear in this session (its detailed
+route was stopped), and a detailed route of the top-4 database at three
+threads would have taken over two hours, so it was stopped after 50
+minutes. Therefore the following were not run: the stage's ECO route
+(incremental global route end, detailed route and its DRT-1231 retries),
+the final stage on the ECO database, ``make eco-layout`` with the GDS, and
+every sign-off check other than equiv and frozen. Timing, electrical rules,
+DRC, LVS and antennas of the ECO revision are open, and so is the scan
+shift of chain 2 with its 16 new flops. The setup miss on the mask
+registers stands until a base with the specification's margin on the
+allocator loop is routed.
