@@ -39,6 +39,10 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_max_diameter 30
 set_propagated_clock [all_clocks]
 foreach clock_port {core_clk ring_clk} {
+  place_root_buffers $clock_port
+}
+detailed_placement
+foreach clock_port {core_clk ring_clk} {
   if {[[ord::get_db_block] findBTerm $clock_port] ne "NULL"} {
     rebalance_gated_clocks $clock_port
   }

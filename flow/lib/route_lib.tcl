@@ -359,3 +359,32 @@ proc gather_far_sinks {limit} {
   }
   utl::info FLW 98 "$moved registers moved to a nearer leaf buffer"
 }
+
+# ---------------------------------------------------------------- root buffers
+# The tree builder places the buffers that the clock port drives at the
+# centroid of their sinks.  At the top that put the register tree's root
+# 60 um south of the port in a channel, and its routed port net added
+# 110 ps to every register (run top-5n), so each is moved beside its port.
+proc place_root_buffers {clock_port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $clock_port]
+  if {$bterm eq "NULL"} {
+    return
+  }
+  lassign [$bterm getFirstPinLocation] - port_x port_y
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    set x [expr {min(max($port_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($port_y - $row_height, [$core yMin]), [$core yMax] - $row_height)}]
+    lassign [$inst getLocation] old_x old_y
+    $inst setLocation $x $y
+    utl::info FLW 99 [format "%s moved beside port %s, %.0f um" [$inst getName] $clock_port \
+      [ord::dbu_to_microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]]
+  }
+}
