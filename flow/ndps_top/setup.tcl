@@ -84,7 +84,7 @@ set place_routability 1
 # The tree's root nets keep their non-default rule: without it (run
 # top-5) the router detoured the trunk nets to three times their length
 # around the north strip, and the global route's estimates read -476 ps;
-# with it (top-5n) the route ended with no overflow after 8 passes and
+# with it (top-5n) the route ended with no overflow after 23 passes and
 # read -147.2 ps of setup and -122.8 ps of hold.
 set grt_iterations 60
 set grt_repair     0
