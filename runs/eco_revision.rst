@@ -271,17 +271,66 @@ from the synthesised netlist" (the 8 mask registers and engine 1's two
 loss counters). The goals check itself could not close, since it also
 needs figures of the bench and placement checks, which were not run.
 
-6 Not done
+6 Route test on the routed slice
+================================
+
+No routed top of the present netlist was at hand, so the stage's route
+and the final stage were tried on the routed slice of run close-1
+instead, with an edit written by hand that puts a NAND gate and an
+inverter, together a buffer, in front of one register's D pin
+(u_coarse.angle[10]). The function is unchanged, so the test shows the
+route alone.
+
+.. code-block:: text
+
+   DESIGN=ndps_slice OUT=<scratch> ECO_START=<close-1>/6_final.odb ECO_SPEF=<close-1>/6_final.spef \
+     ECO_EDIT=<edit> THREADS=3 openroad -no_init -exit -threads 3 flow/eco_revision.tcl
+   DESIGN=ndps_slice OUT=<scratch> THREADS=3 openroad -no_init -exit -threads 3 flow/final.tcl
+
+The stage freed the wire of the one changed net and routed the two new
+ones. The detailed route left 89 violations after its first pass, which
+took 13 minutes and went over the whole block, and none after the fifth
+(89, 89, 89, 2, 0). It did not stop with DRT-1231, so the retry was not
+exercised. The stage took 37 minutes at three threads. The final stage
+wrote the database, DEF, netlist and SPEF, and the GDS streamed without an
+error (32.8 MB, as the base's). The figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base slice (close-1)
+     - After the test edit
+   * - Cells added, removed, moved
+     -
+     - 2, 0, 0
+   * - Setup slack at the edited register (ps)
+     - +346.2
+     - +317.5
+   * - Final setup WNS (ps)
+     - -3.7
+     - -4.8
+   * - Final hold WNS (ps)
+     - -5.2
+     - -13.5
+
+The route moved other wires as well, and hold fell by 8.3 ps elsewhere in
+the slice, so the stage needs a hold repair after its route before a
+sign-off run. At the top, the first pass alone would take about 40
+minutes at three threads (the top has about three times the slice's
+cells).
+
+7 Not done
 ==========
 
 The routed top-5 database did not appear in this session (its detailed
 route was stopped), and a detailed route of the top-4 database at three
 threads would have taken over two hours, so it was stopped after 50
-minutes. Therefore the following were not run: the stage's ECO route
-(incremental global route end, detailed route and its DRT-1231 retries),
-the final stage on the ECO database, ``make eco-layout`` with the GDS, and
-every sign-off check other than equiv and frozen. Timing, electrical rules,
+minutes. Therefore the ECO route, the final stage and ``make eco-layout``
+with its GDS were not run on the top, and no sign-off check other than
+equiv and frozen was run on the ECO revision. Timing, electrical rules,
 DRC, LVS and antennas of the ECO revision are open, and so is the scan
 shift of chain 2 with its 16 new flops. The setup miss on the mask
 registers stands until a base with the specification's margin on the
-allocator loop is routed.
+allocator loop is routed, and the hold loss that the slice test shows
+after the route has no repair in the stage yet.
