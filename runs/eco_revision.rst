@@ -316,9 +316,8 @@ error (32.8 MB, as the base's). The figures are listed below.
 
 The route moved other wires as well, and hold fell by 8.3 ps elsewhere in
 the slice, so the stage needs a hold repair after its route before a
-sign-off run. At the top, the first pass alone would take about 40
-minutes at three threads (the top has about three times the slice's
-cells).
+sign-off run. The first pass goes over the whole block however small
+the edit, and its time at the top was not measured.
 
 7 Not done
 ==========
