@@ -55,6 +55,7 @@ dict for {block pins} $block_clocks {
   attach_macro_clocks $pins $insertion
 }
 gather_far_sinks 25
+split_far_sinks 25
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement

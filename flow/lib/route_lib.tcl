@@ -311,11 +311,11 @@ proc gather_far_sinks {limit} {
   set block [ord::get_db_block]
   set leaves {}
   foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} {
+    if {![string match clkbuf_* [$inst getName]]} {
       continue
     }
     set net [output_net $inst]
-    if {$net eq "NULL" || ![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] - tree]} {
+    if {$net eq "NULL" || ![regexp {^clknet_(?:leaf_[0-9]+|[0-9]+_[0-9]+__leaf)_(.+)$} [$net getName] - tree]} {
       continue
     }
     dict lappend leaves $tree [list $inst $net]
@@ -351,13 +351,13 @@ proc gather_far_sinks {limit} {
         if {$best ne "" && $best_distance < $distance / 2} {
           $iterm connect $best
           incr moved
-          utl::info FLW 97 [format "%s moved from %s to %s, %.0f um to %.0f um" [$inst getName] \
+          utl::info FLW 100 [format "%s moved from %s to %s, %.0f um to %.0f um" [$inst getName] \
             [$net getName] [$best getName] [ord::dbu_to_microns $distance] [ord::dbu_to_microns $best_distance]]
         }
       }
     }
   }
-  utl::info FLW 98 "$moved registers moved to a nearer leaf buffer"
+  utl::info FLW 101 "$moved registers moved to a nearer leaf buffer"
 }
 
 # ---------------------------------------------------------------- root buffers
@@ -384,7 +384,74 @@ proc place_root_buffers {clock_port} {
     set y [expr {min(max($port_y - $row_height, [$core yMin]), [$core yMax] - $row_height)}]
     lassign [$inst getLocation] old_x old_y
     $inst setLocation $x $y
-    utl::info FLW 99 [format "%s moved beside port %s, %.0f um" [$inst getName] $clock_port \
+    utl::info FLW 102 [format "%s moved beside port %s, %.0f um" [$inst getName] $clock_port \
       [ord::dbu_to_microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]]
   }
+}
+
+# A small gated tree gets no sink clustering, so its leaves spread up to
+# 155 um (run close-2: 106 ps of clock slew at TT on u_despread.q1[6]),
+# and the SRAM clock pins hang on trunk nets.  Sinks still farther than
+# limit um from their driver get a buffer of their own group, formed from
+# the far sinks within half the limit of each other.
+proc split_far_sinks {limit} {
+  set block [ord::get_db_block]
+  set limit_dbu [ord::microns_to_dbu $limit]
+  set group_dbu [expr {$limit_dbu / 2}]
+  set buffers 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [inst_center $driver] drive_x drive_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || !([$master isSequential] || [$master isBlock])} {
+        continue
+      }
+      lassign [$iterm getAvgXY] - x y
+      if {abs($x - $drive_x) + abs($y - $drive_y) > $limit_dbu} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    while {[llength $far]} {
+      lassign [lindex $far 0] - seed_x seed_y
+      set group {}
+      set rest {}
+      foreach sink $far {
+        lassign $sink iterm x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_dbu} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set far $rest
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach sink $group {
+        lassign $sink iterm x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      set count [llength $group]
+      set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+      insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -location $location \
+        -load_pins $pins -buffer_name clkfar_[incr buffers] -net_name clkfar_net_$buffers
+    }
+  }
+  utl::info FLW 103 "$buffers buffers for clock sinks farther than $limit um from their driver"
 }
