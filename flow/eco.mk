@@ -184,7 +184,7 @@ $(ECO_TOP)/5_3_eco.odb: $(ECO_TOP)/revision.key
 	  ECO_EDIT=$(ECO_EDIT) $(OPENROAD) -log $(ECO_TOP)/logs/5_3_eco.log flow/eco_revision.tcl
 
 $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef &: $(ECO_TOP)/5_3_eco.odb flow/final.tcl
-	DESIGN=ndps_top OUT=$(ECO_TOP) $(OPENROAD) -log $(ECO_TOP)/logs/6_final.log flow/final.tcl
+	DESIGN=ndps_top OUT=$(ECO_TOP) FINAL_INPUT=5_3_eco $(OPENROAD) -log $(ECO_TOP)/logs/6_final.log flow/final.tcl
 
 $(ECO_TOP)/klayout.lyt: $(ECO_TOP)/6_final.def
 	$(PYTHON_EXE) $(LYT_TOOL) --template $(ASAP7)/KLayout/asap7.lyt --output $@ \

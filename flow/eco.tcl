@@ -6,7 +6,13 @@
 source flow/lib/stage.tcl
 read_corners
 
-read_db $out/5_2_route.odb
+# The second round starts from the first round's database and its own
+# extraction, and routes incrementally.
+set eco_round  [env_or ECO_ROUND 1]
+set eco_input  [expr {$eco_round == 1 ? "5_2_route" : "5_3_eco"}]
+set eco_output [expr {$eco_round == 1 ? "5_3_eco" : "5_4_eco"}]
+set eco_prefix [expr {$eco_round == 1 ? "eco" : "eco2"}]
+read_db $out/$eco_input.odb
 set_dont_use $dont_use
 read_built_sdc $sdc
 timing_setup
@@ -18,8 +24,8 @@ remove_fillers
 # The routed wires reach the timer through the SPEF that a session of its
 # own extracted, since extraction drops the router's patches from the
 # database it runs on.  Nets that the ECO adds are estimated.
-read_spef -corner slow $out/5_2_route.spef
-read_spef -corner fast $out/5_2_route.spef
+read_spef -corner slow $out/$eco_input.spef
+read_spef -corner fast $out/$eco_input.spef
 
 # ---------------------------------------------------------------- snapshot
 set before [dict create]
@@ -30,7 +36,7 @@ set nets_before [dict create]
 foreach net [$block getNets] {
   dict set nets_before [$net getName] 1
 }
-report_check_types -max_slew -max_capacitance -violators > $out/reports/eco_electrical_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $out/reports/${eco_prefix}_electrical_before.rpt
 
 global_route -start_incremental
 
@@ -137,8 +143,9 @@ foreach net [$block getNets] {
 }
 # nets named in the router's last violation report
 set violations 0
-if {[file exists $out/reports/route_drc.rpt]} {
-  set report [open $out/reports/route_drc.rpt]
+set drc_report [expr {$eco_round == 1 ? "route_drc.rpt" : "eco_drc.rpt"}]
+if {[file exists $out/reports/$drc_report]} {
+  set report [open $out/reports/$drc_report]
   while {[gets $report line] >= 0} {
     if {![regexp {srcs:(.*)} $line - sources]} {
       continue
@@ -158,7 +165,7 @@ if {[file exists $out/reports/route_drc.rpt]} {
 # On the routed slice the router stopped with DRT-1231 even when no cell
 # had changed, so a level may route the ECO again in full from the guides
 # at once (eco_full_reroute) instead of trying the incremental route first.
-if {[info exists eco_full_reroute] && $eco_full_reroute} {
+if {$eco_round == 1 && [info exists eco_full_reroute] && $eco_full_reroute} {
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
       dict set reroute [$net getName] $net
@@ -173,7 +180,7 @@ dict for {name net} $reroute {
 }
 utl::info FLW 91 "[dict size $reroute] nets rerouted, $violations router violations read"
 
-global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/reports/${eco_prefix}_congestion.rpt
 
 # A pin that the router finds without access (DRT-1231) stops it, even on
 # an unchanged database: the routed wires of its neighbours block every
@@ -182,7 +189,7 @@ global_route -end_incremental -congestion_report_file $out/reports/eco_congestio
 # the route starts again from the global route's guides.
 for {set attempt 1} {$attempt <= 2} {incr attempt} {
   if {![catch {detailed_route -droute_end_iter $eco_iterations -or_seed 2 -verbose 1 \
-                 -output_drc $out/reports/eco_drc.rpt} message]} {
+                 -output_drc $out/reports/${eco_prefix}_drc.rpt} message]} {
     break
   }
   if {$attempt == 2 || ![string match *DRT-1231* $message]} {
@@ -204,4 +211,4 @@ filler_placement [concat $fill_cells {FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 check_placement -verbose
 global_connect
 
-write_db $out/5_3_eco.odb
+write_db $out/$eco_output.odb

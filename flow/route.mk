@@ -25,7 +25,7 @@ views: $(BLOCK_VIEWS)
 # $(1) level, $(2) GDS of the hardened blocks inside it, $(3) their LEFs
 define route_level
 cts-$(1):   $(BUILD)/$(1)/4_cts.odb
-eco-$(1):   $(BUILD)/$(1)/5_3_eco.odb
+eco-$(1):   $(BUILD)/$(1)/5_4_eco.odb
 grt-$(1):   $(BUILD)/$(1)/5_1_grt.odb
 route-$(1): $(BUILD)/$(1)/5_2_route.odb
 final-$(1): $(BUILD)/$(1)/6_final.odb
@@ -56,9 +56,19 @@ $(BUILD)/$(1)/eco.key: $(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/5_2_route.spef 
 	scripts/stage_key $$@ $(ROUTE_DEPS) flow/eco.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
 
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/eco.key
-	DESIGN=$(1) $(OPENROAD) -log $(BUILD)/$(1)/logs/5_3_eco.log flow/eco.tcl
+	DESIGN=$(1) ECO_ROUND=1 $(OPENROAD) -log $(BUILD)/$(1)/logs/5_3_eco.log flow/eco.tcl
 
-$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/5_3_eco.odb FORCE
+# A second round repairs what the first round's route disturbed.
+$(BUILD)/$(1)/5_3_eco.spef: $(BUILD)/$(1)/5_3_eco.odb flow/extract.tcl
+	DESIGN=$(1) EXTRACT_DB=$$< EXTRACT_SPEF=$$@ $(OPENROAD) -log $(BUILD)/$(1)/logs/5_3_extract.log flow/extract.tcl
+
+$(BUILD)/$(1)/eco2.key: $(BUILD)/$(1)/5_3_eco.odb $(BUILD)/$(1)/5_3_eco.spef FORCE
+	scripts/stage_key $$@ $(ROUTE_DEPS) flow/eco.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
+
+$(BUILD)/$(1)/5_4_eco.odb: $(BUILD)/$(1)/eco2.key
+	DESIGN=$(1) ECO_ROUND=2 $(OPENROAD) -log $(BUILD)/$(1)/logs/5_4_eco.log flow/eco.tcl
+
+$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/5_4_eco.odb FORCE
 	scripts/stage_key $$@ $(ROUTE_DEPS) flow/final.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/final.key
