@@ -15,18 +15,18 @@ ndps_search,timed_endpoints,17154
 ndps_search,wire_length_um,272402
 ndps_slice,bench_bins_per_sweep,1
 ndps_slice,bench_search_cycles,32319
-ndps_slice,cell_area_um2,2790.63
+ndps_slice,cell_area_um2,2798.5
 ndps_slice,core_area_um2,11113.9
 ndps_slice,die_area_um2,11160
 ndps_slice,excepted_endpoints,0
 ndps_slice,exceptions,4
-ndps_slice,hold_slack_ns,0.00294
+ndps_slice,hold_slack_ns,0.009257
 ndps_slice,period_ns,1.0417
-ndps_slice,power_mw,27.5062
-ndps_slice,setup_slack_ns,-0.002859
+ndps_slice,power_mw,27.4971
+ndps_slice,setup_slack_ns,0.00441
 ndps_slice,synth_cells,20186
 ndps_slice,timed_endpoints,9826
-ndps_slice,wire_length_um,156321
+ndps_slice,wire_length_um,155629
 ndps_top,bench_bins_per_sweep,1
 ndps_top,bench_search_cycles,32319
 ndps_top,cell_area_um2,3665.34
