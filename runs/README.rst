@@ -264,6 +264,56 @@ The records give the commands, the report lines and the diagnosis.
      -
      - 22.7 % placed
      - closure.rst, section 7
+   * - close-2
+     - ndps_slice
+     - clock tree with far registers moved, global route, detailed route, two ECO rounds, final, GDS, views; whole sign-off run (SIGNOFF OPEN, 27 passed, clocks open)
+     - +3.0 (tree); -9.4 (global route); -3.7 (first ECO round); +4.4 (final); +4.4 in sign-off
+     - 0 (final)
+     - +11.4 (tree); -4.4 (final); +9.3 in sign-off
+     - 0
+     - 0
+     - 51.6 % after the global route
+     - closure2.rst, section 2
+   * - close-1 (5 ps)
+     - ndps_search
+     - first ECO round (route in full), final, GDS, views; whole sign-off run (SIGNOFF FAIL: 4 router violations, figures not recorded)
+     - +7.9 (final); +7.9 in sign-off
+     - 0 (final)
+     - +1.6 (final); +3.1 in sign-off
+     - 0
+     - 4
+     - 55.3 % after the tree
+     - closure2.rst, section 3
+   * - top-5
+     - ndps_top
+     - routability-driven placement, clock tree, global route with the tree's rules taken off; repair on the route's estimates stopped after 25 min
+     - -2.3 (tree); -476.2 (global route)
+     -
+     - +13.4 (tree)
+     - 0 after 27 passes
+     -
+     - 24.4 % after the tree
+     - closure2.rst, section 1
+   * - top-5n
+     - ndps_top
+     - top-5's tree, global route with the tree's rules kept; detailed route stopped at 20 % of its first pass
+     - -147.2 (global route)
+     - -6,244.2 (global route)
+     - -122.8 (global route)
+     - 0 after 23 passes
+     - 24,341 at 20 % of the first pass
+     - 24.4 % after the tree
+     - closure2.rst, section 1
+   * - top-5m
+     - ndps_top
+     - top-5's placement, clock tree with the root buffers at the clock ports, global route with the rules kept
+     - -0.3 (tree); -427.2 (global route)
+     - -26,671.1 (global route)
+     - +11.6 (tree); -15.2 (global route)
+     - 0 after 25 passes
+     -
+     - 24.4 % placed
+     - closure2.rst, section 1
 
 Utilization in parentheses is standard-cell area over the core less macros
 and blockages. The run names are those used in the records.

@@ -9,35 +9,41 @@ in ASAP7 at 960 MHz as three levels: four hardened antenna slices, one
 hardened search partition, and the top with the job table, read allocator,
 corner-turn crossbar, report port and configuration ring.
 
-![Top level after placement, run top-4](doc/images/ndps_top_placed.png)
+![Top level after placement, run top-5](doc/images/ndps_top_placed.png)
 
-The design is **not signed off**. In this round the slice was laid out
-again with the fixes of the closure record (runs/closure.rst), ECO stage
-included, and its whole sign-off run (close-1) ends `SIGNOFF OPEN` with 25
-checks passed, routing, DRC, LVS, IR drop, power, equivalence, the RTL
-comparison and gate-level simulation among them. It leaves setup (-2.9 ps
-at 4 endpoints), 11 slew limits (by at most 1.5 ps) and the clocks of its
-port registers (68 ps of skew against 52 ps, 144 ps of clock slew against
-60 ps) open. The search partition was routed again to no router violations
-(close-1, 5 ps hold margin) but its ECO stage had not finished when the
-round ended, so its last whole run is still the first pass's (route-3); it
-is 55.3 % full after its clock tree against 54 %. The top was taken to a
-global route without overflow (top-4) but misses timing there by 574 ps of
-setup and 349 ps of hold, and was not routed in detail; its last whole
-sign-off run is still the first pass's (top-3), `SIGNOFF FAIL`. Every miss
-is a row of `signoff/pending` with its figure.
+The design is **not signed off**. The slice was laid out again (close-2)
+with two ECO rounds, and its whole sign-off run ends `SIGNOFF OPEN` with 27
+checks passed, setup (+4.4 ps), hold (+9.3 ps), slew limits, routing, DRC
+and LVS among them; only its clocks stay open (port-register skew 61 ps
+against 52 ps, 25 clock pins over 60 ps of slew at TT). The search
+partition's close-1 database went through the first ECO round, and its
+whole sign-off run passes slack and slew limits but leaves 4 router
+violations at the keep-out's west edge, so it ends `SIGNOFF FAIL`; its
+second ECO round was still routing when these figures were taken. The top
+was taken to the global route three times (top-5, top-5n, top-5m) to find
+why its clock tree is slow on routed wires: with the tree's root nets kept
+on their non-default rule and the root buffers placed at the clock port,
+hold on the global route's estimates went from -349.3 ps (top-4) to
+-15.2 ps. The top was not routed in detail in this round, so its last
+whole sign-off run is still the first pass's (top-3), `SIGNOFF FAIL`. The
+ECO revision's layout stage is written and was tried on the placed top
+(146 cells added, none moved, equivalence and the frozen check pass), but
+not on a routed top. Every miss is a row of `signoff/pending` with its
+figure.
 
 ## Targets and results
 
-The figures of run close-1 (slice and search partition) come from the flow
-of commits `ed2fd68` and `fb1bd60`, on the RTL and bench of commit
-`52f114a`; the slice's whole sign-off run, ECO stage included, was made
-at commit `a0686bb` with `--record` (runs/signoff.csv). Run top-4 used the flow of commit
-`fb1bd60` with the RTL of DR-18 (commit `06ca865`), the register-keeping
-synthesis (`2cfba1e`) and the partitions' views written from their close-1
-global routes. Figures from the first pass name its runs (route-2, route-3,
-top-3) and are on the frozen RTL of commit `ccf4947`. Timing is setup at SS
-and hold at FF with 5 % OCV.
+Run close-2 (slice) used the tree stage of commit `70ffac1` and the ECO
+stage of commits `4f3fe89` and `aae83ab`; its whole sign-off run was made
+with `--record` (runs/signoff.csv). The search partition's close-1
+database (flow of commits `ed2fd68` and `fb1bd60`) went through the ECO
+stage of commit `4f3fe89` (first round only) and a whole sign-off run
+without `--record`. Runs top-5, top-5n and top-5m used the flow of commits
+`ebe0611` to `4473de2` (second round of the closure record,
+runs/closure2.rst), with the slice's close-1 views and the search
+partition's views from its close-1 global route. Figures from the first
+pass name its runs (route-2, route-3, top-3) and are on the frozen RTL of
+commit `ccf4947`. Timing is setup at SS and hold at FF with 5 % OCV.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
@@ -45,24 +51,25 @@ and hold at FF with 5 % OCV.
 | Bins per sweep b | 1 or 2 | 1 | synth-1, place-2 | chosen |
 | Bench coverage, lines / branches | 90 % / 90 % | top 99.6 / 99.1 %, slice and search 100 / 100 % | coverage at each level (first pass) | met |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 18, slice 29 / 19, search 29 / 20 | mutants at each level (first pass) | met |
-| Slice setup / hold, extracted, in sign-off | 0 / 0 | -2.9 ps (4 endpoints) / pass | close-1, whole run | open |
-| Slice router violations, DRC, LVS | 0 / pass / pass | 0 / pass / pass | close-1, whole run | met |
-| Slice port-register skew / clock slew at TT | 52 ps / 60 ps | 68 ps / 144 ps (24 pins) | close-1, whole run | open |
-| Slice slew limits | 320 ps | 11 pins over at SS, worst 321.5 ps | close-1, whole run | open |
-| Slice utilization | 52 % | 51.6 % after the global route | close-1 | met before fill |
-| Slice hold buffers after the tree | | 517 (1,048 in the first pass) | close-1 | |
-| Search router violations | 0 | 0 after the detailed route | close-1, 5 ps | met in the flow |
+| Slice setup / hold, extracted, in sign-off | 0 / 0 | +4.4 ps / +9.3 ps | close-2, whole run | met |
+| Slice router violations, DRC, LVS | 0 / pass / pass | 0 / pass / pass | close-2, whole run | met |
+| Slice port-register skew / clock slew at TT | 52 ps / 60 ps | 61 ps / 106 ps (25 pins) | close-2, whole run | open |
+| Slice slew limits | 320 ps | pass | close-2, whole run | met |
+| Slice utilization | 52 % | 51.6 % after the global route | close-2 | met before fill |
+| Slice hold buffers after the tree | | 505 (1,048 in the first pass) | close-2 | |
+| Search setup / hold, extracted, in sign-off | 0 / 0 | +7.9 ps / +3.1 ps | close-1, first ECO round, whole run | met |
+| Search slew limits | 320 ps | pass | close-1, first ECO round, whole run | met |
+| Search router violations | 0 | 4 at the keep-out's west edge (31 in route-3) | close-1, first ECO round, whole run | open |
 | Search utilization | 54 % | 55.3 % after the tree | close-1, 5 ps | open |
 | Search hold buffers after the tree | | 717 (2,558 in the first pass) | close-1, 5 ps | |
-| Search setup / hold, extracted, in sign-off | 0 / 0 | -6.2 ps / -6.5 ps | route-3, whole run (first pass) | open |
-| Top hold buffers after the tree | | 1,486 (3,971 in the first pass) | top-4 | |
-| Top global route overflow | 0 | 0 after 24 passes (14 min) | top-4 | met |
-| Top setup / hold on the global route's estimates | 0 / 0 | -574.4 ps / -349.3 ps | top-4 | open |
+| Top hold buffers after the tree | | 1,513 (3,971 in the first pass) | top-5m | |
+| Top global route overflow | 0 | 0 after 25 passes (11 min) | top-5m | met |
+| Top setup / hold on the global route's estimates | 0 / 0 | -427.2 ps / -15.2 ps (top-4: -574.4 / -349.3 ps) | top-5m | open |
 | Top router violations | 0 | not routed in this round; 15,840 after two passes in top-3 | top-3 | open |
 | Top setup / hold, extracted, in sign-off | 0 / 0 | -626 ps / -70 ps | top-3, whole run | open |
 | Flow's final timing against sign-off, same database | agree | equal to 0.1 ps once the final stage reads its SPEF | correlation record | met |
 | Top RTL comparison | pass | 3,493 of 3,493 registers on the synthesized netlist; 1,243 differ in top-3's final netlist | correlation record, section 7 | open until the top is laid out again |
-| Allocator loop slack | at least 150 ps | +3.3 ps after the tree | top-4 | open |
+| Allocator loop slack | at least 150 ps | +3.2 ps after the tree, -43.3 ps on the global route's estimates | top-5m | open |
 | Ring domain hold cells at the top | | 265 after the tree (1,443 in top-3) | top-4 | |
 | Flat timing across the hierarchy (own check) | 0 / 0 | setup -824.4 ps, hold -390.5 ps (-263.1 / -79.4 ps with the built-tree budgets) | `make checks-final` on top-3; correlation record | open |
 | Scan shift through every chain, final netlists (own check) | pass | slice, search and whole chip pass (first pass); chain 15 in rising and falling pairs passes on the placed top | `make scan-shift`; ring hold record | met where run |
@@ -70,6 +77,8 @@ and hold at FF with 5 % OCV.
 | ECO revision: cells added (function) | at most 150, under 120 gates | 84 (16 flops, 68 gates) | `make eco-size` | met |
 | ECO revision: worst-case report time | stated | 66,345 cycles (base 66,225) | `make eco-schedule` | given |
 | ECO revision function checks | pass | lock, design, bench, coverage, mutants pass | ECO function record | met |
+| ECO revision: cells added / moved in the layout | at most 150 / 400 | 146 / 0 on the placed top-4 (equiv and frozen pass) | ECO layout record | met on a placed top only |
+| ECO revision: allocator setup after the patch | 0 | -245.8 ps into the mask registers (base +43.9 ps) | ECO layout record, placed top-4 | open |
 | SLVT share | at most 28 % of cells | 0 % at synthesis | synth-1 | met |
 | Slice cells (estimate 20,000) | | 20,190 synthesized | synth-1 | |
 | Search cells (estimate 24,000) | | 62,120 synthesized | synth-1 | over |
@@ -77,34 +86,41 @@ and hold at FF with 5 % OCV.
 
 ## What is open
 
-- Sign-off: no level passes. The slice's whole run (close-1) ends
-  `SIGNOFF OPEN`, with slack, electrical and clocks open; the search
-  partition's and the top's last whole runs are the first pass's
-  (route-3, top-3). Every miss is a row of `signoff/pending`.
-- The ECO stage (flow/eco.tcl, in the make chain between the detailed
-  route and the final stage) repairs the scan-enable trees, ports, setup
-  and hold on the extracted wires. Its incremental route stopped with
-  DRT-1231 on the slice (even on an unchanged database) and on the search
-  partition, and then routes again in full from the guides, which takes as
-  long as the detailed route. The search partition's ECO run was still
-  routing when the round ended.
-- The top misses timing on the global route's estimates (setup -574 ps,
-  hold -349 ps): its clock tree is much slower on routed wires than on
-  placement estimates, and the top has no repair after the global route.
-  No detailed route, final stage or sign-off run of the top was made in
-  this round.
-- The allocator loop has 3.3 ps of slack after the top's tree, against the
-  150 ps the ECO needs. A max-delay bound in repair and in placement and an
-  exclusive region over the north strip (failed in legalization) did not
-  restore it (closure record, section 7).
+- Sign-off: no level passes. The slice's whole run (close-2) ends
+  `SIGNOFF OPEN` on its clocks alone. The search partition's whole run
+  (close-1, first ECO round) ends `SIGNOFF FAIL` on 4 router violations
+  at the keep-out's west edge and on the recorded figures, since it was
+  made without `--record`. The top's last whole run is the first pass's
+  (top-3). Every miss is a row of `signoff/pending`.
+- Slice clocks: the despread unit's small gated trees get no sink
+  clustering, so their leaves spread up to 155 um, and the SRAM clock
+  pins hang on trunk nets. The tree stage now gives far sinks a buffer of
+  their own (commit `c9a815a`), but the slice has not been laid out again
+  with it. The late port registers (u_input.beat_tone, 61 ps after the
+  mean) are not addressed.
+- The ECO stage runs in two rounds (commit `aae83ab`). The slice is the
+  only level laid out with both; the search partition's second round was
+  still routing at the end of this round.
+- Top: no detailed route in this round. Top-5n's route was stopped at
+  20 % of its first pass when the machine ran out of memory. On top-5m's
+  global route setup misses by 427 ps on the crossbar's bank-select nets
+  (440 um of wire), which the ECO stage is to repair on extracted
+  parasitics, and the allocator loop by 43 ps against the 150 ps margin
+  that the ECO needs (closure record, section 7; three placement tries
+  did not restore it).
 - The search partition is over its utilization target (55.3 % after the
   tree against 54 %): its synthesized logic and flops alone fill 52.2 % of
   its free area.
-- Slice clocks: port registers up to 67 ps from the mean at SS (52 ps
-  allowed) and 23 clock pins over 60 ps of slew at TT.
-- The ECO revision's physical stage on the routed top, the hand-off
-  views of both revisions and the release run were not started.
-- `make checks-final` and `make checks-cases` were not run on the new
+- ECO revision: the layout stage (flow/eco_revision.tcl) adds 146 cells
+  and moves none on the placed top-4, and sign-off's equivalence and
+  frozen checks pass there, but the allocator's new logic misses setup by
+  245.8 ps on that database, and the ECO route, final stage, GDS and
+  sign-off on a routed top were not run.
+- Hand-off: `make handoff` gathers both revisions and fails on every file
+  that is missing; only the slice's part could be gathered (50 of 124
+  files).
+- `make checks-final`, `make checks-cases` and the release run
+  (`make signoff` from a clean checkout) were not run on the new
   databases.
 - Six mutant survivors remain in the base bench (listed in the first
   pass's records), and six in the ECO revision's allocator draw (ECO
@@ -126,11 +142,11 @@ all ten were identical (ring hold record).
 
 | Level | Picture | Run |
 |---|---|---|
-| ndps_slice (62 x 180 um), placed | [doc/images/ndps_slice_placed.png](doc/images/ndps_slice_placed.png) | close-1 |
-| ndps_slice, routed | [doc/images/ndps_slice_routed.png](doc/images/ndps_slice_routed.png) | close-1 |
+| ndps_slice (62 x 180 um), placed | [doc/images/ndps_slice_placed.png](doc/images/ndps_slice_placed.png) | close-1 (close-2 starts from it) |
+| ndps_slice, routed | [doc/images/ndps_slice_routed.png](doc/images/ndps_slice_routed.png) | close-2 |
 | ndps_search (96 x 180 um), placed | [doc/images/ndps_search_placed.png](doc/images/ndps_search_placed.png) | close-1 (5 ps) |
-| ndps_search, routed | [doc/images/ndps_search_routed.png](doc/images/ndps_search_routed.png) | route-3 (first pass) |
-| ndps_top (392 x 196 um), placed | [doc/images/ndps_top_placed.png](doc/images/ndps_top_placed.png) | top-4 |
+| ndps_search, routed | [doc/images/ndps_search_routed.png](doc/images/ndps_search_routed.png) | close-1, first ECO round |
+| ndps_top (392 x 196 um), placed | [doc/images/ndps_top_placed.png](doc/images/ndps_top_placed.png) | top-5 (top-5n and top-5m start from it) |
 | ndps_top, routed | [doc/images/ndps_top_routed.png](doc/images/ndps_top_routed.png) | top-3 (first pass) |
 
 ## Documents
@@ -141,10 +157,11 @@ all ten were identical (ring hold record).
   format, ring frames, arithmetic and resets.
 - [Integration notes](doc/integration.rst).
 - [Design review record](doc/design_review.rst).
-- [Run records](runs/README.rst), among them the closure record
-  (runs/closure.rst), the timing correlation record (runs/correlation.rst),
-  the ring hold record (runs/ring_hold.rst) and the ECO function record
-  (runs/eco_function.rst).
+- [Run records](runs/README.rst), among them the closure records of the
+  first and second round (runs/closure.rst, runs/closure2.rst), the timing
+  correlation record (runs/correlation.rst), the ring hold record
+  (runs/ring_hold.rst), the ECO function record (runs/eco_function.rst)
+  and the ECO layout record (runs/eco_revision.rst).
 
 ## Tools and tests
 
@@ -178,7 +195,11 @@ its 15 cores. Both passed all 11 steps, in 1,653 s and 1,380 s, against
 46 minutes for the serial steps on commit `2f10575`. With one core the
 flow is the longest lane. A clean clone of commit `52f114a` (flow of the
 closure round, top synthesis keeping its registers) passed all 11 steps in
-1,560 s at `CI_THREADS=8` while the partitions were being routed.
+1,560 s at `CI_THREADS=8` while the partitions were being routed. A clean
+clone of commit `aae83ab` (flow of the second closure round, hand-off and
+ECO layout targets) passed all 11 steps in 1,414 s at `CI_THREADS=6`
+while the search partition's ECO run and two sign-off runs held the
+machine.
 
 | Step | Cores | `8857fb9` | `e2aa70e` |
 |---|---|---|---|
@@ -207,8 +228,12 @@ and 719 s.
 level's main figures from its last whole run. `make pictures` and
 `make pictures-routed` draw the layout pictures in `doc/images`.
 
-`make` builds every level to GDS and gathers the hand-off views (GDS, LEF,
-Liberty, netlist, SPEF and SDC) in `build/handoff`. `make signoff` runs the
+`make` builds every level of both revisions to GDS, and `make handoff`
+gathers in `build/handoff/base` and `build/handoff/eco` each level's GDS,
+netlist, SPEF, SDC by mode, setup and hold reports for each mode and
+corner, the partitions' LEF and Liberty views, the flat timing reports and
+the port-trace comparison, with a manifest of each file's revision, level,
+commit and sha256. `make signoff` runs the
 sign-off command at every level and the project's own checks: flat timing
 across the hierarchy, utilization, top channels, keep-out, SLVT share,
 clock slew and IR drop of the two levels added (`make checks-final`, with
