@@ -396,6 +396,8 @@ proc place_root_buffers {clock_port} {
 # the far sinks within half the limit of each other.
 proc split_far_sinks {limit} {
   set block [ord::get_db_block]
+  # the registers moved by odb leave the estimates stale (EST-0104)
+  estimate_parasitics -placement
   set limit_dbu [ord::microns_to_dbu $limit]
   set group_dbu [expr {$limit_dbu / 2}]
   set buffers 0
