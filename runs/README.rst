@@ -314,6 +314,16 @@ The records give the commands, the report lines and the diagnosis.
      -
      - 24.4 % placed
      - closure2.rst, section 1
+   * - close-3
+     - ndps_slice
+     - close-1's placement, clock tree with far sinks buffered and root buffers at the port, global route
+     - -1.3 (tree); -13.8 (global route)
+     - -29.1 (global route)
+     - +10.9 (tree); -1.0 (global route)
+     - 0
+     -
+     - 51.6 % placed
+     - closure2.rst, section 2
 
 Utilization in parentheses is standard-cell area over the core less macros
 and blockages. The run names are those used in the records.

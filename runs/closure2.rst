@@ -191,9 +191,14 @@ to 155 um (u_despread.q1[6] on a leaf 104 um away), and the four SRAM
 clock pins at 62 to 89 ps hang on trunk nets of 42 and 74 um. The tree
 stage now recognises those leaves and gives every clock sink more than
 25 um from its driver a buffer shared with its neighbours (commit
-c9a815a). On close-2's tree that moved 12 registers and added 22
-buffers, and the worst clock-pin slew at SS on placement estimates was
-63 ps; the slice has not been laid out again with it. The late port
+c9a815a, with its estimates refreshed in commit 2a5aae4 after the stage
+had stopped with EST-0104 in the flow). Run close-3 took the slice's
+close-1 placement through the new tree stage and the global route only:
+33 registers moved, 22 buffers added, 510 hold buffers, setup -1.3 ps and
+hold +10.9 ps after the tree, -13.8 / -1.0 ps on the global route's
+estimates. On those estimates at TT the worst register or SRAM clock pin
+has 43 ps of slew and none is over 60 ps, where close-2's global route
+read 102 ps and 18 pins. Close-3 was not routed further in this round. The late port
 registers (u_input.beat_tone[2] at 301 ps against a mean of 240 ps) are
 not addressed yet.
 

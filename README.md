@@ -95,8 +95,9 @@ commit `ccf4947`. Timing is setup at SS and hold at FF with 5 % OCV.
 - Slice clocks: the despread unit's small gated trees get no sink
   clustering, so their leaves spread up to 155 um, and the SRAM clock
   pins hang on trunk nets. The tree stage now gives far sinks a buffer of
-  their own (commit `c9a815a`), but the slice has not been laid out again
-  with it. The late port registers (u_input.beat_tone, 61 ps after the
+  their own (commits `c9a815a` and `2a5aae4`): on run close-3's global
+  route no clock pin is over 60 ps at TT (worst 43 ps), but the slice has
+  not been routed and signed off with it. The late port registers (u_input.beat_tone, 61 ps after the
   mean) are not addressed.
 - The ECO stage runs in two rounds (commit `aae83ab`). The slice is the
   only level laid out with both; the search partition's second round was
