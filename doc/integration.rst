@@ -74,9 +74,11 @@ sections 5.1 and 5.2).
 Each partition's clock pin is a sink of the top's tree. The top balances
 it by the partition's insertion delay, which is the mean clock arrival at
 the partition's registers as its timing view gives it (design
-specification, section 6.6). The figures are listed below. The slice's
-are from run close-1, read from its views after the ECO stage. The search
-partition's will be filled from the final run, which has not been made.
+specification, section 6.6). The figures are listed below, read from the
+views of the slice's run close-2 and of the search partition's run
+close-1 after its first ECO round. They change with each layout run of a
+partition, and the top's tree must be built for the views it is signed
+off with.
 
 .. list-table::
    :header-rows: 1
@@ -87,15 +89,15 @@ partition's will be filled from the final run, which has not been made.
      - Fast (ps)
      - Run
    * - ndps_slice
-     - 236.2
-     - 178.0
-     - 145.1
-     - close-1
+     - 236.6
+     - 178.5
+     - 145.7
+     - close-2
    * - ndps_search
-     - to be filled
-     - to be filled
-     - to be filled
-     - final run
+     - 232.2
+     - 175.6
+     - 143.5
+     - close-1, first ECO round
 
 The block's own latency from its core_clk pin is given on every path of
 the hand-off timing reports as the clock network delay (section 8).
