@@ -196,11 +196,12 @@ its 15 cores. Both passed all 11 steps, in 1,653 s and 1,380 s, against
 46 minutes for the serial steps on commit `2f10575`. With one core the
 flow is the longest lane. A clean clone of commit `52f114a` (flow of the
 closure round, top synthesis keeping its registers) passed all 11 steps in
-1,560 s at `CI_THREADS=8` while the partitions were being routed. A clean
-clone of commit `aae83ab` (flow of the second closure round, hand-off and
-ECO layout targets) passed all 11 steps in 1,414 s at `CI_THREADS=6`
-while the search partition's ECO run and two sign-off runs held the
-machine.
+1,560 s at `CI_THREADS=8` while the partitions were being routed. Clean
+clones of commits `aae83ab` and `6c6f06e` (flow of the second closure
+round, hand-off and ECO layout targets) passed all 11 steps in 1,414 s at
+`CI_THREADS=6` and 1,347 s at `CI_THREADS=5`, while layout and sign-off
+runs held the rest of the machine; the later commits change documents
+only.
 
 | Step | Cores | `8857fb9` | `e2aa70e` |
 |---|---|---|---|
