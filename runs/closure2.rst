@@ -115,6 +115,19 @@ channels' north ends still hold the top's cells).
      - not reported
      - -43.3 ps
 
+The stage logs of the three runs (build folder of each run, logs/):
+
+.. code-block:: text
+
+   top-5   grt  first setup repair pass on the route's estimates: WNS -476.2 ps, stopped
+   top-5n  grt  Global routing runtime = 00:09:57
+   top-5n  grt  setup WNS -147.2 TNS -6244.2, hold WNS -122.8 TNS -26721.7 ps
+   top-5m  cts  delaybuf_10_core_clk moved beside port core_clk, 25 um
+   top-5m  cts  clkbuf_regs_0_core_clk moved beside port core_clk, 64 um
+   top-5m  cts  setup WNS -0.3 TNS -0.3, hold WNS 11.6 TNS 0.0 ps
+   top-5m  grt  Total 4271439 539388 12.63%  0 / 0 / 0
+   top-5m  grt  setup WNS -427.2 TNS -26671.1, hold WNS -15.2 TNS -36.0 ps
+
 Top-5m's worst setup paths are the crossbar's bank selects
 (u_xbar.g_engine[4].bank[2] to the east and west data registers, 8 cells
 and 440 um of wire, a BUFx3 driving 74 fF). Top-5n had the same paths at
