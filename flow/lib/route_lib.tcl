@@ -401,6 +401,7 @@ proc split_far_sinks {limit} {
   set limit_dbu [ord::microns_to_dbu $limit]
   set group_dbu [expr {$limit_dbu / 2}]
   set buffers 0
+  set lifted 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -451,9 +452,40 @@ proc split_far_sinks {limit} {
       }
       set count [llength $group]
       set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+      set name clkfar_[incr buffers]
       insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -location $location \
-        -load_pins $pins -buffer_name clkfar_[incr buffers] -net_name clkfar_net_$buffers
+        -load_pins $pins -buffer_name $name -net_name clkfar_net_$buffers
+      # A group of registers behind a leaf buffer takes its clock from the
+      # leaf's own input, so that the new buffer stands in for the leaf in
+      # the latency: driven from the leaf's output, it made the slice's input
+      # port registers 70 ps later than the mean of all clock pins (run
+      # close-3's global route), over the 52 ps that sign-off allows.
+      # Macro clock pins keep the insertion that attach_macro_clocks gave.
+      set registers_only 1
+      foreach sink $group {
+        if {[[[[lindex $sink 0] getInst] getMaster] isBlock]} {
+          set registers_only 0
+        }
+      }
+      set leaf_input [$driver findITerm A]
+      if {$registers_only && [string match BUF* [[$driver getMaster] getName]] && $leaf_input ne "NULL"} {
+        # the buffer is found through its load: with one load pin,
+        # insert_buffer ignores the names that it is given (RSZ-0069)
+        set parent [$leaf_input getNet]
+        set input NULL
+        set new_net [[lindex $group 0 0] getNet]
+        foreach iterm [$new_net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set input [[$iterm getInst] findITerm A]
+          }
+        }
+        if {$parent ne "NULL" && [$parent getSigType] eq "CLOCK" && $input ne "NULL"} {
+          $input disconnect
+          $input connect $parent
+          incr lifted
+        }
+      }
     }
   }
-  utl::info FLW 103 "$buffers buffers for clock sinks farther than $limit um from their driver"
+  utl::info FLW 103 "$buffers buffers for clock sinks farther than $limit um from their driver, $lifted of them driven from the leaf's input"
 }
