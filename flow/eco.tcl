@@ -6,12 +6,14 @@
 source flow/lib/stage.tcl
 read_corners
 
-# The second round starts from the first round's database and its own
-# extraction, and routes incrementally.
+# A later round starts from the round before's database and its own
+# extraction, and routes incrementally: round 1 writes 5_3_eco, round 2
+# 5_4_eco, round 3 5_5_eco.
 set eco_round  [env_or ECO_ROUND 1]
-set eco_input  [expr {$eco_round == 1 ? "5_2_route" : "5_3_eco"}]
-set eco_output [expr {$eco_round == 1 ? "5_3_eco" : "5_4_eco"}]
-set eco_prefix [expr {$eco_round == 1 ? "eco" : "eco2"}]
+set eco_input  [expr {$eco_round == 1 ? "5_2_route" : "5_[expr {$eco_round + 1}]_eco"}]
+set eco_output "5_[expr {$eco_round + 2}]_eco"
+set eco_prefix [expr {$eco_round == 1 ? "eco" : "eco$eco_round"}]
+set eco_last   [expr {$eco_round == 1 ? "route" : ($eco_round == 2 ? "eco" : "eco[expr {$eco_round - 1}]")}]
 read_db $out/$eco_input.odb
 set_dont_use $dont_use
 read_built_sdc $sdc
@@ -143,7 +145,8 @@ foreach net [$block getNets] {
 }
 # nets named in the router's last violation report
 set violations 0
-set drc_report [expr {$eco_round == 1 ? "route_drc.rpt" : "eco_drc.rpt"}]
+set violation_boxes {}
+set drc_report ${eco_last}_drc.rpt
 if {[file exists $out/reports/$drc_report]} {
   set report [open $out/reports/$drc_report]
   while {[gets $report line] >= 0} {
@@ -151,6 +154,9 @@ if {[file exists $out/reports/$drc_report]} {
       continue
     }
     incr violations
+    if {[gets $report box_line] >= 0 && [regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $box_line - x0 y0 x1 y1]} {
+      lappend violation_boxes [list $x0 $y0 $x1 $y1]
+    }
     foreach source $sources {
       if {[regexp {^net:(.+)$} $source - name]} {
         set net [$block findNet $name]
@@ -161,6 +167,36 @@ if {[file exists $out/reports/$drc_report]} {
     }
   }
   close $report
+}
+# A violation that has outlived an ECO round's route (the slice's close-4
+# kept one M3 spacing at an SRAM's edge through both rounds) gets room:
+# from the third round on, the wires of every signal net on a standard
+# cell within 2 um of it are freed as well.
+set neighbours 0
+if {$eco_round >= 3 && [llength $violation_boxes]} {
+  set margin [ord::microns_to_dbu 2.0]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set ibox [$inst getBBox]
+    foreach box $violation_boxes {
+      lassign [lmap v $box {ord::microns_to_dbu $v}] x0 y0 x1 y1
+      if {[$ibox xMax] < $x0 - $margin || [$ibox xMin] > $x1 + $margin ||
+          [$ibox yMax] < $y0 - $margin || [$ibox yMin] > $y1 + $margin} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" &&
+            ![dict exists $reroute [$net getName]]} {
+          dict set reroute [$net getName] $net
+          incr neighbours
+        }
+      }
+    }
+  }
+  utl::info FLW 96 "$neighbours nets near [llength $violation_boxes] violations of the last round freed"
 }
 # On the routed slice the router stopped with DRT-1231 even when no cell
 # had changed, so a level may route the ECO again in full from the guides

@@ -8,7 +8,7 @@ read_corners
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
-read_db $out/[env_or FINAL_INPUT 5_4_eco].odb
+read_db $out/[env_or FINAL_INPUT 5_5_eco].odb
 read_built_sdc $sdc
 
 # Every port's net carries the port's name, which a netlist writer takes
@@ -40,6 +40,12 @@ write_spef $out/6_final.spef
 # all (+169.8 ps where sign-off read -626 ps).
 read_spef -corner slow $out/6_final.spef
 read_spef -corner fast $out/6_final.spef
+# The port budgets take as reference the register whose clock arrives
+# nearest the mean, chosen when the constraints are read: read before the
+# SPEF, they chose by unrouted arrivals, and the slice's close-4 read
+# -6.7 ps at an input port where the same database read +5.5 ps with the
+# constraints read after it.
+read_built_sdc $sdc
 check_constrained
 report_corner_timing $out/reports final
 report_alloc_loop $out/reports/final_alloc_loop.rpt
