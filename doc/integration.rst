@@ -75,7 +75,7 @@ Each partition's clock pin is a sink of the top's tree. The top balances
 it by the partition's insertion delay, which is the mean clock arrival at
 the partition's registers as its timing view gives it (design
 specification, section 6.6). The figures are listed below, read from the
-views of the slice's run close-2 and of the search partition's run
+views of the slice's run close-4 and of the search partition's run
 close-1 after its first ECO round. They change with each layout run of a
 partition, and the top's tree must be built for the views it is signed
 off with.
@@ -89,10 +89,10 @@ off with.
      - Fast (ps)
      - Run
    * - ndps_slice
-     - 236.6
-     - 178.5
-     - 145.7
-     - close-2
+     - 238.0
+     - 179.4
+     - 146.6
+     - close-4
    * - ndps_search
      - 232.2
      - 175.6

@@ -316,7 +316,7 @@ The records give the commands, the report lines and the diagnosis.
      - closure2.rst, section 1
    * - close-3
      - ndps_slice
-     - close-1's placement, clock tree with far sinks buffered and root buffers at the port, global route
+     - close-1's placement, clock tree with far sinks buffered and root buffers at the port, global route; detailed route stopped in its first pass for close-4
      - -1.3 (tree); -13.8 (global route)
      - -29.1 (global route)
      - +10.9 (tree); -1.0 (global route)
@@ -324,6 +324,46 @@ The records give the commands, the report lines and the diagnosis.
      -
      - 51.6 % placed
      - closure2.rst, section 2
+   * - close-4
+     - ndps_slice
+     - close-1's placement, far-sink buffers driven from the leaf's input, route, three ECO rounds, final, GDS
+     - -7.4 (tree); -22.6 (global route); +5.5 (sign-off)
+     - -93.7 (global route); 0 (sign-off)
+     - +11.9 (tree); -1.8 (global route); +13.0 (sign-off)
+     - 0
+     - 1 (M3 spacing at SRAM bank 3) after each ECO round
+     - 51.6 % placed
+     - closure3.rst, sections 1 and 4
+   * - top-6
+     - ndps_top
+     - top-5's placement, clock tree with far-sink buffers, global route
+     - +1.4 (tree); -425.7 (global route)
+     - -41,590.1 (global route)
+     - +12.7 (tree); -69.7 (global route)
+     - 0
+     -
+     - 24.4 % placed
+     - closure3.rst, section 2
+   * - top-7
+     - ndps_top
+     - top-5m's global route, detailed route (ten passes), final on the route, GDS
+     - -353.6 (final, on the route); -352.0 (sign-off)
+     - -26,021.3 (final)
+     - -3.3 (final); passes in sign-off
+     - 0 (top-5m)
+     - 497 after the route
+     - 24.4 % placed
+     - closure3.rst, section 3
+   * - search close-1, second ECO round
+     - ndps_search
+     - first round's database, second round (DRT-1231, then routed in full), final; set aside
+     - +9.5 (final)
+     - 0
+     - +2.9 (final)
+     -
+     - 235
+     -
+     - closure3.rst, section 5
 
 Utilization in parentheses is standard-cell area over the core less macros
 and blockages. The run names are those used in the records.

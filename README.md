@@ -9,41 +9,42 @@ in ASAP7 at 960 MHz as three levels: four hardened antenna slices, one
 hardened search partition, and the top with the job table, read allocator,
 corner-turn crossbar, report port and configuration ring.
 
-![Top level after placement, run top-5](doc/images/ndps_top_placed.png)
+![Top level after the detailed route, run top-7](doc/images/ndps_top_routed.png)
 
-The design is **not signed off**. The slice was laid out again (close-2)
-with two ECO rounds, and its whole sign-off run ends `SIGNOFF OPEN` with 27
-checks passed, setup (+4.4 ps), hold (+9.3 ps), slew limits, routing, DRC
-and LVS among them; only its clocks stay open (port-register skew 61 ps
-against 52 ps, 25 clock pins over 60 ps of slew at TT). The search
-partition's close-1 database went through the first ECO round, and its
-whole sign-off run passes slack and slew limits but leaves 4 router
-violations at the keep-out's west edge, so it ends `SIGNOFF FAIL`; its
-second ECO round was still routing when these figures were taken. The top
-was taken to the global route three times (top-5, top-5n, top-5m) to find
-why its clock tree is slow on routed wires: with the tree's root nets kept
-on their non-default rule and the root buffers placed at the clock port,
-hold on the global route's estimates went from -349.3 ps (top-4) to
--15.2 ps. The top was not routed in detail in this round, so its last
-whole sign-off run is still the first pass's (top-3), `SIGNOFF FAIL`. The
-ECO revision's layout stage is written and was tried on the placed top
-(146 cells added, none moved, equivalence and the frozen check pass), but
-not on a routed top. Every miss is a row of `signoff/pending` with its
-figure.
+The design is **not signed off**. The slice was laid out again (close-4)
+with its far-sink clock buffers driven from the leaf buffer's input and
+three ECO rounds; its whole sign-off run passes every check but routing,
+where the router left one M3 spacing at the edge of SRAM bank 3, so it
+ends `SIGNOFF FAIL` on that item alone. Its clocks, open since the first
+pass, now pass (port registers within 52 ps of the mean, no clock pin over
+60 ps at TT). The search partition's close-1 database after its first
+ECO round was signed off again with `--record` and fails only on the 4
+router violations at the keep-out's west edge; a second ECO round left
+235 and was set aside. The top was routed in detail (top-7, ten passes to
+497 violations, all in the north strip). Its first ECO round did not
+finish in this round, so its final stage ran on the route itself, and the
+whole sign-off run of that database passes the RTL comparison, hold,
+clocks, crossings and equivalence, but misses setup by 352 ps at SS, has
+936 pins over the slew limit (scan-enable fan-out) and 39 LVS shorts from
+the router's violations. The ECO revision was not laid out on a routed
+top, and the release run was not made. Every miss is a row of
+`signoff/pending`.
 
 ## Targets and results
 
-Run close-2 (slice) used the tree stage of commit `70ffac1` and the ECO
-stage of commits `4f3fe89` and `aae83ab`; its whole sign-off run was made
-with `--record` (runs/signoff.csv). The search partition's close-1
-database (flow of commits `ed2fd68` and `fb1bd60`) went through the ECO
-stage of commit `4f3fe89` (first round only) and a whole sign-off run
-without `--record`. Runs top-5, top-5n and top-5m used the flow of commits
-`ebe0611` to `4473de2` (second round of the closure record,
-runs/closure2.rst), with the slice's close-1 views and the search
-partition's views from its close-1 global route. Figures from the first
-pass name its runs (route-2, route-3, top-3) and are on the frozen RTL of
-commit `ccf4947`. Timing is setup at SS and hold at FF with 5 % OCV.
+Run close-4 (slice) used the tree stage of commit `11c1118` and the ECO
+stage of commits `606ca8b` (two rounds) and `7593205` (third round). The
+search partition's close-1 database (flow of commits `ed2fd68` and
+`fb1bd60`) went through the ECO stage of commit `4f3fe89` (first round).
+Run top-7 routed top-5m's global route (tree of commit `4473de2`, with the
+slice's close-1 views) in detail with the flow of commit `606ca8b`, and
+its final stage ran on the route. The whole sign-off runs of close-4 and
+of the search partition were made with `--record` at commit `7593205`
+(runs/signoff.csv); top-7's whole run was made at the same commit with
+close-4's and the search partition's layouts and views, without
+`--record`. Figures from the first pass name its runs (route-2, route-3,
+top-3) and are on the frozen RTL of commit `ccf4947`. Timing is setup at
+SS and hold at FF with 5 % OCV.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
@@ -51,25 +52,28 @@ commit `ccf4947`. Timing is setup at SS and hold at FF with 5 % OCV.
 | Bins per sweep b | 1 or 2 | 1 | synth-1, place-2 | chosen |
 | Bench coverage, lines / branches | 90 % / 90 % | top 99.6 / 99.1 %, slice and search 100 / 100 % | coverage at each level (first pass) | met |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 18, slice 29 / 19, search 29 / 20 | mutants at each level (first pass) | met |
-| Slice setup / hold, extracted, in sign-off | 0 / 0 | +4.4 ps / +9.3 ps | close-2, whole run | met |
-| Slice router violations, DRC, LVS | 0 / pass / pass | 0 / pass / pass | close-2, whole run | met |
-| Slice port-register skew / clock slew at TT | 52 ps / 60 ps | 61 ps / 106 ps (25 pins) | close-2, whole run | open |
-| Slice slew limits | 320 ps | pass | close-2, whole run | met |
-| Slice utilization | 52 % | 51.6 % after the global route | close-2 | met before fill |
-| Slice hold buffers after the tree | | 505 (1,048 in the first pass) | close-2 | |
-| Search setup / hold, extracted, in sign-off | 0 / 0 | +7.9 ps / +3.1 ps | close-1, first ECO round, whole run | met |
+| Slice setup / hold, extracted, in sign-off | 0 / 0 | +5.5 ps / +13.0 ps (close-2: +4.4 / +9.3 ps) | close-4, whole run | met |
+| Slice router violations, DRC, LVS | 0 / pass / pass | 1 (M3 spacing at SRAM bank 3) / pass / pass (close-2: 0 / pass / pass) | close-4, whole run | open |
+| Slice port-register skew / clock slew at TT | 52 ps / 60 ps | 44.9 ps / 29.3 ps (close-2: 61 ps / 106 ps) | close-4, whole run | met |
+| Slice slew limits | 320 ps | pass | close-4, whole run | met |
+| Slice utilization | 52 % | 50.9 % (sign-off's cell area 2,797.1 um2 over the flow's 5,496.0 um2 of core less SRAMs; own check not run) | close-4 | met |
+| Slice hold buffers after the tree | | 488 (1,048 in the first pass) | close-4 | |
+| Search setup / hold, extracted, in sign-off | 0 / 0 | +7.9 ps / +3.1 ps | close-1, first ECO round, whole run (recorded) | met |
 | Search slew limits | 320 ps | pass | close-1, first ECO round, whole run | met |
 | Search router violations | 0 | 4 at the keep-out's west edge (31 in route-3) | close-1, first ECO round, whole run | open |
 | Search utilization | 54 % | 55.3 % after the tree | close-1, 5 ps | open |
 | Search hold buffers after the tree | | 717 (2,558 in the first pass) | close-1, 5 ps | |
-| Top hold buffers after the tree | | 1,513 (3,971 in the first pass) | top-5m | |
+| Top hold buffers after the tree | | 1,513 (3,971 in the first pass) | top-5m (top-7's tree) | |
 | Top global route overflow | 0 | 0 after 25 passes (11 min) | top-5m | met |
 | Top setup / hold on the global route's estimates | 0 / 0 | -427.2 ps / -15.2 ps (top-4: -574.4 / -349.3 ps) | top-5m | open |
-| Top router violations | 0 | not routed in this round; 15,840 after two passes in top-3 | top-3 | open |
-| Top setup / hold, extracted, in sign-off | 0 / 0 | -626 ps / -70 ps | top-3, whole run | open |
+| Top router violations | 0 | 497 after ten passes, all in the north strip (15,840 after two passes in top-3) | top-7 | open |
+| Top setup / hold, extracted, in sign-off | 0 / 0 | -352.0 ps (220 of 7,713 endpoints, crossbar bank selects) / pass | top-7 (final on the route, no ECO round), whole run | open |
+| Top slew limits in sign-off | 320 ps | 936 pins over at SS, worst 1.8 ns at clock-gate SE pins (scan-enable fan-out) | top-7, whole run | open |
+| Top LVS | pass | 39 shorts, from the router's violations (353 in top-3) | top-7, whole run | open |
+| Top clocks and crossings in sign-off | pass | pass | top-7, whole run | met |
 | Flow's final timing against sign-off, same database | agree | equal to 0.1 ps once the final stage reads its SPEF | correlation record | met |
-| Top RTL comparison | pass | 3,493 of 3,493 registers on the synthesized netlist; 1,243 differ in top-3's final netlist | correlation record, section 7 | open until the top is laid out again |
-| Allocator loop slack | at least 150 ps | +3.2 ps after the tree, -43.3 ps on the global route's estimates | top-5m | open |
+| Top RTL comparison | pass | pass on top-7's final netlist (register-keeping synthesis); 1,243 registers differed in top-3's | top-7, whole run | met |
+| Allocator loop slack | at least 150 ps | +3.2 ps after the tree, -43.3 ps on the global route's estimates (top-5m), -87.9 ps on top-7's route (final stage) | top-5m, top-7 | open |
 | Ring domain hold cells at the top | | 265 after the tree (1,443 in top-3) | top-4 | |
 | Flat timing across the hierarchy (own check) | 0 / 0 | setup -824.4 ps, hold -390.5 ps (-263.1 / -79.4 ps with the built-tree budgets) | `make checks-final` on top-3; correlation record | open |
 | Scan shift through every chain, final netlists (own check) | pass | slice, search and whole chip pass (first pass); chain 15 in rising and falling pairs passes on the placed top | `make scan-shift`; ring hold record | met where run |
@@ -86,32 +90,36 @@ commit `ccf4947`. Timing is setup at SS and hold at FF with 5 % OCV.
 
 ## What is open
 
-- Sign-off: no level passes. The slice's whole run (close-2) ends
-  `SIGNOFF OPEN` on its clocks alone. The search partition's whole run
-  (close-1, first ECO round) ends `SIGNOFF FAIL` on 4 router violations
-  at the keep-out's west edge and on the recorded figures, since it was
-  made without `--record`. The top's last whole run is the first pass's
-  (top-3). Every miss is a row of `signoff/pending`.
-- Slice clocks: the despread unit's small gated trees get no sink
-  clustering, so their leaves spread up to 155 um, and the SRAM clock
-  pins hang on trunk nets. The tree stage now gives far sinks a buffer of
-  their own (commits `c9a815a` and `2a5aae4`): on run close-3's global
-  route no clock pin is over 60 ps at TT (worst 43 ps), but the slice has
-  not been routed and signed off with it. The late port registers (u_input.beat_tone, 61 ps after the
-  mean) are not addressed.
-- The ECO stage runs in two rounds (commit `aae83ab`). The slice is the
-  only level laid out with both; the search partition's second round was
-  still routing at the end of this round.
-- Top: no detailed route in this round. Top-5n's route was stopped at
-  20 % of its first pass when the machine ran out of memory. On top-5m's
-  global route setup misses by 427 ps on the crossbar's bank-select nets
-  (440 um of wire), which the ECO stage is to repair on extracted
-  parasitics, and the allocator loop by 43 ps against the 150 ps margin
-  that the ECO needs (closure record, section 7; three placement tries
-  did not restore it).
-- The search partition is over its utilization target (55.3 % after the
-  tree against 54 %): its synthesized logic and flops alone fill 52.2 % of
-  its free area.
+- Sign-off: no level passes. The slice's whole run (close-4) fails on one
+  router violation alone; the search partition's (close-1, first ECO
+  round) on its 4 router violations at the keep-out's west edge. The
+  top's whole run (top-7, final stage on the detailed route) fails on
+  setup, slew limits, routing, DRC and LVS. Every miss is a row of
+  `signoff/pending`.
+- Slice: the one M3 spacing between net _17552_ and SRAM bank 3 came back
+  after each of three ECO rounds, the third with the wires of the 38
+  nets around it freed. Close-2, from the same placement, had none there.
+- Search partition: the first round's 4 violations sit where M4 wires
+  meet the keep-out obstruction's west edge; the second round re-routed
+  the die after DRT-1231 and left 235. The M4 obstruction's west edge
+  stands at x = 47.547 um, midway between M3 tracks, and the violations
+  are M4 shapes, 0 to 56 nm from or into it, of nets from registers
+  placed against the edge that climb to M5 to cross the keep-out. A
+  placement margin beside the keep-out, which would leave those vias
+  room, has not been tried. The partition is also over its utilization
+  target (55.3 % after the tree against 54 %): its synthesized logic and
+  flops alone fill 52.2 % of its free area.
+- Top: the first ECO round (slew, port, setup and hold repair, then the
+  incremental route of 1,261 nets) was stopped after its first pass
+  (13,424 violations) for lack of time, so the signed-off database has
+  none of its repairs. Setup misses on the crossbar's bank selects, the
+  scan-enable fan-out is over the slew limit, and the allocator loop
+  misses the 150 ps that the ECO needs by 238 ps (-87.9 ps). The global
+  router detours single clock nets differently from run to run (top-6:
+  one level-4 net at twice top-5m's length gave hold -69.7 ps), since
+  only the tree's root nets carry a non-default rule.
+- Top-7's tree was built with the slice's close-1 views (insertion 236.2
+  ps at SS); close-4's views give 238.0 ps.
 - ECO revision: the layout stage (flow/eco_revision.tcl) adds 146 cells
   and moves none on the placed top-4, and sign-off's equivalence and
   frozen checks pass there, but the allocator's new logic misses setup by
@@ -119,9 +127,9 @@ commit `ccf4947`. Timing is setup at SS and hold at FF with 5 % OCV.
   sign-off on a routed top were not run.
 - Hand-off: `make handoff` gathers both revisions and fails on every file
   that is missing; only the slice's part could be gathered (50 of 124
-  files).
-- `make checks-final`, `make checks-cases` and the release run
-  (`make signoff` from a clean checkout) were not run on the new
+  files, close-2).
+- `make checks-final`, `make checks-cases`, flat timing and the release
+  run (`make signoff` from a clean checkout) were not run on the new
   databases.
 - Six mutant survivors remain in the base bench (listed in the first
   pass's records), and six in the ECO revision's allocator draw (ECO
@@ -143,12 +151,12 @@ all ten were identical (ring hold record).
 
 | Level | Picture | Run |
 |---|---|---|
-| ndps_slice (62 x 180 um), placed | [doc/images/ndps_slice_placed.png](doc/images/ndps_slice_placed.png) | close-1 (close-2 starts from it) |
-| ndps_slice, routed | [doc/images/ndps_slice_routed.png](doc/images/ndps_slice_routed.png) | close-2 |
+| ndps_slice (62 x 180 um), placed | [doc/images/ndps_slice_placed.png](doc/images/ndps_slice_placed.png) | close-1 (close-2 and close-4 start from it) |
+| ndps_slice, routed | [doc/images/ndps_slice_routed.png](doc/images/ndps_slice_routed.png) | close-4 |
 | ndps_search (96 x 180 um), placed | [doc/images/ndps_search_placed.png](doc/images/ndps_search_placed.png) | close-1 (5 ps) |
 | ndps_search, routed | [doc/images/ndps_search_routed.png](doc/images/ndps_search_routed.png) | close-1, first ECO round |
 | ndps_top (392 x 196 um), placed | [doc/images/ndps_top_placed.png](doc/images/ndps_top_placed.png) | top-5 (top-5n and top-5m start from it) |
-| ndps_top, routed | [doc/images/ndps_top_routed.png](doc/images/ndps_top_routed.png) | top-3 (first pass) |
+| ndps_top, routed | [doc/images/ndps_top_routed.png](doc/images/ndps_top_routed.png) | top-7 (final stage on the detailed route) |
 
 ## Documents
 
@@ -159,7 +167,8 @@ all ten were identical (ring hold record).
 - [Integration notes](doc/integration.rst).
 - [Design review record](doc/design_review.rst).
 - [Run records](runs/README.rst), among them the closure records of the
-  first and second round (runs/closure.rst, runs/closure2.rst), the timing
+  first, second and third round (runs/closure.rst, runs/closure2.rst,
+  runs/closure3.rst), the timing
   correlation record (runs/correlation.rst), the ring hold record
   (runs/ring_hold.rst), the ECO function record (runs/eco_function.rst)
   and the ECO layout record (runs/eco_revision.rst).
@@ -200,8 +209,11 @@ closure round, top synthesis keeping its registers) passed all 11 steps in
 clones of commits `aae83ab` and `6c6f06e` (flow of the second closure
 round, hand-off and ECO layout targets) passed all 11 steps in 1,414 s at
 `CI_THREADS=6` and 1,347 s at `CI_THREADS=5`, while layout and sign-off
-runs held the rest of the machine; the later commits change documents
-only.
+runs held the rest of the machine. A clean clone of commit `7593205`
+(third ECO round, final stage reading its constraints after the SPEF)
+passed all 11 steps in 2,369 s at `CI_THREADS=4` (one core for each
+lane) while three whole sign-off runs held nine more cores; the later
+commits change documents, records and pending rows only.
 
 | Step | Cores | `8857fb9` | `e2aa70e` |
 |---|---|---|---|
