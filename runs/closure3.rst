@@ -248,6 +248,38 @@ so its rtl, crossings and clocks checks failed only on those rows.
   236.2 ps at SS against close-4's 238.0 ps).
 - The search partition laid out again with room beside the keep-out.
 - The ECO revision's layout on a routed top, `make handoff` for both
-  revisions, `make checks-final` and `make checks-cases` (flat timing,
-  utilization, channels, keep-out, SLVT share, clock slew, IR drop), and
-  the release run from a clean checkout.
+  revisions, the scan shift, reset and port-trace checks on the new
+  netlists, and the release run from a clean checkout.
+
+8 Own checks on the new databases
+=================================
+
+`make checks-final THREADS=4` and `make checks-cases THREADS=4` ran at
+commit 7593205 on close-4, the search partition's close-1 database after
+its first ECO round and top-7 (466 s for the final checks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing, func
+     - setup -352.0 ps at SS (TNS -25,989 ps; inputs of u_slice0, u_slice2 and u_slice3 from the top at -45.9, -111.0 and -204.7 ps; -1.1 ps inside u_slice0), hold -28.9 ps at FF (TNS -1,647 ps)
+   * - Flat timing, shift
+     - setup +147.5 ps at SS, hold -11.8 ps at FF (at u_slice3's inputs)
+   * - Timing of each level against its own views
+     - pass at both corners and in both modes at all three levels
+   * - Slice final checks
+     - pass: utilization 51.78 % against 52 %, SLVT share 0.20 %, clock slew
+   * - Search final checks
+     - fail: utilization 55.40 % against 54 %, and 2 routed M1 to M4 shapes in the keep-out (the router's shorts at its west edge); keep-out cells, supply wires, blockage and obstructions, SLVT share (0.23 %) and clock slew pass
+   * - Top final checks
+     - pass: channels (at most 11.992 um against 12 um), keep-out, SLVT share 0.23 %, clock slew 172.0 ps at u_slice0/core_clk against 320 ps
+   * - IR drop
+     - pass at each level and summed
+   * - Failing cases
+     - 9 of 9 bad inputs fail on the item named
+
+Hold at FF in flat timing misses by 28.9 ps where the top's own view-based
+timing and sign-off pass: top-7's tree was built for close-1's slice views
+and has had no ECO round.

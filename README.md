@@ -56,12 +56,12 @@ SS and hold at FF with 5 % OCV.
 | Slice router violations, DRC, LVS | 0 / pass / pass | 1 (M3 spacing at SRAM bank 3) / pass / pass (close-2: 0 / pass / pass) | close-4, whole run | open |
 | Slice port-register skew / clock slew at TT | 52 ps / 60 ps | 44.9 ps / 29.3 ps (close-2: 61 ps / 106 ps) | close-4, whole run | met |
 | Slice slew limits | 320 ps | pass | close-4, whole run | met |
-| Slice utilization | 52 % | 50.9 % (sign-off's cell area 2,797.1 um2 over the flow's 5,496.0 um2 of core less SRAMs; own check not run) | close-4 | met |
+| Slice utilization | 52 % | 51.78 % (2,846 um2 of cells, diodes and taps in 5,496 um2) | close-4, `make checks-final` | met |
 | Slice hold buffers after the tree | | 488 (1,048 in the first pass) | close-4 | |
 | Search setup / hold, extracted, in sign-off | 0 / 0 | +7.9 ps / +3.1 ps | close-1, first ECO round, whole run (recorded) | met |
 | Search slew limits | 320 ps | pass | close-1, first ECO round, whole run | met |
 | Search router violations | 0 | 4 at the keep-out's west edge (31 in route-3) | close-1, first ECO round, whole run | open |
-| Search utilization | 54 % | 55.3 % after the tree | close-1, 5 ps | open |
+| Search utilization | 54 % | 55.40 % (7,855 um2 in 14,179 um2) | close-1, first ECO round, `make checks-final` | open |
 | Search hold buffers after the tree | | 717 (2,558 in the first pass) | close-1, 5 ps | |
 | Top hold buffers after the tree | | 1,513 (3,971 in the first pass) | top-5m (top-7's tree) | |
 | Top global route overflow | 0 | 0 after 25 passes (11 min) | top-5m | met |
@@ -75,7 +75,9 @@ SS and hold at FF with 5 % OCV.
 | Top RTL comparison | pass | pass on top-7's final netlist (register-keeping synthesis); 1,243 registers differed in top-3's | top-7, whole run | met |
 | Allocator loop slack | at least 150 ps | +3.2 ps after the tree, -43.3 ps on the global route's estimates (top-5m), -87.9 ps on top-7's route (final stage) | top-5m, top-7 | open |
 | Ring domain hold cells at the top | | 265 after the tree (1,443 in top-3) | top-4 | |
-| Flat timing across the hierarchy (own check) | 0 / 0 | setup -824.4 ps, hold -390.5 ps (-263.1 / -79.4 ps with the built-tree budgets) | `make checks-final` on top-3; correlation record | open |
+| Flat timing across the hierarchy (own check) | 0 / 0 | func: setup -352.0 ps at SS (slice inputs from the top down to -204.7 ps, -1.1 ps inside u_slice0), hold -28.9 ps at FF; shift: setup +147.5 ps at SS, hold -11.8 ps at FF (top-3: -824.4 / -390.5 ps) | `make checks-final` on close-4, search close-1 and top-7 | open |
+| Own final checks: utilization, channels, keep-out, SLVT share, clock slew, IR drop | pass | slice and top pass, IR drop passes at every level and summed; search fails utilization (55.40 % against 54 %) and 2 routed M1 to M4 shapes in its keep-out (the router's shorts at its west edge) | `make checks-final` on close-4, search close-1 and top-7 | open |
+| Own checks fail on bad inputs | 9 of 9 | 9 of 9 cases fail on the item named | `make checks-cases` on the same databases | met |
 | Scan shift through every chain, final netlists (own check) | pass | slice, search and whole chip pass (first pass); chain 15 in rising and falling pairs passes on the placed top | `make scan-shift`; ring hold record | met where run |
 | Port traces of the frozen RTL against the current RTL | no difference | 10 of 10 runs identical after DR-18 | `make port-trace` | met |
 | ECO revision: cells added (function) | at most 150, under 120 gates | 84 (16 flops, 68 gates) | `make eco-size` | met |
@@ -128,9 +130,13 @@ SS and hold at FF with 5 % OCV.
 - Hand-off: `make handoff` gathers both revisions and fails on every file
   that is missing; only the slice's part could be gathered (50 of 124
   files, close-2).
-- `make checks-final`, `make checks-cases`, flat timing and the release
-  run (`make signoff` from a clean checkout) were not run on the new
-  databases.
+- `make checks-final` on close-4, the search partition's close-1 and
+  top-7 fails on flat timing (setup -352.0 ps at SS, hold -28.9 ps at FF)
+  and on the search partition's utilization and keep-out wires; the
+  slice's and the top's final checks and the IR drop of every level pass.
+  `make checks-cases` passes (9 of 9 bad inputs fail). The scan shift,
+  reset and port-trace checks and the release run (`make signoff` from a
+  clean checkout) were not run on these databases.
 - Six mutant survivors remain in the base bench (listed in the first
   pass's records), and six in the ECO revision's allocator draw (ECO
   function record).
