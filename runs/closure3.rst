@@ -248,8 +248,7 @@ so its rtl, crossings and clocks checks failed only on those rows.
   236.2 ps at SS against close-4's 238.0 ps).
 - The search partition laid out again with room beside the keep-out.
 - The ECO revision's layout on a routed top, `make handoff` for both
-  revisions, the scan shift, reset and port-trace checks on the new
-  netlists, and the release run from a clean checkout.
+  revisions, and the release run from a clean checkout.
 
 8 Own checks on the new databases
 =================================
@@ -279,6 +278,10 @@ its first ECO round and top-7 (466 s for the final checks):
      - pass at each level and summed
    * - Failing cases
      - 9 of 9 bad inputs fail on the item named
+   * - Scan shift on the final netlists (`make scan-shift`)
+     - slice 3 chains in 763 cycles, search partition 2 chains, whole chip 16 chains in 2,153 cycles pass; the five bad chains are refused
+   * - Reset X check (`make reset-xcheck`)
+     - pass at all three levels; the bad input is refused
 
 Hold at FF in flat timing misses by 28.9 ps where the top's own view-based
 timing and sign-off pass: top-7's tree was built for close-1's slice views

@@ -78,7 +78,8 @@ SS and hold at FF with 5 % OCV.
 | Flat timing across the hierarchy (own check) | 0 / 0 | func: setup -352.0 ps at SS (slice inputs from the top down to -204.7 ps, -1.1 ps inside u_slice0), hold -28.9 ps at FF; shift: setup +147.5 ps at SS, hold -11.8 ps at FF (top-3: -824.4 / -390.5 ps) | `make checks-final` on close-4, search close-1 and top-7 | open |
 | Own final checks: utilization, channels, keep-out, SLVT share, clock slew, IR drop | pass | slice and top pass, IR drop passes at every level and summed; search fails utilization (55.40 % against 54 %) and 2 routed M1 to M4 shapes in its keep-out (the router's shorts at its west edge) | `make checks-final` on close-4, search close-1 and top-7 | open |
 | Own checks fail on bad inputs | 9 of 9 | 9 of 9 cases fail on the item named | `make checks-cases` on the same databases | met |
-| Scan shift through every chain, final netlists (own check) | pass | slice, search and whole chip pass (first pass); chain 15 in rising and falling pairs passes on the placed top | `make scan-shift`; ring hold record | met where run |
+| Scan shift through every chain, final netlists (own check) | pass | slice (3 chains, 763 cycles), search (2 chains) and whole chip (16 chains, 2,153 cycles) pass; the bad chains are refused | `make scan-shift` on close-4, search close-1 and top-7 | met |
+| Reset X check, synthesized netlists (own check) | pass | pass at all three levels; the bad input is refused | `make reset-xcheck` | met |
 | Port traces of the frozen RTL against the current RTL | no difference | 10 of 10 runs identical after DR-18 | `make port-trace` | met |
 | ECO revision: cells added (function) | at most 150, under 120 gates | 84 (16 flops, 68 gates) | `make eco-size` | met |
 | ECO revision: worst-case report time | stated | 66,345 cycles (base 66,225) | `make eco-schedule` | given |
@@ -134,9 +135,9 @@ SS and hold at FF with 5 % OCV.
   top-7 fails on flat timing (setup -352.0 ps at SS, hold -28.9 ps at FF)
   and on the search partition's utilization and keep-out wires; the
   slice's and the top's final checks and the IR drop of every level pass.
-  `make checks-cases` passes (9 of 9 bad inputs fail). The scan shift,
-  reset and port-trace checks and the release run (`make signoff` from a
-  clean checkout) were not run on these databases.
+  `make checks-cases` passes (9 of 9 bad inputs fail), and so do the
+  scan shift on the final netlists and the reset X check. The release run
+  (`make signoff` from a clean checkout) was not made.
 - Six mutant survivors remain in the base bench (listed in the first
   pass's records), and six in the ECO revision's allocator draw (ECO
   function record).
