@@ -226,7 +226,7 @@ runs showed to be stale were removed afterwards.
      - SIGNOFF FAIL, 27 passed; failed: record; open: routing
      - setup +7.9 ps, hold +3.1 ps; routing: the 4 M4 violations at the keep-out's west edge (x = 47.5 um); record failed only on its own pending row, which said that the last run had been made without --record, and the figures were written to runs/signoff.csv
    * - ndps_top, top-7 (final stage on the detailed route)
-     - see below
+     - no verdict: its drc and mutants checks were still running 70 minutes after the start, when this record was written
      - setup -352.0 ps at SS (220 of 7,713 endpoints), scan_out[1] -71.2 ps, -82.8 ps at TT; hold passes; 936 pins over the slew limit at SS (worst 1.8 ns at clock-gate SE pins); 39 LVS shorts; routing passes 4 of 26 items; RTL comparison, clocks, crossings, equivalence, gate-level simulation, grid, IR and power pass
 
 The slice's first whole run of close-4 had been started with the clocks
