@@ -208,8 +208,9 @@ partition's best, and its whole sign-off run was made again with
 6 Whole sign-off runs
 =====================
 
-Each run was `signoff run signoff/LEVEL.toml -j 3` at commit 7593205, the
-partitions' with `--record`. The slice's and the search partition's runs
+Each run was `signoff run signoff/LEVEL.toml -j 3`, the partitions' with
+`--record`, from commits 606ca8b to 7593205, which differ in the flow
+only, not in any sign-off input. The slice's and the search partition's runs
 read the pending rows as they stood at their start; the rows that the
 runs showed to be stale were removed afterwards.
 

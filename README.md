@@ -15,11 +15,12 @@ The design is **not signed off**. The slice was laid out again (close-4)
 with its far-sink clock buffers driven from the leaf buffer's input and
 three ECO rounds; its whole sign-off run passes every check but routing,
 where the router left one M3 spacing at the edge of SRAM bank 3, so it
-ends `SIGNOFF FAIL` on that item alone. Its clocks, open since the first
+ends `SIGNOFF OPEN` with that item open alone. Its clocks, open since the first
 pass, now pass (port registers within 52 ps of the mean, no clock pin over
 60 ps at TT). The search partition's close-1 database after its first
-ECO round was signed off again with `--record` and fails only on the 4
-router violations at the keep-out's west edge; a second ECO round left
+ECO round was signed off again with `--record`: its 4 router violations
+at the keep-out's west edge stay open, and its record item failed only on
+the pending row that this run made stale (removed since); a second ECO round left
 235 and was set aside. The top was routed in detail (top-7, ten passes to
 497 violations, all in the north strip). Its first ECO round did not
 finish in this round, so its final stage ran on the route itself, and the
@@ -39,10 +40,10 @@ search partition's close-1 database (flow of commits `ed2fd68` and
 Run top-7 routed top-5m's global route (tree of commit `4473de2`, with the
 slice's close-1 views) in detail with the flow of commit `606ca8b`, and
 its final stage ran on the route. The whole sign-off runs of close-4 and
-of the search partition were made with `--record` at commit `7593205`
-(runs/signoff.csv); top-7's whole run was made at the same commit with
-close-4's and the search partition's layouts and views, without
-`--record`. Figures from the first pass name its runs (route-2, route-3,
+of the search partition were made with `--record` (runs/signoff.csv),
+and top-7's without it, with close-4's and the search partition's
+layouts and views; they ran from commits `606ca8b` to `7593205`, which
+differ in the flow only, not in any sign-off input. Figures from the first pass name its runs (route-2, route-3,
 top-3) and are on the frozen RTL of commit `ccf4947`. Timing is setup at
 SS and hold at FF with 5 % OCV.
 
