@@ -1,6 +1,6 @@
-=======================================
+========================================
 Gardena-NDPS closure record, third round
-=======================================
+========================================
 
 This record continues the closure record into its third round. Run
 top-6 took the top from top-5's placement to the global route with the
