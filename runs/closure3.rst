@@ -224,8 +224,8 @@ runs showed to be stale were removed afterwards.
      - SIGNOFF OPEN, 27 passed; open: routing
      - setup +5.5 ps, hold +13.0 ps; port-register skew 44.9 ps (limit 52), worst clock slew at TT 29.3 ps (limit 60); DRC, LVS, slew limits, equivalence, RTL comparison, gate-level simulation, IR and power pass; routing: the one M3 spacing of section 4
    * - ndps_search, close-1 after its first ECO round
-     - SIGNOFF FAIL, 27 passed; failed: record; open: routing
-     - setup +7.9 ps, hold +3.1 ps; routing: the 4 M4 violations at the keep-out's west edge (x = 47.5 um); record failed only on its own pending row, which said that the last run had been made without --record, and the figures were written to runs/signoff.csv
+     - first run SIGNOFF FAIL, 27 passed; failed: record; open: routing; second run SIGNOFF OPEN, 27 passed; open: routing
+     - setup +7.9 ps, hold +3.1 ps; routing: the 4 M4 violations at the keep-out's west edge (x = 47.5 um); record failed only on its own pending row, which said that the last run had been made without --record; with the row removed, a second recorded run ended SIGNOFF OPEN, 27 passed, open: routing
    * - ndps_top, top-7 (final stage on the detailed route)
      - no verdict: its drc and mutants checks were still running 70 minutes after the start, when this record was written
      - setup -352.0 ps at SS (220 of 7,713 endpoints), scan_out[1] -71.2 ps, -82.8 ps at TT; hold passes; 936 pins over the slew limit at SS (worst 1.8 ns at clock-gate SE pins); 39 LVS shorts; routing passes 4 of 26 items; RTL comparison, clocks, crossings, equivalence, gate-level simulation, grid, IR and power pass

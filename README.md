@@ -18,9 +18,8 @@ where the router left one M3 spacing at the edge of SRAM bank 3, so it
 ends `SIGNOFF OPEN` with that item open alone. Its clocks, open since the first
 pass, now pass (port registers within 52 ps of the mean, no clock pin over
 60 ps at TT). The search partition's close-1 database after its first
-ECO round was signed off again with `--record`: its 4 router violations
-at the keep-out's west edge stay open, and its record item failed only on
-the pending row that this run made stale (removed since); a second ECO round left
+ECO round was signed off again with `--record` and ends `SIGNOFF OPEN`
+with its 4 router violations at the keep-out's west edge open alone; a second ECO round left
 235 and was set aside. The top was routed in detail (top-7, ten passes to
 497 violations, all in the north strip). Its first ECO round did not
 finish in this round, so its final stage ran on the route itself, and the
@@ -94,9 +93,10 @@ SS and hold at FF with 5 % OCV.
 
 ## What is open
 
-- Sign-off: no level passes. The slice's whole run (close-4) fails on one
-  router violation alone; the search partition's (close-1, first ECO
-  round) on its 4 router violations at the keep-out's west edge. The
+- Sign-off: no level passes. The slice's whole run (close-4) ends OPEN
+  on one router violation alone; the search partition's (close-1, first
+  ECO round) ends OPEN on its 4 router violations at the keep-out's west
+  edge. The
   top's whole run (top-7, final stage on the detailed route) fails on
   setup, slew limits, routing, DRC and LVS. Every miss is a row of
   `signoff/pending`.
