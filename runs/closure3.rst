@@ -287,3 +287,31 @@ its first ECO round and top-7 (466 s for the final checks):
 Hold at FF in flat timing misses by 28.9 ps where the top's own view-based
 timing and sign-off pass: top-7's tree was built for close-1's slice views
 and has had no ECO round.
+
+9 Report excerpts
+=================
+
+Lines from the stage logs (logs/ of each run's build folder), the
+sign-off runs' output and the own checks' reports, shortened where
+marked:
+
+.. code-block:: text
+
+   close-4      cts    [INFO FLW-0103] 22 buffers for clock sinks farther than 25 um from their driver, 20 of them driven from the leaf's input
+   close-4      cts    [INFO FLW-0051] cts setup WNS -7.4 TNS -8.1, hold WNS 11.9 TNS 0.0 ps
+   close-4      grt    [INFO FLW-0051] grt setup WNS -22.6 TNS -93.7, hold WNS -1.8 TNS -5.4 ps
+   close-4      eco 3  [INFO FLW-0096] 38 nets near 1 violations of the last round freed
+   close-4      eco 3  [INFO FLW-0091] 39 nets rerouted, 1 router violations read
+   close-4      signoff  fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: _17552_ and inst:g_bank[3].u_bank.u_ram at 47.565 168.774 um
+   close-4      signoff  SIGNOFF OPEN ndps_slice (not signed off): 27 passed; open: routing
+   search r2    eco 2  [ERROR DRT-1231] Pin g_engine\[4\].u_engine.g_lane\[0\].u_lane.u_mac_imag.held_carry\[9\]$_DFF_P_/SI does not have access point
+   search r2    eco 2  [WARNING FLW-0094] detailed route stopped (DRT-1231); wires of all 63467 signal nets freed
+   search r1    signoff  SIGNOFF OPEN ndps_search (not signed off): 27 passed; open: routing
+   top-6        grt    [INFO FLW-0051] grt setup WNS -425.7 TNS -41590.1, hold WNS -69.7 TNS -2737.0 ps
+   top-7        final  [INFO FLW-0051] final setup WNS -353.6 TNS -26021.3, hold WNS -3.3 TNS -5.8 ps
+   top-7        signoff  fail setup/func/SS: -0.35202 ns (at least 0), u_xbar.g_engine[4].bank[2]$_DFF_P_/QN to u_xbar.g_engine[4].east_data[19]$_DFF_P_/D; 220 of 7713 endpoints miss
+   top-7        signoff  fail shorts: 39 shorts: VDD to VSS to _00305_ to _04854_, ... (shortened)
+   checks       flat slow func   FAIL  setup WNS  -352.0 ps
+   checks       flat fast func   FAIL  hold WNS   -28.9 ps
+   checks       final slice      PASS  utilization  51.78 % against 52 % (2846 um2 of cells, diodes and taps in 5496 um2)
+   checks       final search     FAIL  utilization  55.40 % against 54 % (7855 um2 of cells, diodes and taps in 14179 um2)
