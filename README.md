@@ -220,8 +220,10 @@ round, hand-off and ECO layout targets) passed all 11 steps in 1,414 s at
 runs held the rest of the machine. A clean clone of commit `7593205`
 (third ECO round, final stage reading its constraints after the SPEF)
 passed all 11 steps in 2,369 s at `CI_THREADS=4` (one core for each
-lane) while three whole sign-off runs held nine more cores; the later
-commits change documents, records and pending rows only.
+lane) while three whole sign-off runs held nine more cores. A clean
+clone of commit `dfe2e09` with an empty HOME passed all 11 steps in 905 s
+at `CI_THREADS=10` while one sign-off run held three more cores; the
+later commits change records only.
 
 | Step | Cores | `8857fb9` | `e2aa70e` |
 |---|---|---|---|
