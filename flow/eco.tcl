@@ -8,7 +8,7 @@ read_corners
 
 # A later round starts from the round before's database and its own
 # extraction, and routes incrementally: round 1 writes 5_3_eco, round 2
-# 5_4_eco, round 3 5_5_eco.
+# 5_4_eco, round 3 5_5_eco, round 4 5_6_eco.
 set eco_round  [env_or ECO_ROUND 1]
 set eco_input  [expr {$eco_round == 1 ? "5_2_route" : "5_[expr {$eco_round + 1}]_eco"}]
 set eco_output "5_[expr {$eco_round + 2}]_eco"
@@ -146,6 +146,7 @@ foreach net [$block getNets] {
 # nets named in the router's last violation report
 set violations 0
 set violation_boxes {}
+set macro_violations {}
 set drc_report ${eco_last}_drc.rpt
 if {[file exists $out/reports/$drc_report]} {
   set report [open $out/reports/$drc_report]
@@ -154,8 +155,19 @@ if {[file exists $out/reports/$drc_report]} {
       continue
     }
     incr violations
-    if {[gets $report box_line] >= 0 && [regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $box_line - x0 y0 x1 y1]} {
+    # words as written: a list parse would drop the escapes of bracketed names
+    set sources [regexp -all -inline {\S+} $sources]
+    if {[gets $report box_line] >= 0 && [regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $box_line - x0 y0 x1 y1 layer]} {
       lappend violation_boxes [list $x0 $y0 $x1 $y1]
+      # a violation against a macro's own shapes
+      foreach source $sources {
+        if {[regexp {^inst:(.+)$} $source - name]} {
+          set inst [$block findInst $name]
+          if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+            lappend macro_violations [list $layer $x0 $y0 $x1 $y1 $name]
+          }
+        }
+      }
     }
     foreach source $sources {
       if {[regexp {^net:(.+)$} $source - name]} {
@@ -198,6 +210,45 @@ if {$eco_round >= 3 && [llength $violation_boxes]} {
   }
   utl::info FLW 96 "$neighbours nets near [llength $violation_boxes] violations of the last round freed"
 }
+# A wire end that the router keeps beside a macro's edge is kept out of
+# that edge.  Close-4's M3 spacing at SRAM bank 3 came back after three
+# rounds, the third with the 38 nets around it freed; a fourth round that
+# blocked M3 only 0.1 um around it moved it 0.37 um west along the same
+# edge, where the net drops from a via on the first track above the SRAM
+# to a wire end 13 nm from the SRAM's M3 shapes.  The top's first round
+# left nine of the same kind at the partitions' north edges.  From the
+# round that the level's eco_macro_edge_round names on (default 4), the
+# violation's layer is therefore blocked in a strip 0.1 um wide outside
+# the whole macro edge that the violation touches.  The strip lies
+# between the macro and the first cell row, where no cell pin is; the
+# partitions' north pins are on M5.  It guides this round's route only
+# and is removed after it, so it draws no shape and stays in no view.
+set macro_blockages {}
+set macro_edge_round [expr {[info exists eco_macro_edge_round] ? $eco_macro_edge_round : 4}]
+if {$eco_round >= $macro_edge_round} {
+  set grow [ord::microns_to_dbu 0.1]
+  foreach violation $macro_violations {
+    lassign $violation layer_name x0 y0 x1 y1 macro
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      utl::error FLW 98 "violation on layer $layer_name, which the technology lacks"
+    }
+    lassign [lmap v [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $v}] vx0 vy0 vx1 vy1
+    set mbox [[$block findInst $macro] getBBox]
+    set mx0 [$mbox xMin]; set my0 [$mbox yMin]; set mx1 [$mbox xMax]; set my1 [$mbox yMax]
+    # the macro edge nearest the violation
+    set edges [list \
+      [list [expr {abs($vy0 - $my1)}] north [list $mx0 $my1 $mx1 [expr {$my1 + $grow}]]] \
+      [list [expr {abs($vy1 - $my0)}] south [list $mx0 [expr {$my0 - $grow}] $mx1 $my0]] \
+      [list [expr {abs($vx1 - $mx0)}] west  [list [expr {$mx0 - $grow}] $my0 $mx0 $my1]] \
+      [list [expr {abs($vx0 - $mx1)}] east  [list $mx1 $my0 [expr {$mx1 + $grow}] $my1]]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance side strip
+    lassign $strip sx0 sy0 sx1 sy1
+    lappend macro_blockages [odb::dbObstruction_create $block $layer $sx0 $sy0 $sx1 $sy1]
+    utl::info FLW 97 "routing obstruction on $layer_name, 0.1 um along the $side edge of $macro, for the violation at ($x0, $y0) - ($x1, $y1)"
+  }
+}
+
 # On the routed slice the router stopped with DRT-1231 even when no cell
 # had changed, so a level may route the ECO again in full from the guides
 # at once (eco_full_reroute) instead of trying the incremental route first.
@@ -241,6 +292,16 @@ for {set attempt 1} {$attempt <= 2} {incr attempt} {
   }
   utl::warn FLW 94 "detailed route stopped ($message); wires of all $freed signal nets freed"
   global_route -end_incremental
+}
+
+# The strips beside the macros guided this route alone.  A wire that the
+# router left across a strip (close-5: one M3 wire end of another net,
+# 85 nm from the SRAM) is a short with the strip only, and goes with it.
+foreach obstruction $macro_blockages {
+  odb::dbObstruction_destroy $obstruction
+}
+if {[llength $macro_blockages]} {
+  utl::info FLW 99 "[llength $macro_blockages] routing obstructions beside macros removed after the route"
 }
 
 filler_placement [concat $fill_cells {FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}]

@@ -8,7 +8,7 @@ read_corners
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
-read_db $out/[env_or FINAL_INPUT 5_5_eco].odb
+read_db $out/[env_or FINAL_INPUT 5_6_eco].odb
 read_built_sdc $sdc
 
 # Every port's net carries the port's name, which a netlist writer takes

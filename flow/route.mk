@@ -25,7 +25,7 @@ views: $(BLOCK_VIEWS)
 # $(1) level, $(2) GDS of the hardened blocks inside it, $(3) their LEFs
 define route_level
 cts-$(1):   $(BUILD)/$(1)/4_cts.odb
-eco-$(1):   $(BUILD)/$(1)/5_5_eco.odb
+eco-$(1):   $(BUILD)/$(1)/5_6_eco.odb
 grt-$(1):   $(BUILD)/$(1)/5_1_grt.odb
 route-$(1): $(BUILD)/$(1)/5_2_route.odb
 final-$(1): $(BUILD)/$(1)/6_final.odb
@@ -79,7 +79,18 @@ $(BUILD)/$(1)/eco3.key: $(BUILD)/$(1)/5_4_eco.odb $(BUILD)/$(1)/5_4_eco.spef FOR
 $(BUILD)/$(1)/5_5_eco.odb: $(BUILD)/$(1)/eco3.key
 	DESIGN=$(1) ECO_ROUND=3 $(OPENROAD) -log $(BUILD)/$(1)/logs/5_5_eco.log flow/eco.tcl
 
-$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/5_5_eco.odb FORCE
+# A fourth round keeps the router's wires away from a macro's edge where
+# a violation against the macro outlived the third.
+$(BUILD)/$(1)/5_5_eco.spef: $(BUILD)/$(1)/5_5_eco.odb flow/extract.tcl
+	DESIGN=$(1) EXTRACT_DB=$$< EXTRACT_SPEF=$$@ $(OPENROAD) -log $(BUILD)/$(1)/logs/5_5_extract.log flow/extract.tcl
+
+$(BUILD)/$(1)/eco4.key: $(BUILD)/$(1)/5_5_eco.odb $(BUILD)/$(1)/5_5_eco.spef FORCE
+	scripts/stage_key $$@ $(ROUTE_DEPS) flow/eco.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
+
+$(BUILD)/$(1)/5_6_eco.odb: $(BUILD)/$(1)/eco4.key
+	DESIGN=$(1) ECO_ROUND=4 $(OPENROAD) -log $(BUILD)/$(1)/logs/5_6_eco.log flow/eco.tcl
+
+$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/5_6_eco.odb FORCE
 	scripts/stage_key $$@ $(ROUTE_DEPS) flow/final.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/final.key

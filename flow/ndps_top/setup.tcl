@@ -89,3 +89,9 @@ set place_routability 1
 set grt_iterations 60
 set grt_repair     0
 set grt_clear_ndr  0
+
+# ------------------------------------------------------------------ ECO
+# The first ECO round's route left only M3 wire ends 13 nm from the
+# partitions' north edges (top-8), so the second round already keeps M3
+# out of a strip along the edge that such a violation touches.
+set eco_macro_edge_round 2
