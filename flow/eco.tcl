@@ -213,7 +213,7 @@ if {$eco_round >= 3 && [llength $violation_boxes]} {
 # A wire end that the router keeps beside a macro's edge is kept out of
 # that edge.  Close-4's M3 spacing at SRAM bank 3 came back after three
 # rounds, the third with the 38 nets around it freed; a fourth round that
-# blocked M3 only 0.1 um around it moved it 0.37 um west along the same
+# blocked M3 only 0.1 um around it moved it 0.47 um west along the same
 # edge, where the net drops from a via on the first track above the SRAM
 # to a wire end 13 nm from the SRAM's M3 shapes.  The top's first round
 # left nine of the same kind at the partitions' north edges.  From the
