@@ -364,6 +364,26 @@ The records give the commands, the report lines and the diagnosis.
      - 235
      -
      - closure3.rst, section 5
+   * - close-5
+     - ndps_slice
+     - close-4's third ECO round, fourth ECO round (M3 strip along SRAM bank 3's north edge), final, views, GDS
+     - +5.1 (final); +5.1 (sign-off)
+     - 0
+     - +12.9 (final); +12.8 (sign-off)
+     - 0
+     - 0 (sign-off routing 6 of 6)
+     - 51.81 % (final check)
+     - closure4.rst, section 1
+   * - top-8
+     - ndps_top
+     - top-7's route, first ECO round (ten passes), final, GDS
+     - -551.7 (final)
+     - -68,748.2 (final)
+     - +3.1 (final)
+     - 0 (top-5m)
+     - 9 after the round (M3 at partition edges)
+     -
+     - closure4.rst, section 3
 
 Utilization in parentheses is standard-cell area over the core less macros
 and blockages. The run names are those used in the records.

@@ -11,29 +11,27 @@ corner-turn crossbar, report port and configuration ring.
 
 ![Top level after the detailed route, run top-7](doc/images/ndps_top_routed.png)
 
-The design is **not signed off**. The slice was laid out again (close-4)
-with its far-sink clock buffers driven from the leaf buffer's input and
-three ECO rounds; its whole sign-off run passes every check but routing,
-where the router left one M3 spacing at the edge of SRAM bank 3, so it
-ends `SIGNOFF OPEN` with that item open alone. Its clocks, open since the first
-pass, now pass (port registers within 52 ps of the mean, no clock pin over
-60 ps at TT). The search partition's close-1 database after its first
-ECO round was signed off again with `--record` and ends `SIGNOFF OPEN`
-with its 4 router violations at the keep-out's west edge open alone; a second ECO round left
-235 and was set aside. The top was routed in detail (top-7, ten passes to
-497 violations, all in the north strip). Its first ECO round did not
-finish in this round, so its final stage ran on the route itself, and the
-whole sign-off run of that database passes the RTL comparison, hold,
-clocks, crossings and equivalence, but misses setup by 352 ps at SS, has
-936 pins over the slew limit (scan-enable fan-out) and 39 LVS shorts from
-the router's violations. The ECO revision was not laid out on a routed
-top, and the release run was not made. Every miss is a row of
-`signoff/pending`.
+The design is **not signed off**: the slice is, the search partition
+and the top are not. The slice's close-4 database went through a fourth
+ECO round (close-5), which kept M3 out of a strip along the edge of the
+SRAM where the router had left its one violation; its whole sign-off run
+with `--record` ends `SIGNOFF PASS` (28 passed). The search partition's
+close-1 database after its first ECO round ends `SIGNOFF OPEN` with its
+4 router violations at the keep-out's west edge open alone; a second ECO
+round left 235 and was set aside. The top was routed in detail (top-7,
+ten passes to 497 violations, all in the north strip) and taken through
+its first ECO round (top-8, to 9 router violations); its repair did not
+hold on the routed wires, and setup, slew limits, routing and LVS stay
+open at the top (see the status below). The ECO revision was not laid out
+on a routed top, and the release run was not made. Every miss is a row
+of `signoff/pending`.
 
 ## Targets and results
 
-Run close-4 (slice) used the tree stage of commit `11c1118` and the ECO
-stage of commits `606ca8b` (two rounds) and `7593205` (third round). The
+Run close-5 (slice) used the tree stage of commit `11c1118`, the ECO
+stage of commits `606ca8b` (two rounds) and `7593205` (third round), both
+as run close-4, and the fourth ECO round of commit `c11b264`; its whole
+sign-off run was made with `--record` on the files of commit `fa0417e`. The
 search partition's close-1 database (flow of commits `ed2fd68` and
 `fb1bd60`) went through the ECO stage of commit `4f3fe89` (first round).
 Run top-7 routed top-5m's global route (tree of commit `4473de2`, with the
@@ -52,11 +50,11 @@ SS and hold at FF with 5 % OCV.
 | Bins per sweep b | 1 or 2 | 1 | synth-1, place-2 | chosen |
 | Bench coverage, lines / branches | 90 % / 90 % | top 99.6 / 99.1 %, slice and search 100 / 100 % | coverage at each level (first pass) | met |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 18, slice 29 / 19, search 29 / 20 | mutants at each level (first pass) | met |
-| Slice setup / hold, extracted, in sign-off | 0 / 0 | +5.5 ps / +13.0 ps (close-2: +4.4 / +9.3 ps) | close-4, whole run | met |
-| Slice router violations, DRC, LVS | 0 / pass / pass | 1 (M3 spacing at SRAM bank 3) / pass / pass (close-2: 0 / pass / pass) | close-4, whole run | open |
-| Slice port-register skew / clock slew at TT | 52 ps / 60 ps | 44.9 ps / 29.3 ps (close-2: 61 ps / 106 ps) | close-4, whole run | met |
-| Slice slew limits | 320 ps | pass | close-4, whole run | met |
-| Slice utilization | 52 % | 51.78 % (2,846 um2 of cells, diodes and taps in 5,496 um2) | close-4, `make checks-final` | met |
+| Slice whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 passed | close-5, whole run (recorded) | met |
+| Slice setup / hold, extracted, in sign-off | 0 / 0 | +5.1 ps / +12.8 ps (close-4: +5.5 / +13.0 ps) | close-5, whole run | met |
+| Slice router violations, DRC, LVS | 0 / pass / pass | 0 / pass / pass (close-4: 1 M3 spacing at SRAM bank 3) | close-5, whole run | met |
+| Slice port-register skew / clock slew at TT | 52 ps / 60 ps | 45.2 ps / 29.3 ps (close-2: 61 ps / 106 ps) | close-5, whole run | met |
+| Slice slew limits | 320 ps | pass | close-5, whole run | met |
 | Slice hold buffers after the tree | | 488 (1,048 in the first pass) | close-4 | |
 | Search setup / hold, extracted, in sign-off | 0 / 0 | +7.9 ps / +3.1 ps | close-1, first ECO round, whole run (recorded) | met |
 | Search slew limits | 320 ps | pass | close-1, first ECO round, whole run | met |
@@ -93,16 +91,11 @@ SS and hold at FF with 5 % OCV.
 
 ## What is open
 
-- Sign-off: no level passes. The slice's whole run (close-4) ends OPEN
-  on one router violation alone; the search partition's (close-1, first
-  ECO round) ends OPEN on its 4 router violations at the keep-out's west
-  edge. The
-  top's whole run (top-7, final stage on the detailed route) fails on
-  setup, slew limits, routing, DRC and LVS. Every miss is a row of
-  `signoff/pending`.
-- Slice: the one M3 spacing between net _17552_ and SRAM bank 3 came back
-  after each of three ECO rounds, the third with the wires of the 38
-  nets around it freed. Close-2, from the same placement, had none there.
+- Sign-off: the slice passes (close-5). The search partition's whole run
+  (close-1, first ECO round) ends OPEN on its 4 router violations at the
+  keep-out's west edge. The top's whole run (top-7, final stage on the
+  detailed route) fails on setup, slew limits, routing, DRC and LVS.
+  Every miss is a row of `signoff/pending`.
 - Search partition: the first round's 4 violations sit where M4 wires
   meet the keep-out obstruction's west edge; the second round re-routed
   the die after DRT-1231 and left 235. The M4 obstruction's west edge
@@ -160,7 +153,7 @@ all ten were identical (ring hold record).
 | Level | Picture | Run |
 |---|---|---|
 | ndps_slice (62 x 180 um), placed | [doc/images/ndps_slice_placed.png](doc/images/ndps_slice_placed.png) | close-1 (close-2 and close-4 start from it) |
-| ndps_slice, routed | [doc/images/ndps_slice_routed.png](doc/images/ndps_slice_routed.png) | close-4 |
+| ndps_slice, routed | [doc/images/ndps_slice_routed.png](doc/images/ndps_slice_routed.png) | close-5 |
 | ndps_search (96 x 180 um), placed | [doc/images/ndps_search_placed.png](doc/images/ndps_search_placed.png) | close-1 (5 ps) |
 | ndps_search, routed | [doc/images/ndps_search_routed.png](doc/images/ndps_search_routed.png) | close-1, first ECO round |
 | ndps_top (392 x 196 um), placed | [doc/images/ndps_top_placed.png](doc/images/ndps_top_placed.png) | top-5 (top-5n and top-5m start from it) |
@@ -176,7 +169,7 @@ all ten were identical (ring hold record).
 - [Design review record](doc/design_review.rst).
 - [Run records](runs/README.rst), among them the closure records of the
   first, second and third round (runs/closure.rst, runs/closure2.rst,
-  runs/closure3.rst), the timing
+  runs/closure3.rst, runs/closure4.rst), the timing
   correlation record (runs/correlation.rst), the ring hold record
   (runs/ring_hold.rst), the ECO function record (runs/eco_function.rst)
   and the ECO layout record (runs/eco_revision.rst).
