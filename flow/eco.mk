@@ -173,14 +173,16 @@ eco-cones-case:
 
 # ---------------------------------------------------------------- layout
 # The edit is applied to the base top's routed database, placed and routed
-# by ECO, and then written by the base's own final stage.
-$(ECO_TOP)/revision.key: $(ECO_EDIT) $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.spef FORCE
+# by ECO, and then written by the base's own final stage.  The stage times
+# on placement estimates: with the base's SPEF read, the timer stopped the
+# session after the edit (eco_revision.tcl).
+$(ECO_TOP)/revision.key: $(ECO_EDIT) $(ECO_BASE)/6_final.odb FORCE
 	@scripts/stage_key $@ $(ROUTE_DEPS) flow/eco_revision.tcl flow/ndps_top/setup.tcl \
 	  constraints/ndps_top/func.sdc $(filter-out FORCE,$^)
 
 $(ECO_TOP)/5_3_eco.odb: $(ECO_TOP)/revision.key
 	mkdir -p $(ECO_TOP)/logs
-	DESIGN=ndps_top OUT=$(ECO_TOP) ECO_START=$(ECO_BASE)/6_final.odb ECO_SPEF=$(ECO_BASE)/6_final.spef \
+	DESIGN=ndps_top OUT=$(ECO_TOP) ECO_START=$(ECO_BASE)/6_final.odb \
 	  ECO_EDIT=$(ECO_EDIT) $(OPENROAD) -log $(ECO_TOP)/logs/5_3_eco.log flow/eco_revision.tcl
 
 $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef &: $(ECO_TOP)/5_3_eco.odb flow/final.tcl

@@ -395,6 +395,14 @@ foreach inst [concat $changed $new_flops] {
 report_worst_paths $out/reports/eco_revision_paths.rpt 20 -to [pins_of $eco_pins]
 set slack [endpoint_slack $eco_pins]
 utl::info FLW 120 [format "worst setup slack into the ECO registers %.1f ps" $slack]
+# On top-8's routed database with the base's SPEF read, the timer stopped
+# the session (signal 11 in sta::dbNetwork::id, in its required-time
+# search) at the first slack read after the edit, on six threads and on
+# one; without the SPEF the stage ran through.  eco.mk therefore gives no
+# SPEF, and the timing below is on placement estimates.  The swaps go
+# through the timer's own replace_cell, and the timer works on one thread
+# until the route, as in that run.
+set_thread_count 1
 set swapped 0
 if {$slack ne "" && $slack < 0} {
   foreach inst [concat $new_cells $new_flops] {
@@ -414,7 +422,7 @@ if {$slack ne "" && $slack < 0} {
     }
     set twin [$db findMaster [string range $master 0 end-1]SL]
     if {$twin ne "NULL"} {
-      $inst swapMaster $twin
+      replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */[$twin getName]] 0]
       incr swapped
     }
   }
@@ -508,6 +516,7 @@ proc free_wires {names} {
 
 set freed [free_wires [dict keys $reroute]]
 utl::info FLW 121 "[dict size $reroute] nets changed, $freed routed wires freed"
+set_thread_count $threads
 global_route -end_incremental -congestion_report_file $out/reports/eco_revision_congestion.rpt
 
 # A pin without an access point (DRT-1231) stops the router on nets that
