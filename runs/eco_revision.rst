@@ -319,17 +319,52 @@ the slice, so the stage needs a hold repair after its route before a
 sign-off run. The first pass goes over the whole block however small
 the edit, and its time at the top was not measured.
 
-7 Not done
-==========
+7 Not done on top-4
+===================
 
 The routed top-5 database did not appear in this session (its detailed
 route was stopped), and a detailed route of the top-4 database at three
 threads would have taken over two hours, so it was stopped after 50
 minutes. Therefore the ECO route, the final stage and ``make eco-layout``
-with its GDS were not run on the top, and no sign-off check other than
-equiv and frozen was run on the ECO revision. Timing, electrical rules,
-DRC, LVS and antennas of the ECO revision are open, and so is the scan
-shift of chain 2 with its 16 new flops. The setup miss on the mask
+with its GDS were not run on top-4, and no sign-off check other than
+equiv and frozen was run on that pair. The setup miss on the mask
 registers stands until a base with the specification's margin on the
 allocator loop is routed, and the hold loss that the slice test shows
 after the route has no repair in the stage yet.
+
+8 ECO stage on the routed top-8 database
+========================================
+
+The stage was run on the routed base of run top-8 (top-7's detailed
+route and the first ECO round; closure record, fourth round), with the
+patched top synthesized by ``make eco-synth`` and the copy written by
+scripts/eco_cones.py against top-8's netlist (ECO CONES PASS, 146 cells
+added), six threads, the flow of commit eed6dd3. The first two runs read
+top-8's SPEF and stopped in the timer (closure record, fourth round,
+section 5); the third timed on placement estimates and ran through. Its
+report (eco_revision.rpt):
+
+.. code-block:: text
+
+   cells_added              146
+   cells_removed            2
+   cells_moved              0
+   cells_resized            0
+   nets_rerouted            225
+   slvt_swaps               47
+   new_cells_resized        5
+   setup_base_ps            105.9
+   setup_edited_ps          -268.2
+   setup_swapped_ps         -212.5
+   setup_resized_ps         -184.7
+   hold_ps                  4.4
+
+The 16 loss counters joined clock leaves 45, 47, 48, 49 and 55 of the
+register tree and chain 2 (268 top flops). The base had +105.9 ps into
+the mask registers on placement estimates (the specification's section
+9.4 assumes 150 ps), and the new logic follows the grant, so the edit
+left -268.2 ps, and swaps and sizing of the new cells alone brought it to
+-184.7 ps. The ECO route of the 225 changed nets (ten iterations) reported 3,387
+violations after its first pass and 29 at its end: 13 spacings
+between wire ends and the north edges of u_search and u_slice1, the kind
+that top-8's base keeps 9 of, and 16 between nets.

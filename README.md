@@ -9,7 +9,7 @@ in ASAP7 at 960 MHz as three levels: four hardened antenna slices, one
 hardened search partition, and the top with the job table, read allocator,
 corner-turn crossbar, report port and configuration ring.
 
-![Top level after the detailed route, run top-7](doc/images/ndps_top_routed.png)
+![Top level after the first ECO round, run top-8](doc/images/ndps_top_routed.png)
 
 The design is **not signed off**: the slice is, the search partition
 and the top are not. The slice's close-4 database went through a fourth
@@ -18,13 +18,17 @@ SRAM where the router had left its one violation; its whole sign-off run
 with `--record` ends `SIGNOFF PASS` (28 passed). The search partition's
 close-1 database after its first ECO round ends `SIGNOFF OPEN` with its
 4 router violations at the keep-out's west edge open alone; a second ECO
-round left 235 and was set aside. The top was routed in detail (top-7,
-ten passes to 497 violations, all in the north strip) and taken through
-its first ECO round (top-8, to 9 router violations); its repair did not
-hold on the routed wires, and setup, slew limits, routing and LVS stay
-open at the top (see the status below). The ECO revision was not laid out
-on a routed top, and the release run was not made. Every miss is a row
-of `signoff/pending`.
+round left 235 and was set aside. The top's detailed route (top-7, 497
+violations) went through its first ECO round (top-8): sign-off's RTL
+comparison, hold, clocks, crossings, equivalence, gate-level simulation,
+IR drop and now LVS pass, and 9 router violations are left, but setup
+misses by 551.7 ps at SS and 710 pins are over the slew limit, because
+the round's buffers were sized for places over the search partition and
+then legalized into the channels beside it. A second ECO round (top-9)
+gave -396.7 ps in the final stage but left more router violations, and
+was set aside. The ECO revision's layout stage was run on top-8 (see
+the status below), and the release run was not made. Every miss is a
+row of `signoff/pending`.
 
 ## Targets and results
 
@@ -35,12 +39,13 @@ sign-off run was made with `--record` on the files of commit `fa0417e`. The
 search partition's close-1 database (flow of commits `ed2fd68` and
 `fb1bd60`) went through the ECO stage of commit `4f3fe89` (first round).
 Run top-7 routed top-5m's global route (tree of commit `4473de2`, with the
-slice's close-1 views) in detail with the flow of commit `606ca8b`, and
-its final stage ran on the route. The whole sign-off runs of close-4 and
-of the search partition were made with `--record` (runs/signoff.csv),
-and top-7's without it, with close-4's and the search partition's
-layouts and views; they ran from commits `606ca8b` to `7593205`, which
-differ in the flow only, not in any sign-off input. Figures from the first pass name its runs (route-2, route-3,
+slice's close-1 views) in detail with the flow of commit `606ca8b`; runs
+top-8 and top-9 took its route through the first and second ECO round of
+commit `c11b264` with close-4's slice views. The search partition's whole
+run was made with `--record` (runs/signoff.csv) from commits `606ca8b` to
+`7593205`, which differ in the flow only; top-8's whole run was made
+without it on the files of commit `6de67b4`, with close-5's and the
+search partition's layouts and views. Figures from the first pass name its runs (route-2, route-3,
 top-3) and are on the frozen RTL of commit `ccf4947`. Timing is setup at
 SS and hold at FF with 5 % OCV.
 
@@ -64,17 +69,17 @@ SS and hold at FF with 5 % OCV.
 | Top hold buffers after the tree | | 1,513 (3,971 in the first pass) | top-5m (top-7's tree) | |
 | Top global route overflow | 0 | 0 after 25 passes (11 min) | top-5m | met |
 | Top setup / hold on the global route's estimates | 0 / 0 | -427.2 ps / -15.2 ps (top-4: -574.4 / -349.3 ps) | top-5m | open |
-| Top router violations | 0 | 497 after ten passes, all in the north strip (15,840 after two passes in top-3) | top-7 | open |
-| Top setup / hold, extracted, in sign-off | 0 / 0 | -352.0 ps (220 of 7,713 endpoints, crossbar bank selects) / pass | top-7 (final on the route, no ECO round), whole run | open |
-| Top slew limits in sign-off | 320 ps | 936 pins over at SS, worst 1.8 ns at clock-gate SE pins (scan-enable fan-out) | top-7, whole run | open |
-| Top LVS | pass | 39 shorts, from the router's violations (353 in top-3) | top-7, whole run | open |
-| Top clocks and crossings in sign-off | pass | pass | top-7, whole run | met |
+| Top router violations | 0 | 9 in sign-off after the first ECO round, M3 spacings at the partitions' north edges (top-7's route: 497; top-3: 15,840) | top-8, whole run | open |
+| Top setup / hold, extracted, in sign-off | 0 / 0 | -551.7 ps (362 of 7,713 endpoints, crossbar east half to u_xbar.est_data) / pass (top-7: -352.0 ps / pass) | top-8, whole run | open |
+| Top slew limits in sign-off | 320 ps | 710 pins over at SS, worst 1.42 ns at clock-gate SE pins behind an ECO buffer moved into the channel (top-7: 936) | top-8, whole run | open |
+| Top LVS | pass | pass (top-7: 39 shorts; top-3: 353) | top-8, whole run | met |
+| Top clocks and crossings in sign-off | pass | pass | top-8, whole run | met |
 | Flow's final timing against sign-off, same database | agree | equal to 0.1 ps once the final stage reads its SPEF | correlation record | met |
-| Top RTL comparison | pass | pass on top-7's final netlist (register-keeping synthesis); 1,243 registers differed in top-3's | top-7, whole run | met |
-| Allocator loop slack | at least 150 ps | +3.2 ps after the tree, -43.3 ps on the global route's estimates (top-5m), -87.9 ps on top-7's route (final stage) | top-5m, top-7 | open |
+| Top RTL comparison | pass | pass on top-8's final netlist (register-keeping synthesis); 1,243 registers differed in top-3's | top-8, whole run | met |
+| Allocator loop slack | at least 150 ps | +3.2 ps after the tree, -43.3 ps on the global route's estimates (top-5m), -87.9 ps on top-7's route, -119.2 ps after the first ECO round (top-8), -43.9 ps after the second (top-9), final stage | top-5m, top-7, top-8, top-9 | open |
 | Ring domain hold cells at the top | | 265 after the tree (1,443 in top-3) | top-4 | |
-| Flat timing across the hierarchy (own check) | 0 / 0 | func: setup -352.0 ps at SS (slice inputs from the top down to -204.7 ps, -1.1 ps inside u_slice0), hold -28.9 ps at FF; shift: setup +147.5 ps at SS, hold -11.8 ps at FF (top-3: -824.4 / -390.5 ps) | `make checks-final` on close-4, search close-1 and top-7 | open |
-| Own final checks: utilization, channels, keep-out, SLVT share, clock slew, IR drop | pass | slice and top pass, IR drop passes at every level and summed; search fails utilization (55.40 % against 54 %) and 2 routed M1 to M4 shapes in its keep-out (the router's shorts at its west edge) | `make checks-final` on close-4, search close-1 and top-7 | open |
+| Flat timing across the hierarchy (own check) | 0 / 0 | func: setup -552.0 ps at SS (slice inputs from the top down to -165.8 ps, -1.4 ps inside u_slice0), hold -29.5 ps at FF; shift: setup passes at SS, hold -4.5 ps at FF (top-7: -352.0 / -28.9 ps, shift hold -11.8 ps; top-3: -824.4 / -390.5 ps) | `make checks-final` on close-5, search close-1 and top-8 | open |
+| Own final checks: utilization, channels, keep-out, SLVT share, clock slew, IR drop | pass | slice and top pass, IR drop passes at every level and summed; search fails utilization (55.40 % against 54 %) and 2 routed M1 to M4 shapes in its keep-out (the router's shorts at its west edge) | `make checks-final` on close-5, search close-1 and top-8 | open |
 | Own checks fail on bad inputs | 9 of 9 | 9 of 9 cases fail on the item named | `make checks-cases` on the same databases | met |
 | Scan shift through every chain, final netlists (own check) | pass | slice (3 chains, 763 cycles), search (2 chains) and whole chip (16 chains, 2,153 cycles) pass; the bad chains are refused | `make scan-shift` on close-4, search close-1 and top-7 | met |
 | Reset X check, synthesized netlists (own check) | pass | pass at all three levels; the bad input is refused | `make reset-xcheck` | met |
@@ -93,9 +98,9 @@ SS and hold at FF with 5 % OCV.
 
 - Sign-off: the slice passes (close-5). The search partition's whole run
   (close-1, first ECO round) ends OPEN on its 4 router violations at the
-  keep-out's west edge. The top's whole run (top-7, final stage on the
-  detailed route) fails on setup, slew limits, routing, DRC and LVS.
-  Every miss is a row of `signoff/pending`.
+  keep-out's west edge. The top's whole run (top-8, first ECO round)
+  fails on setup, slew and capacitance limits and routing, and its DRC
+  is not judged yet. Every miss is a row of `signoff/pending`.
 - Search partition: the first round's 4 violations sit where M4 wires
   meet the keep-out obstruction's west edge; the second round re-routed
   the die after DRT-1231 and left 235. The M4 obstruction's west edge
@@ -104,19 +109,26 @@ SS and hold at FF with 5 % OCV.
   placed against the edge that climb to M5 to cross the keep-out. A
   placement margin beside the keep-out, which would leave those vias
   room, has not been tried. The partition is also over its utilization
-  target (55.3 % after the tree against 54 %): its synthesized logic and
-  flops alone fill 52.2 % of its free area.
-- Top: the first ECO round (slew, port, setup and hold repair, then the
-  incremental route of 1,261 nets) was stopped after its first pass
-  (13,424 violations) for lack of time, so the signed-off database has
-  none of its repairs. Setup misses on the crossbar's bank selects, the
-  scan-enable fan-out is over the slew limit, and the allocator loop
-  misses the 150 ps that the ECO needs by 238 ps (-87.9 ps). The global
-  router detours single clock nets differently from run to run (top-6:
-  one level-4 net at twice top-5m's length gave hold -69.7 ps), since
-  only the tree's root nets carry a non-default rule.
+  target (55.40 % against 54 %): its synthesized logic and flops alone
+  fill 52.2 % of its free area.
+- Top: the first ECO round's repair buffers were placed for the places
+  that the repair chose over the search partition and were then moved
+  into the channels by the legalizer, so their nets cross the partition
+  unbuffered on M6 and M7 (wire5144 drives 70.8 fF from x = 147 um to a
+  crossbar register at x = 245 um); the repair had no extracted wires for
+  them. Setup misses by 551.7 ps (crossbar, 362 endpoints), 710 pins are
+  over the slew limit (the clock gates' SE pins at 1.42 ns), and the
+  allocator loop misses the 150 ps that the ECO needs (-119.2 ps). The 9
+  router violations are M3 wire ends 13 nm from the partitions' north
+  edges; the second round's M3 strip there moved them to M4 (18 left) and
+  its route left 251 shorts against the strips themselves, unchecked once
+  the strips were removed. The partitions' abstracts carry one wide M1 to
+  M4 obstruction up to their outline, and the top has no routing halo
+  around them. The global router detours single clock nets differently
+  from run to run (top-6: hold -69.7 ps), since only the tree's root nets
+  carry a non-default rule.
 - Top-7's tree was built with the slice's close-1 views (insertion 236.2
-  ps at SS); close-4's views give 238.0 ps.
+  ps at SS); close-5's views give 238.1 ps.
 - ECO revision: the layout stage (flow/eco_revision.tcl) adds 146 cells
   and moves none on the placed top-4, and sign-off's equivalence and
   frozen checks pass there, but the allocator's new logic misses setup by
@@ -125,13 +137,14 @@ SS and hold at FF with 5 % OCV.
 - Hand-off: `make handoff` gathers both revisions and fails on every file
   that is missing; only the slice's part could be gathered (50 of 124
   files, close-2).
-- `make checks-final` on close-4, the search partition's close-1 and
-  top-7 fails on flat timing (setup -352.0 ps at SS, hold -28.9 ps at FF)
-  and on the search partition's utilization and keep-out wires; the
-  slice's and the top's final checks and the IR drop of every level pass.
-  `make checks-cases` passes (9 of 9 bad inputs fail), and so do the
-  scan shift on the final netlists and the reset X check. The release run
-  (`make signoff` from a clean checkout) was not made.
+- `make checks-final` on close-5, the search partition's close-1 and
+  top-8 fails on flat timing (func setup -552.0 ps at SS, hold -29.5 ps
+  at FF; shift hold -4.5 ps) and on the search partition's utilization
+  and keep-out wires; the slice's and the top's final checks and the IR
+  drop of every level pass. `make checks-cases` (9 of 9 bad inputs fail),
+  the scan shift and the reset X check last ran on close-4, the search
+  partition's close-1 and top-7 and passed there. The release run (`make
+  signoff` from a clean checkout) was not made.
 - Six mutant survivors remain in the base bench (listed in the first
   pass's records), and six in the ECO revision's allocator draw (ECO
   function record).
@@ -157,7 +170,7 @@ all ten were identical (ring hold record).
 | ndps_search (96 x 180 um), placed | [doc/images/ndps_search_placed.png](doc/images/ndps_search_placed.png) | close-1 (5 ps) |
 | ndps_search, routed | [doc/images/ndps_search_routed.png](doc/images/ndps_search_routed.png) | close-1, first ECO round |
 | ndps_top (392 x 196 um), placed | [doc/images/ndps_top_placed.png](doc/images/ndps_top_placed.png) | top-5 (top-5n and top-5m start from it) |
-| ndps_top, routed | [doc/images/ndps_top_routed.png](doc/images/ndps_top_routed.png) | top-7 (final stage on the detailed route) |
+| ndps_top, routed | [doc/images/ndps_top_routed.png](doc/images/ndps_top_routed.png) | top-8 (first ECO round) |
 
 ## Documents
 
