@@ -384,6 +384,26 @@ The records give the commands, the report lines and the diagnosis.
      - 9 after the round (M3 at partition edges)
      -
      - closure4.rst, section 3
+   * - top-9
+     - ndps_top
+     - top-8's first ECO round, second ECO round (M3 strips along the partitions' north edges), final; set aside
+     - -396.7 (final)
+     - -4,286.1 (final)
+     - +14.9 (final)
+     - 0 (top-5m)
+     - 270 reported (251 against the strips, 18 M4 spacings at the partition edges, 1 short)
+     -
+     - closure4.rst, section 4
+   * - eco-8
+     - ndps_top (ECO revision)
+     - top-8's final database, cone copy (146 cells), ECO placement and route, final, GDS
+     - -184.7 (stage, placement estimates); -1,759.8 (sign-off)
+     -
+     - +4.4 (stage)
+     -
+     - 29 after the ECO route; 30 in sign-off
+     -
+     - eco_revision.rst, sections 8 and 9
 
 Utilization in parentheses is standard-cell area over the core less macros
 and blockages. The run names are those used in the records.

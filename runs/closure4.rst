@@ -196,9 +196,9 @@ in the windows run, IR drop 2.16 mV, 19,261 logic cells.
 Top-8's whole run was made without ``--record`` from a clone of commit
 6de67b4 whose build folder held close-5, the search partition's close-1
 (first ECO round) and top-8, five jobs, with top-8's GDS written with
-close-5's slice GDS. Its pending rows were still top-7's, so the LVS row
-failed as stale ("nothing fails under the pending row"): LVS itself
-passed every other item. The rows were then rewritten for top-8.
+close-5's slice GDS. Its pending rows were still top-7's, so the LVS and
+DRC rows failed as stale ("nothing fails under the pending row"):
+both passed every other item. The rows were then rewritten for top-8.
 
 .. code-block:: text
 
@@ -220,6 +220,23 @@ passed every other item. The rows were then rewritten for top-8.
    PASS  gatesim      20 of 20 items passed
    PASS  ir           2 of 2 items passed
    FAIL  lvs          7 of 8 items passed: pending/* (stale row)
+   PASS  mutants      2 of 2 items passed, 4048 s
+   FAIL  drc          3 of 4 items passed, 6139 s: pending/* (stale row)
+           note: the deck ran on 160 of the die's 800 windows; --seed draws others
+   OPEN  levels       0 of 2 items passed: no run of its own has judged the
+                      slice's and the search partition's GDS (the clone's build
+                      folder held no partition sign-off output)
+   PASS  goals        2 of 2 items passed
+   FAIL  record       12 of 18 items passed: figures differ from the record of
+                      top-3 (setup -0.55168 against -0.626 ns, hold +0.003102
+                      against -0.070375 ns, power 10.84 against 154.75 mW, and more)
+   SIGNOFF FAIL ndps_top (not signed off): 22 passed; failed: drc, lvs, record;
+                open: routing, slack, electrical, levels
+
+DRC and LVS failed only on their stale rows, so both rows were removed.
+The record check compares a run without ``--record`` with the last
+recorded figures, which are top-3's; top-8 was not recorded, since its
+run does not pass.
 
 7 Own checks
 ============
@@ -243,3 +260,27 @@ keep-out wires (2 routed M1 to M4 shapes). Flat timing fails:
 The slice's final check on close-5 alone: utilization 51.81 % against
 52 %, SLVT share 0.20 %, clock slew 64.5 ps at an SRAM clock pin against
 227.0 ps: PASS.
+
+8 Not run, and open
+===================
+
+- The search partition was not laid out again. A placement margin beside
+  the keep-out, which would give the vias of the nets that cross it on M5
+  room, needs a new layout from the floorplan; the strip of the ECO stage
+  acts on violations against macros only, not against the keep-out's
+  obstruction. Its 4 router violations and its utilization (55.40 %
+  against 54 %) stay open.
+- Top: the causes read from top-8 were not fixed. The ECO stage's repair
+  places buffers where the search partition stands and the legalizer
+  then moves them into the channels; a repair after legalization on the
+  moved buffers' wires, or buffer places that avoid the partitions, was
+  not written. The top's floorplan has no routing halo around the
+  partitions, whose abstracts carry one wide M1 to M4 obstruction up to
+  their outline. The allocator loop misses the 150 ps margin (-119.2 ps
+  on top-8).
+- top-8 was not recorded with ``--record``, and no whole run of the ECO
+  revision was made.
+- ``make checks-cases``, ``make scan-shift`` and ``make reset-xcheck``
+  were not run again on close-5 and top-8; they last passed on close-4,
+  the search partition's close-1 and top-7.
+- The release run (``make signoff`` from a clean checkout) was not made.

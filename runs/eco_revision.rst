@@ -368,3 +368,45 @@ left -268.2 ps, and swaps and sizing of the new cells alone brought it to
 violations after its first pass and 29 at its end: 13 spacings
 between wire ends and the north edges of u_search and u_slice1, the kind
 that top-8's base keeps 9 of, and 16 between nets.
+
+9 Sign-off checks on the routed top-8 pair
+==========================================
+
+The sign-off command was run from a clone of commit 6de67b4 whose build
+folder held top-8 as the start (ndps_top/6_final.odb) and the stage's
+result as ndps_top-eco, five jobs:
+
+.. code-block:: text
+
+   signoff run signoff/ndps_top-eco.toml -j 5 \
+     --only equiv,frozen,placement,parasitics,electrical,slack,routing,lvs,clocks --out <scratch>
+
+   PASS  equiv        6 of 6 items passed, 130 s
+   PASS  placement    4 of 4 items passed, 141 s
+   PASS  frozen       5 of 5 items passed, 148 s
+   PASS  parasitics   3 of 3 items passed, 236 s
+   FAIL  electrical   1 of 13 items passed: slew/func/SS 845 pins over (base 710),
+                      worst u_jobs.g_row[0].u_gate.u_icg/SE 1.416 ns; capacitance
+                      16 pins over, worst eco_8/Y 70.77 fF (at most 23.04),
+                      eco_64/Y 92.77 fF (at most 46.08)
+   FAIL  slack        24 of 30 items passed: setup/func/SS -1.7598 ns,
+                      u_alloc.engine_enable[2] to u_alloc.engine_enable[5], 570 of
+                      7745 endpoints miss; output_setup scan_out[1] -0.46577 ns
+   FAIL  clocks       14 of 16 items passed: slew/func/TT 60.043 ps (at most 60) at
+                      u_alloc.g_engine[4].loss[0]/CLK, 2 of 3491 pins over
+   FAIL  routing      4 of 11 items passed, 652 s: 30 violations, among them 9
+                      shorts on M2 and M3 between allocator nets at x 103 to 121 um,
+                      y 185 to 189 um (bank_grant[114] and net1870, and more), and
+                      15 M3 spacings, the base's 9 at the partitions' north edges
+                      among them
+
+The new cells are sized and timed in the stage on placement estimates,
+which read -184.7 ps into the mask registers; with the final stage's
+extraction sign-off reads -1,759.8 ps there. The new gates drive the
+wires of the base nets that they reuse and the wires to the eight mask
+registers across the allocator, with no buffer (the stage leaves
+buffering out, since a buffer on a net that a held cell reads stops
+repair): eco_8, an INVx1, drives 70.8 fF. Two loss counters on their
+joined leaf come out at 60.043 ps of clock slew at TT. DRC, gate-level
+simulation, mutants and the whole run of the ECO revision were not run
+in this round.

@@ -21,7 +21,7 @@ close-1 database after its first ECO round ends `SIGNOFF OPEN` with its
 round left 235 and was set aside. The top's detailed route (top-7, 497
 violations) went through its first ECO round (top-8): sign-off's RTL
 comparison, hold, clocks, crossings, equivalence, gate-level simulation,
-IR drop and now LVS pass, and 9 router violations are left, but setup
+mutants, IR drop and now LVS and DRC pass, and 9 router violations are left, but setup
 misses by 551.7 ps at SS and 710 pins are over the slew limit, because
 the round's buffers were sized for places over the search partition and
 then legalized into the channels beside it. A second ECO round (top-9)
@@ -73,6 +73,7 @@ SS and hold at FF with 5 % OCV.
 | Top setup / hold, extracted, in sign-off | 0 / 0 | -551.7 ps (362 of 7,713 endpoints, crossbar east half to u_xbar.est_data) / pass (top-7: -352.0 ps / pass) | top-8, whole run | open |
 | Top slew limits in sign-off | 320 ps | 710 pins over at SS, worst 1.42 ns at clock-gate SE pins behind an ECO buffer moved into the channel (top-7: 936) | top-8, whole run | open |
 | Top LVS | pass | pass (top-7: 39 shorts; top-3: 353) | top-8, whole run | met |
+| Top DRC | pass | pass on 160 of the die's 800 windows (top-3: 16 rules failed) | top-8, whole run | met |
 | Top clocks and crossings in sign-off | pass | pass | top-8, whole run | met |
 | Flow's final timing against sign-off, same database | agree | equal to 0.1 ps once the final stage reads its SPEF | correlation record | met |
 | Top RTL comparison | pass | pass on top-8's final netlist (register-keeping synthesis); 1,243 registers differed in top-3's | top-8, whole run | met |
@@ -87,8 +88,9 @@ SS and hold at FF with 5 % OCV.
 | ECO revision: cells added (function) | at most 150, under 120 gates | 84 (16 flops, 68 gates) | `make eco-size` | met |
 | ECO revision: worst-case report time | stated | 66,345 cycles (base 66,225) | `make eco-schedule` | given |
 | ECO revision function checks | pass | lock, design, bench, coverage, mutants pass | ECO function record | met |
-| ECO revision: cells added / moved in the layout | at most 150 / 400 | 146 / 0 on the placed top-4 (equiv and frozen pass) | ECO layout record | met on a placed top only |
-| ECO revision: allocator setup after the patch | 0 | -245.8 ps into the mask registers (base +43.9 ps) | ECO layout record, placed top-4 | open |
+| ECO revision: cells added / moved in the layout | at most 150 / 400 | 146 / 0 on the routed top-8 (equiv, frozen and placement pass in sign-off); 146 / 0 on the placed top-4 | ECO layout record, top-8 | met |
+| ECO revision: allocator setup after the patch | 0 | -1,759.8 ps into the mask registers in sign-off on the routed top-8 (-184.7 ps on the stage's placement estimates; placed top-4: -245.8 ps) | ECO layout record, top-8 | open |
+| ECO revision: router violations of the ECO route | 0 | 29 (13 at the partitions' north edges, 16 between nets) | ECO layout record, top-8 | open |
 | SLVT share | at most 28 % of cells | 0 % at synthesis | synth-1 | met |
 | Slice cells (estimate 20,000) | | 20,190 synthesized | synth-1 | |
 | Search cells (estimate 24,000) | | 62,120 synthesized | synth-1 | over |
@@ -99,8 +101,8 @@ SS and hold at FF with 5 % OCV.
 - Sign-off: the slice passes (close-5). The search partition's whole run
   (close-1, first ECO round) ends OPEN on its 4 router violations at the
   keep-out's west edge. The top's whole run (top-8, first ECO round)
-  fails on setup, slew and capacitance limits and routing, and its DRC
-  is not judged yet. Every miss is a row of `signoff/pending`.
+  fails on setup, slew and capacitance limits and routing; LVS and DRC
+  pass. Every miss is a row of `signoff/pending`.
 - Search partition: the first round's 4 violations sit where M4 wires
   meet the keep-out obstruction's west edge; the second round re-routed
   the die after DRT-1231 and left 235. The M4 obstruction's west edge
@@ -129,11 +131,16 @@ SS and hold at FF with 5 % OCV.
   carry a non-default rule.
 - Top-7's tree was built with the slice's close-1 views (insertion 236.2
   ps at SS); close-5's views give 238.1 ps.
-- ECO revision: the layout stage (flow/eco_revision.tcl) adds 146 cells
-  and moves none on the placed top-4, and sign-off's equivalence and
-  frozen checks pass there, but the allocator's new logic misses setup by
-  245.8 ps on that database, and the ECO route, final stage, GDS and
-  sign-off on a routed top were not run.
+- ECO revision: the layout stage (flow/eco_revision.tcl) ran on the
+  routed top-8 (146 cells added, none moved; equivalence, frozen and
+  placement pass in sign-off), but times the new cells on placement
+  estimates: -184.7 ps into the mask registers in the stage, -1,759.8 ps
+  in sign-off on the extracted wires, with 16 new outputs over their
+  capacitance limit (the new gates drive the allocator's wires unbuffered),
+  2 loss-counter clock pins at 60.04 ps at TT, and 29 router violations
+  left by its route. With the base's SPEF read, the stage stopped in the
+  timer after the edit (signal 11). The ECO revision's whole sign-off run
+  was not made; only the checks listed in the ECO layout record ran.
 - Hand-off: `make handoff` gathers both revisions and fails on every file
   that is missing; only the slice's part could be gathered (50 of 124
   files, close-2).
@@ -228,8 +235,11 @@ runs held the rest of the machine. A clean clone of commit `7593205`
 passed all 11 steps in 2,369 s at `CI_THREADS=4` (one core for each
 lane) while three whole sign-off runs held nine more cores. A clean
 clone of commit `dfe2e09` with an empty HOME passed all 11 steps in 905 s
-at `CI_THREADS=10` while one sign-off run held three more cores; the
-later commits change records only.
+at `CI_THREADS=10` while one sign-off run held three more cores. A clean
+clone of commit `eed6dd3` (fourth ECO round, ECO revision stage on
+placement estimates) with an empty HOME passed all 11 steps in 2,666 s at
+`CI_THREADS=4` while three layout and sign-off runs held the rest of the
+machine; the later commits change records only.
 
 | Step | Cores | `8857fb9` | `e2aa70e` |
 |---|---|---|---|
