@@ -163,7 +163,7 @@ edit.
 
 flow/eco_revision.tcl was run on the database of run top-4 after
 placement, tree and global route (the only database of the present
-netlist that this session had), with the copy written against a netlist of
+netlist that existed then), with the copy written against a netlist of
 that database and without detailed routing (ECO_ROUTE=0), since that
 database has no wires to keep. Parasitics are estimated from placement.
 
@@ -322,7 +322,7 @@ the edit, and its time at the top was not measured.
 7 Not done on top-4
 ===================
 
-The routed top-5 database did not appear in this session (its detailed
+The routed top-5 database did not appear in that round (its detailed
 route was stopped), and a detailed route of the top-4 database at three
 threads would have taken over two hours, so it was stopped after 50
 minutes. Therefore the ECO route, the final stage and ``make eco-layout``
