@@ -399,6 +399,11 @@ result as ndps_top-eco, five jobs:
                       y 185 to 189 um (bank_grant[114] and net1870, and more), and
                       15 M3 spacings, the base's 9 at the partitions' north edges
                       among them
+   FAIL  lvs          6 of 7 items passed, 1388 s: 6 shorts, engine_code[4] to
+                      net2793, bank_grant[85] to net2800, bank_grant[114] to net1870,
+                      and more (the route's shorts)
+   SIGNOFF FAIL ndps_top-eco (not signed off): 4 passed; failed: routing, lvs,
+                slack, clocks, electrical
 
 The new cells are sized and timed in the stage on placement estimates,
 which read -184.7 ps into the mask registers; with the final stage's
@@ -410,3 +415,9 @@ repair): eco_8, an INVx1, drives 70.8 fF. Two loss counters on their
 joined leaf come out at 60.043 ps of clock slew at TT. DRC, gate-level
 simulation, mutants and the whole run of the ECO revision were not run
 in this round.
+
+``make handoff HANDOFF_REBUILD=0`` then gathered both revisions, the ECO
+revision being this database (124 of 124 files, manifest on the files of
+commit 72e003f). Its flat timing of the ECO revision reads setup
+-1,760.1 ps at SS and hold -30.7 ps at FF (func), and its ECO trace
+passes (no conflict-free run differs from the base).

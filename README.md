@@ -137,13 +137,18 @@ SS and hold at FF with 5 % OCV.
   estimates: -184.7 ps into the mask registers in the stage, -1,759.8 ps
   in sign-off on the extracted wires, with 16 new outputs over their
   capacitance limit (the new gates drive the allocator's wires unbuffered),
-  2 loss-counter clock pins at 60.04 ps at TT, and 29 router violations
-  left by its route. With the base's SPEF read, the stage stopped in the
+  2 loss-counter clock pins at 60.04 ps at TT, 30 router violations in
+  sign-off and 6 LVS shorts among the allocator's nets. With the base's SPEF read, the stage stopped in the
   timer after the edit (signal 11). The ECO revision's whole sign-off run
   was not made; only the checks listed in the ECO layout record ran.
-- Hand-off: `make handoff` gathers both revisions and fails on every file
-  that is missing; only the slice's part could be gathered (50 of 124
-  files, close-2).
+- Hand-off: `make handoff HANDOFF_REBUILD=0` gathered all 124 files of
+  both revisions (close-5, the search partition's close-1 and top-8 as
+  the base; the ECO revision laid out on top-8) with their manifest, on
+  the files of commit `72e003f`. The layouts in it are not signed off:
+  its flat timing reports fail (base: setup -552.0 ps, hold -29.5 ps;
+  ECO revision: setup -1,760.1 ps, hold -30.7 ps), and its port-trace
+  reports pass (10 of 10 runs identical; the ECO revision's conflict-free
+  runs identical to the base).
 - `make checks-final` on close-5, the search partition's close-1 and
   top-8 fails on flat timing (func setup -552.0 ps at SS, hold -29.5 ps
   at FF; shift hold -4.5 ps) and on the search partition's utilization
