@@ -261,6 +261,13 @@ The slice's final check on close-5 alone: utilization 51.81 % against
 52 %, SLVT share 0.20 %, clock slew 64.5 ps at an SRAM clock pin against
 227.0 ps: PASS.
 
+``make scan-shift`` on the final netlists of close-5, the search
+partition's close-1 and top-8: SCAN SHIFT PASS for the slice (3 chains,
+763 cycles), the search partition (2 chains, 2,153 cycles) and the whole
+chip (16 chains, 2,153 cycles); the bad chains of its cases were refused.
+``make checks-cases`` on the same databases: 9 of 9 cases fail on the
+item named (PASS  case ... for each), exit 0.
+
 8 Not run, and open
 ===================
 
@@ -280,7 +287,6 @@ The slice's final check on close-5 alone: utilization 51.81 % against
   on top-8).
 - top-8 was not recorded with ``--record``, and no whole run of the ECO
   revision was made.
-- ``make checks-cases``, ``make scan-shift`` and ``make reset-xcheck``
-  were not run again on close-5 and top-8; they last passed on close-4,
-  the search partition's close-1 and top-7.
+- ``make reset-xcheck`` (synthesized netlists, unchanged) was not run
+  again.
 - The release run (``make signoff`` from a clean checkout) was not made.

@@ -81,8 +81,8 @@ SS and hold at FF with 5 % OCV.
 | Ring domain hold cells at the top | | 265 after the tree (1,443 in top-3) | top-4 | |
 | Flat timing across the hierarchy (own check) | 0 / 0 | func: setup -552.0 ps at SS (slice inputs from the top down to -165.8 ps, -1.4 ps inside u_slice0), hold -29.5 ps at FF; shift: setup passes at SS, hold -4.5 ps at FF (top-7: -352.0 / -28.9 ps, shift hold -11.8 ps; top-3: -824.4 / -390.5 ps) | `make checks-final` on close-5, search close-1 and top-8 | open |
 | Own final checks: utilization, channels, keep-out, SLVT share, clock slew, IR drop | pass | slice and top pass, IR drop passes at every level and summed; search fails utilization (55.40 % against 54 %) and 2 routed M1 to M4 shapes in its keep-out (the router's shorts at its west edge) | `make checks-final` on close-5, search close-1 and top-8 | open |
-| Own checks fail on bad inputs | 9 of 9 | 9 of 9 cases fail on the item named | `make checks-cases` on the same databases | met |
-| Scan shift through every chain, final netlists (own check) | pass | slice (3 chains, 763 cycles), search (2 chains) and whole chip (16 chains, 2,153 cycles) pass; the bad chains are refused | `make scan-shift` on close-4, search close-1 and top-7 | met |
+| Own checks fail on bad inputs | 9 of 9 | 9 of 9 cases fail on the item named | `make checks-cases` on close-5, search close-1 and top-8 | met |
+| Scan shift through every chain, final netlists (own check) | pass | slice (3 chains, 763 cycles), search (2 chains, 2,153 cycles) and whole chip (16 chains, 2,153 cycles) pass; the bad chains are refused | `make scan-shift` on close-5, search close-1 and top-8 | met |
 | Reset X check, synthesized netlists (own check) | pass | pass at all three levels; the bad input is refused | `make reset-xcheck` | met |
 | Port traces of the frozen RTL against the current RTL | no difference | 10 of 10 runs identical after DR-18 | `make port-trace` | met |
 | ECO revision: cells added (function) | at most 150, under 120 gates | 84 (16 flops, 68 gates) | `make eco-size` | met |
@@ -153,9 +153,11 @@ SS and hold at FF with 5 % OCV.
   top-8 fails on flat timing (func setup -552.0 ps at SS, hold -29.5 ps
   at FF; shift hold -4.5 ps) and on the search partition's utilization
   and keep-out wires; the slice's and the top's final checks and the IR
-  drop of every level pass. `make checks-cases` (9 of 9 bad inputs fail),
-  the scan shift and the reset X check last ran on close-4, the search
-  partition's close-1 and top-7 and passed there. The release run (`make
+  drop of every level pass. The scan shift through every chain passes on
+  the final netlists of close-5, the search partition's close-1 and
+  top-8, and so does `make checks-cases` (9 of 9 bad inputs fail on the
+  item named). The reset X check (synthesized netlists, unchanged) last
+  ran on close-4's round and passed there. The release run (`make
   signoff` from a clean checkout) was not made.
 - Six mutant survivors remain in the base bench (listed in the first
   pass's records), and six in the ECO revision's allocator draw (ECO
