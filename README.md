@@ -45,7 +45,10 @@ commit `c11b264` with close-4's slice views. The search partition's whole
 run was made with `--record` (runs/signoff.csv) from commits `606ca8b` to
 `7593205`, which differ in the flow only; top-8's whole run was made
 without it on the files of commit `6de67b4`, with close-5's and the
-search partition's layouts and views. Figures from the first pass name its runs (route-2, route-3,
+search partition's layouts and views. Run eco-8 laid the ECO revision out
+on top-8 with the ECO stage of commit `eed6dd3`, and its sign-off checks
+(`--only`, not a whole run) ran on the files of commit `6de67b4`; the
+hand-off was gathered on the files of commit `72e003f`. Figures from the first pass name its runs (route-2, route-3,
 top-3) and are on the frozen RTL of commit `ccf4947`. Timing is setup at
 SS and hold at FF with 5 % OCV.
 
@@ -246,7 +249,10 @@ at `CI_THREADS=10` while one sign-off run held three more cores. A clean
 clone of commit `eed6dd3` (fourth ECO round, ECO revision stage on
 placement estimates) with an empty HOME passed all 11 steps in 2,666 s at
 `CI_THREADS=4` while three layout and sign-off runs held the rest of the
-machine; the later commits change records only.
+machine, and a clean clone of commit `13aa971` (all flow, pending and
+record changes of the fourth closure round) with an empty HOME passed
+all 11 steps in 708 s at `CI_THREADS=12`; the later commits change the
+README only.
 
 | Step | Cores | `8857fb9` | `e2aa70e` |
 |---|---|---|---|
