@@ -204,6 +204,26 @@ it. Bench runs are named by their +test argument.
        The scan hops depend on the order of chain 15.
      - ring hold record, port trace
 
+   * - DR-19
+     - high
+     - Report-driven RTL change under the freeze. On the routed top of
+       runs top-7 and top-8, 203 of the 362 endpoints that missed setup
+       at SS ran from a crossbar engine's bank register
+       (u_xbar.g_engine[e].bank) into its west or east data registers,
+       at up to -471 ps. The one register drove the one-hot selects of
+       both halves, whose AND-OR gates stand 120 um apart on either side
+       of the search partition; its nets crossed the partition, where no
+       buffer can stand, and the routed wires carried up to 69 fF.
+     - The delay line's last stage is held once in each half
+       (specification, section 4.3): bank_west drives the west half's
+       select and bank_east the east half's, whose top bit also gives the
+       final select its half. The return latency is unchanged, and the
+       port traces of the ten comparison runs are identical to the frozen
+       RTL's. On the global route of the same floorplan and flow, setup
+       went from -427.2 ps (top-5m) to -71.2 ps (top-10), with no
+       crossbar path among the 20 worst.
+     - top bench (14 of 14 runs), port trace, closure record
+
 2 Open items
 ============
 

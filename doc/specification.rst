@@ -222,7 +222,10 @@ one of the eight banks of slices 0 and 1, the east half one of the eight
 banks of slices 2 and 3, and a final 2:1 select stands next to the engine
 pins. Every stage ends in a register, so a read returns after a fixed
 latency, and the bank number of each grant travels in a delay line to drive
-the selects.
+the selects. The delay line's last stage is held twice, once in each half,
+so that each copy drives the one-hot select of its own half only; the east
+copy also gives the final select its half bit. No select crosses the
+search partition.
 
 4.4 Engines, profiles and first path
 ------------------------------------

@@ -70,17 +70,24 @@ module top_xbar
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     // grant carried to the sampling of its read data
-    logic [3:0] line_bank  [RETURN_DELAY+1];
+    // The bank number's last stage is held once for each half, so that
+    // each copy drives the selects of its own half only and no select
+    // crosses the search partition (the single register's fan-out spanned
+    // both halves, 120 um apart).
+    logic [3:0] line_bank  [RETURN_DELAY];
     logic       line_valid [RETURN_DELAY+1];
     logic       line_first [RETURN_DELAY+1];
     logic       line_last  [RETURN_DELAY+1];
     logic       line_final [RETURN_DELAY+1];
-    logic [3:0] bank;
+    logic [2:0] bank_west;
+    logic [3:0] bank_east;
 
     always_ff @(posedge clk) begin
       line_bank[0] <= engine_bank[e];
-      for (int s = 1; s <= RETURN_DELAY; s++)
+      for (int s = 1; s < RETURN_DELAY; s++)
         line_bank[s] <= line_bank[s-1];
+      bank_west <= line_bank[RETURN_DELAY-1][2:0];
+      bank_east <= line_bank[RETURN_DELAY-1];
 
       if (!rst_n) begin
         for (int s = 0; s <= RETURN_DELAY; s++) begin
@@ -114,28 +121,29 @@ module top_xbar
     logic        half_first;
     logic        half_last;
 
-    // One-hot select used by both halves, so that each data bit is an
-    // AND-OR of eight banks rather than a mux tree.
-    logic [7:0]  bank_select;
+    // One-hot select in each half, so that each data bit is an AND-OR of
+    // eight banks rather than a mux tree.
+    logic [7:0]  west_select;
+    logic [7:0]  east_select;
     logic [31:0] west_next;
     logic [31:0] east_next;
 
-    assign bank        = line_bank[RETURN_DELAY];
-    assign bank_select = 8'(1) << bank[2:0];
+    assign west_select = 8'(1) << bank_west;
+    assign east_select = 8'(1) << bank_east[2:0];
 
     always_comb begin
       west_next = '0;
       east_next = '0;
       for (int k = 0; k < 8; k++) begin
-        west_next = west_next | ({32{bank_select[k]}} & bank_data[k]);
-        east_next = east_next | ({32{bank_select[k]}} & bank_data[8 + k]);
+        west_next = west_next | ({32{west_select[k]}} & bank_data[k]);
+        east_next = east_next | ({32{east_select[k]}} & bank_data[8 + k]);
       end
     end
 
     always_ff @(posedge clk) begin
       west_data <= west_next;
       east_data <= east_next;
-      half_east <= bank[3];
+      half_east <= bank_east[3];
 
       if (!rst_n) begin
         half_valid <= 1'b0;
