@@ -25,7 +25,12 @@ set eco_iterations [expr {[info exists droute_iterations] ? $droute_iterations :
 remove_fillers
 # The routed wires reach the timer through the SPEF that a session of its
 # own extracted, since extraction drops the router's patches from the
-# database it runs on.  Nets that the ECO adds are estimated.
+# database it runs on.  Nets that the ECO adds or changes are estimated
+# from their places: the placement estimate is made first and the SPEF
+# read over it, so that the repairs keep estimating the nets that they
+# touch.  With the SPEF alone the repairs saw no wire on a new net (run
+# top-8: buffers sized for pin loads drove 70 to 120 fF of wire).
+estimate_parasitics -placement
 read_spef -corner slow $out/$eco_input.spef
 read_spef -corner fast $out/$eco_input.spef
 
@@ -99,26 +104,72 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 
 # ---------------------------------------------------------------- legalize
 # Only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    continue
+proc legalize_changed {before} {
+  set block [ord::get_db_block]
+  set locked {}
+  set wanted [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      dict set wanted $name [$inst getLocation]
+      continue
+    }
+    lassign [dict get $before $name] master location
+    if {$master ne [[$inst getMaster] getName]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  lassign [dict get $before $name] master location
-  if {$master ne [[$inst getMaster] getName]} {
-    continue
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  check_placement -verbose
+  # new cells that the legalizer took far from the place the repair chose
+  # (over a partition, where no row is)
+  set far 0
+  set limit [ord::microns_to_dbu 5.0]
+  dict for {name location} $wanted {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    lassign $location x y
+    lassign [$inst getLocation] nx ny
+    if {abs($nx - $x) + abs($ny - $y) > $limit} {
+      incr far
+    }
   }
+  return $far
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+set far [legalize_changed $before]
+utl::info FLW 102 "$far new cells legalized more than 5 um from the repair's place"
+
+# Nets of cells that the legalizer moved are estimated again from their
+# legal places and repaired once more (top-8's first round: wire5144,
+# legalized from over the search partition into the channel beside it,
+# drove u_xbar.g_engine[4].west_data[22] 100 um away through 70.8 fF).
+set legal_passes [expr {[info exists eco_legal_passes] ? $eco_legal_passes : 2}]
+for {set pass 1} {$pass <= $legal_passes && $far > 0} {incr pass} {
+  repair_design -slew_margin 5
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  set far [legalize_changed $before]
+  utl::info FLW 102 "after repair pass $pass: $far new cells legalized more than 5 um from the repair's place"
 }
-check_placement -verbose
+report_check_types -max_slew -max_capacitance -violators > $out/reports/${eco_prefix}_electrical_placed.rpt
+utl::info FLW 103 [format "legalized ECO: setup WNS %.1f ps, hold WNS %.1f ps on the SPEF and estimates" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+if {[env_or ECO_TRIAL 0]} {
+  # a trial of the repairs alone, without the route
+  write_db $out/${eco_output}_trial.odb
+  exit
+}
 
 # ---------------------------------------------------------------- wires
 set reroute [dict create]
@@ -147,6 +198,7 @@ foreach net [$block getNets] {
 set violations 0
 set violation_boxes {}
 set macro_violations {}
+set obstruction_violations {}
 set drc_report ${eco_last}_drc.rpt
 if {[file exists $out/reports/$drc_report]} {
   set report [open $out/reports/$drc_report]
@@ -159,6 +211,11 @@ if {[file exists $out/reports/$drc_report]} {
     set sources [regexp -all -inline {\S+} $sources]
     if {[gets $report box_line] >= 0 && [regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $box_line - x0 y0 x1 y1 layer]} {
       lappend violation_boxes [list $x0 $y0 $x1 $y1]
+      # a violation against a routing obstruction (the search partition's
+      # keep-out)
+      if {[lsearch -glob $sources obstruction:*] >= 0} {
+        lappend obstruction_violations [list $layer $x0 $y0 $x1 $y1]
+      }
       # a violation against a macro's own shapes
       foreach source $sources {
         if {[regexp {^inst:(.+)$} $source - name]} {
@@ -246,6 +303,56 @@ if {$eco_round >= $macro_edge_round} {
     lassign $strip sx0 sy0 sx1 sy1
     lappend macro_blockages [odb::dbObstruction_create $block $layer $sx0 $sy0 $sx1 $sy1]
     utl::info FLW 97 "routing obstruction on $layer_name, 0.1 um along the $side edge of $macro, for the violation at ($x0, $y0) - ($x1, $y1)"
+  }
+  # The same for a wire end at a routing obstruction's edge: the search
+  # partition's close-1 kept four M4 wire ends at the keep-out's west edge
+  # (two reaching 56 and 152 nm into it, two 40 nm from it) through its
+  # first round.  The strip lies outside the obstruction on the
+  # violation's layer, along the obstruction's whole edge nearest to it.
+  set strips_done {}
+  foreach violation $obstruction_violations {
+    lassign $violation layer_name x0 y0 x1 y1
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      utl::error FLW 98 "violation on layer $layer_name, which the technology lacks"
+    }
+    lassign [lmap v [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $v}] vx0 vy0 vx1 vy1
+    set best {}
+    foreach obstruction [$block getObstructions] {
+      if {[lsearch -exact $macro_blockages $obstruction] >= 0} {
+        continue
+      }
+      set obox [$obstruction getBBox]
+      if {[[$obox getTechLayer] getName] ne $layer_name} {
+        continue
+      }
+      set ox0 [$obox xMin]; set oy0 [$obox yMin]; set ox1 [$obox xMax]; set oy1 [$obox yMax]
+      # only an obstruction that the violation touches or nearly touches
+      if {$vx1 < $ox0 - $grow || $vx0 > $ox1 + $grow || $vy1 < $oy0 - $grow || $vy0 > $oy1 + $grow} {
+        continue
+      }
+      foreach edge [list \
+        [list [expr {min(abs($vx0 - $ox0), abs($vx1 - $ox0))}] west  [list [expr {$ox0 - $grow}] $oy0 $ox0 $oy1]] \
+        [list [expr {min(abs($vx0 - $ox1), abs($vx1 - $ox1))}] east  [list $ox1 $oy0 [expr {$ox1 + $grow}] $oy1]] \
+        [list [expr {min(abs($vy0 - $oy0), abs($vy1 - $oy0))}] south [list $ox0 [expr {$oy0 - $grow}] $ox1 $oy0]] \
+        [list [expr {min(abs($vy0 - $oy1), abs($vy1 - $oy1))}] north [list $ox0 $oy1 $ox1 [expr {$oy1 + $grow}]]]] {
+        if {![llength $best] || [lindex $edge 0] < [lindex $best 0]} {
+          set best $edge
+        }
+      }
+    }
+    if {![llength $best]} {
+      utl::error FLW 100 "no obstruction on $layer_name at the violation ($x0, $y0) - ($x1, $y1) whose sources name one"
+    }
+    lassign $best distance side strip
+    set key [list $layer_name {*}$strip]
+    if {[lsearch -exact $strips_done $key] >= 0} {
+      continue
+    }
+    lappend strips_done $key
+    lassign $strip sx0 sy0 sx1 sy1
+    lappend macro_blockages [odb::dbObstruction_create $block $layer $sx0 $sy0 $sx1 $sy1]
+    utl::info FLW 101 "routing obstruction on $layer_name, 0.1 um along the $side edge of the obstruction at ([ord::dbu_to_microns $sx0], [ord::dbu_to_microns $sy0]), for the violation at ($x0, $y0) - ($x1, $y1)"
   }
 }
 

@@ -59,5 +59,10 @@ set recover_area      1
 # the routed partition (run close-1): route the ECO in full from the guides.
 set eco_full_reroute  1
 
+# Close-1's first round left four M4 wire ends at the keep-out's west
+# edge; from the second round on, the ECO stage keeps the violation's
+# layer out of a 0.1 um strip along that edge during its route.
+set eco_macro_edge_round 2
+
 # ------------------------------------------------------------------ run
 set threads [env_or THREADS 4]
