@@ -82,15 +82,6 @@ if {[info exists recover_area] && $recover_area} {
 # repair alone, where they give the most delay for their area.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-# The repair can stop early (RSZ-0064) with endpoints still short: on the
-# top of run top-10 it put in 14 buffers for 1,000 endpoints and left the
-# ring's scan hops at -183.6 ps; a second call on the same database took
-# them to +15.0 ps with 248 buffers and left setup as it was.
-for {set pass 2} {$pass <= 3 && [sta::worst_slack_cmd min] < 0} {incr pass} {
-  utl::info FLW 134 [format "hold repair again (call %d), worst hold slack %.1f ps" \
-    $pass [expr {[sta::worst_slack_cmd min] * 1e12}]]
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-}
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 detailed_placement
 optimize_mirroring
