@@ -45,7 +45,13 @@ foreach net [$block getNets] {
 }
 report_check_types -max_slew -max_capacitance -violators > $out/reports/${eco_prefix}_electrical_before.rpt
 
-global_route -start_incremental
+# The repairs run outside the global router's incremental mode.  In it
+# they take their parasitics from the global routes that the router reads
+# back from the guides, and on the routed top those failed on the first
+# net that a repair touched (RSZ-0074 on place1587/Y, GRT-0703 after the
+# port buffers, trial on top-7's route); before the placement estimate
+# was added they had no parasitics to take for a new net at all.  The
+# nets are routed globally after the repairs (below).
 
 # ---------------------------------------------------------------- repairs
 # scan enable and test mode trees against the routed loads
@@ -146,7 +152,7 @@ proc legalize_changed {before} {
   return $far
 }
 set far [legalize_changed $before]
-utl::info FLW 102 "$far new cells legalized more than 5 um from the repair's place"
+utl::info FLW 132 "$far new cells legalized more than 5 um from the repair's place"
 
 # Nets of cells that the legalizer moved are estimated again from their
 # legal places and repaired once more (top-8's first round: wire5144,
@@ -160,16 +166,11 @@ for {set pass 1} {$pass <= $legal_passes && $far > 0} {incr pass} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   set far [legalize_changed $before]
-  utl::info FLW 102 "after repair pass $pass: $far new cells legalized more than 5 um from the repair's place"
+  utl::info FLW 132 "after repair pass $pass: $far new cells legalized more than 5 um from the repair's place"
 }
 report_check_types -max_slew -max_capacitance -violators > $out/reports/${eco_prefix}_electrical_placed.rpt
-utl::info FLW 103 [format "legalized ECO: setup WNS %.1f ps, hold WNS %.1f ps on the SPEF and estimates" \
+utl::info FLW 133 [format "legalized ECO: setup WNS %.1f ps, hold WNS %.1f ps on the SPEF and estimates" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-if {[env_or ECO_TRIAL 0]} {
-  # a trial of the repairs alone, without the route
-  write_db $out/${eco_output}_trial.odb
-  exit
-}
 
 # ---------------------------------------------------------------- wires
 set reroute [dict create]
@@ -342,7 +343,7 @@ if {$eco_round >= $macro_edge_round} {
       }
     }
     if {![llength $best]} {
-      utl::error FLW 100 "no obstruction on $layer_name at the violation ($x0, $y0) - ($x1, $y1) whose sources name one"
+      utl::error FLW 130 "no obstruction on $layer_name at the violation ($x0, $y0) - ($x1, $y1) whose sources name one"
     }
     lassign $best distance side strip
     set key [list $layer_name {*}$strip]
@@ -352,7 +353,7 @@ if {$eco_round >= $macro_edge_round} {
     lappend strips_done $key
     lassign $strip sx0 sy0 sx1 sy1
     lappend macro_blockages [odb::dbObstruction_create $block $layer $sx0 $sy0 $sx1 $sy1]
-    utl::info FLW 101 "routing obstruction on $layer_name, 0.1 um along the $side edge of the obstruction at ([ord::dbu_to_microns $sx0], [ord::dbu_to_microns $sy0]), for the violation at ($x0, $y0) - ($x1, $y1)"
+    utl::info FLW 131 "routing obstruction on $layer_name, 0.1 um along the $side edge of the obstruction at ([ord::dbu_to_microns $sx0], [ord::dbu_to_microns $sy0]), for the violation at ($x0, $y0) - ($x1, $y1)"
   }
 }
 
@@ -374,7 +375,21 @@ dict for {name net} $reroute {
 }
 utl::info FLW 91 "[dict size $reroute] nets rerouted, $violations router violations read"
 
-global_route -end_incremental -congestion_report_file $out/reports/${eco_prefix}_congestion.rpt
+# The whole design is routed globally again, so that every net whose wires
+# were freed has guides; the detailed router keeps the wires that remain.
+# In the global router's incremental mode, started after the edits, the
+# nets that the repairs had made got no guide (277 of 1,013 in the trial
+# on top-7's route), and a route to no overflow took 30 congestion passes
+# there and began to drop the clock nets' non-default rules.  The guides
+# matter only for the freed nets, so the route stops after a few passes.
+set_global_routing_layer_adjustment M2-$max_layer 0.10
+global_route -congestion_iterations 3 -allow_congestion \
+  -congestion_report_file $out/reports/${eco_prefix}_congestion.rpt
+if {[env_or ECO_TRIAL 0]} {
+  # a trial of the repairs and the global route, without the detailed route
+  write_db $out/${eco_output}_trial.odb
+  exit
+}
 
 # A pin that the router finds without access (DRT-1231) stops it, even on
 # an unchanged database: the routed wires of its neighbours block every
@@ -389,7 +404,6 @@ for {set attempt 1} {$attempt <= 2} {incr attempt} {
   if {$attempt == 2 || ![string match *DRT-1231* $message]} {
     error "ECO route failed: $message"
   }
-  global_route -start_incremental
   set freed 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -398,7 +412,6 @@ for {set attempt 1} {$attempt <= 2} {incr attempt} {
     }
   }
   utl::warn FLW 94 "detailed route stopped ($message); wires of all $freed signal nets freed"
-  global_route -end_incremental
 }
 
 # The strips beside the macros guided this route alone.  A wire that the
