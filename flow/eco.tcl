@@ -393,16 +393,85 @@ if {[env_or ECO_TRIAL 0]} {
 
 # A pin that the router finds without access (DRT-1231) stops it, even on
 # an unchanged database: the routed wires of its neighbours block every
-# access point that the pin had before its own wire went.  The pin's name
-# reaches the log only after the stop, so every signal wire is freed and
-# the route starts again from the global route's guides.
-for {set attempt 1} {$attempt <= 2} {incr attempt} {
+# access point that the pin had before its own wire went.  The pin is read
+# from the stage's log (logs/<output>.log, as the make recipe and the run
+# scripts name it); the wires of every net on its cell and on the cells
+# within 1.5 um of it are freed, and the route runs again, up to three
+# times.  The search partition's second round stopped so twice on one
+# scan input (held_carry[9]/SI) and then, with every signal wire freed,
+# took over two hours to route the die again.  Without a pin name, or
+# after three tries, every signal wire is freed and the route starts
+# again from the global route's guides.
+proc free_around_pin {pin_name margin_um} {
+  set block [ord::get_db_block]
+  if {![regexp {^(.*)/([^/]+)$} $pin_name - inst_name term]} {
+    return 0
+  }
+  # the database keeps the escapes of bracketed names, as the log prints them
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    utl::warn FLW 135 "no cell $inst_name for the pin that the router named"
+    return 0
+  }
+  set margin [ord::microns_to_dbu $margin_um]
+  set box [$inst getBBox]
+  set freed 0
+  foreach other [$block getInsts] {
+    set obox [$other getBBox]
+    if {[$obox xMax] < [$box xMin] - $margin || [$obox xMin] > [$box xMax] + $margin ||
+        [$obox yMax] < [$box yMin] - $margin || [$obox yMin] > [$box yMax] + $margin} {
+      continue
+    }
+    if {[[$other getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" &&
+          [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+  }
+  return $freed
+}
+set stage_log $out/logs/$eco_output.log
+# A level may name pins that stopped an earlier route so (eco_free_pins):
+# their neighbourhoods are freed before the first try.
+if {[info exists eco_free_pins]} {
+  foreach pin $eco_free_pins {
+    set freed [free_around_pin $pin 1.5]
+    utl::info FLW 136 "wires of $freed nets around $pin freed ahead of the route"
+  }
+}
+set tries 0
+set seen_pins {}
+while 1 {
   if {![catch {detailed_route -droute_end_iter $eco_iterations -or_seed 2 -verbose 1 \
                  -output_drc $out/reports/${eco_prefix}_drc.rpt} message]} {
     break
   }
-  if {$attempt == 2 || ![string match *DRT-1231* $message]} {
+  if {![string match *DRT-1231* $message] || $tries >= 4} {
     error "ECO route failed: $message"
+  }
+  incr tries
+  set pin ""
+  if {[file readable $stage_log]} {
+    set log [open $stage_log]
+    foreach {- name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]] {
+      set pin $name
+    }
+    close $log
+  }
+  if {$pin ne "" && $tries <= 3 && $pin ni $seen_pins} {
+    lappend seen_pins $pin
+    set freed [free_around_pin $pin 1.5]
+    utl::warn FLW 94 "detailed route stopped ($message) at $pin; wires of $freed nets on its cell and the cells within 1.5 um freed"
+    continue
   }
   set freed 0
   foreach net [$block getNets] {
@@ -412,6 +481,7 @@ for {set attempt 1} {$attempt <= 2} {incr attempt} {
     }
   }
   utl::warn FLW 94 "detailed route stopped ($message); wires of all $freed signal nets freed"
+  set tries 4
 }
 
 # The strips beside the macros guided this route alone.  A wire that the

@@ -64,5 +64,10 @@ set eco_full_reroute  1
 # layer out of a 0.1 um strip along that edge during its route.
 set eco_macro_edge_round 2
 
+# The second round's route stopped twice with DRT-1231 on this scan input
+# (runs search-2 and search-3), after 30 and 75 minutes; the wires around
+# it are freed before the route.
+set eco_free_pins {{g_engine\[4\].u_engine.g_lane\[0\].u_lane.u_mac_imag.held_carry\[9\]$_DFF_P_/SI}}
+
 # ------------------------------------------------------------------ run
 set threads [env_or THREADS 4]
