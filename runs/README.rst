@@ -404,6 +404,36 @@ The records give the commands, the report lines and the diagnosis.
      - 29 after the ECO route; 30 in sign-off
      -
      - eco_revision.rst, sections 8 and 9
+   * - top-10
+     - ndps_top
+     - DR-19's RTL synthesized, placement, tree, global route, detailed route (eleven passes); tree and global route run again with a second hold repair and set aside
+     - +50.1 (placed); +1.0 (tree); -71.2 (global route)
+     - -562.6 (global route)
+     - -183.6 (tree); -180.5 (global route)
+     - 0 after 3 passes
+     - 59 after the route
+     - 22.8 % placed
+     - closure5.rst, sections 1, 2 and 5
+   * - top-10r
+     - ndps_top
+     - final stage on top-10's detailed route (no ECO round)
+     - -83.3 (final)
+     - -2,158.7 (final)
+     - -183.5 (final)
+     -
+     - 59
+     -
+     - closure5.rst, section 5
+   * - search-3
+     - ndps_search
+     - close-1's first round, second ECO round with an M4 strip beside the keep-out (three tries: DRT-1231 twice on one scan input, then its neighbourhood freed ahead of the route)
+     -
+     -
+     -
+     -
+     - see the record
+     -
+     - closure5.rst, section 4
 
 Utilization in parentheses is standard-cell area over the core less macros
 and blockages. The run names are those used in the records.

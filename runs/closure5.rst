@@ -1,0 +1,230 @@
+========================================
+Gardena-NDPS closure record, fifth round
+========================================
+
+This record continues the closure record into its fifth round. The
+crossbar's select registers were split between its halves (DR-19 of the
+design review record), and the top was laid out again from synthesis
+(run top-10). The ECO stage was changed so that its repairs see the
+wires of the nets that they make, and the search partition's first-round
+database went through a second ECO round with a strip beside the
+keep-out (run search-3). Each run was made in a build folder of its own
+from a copy of the repository at the commit named, with the thread count
+given. A figure is the flow's own stage report unless it is named as
+sign-off's.
+
+1 Crossbar selects across the search partition
+==============================================
+
+Sign-off's setup report of top-8 (files of commit 6de67b4, whole run of
+the fourth closure record, section 6) was grouped by start and end
+register, array indices taken out:
+
+.. code-block:: text
+
+   endpoints  worst ps  from                               to
+   143        -471      u_xbar.g_engine[].bank[]           u_xbar.g_engine[].east_data[]
+    60        -470      u_xbar.g_engine[].bank[]           u_xbar.g_engine[].west_data[]
+    41        -552      u_xbar.g_engine[].half_east        u_xbar.est_data[]
+    16        -122      u_alloc.engine_enable[]            u_alloc.g_engine[].bank_now[]
+    16         -51      u_alloc.g_engine[].bank_now[]      u_alloc.engine_addr[]
+    11        -375      u_report.lookup_id[]               u_report.report_data[]
+    11        -357      u_report.lookup_id[]               u_report.skid_data[]
+    11        -278      u_alloc.engine_enable[]            u_xbar.rd_req_addr[]
+   (and 24 groups of 8 endpoints or fewer)
+
+The worst path of the first group on top-7's route (5_2_route and its
+SPEF, slow corner): u_xbar.g_engine[4].bank[2] launches at 252.6 ps, its
+buffer place2942 at (73.0, 139.3) um drives 69.2 fF (62.2 fF of wire) to
+the select decoder at (145, 163) um, whose slew reaches 938.5 ps there,
+and the decoded selects fan out from x = 145 um to the east half's
+AND-OR gates at x = 237 to 266 um. The same path on the placed database
+(top-5m's 3_place_detail, placement estimates) had +297.3 ps: place2942
+drove 24.9 fF. One register held the bank number that both halves
+decode, so its selects crossed the search partition, where no buffer can
+stand, and the route over the partition ran long.
+
+The delay line's last stage is now held once in each half (commit
+6bcaebc): bank_west drives the west half's one-hot select and bank_east
+the east half's, and bank_east's top bit gives the final select its half.
+The return latency is the same. Checks on the changed RTL:
+
+.. code-block:: text
+
+   signoff run signoff/ndps_top.toml --only design,bench -j 3
+     PASS design 14 of 14; PASS bench 14 of 14 (search_cycles 32319, bins_per_sweep 1)
+   make port-trace
+     PORT TRACE PASS current RTL against ccf4947f6e3c: 10 of 10 runs identical
+     PORT TRACE CASE port_trace_late_report.patch differs as it must
+
+Run top-10 synthesized the top again and placed it with the unchanged
+flow (eight threads, commit 6bcaebc's RTL, the slice's close-5 and the
+search partition's close-1 views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-5m (top-7's placement and tree)
+     - top-10
+   * - Placement, setup (ideal clocks)
+     - +48.4 ps
+     - +50.1 ps
+   * - Tree, setup / hold
+     - -0.3 / +11.6 ps
+     - +1.0 / -183.6 ps
+   * - Global route, overflow and passes
+     - 0 after 25 passes
+     - 0 after 3 passes (2 min)
+   * - Global route, wire length
+     -
+     - 302,782 um
+   * - Global route, setup / hold on its estimates
+     - -427.2 / -15.2 ps
+     - -71.2 / -180.5 ps
+   * - Allocator loop, tree / global route
+     - +3.2 / -43.3 ps
+     - +7.9 / +112.3 ps
+
+No crossbar path is among top-10's 20 worst on the global route; they are
+the two scan outputs (-71.2 and -66.9 ps, from allocator flops 295 um
+away), the allocator's enable to address paths (-45.0 ps) and the report
+port's lookup to data paths (-39.3 ps).
+
+2 Hold at the top's tree
+========================
+
+Top-10's tree left hold at -183.6 ps: the hold repair found 1,000
+endpoints, put in 14 buffers and stopped with RSZ-0064, leaving the ring
+domain's scan hops between two rising flops (u_ring.access_wdata to
+u_ring.u_node.mid_data, 300 ps of hold uncertainty) short. A second call
+of the repair on the saved tree (probe, two threads) took them to +15.0 ps
+with 248 buffers and left setup at +11.6 ps. The tree stage was changed
+to call the repair again while hold is short (commit e8ff2df) and the
+tree and the global route were run again: the tree ended at +13.9 ps of
+hold with 142 more buffers, but the global route then took 44 congestion
+passes (26 min), its wires grew to 376,880 um, and the clock trunks were
+detoured: the bank data registers' clock arrived at 544.4 ps at FF, and
+the global route read setup -254.9 ps and hold -254.1 ps (TNS
+-66,390 ps). The change was reverted (commit d2bafdc), and top-10's
+detailed route starts from the first tree and global route; the ECO stage
+repairs hold on the extracted wires.
+
+3 ECO stage: estimates for the nets that it makes
+=================================================
+
+Top-8's first ECO round had read the route's SPEF alone, so a buffer
+that the repair put in had no wire to drive in the repair's view, and the
+legalizer then moved buffers that the repair had placed over the search
+partition into the channels. The stage was changed (commits f153e3d and
+eaf9dcc):
+
+- a placement estimate is made first and the SPEF read over it, so that
+  the nets that the repairs make or change are estimated from their
+  places (a probe on top-7's route: report_net on place2942's net reads
+  62.19 fF of wire with or without the estimate under it);
+- after legalization, the new cells that moved more than 5 um from the
+  repair's place are counted; while there are any, the repairs run again
+  on the legal places and the cells are legalized again (at most two
+  passes);
+- the repairs run outside the global router's incremental mode. In it,
+  with the estimate on, repair_timing took its parasitics from global
+  routes read back from the guides and stopped on the first net that it
+  touched (GRT-0703 after the port buffers; RSZ-0074 on place1587/Y
+  without them; probes V1 to V3 on top-7's route, two threads each);
+- after the repairs the whole design is routed globally again in three
+  passes, so that every freed net has guides. The incremental mode,
+  started after the edits, gave no guide to 277 of the 1,013 freed nets
+  (the nets that the repairs had made), and a route to no overflow took
+  30 passes and began to drop the clock nets' non-default rules.
+
+Trial on top-7's route (ECO_TRIAL=1, three threads, round 1, the
+slice's close-5 and the search partition's close-1 views):
+
+.. code-block:: text
+
+   repair_design    244 slew violations, 63 resized, 186 buffers in 243 nets
+   port buffers     21
+   repair_timing    119 setup endpoints at -179.6 ps
+   legalized        77 new cells more than 5 um from the repair's place
+   repair pass 1    37 slew violations repaired, no hold violation;
+                    0 new cells more than 5 um away
+   estimates        setup +5.0 ps, hold +15.0 ps (SPEF and estimates)
+   freed            1,013 nets (497 router violations read)
+   global route     3 passes, 24 s; every freed net has guides
+
+4 Search partition: second ECO round with a strip beside the keep-out
+=====================================================================
+
+Close-1's first round (b3's 5_3_eco) left four M4 violations where wire
+ends meet the keep-out obstruction's west edge at x = 47.547 um: two
+shorts reaching 56 and 152 nm into it and two spacings of 40 nm (router
+report of the first round). The ECO stage now treats a violation whose
+sources name an obstruction as it treats one against a macro: from the
+round that the level names (the search partition: 2), the violation's
+layer is blocked in a 0.1 um strip outside the obstruction's nearest
+edge, for that round's route only (commit f153e3d).
+
+Run search-3 took the first round's database and its extraction
+(search-2's, the same database) through the second round, four threads
+at first:
+
+.. code-block:: text
+
+   first try (commit f153e3d's stage)
+     repairs        no slew or setup violation, 2 hold buffers
+     strip          M4, 0.1 um along the keep-out's west edge at x = 47.447 um
+     freed          8 nets (4 router violations read)
+     route passes   320, 263, then DRT-1231 at the third pass on
+                    g_engine[4].u_engine.g_lane[0].u_lane.u_mac_imag.held_carry[9]/SI
+                    after 30 min; every signal wire freed (63,467 nets);
+                    stopped, since search-2 had routed the die so to 235
+   second try (a first form of the fallback, never committed)
+     route passes   347, 268, then DRT-1231 on the same pin after 75 min
+                    (beside top-10's route); the pin was read from the log,
+                    but its cell was looked up without the escapes that the
+                    database keeps, and no wire was freed; stopped
+   third try (commit ed9b855, five threads)
+     freed first    143 nets on the cells within 1.5 um of that pin
+
+5 Top-10: detailed route and first ECO round
+============================================
+
+Top-10's first tree and global route (section 2) went into the detailed
+route of commit d2bafdc's flow, eight threads, beside the search
+partition's runs:
+
+.. code-block:: text
+
+   passes       13,544  4,063  3,100  473  139  83  74  62  59  59  59
+   time         3 h 8 min (8 threads), 13.6 GB peak
+   left         59: 22 metal spacings (most on M3 at the partitions' north
+                edges, y = 184.032 um), 19 shorts, 12 end-of-line keep-outs,
+                4 cut spacings, 2 end-of-line spacings
+
+Top-7's route of top-5m's global route had ended at 497 after ten passes
+(24,344 in its first).
+
+The final stage on the route itself (run top-10r: FINAL_INPUT=5_2_route
+in a folder of its own, two threads, the first ECO round not applied)
+reads setup -83.3 ps (TNS -2,158.7 ps) and hold -183.5 ps (TNS -3,424.3
+ps, the ring domain's scan hops that the tree left short), and the
+allocator loop at +76.2 ps. The worst setup paths are the report port's
+lookup to data paths (u_report.lookup_id[0] to report_data[11], 23 cells,
+163 um of wire) and the allocator's enable to address paths (-70.5 ps);
+top-7 read -353.6 ps and -87.9 ps on its route.
+
+The first ECO round (commit ed9b855's stage, ten threads) on the route
+and its extraction:
+
+.. code-block:: text
+
+   repair_design    46 slew violations, 14 resized, 58 buffers in 44 nets
+   port buffers     22
+   repair_timing    89 setup endpoints, 23 resized, 1 buffer removed
+   hold             283 endpoints, 440 hold buffers
+   legalized        34 new cells more than 5 um from the repair's place
+   repair pass 1    10 slew violations; no setup or hold endpoint;
+                    0 new cells more than 5 um away
+   estimates        setup +5.1 ps, hold +15.0 ps (SPEF and estimates)
+   freed            1,088 nets (59 router violations read)

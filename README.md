@@ -9,7 +9,7 @@ in ASAP7 at 960 MHz as three levels: four hardened antenna slices, one
 hardened search partition, and the top with the job table, read allocator,
 corner-turn crossbar, report port and configuration ring.
 
-![Top level after the first ECO round, run top-8](doc/images/ndps_top_routed.png)
+![Top level after its detailed route, run top-10](doc/images/ndps_top_routed.png)
 
 The design is **not signed off**: the slice is, the search partition
 and the top are not. The slice's close-4 database went through a fourth
@@ -17,18 +17,20 @@ ECO round (close-5), which kept M3 out of a strip along the edge of the
 SRAM where the router had left its one violation; its whole sign-off run
 with `--record` ends `SIGNOFF PASS` (28 passed). The search partition's
 close-1 database after its first ECO round ends `SIGNOFF OPEN` with its
-4 router violations at the keep-out's west edge open alone; a second ECO
-round left 235 and was set aside. The top's detailed route (top-7, 497
-violations) went through its first ECO round (top-8): sign-off's RTL
-comparison, hold, clocks, crossings, equivalence, gate-level simulation,
-mutants, IR drop and now LVS and DRC pass, and 9 router violations are left, but setup
-misses by 551.7 ps at SS and 710 pins are over the slew limit, because
-the round's buffers were sized for places over the search partition and
-then legalized into the channels beside it. A second ECO round (top-9)
-gave -396.7 ps in the final stage but left more router violations, and
-was set aside. The ECO revision's layout stage was run on top-8 (see
-the status below), and the release run was not made. Every miss is a
-row of `signoff/pending`.
+4 router violations at the keep-out's west edge open alone; second ECO
+rounds with a strip beside the keep-out (search-3) have not yet ended
+below 4. The top was laid out again (top-10) after a report-driven RTL
+change: the crossbar's bank register, which drove the selects of both
+halves across the search partition, is now held once in each half
+(DR-19). On the same floorplan and flow its global route reads -71.2 ps
+(top-5m: -427.2 ps), and its detailed route ended with 59 violations
+(top-7: 497) and reads setup -83.3 ps and hold -183.5 ps in the final
+stage (top-7: -353.6 ps), with the allocator loop at +76.2 ps against the
+150 ps margin. Its first ECO round was still routing when these figures
+were written, and no sign-off run has judged top-10 yet; the top's rows
+of `signoff/pending` are those of top-8, the last top that sign-off ran
+on. The ECO revision was laid out on top-8 only, and the release run was
+not made.
 
 ## Targets and results
 
@@ -48,7 +50,12 @@ without it on the files of commit `6de67b4`, with close-5's and the
 search partition's layouts and views. Run eco-8 laid the ECO revision out
 on top-8 with the ECO stage of commit `eed6dd3`, and its sign-off checks
 (`--only`, not a whole run) ran on the files of commit `6de67b4`; the
-hand-off was gathered on the files of commit `72e003f`. Figures from the first pass name its runs (route-2, route-3,
+hand-off was gathered on the files of commit `72e003f`. Run top-10 was
+synthesized and placed, and its tree and global route built, from the
+files of commit `6bcaebc` (DR-19's RTL, flow of commit `d9c3f1c`); its
+detailed route used the same flow, its final stage on the route (top-10r)
+the flow of commit `ed9b855`, and its first ECO round the ECO stage of
+commit `ed9b855`. Figures from the first pass name its runs (route-2, route-3,
 top-3) and are on the frozen RTL of commit `ccf4947`. Timing is setup at
 SS and hold at FF with 5 % OCV.
 
@@ -69,25 +76,25 @@ SS and hold at FF with 5 % OCV.
 | Search router violations | 0 | 4 at the keep-out's west edge (31 in route-3) | close-1, first ECO round, whole run | open |
 | Search utilization | 54 % | 55.40 % (7,855 um2 in 14,179 um2) | close-1, first ECO round, `make checks-final` | open |
 | Search hold buffers after the tree | | 717 (2,558 in the first pass) | close-1, 5 ps | |
-| Top hold buffers after the tree | | 1,513 (3,971 in the first pass) | top-5m (top-7's tree) | |
-| Top global route overflow | 0 | 0 after 25 passes (11 min) | top-5m | met |
-| Top setup / hold on the global route's estimates | 0 / 0 | -427.2 ps / -15.2 ps (top-4: -574.4 / -349.3 ps) | top-5m | open |
-| Top router violations | 0 | 9 in sign-off after the first ECO round, M3 spacings at the partitions' north edges (top-7's route: 497; top-3: 15,840) | top-8, whole run | open |
-| Top setup / hold, extracted, in sign-off | 0 / 0 | -551.7 ps (362 of 7,713 endpoints, crossbar east half to u_xbar.est_data) / pass (top-7: -352.0 ps / pass) | top-8, whole run | open |
+| Top hold buffers after the tree | | 14, the repair stopping at -183.6 ps on the ring's scan hops, which the ECO round took up (top-5m: 1,513; first pass: 3,971) | top-10 (top-5m) | |
+| Top global route overflow | 0 | 0 after 3 passes (2 min; top-5m: 25 passes, 11 min) | top-10 | met |
+| Top setup / hold on the global route's estimates | 0 / 0 | -71.2 ps / -180.5 ps (top-5m: -427.2 / -15.2 ps; top-4: -574.4 / -349.3 ps) | top-10 | open |
+| Top router violations | 0 | 59 after top-10's detailed route (top-7's: 497); 9 in sign-off after top-8's first ECO round, M3 spacings at the partitions' north edges (top-3: 15,840) | top-10 route; top-8, whole run | open |
+| Top setup / hold, extracted, in sign-off | 0 / 0 | -551.7 ps (362 of 7,713 endpoints, crossbar east half to u_xbar.est_data) / pass (top-7: -352.0 ps / pass); top-10 on its route, final stage (not sign-off): -83.3 ps / -183.5 ps | top-8, whole run; top-10r | open |
 | Top slew limits in sign-off | 320 ps | 710 pins over at SS, worst 1.42 ns at clock-gate SE pins behind an ECO buffer moved into the channel (top-7: 936) | top-8, whole run | open |
 | Top LVS | pass | pass (top-7: 39 shorts; top-3: 353) | top-8, whole run | met |
 | Top DRC | pass | pass on 160 of the die's 800 windows (top-3: 16 rules failed) | top-8, whole run | met |
 | Top clocks and crossings in sign-off | pass | pass | top-8, whole run | met |
 | Flow's final timing against sign-off, same database | agree | equal to 0.1 ps once the final stage reads its SPEF | correlation record | met |
 | Top RTL comparison | pass | pass on top-8's final netlist (register-keeping synthesis); 1,243 registers differed in top-3's | top-8, whole run | met |
-| Allocator loop slack | at least 150 ps | +3.2 ps after the tree, -43.3 ps on the global route's estimates (top-5m), -87.9 ps on top-7's route, -119.2 ps after the first ECO round (top-8), -43.9 ps after the second (top-9), final stage | top-5m, top-7, top-8, top-9 | open |
+| Allocator loop slack | at least 150 ps | top-10: +7.9 ps after the tree, +112.3 ps on the global route's estimates, +76.2 ps on its route (final stage); top-5m to top-9: +3.2, -43.3, -87.9 (top-7's route), -119.2 (top-8), -43.9 ps (top-9) | top-10, top-10r; top-5m to top-9 | open |
 | Ring domain hold cells at the top | | 265 after the tree (1,443 in top-3) | top-4 | |
 | Flat timing across the hierarchy (own check) | 0 / 0 | func: setup -552.0 ps at SS (slice inputs from the top down to -165.8 ps, -1.4 ps inside u_slice0), hold -29.5 ps at FF; shift: setup passes at SS, hold -4.5 ps at FF (top-7: -352.0 / -28.9 ps, shift hold -11.8 ps; top-3: -824.4 / -390.5 ps) | `make checks-final` on close-5, search close-1 and top-8 | open |
 | Own final checks: utilization, channels, keep-out, SLVT share, clock slew, IR drop | pass | slice and top pass, IR drop passes at every level and summed; search fails utilization (55.40 % against 54 %) and 2 routed M1 to M4 shapes in its keep-out (the router's shorts at its west edge) | `make checks-final` on close-5, search close-1 and top-8 | open |
 | Own checks fail on bad inputs | 9 of 9 | 9 of 9 cases fail on the item named | `make checks-cases` on close-5, search close-1 and top-8 | met |
 | Scan shift through every chain, final netlists (own check) | pass | slice (3 chains, 763 cycles), search (2 chains, 2,153 cycles) and whole chip (16 chains, 2,153 cycles) pass; the bad chains are refused | `make scan-shift` on close-5, search close-1 and top-8 | met |
-| Reset X check, synthesized netlists (own check) | pass | pass at all three levels; the bad input is refused | `make reset-xcheck` | met |
-| Port traces of the frozen RTL against the current RTL | no difference | 10 of 10 runs identical after DR-18 | `make port-trace` | met |
+| Reset X check, synthesized netlists (own check) | pass | pass at all three levels (top: top-10's netlist after DR-19); the bad input is refused | `make reset-xcheck` | met |
+| Port traces of the frozen RTL against the current RTL | no difference | 10 of 10 runs identical after DR-19 | `make port-trace` | met |
 | ECO revision: cells added (function) | at most 150, under 120 gates | 84 (16 flops, 68 gates) | `make eco-size` | met |
 | ECO revision: worst-case report time | stated | 66,345 cycles (base 66,225) | `make eco-schedule` | given |
 | ECO revision function checks | pass | lock, design, bench, coverage, mutants pass | ECO function record | met |
@@ -97,7 +104,7 @@ SS and hold at FF with 5 % OCV.
 | SLVT share | at most 28 % of cells | 0 % at synthesis | synth-1 | met |
 | Slice cells (estimate 20,000) | | 20,190 synthesized | synth-1 | |
 | Search cells (estimate 24,000) | | 62,120 synthesized | synth-1 | over |
-| Top cells (estimate 10,000) | | 22,176 synthesized | register-keeping synthesis | over |
+| Top cells (estimate 10,000) | | 22,274 synthesized (22,176 before DR-19) | register-keeping synthesis, top-10 | over |
 
 ## What is open
 
@@ -116,22 +123,29 @@ SS and hold at FF with 5 % OCV.
   room, has not been tried. The partition is also over its utilization
   target (55.40 % against 54 %): its synthesized logic and flops alone
   fill 52.2 % of its free area.
-- Top: the first ECO round's repair buffers were placed for the places
-  that the repair chose over the search partition and were then moved
-  into the channels by the legalizer, so their nets cross the partition
-  unbuffered on M6 and M7 (wire5144 drives 70.8 fF from x = 147 um to a
-  crossbar register at x = 245 um); the repair had no extracted wires for
-  them. Setup misses by 551.7 ps (crossbar, 362 endpoints), 710 pins are
-  over the slew limit (the clock gates' SE pins at 1.42 ns), and the
-  allocator loop misses the 150 ps that the ECO needs (-119.2 ps). The 9
-  router violations are M3 wire ends 13 nm from the partitions' north
-  edges; the second round's M3 strip there moved them to M4 (18 left) and
-  its route left 251 shorts against the strips themselves, unchecked once
-  the strips were removed. The partitions' abstracts carry one wide M1 to
-  M4 obstruction up to their outline, and the top has no routing halo
-  around them. The global router detours single clock nets differently
-  from run to run (top-6: hold -69.7 ps), since only the tree's root nets
-  carry a non-default rule.
+- Top: top-8's setup miss (-551.7 ps in sign-off, 362 endpoints) had two
+  causes. 203 endpoints ran from one crossbar register per engine whose
+  selects crossed the search partition; the register is now held in
+  each half (DR-19), and top-10's route reads -83.3 ps in the final
+  stage, on the report port's lookup paths and the allocator's enable
+  paths. The other cause was the first ECO round's repair: it saw no
+  wire on the nets that it made, and the legalizer moved its buffers off
+  the search partition into the channels (wire5144 drove 70.8 fF across
+  the partition). The ECO stage now estimates those nets from their
+  places, repairs again after legalization (top-10: 34 cells moved more
+  than 5 um, none after one pass), and routes every net globally again
+  after the repairs. Top-10's first ECO round and its sign-off run were
+  not finished when these figures were written. The allocator loop
+  stays short of the 150 ps that the ECO needs (+76.2 ps on top-10's
+  route). The 59 router violations of top-10's route are mostly M3 wire
+  ends at the partitions' north edges, the kind that top-8's round left
+  9 of; the partitions' abstracts carry one wide M1 to M4 obstruction up
+  to their outline, and the top has no routing halo around them. A
+  second hold repair in the tree stage (commit `e8ff2df`) put 142
+  buffers among the ring's scan hops and sent the global route into 44
+  congestion passes that detoured the clock trunks (hold -254.1 ps); it
+  was reverted, and the tree's one call leaves those hops to the ECO
+  round (440 hold buffers there).
 - Top-7's tree was built with the slice's close-1 views (insertion 236.2
   ps at SS); close-5's views give 238.1 ps.
 - ECO revision: the layout stage (flow/eco_revision.tcl) ran on the
@@ -171,12 +185,15 @@ SS and hold at FF with 5 % OCV.
 The RTL was frozen at commit `ccf4947` (first line of `RTL_FREEZE`). Two
 report-driven changes followed, each recorded in the design review record:
 the ring node now uses both edges of ring_clk (DR-18), which removed most
-of the ring domain's hold delay cells, and the top's synthesis keeps its
+of the ring domain's hold delay cells, the crossbar's bank register is
+held once in each half so that no select crosses the search partition
+(DR-19), and the top's synthesis keeps its
 registers one for one with the RTL, so that sign-off's RTL comparison can
 pair them (correlation record, section 7). `make port-trace` compares the
 top's port traces of the frozen RTL with the current RTL over the ten
 bench runs, and they must not differ in any cycle; after the ring change
-all ten were identical (ring hold record).
+all ten were identical (ring hold record), and again after DR-19 (fifth
+closure record, section 1).
 
 ## Layout
 
@@ -187,7 +204,7 @@ all ten were identical (ring hold record).
 | ndps_search (96 x 180 um), placed | [doc/images/ndps_search_placed.png](doc/images/ndps_search_placed.png) | close-1 (5 ps) |
 | ndps_search, routed | [doc/images/ndps_search_routed.png](doc/images/ndps_search_routed.png) | close-1, first ECO round |
 | ndps_top (392 x 196 um), placed | [doc/images/ndps_top_placed.png](doc/images/ndps_top_placed.png) | top-5 (top-5n and top-5m start from it) |
-| ndps_top, routed | [doc/images/ndps_top_routed.png](doc/images/ndps_top_routed.png) | top-8 (first ECO round) |
+| ndps_top, routed | [doc/images/ndps_top_routed.png](doc/images/ndps_top_routed.png) | top-10r (top-10's detailed route, before its ECO round) |
 
 ## Documents
 
@@ -198,8 +215,8 @@ all ten were identical (ring hold record).
 - [Integration notes](doc/integration.rst).
 - [Design review record](doc/design_review.rst).
 - [Run records](runs/README.rst), among them the closure records of the
-  first, second and third round (runs/closure.rst, runs/closure2.rst,
-  runs/closure3.rst, runs/closure4.rst), the timing
+  first to fifth round (runs/closure.rst, runs/closure2.rst,
+  runs/closure3.rst, runs/closure4.rst, runs/closure5.rst), the timing
   correlation record (runs/correlation.rst), the ring hold record
   (runs/ring_hold.rst), the ECO function record (runs/eco_function.rst)
   and the ECO layout record (runs/eco_revision.rst).
