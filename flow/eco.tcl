@@ -25,12 +25,19 @@ set eco_iterations [expr {[info exists droute_iterations] ? $droute_iterations :
 remove_fillers
 # The routed wires reach the timer through the SPEF that a session of its
 # own extracted, since extraction drops the router's patches from the
-# database it runs on.  Nets that the ECO adds or changes are estimated
-# from their places: the placement estimate is made first and the SPEF
-# read over it, so that the repairs keep estimating the nets that they
-# touch.  With the SPEF alone the repairs saw no wire on a new net (run
-# top-8: buffers sized for pin loads drove 70 to 120 fF of wire).
-estimate_parasitics -placement
+# database it runs on.  A net that the ECO adds has no wire in the
+# repairs' view.  A placement estimate under the SPEF gave those nets
+# their wires, but the repairs then had to run outside the global
+# router's incremental mode (see below), and the whole new global route
+# that this needed stopped top-10's detailed route in its fourth pass with
+# DRT-0206 (net2900, a net whose wires had stayed, had new guides that
+# its wires did not meet).  The level's setting eco_estimate (default 0)
+# chooses that form; without it the stage reads the SPEF alone and keeps
+# the router's incremental mode, as top-8's first round did.
+set eco_estimate [expr {[info exists eco_estimate] ? $eco_estimate : 0}]
+if {$eco_estimate} {
+  estimate_parasitics -placement
+}
 read_spef -corner slow $out/$eco_input.spef
 read_spef -corner fast $out/$eco_input.spef
 
@@ -45,13 +52,15 @@ foreach net [$block getNets] {
 }
 report_check_types -max_slew -max_capacitance -violators > $out/reports/${eco_prefix}_electrical_before.rpt
 
-# The repairs run outside the global router's incremental mode.  In it
-# they take their parasitics from the global routes that the router reads
-# back from the guides, and on the routed top those failed on the first
-# net that a repair touched (RSZ-0074 on place1587/Y, GRT-0703 after the
-# port buffers, trial on top-7's route); before the placement estimate
-# was added they had no parasitics to take for a new net at all.  The
-# nets are routed globally after the repairs (below).
+# With the estimate on, the repairs run outside the global router's
+# incremental mode.  In it they take their parasitics from the global
+# routes that the router reads back from the guides, and on the routed
+# top those failed on the first net that a repair touched (RSZ-0074 on
+# place1587/Y, GRT-0703 after the port buffers, trial on top-7's route).
+# The nets are then routed globally after the repairs (below).
+if {!$eco_estimate} {
+  global_route -start_incremental
+}
 
 # ---------------------------------------------------------------- repairs
 # scan enable and test mode trees against the routed loads
@@ -375,16 +384,20 @@ dict for {name net} $reroute {
 }
 utl::info FLW 91 "[dict size $reroute] nets rerouted, $violations router violations read"
 
-# The whole design is routed globally again, so that every net whose wires
+# With the estimate on, the whole design is routed globally again, so that every net whose wires
 # were freed has guides; the detailed router keeps the wires that remain.
 # In the global router's incremental mode, started after the edits, the
 # nets that the repairs had made got no guide (277 of 1,013 in the trial
 # on top-7's route), and a route to no overflow took 30 congestion passes
 # there and began to drop the clock nets' non-default rules.  The guides
 # matter only for the freed nets, so the route stops after a few passes.
-set_global_routing_layer_adjustment M2-$max_layer 0.10
-global_route -congestion_iterations 3 -allow_congestion \
-  -congestion_report_file $out/reports/${eco_prefix}_congestion.rpt
+if {$eco_estimate} {
+  set_global_routing_layer_adjustment M2-$max_layer 0.10
+  global_route -congestion_iterations 3 -allow_congestion \
+    -congestion_report_file $out/reports/${eco_prefix}_congestion.rpt
+} else {
+  global_route -end_incremental -congestion_report_file $out/reports/${eco_prefix}_congestion.rpt
+}
 if {[env_or ECO_TRIAL 0]} {
   # a trial of the repairs and the global route, without the detailed route
   write_db $out/${eco_output}_trial.odb
