@@ -416,22 +416,22 @@ The records give the commands, the report lines and the diagnosis.
      - closure5.rst, sections 1, 2 and 5
    * - top-10r
      - ndps_top
-     - final stage on top-10's detailed route (no ECO round)
-     - -83.3 (final)
+     - final stage on top-10's detailed route (no ECO round); sign-off checks with --only
+     - -83.3 (final); -83.3 (sign-off)
      - -2,158.7 (final)
-     - -183.5 (final)
+     - -183.5 (final); -183.5 (sign-off)
      -
-     - 59
+     - 59 after the route; 57 in sign-off
      -
      - closure5.rst, section 5
    * - search-3
      - ndps_search
-     - close-1's first round, second ECO round with an M4 strip beside the keep-out (three tries: DRT-1231 twice on one scan input, then its neighbourhood freed ahead of the route)
+     - close-1's first round, second ECO round with an M4 strip beside the keep-out (three tries: DRT-1231 twice on one scan input, then its neighbourhood freed ahead of the route), final, views, GDS; set aside
+     - +7.3 (final)
+     - 0
+     - +4.9 (final)
      -
-     -
-     -
-     -
-     - see the record
+     - 14 after the route (10 against the strip); 4 in sign-off, at the keep-out's west edge
      -
      - closure5.rst, section 4
 

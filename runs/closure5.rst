@@ -186,6 +186,57 @@ at first:
                     database keeps, and no wire was freed; stopped
    third try (commit ed9b855, five threads)
      freed first    143 nets on the cells within 1.5 um of that pin
+     route passes   730, 271, 271, 17, 17, 14, 14, 14, 14, 14, 14 (no stop)
+     final          setup +7.3 ps, hold +4.9 ps
+     sign-off       --only routing on its final database (commit 4b972bf's
+                    files): 4 violations, all at the keep-out's west edge:
+                    M2 and M3 spacings and an M4 short of net2213 at
+                    (47.54, 87.90) um, an M4 short of _039022_ at
+                    (47.55, 83.63) um
+
+Of the 14 that the router reported with the strip in place, 10 were
+against the strip itself and went with it; the 4 left reach into the
+keep-out's obstruction as before, at other places along the same edge.
+The first round's database stays the search partition's result, and its
+row of signoff/pending stays.
+
+6 Sign-off on top-10's detailed route
+=====================================
+
+Sign-off ran with --only on top-10r (the final stage on top-10's detailed
+route, no ECO round; its GDS streamed with close-5's slice GDS and the
+search partition's close-1 GDS), from a clone of commit 4b972bf with the
+top's pending rows taken out, four jobs:
+
+.. code-block:: text
+
+   signoff run signoff/ndps_top.toml -j 4 --only slack,electrical,clocks,routing,
+     parasitics,placement,rtl,equiv,crossings,corners,constrained,sdc,exceptions,structure,size
+
+   PASS  size, structure, equiv, placement, crossings, rtl, parasitics,
+         corners, constrained, exceptions, sdc
+   FAIL  electrical   slew/func/SS 210 pins over, worst u_jobs.u_lost_gate.u_icg/SE
+                      1.177 ns; capacitance 1 pin, u_alloc.g_bank[10].above[6]/QN 63.5 fF
+   FAIL  slack        setup/func/SS -0.083271 ns, u_report.lookup_id[0] to
+                      u_report.report_data[11], 87 of 7761 endpoints;
+                      output_setup/func/SS -0.041699 ns at scan_out[2];
+                      hold/func/FF -0.18351 ns, u_ring.access_wdata[10] to
+                      u_ring.u_node.mid_data[10]/SI, 64 of 7756 endpoints;
+                      output_hold/func/FF -0.019733 ns at ring_out_data[0]
+   FAIL  clocks       port_skew/func/SS/core_clk 0.082608 ns (at most 0.052085),
+                      u_xbar.g_engine[4].line_bank[2][3] at 0.353, mean 0.2703
+   FAIL  routing      57 violations (16 M3 spacings, 21 shorts on M2 to M4, cut
+                      and end-of-line spacings), most at x 210 to 255 um,
+                      y 188 to 190 um in the north strip
+   SIGNOFF FAIL ndps_top (not signed off): 11 passed; failed: routing, slack,
+                clocks, electrical
+
+Against top-8 (first ECO round, whole run): setup -83.3 ps against
+-551.7 ps, 87 endpoints against 362, slew 210 pins against 710. Hold,
+the SE slews and the router violations are the kind that the ECO round
+repairs (top-8's round: hold from -3.3 ps to pass, router violations from
+497 to 9). LVS, DRC, IR drop, gate-level simulation, mutants and the
+levels check were not run on top-10r.
 
 5 Top-10: detailed route and first ECO round
 ============================================
@@ -228,3 +279,12 @@ and its extraction:
                     0 new cells more than 5 um away
    estimates        setup +5.1 ps, hold +15.0 ps (SPEF and estimates)
    freed            1,088 nets (59 router violations read)
+   route passes     5,203  670  414, then the route stopped in its fourth
+                    pass with DRT-0206 (checkConnectivity: net2900, one pin
+                    not reached with 29 guides), 31 min after the repairs
+
+net2900 had kept its wires, and the whole new global route had given it
+guides that its wires did not meet. The placement estimate and the whole
+new global route became a level setting (eco_estimate, off by default,
+commit d1c1cb9), and the round was run again in the form of top-8's
+round: the SPEF alone, the router's incremental mode around the edits.

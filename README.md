@@ -17,20 +17,22 @@ ECO round (close-5), which kept M3 out of a strip along the edge of the
 SRAM where the router had left its one violation; its whole sign-off run
 with `--record` ends `SIGNOFF PASS` (28 passed). The search partition's
 close-1 database after its first ECO round ends `SIGNOFF OPEN` with its
-4 router violations at the keep-out's west edge open alone; second ECO
-rounds with a strip beside the keep-out (search-3) have not yet ended
-below 4. The top was laid out again (top-10) after a report-driven RTL
+4 router violations at the keep-out's west edge open alone; a second ECO
+round with an M4 strip beside the keep-out (search-3) left 4 there as
+well. The top was laid out again (top-10) after a report-driven RTL
 change: the crossbar's bank register, which drove the selects of both
 halves across the search partition, is now held once in each half
 (DR-19). On the same floorplan and flow its global route reads -71.2 ps
-(top-5m: -427.2 ps), and its detailed route ended with 59 violations
-(top-7: 497) and reads setup -83.3 ps and hold -183.5 ps in the final
-stage (top-7: -353.6 ps), with the allocator loop at +76.2 ps against the
-150 ps margin. Its first ECO round was still routing when these figures
-were written, and no sign-off run has judged top-10 yet; the top's rows
-of `signoff/pending` are those of top-8, the last top that sign-off ran
-on. The ECO revision was laid out on top-8 only, and the release run was
-not made.
+(top-5m: -427.2 ps) and its detailed route ended with 59 violations
+(top-7: 497). Sign-off's checks (`--only`) on that route before any ECO
+round (top-10r) read setup -83.3 ps at SS on 87 endpoints (top-8 after
+its ECO round: -551.7 ps on 362), hold -183.5 ps at FF on the ring's scan
+hops, 210 pins over the slew limit, port-register skew 82.6 ps and 57
+router violations; the RTL comparison, equivalence, crossings and the
+constraint checks pass. The allocator loop reads +76.2 ps against the
+150 ps margin. Top-10's first ECO round was still routing when these
+figures were written. The ECO revision was laid out on top-8 only, and
+the release run was not made. Every miss is a row of `signoff/pending`.
 
 ## Targets and results
 
@@ -73,20 +75,20 @@ SS and hold at FF with 5 % OCV.
 | Slice hold buffers after the tree | | 488 (1,048 in the first pass) | close-4 | |
 | Search setup / hold, extracted, in sign-off | 0 / 0 | +7.9 ps / +3.1 ps | close-1, first ECO round, whole run (recorded) | met |
 | Search slew limits | 320 ps | pass | close-1, first ECO round, whole run | met |
-| Search router violations | 0 | 4 at the keep-out's west edge (31 in route-3) | close-1, first ECO round, whole run | open |
+| Search router violations | 0 | 4 at the keep-out's west edge (31 in route-3; 4 again after a second round with a strip beside the keep-out, search-3) | close-1, first ECO round, whole run; search-3, `--only routing` | open |
 | Search utilization | 54 % | 55.40 % (7,855 um2 in 14,179 um2) | close-1, first ECO round, `make checks-final` | open |
 | Search hold buffers after the tree | | 717 (2,558 in the first pass) | close-1, 5 ps | |
 | Top hold buffers after the tree | | 14, the repair stopping at -183.6 ps on the ring's scan hops, which the ECO round took up (top-5m: 1,513; first pass: 3,971) | top-10 (top-5m) | |
 | Top global route overflow | 0 | 0 after 3 passes (2 min; top-5m: 25 passes, 11 min) | top-10 | met |
 | Top setup / hold on the global route's estimates | 0 / 0 | -71.2 ps / -180.5 ps (top-5m: -427.2 / -15.2 ps; top-4: -574.4 / -349.3 ps) | top-10 | open |
-| Top router violations | 0 | 59 after top-10's detailed route (top-7's: 497); 9 in sign-off after top-8's first ECO round, M3 spacings at the partitions' north edges (top-3: 15,840) | top-10 route; top-8, whole run | open |
-| Top setup / hold, extracted, in sign-off | 0 / 0 | -551.7 ps (362 of 7,713 endpoints, crossbar east half to u_xbar.est_data) / pass (top-7: -352.0 ps / pass); top-10 on its route, final stage (not sign-off): -83.3 ps / -183.5 ps | top-8, whole run; top-10r | open |
-| Top slew limits in sign-off | 320 ps | 710 pins over at SS, worst 1.42 ns at clock-gate SE pins behind an ECO buffer moved into the channel (top-7: 936) | top-8, whole run | open |
+| Top router violations | 0 | 57 in sign-off on top-10's detailed route, before its ECO round (top-7's route: 497); 9 in sign-off after top-8's first ECO round, M3 spacings at the partitions' north edges (top-3: 15,840) | top-10r, `--only`; top-8, whole run | open |
+| Top setup / hold, extracted, in sign-off | 0 / 0 | -83.3 ps (87 of 7,761 endpoints, report port lookup to data) / -183.5 ps (the ring's scan hops, before any ECO round) on top-10's route; top-8 after its ECO round: -551.7 ps (362 endpoints, crossbar) / pass | top-10r, `--only`; top-8, whole run | open |
+| Top slew limits in sign-off | 320 ps | 210 pins over at SS on top-10's route, worst 1.18 ns at clock-gate SE pins (the scan enable tree before the ECO round); top-8: 710, worst 1.42 ns behind an ECO buffer moved into the channel | top-10r, `--only`; top-8, whole run | open |
 | Top LVS | pass | pass (top-7: 39 shorts; top-3: 353) | top-8, whole run | met |
 | Top DRC | pass | pass on 160 of the die's 800 windows (top-3: 16 rules failed) | top-8, whole run | met |
-| Top clocks and crossings in sign-off | pass | pass | top-8, whole run | met |
+| Top clocks and crossings in sign-off | pass | crossings pass; clocks fail on port-register skew, 82.6 ps against 52.1 ps (5 of 85 registers; top-8 passed) | top-10r, `--only`; top-8, whole run | open |
 | Flow's final timing against sign-off, same database | agree | equal to 0.1 ps once the final stage reads its SPEF | correlation record | met |
-| Top RTL comparison | pass | pass on top-8's final netlist (register-keeping synthesis); 1,243 registers differed in top-3's | top-8, whole run | met |
+| Top RTL comparison | pass | pass on top-10r's and top-8's final netlists (register-keeping synthesis); 1,243 registers differed in top-3's | top-10r, `--only`; top-8, whole run | met |
 | Allocator loop slack | at least 150 ps | top-10: +7.9 ps after the tree, +112.3 ps on the global route's estimates, +76.2 ps on its route (final stage); top-5m to top-9: +3.2, -43.3, -87.9 (top-7's route), -119.2 (top-8), -43.9 ps (top-9) | top-10, top-10r; top-5m to top-9 | open |
 | Ring domain hold cells at the top | | 265 after the tree (1,443 in top-3) | top-4 | |
 | Flat timing across the hierarchy (own check) | 0 / 0 | func: setup -552.0 ps at SS (slice inputs from the top down to -165.8 ps, -1.4 ps inside u_slice0), hold -29.5 ps at FF; shift: setup passes at SS, hold -4.5 ps at FF (top-7: -352.0 / -28.9 ps, shift hold -11.8 ps; top-3: -824.4 / -390.5 ps) | `make checks-final` on close-5, search close-1 and top-8 | open |
@@ -110,9 +112,12 @@ SS and hold at FF with 5 % OCV.
 
 - Sign-off: the slice passes (close-5). The search partition's whole run
   (close-1, first ECO round) ends OPEN on its 4 router violations at the
-  keep-out's west edge. The top's whole run (top-8, first ECO round)
-  fails on setup, slew and capacitance limits and routing; LVS and DRC
-  pass. Every miss is a row of `signoff/pending`.
+  keep-out's west edge. The top's last whole run (top-8, first ECO round)
+  failed on setup, slew and capacitance limits and routing, with LVS and
+  DRC passing; the checks run on top-10's route (`--only`, top-10r) fail
+  on setup and hold, slew, port-register skew and routing, and LVS, DRC,
+  IR drop, gate-level simulation and mutants were not run on it. Every
+  miss is a row of `signoff/pending`.
 - Search partition: the first round's 4 violations sit where M4 wires
   meet the keep-out obstruction's west edge; the second round re-routed
   the die after DRT-1231 and left 235. The M4 obstruction's west edge
@@ -120,7 +125,10 @@ SS and hold at FF with 5 % OCV.
   are M4 shapes, 0 to 56 nm from or into it, of nets from registers
   placed against the edge that climb to M5 to cross the keep-out. A
   placement margin beside the keep-out, which would leave those vias
-  room, has not been tried. The partition is also over its utilization
+  room, has not been tried. A second round that kept M4 out of a 0.1 um
+  strip along the edge (search-3, after two stops with DRT-1231 on one
+  scan input, whose neighbourhood the stage now frees first) left 4
+  violations at other places along the same edge. The partition is also over its utilization
   target (55.40 % against 54 %): its synthesized logic and flops alone
   fill 52.2 % of its free area.
 - Top: top-8's setup miss (-551.7 ps in sign-off, 362 endpoints) had two
