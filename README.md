@@ -276,8 +276,11 @@ placement estimates) with an empty HOME passed all 11 steps in 2,666 s at
 `CI_THREADS=4` while three layout and sign-off runs held the rest of the
 machine, and a clean clone of commit `13aa971` (all flow, pending and
 record changes of the fourth closure round) with an empty HOME passed
-all 11 steps in 708 s at `CI_THREADS=12`; the later commits change the
-README only.
+all 11 steps in 708 s at `CI_THREADS=12`. A clean clone of commit
+`eaf9dcc` (DR-19's RTL, the ECO stage's estimates and global route) with
+an empty HOME passed all 11 steps in 2,594 s at `CI_THREADS=4` while the
+top's and the search partition's routes held the rest of the machine;
+the top's mutant survivors were the same three as before DR-19.
 
 | Step | Cores | `8857fb9` | `e2aa70e` |
 |---|---|---|---|
