@@ -288,3 +288,20 @@ guides that its wires did not meet. The placement estimate and the whole
 new global route became a level setting (eco_estimate, off by default,
 commit d1c1cb9), and the round was run again in the form of top-8's
 round: the SPEF alone, the router's incremental mode around the edits.
+
+7 Own checks on the new top netlists
+====================================
+
+``make reset-xcheck`` on the synthesized netlists (slice close-5, search
+close-1, top-10's synthesis): RESET XCHECK PASS at all three levels, and
+the bad input was refused (status_finished = x at core_clk edge 16).
+
+``make scan-shift`` on the final netlists of close-5, the search
+partition's close-1 and top-10r (one job): SCAN SHIFT PASS for the slice
+(3 chains, 763 cycles), the search partition (2 chains, 2,153 cycles)
+and the whole chip (16 chains, 2,153 cycles), and the six bad chains of
+its cases were refused.
+
+``make checks-final`` and ``make checks-cases`` (flat timing, utilization,
+channels, keep-out, SLVT share, clock slew, IR drop) were not run on
+top-10.
