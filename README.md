@@ -280,7 +280,10 @@ all 11 steps in 708 s at `CI_THREADS=12`. A clean clone of commit
 `eaf9dcc` (DR-19's RTL, the ECO stage's estimates and global route) with
 an empty HOME passed all 11 steps in 2,594 s at `CI_THREADS=4` while the
 top's and the search partition's routes held the rest of the machine;
-the top's mutant survivors were the same three as before DR-19.
+the top's mutant survivors were the same three as before DR-19. A clean
+clone of commit `4b972bf` passed all 11 steps in 2,357 s at
+`CI_THREADS=4` beside the top's ECO round; the later commits change the
+ECO stage, `signoff/pending` and the records.
 
 | Step | Cores | `8857fb9` | `e2aa70e` |
 |---|---|---|---|
