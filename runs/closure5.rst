@@ -302,6 +302,23 @@ partition's close-1 and top-10r (one job): SCAN SHIFT PASS for the slice
 and the whole chip (16 chains, 2,153 cycles), and the six bad chains of
 its cases were refused.
 
-``make checks-final`` and ``make checks-cases`` (flat timing, utilization,
-channels, keep-out, SLVT share, clock slew, IR drop) were not run on
-top-10.
+``make checks-final`` at three jobs on close-5, the search partition's
+close-1 and top-10r: the slice's and the top's final checks (19 passed)
+and the summed IR drop pass, the search partition fails utilization
+(55.40 % against 54 %) and its keep-out wires (2 routed M1 to M4 shapes),
+as before, and flat timing fails:
+
+.. code-block:: text
+
+   timing_flat_slow_func    FAIL  setup WNS -147.3 ps (top alone -83.3 ps),
+                                  TNS -2,740.4 ps; boundary u_slice2 input
+                                  -147.3 ps (scan_in[6] to a slice scan input),
+                                  u_slice3 input -67.9 ps; report_ready -95.8 ps
+   timing_flat_slow_shift   PASS  (28 passed)
+   timing_flat_fast_func    FAIL  hold WNS -183.5 ps (the ring's scan hops),
+                                  TNS -5,836.0 ps; boundary u_search input -11.0 ps
+   timing_flat_fast_shift   FAIL  hold WNS -55.3 ps, TNS -473.2 ps;
+                                  boundary u_search input -11.0 ps
+
+top-10r has had no ECO round, whose hold repair takes the ring's scan
+hops. ``make checks-cases`` was not run on top-10.

@@ -91,8 +91,8 @@ SS and hold at FF with 5 % OCV.
 | Top RTL comparison | pass | pass on top-10r's and top-8's final netlists (register-keeping synthesis); 1,243 registers differed in top-3's | top-10r, `--only`; top-8, whole run | met |
 | Allocator loop slack | at least 150 ps | top-10: +7.9 ps after the tree, +112.3 ps on the global route's estimates, +76.2 ps on its route (final stage); top-5m to top-9: +3.2, -43.3, -87.9 (top-7's route), -119.2 (top-8), -43.9 ps (top-9) | top-10, top-10r; top-5m to top-9 | open |
 | Ring domain hold cells at the top | | 265 after the tree (1,443 in top-3) | top-4 | |
-| Flat timing across the hierarchy (own check) | 0 / 0 | func: setup -552.0 ps at SS (slice inputs from the top down to -165.8 ps, -1.4 ps inside u_slice0), hold -29.5 ps at FF; shift: setup passes at SS, hold -4.5 ps at FF (top-7: -352.0 / -28.9 ps, shift hold -11.8 ps; top-3: -824.4 / -390.5 ps) | `make checks-final` on close-5, search close-1 and top-8 | open |
-| Own final checks: utilization, channels, keep-out, SLVT share, clock slew, IR drop | pass | slice and top pass, IR drop passes at every level and summed; search fails utilization (55.40 % against 54 %) and 2 routed M1 to M4 shapes in its keep-out (the router's shorts at its west edge) | `make checks-final` on close-5, search close-1 and top-8 | open |
+| Flat timing across the hierarchy (own check) | 0 / 0 | top-10r (no ECO round): func setup -147.3 ps at SS (scan_in[6] into u_slice2's chain; top alone -83.3 ps), hold -183.5 ps at FF (the ring's scan hops); shift setup passes, hold -55.3 ps (top-8: setup -552.0 ps, hold -29.5 ps, shift hold -4.5 ps) | `make checks-final` on close-5, search close-1 and top-10r | open |
+| Own final checks: utilization, channels, keep-out, SLVT share, clock slew, IR drop | pass | slice and top pass, IR drop passes at every level and summed; search fails utilization (55.40 % against 54 %) and 2 routed M1 to M4 shapes in its keep-out (the router's shorts at its west edge) | `make checks-final` on close-5, search close-1 and top-10r | open |
 | Own checks fail on bad inputs | 9 of 9 | 9 of 9 cases fail on the item named | `make checks-cases` on close-5, search close-1 and top-8 | met |
 | Scan shift through every chain, final netlists (own check) | pass | slice (3 chains, 763 cycles), search (2 chains, 2,153 cycles) and whole chip (16 chains, 2,153 cycles) pass; the bad chains are refused | `make scan-shift` on close-5, search close-1 and top-10r (and top-8) | met |
 | Reset X check, synthesized netlists (own check) | pass | pass at all three levels (top: top-10's netlist after DR-19); the bad input is refused | `make reset-xcheck` | met |
