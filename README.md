@@ -175,15 +175,15 @@ SS and hold at FF with 5 % OCV.
   reports pass (10 of 10 runs identical; the ECO revision's conflict-free
   runs identical to the base).
 - `make checks-final` on close-5, the search partition's close-1 and
-  top-8 fails on flat timing (func setup -552.0 ps at SS, hold -29.5 ps
-  at FF; shift hold -4.5 ps) and on the search partition's utilization
-  and keep-out wires; the slice's and the top's final checks and the IR
-  drop of every level pass. The scan shift through every chain passes on
-  the final netlists of close-5, the search partition's close-1 and
-  top-8, and so does `make checks-cases` (9 of 9 bad inputs fail on the
-  item named). The reset X check (synthesized netlists, unchanged) last
-  ran on close-4's round and passed there. The release run (`make
-  signoff` from a clean checkout) was not made.
+  top-10r fails on flat timing (func setup -147.3 ps at SS, hold -183.5
+  ps at FF; shift hold -55.3 ps; top-10r has had no ECO round) and on the
+  search partition's utilization and keep-out wires; the slice's and the
+  top's final checks and the IR drop of every level pass. The scan shift
+  through every chain passes on the final netlists of close-5, the
+  search partition's close-1 and top-10r, and the reset X check passes
+  on the synthesized netlists with top-10's. `make checks-cases` last ran
+  on top-8 (9 of 9 bad inputs fail on the item named). The release run
+  (`make signoff` from a clean checkout) was not made.
 - Six mutant survivors remain in the base bench (listed in the first
   pass's records), and six in the ECO revision's allocator draw (ECO
   function record).
