@@ -282,8 +282,10 @@ an empty HOME passed all 11 steps in 2,594 s at `CI_THREADS=4` while the
 top's and the search partition's routes held the rest of the machine;
 the top's mutant survivors were the same three as before DR-19. A clean
 clone of commit `4b972bf` passed all 11 steps in 2,357 s at
-`CI_THREADS=4` beside the top's ECO round; the later commits change the
-ECO stage, `signoff/pending` and the records.
+`CI_THREADS=4` beside the top's ECO round, and a clean clone of commit
+`1785374` (the ECO stage's level setting, the pending rows of top-10r)
+passed all 11 steps in 2,129 s at `CI_THREADS=4`; the later commits
+change the records and the README.
 
 | Step | Cores | `8857fb9` | `e2aa70e` |
 |---|---|---|---|
