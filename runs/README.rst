@@ -424,6 +424,16 @@ The records give the commands, the report lines and the diagnosis.
      - 59 after the route; 57 in sign-off
      -
      - closure5.rst, section 5
+   * - top-10, first ECO round
+     - ndps_top
+     - top-10's route, first ECO round (SPEF alone, incremental global route; a first try with the estimate form stopped with DRT-0206), final, GDS; sign-off checks with --only
+     - -28.1 (final); -28.0 (sign-off)
+     - -86.1 (final)
+     - +12.0 (final); passes in sign-off
+     -
+     - 1 after the ECO route; 1 in sign-off (VSS short)
+     -
+     - closure5.rst, sections 5 and 8
    * - search-3
      - ndps_search
      - close-1's first round, second ECO round with an M4 strip beside the keep-out (three tries: DRT-1231 twice on one scan input, then its neighbourhood freed ahead of the route), final, views, GDS; set aside

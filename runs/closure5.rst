@@ -287,7 +287,28 @@ net2900 had kept its wires, and the whole new global route had given it
 guides that its wires did not meet. The placement estimate and the whole
 new global route became a level setting (eco_estimate, off by default,
 commit d1c1cb9), and the round was run again in the form of top-8's
-round: the SPEF alone, the router's incremental mode around the edits.
+round: the SPEF alone, the router's incremental mode around the edits
+(ten threads, beside a CI run and the sign-off checks of section 6):
+
+.. code-block:: text
+
+   repair_design    46 slew violations, 14 resized, 57 buffers in 44 nets
+   port buffers     22
+   repair_timing    87 setup endpoints, 41 resized (13 up, 28 VT)
+   hold             285 endpoints, 504 hold buffers
+   legalized        36 new cells more than 5 um from the repair's place
+   repair pass 1    14 slew violations; no setup or hold endpoint;
+                    0 new cells more than 5 um away
+   freed            1,173 nets (59 router violations read)
+   route passes     5,459  726  520  79  37  37  1  1  1  1
+   route time       1 h 32 min (10 threads), 15.7 GB peak
+   final            setup -28.1 ps (TNS -86.1 ps), hold +12.0 ps,
+                    allocator loop +112.0 ps
+
+The worst setup paths in the final stage run from the port report_ready
+to the report port's clock gate and to u_jobs.outstanding (196 um of
+wire, -28.1 and -27.4 ps) and from the allocator's enable to
+engine_bank[8] (-20.6 ps).
 
 7 Own checks on the new top netlists
 ====================================
@@ -322,3 +343,43 @@ as before, and flat timing fails:
 
 top-10r has had no ECO round, whose hold repair takes the ring's scan
 hops. ``make checks-cases`` was not run on top-10.
+
+8 Sign-off after top-10's first ECO round
+=========================================
+
+Sign-off ran with --only on top-10's final database after the first ECO
+round (GDS streamed with close-5's slice GDS and the search partition's
+close-1 GDS), from the same clone (commit 4b972bf's files, the top's
+pending rows taken out), eight jobs:
+
+.. code-block:: text
+
+   signoff run signoff/ndps_top.toml -j 8 --only slack,electrical,clocks,routing,
+     parasitics,placement,rtl,equiv,crossings,structure,size
+
+   PASS  size, structure, equiv, crossings, placement, rtl, parasitics
+   FAIL  slack        29 of 30 items passed: setup/func/SS -0.028026 ns, report_ready
+                      to u_report.u_out_gate.u_icg/ENA, 7 of 7761 endpoints, by
+                      0.08574 ns in all; hold passes at every corner in both modes
+   FAIL  electrical   9 of 13 items passed: slew/func/SS 7 pins over, worst
+                      u_xbar.g_engine[5].west_data[17]/D 0.3625 ns, wire5011/A
+                      0.3583 ns; slew/func/TT 1 pin (wire5011/A 0.3223 ns);
+                      capacitance passes
+   FAIL  clocks       13 of 16 items passed: port_skew/func/SS/core_clk 0.082288 ns
+                      (at most 0.052085), u_xbar.g_engine[4].line_bank[2][3] at
+                      0.3535, mean 0.2712; 5 of 85 port registers over
+   FAIL  routing      4 of 6 items passed: 1 short, VSS to
+                      clknet_0_u_jobs.g_row[3].u_gate.gated_clk on M4 at
+                      224.688 189.273 um
+   SIGNOFF FAIL ndps_top (not signed off): 7 passed; failed: routing, slack,
+                clocks, electrical
+
+Against top-8 (first ECO round on top-7's route, whole run): setup -28.0
+ps on 7 endpoints against -551.7 ps on 362, 7 slew pins against 710,
+capacitance passes against 7 pins, 1 router violation against 9. Port-
+register skew, which top-8 passed, fails: the five registers over are
+crossbar delay-line registers (u_xbar.g_engine[4].line_bank) whose clock
+arrives 82 ps after the mean of the port registers. LVS, DRC, IR drop,
+gate-level simulation, mutants, the levels check and the own final
+checks were not run on this database; a whole sign-off run of top-10 was
+not made.

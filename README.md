@@ -9,7 +9,7 @@ in ASAP7 at 960 MHz as three levels: four hardened antenna slices, one
 hardened search partition, and the top with the job table, read allocator,
 corner-turn crossbar, report port and configuration ring.
 
-![Top level after its detailed route, run top-10](doc/images/ndps_top_routed.png)
+![Top level after its first ECO round, run top-10](doc/images/ndps_top_routed.png)
 
 The design is **not signed off**: the slice is, the search partition
 and the top are not. The slice's close-4 database went through a fourth
@@ -24,15 +24,16 @@ change: the crossbar's bank register, which drove the selects of both
 halves across the search partition, is now held once in each half
 (DR-19). On the same floorplan and flow its global route reads -71.2 ps
 (top-5m: -427.2 ps) and its detailed route ended with 59 violations
-(top-7: 497). Sign-off's checks (`--only`) on that route before any ECO
-round (top-10r) read setup -83.3 ps at SS on 87 endpoints (top-8 after
-its ECO round: -551.7 ps on 362), hold -183.5 ps at FF on the ring's scan
-hops, 210 pins over the slew limit, port-register skew 82.6 ps and 57
-router violations; the RTL comparison, equivalence, crossings and the
-constraint checks pass. The allocator loop reads +76.2 ps against the
-150 ps margin. Top-10's first ECO round was still routing when these
-figures were written. The ECO revision was laid out on top-8 only, and
-the release run was not made. Every miss is a row of `signoff/pending`.
+(top-7: 497). After its first ECO round, sign-off's checks (`--only`, not
+a whole run) read setup -28.0 ps at SS on 7 endpoints (top-8 after the
+same round: -551.7 ps on 362), hold passing, 7 pins over the slew limit
+(top-8: 710), port-register skew 82.3 ps against 52.1 ps and 1 router
+violation (a short of VSS to a gated clock net); the RTL comparison,
+equivalence, crossings and placement pass. LVS, DRC, IR drop,
+gate-level simulation and mutants were not run on it. The allocator loop
+reads +112.0 ps against the 150 ps margin. The ECO revision was laid out
+on top-8 only, and the release run was not made. Every miss is a row of
+`signoff/pending`.
 
 ## Targets and results
 
@@ -56,8 +57,9 @@ hand-off was gathered on the files of commit `72e003f`. Run top-10 was
 synthesized and placed, and its tree and global route built, from the
 files of commit `6bcaebc` (DR-19's RTL, flow of commit `d9c3f1c`); its
 detailed route used the same flow, its final stage on the route (top-10r)
-the flow of commit `ed9b855`, and its first ECO round the ECO stage of
-commit `ed9b855`. Figures from the first pass name its runs (route-2, route-3,
+the flow of commit `ed9b855`, and its first ECO round and final stage
+the flow of commit `d1c1cb9`. The sign-off checks on top-10r and top-10
+ran with `--only` on the files of commit `4b972bf`. Figures from the first pass name its runs (route-2, route-3,
 top-3) and are on the frozen RTL of commit `ccf4947`. Timing is setup at
 SS and hold at FF with 5 % OCV.
 
@@ -78,18 +80,18 @@ SS and hold at FF with 5 % OCV.
 | Search router violations | 0 | 4 at the keep-out's west edge (31 in route-3; 4 again after a second round with a strip beside the keep-out, search-3) | close-1, first ECO round, whole run; search-3, `--only routing` | open |
 | Search utilization | 54 % | 55.40 % (7,855 um2 in 14,179 um2) | close-1, first ECO round, `make checks-final` | open |
 | Search hold buffers after the tree | | 717 (2,558 in the first pass) | close-1, 5 ps | |
-| Top hold buffers after the tree | | 14, the repair stopping at -183.6 ps on the ring's scan hops, which the ECO round took up (top-5m: 1,513; first pass: 3,971) | top-10 (top-5m) | |
+| Top hold buffers after the tree | | 14, the repair stopping at -183.6 ps on the ring's scan hops; the first ECO round put in 504 (top-5m's tree: 1,513; first pass: 3,971) | top-10 (top-5m) | |
 | Top global route overflow | 0 | 0 after 3 passes (2 min; top-5m: 25 passes, 11 min) | top-10 | met |
 | Top setup / hold on the global route's estimates | 0 / 0 | -71.2 ps / -180.5 ps (top-5m: -427.2 / -15.2 ps; top-4: -574.4 / -349.3 ps) | top-10 | open |
-| Top router violations | 0 | 57 in sign-off on top-10's detailed route, before its ECO round (top-7's route: 497); 9 in sign-off after top-8's first ECO round, M3 spacings at the partitions' north edges (top-3: 15,840) | top-10r, `--only`; top-8, whole run | open |
-| Top setup / hold, extracted, in sign-off | 0 / 0 | -83.3 ps (87 of 7,761 endpoints, report port lookup to data) / -183.5 ps (the ring's scan hops, before any ECO round) on top-10's route; top-8 after its ECO round: -551.7 ps (362 endpoints, crossbar) / pass | top-10r, `--only`; top-8, whole run | open |
-| Top slew limits in sign-off | 320 ps | 210 pins over at SS on top-10's route, worst 1.18 ns at clock-gate SE pins (the scan enable tree before the ECO round); top-8: 710, worst 1.42 ns behind an ECO buffer moved into the channel | top-10r, `--only`; top-8, whole run | open |
+| Top router violations | 0 | 1 in sign-off after top-10's first ECO round (a short of VSS to a gated clock net on M4); 57 on its route before the round (top-7's route: 497); top-8 after its round: 9 (top-3: 15,840) | top-10, `--only`; top-10r; top-8, whole run | open |
+| Top setup / hold, extracted, in sign-off | 0 / 0 | -28.0 ps (7 of 7,761 endpoints, report_ready to the report port's clock gate) / pass after top-10's first ECO round; on its route before the round: -83.3 / -183.5 ps; top-8 after its round: -551.7 ps (362 endpoints, crossbar) / pass | top-10, `--only`; top-10r; top-8, whole run | open |
+| Top slew limits in sign-off | 320 ps | 7 pins over at SS after top-10's first ECO round (worst 362.5 ps at a crossbar register's D pin), capacitance passes; 210 on its route before the round; top-8: 710, worst 1.42 ns | top-10, `--only`; top-10r; top-8, whole run | open |
 | Top LVS | pass | pass (top-7: 39 shorts; top-3: 353) | top-8, whole run | met |
 | Top DRC | pass | pass on 160 of the die's 800 windows (top-3: 16 rules failed) | top-8, whole run | met |
-| Top clocks and crossings in sign-off | pass | crossings pass; clocks fail on port-register skew, 82.6 ps against 52.1 ps (5 of 85 registers; top-8 passed) | top-10r, `--only`; top-8, whole run | open |
+| Top clocks and crossings in sign-off | pass | crossings pass; clocks fail on port-register skew, 82.3 ps against 52.1 ps (5 of 85 registers, crossbar delay-line registers; top-8 passed) | top-10, `--only`; top-8, whole run | open |
 | Flow's final timing against sign-off, same database | agree | equal to 0.1 ps once the final stage reads its SPEF | correlation record | met |
-| Top RTL comparison | pass | pass on top-10r's and top-8's final netlists (register-keeping synthesis); 1,243 registers differed in top-3's | top-10r, `--only`; top-8, whole run | met |
-| Allocator loop slack | at least 150 ps | top-10: +7.9 ps after the tree, +112.3 ps on the global route's estimates, +76.2 ps on its route (final stage); top-5m to top-9: +3.2, -43.3, -87.9 (top-7's route), -119.2 (top-8), -43.9 ps (top-9) | top-10, top-10r; top-5m to top-9 | open |
+| Top RTL comparison | pass | pass on top-10's, top-10r's and top-8's final netlists (register-keeping synthesis); 1,243 registers differed in top-3's | top-10, `--only`; top-8, whole run | met |
+| Allocator loop slack | at least 150 ps | top-10: +7.9 ps after the tree, +112.3 ps on the global route's estimates, +76.2 ps on its route, +112.0 ps after its first ECO round (final stage); top-5m to top-9: +3.2, -43.3, -87.9 (top-7's route), -119.2 (top-8), -43.9 ps (top-9) | top-10, top-10r; top-5m to top-9 | open |
 | Ring domain hold cells at the top | | 265 after the tree (1,443 in top-3) | top-4 | |
 | Flat timing across the hierarchy (own check) | 0 / 0 | top-10r (no ECO round): func setup -147.3 ps at SS (scan_in[6] into u_slice2's chain; top alone -83.3 ps), hold -183.5 ps at FF (the ring's scan hops); shift setup passes, hold -55.3 ps (top-8: setup -552.0 ps, hold -29.5 ps, shift hold -4.5 ps) | `make checks-final` on close-5, search close-1 and top-10r | open |
 | Own final checks: utilization, channels, keep-out, SLVT share, clock slew, IR drop | pass | slice and top pass, IR drop passes at every level and summed; search fails utilization (55.40 % against 54 %) and 2 routed M1 to M4 shapes in its keep-out (the router's shorts at its west edge) | `make checks-final` on close-5, search close-1 and top-10r | open |
@@ -114,10 +116,11 @@ SS and hold at FF with 5 % OCV.
   (close-1, first ECO round) ends OPEN on its 4 router violations at the
   keep-out's west edge. The top's last whole run (top-8, first ECO round)
   failed on setup, slew and capacitance limits and routing, with LVS and
-  DRC passing; the checks run on top-10's route (`--only`, top-10r) fail
-  on setup and hold, slew, port-register skew and routing, and LVS, DRC,
-  IR drop, gate-level simulation and mutants were not run on it. Every
-  miss is a row of `signoff/pending`.
+  DRC passing; the checks run on top-10 after its first ECO round
+  (`--only`) fail on setup (-28.0 ps), slew (7 pins), port-register skew
+  and routing (1 short), and LVS, DRC, IR drop, gate-level simulation
+  and mutants were not run on it. Every miss is a row of
+  `signoff/pending`.
 - Search partition: the first round's 4 violations sit where M4 wires
   meet the keep-out obstruction's west edge; the second round re-routed
   the die after DRT-1231 and left 235. The M4 obstruction's west edge
@@ -136,24 +139,24 @@ SS and hold at FF with 5 % OCV.
   selects crossed the search partition; the register is now held in
   each half (DR-19), and top-10's route reads -83.3 ps in the final
   stage, on the report port's lookup paths and the allocator's enable
-  paths. The other cause was the first ECO round's repair: it saw no
+  paths. The other cause was top-8's ECO round's repair: it saw no
   wire on the nets that it made, and the legalizer moved its buffers off
   the search partition into the channels (wire5144 drove 70.8 fF across
-  the partition). The ECO stage now estimates those nets from their
-  places, repairs again after legalization (top-10: 34 cells moved more
-  than 5 um, none after one pass), and routes every net globally again
-  after the repairs. Top-10's first ECO round and its sign-off run were
-  not finished when these figures were written. The allocator loop
-  stays short of the 150 ps that the ECO needs (+76.2 ps on top-10's
-  route). The 59 router violations of top-10's route are mostly M3 wire
-  ends at the partitions' north edges, the kind that top-8's round left
-  9 of; the partitions' abstracts carry one wide M1 to M4 obstruction up
-  to their outline, and the top has no routing halo around them. A
-  second hold repair in the tree stage (commit `e8ff2df`) put 142
-  buffers among the ring's scan hops and sent the global route into 44
-  congestion passes that detoured the clock trunks (hold -254.1 ps); it
-  was reverted, and the tree's one call leaves those hops to the ECO
-  round (440 hold buffers there).
+  the partition). The ECO stage now repairs again after legalization
+  (top-10: 36 cells moved more than 5 um, none after one pass). A form
+  that estimates the new nets from their places and routes every net
+  globally again after the repairs stopped top-10's ECO route with
+  DRT-0206 and is a level setting, off by default. Top-10's first ECO
+  round, in the SPEF-only form, left setup -28.0 ps on 7 endpoints (the
+  port report_ready to the report port's clock gate, 196 um of wire),
+  7 slew pins, port-register skew 82.3 ps at five crossbar delay-line
+  registers, and 1 router violation (VSS short to a gated clock net on
+  M4); no second round was run. The allocator loop stays short of the
+  150 ps that the ECO needs (+112.0 ps). A second hold repair in the
+  tree stage (commit `e8ff2df`) put 142 buffers among the ring's scan
+  hops and sent the global route into 44 congestion passes that detoured
+  the clock trunks (hold -254.1 ps); it was reverted, and the ECO round
+  repaired those hops (504 hold buffers, hold passes in sign-off).
 - Top-7's tree was built with the slice's close-1 views (insertion 236.2
   ps at SS); close-5's views give 238.1 ps.
 - ECO revision: the layout stage (flow/eco_revision.tcl) ran on the
@@ -212,7 +215,7 @@ closure record, section 1).
 | ndps_search (96 x 180 um), placed | [doc/images/ndps_search_placed.png](doc/images/ndps_search_placed.png) | close-1 (5 ps) |
 | ndps_search, routed | [doc/images/ndps_search_routed.png](doc/images/ndps_search_routed.png) | close-1, first ECO round |
 | ndps_top (392 x 196 um), placed | [doc/images/ndps_top_placed.png](doc/images/ndps_top_placed.png) | top-5 (top-5n and top-5m start from it) |
-| ndps_top, routed | [doc/images/ndps_top_routed.png](doc/images/ndps_top_routed.png) | top-10r (top-10's detailed route, before its ECO round) |
+| ndps_top, routed | [doc/images/ndps_top_routed.png](doc/images/ndps_top_routed.png) | top-10 (first ECO round) |
 
 ## Documents
 
