@@ -86,8 +86,8 @@ SS and hold at FF with 5 % OCV.
 | Top router violations | 0 | 1 in sign-off after top-10's first ECO round (a short of VSS to a gated clock net on M4); 57 on its route before the round (top-7's route: 497); top-8 after its round: 9 (top-3: 15,840) | top-10, `--only`; top-10r; top-8, whole run | open |
 | Top setup / hold, extracted, in sign-off | 0 / 0 | -28.0 ps (7 of 7,761 endpoints, report_ready to the report port's clock gate) / pass after top-10's first ECO round; on its route before the round: -83.3 / -183.5 ps; top-8 after its round: -551.7 ps (362 endpoints, crossbar) / pass | top-10, `--only`; top-10r; top-8, whole run | open |
 | Top slew limits in sign-off | 320 ps | 7 pins over at SS after top-10's first ECO round (worst 362.5 ps at a crossbar register's D pin), capacitance passes; 210 on its route before the round; top-8: 710, worst 1.42 ns | top-10, `--only`; top-10r; top-8, whole run | open |
-| Top LVS | pass | pass (top-7: 39 shorts; top-3: 353) | top-8, whole run | met |
-| Top DRC | pass | pass on 160 of the die's 800 windows (top-3: 16 rules failed) | top-8, whole run | met |
+| Top LVS | pass | pass on top-8 (top-7: 39 shorts; top-3: 353); not run to its end on top-10 | top-8, whole run | open |
+| Top DRC | pass | pass on 160 of the die's 800 windows on top-8 (top-3: 16 rules failed); not run on top-10 | top-8, whole run | open |
 | Top clocks and crossings in sign-off | pass | crossings pass; clocks fail on port-register skew, 82.3 ps against 52.1 ps (5 of 85 registers, crossbar delay-line registers; top-8 passed) | top-10, `--only`; top-8, whole run | open |
 | Flow's final timing against sign-off, same database | agree | equal to 0.1 ps once the final stage reads its SPEF | correlation record | met |
 | Top RTL comparison | pass | pass on top-10's, top-10r's and top-8's final netlists (register-keeping synthesis); 1,243 registers differed in top-3's | top-10, `--only`; top-8, whole run | met |
