@@ -379,7 +379,9 @@ ps on 7 endpoints against -551.7 ps on 362, 7 slew pins against 710,
 capacitance passes against 7 pins, 1 router violation against 9. Port-
 register skew, which top-8 passed, fails: the five registers over are
 crossbar delay-line registers (u_xbar.g_engine[4].line_bank) whose clock
-arrives 82 ps after the mean of the port registers. LVS, DRC, IR drop,
-gate-level simulation, mutants, the levels check and the own final
-checks were not run on this database; a whole sign-off run of top-10 was
-not made.
+arrives 82 ps after the mean of the port registers. LVS ran with --only
+of its own (four jobs, 1,115 s): 6 of 7 items pass, and the shorts item
+fails on the same short, VSS to clknet_0_u_jobs.g_row[3].u_gate.gated_clk.
+DRC, IR drop, gate-level simulation, mutants, the levels check and the
+own final checks were not run on this database; a whole sign-off run of
+top-10 was not made.

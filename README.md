@@ -29,8 +29,8 @@ a whole run) read setup -28.0 ps at SS on 7 endpoints (top-8 after the
 same round: -551.7 ps on 362), hold passing, 7 pins over the slew limit
 (top-8: 710), port-register skew 82.3 ps against 52.1 ps and 1 router
 violation (a short of VSS to a gated clock net); the RTL comparison,
-equivalence, crossings and placement pass. LVS, DRC, IR drop,
-gate-level simulation and mutants were not run on it. The allocator loop
+equivalence, crossings and placement pass, and LVS traces the one short.
+DRC, IR drop, gate-level simulation and mutants were not run on it. The allocator loop
 reads +112.0 ps against the 150 ps margin. The ECO revision was laid out
 on top-8 only, and the release run was not made. Every miss is a row of
 `signoff/pending`.
@@ -86,7 +86,7 @@ SS and hold at FF with 5 % OCV.
 | Top router violations | 0 | 1 in sign-off after top-10's first ECO round (a short of VSS to a gated clock net on M4); 57 on its route before the round (top-7's route: 497); top-8 after its round: 9 (top-3: 15,840) | top-10, `--only`; top-10r; top-8, whole run | open |
 | Top setup / hold, extracted, in sign-off | 0 / 0 | -28.0 ps (7 of 7,761 endpoints, report_ready to the report port's clock gate) / pass after top-10's first ECO round; on its route before the round: -83.3 / -183.5 ps; top-8 after its round: -551.7 ps (362 endpoints, crossbar) / pass | top-10, `--only`; top-10r; top-8, whole run | open |
 | Top slew limits in sign-off | 320 ps | 7 pins over at SS after top-10's first ECO round (worst 362.5 ps at a crossbar register's D pin), capacitance passes; 210 on its route before the round; top-8: 710, worst 1.42 ns | top-10, `--only`; top-10r; top-8, whole run | open |
-| Top LVS | pass | pass on top-8 (top-7: 39 shorts; top-3: 353); not run to its end on top-10 | top-8, whole run | open |
+| Top LVS | pass | 1 short on top-10 after its first ECO round (VSS to a gated clock net, the router's short); pass on top-8 (top-7: 39 shorts; top-3: 353) | top-10, `--only lvs`; top-8, whole run | open |
 | Top DRC | pass | pass on 160 of the die's 800 windows on top-8 (top-3: 16 rules failed); not run on top-10 | top-8, whole run | open |
 | Top clocks and crossings in sign-off | pass | crossings pass; clocks fail on port-register skew, 82.3 ps against 52.1 ps (5 of 85 registers, crossbar delay-line registers; top-8 passed) | top-10, `--only`; top-8, whole run | open |
 | Flow's final timing against sign-off, same database | agree | equal to 0.1 ps once the final stage reads its SPEF | correlation record | met |
@@ -118,7 +118,7 @@ SS and hold at FF with 5 % OCV.
   failed on setup, slew and capacitance limits and routing, with LVS and
   DRC passing; the checks run on top-10 after its first ECO round
   (`--only`) fail on setup (-28.0 ps), slew (7 pins), port-register skew
-  and routing (1 short), and LVS, DRC, IR drop, gate-level simulation
+  and routing and LVS (1 short), and DRC, IR drop, gate-level simulation
   and mutants were not run on it. Every miss is a row of
   `signoff/pending`.
 - Search partition: the first round's 4 violations sit where M4 wires
