@@ -59,7 +59,13 @@ files of commit `6bcaebc` (DR-19's RTL, flow of commit `d9c3f1c`); its
 detailed route used the same flow, its final stage on the route (top-10r)
 the flow of commit `ed9b855`, and its first ECO round and final stage
 the flow of commit `d1c1cb9`. The sign-off checks on top-10r and top-10
-ran with `--only` on the files of commit `4b972bf`. Figures from the first pass name its runs (route-2, route-3,
+ran with `--only` on the files of commit `4b972bf`. Run search-3 took the
+search partition's first round through a second round with the ECO stage
+of commit `ed9b855` (its first two tries, commit `f153e3d` and an
+uncommitted form of the fallback, stopped with DRT-1231), and its
+`--only routing` check ran on the files of commit `4b972bf`; the own
+checks on top-10r (`make checks-final`, `make scan-shift`, `make
+reset-xcheck`) ran from the working tree at commit `4b972bf`. Figures from the first pass name its runs (route-2, route-3,
 top-3) and are on the frozen RTL of commit `ccf4947`. Timing is setup at
 SS and hold at FF with 5 % OCV.
 
