@@ -64,8 +64,10 @@ search partition's first round through a second round with the ECO stage
 of commit `ed9b855` (its first two tries, commit `f153e3d` and an
 uncommitted form of the fallback, stopped with DRT-1231), and its
 `--only routing` check ran on the files of commit `4b972bf`; the own
-checks on top-10r (`make checks-final`, `make scan-shift`, `make
-reset-xcheck`) ran from the working tree at commit `4b972bf`. Figures from the first pass name its runs (route-2, route-3,
+checks on top-10r and top-10's netlists ran from the working tree at
+commits `eaf9dcc` (`make reset-xcheck`), `244f18c` (`make scan-shift`)
+and `a8e8f1f` (`make checks-final`), which do not differ in the checks'
+scripts. Figures from the first pass name its runs (route-2, route-3,
 top-3) and are on the frozen RTL of commit `ccf4947`. Timing is setup at
 SS and hold at FF with 5 % OCV.
 
