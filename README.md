@@ -295,8 +295,11 @@ the top's mutant survivors were the same three as before DR-19. A clean
 clone of commit `4b972bf` passed all 11 steps in 2,357 s at
 `CI_THREADS=4` beside the top's ECO round, and a clean clone of commit
 `1785374` (the ECO stage's level setting, the pending rows of top-10r)
-passed all 11 steps in 2,129 s at `CI_THREADS=4`; the later commits
-change the records and the README.
+passed all 11 steps in 2,129 s at `CI_THREADS=4`. A clean clone of
+commit `b2a03fc` (all flow, pending and record changes of the fifth
+closure round) with an empty HOME passed all 11 steps in 635 s at
+`CI_THREADS=14` on an otherwise idle machine; the later commits change
+the README only.
 
 | Step | Cores | `8857fb9` | `e2aa70e` |
 |---|---|---|---|
