@@ -62,14 +62,32 @@ if {!$eco_estimate} {
   global_route -start_incremental
 }
 
+# ---------------------------------------------------------------- port registers
+# Port registers far from their mean clock arrival join a nearer leaf
+# (level setting eco_port_skew, default 0; see eco_port_skew.tcl).
+set port_skew_nets {}
+if {[info exists eco_port_skew] && $eco_port_skew} {
+  source flow/lib/eco_port_skew.tcl
+  set port_skew_nets [eco_port_skew $out/reports/${eco_prefix}_port_skew.rpt]
+  utl::info FLW 139 "[llength $port_skew_nets] clock nets changed for port-register skew"
+}
+
 # ---------------------------------------------------------------- repairs
 # scan enable and test mode trees against the routed loads
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_max_fanout 32 [current_design]
 # Sign-off read 11 slice pins up to 1.5 ps over the 320 ps slew limit
 # after a repair to the limit itself (run close-1), so slews are repaired
-# with a 5 % margin.
-repair_design -slew_margin 5
+# with a 5 % margin.  A level that buffers long wires at placement
+# (repair_max_wire) has them buffered here too: top-10's first round left
+# 196 um of wire between the port buffer of report_ready and the report
+# port's clock gate (-28.0 ps in sign-off), since the port buffer came in
+# this stage.
+set eco_design_args {-slew_margin 5}
+if {[info exists repair_max_wire]} {
+  lappend eco_design_args -max_wire_length $repair_max_wire
+}
+repair_design {*}$eco_design_args
 
 # ports that meet logic directly
 set port_buffers 0
@@ -169,7 +187,7 @@ utl::info FLW 132 "$far new cells legalized more than 5 um from the repair's pla
 # drove u_xbar.g_engine[4].west_data[22] 100 um away through 70.8 fF).
 set legal_passes [expr {[info exists eco_legal_passes] ? $eco_legal_passes : 2}]
 for {set pass 1} {$pass <= $legal_passes && $far > 0} {incr pass} {
-  repair_design -slew_margin 5
+  repair_design {*}$eco_design_args
   repair_timing -setup -setup_margin 5 -repair_tns 100
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
@@ -180,6 +198,18 @@ for {set pass 1} {$pass <= $legal_passes && $far > 0} {incr pass} {
 report_check_types -max_slew -max_capacitance -violators > $out/reports/${eco_prefix}_electrical_placed.rpt
 utl::info FLW 133 [format "legalized ECO: setup WNS %.1f ps, hold WNS %.1f ps on the SPEF and estimates" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# ---------------------------------------------------------------- keep-out margin
+# In the round that the level's eco_keepout_round names, cells leave a band
+# of eco_keepout_margin um around the keep-out, and the band is kept clear
+# of M1 to M4 for the route (eco_keepout.tcl).
+set keepout_nets {}
+set keepout_done 0
+if {[info exists eco_keepout_margin] && [info exists eco_keepout_round] && $eco_round == $eco_keepout_round} {
+  source flow/lib/eco_keepout.tcl
+  set keepout_nets [eco_keepout_margin $eco_keepout_margin]
+  set keepout_done 1
+}
 
 # ---------------------------------------------------------------- wires
 set reroute [dict create]
@@ -202,6 +232,12 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   if {![dict exists $nets_before [$net getName]] && ![$net isSpecial]} {
     dict set reroute [$net getName] $net
+  }
+}
+foreach name [concat $port_skew_nets $keepout_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set reroute $name $net
   }
 }
 # nets named in the router's last violation report
@@ -505,6 +541,10 @@ foreach obstruction $macro_blockages {
 }
 if {[llength $macro_blockages]} {
   utl::info FLW 99 "[llength $macro_blockages] routing obstructions beside macros removed after the route"
+}
+
+if {$keepout_done} {
+  eco_keepout_release
 }
 
 filler_placement [concat $fill_cells {FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}]

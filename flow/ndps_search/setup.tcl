@@ -69,5 +69,13 @@ set eco_macro_edge_round 2
 # it are freed before the route.
 set eco_free_pins {{g_engine\[4\].u_engine.g_lane\[0\].u_lane.u_mac_imag.held_carry\[9\]$_DFF_P_/SI}}
 
+# The strip moved the four violations along the same edge (search-3): vias
+# and wire ends of nets that pass the keep-out's corner stand on its edge
+# beside cells that abut it.  The third round moves every cell out of a
+# 0.5 um band around the keep-out and keeps M1 to M4 out of the band for
+# its route.
+set eco_keepout_margin 0.5
+set eco_keepout_round  3
+
 # ------------------------------------------------------------------ run
 set threads [env_or THREADS 4]

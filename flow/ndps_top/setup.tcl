@@ -95,3 +95,8 @@ set grt_clear_ndr  0
 # partitions' north edges (top-8), so the second round already keeps M3
 # out of a strip along the edge that such a violation touches.
 set eco_macro_edge_round 2
+
+# Five port registers stood 62 to 82 ps after the port registers' mean
+# clock arrival in sign-off after top-10's first round (bar 52.1 ps): the
+# ECO joins such flops to a nearer leaf (flow/lib/eco_port_skew.tcl).
+set eco_port_skew 1
