@@ -185,8 +185,23 @@ $(ECO_TOP)/5_3_eco.odb: $(ECO_TOP)/revision.key
 	DESIGN=ndps_top OUT=$(ECO_TOP) ECO_START=$(ECO_BASE)/6_final.odb \
 	  ECO_EDIT=$(ECO_EDIT) $(OPENROAD) -log $(ECO_TOP)/logs/5_3_eco.log flow/eco_revision.tcl
 
-$(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef &: $(ECO_TOP)/5_3_eco.odb flow/final.tcl
-	DESIGN=ndps_top OUT=$(ECO_TOP) FINAL_INPUT=5_3_eco $(OPENROAD) -log $(ECO_TOP)/logs/6_final.log flow/final.tcl
+# A repair round of the base's ECO stage on the extracted revision: the new
+# gates' long wires get buffers, and the hold that the route moved is
+# mended.  The clock tree stays the base's (ECO_PORT_SKEW=0), and only new
+# and resized cells move.
+$(ECO_TOP)/5_3_eco.spef: $(ECO_TOP)/5_3_eco.odb flow/extract.tcl
+	DESIGN=ndps_top EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(ECO_TOP)/logs/5_3_extract.log flow/extract.tcl
+
+$(ECO_TOP)/repair.key: $(ECO_TOP)/5_3_eco.odb $(ECO_TOP)/5_3_eco.spef FORCE
+	@scripts/stage_key $@ $(ROUTE_DEPS) flow/eco.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_keepout.tcl flow/ndps_top/setup.tcl \
+	  constraints/ndps_top/func.sdc $(filter-out FORCE,$^)
+
+$(ECO_TOP)/5_4_eco.odb: $(ECO_TOP)/repair.key
+	DESIGN=ndps_top OUT=$(ECO_TOP) ECO_ROUND=2 ECO_PORT_SKEW=0 ECO_LAST_DRC=eco_revision_drc.rpt \
+	  $(OPENROAD) -log $(ECO_TOP)/logs/5_4_eco.log flow/eco.tcl
+
+$(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef &: $(ECO_TOP)/5_4_eco.odb flow/final.tcl
+	DESIGN=ndps_top OUT=$(ECO_TOP) FINAL_INPUT=5_4_eco $(OPENROAD) -log $(ECO_TOP)/logs/6_final.log flow/final.tcl
 
 $(ECO_TOP)/klayout.lyt: $(ECO_TOP)/6_final.def
 	$(PYTHON_EXE) $(LYT_TOOL) --template $(ASAP7)/KLayout/asap7.lyt --output $@ \

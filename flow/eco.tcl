@@ -65,8 +65,11 @@ if {!$eco_estimate} {
 # ---------------------------------------------------------------- port registers
 # Port registers far from their mean clock arrival join a nearer leaf
 # (level setting eco_port_skew, default 0; see eco_port_skew.tcl).
+# The ECO revision keeps the base's clock tree, so its repair round turns
+# the step off (ECO_PORT_SKEW=0).
 set port_skew_nets {}
-if {[info exists eco_port_skew] && $eco_port_skew} {
+set eco_port_skew [env_or ECO_PORT_SKEW [expr {[info exists eco_port_skew] ? $eco_port_skew : 0}]]
+if {$eco_port_skew} {
   source flow/lib/eco_port_skew.tcl
   set port_skew_nets [eco_port_skew $out/reports/${eco_prefix}_port_skew.rpt]
   utl::info FLW 139 "[llength $port_skew_nets] clock nets changed for port-register skew"
@@ -245,7 +248,7 @@ set violations 0
 set violation_boxes {}
 set macro_violations {}
 set obstruction_violations {}
-set drc_report ${eco_last}_drc.rpt
+set drc_report [env_or ECO_LAST_DRC ${eco_last}_drc.rpt]
 if {[file exists $out/reports/$drc_report]} {
   set report [open $out/reports/$drc_report]
   while {[gets $report line] >= 0} {

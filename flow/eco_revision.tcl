@@ -295,14 +295,32 @@ for {set round 0} {$round < 16 && [llength $unplaced]} {incr round} {
 if {[llength $unplaced]} {
   utl::error FLW 117 "[llength $unplaced] new cells share no net with a placed cell"
 }
+# A new gate that drives a rewired register's D pin stands beside that
+# register.  Placed at the mean of its neighbours, the last gate of each
+# mask register sat tens of um from it, and its wire and the base gate's
+# wire into it cost 128 ps (trial on top-10's first ECO round).
+set anchored [dict create]
+foreach register $changed {
+  set net [[$register findITerm D] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getInst] in $new_cells} {
+      dict set anchored [[$iterm getInst] getName] [location_of $register]
+    }
+  }
+}
 for {set round 0} {$round < 12} {incr round} {
   foreach inst [concat $new_cells $new_flops] {
+    if {[dict exists $anchored [$inst getName]]} {
+      $inst setLocation {*}[dict get $anchored [$inst getName]]
+      continue
+    }
     set place [mean_place [neighbours $inst]]
     if {$place ne ""} {
       $inst setLocation {*}$place
     }
   }
 }
+utl::info FLW 127 "[dict size $anchored] new gates placed beside the registers they drive"
 
 # Each new flop joins the leaf net of the nearest flop of its unit that
 # the same clock port drives through buffers alone, and follows that flop
@@ -365,6 +383,62 @@ foreach flop $new_flops {
   }
 }
 global_connect
+
+# ---------------------------------------------------------------- register outputs
+# The new gates read some base registers' outputs that also start the
+# allocator loop (the mask registers).  Hung on those nets directly, they
+# slowed each launch by their load and wire (84 ps on the worst path into
+# the mask registers, trial on top-10's first ECO round), so where the
+# output has less than 200 ps of setup slack they read the register
+# through a buffer of their own beside it.
+if {$spef eq ""} {
+  estimate_parasitics -placement
+}
+set isolated 0
+foreach register [$block getInsts] {
+  set master [$register getMaster]
+  if {![$master isSequential] || [lsearch -exact $new_flops $register] >= 0} {
+    continue
+  }
+  foreach output [$register getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $new_cells [$iterm getInst]] >= 0} {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    # only outputs within 200 ps of a setup miss (the slack is in ps)
+    set slack [get_property [sta::find_pin "[$register getName]/[[$output getMTerm] getName]"] slack_max]
+    if {$slack eq "INF" || $slack >= 200} {
+      continue
+    }
+    lassign [location_of $register] x y
+    set name eco_read_[incr isolated]
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -load_pins [pins_of $loads] -buffer_name $name]
+    if {[catch {$buffer getName}]} {
+      set buffer [sta::sta_to_db_inst $buffer]
+    }
+    if {$buffer eq "NULL" || $buffer eq ""} {
+      utl::error FLW 129 "no buffer inserted on [$net getName]"
+    }
+    lappend new_cells $buffer
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        dict set edited_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+utl::info FLW 128 "$isolated register outputs read by the new gates through a buffer"
 
 # ---------------------------------------------------------------- legalize
 # Only the new cells move.

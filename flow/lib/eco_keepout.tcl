@@ -10,9 +10,9 @@
 # every cell out of a band of eco_keepout_margin um around the keep-out
 # (every other cell held), and blocks M1 to M4 in that band for this
 # round's route, so that no pin and no wire has to meet the edge.  The
-# band's placement blockages and obstructions are dropped after the route
-# (eco_keepout_release), so the band is filled and nothing of it stays in
-# the views.
+# band's placement blockages go after the legalization and its
+# obstructions after the route (eco_keepout_release), so the band is
+# filled and nothing of it stays in the views.
 
 proc eco_keepout_boxes {} {
   set block [ord::get_db_block]
@@ -87,6 +87,12 @@ proc eco_keepout_margin {margin_um} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  # The end caps and taps at the rows' ends stay in the band (they are
+  # fixed and have no signal pin), so the band's blockages go before the
+  # check, which would count those cells as off their rows.
+  foreach blockage $::eco_keepout_blockages {
+    odb::dbBlockage_destroy $blockage
+  }
   check_placement -verbose
 
   # lower layers blocked in the band for this round's route
@@ -144,8 +150,5 @@ proc eco_keepout_release {} {
   foreach obstruction $::eco_keepout_obstructions {
     odb::dbObstruction_destroy $obstruction
   }
-  foreach blockage $::eco_keepout_blockages {
-    odb::dbBlockage_destroy $blockage
-  }
-  utl::info FLW 142 "[llength $::eco_keepout_obstructions] band obstructions and [llength $::eco_keepout_blockages] band blockages removed after the route"
+  utl::info FLW 142 "[llength $::eco_keepout_obstructions] band obstructions removed after the route"
 }
