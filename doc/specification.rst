@@ -563,14 +563,16 @@ counts and the choice are recorded in the run records.
 
 The ECO revision gives an engine that has lost three consecutive
 arbitrations at a bank priority there over the round-robin choice. Each
-engine counts its consecutive losses in a 2-bit counter. While any engine is
-starved, the requests of every engine that is not starved are masked ahead
-of all 16 arbiters, and the starved engines arbitrate among themselves in
-the usual round-robin order. A priority tier inside each arbiter would cost
-about 250 cells, and the mask costs 68 gates and 16 flip-flops (section 9.4).
+engine counts its consecutive losses in a 2-bit counter. In the cycle after
+a cycle in which any engine was starved, the requests of every engine that
+was not starved are masked ahead of all 16 arbiters, and the starved engines
+arbitrate among themselves in the usual round-robin order. A priority tier
+inside each arbiter would cost about 250 cells, and the mask costs 39 gates
+and 16 flip-flops (section 9.4).
 
 The rules are listed below. Cycle t is a cycle of the allocator loop, in
 which each engine has at most one request, to the bank of its current tone.
+The count and the mask are registers.
 
 .. list-table::
    :header-rows: 1
@@ -578,17 +580,24 @@ which each engine has at most one request, to the bank of its current tone.
    * - Case
      - Rule
    * - Loss
-     - The engine's request reached its bank's arbiter in cycle t and another
-       engine was granted there.
+     - The engine's mask was set in cycle t, it had a request, and another
+       engine was granted at its bank.
    * - Count
      - Consecutive losses, saturating at 3. A grant clears it. It is held in
        a cycle in which the engine has no request or its request is masked,
        by a capture or by priority.
-   * - Starved
-     - The count is 3 and the engine's slice is not in capture.
+   * - Starved in cycle t
+     - The engine loses in cycle t and its count at the start of t is 2 or
+       3, so this is its third or later consecutive loss. A count of 3 that
+       is only held makes no engine starved.
+   * - Mask of cycle t + 1
+     - enable_next AND (starved in t OR no engine starved in t). enable_next
+       is the base revision's capture term, set when the engine's slice is
+       not in capture in cycle t + 1.
    * - Priority cycle
-     - A cycle in which at least one engine is starved. Every request of an
-       engine that is not starved is masked in it.
+     - A cycle that follows a cycle in which at least one engine was
+       starved. Only the engines starved in that cycle have their requests
+       enabled, at every bank, unless their slice enters capture.
    * - Bank with no starved request
      - Grants nothing in a priority cycle. Its requesters are held and keep
        their counts.
@@ -596,38 +605,71 @@ which each engine has at most one request, to the bank of its current tone.
      - The bank's round-robin pointer chooses among them. The others lose,
        stay starved, and are granted in the following priority cycles, one a
        cycle.
-   * - Starved engine whose slice enters capture
-     - Its request is masked by the capture, so it is not starved and sets no
-       priority. It keeps its count of 3 and is starved again in the first
-       cycle after its slice leaves capture.
+   * - Starved engine whose slice enters capture in t + 1
+     - Cycle t + 1 is still a priority cycle. The engine is masked by the
+       capture and the others by priority, so a cycle with no request at all
+       can occur. It keeps its count of 3.
+   * - Count of 3 whose slice leaves capture
+     - The engine is not starved in its first cycle back and requests in
+       round robin. It becomes starved only if it loses there, which is its
+       fourth loss.
 
-The count, the capture mask and the priority mask of cycle t + 1 are formed
-in cycle t and held in the engine's existing mask register, so the arbiters'
-inputs are the same as in the base revision and the new logic follows the
-grant.
+The count and the mask of cycle t + 1 are formed in cycle t, and the mask is
+held in the engine's existing mask register, so the arbiters' inputs are the
+same as in the base revision.
+
+The rule replaces a first form that took an engine as starved when its next
+count was 3 and its slice was not entering capture (section 9.4). The two
+forms give the same grants in every cycle unless a slice captures, because
+without captures a count of 3 is never held through a masked cycle, so a
+next count of 3 always comes from a third or later loss.
+They differ in the last two rows of the table. In the first form a starved
+engine whose slice entered capture set no priority, and a count of 3 was
+starved again in the first cycle after its capture.
 
 9.2 Cost and bound on waiting
 -----------------------------
 
-A masked engine never counts a loss, so no engine becomes starved while
-another is starved, and the set of starved engines only shrinks until it is
-empty. In every priority cycle each bank that holds a starved request grants
-one of them. A run of priority cycles therefore lasts at most eight cycles,
-unless a slice leaves capture during it and returns a starved engine, and an
-engine that keeps requesting is granted after at most three losses and a
-bounded number of held cycles. No engine can starve through the mask.
+A masked engine never counts a loss, and only an engine whose mask is set
+can be starved. In a priority cycle only the engines starved in the cycle
+before have their masks set, so every engine starved in a priority cycle was
+also starved in the cycle before, and the set of starved engines only
+shrinks during a run of priority cycles. In each priority cycle every bank
+that holds an enabled starved request grants one of them, and that engine
+leaves the set. An engine whose slice enters capture leaves it too, with its
+count of 3. A run of priority cycles that follows a cycle with n starved
+engines therefore lasts at most n cycles, and so at most eight. An engine
+whose slice leaves capture during a run is held until the run ends, because
+it was not starved in the cycle before.
 
-The price is that a priority cycle stalls every engine that is not starved,
-also engines that have no conflict at other banks. With the default job
-order no two requests meet on a bank, no engine ever loses, and the ECO
-revision's ports are identical to the base revision's. With job_order 1 the
-four engines of one group share two banks of one slice. Their round-robin
-arbiters already grant every engine after at most three losses, so priority
-never shortens a search. It acts when an engine wraps from the last tone of
-a sweep to the first and finds the other engines of its group at that bank,
-and each such priority cycle holds the other engines for one cycle. Over the
-range scan of section 9.3 the ECO revision is never faster than the base and
-at most 120 cycles slower.
+The wait of an engine is counted in cycles with a request and no grant,
+from its last grant. Cycles in which its own slice is in capture are not
+counted, and the wait starts again after them, because each such capture
+can add a run. A run ends with a cycle in which no engine is starved, after
+which every engine arbitrates in round robin. An engine that keeps
+requesting is starved at the latest by its third loss outside the runs, and
+it is held by at most one run before each of those losses. Each run that
+holds it lasts at most seven cycles, since its starved set holds only other
+engines. In its own run it is granted after at most seven further
+losses, so its wait is at most 3 x 7 + 3 + 7 = 31 cycles. When no slice
+captures during the wait, every engine leaves a run by a grant, with a count
+of 0, and needs three losses to be starved again. The three runs before the
+engine's own run then hold disjoint sets of other engines, at most seven
+cycles in all, and its own run excludes the engines of the last two of
+them. The wait is then at most 7 + 3 + 7 = 17 cycles. No engine can starve
+through the mask.
+
+The price is that a priority cycle stalls every engine that was not
+starved, also engines that have no conflict at other banks. With the
+default job order no two requests meet on a bank, no engine ever loses, and
+the ECO revision's ports are identical to the base revision's. With
+job_order 1 the four engines of one group share two banks of one slice.
+Their round-robin arbiters already grant every engine after at most three
+losses, so priority never shortens a search. It acts when an engine wraps
+from the last tone of a sweep to the first and finds the other engines of
+its group at that bank, and each such priority cycle holds the other
+engines for one cycle. Over the range scan of section 9.3 the ECO revision
+is never faster than the base and at most 120 cycles slower.
 
 9.3 Worst-case report time
 --------------------------
@@ -639,7 +681,8 @@ reference model, built with NDPS_ECO for this revision) plus the 704 cycles
 that section 4.2 allows outside streaming, less the model's 8 cycles of
 dispatch stagger, which those 704 cycles already hold. The ranges scanned
 are the four starting phases of TONE_FIRST with every range of 40 to 1,024
-tones. The figures are given below.
+tones, with no capture. The figures are given below. They are those of the
+first form as well, since the forms differ only at captures.
 
 .. list-table::
    :header-rows: 1
@@ -676,9 +719,31 @@ revision's function checks gives.
 
 The ECO is a patch of top_alloc.sv, applied after netlist freeze to a copy
 of the frozen RTL, and the base revision is rebuilt unchanged. Synthesized
-against the base allocator, the patch adds 16 flip-flops and 68 gates (84
-cells). The base design keeps at least 150 ps of setup slack on the
-allocator loop at the slow corner and leaves free sites beside the allocator
-for the new cells. The ECO is applied to the routed top database with the
-clock tree frozen, and its 16 new flip-flops join existing clock leaf nets
-and scan chains.
+against the base allocator, the patch adds 16 flip-flops and 39 gates (55
+cells). The flip-flops are the eight 2-bit loss counters.
+
+The grant reaches the starvation test through one gate, and the capture term
+enters only at the mask register. The new logic after the arbiters is thus
+the starved gate of each engine, the OR of the eight engines and the input
+gate of the mask register (u_alloc.engine_enable). In the first form the
+grant passed through the next count into each engine's starved flag, which
+also took enable_next, itself a function of the grant through the job
+start. The flags then passed through the OR of the eight engines into the
+mask register. That path is about seven gates after the arbiters, on a loop whose slack in the
+base layout is about 90 to 110 ps at the slow corner against the 150 ps that
+the ECO needs. Laid out on the routed top, the first form missed setup into
+the mask registers, by 184.7 ps on the ECO stage's placement estimates and
+by 1,759.8 ps in sign-off (ECO layout record). It cost 68 gates and 16
+flip-flops (84 cells).
+
+A form that took priority from registered state alone (a count register of
+3 and a set mask) met timing but made job_order 1 searches about 50 %
+slower, with a worst-case report time of 99,030 cycles (run record of the
+ECO revision's function checks). An engine reaches a count of 3 in the cycle
+in which round robin grants it anyway, so the cycle after became a priority
+cycle in which only that engine, already granted, could request. The
+present rule keeps the grant in the test and leaves the capture term out of
+it.
+
+The ECO is applied to the routed top database with the clock tree frozen,
+and its 16 new flip-flops join existing clock leaf nets and scan chains.

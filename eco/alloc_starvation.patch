@@ -9,7 +9,7 @@
  
    for (genvar e = 0; e < ENGINES; e++) begin : g_engine
      logic               slot_valid;
-@@ -197,18 +199,32 @@
+@@ -197,18 +199,36 @@
      // every request that it makes to a slice in capture. The mask is a
      // register of its own, taken for the slice of the next cycle, so that
      // the capture flags reach the arbiters from beside each pointer.
@@ -23,9 +23,13 @@
      assign enable_next = ~active_near[start ? slot_id[4:3] : slice];
  
 +    // consecutive losses, saturating at 3, kept while the engine is masked
-+    assign loss_next       = grant ? 2'b00 :
-+                             (point_valid & engine_enable[e]) ? {loss[1] | loss[0], loss[1] | ~loss[0]} : loss;
-+    assign starved_next[e] = (&loss_next) & enable_next;
++    assign loss_next = grant ? 2'b00 :
++                       (point_valid & engine_enable[e]) ? {loss[1] | loss[0], loss[1] | ~loss[0]} : loss;
++
++    // Starved is a third or later loss in this cycle.  The test reads the
++    // grant through one gate and the capture mask only at the register, to
++    // keep the allocator loop short.
++    assign starved_next[e] = point_valid & engine_enable[e] & loss[1] & ~grant;
 +
      always_ff @(posedge clk) begin
 -      if (!rst_n)
@@ -36,7 +40,7 @@
 -        engine_enable[e] <= enable_next;
 +      end else begin
 +        loss             <= loss_next;
-+        engine_enable[e] <= starved_next[e] | (enable_next & ~any_starved_next);
++        engine_enable[e] <= enable_next & (starved_next[e] | ~any_starved_next);
 +      end
      end
    end

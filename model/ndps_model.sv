@@ -293,6 +293,8 @@ package ndps_model;
     bit enable      [ENGINES];
     bit pass        [ENGINES];
     int loss        [ENGINES];
+    bit was_starved [ENGINES];
+    bit priority_on;
     int above       [BANKS];
     bit active_near [4];
 
@@ -323,8 +325,10 @@ package ndps_model;
         enable[e]      = 0;
         pass[e]        = 0;
         loss[e]        = 0;
+        was_starved[e] = 0;
         wait_now[e]    = 0;
       end
+      priority_on = 0;
       foreach (above[b])
         above[b] = ENGINES;
       foreach (active_near[a])
@@ -346,8 +350,9 @@ package ndps_model;
       return 4 * slice[e] + (tone[e] & 3);
     endfunction
 
+    // starved in the cycle last clocked, so it has priority in this one
     function bit starved(int e);
-      return loss[e] == 3 && pass[e];
+      return was_starved[e];
     endfunction
 
     // Engines numbered above the previous winner come first, then the lowest.
@@ -374,13 +379,11 @@ package ndps_model;
       bit start        [ENGINES];
       bit enable_next  [ENGINES];
       int loss_next    [ENGINES];
+      bit lost         [ENGINES];
       bit starved_next [ENGINES];
       bit any_starved  = 0;
 
-      for (int e = 0; e < ENGINES; e++)
-        if (starved(e))
-          any_starved = 1;
-      if (any_starved)
+      if (priority_on)
         priority_cycles++;
 
       arbitrate(granted);
@@ -388,24 +391,23 @@ package ndps_model;
       // Counts and masks of the next cycle. An engine loses when its request
       // reached the arbiter and another engine was granted. A grant clears
       // the count, and a cycle with no request or a masked one holds it, so
-      // that a held engine never becomes starved. An engine is starved at a
-      // count of 3 while its slice is not in capture, and while any engine is
-      // starved every other engine is masked.
+      // that a held engine never becomes starved. Only a fresh loss at a
+      // count of 2 or 3 starves an engine, and the capture term is applied
+      // after the priority test, as the mask register takes it.
       for (int e = 0; e < ENGINES; e++) begin
         start[e]       = slot_valid[e] && (!point_valid[e] || (granted[e] && final_tone[e]));
         enable_next[e] = !active_near[start[e] ? slot_id[e] >> 3 : slice[e]];
+        lost[e]        = point_valid[e] && pass[e] && !granted[e];
         if (granted[e])
           loss_next[e] = 0;
-        else if (point_valid[e] && pass[e])
+        else if (lost[e])
           loss_next[e] = loss[e] == 3 ? 3 : loss[e] + 1;
         else
           loss_next[e] = loss[e];
-        starved_next[e] = loss_next[e] == 3 && enable_next[e];
-      end
-      any_starved = 0;
-      for (int e = 0; e < ENGINES; e++)
+        starved_next[e] = starvation && lost[e] && loss[e] >= 2;
         if (starved_next[e])
           any_starved = 1;
+      end
 
       // pointers
       for (int e = 0; e < ENGINES; e++) begin
@@ -442,9 +444,10 @@ package ndps_model;
           final_tone[e] = last[e] && sweep[e] == sweeps - 1;
         end
 
-        loss[e] = loss_next[e];
-        enable[e] = enable_next[e];
-        pass[e]   = starvation ? starved_next[e] || (enable_next[e] && !any_starved) : enable_next[e];
+        loss[e]        = loss_next[e];
+        enable[e]      = enable_next[e];
+        pass[e]        = enable_next[e] && (starved_next[e] || !any_starved);
+        was_starved[e] = starved_next[e];
         if (!starvation)
           loss[e] = 0;
         slot_valid[e] = (load_valid && load_engine == e) || (slot_valid[e] && !start[e]);
@@ -452,6 +455,7 @@ package ndps_model;
           slot_id[e] = load_id;
       end
 
+      priority_on = any_starved;
       foreach (active_near[a])
         active_near[a] = slice_active[a];
     endfunction

@@ -302,3 +302,262 @@ refused at the crowded bank. The starved run checks only that a search with
 a capture in a round where priority acts completes with its reports and
 flags. The gate-level simulation, equivalence and the physical ECO (cells
 added and moved, loop slack after the ECO) were not run here.
+
+8 Starvation test without the capture term
+==========================================
+
+Sections 1 to 7 are of the first form of the rule, which formed the next
+cycle's mask from the grant through the loss count, the capture term
+enable_next inside each engine's starved flag, the OR of the eight engines
+and the mask register (u_alloc.engine_enable). These are about seven gates
+after the arbiters on the allocator loop, whose base slack is about 90 to
+110 ps at the slow corner, and laid out on the routed top-8 the patch missed
+setup into the mask registers by 184.7 ps on the stage's placement
+estimates and by 1,759.8 ps in sign-off (ECO layout record).
+
+A form that took priority from registered state only (count register 3 and
+mask set) was tried in a scratch build folder, with its own changes to the
+model and benches, which were not kept. It met timing, but an engine reaches
+a count of 3 in the cycle in which round robin grants it anyway, and the
+cycle after became a priority cycle in which only that engine could
+request. Its scan printed the line below, against 66,345 cycles for the
+present rule and 66,225 for the base.
+
+.. code-block:: text
+
+   SCAN eco : default range 96231 (report time 96927), longest 98334 at TONE_FIRST 0 with 1022 tones (report time 99030)
+
+It was slower than the base at 2,952 of the 3,940 ranges, by up to 32,809
+cycles, and its bench's default-range job_order 1 search took 96,454 cycles.
+That form was dropped.
+
+In the present rule an engine is starved in cycle t when it loses in t with
+a count of 2 or 3 at the start of t, and the mask of t + 1 is enable_next
+AND (starved in t OR no engine starved in t), as the design specification,
+section 9.1, gives. The patch eco/alloc_starvation.patch was rewritten to
+this rule before these runs and was not changed by them. The bank_allocator
+class of the reference model was changed to the same rule. It keeps the
+engines starved in the last cycle and a priority flag as registers of its
+own, and starved() now returns the first.
+
+8.1 Figures before and after
+----------------------------
+
+The figures of the first form (sections 1 to 6) and of the present rule are
+compared below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First form
+     - Present rule
+     - Run
+   * - Cells added (flip-flops, gates)
+     - 84 (16, 68)
+     - 55 (16, 39)
+     - ``make eco-size``
+   * - Report time, job_order 1, default range
+     - 64,940
+     - 64,940
+     - ``make eco-schedule``
+   * - Worst-case report time, job_order 1
+     - 66,345
+     - 66,345
+     - ``make eco-schedule``
+   * - Ranges slower than the base, worst difference
+     - 1,968 of 3,940, 120 cycles
+     - 1,968 of 3,940, 120 cycles
+     - ``make eco-schedule``
+   * - Priority run, job_order 1 at tones 0 to 41 and 2 to 47
+     - 3,227 and 3,485
+     - 3,227 and 3,485
+     - ``make eco-bench``
+   * - Priority run, default range, job_order 1
+     - 64,478
+     - 64,478
+     - ``make eco-bench``
+   * - Starved run, search with a capture
+     - 7,448
+     - 7,447
+     - ``make eco-bench``
+   * - Longest wait in the allocator bench, seeds 1 to 3
+     - 8, 8, 9
+     - 9, 9, 9
+     - ``make eco-alloc``
+
+The size step printed the lines below.
+
+.. code-block:: text
+
+                 cells    flops    gates
+   base           3745      546     3199
+   eco            3800      562     3238
+   difference       55       16       39
+
+The scan printed the same three lines as in section 3. The scan has no
+captures, and without them the two forms give the same grants, because a
+count of 3 is then never held through a masked cycle. The starved run, whose
+capture falls in a round where priority acts, is the one search that
+changed, by one cycle. The first form's files, built again in a scratch
+folder, still gave 7,448 cycles in that run.
+
+8.2 Allocator bench
+-------------------
+
+Built on the unchanged bench first, ``make eco-alloc`` found no grant that
+differed from the model in either revision, but the bench's event counters
+took a starved engine as one with a count of 3 and its capture enable set,
+which is the first form's rule. They were rewritten from the present rule.
+The bench now works out each cycle's losses, starved engines, counts and
+masks from the model's registers and the grants, and compares the model's
+count and mask registers with them in every cycle of both revisions. It
+also checks every run of priority cycles against the number of engines
+starved before it, and every wait against the bounds of section 9.2 of the
+specification. The wait is counted as there, and it gets the bound of 17
+cycles unless an engine was masked by a capture during it, in which case
+the bound is 31. The limit of 10 cycles (three losses and seven more) was
+the first form's and was replaced by these bounds. The runs stay at 9.
+Three new events must occur: a count of 3 back from a capture into round
+robin, the fourth loss that starves it, and a priority cycle without a
+request. A capture raised in cycle t masks its engines from t + 2, so the
+scenario with captures on starved engines now raises them on engines with a
+count of 2 or 3. The events of the ECO runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - Starved engine granted in a priority cycle
+     - 3,960
+     - 3,936
+     - 4,018
+   * - Two or more starved at one bank
+     - 761
+     - 792
+     - 753
+   * - Starved engine masked by a capture in its priority cycle
+     - 331
+     - 338
+     - 376
+   * - Engine cycles held by priority
+     - 22,514
+     - 22,583
+     - 22,218
+   * - Count of 3 back in round robin
+     - 331
+     - 338
+     - 376
+   * - Fourth loss of such an engine
+     - 4
+     - 7
+     - 11
+   * - Priority cycles with no request
+     - 175
+     - 192
+     - 201
+   * - Longest wait, longest run of priority cycles
+     - 9, 3
+     - 9, 3
+     - 9, 3
+
+The base runs have no event and wait at most 7 cycles. The counts are not
+comparable with section 2, whose definitions and captures differ.
+
+The case tests/cases/eco_held_engine_loses.patch no longer applied to the
+new patch and was moved onto its lines, where it again lets a held engine
+count a loss. ``make eco-alloc-case`` saw the bench part from the model at
+the crowded bank (cycle 17,929, bank 10, engine 0, grant 0 against 1) and
+stop after 10 errors.
+
+The new checks were each seen to fail once in scratch builds, which were
+not kept. The results are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - First failure, seed 1
+   * - First form's patch and model
+     - cycle 38,711, "engine 0 mask 0, capture enable 1, starved in the
+       cycle before 0, priority cycle 0"
+   * - The case above, in both patch and model
+     - cycle 17,928, "engine 1 count 3, the rules give 2"
+   * - Patch and model in which a bank with requests of engines 0 and 1
+       grants nothing
+     - cycle 38,716, "5 priority cycles after 4 starved engines", and with
+       the stop after 10 errors lifted, cycle 38,771, "engine 0 waited 18
+       cycles for a grant, over 17"
+   * - Bench with every capture taken out
+     - the four capture events, among them "no priority cycle passed
+       without a request"
+
+With the stop lifted, the first form's pair gave 3,344 errors, every one
+of them in the two scenarios with captures, which fits the equal scans.
+
+8.3 Top-level bench and port traces
+-----------------------------------
+
+``make eco-bench`` passed all twelve runs on the patched RTL. The priority
+run's model figures and measured searches are those of section 4 (240
+priority cycles at each of its two ranges, 64,478 cycles at the default
+range against 64,940), and the workload run gave 32,319 search cycles. The
+priority and starved runs needed no change, since the model gives them the
+same priority cycles when no slice captures. ``make eco-port-trace`` passed
+all runs on both revisions. The ten conflict-free runs were identical, and
+the priority and starved runs first differ at core edges 17,007 and 9,393,
+as in section 6. The ECO design file and eco/eco_trace.py were not changed.
+
+8.4 Runs
+--------
+
+The runs were made with BUILD set to a scratch build folder, with the
+commands below.
+
+.. code-block:: text
+
+   make eco-size
+   make eco-schedule ECO_JOBS=1
+   make eco-alloc eco-alloc-case eco-bench eco-port-trace ECO_JOBS=3
+
+Their results and times are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Time
+   * - eco-size
+     - 55 cells, 16 flip-flops, 39 gates
+     - 12 s
+   * - eco-schedule
+     - the three lines of section 3
+     - 368 s
+   * - eco-alloc
+     - 6 of 6 runs pass
+     - 246 s
+   * - eco-alloc-case
+     - bad input refused (10 errors)
+     - 113 s
+   * - eco-bench
+     - 12 of 12 runs pass
+     - 194 s, with the bench's build
+   * - eco-port-trace
+     - 24 of 24 runs pass, no conflict-free run differs
+     - 277 s
+
+8.5 Not checked
+---------------
+
+The sign-off function checks (lock, design, bench, coverage and mutants),
+the gate-level simulation, equivalence and the layout of the new patch
+were not run, so its timing on the allocator loop is not measured. The wait
+bounds of 17 and 31 cycles and the run bound of eight cycles are derived
+and checked, but no scenario reaches them. The longest wait seen is 9
+cycles and the longest run 3. The top-level bench still has no grant-level
+comparison of a search with a capture, so the starved run's one-cycle change
+is not traced to its cycle there.

@@ -421,3 +421,62 @@ revision being this database (124 of 124 files, manifest on the files of
 commit 72e003f). Its flat timing of the ECO revision reads setup
 -1,760.1 ps at SS and hold -30.7 ps at FF (func), and its ECO trace
 passes (no conflict-free run differs from the base).
+
+10 Placement of the new cells, and the form of the rule, on top-10
+==================================================================
+
+The stage was tried on top-10's database after its first ECO round
+(closure record, fifth round, section 5), without the route
+(ECO_ROUTE=0), two threads, placement estimates. Each try synthesized the
+patched top with flow/synth.tcl and wrote the copy with
+scripts/eco_cones.py against top-10's netlists. The base reads +85.9 ps
+into the mask registers there.
+
+Two faults of the stage showed on the path report. The last new gate of
+each mask register (eco_15, a NOR3, for u_alloc.engine_enable[1]) was
+placed at the mean of its neighbours, tens of um from the register, so the
+base gate that drives it (_24555_, 15.0 fF) and the new gate (13.3 fF)
+each drove a long wire. And the new gates that read a mask register's
+output hung on its QN net directly, which then drove 12 pins and 20.9 fF
+with a slew of 224 ps, and the launch of the allocator loop itself became
+84 ps slower. The stage now places a new gate that drives a rewired
+register's D pin at that register, and new loads on a base register
+output with less than 200 ps of setup slack read it through a buffer of
+their own, placed beside the register (commit 5c0d2f0).
+
+Three forms of the rule were tried. The committed form (the specification,
+section 9, as first written) forms the starved flag from the grant through
+the count and the capture term; a registered form took the flag from the
+count and mask registers alone; the third-loss form tests a loss in this
+cycle with a count of 2 or 3 and applies the capture term only at the mask
+register. The figures are listed below (the register-read buffers are
+among the cells added).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form, stage
+     - Cells added
+     - Setup into the mask registers (ps)
+   * - Registered, before the placement fix
+     - 108
+     - -80.1 edited, -42.0 after 4 SLVT swaps and 1 resize
+   * - Registered, last gates beside their registers
+     - 108
+     - +1.8
+   * - Registered, and buffered register reads (9)
+     - 117
+     - +71.3
+   * - Third-loss, both fixes (8 buffers)
+     - 125
+     - -108.1 edited, +1.6 after 7 SLVT swaps and 6 resizes
+
+The registered form meets timing with margin, but the model made job_order
+1 searches about half again as long (worst-case report time 99,030 cycles
+against 66,345 for the committed form), because an engine reaches a count
+of 3 in the cycle in which round robin grants it anyway, and the next
+cycle then holds every other engine. It was dropped. In the third-loss
+form the worst path runs from the grant through seven new gates of the
+synthesized netlist (300 ps), where an OR of eight terms and the mask
+gate would need four; the stage's SLVT swaps and sizing bring it to
++1.6 ps on estimates.

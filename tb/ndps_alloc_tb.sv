@@ -73,7 +73,25 @@ module ndps_alloc_tb;
   int shared_starved = 0;
   int starved_masked = 0;
   int held_engines   = 0;
+  int count_returns  = 0;
+  int fourth_losses  = 0;
+  int idle_priority  = 0;
   int longest_wait   = 0;
+  int longest_run    = 0;
+  int longest_clear  = 0;
+
+  // Waits restart at a grant and in every cycle in which the engine's own
+  // slice is in capture. A capture elsewhere during the wait lets counts of 3
+  // outlive a run, so the wait gets the looser bound.
+  localparam int WAIT_BOUND         = 17;
+  localparam int WAIT_BOUND_CAPTURE = 31;
+
+  bit starved_before [ENGINES];
+  int count_expected [ENGINES];
+  int clear_wait     [ENGINES];
+  bit capture_seen   [ENGINES];
+  int run_length  = 0;
+  int run_starved = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -85,30 +103,105 @@ module ndps_alloc_tb;
   endfunction
 
   // Taken from the model's registers ahead of the edge, with the grants of
-  // the cycle
+  // the cycle. The starved engines, counts and masks are worked out here
+  // from the rules and compared with the model's registers.
   function automatic void count_events(bit valid [ENGINES], int loss [ENGINES], bit enable [ENGINES],
                                        bit pass [ENGINES], int bank [ENGINES], bit granted [ENGINES]);
-    int starved_at [BANKS];
-    bit any_starved = 0;
+    int starved_at     [BANKS];
+    bit starved        [ENGINES];
+    bit priority_cycle = 0;
+    bit requested      = 0;
+    bit waiting        = 0;
+    bit capture        = 0;
+    int starved_count  = 0;
     foreach (starved_at[b])
       starved_at[b] = 0;
-    for (int e = 0; e < ENGINES; e++)
-      if (valid[e] && loss[e] == 3) begin
-        if (enable[e]) begin
-          any_starved = 1;
+    foreach (starved_before[e])
+      priority_cycle |= starved_before[e];
+
+    // counts and masks against the rules
+    for (int e = 0; e < ENGINES; e++) begin
+      if (loss[e] != count_expected[e])
+        fail($sformatf("engine %0d count %0d, the rules give %0d", e, loss[e], count_expected[e]));
+      if (pass[e] != (enable[e] && (!priority_cycle || starved_before[e])))
+        fail($sformatf("engine %0d mask %0b, capture enable %0b, starved in the cycle before %0b, priority cycle %0b",
+                       e, pass[e], enable[e], starved_before[e], priority_cycle));
+    end
+
+    // losses and starved engines of this cycle
+    for (int e = 0; e < ENGINES; e++) begin
+      bit lost = valid[e] && pass[e] && !granted[e];
+      starved[e] = STARVATION_PRIORITY && lost && loss[e] >= 2;
+      if (starved[e])
+        starved_count++;
+      if (granted[e] || !STARVATION_PRIORITY)
+        count_expected[e] = 0;
+      else if (lost && loss[e] < 3)
+        count_expected[e] = loss[e] + 1;
+      else
+        count_expected[e] = loss[e];
+    end
+
+    // priority cycles
+    for (int e = 0; e < ENGINES; e++) begin
+      if (priority_cycle && starved_before[e] && valid[e]) begin
+        if (!enable[e])
+          starved_masked++;
+        else begin
           starved_at[bank[e]]++;
           if (granted[e])
             starved_wins++;
-        end else
-          starved_masked++;
+        end
       end
+      if (valid[e] && enable[e] && !pass[e])
+        held_engines++;
+      requested |= valid[e] && pass[e];
+      waiting   |= valid[e];
+      capture   |= valid[e] && !enable[e];
+    end
     foreach (starved_at[b])
       if (starved_at[b] > 1)
         shared_starved++;
-    if (any_starved)
+    if (priority_cycle && waiting && !requested)
+      idle_priority++;
+
+    // a count of 3 kept through a capture, back in round robin
+    if (!priority_cycle)
       for (int e = 0; e < ENGINES; e++)
-        if (valid[e] && enable[e] && !pass[e])
-          held_engines++;
+        if (valid[e] && pass[e] && loss[e] == 3) begin
+          count_returns++;
+          if (!granted[e])
+            fourth_losses++;
+        end
+
+    // each run of priority cycles against the engines starved before it
+    if (priority_cycle) begin
+      run_length++;
+      if (run_length > run_starved)
+        fail($sformatf("%0d priority cycles after %0d starved engines", run_length, run_starved));
+    end else begin
+      run_length  = 0;
+      run_starved = starved_count;
+    end
+    if (run_length > longest_run)
+      longest_run = run_length;
+
+    // waits against the bound
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!valid[e] || !enable[e] || granted[e]) begin
+        clear_wait[e]   = 0;
+        capture_seen[e] = 0;
+      end else begin
+        clear_wait[e]++;
+        capture_seen[e] |= capture;
+      end
+      if (clear_wait[e] > longest_clear)
+        longest_clear = clear_wait[e];
+      if (clear_wait[e] > (capture_seen[e] ? WAIT_BOUND_CAPTURE : WAIT_BOUND))
+        fail($sformatf("engine %0d waited %0d cycles for a grant, over %0d", e, clear_wait[e],
+                       capture_seen[e] ? WAIT_BOUND_CAPTURE : WAIT_BOUND));
+      starved_before[e] = starved[e];
+    end
   endfunction
 
   // One cycle: inputs are set after the falling edge, the grants are
@@ -161,11 +254,19 @@ module ndps_alloc_tb;
     @(negedge clk);
     rst_n = 1;
     model = new(STARVATION_PRIORITY, SWEEPS_PER_JOB, first, last);
+    run_length  = 0;
+    run_starved = 0;
+    foreach (starved_before[e]) begin
+      starved_before[e] = 0;
+      count_expected[e] = 0;
+      clear_wait[e]     = 0;
+      capture_seen[e]   = 0;
+    end
   endtask
 
   // Jobs are handed out one a cycle, lowest free engine first, each job
   // taken from the list of that engine. Captures follow the plan in
-  // active_plan, or the starved engines when chase is set.
+  // active_plan, or the engines about to be starved when chase is set.
   task automatic run_jobs(int jobs [ENGINES][$], int cycles, int capture_percent = 0, bit chase = 0);
     int         since  [ENGINES];
     logic [3:0] active = '0;
@@ -190,9 +291,12 @@ module ndps_alloc_tb;
       if (hold > 0)
         hold--;
       else if (chase) begin
+        // A capture raised in cycle t masks its engines from t + 2 on, the
+        // priority cycle of an engine starved in t + 1, so it is raised on
+        // engines that are one loss from being starved.
         active = '0;
         for (int e = 0; e < ENGINES; e++)
-          if (model.point_valid[e] && model.loss[e] == 3 && model.pass[e] && source.range(0, 99) < capture_percent) begin
+          if (model.point_valid[e] && model.loss[e] >= 2 && model.pass[e] && source.range(0, 99) < capture_percent) begin
             active[model.slice[e]] = 1'b1;
             hold = source.range(1, 12);
           end
@@ -269,8 +373,9 @@ module ndps_alloc_tb;
       random_jobs(k % 2 == 0 ? 0 : 2);
 
     scenario = "end of run";
-    $display("EVENTS starved_wins %0d shared_starved %0d starved_masked %0d held_engines %0d longest_wait %0d",
-             starved_wins, shared_starved, starved_masked, held_engines, longest_wait);
+    $display("EVENTS starved_wins %0d shared_starved %0d starved_masked %0d held_engines %0d count_returns %0d fourth_losses %0d idle_priority %0d",
+             starved_wins, shared_starved, starved_masked, held_engines, count_returns, fourth_losses, idle_priority);
+    $display("EVENTS longest_wait %0d longest_clear_wait %0d longest_run %0d", longest_wait, longest_clear, longest_run);
     if (STARVATION_PRIORITY) begin
       if (starved_wins == 0)
         fail("no starved engine was granted");
@@ -278,8 +383,12 @@ module ndps_alloc_tb;
         fail("no two starved engines met on one bank");
       if (starved_masked == 0)
         fail("no starved engine was masked by a capture");
-      if (longest_wait > 3 + 7)
-        fail($sformatf("an engine waited %0d cycles for a grant", longest_wait));
+      if (count_returns == 0)
+        fail("no count of 3 came back from a capture into round robin");
+      if (fourth_losses == 0)
+        fail("no engine was starved by a loss on a count of 3 kept through a capture");
+      if (idle_priority == 0)
+        fail("no priority cycle passed without a request");
     end
     if (errors == 0)
       $display("BENCH PASS");
