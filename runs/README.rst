@@ -444,6 +444,16 @@ The records give the commands, the report lines and the diagnosis.
      - 14 after the route (10 against the strip); 4 in sign-off, at the keep-out's west edge
      -
      - closure5.rst, section 4
+   * - search-4
+     - ndps_search
+     - search-3's second round, third ECO round with every cell moved out of a 0.5 um band around the keep-out and M1 to M4 blocked in it (a first try stopped in the placement check on the fixed end caps), final, views, GDS; set aside
+     - +6.4 (final)
+     - 0
+     - -6.8 (final)
+     -
+     - 102 after the route, all along the band's west side
+     -
+     - closure5.rst, section 9
 
 Utilization in parentheses is standard-cell area over the core less macros
 and blockages. The run names are those used in the records.

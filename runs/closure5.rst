@@ -385,3 +385,51 @@ fails on the same short, VSS to clknet_0_u_jobs.g_row[3].u_gate.gated_clk.
 DRC, IR drop, gate-level simulation, mutants, the levels check and the
 own final checks were not run on this database; a whole sign-off run of
 top-10 was not made.
+
+9 Search partition: a cell and wire margin around the keep-out
+===============================================================
+
+Run search-3 moved the four violations along the keep-out's west edge
+instead of clearing them (section 4). In its database the two nets named
+there (net2213 and _039022_) join cells on both sides of the keep-out
+(wire2214 at x 87.9 um, beside the east edge, drives fanout2091 at x
+45.7 um) and drop from M5 to M2 in a via stack on the edge itself, beside
+cells that abut it. The third round (search-4, commit d40cc5e with the fix
+of commit 5c0d2f0, four threads) therefore moved every cell out of a band
+of 0.5 um around the keep-out, with every other cell held, and kept M1 to
+M4 out of the band for its route (flow/lib/eco_keepout.tcl).
+
+.. code-block:: text
+
+   [INFO FLW-0141] keep-out margin 0.50 um: 315 cells moved out of the band, 749 nets near it freed
+   [INFO FLW-0096] 191 nets near 14 violations of the last round freed
+   [INFO FLW-0091] 995 nets rerouted, 14 router violations read
+
+The first try stopped in the placement check (DPL-0033): the end caps and
+taps at the rows' ends are fixed and stood in the band's blockages. The
+blockages now go before the check. The second try's route did not
+converge: 4,455, 1,021, 466, 172, 136, 124, 124, 106, 106, 104 and 102
+violations in its eleven passes (1 h 42 min), all of them shorts and
+spacings on M2 to M4 within x 45 to 50 um, that is along the band's west
+side, where the nets that pass the keep-out north and south now run in
+fewer tracks. The final stage read setup +6.4 ps and hold -6.8 ps. The
+run is set aside and close-1's first round stays the partition's
+database, with its 4 violations. The band needs more room west of the
+keep-out than this placement leaves, which means a new placement of the
+partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Router violations
+     - Setup / hold, final stage (ps)
+   * - close-1, first round (kept)
+     - 4 in sign-off
+     - slack passes in its whole run
+   * - search-3, M4 strip
+     - 14 (4 in sign-off)
+     - +7.3 / +4.9
+   * - search-4, 0.5 um band
+     - 102
+     - +6.4 / -6.8
