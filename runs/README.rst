@@ -434,6 +434,26 @@ The records give the commands, the report lines and the diagnosis.
      - 1 after the ECO route; 1 in sign-off (VSS short)
      -
      - closure5.rst, sections 5 and 8
+   * - top-10, second ECO round
+     - ndps_top
+     - top-10's first ECO round, second round (eleven port registers to earlier leaves, long-wire buffers, 36 hold buffers; a first try was stopped by the out-of-memory killer), final, GDS; sign-off checks with --only
+     - +3.1 (final); passes in sign-off
+     - 0 (final)
+     - +11.0 (final); passes in sign-off
+     -
+     - 0 after the ECO route; routing passes in sign-off
+     -
+     - closure5.rst, section 10
+   * - eco-10
+     - ndps_top (ECO revision)
+     - top-10's first ECO round, third-loss form of the patch (cone copy 117 cells, 8 register-read buffers), ECO placement and route, final on the route, GDS; sign-off checks with --only
+     - +1.6 (stage, estimates); -285.4 (final); -285.4 (sign-off)
+     - -3,397.2 (final)
+     - -9.2 (final)
+     -
+     - 0 after the ECO route (nine passes)
+     -
+     - eco_revision.rst, sections 10 and 11
    * - search-3
      - ndps_search
      - close-1's first round, second ECO round with an M4 strip beside the keep-out (three tries: DRT-1231 twice on one scan input, then its neighbourhood freed ahead of the route), final, views, GDS; set aside

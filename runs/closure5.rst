@@ -433,3 +433,62 @@ partition.
    * - search-4, 0.5 um band
      - 102
      - +6.4 / -6.8
+
+10 Top-10: second ECO round
+===========================
+
+Sign-off after the first round failed on four items (section 8). Each was
+traced before the second round:
+
+- Port-register skew. Sign-off's port registers at the top are those on a
+  path from or to a port in the functional mode, the scan chain's ends
+  among them. The five over the bar (line_bank[2][3] of engine 4,
+  line_first[3] and line_valid[1] of engine 5, report_valid and
+  skid_valid) hang on register-tree leaves beside the crossbar that arrive
+  55 ps after their neighbours (clkbuf_leaf_94 to 104 at 373 to 381 ps
+  against leaves 100, 101 and 105 at 326 to 331 ps, the flow's view at SS).
+  The ECO stage now moves such a flop to a nearby leaf of the same free
+  clock whose loads' mean arrival is nearer the port registers' mean
+  (flow/lib/eco_port_skew.tcl, commit d40cc5e), and the repairs that follow
+  see the new arrivals.
+- Setup at the report port's clock gate. report_ready's port buffer, which
+  the first round put in, drove 196 um of wire to u_report.u_out_gate.
+  The ECO stage's repair_design now takes the level's limit on wire
+  length (150 um at the top), as placement does.
+- The VSS short to clknet_0_u_jobs.g_row[3].u_gate.gated_clk: the round
+  frees every net that the router's last report names.
+- Slew: the round repairs on the extracted wires of the first round's
+  new nets.
+
+The round ran on the first round's database and its extraction with the
+ECO stage of commit d40cc5e, eight threads. Its first try was stopped by
+the kernel's out-of-memory killer after 1 h 39 min in the route, while
+two trials of the ECO revision (13 GB each) and the search partition's
+third round (18 GB) ran beside it; the second try ran alone with the
+search partition's round and one revision trial.
+
+.. code-block:: text
+
+   clock core_clk: 89 port registers, mean arrival 279.4 ps, bar 52.1 ps, target within 39.1 ps
+     u_xbar.g_engine\[4\].line_bank\[2\]\[3\]$_DFF_P_   +101.9 ps on clknet_leaf_103_core_clk_regs
+                                                      -> clknet_leaf_81_core_clk_regs (loads' mean +26.4 ps)
+   [INFO FLW-0139] 13 clock nets changed for port-register skew
+   [INFO RSZ-0037] Found 5 long wires.
+   [INFO RSZ-0038] Inserted 8 buffers in 18 nets.
+   [INFO RSZ-0032] Inserted 36 hold buffers.
+   [INFO FLW-0133] legalized ECO: setup WNS 3.2 ps, hold WNS 15.0 ps on the SPEF and estimates
+   [INFO FLW-0091] 112 nets rerouted, 1 router violations read
+   [INFO FLW-0051] final setup WNS 3.1 TNS 0.0, hold WNS 11.0 TNS 0.0 ps
+
+Eleven flops moved, each to a leaf within 40 um: the five over the bar
+and six of the job table's outstanding and done-round registers, which
+were within the bar in sign-off but 56 to 60 ps late in the flow's view.
+The route took 2 h 17 min (756, 106, 95, 24, 19, 16, 16, 11, 1 and 0
+violations in its passes), and the final stage read setup +3.1 ps and
+hold +11.0 ps, with the allocator loop at +113.7 ps. The flow's final
+report still lists 4 pins over the slew limit at SS: the D pin of
+u_xbar.g_engine[5].west_data[17] (362.1 ps), which wire4957, a BUFx2,
+drives across the search partition from x 147 um to x 245 um, where no
+row can take a buffer, and three INVx1 that drive u_slice1's read-request
+pins 160 um south along the channel (325 to 330 ps). The second repair
+pass found 10 slew misses and inserted nothing.

@@ -480,3 +480,60 @@ form the worst path runs from the grant through seven new gates of the
 synthesized netlist (300 ps), where an OR of eight terms and the mask
 gate would need four; the stage's SLVT swaps and sizing bring it to
 +1.6 ps on estimates.
+
+11 Layout of the third-loss form on top-10 (eco-10)
+===================================================
+
+The third-loss form (commit 7ecbe3a) was synthesized with flow/synth.tcl,
+copied against top-10's netlists after its first ECO round (ECO CONES
+PASS, 117 cells: 101 gates and 16 flops) and laid out on that database
+with the revision stage of commit 5c0d2f0, five threads. That database
+was the base at hand when the run started; top-10's second ECO round
+ended later. The route took 1 h 15 min and ended clean (2,137, 822, 704,
+246, 67, 39, 13, 13 and 0 violations in its passes). Time ran short for
+the repair round that eco.mk puts after the route, so the final stage
+was run on the stage's own database (5_3_eco).
+
+.. code-block:: text
+
+   cells_added              125
+   cells_removed            4
+   cells_moved              0
+   slvt_swaps               7
+   new_cells_resized        6
+   setup_base_ps            85.9
+   setup_edited_ps          -108.1
+   setup_resized_ps         1.6
+   [INFO FLW-0051] final setup WNS -285.4 TNS -3397.2, hold WNS -9.2 TNS -9.2 ps
+
+Sign-off ran with --only from a clone of commit 64554ec whose build held
+top-10's first round as the start and eco-10 as the revision, three jobs:
+
+.. code-block:: text
+
+   PASS  size, equiv, placement, frozen, parasitics, routing
+   FAIL  electrical   slew/func/SS: 34 pins over; worst eco_66/C 0.5242 ns
+   FAIL  slack        setup/func/SS: -0.28541 ns, u_alloc.engine_enable[7] to
+                      u_alloc.engine_enable[1]; 66 of 7793 endpoints miss;
+                      hold/func/FF: -0.009164 ns, u_alloc.g_engine[0].loss[1] to
+                      u_xbar.g_engine[3].line_valid[0]/SI, 1 endpoint
+   FAIL  clocks       port_skew/func/SS/core_clk: 0.082229 ns (at most 0.052085),
+                      u_xbar.g_engine[4].line_bank[2][3], the base's first round
+
+The estimates of the stage held the mask registers at +1.6 ps; the
+extracted wires read -285.4 ps. The worst path runs through seven new
+gates after the grant, as the synthesized netlist has them, and the new
+gates' inputs on the long nets of the allocator reach 524 ps of slew
+(eco_66/C), which slows them further. The base paths out of the mask
+registers lost up to 69 ps as well (engine_enable[1] to engine_addr[14]),
+through the router's changes beside the new wires. The clock skew item is
+the base's own miss after its first round, which its second round
+cleared.
+
+The repair round (eco.tcl as round 2 on the extracted revision, four
+threads, OUT set to a copy of the revision's folder) was then started on
+the same database. Its repairs inserted 17 buffers for long wires and 22
+hold buffers (setup +1.4 ps and hold +15.0 ps on the SPEF and
+estimates), 164 cells added in all against the limit of 150. LVS, DRC,
+gate-level simulation, IR drop and the whole run of the ECO revision were
+not run on eco-10.
