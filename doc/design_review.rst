@@ -238,8 +238,11 @@ not yet closed.
   that are out of step by those cycles at that moment. No bench run
   provokes it.
 * The ECO's masking form stalls every engine that is not starved while
-  any engine is starved, also on other banks. In the antenna order this
-  slows a search from about 68,500 to about 131,000 cycles. The default
+  any engine is starved, also on other banks. The first estimate had the
+  antenna order slowed from about 68,500 to about 131,000 cycles; the
+  reference model's scan of every range gives a worst-case report time of
+  66,345 cycles against 66,225 for the base, in the committed form and in
+  the third-loss form alike (specification, section 9.3). The default
   order is unaffected.
 * The floorplan stage runs no tie fan-out repair, so one tie-low cell in
   the search partition drives 65 loads across it (4.3 ns of slew at SS in

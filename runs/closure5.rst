@@ -492,3 +492,65 @@ drives across the search partition from x 147 um to x 245 um, where no
 row can take a buffer, and three INVx1 that drive u_slice1's read-request
 pins 160 um south along the channel (325 to 330 ps). The second repair
 pass found 10 slew misses and inserted nothing.
+
+Sign-off ran with --only on the final database of the second round (GDS
+streamed with close-5's slice GDS and the search partition's close-1
+GDS), from a clone of commit 64554ec with the top's pending rows taken
+out, six jobs, every check but DRC and mutants:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, equiv, crossings, design, placement, parasitics,
+         slack, corners, grid, rtl, clocks, constrained, bench, exceptions, sdc,
+         coverage, gatesim, macros, routing, power, ir, lvs, goals
+   FAIL  electrical   11 of 13 items passed: slew/func/SS 4 pins over; worst
+                      u_xbar.g_engine[5].west_data[17]$_DFF_P_/D 0.3621 ns,
+                      _38456_/Y 0.3296 ns (also in the shift mode)
+   FAIL  levels       1 of 2 items passed: ndps_search's report says FAIL, and
+                      changed since: rtl/top_xbar.sv
+   SIGNOFF FAIL ndps_top (not signed off): 25 passed; failed: electrical, levels
+
+The slice's whole run was made again on the files of commit 5c0d2f0 with
+--record (SIGNOFF PASS, 28 passed, its figures unchanged), since the
+levels check had found its earlier report older than DR-19's change of
+rtl/top_xbar.sv. The search partition's whole run was not made again, so
+the levels check reads its earlier FAIL. ``make checks-final`` on the
+same databases passes the top's and the slice's final checks and the IR
+drop of every level, and fails flat timing in the functional mode (setup
+-154.9 ps at SS on scan_in[6] into u_slice2's chain, hold -42.6 ps at FF
+on the report_data outputs) and the search partition's utilization and
+keep-out wires. ``make scan-shift`` passes on all 16 chains. DRC and the
+mutants check were not run on top-10, and no whole run of the top was
+made in this round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item in sign-off
+     - top-8, whole run
+     - top-10, first round
+     - top-10, second round
+   * - Setup at SS
+     - -551.7 ps (362 endpoints)
+     - -28.0 ps (7)
+     - pass
+   * - Hold at FF
+     - pass
+     - pass
+     - pass
+   * - Slew pins over 320 ps at SS
+     - 710
+     - 7
+     - 4
+   * - Port-register skew
+     - pass
+     - 82.3 ps
+     - pass
+   * - Router violations
+     - 9
+     - 1
+     - 0
+   * - LVS
+     - pass
+     - 1 short
+     - pass

@@ -9,31 +9,33 @@ in ASAP7 at 960 MHz as three levels: four hardened antenna slices, one
 hardened search partition, and the top with the job table, read allocator,
 corner-turn crossbar, report port and configuration ring.
 
-![Top level after its first ECO round, run top-10](doc/images/ndps_top_routed.png)
+![Top level after its second ECO round, run top-10](doc/images/ndps_top_routed.png)
 
 The design is **not signed off**: the slice is, the search partition
-and the top are not. The slice's close-4 database went through a fourth
-ECO round (close-5), which kept M3 out of a strip along the edge of the
-SRAM where the router had left its one violation; its whole sign-off run
-with `--record` ends `SIGNOFF PASS` (28 passed). The search partition's
-close-1 database after its first ECO round ends `SIGNOFF OPEN` with its
-4 router violations at the keep-out's west edge open alone; a second ECO
-round with an M4 strip beside the keep-out (search-3) left 4 there as
-well. The top was laid out again (top-10) after a report-driven RTL
-change: the crossbar's bank register, which drove the selects of both
-halves across the search partition, is now held once in each half
-(DR-19). On the same floorplan and flow its global route reads -71.2 ps
-(top-5m: -427.2 ps) and its detailed route ended with 59 violations
-(top-7: 497). After its first ECO round, sign-off's checks (`--only`, not
-a whole run) read setup -28.0 ps at SS on 7 endpoints (top-8 after the
-same round: -551.7 ps on 362), hold passing, 7 pins over the slew limit
-(top-8: 710), port-register skew 82.3 ps against 52.1 ps and 1 router
-violation (a short of VSS to a gated clock net); the RTL comparison,
-equivalence, crossings and placement pass, and LVS traces the one short.
-DRC, IR drop, gate-level simulation and mutants were not run on it. The allocator loop
-reads +112.0 ps against the 150 ps margin. The ECO revision was laid out
-on top-8 only, and the release run was not made. Every miss is a row of
-`signoff/pending`.
+and the top are not. The slice's close-5 database ends `SIGNOFF PASS`
+(28 passed) in a whole run with `--record`, made again on the current
+files after the crossbar change DR-19. The search partition's close-1
+database after its first ECO round ends `SIGNOFF OPEN` with its 4 router
+violations at the keep-out's west edge open alone; a second round with
+an M4 strip beside the keep-out (search-3) and a third that moved every
+cell out of a 0.5 um band around it (search-4, 102 violations along the
+band) did not clear them. The top (top-10, laid out again after DR-19)
+went through a second ECO round that moved eleven port registers to
+earlier clock leaves, buffered long wires and routed to 0 violations.
+Sign-off's checks on it (`--only`, every check but DRC and mutants, not a
+whole run) pass setup and hold at every corner and mode, clocks (port-
+register skew included), routing, LVS, the RTL comparison and
+equivalence, gate-level simulation and IR drop (25 passed); they fail on
+4 pins over the slew limit (worst 362.1 ps, a D pin driven across the
+search partition) and on the levels check, which needs the search
+partition's pass. The scan shift through all 16 chains passes on the new
+netlists. The allocator loop reads +113.7
+ps against the 150 ps that the ECO assumes. The ECO revision now uses a
+third-loss form of the starvation rule (55 cells in the function, report
+times unchanged); laid out on top-10 after its first ECO round it routes
+clean and passes equivalence, frozen, placement and LVS, but misses setup
+by 285.4 ps into the allocator's mask registers. The release run was not
+made. Every miss is a row of `signoff/pending`.
 
 ## Targets and results
 
@@ -68,8 +70,16 @@ checks on top-10r and top-10's netlists ran from the working tree at
 commits `eaf9dcc` (`make reset-xcheck`), `244f18c` (`make scan-shift`)
 and `a8e8f1f` (`make checks-final`), which do not differ in the checks'
 scripts. Figures from the first pass name its runs (route-2, route-3,
-top-3) and are on the frozen RTL of commit `ccf4947`. Timing is setup at
-SS and hold at FF with 5 % OCV.
+top-3) and are on the frozen RTL of commit `ccf4947`. Top-10's second
+ECO round and final stage used the ECO stage of commit `d40cc5e` on the
+first round's database, and its sign-off checks (`--only`) and `make
+checks-final` ran on the files of commit `64554ec`; the slice's whole run
+was made again with `--record` on the files of commit `5c0d2f0`. Run
+search-4 used the ECO stage of commits `d40cc5e` and `5c0d2f0`. Run
+eco-10 laid the ECO revision's third-loss form (commit `7ecbe3a`) out on
+top-10 after its first ECO round with the revision stage of commit
+`5c0d2f0`, and its sign-off checks ran on the files of commit `64554ec`.
+Timing is setup at SS and hold at FF with 5 % OCV.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
@@ -77,7 +87,7 @@ SS and hold at FF with 5 % OCV.
 | Bins per sweep b | 1 or 2 | 1 | synth-1, place-2 | chosen |
 | Bench coverage, lines / branches | 90 % / 90 % | top 99.6 / 99.1 %, slice and search 100 / 100 % | coverage at each level (first pass) | met |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 18, slice 29 / 19, search 29 / 20 | mutants at each level (first pass) | met |
-| Slice whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 passed | close-5, whole run (recorded) | met |
+| Slice whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 passed (again on the files after DR-19) | close-5, whole run (recorded) | met |
 | Slice setup / hold, extracted, in sign-off | 0 / 0 | +5.1 ps / +12.8 ps (close-4: +5.5 / +13.0 ps) | close-5, whole run | met |
 | Slice router violations, DRC, LVS | 0 / pass / pass | 0 / pass / pass (close-4: 1 M3 spacing at SRAM bank 3) | close-5, whole run | met |
 | Slice port-register skew / clock slew at TT | 52 ps / 60 ps | 45.2 ps / 29.3 ps (close-2: 61 ps / 106 ps) | close-5, whole run | met |
@@ -85,34 +95,34 @@ SS and hold at FF with 5 % OCV.
 | Slice hold buffers after the tree | | 488 (1,048 in the first pass) | close-4 | |
 | Search setup / hold, extracted, in sign-off | 0 / 0 | +7.9 ps / +3.1 ps | close-1, first ECO round, whole run (recorded) | met |
 | Search slew limits | 320 ps | pass | close-1, first ECO round, whole run | met |
-| Search router violations | 0 | 4 at the keep-out's west edge (31 in route-3; 4 again after a second round with a strip beside the keep-out, search-3) | close-1, first ECO round, whole run; search-3, `--only routing` | open |
+| Search router violations | 0 | 4 at the keep-out's west edge (31 in route-3; 4 again after a second round with a strip beside the keep-out, search-3; 102 after a third round with a 0.5 um band around it, search-4) | close-1, first ECO round, whole run; search-3, `--only routing`; search-4 | open |
 | Search utilization | 54 % | 55.40 % (7,855 um2 in 14,179 um2) | close-1, first ECO round, `make checks-final` | open |
 | Search hold buffers after the tree | | 717 (2,558 in the first pass) | close-1, 5 ps | |
-| Top hold buffers after the tree | | 14, the repair stopping at -183.6 ps on the ring's scan hops; the first ECO round put in 504 (top-5m's tree: 1,513; first pass: 3,971) | top-10 (top-5m) | |
+| Top hold buffers after the tree | | 14, the repair stopping at -183.6 ps on the ring's scan hops; the first ECO round put in 504 and the second 36 (top-5m's tree: 1,513; first pass: 3,971) | top-10 (top-5m) | |
 | Top global route overflow | 0 | 0 after 3 passes (2 min; top-5m: 25 passes, 11 min) | top-10 | met |
 | Top setup / hold on the global route's estimates | 0 / 0 | -71.2 ps / -180.5 ps (top-5m: -427.2 / -15.2 ps; top-4: -574.4 / -349.3 ps) | top-10 | open |
-| Top router violations | 0 | 1 in sign-off after top-10's first ECO round (a short of VSS to a gated clock net on M4); 57 on its route before the round (top-7's route: 497); top-8 after its round: 9 (top-3: 15,840) | top-10, `--only`; top-10r; top-8, whole run | open |
-| Top setup / hold, extracted, in sign-off | 0 / 0 | -28.0 ps (7 of 7,761 endpoints, report_ready to the report port's clock gate) / pass after top-10's first ECO round; on its route before the round: -83.3 / -183.5 ps; top-8 after its round: -551.7 ps (362 endpoints, crossbar) / pass | top-10, `--only`; top-10r; top-8, whole run | open |
-| Top slew limits in sign-off | 320 ps | 7 pins over at SS after top-10's first ECO round (worst 362.5 ps at a crossbar register's D pin), capacitance passes; 210 on its route before the round; top-8: 710, worst 1.42 ns | top-10, `--only`; top-10r; top-8, whole run | open |
-| Top LVS | pass | 1 short on top-10 after its first ECO round (VSS to a gated clock net, the router's short); pass on top-8 (top-7: 39 shorts; top-3: 353) | top-10, `--only lvs`; top-8, whole run | open |
+| Top router violations | 0 | 0 after top-10's second ECO round (ten passes, 756 to 0); 1 after its first round (a VSS short), 57 on its route before it (top-7's route: 497; top-3: 15,840) | top-10, second and first ECO round; top-10r | met in the route |
+| Top setup / hold, extracted, in sign-off | 0 / 0 | pass / pass at every corner and mode after top-10's second ECO round (flow: +3.1 / +11.0 ps); after its first round -28.0 ps (7 endpoints) / pass; top-8 after its round: -551.7 ps / pass | top-10 second round, `--only`; top-10 first round; top-8, whole run | met |
+| Top slew limits in sign-off | 320 ps | 4 pins over at SS after top-10's second ECO round (worst 362.1 ps, u_xbar.g_engine[5].west_data[17]/D, driven across the search partition), capacitance passes; 7 after the first round; top-8: 710 | top-10 second round, `--only`; top-8, whole run | open |
+| Top LVS | pass | pass after top-10's second ECO round (1 short after its first round, the router's VSS short; top-7: 39 shorts; top-3: 353) | top-10 second round, `--only` | met |
 | Top DRC | pass | pass on 160 of the die's 800 windows on top-8 (top-3: 16 rules failed); not run on top-10 | top-8, whole run | open |
-| Top clocks and crossings in sign-off | pass | crossings pass; clocks fail on port-register skew, 82.3 ps against 52.1 ps (5 of 85 registers, crossbar delay-line registers; top-8 passed) | top-10, `--only`; top-8, whole run | open |
+| Top clocks and crossings in sign-off | pass | pass after top-10's second ECO round (port-register skew within the bar after eleven flops joined earlier leaves; 82.3 ps against 52.1 ps after the first round) | top-10 second round, `--only` | met |
 | Flow's final timing against sign-off, same database | agree | equal to 0.1 ps once the final stage reads its SPEF | correlation record | met |
-| Top RTL comparison | pass | pass on top-10's, top-10r's and top-8's final netlists (register-keeping synthesis); 1,243 registers differed in top-3's | top-10, `--only`; top-8, whole run | met |
-| Allocator loop slack | at least 150 ps | top-10: +7.9 ps after the tree, +112.3 ps on the global route's estimates, +76.2 ps on its route, +112.0 ps after its first ECO round (final stage); top-5m to top-9: +3.2, -43.3, -87.9 (top-7's route), -119.2 (top-8), -43.9 ps (top-9) | top-10, top-10r; top-5m to top-9 | open |
+| Top RTL comparison | pass | pass on top-10's final netlists after either ECO round and on top-8's (register-keeping synthesis); 1,243 registers differed in top-3's | top-10, `--only`; top-8, whole run | met |
+| Allocator loop slack | at least 150 ps | top-10: +7.9 ps after the tree, +112.3 ps on the global route's estimates, +76.2 ps on its route, +112.0 ps after its first ECO round and +113.7 ps after its second (final stage); top-5m to top-9: +3.2, -43.3, -87.9 (top-7's route), -119.2 (top-8), -43.9 ps (top-9) | top-10, top-10r; top-5m to top-9 | open |
 | Ring domain hold cells at the top | | 265 after the tree (1,443 in top-3) | top-4 | |
-| Flat timing across the hierarchy (own check) | 0 / 0 | top-10r (no ECO round): func setup -147.3 ps at SS (scan_in[6] into u_slice2's chain; top alone -83.3 ps), hold -183.5 ps at FF (the ring's scan hops); shift setup passes, hold -55.3 ps (top-8: setup -552.0 ps, hold -29.5 ps, shift hold -4.5 ps) | `make checks-final` on close-5, search close-1 and top-10r | open |
-| Own final checks: utilization, channels, keep-out, SLVT share, clock slew, IR drop | pass | slice and top pass, IR drop passes at every level and summed; search fails utilization (55.40 % against 54 %) and 2 routed M1 to M4 shapes in its keep-out (the router's shorts at its west edge) | `make checks-final` on close-5, search close-1 and top-10r | open |
+| Flat timing across the hierarchy (own check) | 0 / 0 | top-10 after its second ECO round: func setup -154.9 ps at SS (scan_in[6] into u_slice2's chain), hold -42.6 ps at FF (report_data outputs); shift passes (top-10r: -147.3 / -183.5 ps; top-8: -552.0 / -29.5 ps) | `make checks-final` on close-5, search close-1 and top-10 second round | open |
+| Own final checks: utilization, channels, keep-out, SLVT share, clock slew, IR drop | pass | slice and top pass, IR drop passes at every level and summed; search fails utilization (55.40 % against 54 %) and 2 routed M1 to M4 shapes in its keep-out (the router's shorts at its west edge) | `make checks-final` on close-5, search close-1 and top-10 second round | open |
 | Own checks fail on bad inputs | 9 of 9 | 9 of 9 cases fail on the item named | `make checks-cases` on close-5, search close-1 and top-8 | met |
-| Scan shift through every chain, final netlists (own check) | pass | slice (3 chains, 763 cycles), search (2 chains, 2,153 cycles) and whole chip (16 chains, 2,153 cycles) pass; the bad chains are refused | `make scan-shift` on close-5, search close-1 and top-10r (and top-8) | met |
+| Scan shift through every chain, final netlists (own check) | pass | slice (3 chains, 763 cycles), search (2 chains, 2,153 cycles) and whole chip (16 chains, 2,153 cycles) pass; the bad chains are refused | `make scan-shift` on close-5, search close-1 and top-10 after its second ECO round | met |
 | Reset X check, synthesized netlists (own check) | pass | pass at all three levels (top: top-10's netlist after DR-19); the bad input is refused | `make reset-xcheck` | met |
 | Port traces of the frozen RTL against the current RTL | no difference | 10 of 10 runs identical after DR-19 | `make port-trace` | met |
-| ECO revision: cells added (function) | at most 150, under 120 gates | 84 (16 flops, 68 gates) | `make eco-size` | met |
-| ECO revision: worst-case report time | stated | 66,345 cycles (base 66,225) | `make eco-schedule` | given |
-| ECO revision function checks | pass | lock, design, bench, coverage, mutants pass | ECO function record | met |
-| ECO revision: cells added / moved in the layout | at most 150 / 400 | 146 / 0 on the routed top-8 (equiv, frozen and placement pass in sign-off); 146 / 0 on the placed top-4 | ECO layout record, top-8 | met |
-| ECO revision: allocator setup after the patch | 0 | -1,759.8 ps into the mask registers in sign-off on the routed top-8 (-184.7 ps on the stage's placement estimates; placed top-4: -245.8 ps) | ECO layout record, top-8 | open |
-| ECO revision: router violations of the ECO route | 0 | 29 (13 at the partitions' north edges, 16 between nets) | ECO layout record, top-8 | open |
+| ECO revision: cells added (function) | at most 150, under 120 gates | 55 (16 flops, 39 gates) in the third-loss form; 84 (16 flops, 68 gates) in the first form | `make eco-size` | met |
+| ECO revision: worst-case report time | stated | 66,345 cycles (base 66,225), the same in both forms; a registered-only form gave 99,030 and was dropped | `make eco-schedule` | given |
+| ECO revision function checks | pass | lock, design, bench (16 of 16), coverage and mutants pass on the third-loss form; one survivor sits in the new logic (the grant term of the starved flag stuck at 0) | ECO function record; sign-off `--only` on commit `64554ec` | met, survivor listed |
+| ECO revision: cells added / moved in the layout | at most 150 / 400 | 125 / 0 on top-10 after its first ECO round (117 in the cone copy, 8 buffers for register reads; frozen, equivalence and placement pass); top-8: 146 / 0 | eco-10, `--only`; eco-8 | met |
+| ECO revision: allocator setup after the patch | 0 | -285.4 ps into the mask registers in sign-off on eco-10 (66 endpoints; +1.6 ps in the stage after SLVT swaps and sizing on estimates), hold -9.2 ps on one new scan hop; eco-8: -1,759.8 ps | eco-10, `--only`; eco-8 | open |
+| ECO revision: router violations of the ECO route | 0 | 0 on eco-10 (nine passes, 2,137 to 0; routing passes in sign-off); eco-8: 29 | eco-10; eco-8 | met |
 | SLVT share | at most 28 % of cells | 0 % at synthesis | synth-1 | met |
 | Slice cells (estimate 20,000) | | 20,190 synthesized | synth-1 | |
 | Search cells (estimate 24,000) | | 62,120 synthesized | synth-1 | over |
@@ -120,84 +130,59 @@ SS and hold at FF with 5 % OCV.
 
 ## What is open
 
-- Sign-off: the slice passes (close-5). The search partition's whole run
-  (close-1, first ECO round) ends OPEN on its 4 router violations at the
-  keep-out's west edge. The top's last whole run (top-8, first ECO round)
-  failed on setup, slew and capacitance limits and routing, with LVS and
-  DRC passing; the checks run on top-10 after its first ECO round
-  (`--only`) fail on setup (-28.0 ps), slew (7 pins), port-register skew
-  and routing and LVS (1 short), and DRC, IR drop, gate-level simulation
-  and mutants were not run on it. Every miss is a row of
+- Sign-off: the slice passes (close-5, whole run made again after DR-19).
+  The search partition's whole run (close-1, first ECO round) ends OPEN
+  on its 4 router violations at the keep-out's west edge. The top's
+  checks after top-10's second ECO round (`--only`, every check but DRC
+  and mutants) fail on 4 slew pins and on the levels check; DRC was not
+  run on top-10 (it passed on top-8's 160 sampled windows) and a whole
+  run of the top was not made in this round. Every miss is a row of
   `signoff/pending`.
-- Search partition: the first round's 4 violations sit where M4 wires
-  meet the keep-out obstruction's west edge; the second round re-routed
-  the die after DRT-1231 and left 235. The M4 obstruction's west edge
-  stands at x = 47.547 um, midway between M3 tracks, and the violations
-  are M4 shapes, 0 to 56 nm from or into it, of nets from registers
-  placed against the edge that climb to M5 to cross the keep-out. A
-  placement margin beside the keep-out, which would leave those vias
-  room, has not been tried. A second round that kept M4 out of a 0.1 um
-  strip along the edge (search-3, after two stops with DRT-1231 on one
-  scan input, whose neighbourhood the stage now frees first) left 4
-  violations at other places along the same edge. The partition is also over its utilization
-  target (55.40 % against 54 %): its synthesized logic and flops alone
-  fill 52.2 % of its free area.
-- Top: top-8's setup miss (-551.7 ps in sign-off, 362 endpoints) had two
-  causes. 203 endpoints ran from one crossbar register per engine whose
-  selects crossed the search partition; the register is now held in
-  each half (DR-19), and top-10's route reads -83.3 ps in the final
-  stage, on the report port's lookup paths and the allocator's enable
-  paths. The other cause was top-8's ECO round's repair: it saw no
-  wire on the nets that it made, and the legalizer moved its buffers off
-  the search partition into the channels (wire5144 drove 70.8 fF across
-  the partition). The ECO stage now repairs again after legalization
-  (top-10: 36 cells moved more than 5 um, none after one pass). A form
-  that estimates the new nets from their places and routes every net
-  globally again after the repairs stopped top-10's ECO route with
-  DRT-0206 and is a level setting, off by default. Top-10's first ECO
-  round, in the SPEF-only form, left setup -28.0 ps on 7 endpoints (the
-  port report_ready to the report port's clock gate, 196 um of wire),
-  7 slew pins, port-register skew 82.3 ps at five crossbar delay-line
-  registers, and 1 router violation (VSS short to a gated clock net on
-  M4); no second round was run. The allocator loop stays short of the
-  150 ps that the ECO needs (+112.0 ps). A second hold repair in the
-  tree stage (commit `e8ff2df`) put 142 buffers among the ring's scan
-  hops and sent the global route into 44 congestion passes that detoured
-  the clock trunks (hold -254.1 ps); it was reverted, and the ECO round
-  repaired those hops (504 hold buffers, hold passes in sign-off).
-- Top-7's tree was built with the slice's close-1 views (insertion 236.2
-  ps at SS); close-5's views give 238.1 ps.
-- ECO revision: the layout stage (flow/eco_revision.tcl) ran on the
-  routed top-8 (146 cells added, none moved; equivalence, frozen and
-  placement pass in sign-off), but times the new cells on placement
-  estimates: -184.7 ps into the mask registers in the stage, -1,759.8 ps
-  in sign-off on the extracted wires, with 16 new outputs over their
-  capacitance limit (the new gates drive the allocator's wires unbuffered),
-  2 loss-counter clock pins at 60.04 ps at TT, 30 router violations in
-  sign-off and 6 LVS shorts among the allocator's nets. With the base's SPEF read, the stage stopped in the
-  timer after the edit (signal 11). The ECO revision's whole sign-off run
-  was not made; only the checks listed in the ECO layout record ran.
-- Hand-off: `make handoff HANDOFF_REBUILD=0` gathered all 124 files of
-  both revisions (close-5, the search partition's close-1 and top-8 as
-  the base; the ECO revision laid out on top-8) with their manifest, on
-  the files of commit `72e003f`. The layouts in it are not signed off:
-  its flat timing reports fail (base: setup -552.0 ps, hold -29.5 ps;
-  ECO revision: setup -1,760.1 ps, hold -30.7 ps), and its port-trace
-  reports pass (10 of 10 runs identical; the ECO revision's conflict-free
-  runs identical to the base).
-- `make checks-final` on close-5, the search partition's close-1 and
-  top-10r fails on flat timing (func setup -147.3 ps at SS, hold -183.5
-  ps at FF; shift hold -55.3 ps; top-10r has had no ECO round) and on the
-  search partition's utilization and keep-out wires; the slice's and the
-  top's final checks and the IR drop of every level pass. The scan shift
-  through every chain passes on the final netlists of close-5, the
-  search partition's close-1 and top-10r, and the reset X check passes
-  on the synthesized netlists with top-10's. `make checks-cases` last ran
-  on top-8 (9 of 9 bad inputs fail on the item named). The release run
-  (`make signoff` from a clean checkout) was not made.
+- Search partition: the violations are vias and wire ends of nets that
+  pass the keep-out's corner, standing on its edge beside cells that abut
+  it. An M4 strip beside the edge (search-3) moved them along the edge; a
+  0.5 um band cleared of cells and of M1 to M4 (search-4) left 102
+  violations along the band's west side, where the nets that pass the
+  keep-out north and south then run in fewer tracks. A new placement with
+  room west of the keep-out has not been tried. The partition is also
+  over its utilization target (55.40 % against 54 %): its synthesized
+  logic and flops alone fill 52.2 % of its free area.
+- Top: 4 pins over the slew limit remain after the second ECO round. One
+  is a D pin that wire4957, a BUFx2, drives 98 um across the search
+  partition, where no row can take a buffer; the other three are INVx1
+  outputs that drive u_slice1's read-request pins 160 um along the
+  channel. The ECO stage's second repair pass found them and inserted
+  nothing; a larger driver needs another ECO round (about 2 h 20 min of
+  route at the top). The allocator loop stays short of the 150 ps that
+  the ECO assumes (+113.7 ps). Flat timing across the hierarchy (own
+  check) fails in the functional mode on the scan inputs into u_slice2's
+  and u_slice3's chains (-154.9 ps) and on hold at the report_data
+  outputs (-42.6 ps), which sign-off's view-based timing passes; the
+  difference has not been traced.
+- ECO revision: the committed form of the starvation rule put about
+  seven gates after the arbiters and read -108 ps into the mask registers
+  on estimates. The third-loss form grants exactly as the committed form
+  without captures and differs at captures only (specification, section
+  9.1). Its layout (eco-10) stands on top-10 after its first ECO round,
+  the base database at hand when it started, not on the second round's.
+  It routes clean but misses setup by 285.4 ps at SS into the mask
+  registers in sign-off (the synthesized netlist puts seven new gates
+  after the grant, where four would do), has 34 slew pins at the new
+  gates' inputs and 1 hold miss (-9.2 ps) on a new scan hop, and keeps
+  the first round's port-register skew (82.2 ps). A repair round of the
+  ECO stage on it (eco.mk, 5_4_eco) inserted 17 buffers and 22 hold
+  buffers, which puts the cells added over the limit of 150; see the ECO
+  layout record for its outcome. One mutant survives in the new logic.
+- Hand-off: the last `make handoff` gathered top-8 and eco-8 (files of
+  commit `72e003f`); it was not made again for top-10 or eco-10.
+- `make checks-cases` last ran on top-8 (9 of 9 bad inputs fail on the
+  item named). `make scan-shift` passed on close-5, the search
+  partition's close-1 and top-10 after its second round (16 chains,
+  2,153 cycles; the bad chains refused), and the reset X check runs in CI
+  on the synthesized netlists. The release run (`make signoff` from a
+  clean checkout) was not made.
 - Six mutant survivors remain in the base bench (listed in the first
-  pass's records), and six in the ECO revision's allocator draw (ECO
-  function record).
+  pass's records), and seven in the ECO revision's allocator draw.
 
 ## RTL freeze
 
@@ -223,7 +208,7 @@ closure record, section 1).
 | ndps_search (96 x 180 um), placed | [doc/images/ndps_search_placed.png](doc/images/ndps_search_placed.png) | close-1 (5 ps) |
 | ndps_search, routed | [doc/images/ndps_search_routed.png](doc/images/ndps_search_routed.png) | close-1, first ECO round |
 | ndps_top (392 x 196 um), placed | [doc/images/ndps_top_placed.png](doc/images/ndps_top_placed.png) | top-5 (top-5n and top-5m start from it) |
-| ndps_top, routed | [doc/images/ndps_top_routed.png](doc/images/ndps_top_routed.png) | top-10 (first ECO round) |
+| ndps_top, routed | [doc/images/ndps_top_routed.png](doc/images/ndps_top_routed.png) | top-10 (second ECO round) |
 
 ## Documents
 
@@ -298,8 +283,12 @@ clone of commit `4b972bf` passed all 11 steps in 2,357 s at
 passed all 11 steps in 2,129 s at `CI_THREADS=4`. A clean clone of
 commit `b2a03fc` (all flow, pending and record changes of the fifth
 closure round) with an empty HOME passed all 11 steps in 635 s at
-`CI_THREADS=14` on an otherwise idle machine; the later commits change
-the README only.
+`CI_THREADS=14` on an otherwise idle machine. A clean clone of commit
+`64554ec` (the ECO stage's port-register and keep-out steps, the ECO
+revision's third-loss form and its model and allocator bench) with an
+empty HOME passed all 11 steps in 3,035 s at `CI_THREADS=4` while the
+top's second ECO round and the ECO revision's route held eleven more
+cores.
 
 | Step | Cores | `8857fb9` | `e2aa70e` |
 |---|---|---|---|
