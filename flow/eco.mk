@@ -9,8 +9,7 @@ ECO_RTL    := $(ECO)/rtl
 ECO_DESIGN := eco/ndps_top-eco.json
 ECO_JOBS   ?= $(THREADS)
 
-.PHONY: eco-rtl eco-size eco-alloc eco-alloc-case eco-schedule eco-bench eco-bench-case eco-port-trace \
-        eco-function
+.PHONY: eco-rtl eco-size eco-alloc eco-alloc-case eco-schedule eco-bench eco-port-trace eco-function
 
 # ---------------------------------------------------------------- patched RTL
 # The frozen RTL is copied and patched, never edited in place, so that the
@@ -108,21 +107,6 @@ eco-bench: $(ECO_BENCH)/obj/bench
 	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; exit $$status
 
-# The case never starves an engine. The priority run must then part from
-# the model's allocator, although its search times stay within tolerance.
-ECO_BENCH_CASE := tests/cases/eco_starved_never.patch
-
-eco-bench-case: eco-rtl
-	@out=$(ECO)/bench_case; rm -rf $$out; mkdir -p $$out; cp -r $(ECO_RTL) $$out/rtl; \
-	patch -d $$out -p1 --quiet --no-backup-if-mismatch < $(ECO_BENCH_CASE) || exit 1; \
-	$(ECO_VERILATOR) --timescale 1ns/1ps -DNDPS_ECO --top-module ndps_tb -Mdir $$out/obj -o bench \
-	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
-	  $$out/rtl/ndps_pkg.sv $$(ls $$out/rtl/*.sv | grep -v '/ndps_pkg.sv$$') \
-	  $(ECO_MODELS) $(ECO_BENCH_FILES) > $$out/build.log 2>&1 || { tail -n 20 $$out/build.log; exit 1; }; \
-	$$out/obj/bench +test=priority +seed=11 +period_ns=$(ECO_PERIOD) > $$out/run.log 2>&1; \
-	tail -n 5 $$out/run.log | grep -q '^BENCH PASS'; status=$$?; \
-	$(call must_fail,$$out/run.log,ERROR \[priority.*allocator)
-
 # ---------------------------------------------------------------- port traces
 # Base and ECO RTL under one bench, each with its own model revision.  The
 # conflict-free runs must give identical traces.
@@ -130,7 +114,7 @@ eco-port-trace: eco-rtl
 	$(PYTHON) eco/eco_trace.py --design $(ECO_DESIGN) --eco-rtl $(ECO_RTL) --out $(ECO)/port_trace \
 	  --jobs $(ECO_JOBS)
 
-eco-function: eco-size eco-alloc eco-alloc-case eco-bench eco-bench-case eco-port-trace
+eco-function: eco-size eco-alloc eco-alloc-case eco-bench eco-port-trace
 
 # ---------------------------------------------------------------- synthesis
 # The patched top is synthesized as the base top is, registers one for

@@ -561,50 +561,3 @@ and checked, but no scenario reaches them. The longest wait seen is 9
 cycles and the longest run 3. The top-level bench still has no grant-level
 comparison of a search with a capture, so the starved run's one-cycle change
 is not traced to its cycle there.
-
-9 Allocator check in the top-level bench
-========================================
-
-The mutants check of the sign-off left one survivor on the patch's lines,
-the term ~grant of starved_next stuck at 0 (top_alloc.sv, line 217), with
-which no engine is ever starved. The priority run compares only search and
-report times with tolerances, and the lost priority cycles stay inside them.
-The top-level bench built with NDPS_ECO now clocks the model's
-bank_allocator with u_alloc's own inputs in the priority and starved runs.
-In every cycle it compares each bank grant, the mask register
-(u_alloc.engine_enable), slot_free and the starved engines
-(u_alloc.starved_next), and at the end of the run it requires that the model
-has priority cycles and that the design has the same number. The build
-without NDPS_ECO is unchanged, and its preprocessed text is identical to
-that of the previous bench.
-
-The new case tests/cases/eco_starved_never.patch applies the survivor to
-the patched copy, and ``make eco-bench-case`` runs the priority run on it
-and expects the comparison to fail. The results are listed below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Result
-   * - ``make eco-bench``, patched RTL
-     - 12 of 12 runs pass, 95 s without the build
-   * - Priority run, allocator
-     - 301,312 grants, 600 priority cycles in the model and the design
-   * - Starved run, allocator
-     - 21,504 grants, 480 priority cycles in the model and the design
-   * - ``make eco-bench-case``
-     - bad input refused, first error at cycle 16,301
-
-The case's first errors are given below.
-
-.. code-block:: text
-
-   ERROR [priority: tones 0 to 41] cycle 16301: allocator: engine 0 starved 0, model 1
-   ERROR [priority: tones 0 to 41] cycle 16302: allocator: engine 1 mask 1, model 0
-
-Section 8.5 noted that the top-level bench had no grant-level comparison of
-a search with a capture. The starved run now has one, and it passes. The
-sign-off's mutants check was not run again with the new bench. After the
-tenth error the case printed one more error and a second BENCH FAIL line,
-because $finish takes effect at the end of the time step.

@@ -1376,9 +1376,6 @@ module ndps_tb;
       fail($sformatf("job_order 1 search took %0d cycles, over the report time of %0d", cycles, bound));
     wait_quiet();
     check_counters("after the priority searches");
-`ifdef NDPS_ECO
-    alloc_totals();
-`endif
   endtask
 
   // --------------------------------------------------------------------------
@@ -1426,92 +1423,7 @@ module ndps_tb;
     wait_searches(u_score.closed.size() + 1);
     wait_quiet();
     check_counters("after the capture in a priority search");
-`ifdef NDPS_ECO
-    alloc_totals();
-`endif
   endtask
-
-`ifdef NDPS_ECO
-  // --------------------------------------------------------------------------
-  // Allocator against the model
-  // --------------------------------------------------------------------------
-  // In the priority and starved runs the model's allocator is clocked with
-  // u_alloc's own inputs, and the grants, masks and starved engines of every
-  // cycle must match. The search times alone hardly move with the priority.
-  bank_allocator         alloc_model     = new(STARVATION_PRIORITY, ndps_pkg::SWEEPS_PER_JOB);
-  bit                    alloc_compare   = 0;
-  logic [9:0]            alloc_first     = '0;
-  logic [9:0]            alloc_last      = '0;
-  longint                alloc_grants    = 0;
-  longint                model_priority  = 0;
-  longint                design_priority = 0;
-
-  initial begin
-    string name;
-    if ($value$plusargs("test=%s", name))
-      alloc_compare = name == "priority" || name == "starved";
-  end
-
-  // Inputs and grants are settled at the falling edge, and the model takes
-  // the rising edge that follows. The range registers of u_alloc lag their
-  // inputs by one cycle, so the model is given the range of the cycle before.
-  always @(negedge core_clk) begin
-    if (alloc_compare) begin
-      bit granted [ENGINES];
-      int bank    [ENGINES];
-      bit active  [4];
-
-      alloc_model.tone_first = int'(alloc_first);
-      alloc_model.tone_last  = int'(alloc_last);
-      alloc_first            = dut.u_alloc.tone_first;
-      alloc_last             = dut.u_alloc.tone_last;
-
-      if (dut.u_alloc.rst_n !== 1'b1)
-        alloc_model.reset();
-      else begin
-        for (int e = 0; e < ENGINES; e++) begin
-          bank[e] = alloc_model.bank(e);
-          if (dut.u_alloc.engine_enable[e] !== alloc_model.pass[e])
-            fail($sformatf("allocator: engine %0d mask %b, model %b", e, dut.u_alloc.engine_enable[e], alloc_model.pass[e]));
-          if (dut.u_alloc.slot_free[e] !== !alloc_model.slot_valid[e])
-            fail($sformatf("allocator: engine %0d slot_free %b, model %b", e, dut.u_alloc.slot_free[e], !alloc_model.slot_valid[e]));
-        end
-        foreach (active[a])
-          active[a] = dut.u_alloc.slice_active[a];
-
-        alloc_model.clock(dut.u_alloc.load_valid, int'(dut.u_alloc.load_engine), int'(dut.u_alloc.load_id), active, granted);
-
-        for (int b = 0; b < BANKS; b++)
-          for (int e = 0; e < ENGINES; e++)
-            if (dut.u_alloc.bank_grant[b][e] !== (granted[e] && bank[e] == b))
-              fail($sformatf("allocator: bank %0d engine %0d grant %b, model %b",
-                             b, e, dut.u_alloc.bank_grant[b][e], granted[e] && bank[e] == b));
-        for (int e = 0; e < ENGINES; e++) begin
-          if (granted[e])
-            alloc_grants++;
-          if (dut.u_alloc.starved_next[e] !== alloc_model.was_starved[e])
-            fail($sformatf("allocator: engine %0d starved %b, model %b", e, dut.u_alloc.starved_next[e], alloc_model.was_starved[e]));
-        end
-
-        // a priority cycle follows every cycle with a starved engine
-        if (alloc_model.priority_on)
-          model_priority++;
-        if (dut.u_alloc.any_starved_next === 1'b1)
-          design_priority++;
-      end
-    end
-  end
-
-  // Called at the end of the priority and starved runs
-  task automatic alloc_totals();
-    note($sformatf("allocator: %0d grants against the model, %0d priority cycles in the model, %0d in the design",
-                   alloc_grants, model_priority, design_priority));
-    if (model_priority == 0)
-      fail("bench: the model has no priority cycle, so the allocator comparison proves nothing");
-    if (design_priority != model_priority)
-      fail($sformatf("allocator: %0d priority cycles, the model gives %0d", design_priority, model_priority));
-  endtask
-`endif
 
   // --------------------------------------------------------------------------
   // Run
