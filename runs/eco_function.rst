@@ -561,3 +561,26 @@ and checked, but no scenario reaches them. The longest wait seen is 9
 cycles and the longest run 3. The top-level bench still has no grant-level
 comparison of a search with a capture, so the starved run's one-cycle change
 is not traced to its cycle there.
+
+9 A grant-level check for the starved flag's survivor
+=====================================================
+
+The sign-off command's mutants check on the third-loss form (files of
+commit 64554ec, two jobs) left one survivor in the new logic: the grant
+term of the starved flag stuck at 0 (survivor 93, control), with which no
+engine ever becomes starved. The top bench's priority and starved runs
+compare search and report times with the model within tolerances, and the
+priority hardly moves them.
+
+A check was tried in the ECO build of the top bench that clocked the
+model's allocator with u_alloc's inputs and compared grants, masks and
+starved flags every cycle (301,312 grants and 600 priority cycles in the
+priority run, all equal; on the mutant, applied as a patch, the first
+error came at cycle 16,301). The sign-off command refused it: its design
+check fails a bench that reaches inside the design (16 places in
+tb/ndps_tb.sv), and its mutants check could not build the bench, since
+u_alloc does not exist in the netlist that it mutates. The check was
+therefore taken out again (commit 1e75c51 and its revert), and survivor
+93 stays listed. A test that sees the priority at the ports, for example
+exact report-round times against the model in the priority run, was not
+written.
