@@ -173,8 +173,15 @@ Timing is setup at SS and hold at FF with 5 % OCV.
   ECO stage on it (eco.mk, 5_4_eco) inserted 17 buffers and 22 hold
   buffers, which puts the cells added over the limit of 150; see the ECO
   layout record for its outcome. One mutant survives in the new logic.
-- Hand-off: the last `make handoff` gathered top-8 and eco-8 (files of
-  commit `72e003f`); it was not made again for top-10 or eco-10.
+- Hand-off: `make handoff HANDOFF_REBUILD=0` gathered all 124 files of
+  both revisions (close-5, the search partition's close-1 and top-10
+  after its second ECO round as the base; eco-10 as the ECO revision)
+  with their manifest, on the files of commit `c241b52`. The layouts in
+  it are not signed off: its flat timing reports fail in the functional
+  mode (base: setup -154.9 ps, hold -42.6 ps; ECO revision: setup -285.4
+  ps, hold -42.9 ps), and its port-trace reports pass (10 of 10 runs
+  identical to the frozen RTL; no conflict-free run of the ECO revision
+  differs from the base).
 - `make checks-cases` last ran on top-8 (9 of 9 bad inputs fail on the
   item named). `make scan-shift` passed on close-5, the search
   partition's close-1 and top-10 after its second round (16 chains,
