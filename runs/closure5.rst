@@ -554,3 +554,9 @@ made in this round.
      - pass
      - 1 short
      - pass
+
+The search partition's whole run was then made again with --record on the
+files of commit c241b52 (four jobs, 41 min): SIGNOFF OPEN, 27 passed, open
+on routing alone (its 4 violations at the keep-out's west edge), its
+figures unchanged. With it, the top's levels check (--only levels) reads
+OPEN instead of FAIL: the slice passes and the search partition is open.

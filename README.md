@@ -15,7 +15,8 @@ The design is **not signed off**: the slice is, the search partition
 and the top are not. The slice's close-5 database ends `SIGNOFF PASS`
 (28 passed) in a whole run with `--record`, made again on the current
 files after the crossbar change DR-19. The search partition's close-1
-database after its first ECO round ends `SIGNOFF OPEN` with its 4 router
+database after its first ECO round ends `SIGNOFF OPEN` (27 passed, whole
+run made again on the files of commit `c241b52`) with its 4 router
 violations at the keep-out's west edge open alone; a second round with
 an M4 strip beside the keep-out (search-3) and a third that moved every
 cell out of a 0.5 um band around it (search-4, 102 violations along the
@@ -27,8 +28,8 @@ whole run) pass setup and hold at every corner and mode, clocks (port-
 register skew included), routing, LVS, the RTL comparison and
 equivalence, gate-level simulation and IR drop (25 passed); they fail on
 4 pins over the slew limit (worst 362.1 ps, a D pin driven across the
-search partition) and on the levels check, which needs the search
-partition's pass. The scan shift through all 16 chains passes on the new
+search partition), and the levels check stays open on the search
+partition's run. The scan shift through all 16 chains passes on the new
 netlists. The allocator loop reads +113.7
 ps against the 150 ps that the ECO assumes. The ECO revision now uses a
 third-loss form of the starvation rule (55 cells in the function, report
@@ -131,10 +132,11 @@ Timing is setup at SS and hold at FF with 5 % OCV.
 ## What is open
 
 - Sign-off: the slice passes (close-5, whole run made again after DR-19).
-  The search partition's whole run (close-1, first ECO round) ends OPEN
-  on its 4 router violations at the keep-out's west edge. The top's
-  checks after top-10's second ECO round (`--only`, every check but DRC
-  and mutants) fail on 4 slew pins and on the levels check; DRC was not
+  The search partition's whole run (close-1, first ECO round, made again
+  on the files of commit `c241b52`) ends OPEN on its 4 router violations
+  at the keep-out's west edge. The top's checks after top-10's second ECO
+  round (`--only`, every check but DRC and mutants) fail on 4 slew pins,
+  and the levels check is open on the search partition's run; DRC was not
   run on top-10 (it passed on top-8's 160 sampled windows) and a whole
   run of the top was not made in this round. Every miss is a row of
   `signoff/pending`.
