@@ -534,6 +534,9 @@ The repair round (eco.tcl as round 2 on the extracted revision, four
 threads, OUT set to a copy of the revision's folder) was then started on
 the same database. Its repairs inserted 17 buffers for long wires and 22
 hold buffers (setup +1.4 ps and hold +15.0 ps on the SPEF and
-estimates), 164 cells added in all against the limit of 150. LVS, DRC,
-gate-level simulation, IR drop and the whole run of the ECO revision were
-not run on eco-10.
+estimates), 164 cells added in all against the limit of 150. Its route
+had not ended when this record was written (2,943, 418, 320, 38, 11, 11
+and 11 violations in its first seven passes, 1 h 30 min), so the round
+has no final figures and no sign-off check. DRC, gate-level simulation, IR
+drop and the whole run of the ECO revision were not run on eco-10; LVS
+passed (7 of 7 items, --only).

@@ -173,8 +173,9 @@ Timing is setup at SS and hold at FF with 5 % OCV.
   gates' inputs and 1 hold miss (-9.2 ps) on a new scan hop, and keeps
   the first round's port-register skew (82.2 ps). A repair round of the
   ECO stage on it (eco.mk, 5_4_eco) inserted 17 buffers and 22 hold
-  buffers, which puts the cells added over the limit of 150; see the ECO
-  layout record for its outcome. One mutant survives in the new logic.
+  buffers, which puts the cells added over the limit of 150, and its
+  route had not ended when these figures were written (11 violations
+  after seven passes), so it has no final figures. One mutant survives in the new logic.
 - Hand-off: `make handoff HANDOFF_REBUILD=0` gathered all 124 files of
   both revisions (close-5, the search partition's close-1 and top-10
   after its second ECO round as the base; eco-10 as the ECO revision)
