@@ -454,6 +454,16 @@ The records give the commands, the report lines and the diagnosis.
      - 0 after the ECO route (nine passes)
      -
      - eco_revision.rst, sections 10 and 11
+   * - eco-10r
+     - ndps_top (ECO revision)
+     - eco-10's route, repair round of the ECO stage (17 long-wire and 22 hold buffers, 164 cells added), final, GDS; sign-off slack, electrical and frozen with --only
+     - -86.4 (final); -86.4 (sign-off, 8 endpoints)
+     - -475.3 (final)
+     - +11.0 (final); passes in sign-off
+     -
+     - 0 after the route
+     -
+     - eco_revision.rst, section 11
    * - search-3
      - ndps_search
      - close-1's first round, second ECO round with an M4 strip beside the keep-out (three tries: DRT-1231 twice on one scan input, then its neighbourhood freed ahead of the route), final, views, GDS; set aside

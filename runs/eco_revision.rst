@@ -535,8 +535,24 @@ threads, OUT set to a copy of the revision's folder) was then started on
 the same database. Its repairs inserted 17 buffers for long wires and 22
 hold buffers (setup +1.4 ps and hold +15.0 ps on the SPEF and
 estimates), 164 cells added in all against the limit of 150. Its route
-had not ended when this record was written (2,943, 418, 320, 38, 11, 11
-and 11 violations in its first seven passes, 1 h 30 min), so the round
-has no final figures and no sign-off check. DRC, gate-level simulation, IR
+ended clean after 1 h 30 min (2,943, 418, 320, 38, 11, 11 and 0
+violations), and the final stage read setup -86.4 ps and hold +11.0 ps
+(eco-10r). Sign-off ran with --only slack,electrical,frozen on it (files
+of commit c73d362, three jobs):
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   FAIL  slack        29 of 30 items passed: setup/func/SS -0.086383 ns,
+                      u_alloc.engine_enable[1] to u_alloc.engine_enable[2];
+                      8 of 7793 endpoints miss; hold passes at every corner
+   FAIL  electrical   slew/func/SS 5 pins over, worst
+                      u_xbar.g_engine[5].west_data[17]/D 0.361 ns (the base's
+                      pins), _38753_/Y 0.3291 ns
+
+The round cut the setup miss from -285.4 ps to -86.4 ps and cleared the
+new gates' slews and the hold miss, but its 39 cells put the cells added
+at 164 against the limit of 150, and the port-register skew and slew
+pins are the first-round base's. Its other checks were not run. DRC, gate-level simulation, IR
 drop and the whole run of the ECO revision were not run on eco-10; LVS
 passed (7 of 7 items, --only).

@@ -122,7 +122,7 @@ Timing is setup at SS and hold at FF with 5 % OCV.
 | ECO revision: worst-case report time | stated | 66,345 cycles (base 66,225), the same in both forms; a registered-only form gave 99,030 and was dropped | `make eco-schedule` | given |
 | ECO revision function checks | pass | lock, design, bench (16 of 16), coverage and mutants pass on the third-loss form; one survivor sits in the new logic (the grant term of the starved flag stuck at 0) | ECO function record; sign-off `--only` on commit `64554ec` | met, survivor listed |
 | ECO revision: cells added / moved in the layout | at most 150 / 400 | 125 / 0 on top-10 after its first ECO round (117 in the cone copy, 8 buffers for register reads; frozen, equivalence and placement pass); top-8: 146 / 0 | eco-10, `--only`; eco-8 | met |
-| ECO revision: allocator setup after the patch | 0 | -285.4 ps into the mask registers in sign-off on eco-10 (66 endpoints; +1.6 ps in the stage after SLVT swaps and sizing on estimates), hold -9.2 ps on one new scan hop; eco-8: -1,759.8 ps | eco-10, `--only`; eco-8 | open |
+| ECO revision: allocator setup after the patch | 0 | -86.4 ps (8 endpoints, hold passing) after the repair round (eco-10r, 164 cells added); -285.4 ps into the mask registers in sign-off on eco-10 (66 endpoints; +1.6 ps in the stage after SLVT swaps and sizing on estimates), hold -9.2 ps on one new scan hop; eco-8: -1,759.8 ps | eco-10r and eco-10, `--only`; eco-8 | open |
 | ECO revision: router violations of the ECO route | 0 | 0 on eco-10 (nine passes, 2,137 to 0; routing passes in sign-off); eco-8: 29 | eco-10; eco-8 | met |
 | SLVT share | at most 28 % of cells | 0 % at synthesis | synth-1 | met |
 | Slice cells (estimate 20,000) | | 20,190 synthesized | synth-1 | |
@@ -172,10 +172,11 @@ Timing is setup at SS and hold at FF with 5 % OCV.
   after the grant, where four would do), has 34 slew pins at the new
   gates' inputs and 1 hold miss (-9.2 ps) on a new scan hop, and keeps
   the first round's port-register skew (82.2 ps). A repair round of the
-  ECO stage on it (eco.mk, 5_4_eco) inserted 17 buffers and 22 hold
-  buffers, which puts the cells added over the limit of 150, and its
-  route had not ended when these figures were written (11 violations
-  after seven passes), so it has no final figures. One mutant survives in the new logic.
+  ECO stage on it (eco.mk, 5_4_eco; eco-10r) inserted 17 buffers and 22
+  hold buffers, routed clean and brought sign-off's setup to -86.4 ps on
+  8 endpoints with hold passing (`--only slack,electrical,frozen` on the
+  files of commit `c73d362`), but puts the cells added at 164 against
+  the limit of 150. One mutant survives in the new logic.
 - Hand-off: `make handoff HANDOFF_REBUILD=0` gathered all 124 files of
   both revisions (close-5, the search partition's close-1 and top-10
   after its second ECO round as the base; eco-10 as the ECO revision)
