@@ -302,8 +302,9 @@ top's second ECO round and the ECO revision's route held eleven more
 cores, and a clean clone of commit `80e5daa` (all flow, bench, pending
 and record changes of this round) passed all 11 steps in 2,736 s at
 `CI_THREADS=4` beside the search partition's whole run, the hand-off and
-a layout run; the later commits change the README, the pending rows'
-text and the records only.
+a layout run. A clean clone of commit `c73d362` with an empty HOME
+passed all 11 steps in 1,110 s at `CI_THREADS=10`; the later commit
+changes the README, the pending rows' text and the records only.
 
 | Step | Cores | `8857fb9` | `e2aa70e` |
 |---|---|---|---|
