@@ -90,7 +90,21 @@ set eco_design_args {-slew_margin 5}
 if {[info exists repair_max_wire]} {
   lappend eco_design_args -max_wire_length $repair_max_wire
 }
+# Drivers of pins over the slew limit are sized up (eco_upsize.tcl):
+# after repair_design for what it leaves (top-10's second round left four
+# such pins), and with ECO_UPSIZE_FIRST=1 before it as well, so that a
+# slew is mended by a larger driver rather than by a new buffer.  The ECO
+# revision's repair round takes that form, since every buffer counts
+# against its limit of added cells (eco-10r: 17 buffers, most of them on
+# base nets that the new gates had lengthened).
+source flow/lib/eco_upsize.tcl
+if {[env_or ECO_UPSIZE_FIRST 0]} {
+  set upsized [eco_upsize_drivers $out/reports/${eco_prefix}_upsize_first.rpt 5]
+  utl::info FLW 140 "$upsized drivers sized up for slew ahead of repair_design"
+}
 repair_design {*}$eco_design_args
+set upsized [eco_upsize_drivers $out/reports/${eco_prefix}_upsize.rpt 5]
+utl::info FLW 140 "$upsized drivers sized up for slew"
 
 # ports that meet logic directly
 set port_buffers 0
