@@ -567,8 +567,8 @@ engine counts its consecutive losses in a 2-bit counter. In the cycle after
 a cycle in which any engine was starved, the requests of every engine that
 was not starved are masked ahead of all 16 arbiters, and the starved engines
 arbitrate among themselves in the usual round-robin order. A priority tier
-inside each arbiter would cost about 250 cells, and the mask costs 39 gates
-and 16 flip-flops (section 9.4).
+inside each arbiter would cost about 250 cells, and the mask costs about
+100 gates and 16 flip-flops (section 9.4).
 
 The rules are listed below. Cycle t is a cycle of the allocator loop, in
 which each engine has at most one request, to the bank of its current tone.
@@ -718,9 +718,17 @@ revision's function checks gives.
 ------------------
 
 The ECO is a patch of top_alloc.sv, applied after netlist freeze to a copy
-of the frozen RTL, and the base revision is rebuilt unchanged. Synthesized
-against the base allocator, the patch adds 16 flip-flops and 39 gates (55
-cells). The flip-flops are the eight 2-bit loss counters.
+of the frozen RTL, and the base revision is rebuilt unchanged. The
+flip-flops are the eight 2-bit loss counters. The patch keeps three nets as
+they are written (the base revision's next state of each mask register, the
+starved flags and their OR), so that synthesis cannot merge the mask into
+the base logic or chain the OR behind the grant, and the patched top is
+mapped with the flow's speed script. Synthesized alone against the base
+allocator, the patch adds 16 flip-flops and 104 gates (120 cells, make
+eco-size). Copied into the routed top, where the base gates that form each
+next state are reused, it adds 16 flip-flops and 97 gates, with three or
+four gates between the grant and the mask register. Without the kept nets
+it added 39 gates alone and 101 gates in the copy, seven after the grant.
 
 The grant reaches the starvation test through one gate, and the capture term
 enters only at the mask register. The new logic after the arbiters is thus

@@ -127,11 +127,11 @@ ECO_RTL_TOP   = $(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_ndps_top))
 eco-synth: $(ECO_TOP)/synth.v
 
 $(ECO_TOP)/synth.key: $(ECO_RTL)/.applied FORCE
-	@scripts/stage_key $@ $(ECO_RTL_TOP) $(SYNTH_FLOW) flow/ndps_top/setup.tcl
+	@scripts/stage_key $@ $(ECO_RTL_TOP) $(SYNTH_FLOW) flow/ndps_top/setup.tcl flow/eco.mk
 
 $(ECO_TOP)/synth.v: $(ECO_TOP)/synth.key
 	mkdir -p $(ECO_TOP)/reports
-	DESIGN=ndps_top RTL_DIR=$(ECO_RTL) SYNTH_OUT=$(ECO_TOP) SYNTH_LABEL=ndps_top-eco \
+	DESIGN=ndps_top RTL_DIR=$(ECO_RTL) SYNTH_OUT=$(ECO_TOP) SYNTH_LABEL=ndps_top-eco SYNTH_ABC_SCRIPT=speed \
 	  $(YOSYS) -l $(ECO_TOP)/reports/synth.log -c flow/synth.tcl
 
 # ---------------------------------------------------------------- cone copy
@@ -193,11 +193,11 @@ $(ECO_TOP)/5_3_eco.spef: $(ECO_TOP)/5_3_eco.odb flow/extract.tcl
 	DESIGN=ndps_top EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(ECO_TOP)/logs/5_3_extract.log flow/extract.tcl
 
 $(ECO_TOP)/repair.key: $(ECO_TOP)/5_3_eco.odb $(ECO_TOP)/5_3_eco.spef FORCE
-	@scripts/stage_key $@ $(ROUTE_DEPS) flow/eco.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_keepout.tcl flow/ndps_top/setup.tcl \
+	@scripts/stage_key $@ $(ROUTE_DEPS) flow/eco.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_keepout.tcl flow/lib/eco_upsize.tcl flow/ndps_top/setup.tcl \
 	  constraints/ndps_top/func.sdc $(filter-out FORCE,$^)
 
 $(ECO_TOP)/5_4_eco.odb: $(ECO_TOP)/repair.key
-	DESIGN=ndps_top OUT=$(ECO_TOP) ECO_ROUND=2 ECO_PORT_SKEW=0 ECO_LAST_DRC=eco_revision_drc.rpt \
+	DESIGN=ndps_top OUT=$(ECO_TOP) ECO_ROUND=2 ECO_PORT_SKEW=0 ECO_UPSIZE_FIRST=1 ECO_LAST_DRC=eco_revision_drc.rpt \
 	  $(OPENROAD) -log $(ECO_TOP)/logs/5_4_eco.log flow/eco.tcl
 
 $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef &: $(ECO_TOP)/5_4_eco.odb flow/final.tcl

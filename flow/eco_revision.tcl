@@ -357,7 +357,11 @@ foreach flop $new_flops {
   dict set edited_nets [$leaf getName] 1
   lappend clock_report [list [$flop getName] [$leaf getName] [[lindex $ranked 0] getName]]
 
-  set inserted 0
+  # A hop between flops of one leaf needs no hold buffer, so the flop goes
+  # first behind a chain flop of its leaf whose successor is on the leaf
+  # too; eco-10 put it before flops of other leaves, and its repair round
+  # then added 22 hold buffers, most of them on those scan hops.
+  set candidates {}
   foreach previous $ranked {
     if {[[$previous findITerm CLK] getNet] ne $leaf} {
       continue
@@ -366,6 +370,13 @@ foreach flop $new_flops {
     if {$successor eq ""} {
       continue
     }
+    set next_clock [[[$successor getInst] findITerm CLK] getNet]
+    lappend candidates [list [expr {$next_clock eq $leaf ? 0 : 1}] $previous]
+  }
+  set inserted 0
+  foreach entry [lsort -stable -integer -index 0 $candidates] {
+    set previous [lindex $entry 1]
+    set successor [chain_successor $previous]
     set feed [$successor getNet]
     [$flop findITerm SI] connect $feed
     [$flop findITerm SE] connect [[$previous findITerm SE] getNet]

@@ -79,8 +79,13 @@ puts $constraints "set_driving_cell [lindex $min_buffer 0]"
 puts $constraints "set_load 3.898"
 close $constraints
 
+# The ECO revision maps its patched top with the flow's speed script
+# (SYNTH_ABC_SCRIPT=speed).  Only the changed registers' cones are copied
+# from that netlist, and the area script chained the starved flags' OR
+# behind the grant in seven gates.
+set abc_script [env_or SYNTH_ABC_SCRIPT area]
 if {$synth_map eq "delay"} {
-  abc -script $flow_home/scripts/abc_area.script \
+  abc -script $flow_home/scripts/abc_$abc_script.script \
     {*}[liberty_args $base_libs] {*}[dont_use_args $synth_dont_use] \
     -constr $work_dir/abc.constr -D $clock_period
 } else {
