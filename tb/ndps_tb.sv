@@ -1423,6 +1423,97 @@ module ndps_tb;
     wait_searches(u_score.closed.size() + 1);
     wait_quiet();
     check_counters("after the capture in a priority search");
+
+    held_round_search();
+  endtask
+
+  // A capture on antenna 1 that starts in round 0 of a job_order 1 search
+  // keeps every engine at its first tone of round 1 until the capture ends,
+  // and the eight engines then request together. With an odd number of
+  // tones in each group the starvation priority then sets the pace of
+  // rounds 1 to 3, which the report port shows exactly as the time from the
+  // first report of one round to the first report of the next.
+  localparam int HELD_FIRST = 0;
+  localparam int HELD_LAST  = 201;
+
+  function automatic longint round_last_taken(search_record record, int round);
+    longint last = record.taken[round][0];
+    for (int u = 1; u < 8; u++)
+      if (record.taken[round][u] > last)
+        last = record.taken[round][u];
+    return last;
+  endfunction
+
+  function automatic int round_first_user(int grants [32], int round);
+    int user = 0;
+    for (int u = 1; u < 8; u++)
+      if (grants[8 * round + u] < grants[8 * round + user])
+        user = u;
+    return user;
+  endfunction
+
+  task automatic held_round_search();
+    ndp_signal    signal = new_ndp(8);
+    search_record record;
+    beat_list_t   beats;
+    int           grants [32];
+    int           other  [32];
+
+    // Antennas 1 to 3 carry one channel and the capture repeats antenna 1,
+    // so that the first job of rounds 1 to 3 takes the same time from its
+    // last read to its report.
+    for (int a = 2; a < 4; a++)
+      for (int n = 0; n < 4; n++)
+        for (int t = 0; t < 1024; t++) begin
+          signal.i[a][n][t] = signal.i[1][n][t];
+          signal.q[a][n][t] = signal.q[1][n][t];
+        end
+
+    scenario = "starved: round 1 held by a capture";
+    void'(held_round_schedule(HELD_FIRST, HELD_LAST, STARVATION_PRIORITY, 1, grants, 16 / BINS));
+    void'(held_round_schedule(HELD_FIRST, HELD_LAST, !STARVATION_PRIORITY, 1, other, 16 / BINS));
+    for (int r = 2; r < 4; r++)
+      if (round_first_user(grants, r) != round_first_user(grants, 1))
+        fail($sformatf("bench: the model ends round %0d first with user %0d, round 1 with user %0d",
+                       r, round_first_user(grants, r), round_first_user(grants, 1)));
+
+    // The reset puts every arbiter's round-robin pointer where the model
+    // starts it.
+    wait_quiet();
+    core_reset(48);
+    core_cycles(TAKE_EDGE);
+    configure(128, HELD_FIRST, HELD_LAST, 1);
+
+    send(signal);
+    while (u_score.open_searches() == 0)
+      @(posedge core_clk);
+    record = u_score.newest;
+    beats  = signal.beats(1);
+    beats[0].gap = START_MAX + source.range(16, 256);
+    u_fft.send(1, beats);
+    wait_searches(u_score.closed.size() + 1);
+
+    if (record.capture_start[1] < 0 || record.capture_start[1] > record.first_report - OVERRUN_MARGIN)
+      fail("bench: the capture did not start in round 0");
+    if (u_score.capture_end[1] < round_last_taken(record, 0))
+      fail("bench: the capture ended before every engine had reached round 1");
+    for (int r = 2; r < 4; r++) begin
+      longint seen     = round_taken(record, r) - round_taken(record, r - 1);
+      longint expected = round_first(grants, r) - round_first(grants, r - 1);
+      note($sformatf("round %0d's first report %0d cycles after round %0d's, the model gives %0d (%0d in the other revision)",
+                     r, seen, r - 1, expected, round_first(other, r) - round_first(other, r - 1)));
+      if (seen != expected)
+        fail($sformatf("round %0d's first report came %0d cycles after round %0d's, the model gives %0d",
+                       r, seen, r - 1, expected));
+    end
+
+    scenario = "starved: rest of the repeated NDP";
+    for (int a = 0; a < 4; a++)
+      if (a != 1)
+        u_fft.send(a, signal.beats(a));
+    wait_searches(u_score.closed.size() + 1);
+    wait_quiet();
+    check_counters("after the capture that held round 1");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1443,7 +1534,7 @@ module ndps_tb;
       "tones":        limit = 90000;
       "overrun":      limit = 60000;
       "priority":     limit = 150000;
-      "starved":      limit = 60000;
+      "starved":      limit = 110000;
       default:        limit = 10000;
     endcase
     while (u_score.cycle < limit) begin

@@ -327,6 +327,71 @@ package ndps_tb_pkg;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Search with one round's slice in capture
+  // --------------------------------------------------------------------------
+  // The model's job_order 1 schedule with the slice of round held in capture
+  // from the first cycle until every engine has started its job of that
+  // round. Nothing moves while they wait, so the grants after the capture
+  // are those of any longer capture, shifted, and only differences between
+  // the last reads of that round and later rounds carry over to the design.
+  function automatic int held_round_schedule(int tone_first, int tone_last, bit starvation, int held,
+                                             output int last_grant [32], input int sweeps = 16);
+    bank_allocator alloc    = new(starvation, sweeps, tone_first, tone_last);
+    bit            capture  [4] = '{0, 0, 0, 0};
+    bit            granted  [ENGINES];
+    bit            ending   [ENGINES];
+    int            running  [ENGINES];
+    int            round    [ENGINES];
+    int            since    [ENGINES];
+    bit            released = 0;
+    int            done     = 0;
+    int            cycle    = 0;
+    foreach (round[e]) begin
+      round[e] = 0;
+      since[e] = 8;
+    end
+
+    while (done < 32) begin
+      bit load_valid  = 0;
+      int load_engine = 0;
+      int load_id     = 0;
+      for (int e = 0; e < ENGINES && !load_valid; e++)
+        if (round[e] < 4 && alloc.slot_free(e) && since[e] >= 8) begin
+          load_valid  = 1;
+          load_engine = e;
+          load_id     = round_job(1, e, round[e]);
+        end
+      foreach (since[e])
+        since[e]++;
+      if (load_valid) begin
+        round[load_engine]++;
+        since[load_engine] = 0;
+      end
+      for (int e = 0; e < ENGINES; e++) begin
+        ending[e]  = alloc.point_valid[e] && alloc.final_tone[e];
+        running[e] = alloc.job[e];
+      end
+
+      capture[held] = !released;
+      alloc.clock(load_valid, load_engine, load_id, capture, granted);
+      for (int e = 0; e < ENGINES; e++)
+        if (granted[e] && ending[e]) begin
+          last_grant[running[e]] = cycle;
+          done++;
+        end
+
+      if (!released) begin
+        released = 1;
+        for (int e = 0; e < ENGINES; e++)
+          if (!alloc.point_valid[e] || alloc.job[e] != round_job(1, e, held))
+            released = 0;
+      end
+      cycle++;
+    end
+    return cycle;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // One search as the bench expects it
   // --------------------------------------------------------------------------
   class search_record;
