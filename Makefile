@@ -21,6 +21,27 @@ include flow/sim.mk
 include flow/checks.mk
 include flow/eco.mk
 
+# ---------------------------------------------------------------- ECO survivor case
+# The case never sets engine 1's starved flag, as a survivor of the ECO's
+# mutants check did.  The starved run of the top bench must then part from
+# the model in the search whose round 1 a capture holds.
+ECO_SURVIVOR_CASE := tests/cases/eco_engine1_never_starved.patch
+ECO_SURVIVOR_RUN  := +test=starved +seed=12
+
+.PHONY: eco-survivor-case
+eco-function: eco-survivor-case
+
+eco-survivor-case: eco-rtl
+	@out=$(ECO)/survivor_case; rm -rf $$out; mkdir -p $$out; cp -r $(ECO_RTL) $$out/rtl; \
+	patch -d $$out -p1 --quiet --no-backup-if-mismatch < $(ECO_SURVIVOR_CASE) || exit 1; \
+	$(ECO_VERILATOR) --timescale 1ns/1ps -DNDPS_ECO --top-module ndps_tb -Mdir $$out/obj -o bench \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" $$out/rtl/ndps_pkg.sv \
+	  $$(ls $$out/rtl/*.sv | grep -v '/ndps_pkg.sv$$') $(ECO_MODELS) $(ECO_BENCH_FILES) \
+	  > $$out/build.log 2>&1 || { tail -n 20 $$out/build.log; exit 1; }; \
+	$$out/obj/bench $(ECO_SURVIVOR_RUN) +period_ns=$(ECO_PERIOD) > $$out/run.log 2>&1; \
+	tail -n 5 $$out/run.log | grep -q '^BENCH PASS'; status=$$?; \
+	$(call must_fail,$$out/run.log,ERROR \[starved: round 1 held by a capture\])
+
 # ---------------------------------------------------------------- hand-off
 # Layouts, views, constraints and timing reports of both revisions, with a
 # manifest, in $(BUILD)/handoff.
