@@ -584,3 +584,196 @@ therefore taken out again (commit 1e75c51 and its revert), and survivor
 93 stays listed. A test that sees the priority at the ports, for example
 exact report-round times against the model in the priority run, was not
 written.
+
+10 A port-level test for the starved flag's survivor
+====================================================
+
+The mutated netlist of the mutants check shows that survivor 93 is the
+grant term of engine 1's own starved flag, stuck at 0 (its inverter is fed
+from engine_grant[1]). With it engine 1 is never starved, and the other
+seven engines keep the rule of section 9.1 of the design specification.
+
+10.1 What the mutant changes at the ports
+-----------------------------------------
+
+The mutant was written as a patch (tests/cases/eco_engine1_never_starved.patch)
+and applied to a copy of the patched RTL. The priority and starved runs were
+traced at the ports with the tracer of eco/eco_trace.py, on the copy and on
+the unmutated ECO RTL. The priority run gave identical traces. The starved
+run first differed at core edge 14,374, where the ECO RTL takes the first
+report of round 1 (antenna 1, user 0) and the mutant takes it one edge
+later. Every later report of that run came one cycle later too.
+
+That difference depends on the phase of the capture. A scratch harness of
+the model (not kept) with engine 1's starved flag removed gave the results
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Search in the model, job_order 1
+     - Change with engine 1 never starved
+   * - No capture, every range of 40 to 1,024 tones at the four phases of
+       TONE_FIRST (3,940 ranges)
+     - no search end and no first last read of a round moves; at 8 short
+       ranges the last reads of one or two jobs come one cycle earlier,
+       behind the first-path unit
+   * - Tones 0 to 41, slice 1 in capture from a cycle of round 1
+     - one cycle at 2 of every 46 starting cycles
+   * - Tones 0 to 41, slice 1 in capture from round 0 until every engine
+       holds its round 1 job
+     - every round from round 1 on takes 15 cycles longer
+   * - As above, every range of 40 to 400 tones at the four phases (1,284
+       ranges)
+     - 15 cycles a round at all 320 ranges of 4k + 2 tones, where each group
+       holds an odd number of tones, and one cycle at 4 others; the same for
+       engines 0, 6 and 7, and no change for engines 2 to 5
+
+When a capture holds all eight engines at their first tone of a round, they
+request together when it ends. With an odd number of tones in each group
+the round-robin order and the priority then set the pace of every later
+round, and one engine that is never starved moves it by 15 cycles.
+
+10.2 Check added
+----------------
+
+The starved run of tb/ndps_tb.sv now ends with a third search. The core is
+reset first, so that every arbiter's round-robin pointer starts where the
+model starts it. The search is job_order 1 at tones 0 to 201 with
+FRACTION 128. Antenna 1 starts a capture START_MAX plus 16 to 256 cycles
+after the search condition, which is inside round 0, and holds round 1
+until it ends. The NDP carries one channel on antennas 1 to 3 and the
+capture repeats antenna 1, so the first job of rounds 1 to 3 (the same user
+in the model) takes the same time from its last read to its report.
+
+The model figure comes from held_round_schedule in tb/ndps_tb_pkg.sv, which
+clocks the model's bank_allocator as search_schedule does, with slice 1 in
+capture until every engine has started its round 1 job. Nothing moves while
+the engines wait, so the figures do not depend on when the capture ends.
+The bench compares the cycles from the first report of round 1 to that of
+round 2, and from round 2 to round 3, with the model's first last reads of
+those rounds, exactly. It fails the run as a bench error when the capture
+does not start at least OVERRUN_MARGIN cycles ahead of the first report of
+round 0, when it ends before the last report of round 0, or when the model
+ends rounds 1 to 3 first with different users. The watchdog of the starved
+run was raised from 60,000 to 110,000 cycles.
+
+The figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round to round
+     - Model, ECO
+     - Model, base
+     - ECO RTL
+     - Mutant
+   * - 1 to 2
+     - 3,261
+     - 3,261
+     - 3,261
+     - 3,276
+   * - 2 to 3
+     - 3,261
+     - 3,261
+     - 3,261
+     - 3,276
+
+The ECO RTL matched the model exactly in the starved run at seeds 1 to 8
+(12 is the design file's seed). A first version of the search used a random
+NDP on every antenna and FRACTION 128. It gave 3,262 from round 1 to round 2,
+one cycle off, because the first-path unit's time depends on the data of
+the job, so the channel was made common to antennas 1 to 3.
+
+10.3 Fail on the mutant
+-----------------------
+
+``make eco-survivor-case`` copies the patched RTL, applies the case patch,
+builds the top bench with NDPS_ECO and runs the starved run of the design
+file (seed 12). The run must fail with an error of the held search. It
+printed the lines below.
+
+.. code-block:: text
+
+   ERROR [starved: round 1 held by a capture] cycle 47339: round 2's first report came 3276 cycles after round 1's, the model gives 3261
+   ERROR [starved: round 1 held by a capture] cycle 47339: round 3's first report came 3276 cycles after round 2's, the model gives 3261
+   bad input refused as it must be: BENCH FAIL (2 errors)
+
+The target is defined in the Makefile, which adds it to eco-function, and
+is not part of CI.
+
+10.4 Runs
+---------
+
+The runs were made with BUILD set to the ECO's own build folder and at most
+four threads. Their results are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Time
+   * - ``make eco-survivor-case``
+     - bad input refused (2 errors)
+     - 148 s, with the bench's build
+   * - ``make eco-bench``
+     - 12 of 12 runs pass, search_cycles 32,319, antenna_order_cycles 64,478
+     - 278 s, with the bench's build
+   * - ``make eco-port-trace``
+     - 24 of 24 runs pass, no conflict-free run differs; the priority and
+       starved runs first differ at core edges 17,007 and 9,393, as before
+     - 295 s
+   * - ``signoff run signoff/ndps_top-eco.toml --only design``
+     - 14 of 14 items pass
+     - 12 s
+   * - ``signoff run signoff/ndps_top-eco.toml --only mutants``
+     - pass, survivor 93 caught by the starved run
+     - 395 s
+   * - ``signoff run signoff/ndps_top.toml --only design,bench``
+     - base revision, design 14 of 14 and bench 14 of 14 items pass,
+       search_cycles 32,319
+     - 188 s
+
+The mutants check was run with ``-j 4`` on the files before and after the
+change. Its figures are compared below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+     - Bar
+   * - Mutants caught, all
+     - 26 of 30 (86.7 %)
+     - 26 of 30 (86.7 %)
+     - 85 %
+   * - Mutants caught, control
+     - 17 of 20 (85 %)
+     - 18 of 20 (90 %)
+     - 70 %
+   * - Survivors
+     - 3, 24, 27, 28, 93, 96, 103
+     - 3, 24, 27, 28, 96, 103
+     -
+
+The six survivors left are in the base allocator: a bank step of engine 0,
+a bit of the single-tone compare, one bit of bank 15's round-robin chain,
+two of the sweep count and final-tone flag, and one job_single term.
+
+10.5 Weaknesses and what was not checked
+----------------------------------------
+
+The held search does not tell the two revisions apart, since the base model
+gives 3,261 cycles too. The priority run does that. In the model the check
+catches a starved flag that is never set for engines 0, 1, 6 and 7, and not
+for engines 2 to 5, whose mutants were not drawn. Its exactness rests on
+the common channel of antennas 1 to 3 and on the reset pointers. The
+priority run keeps its tolerance of 2 cycles a round, because its NDPs are
+random and the first-path time then differs between rounds (792 cycles
+against the model's 793 at tones 2 to 47). The starved run now takes about
+11 s against 5 s before, and the twelve runs together are well over the
+bench's 40 s. The base revision's own ten bench runs were not changed.
+``make ci``, coverage, gate-level simulation and the whole sign-off run were
+not made after the change.
