@@ -374,7 +374,7 @@ foreach flop $new_flops {
     lappend candidates [list [expr {$next_clock eq $leaf ? 0 : 1}] $previous]
   }
   set inserted 0
-  foreach entry [lsort -stable -integer -index 0 $candidates] {
+  foreach entry [lsort -integer -index 0 $candidates] {
     set previous [lindex $entry 1]
     set successor [chain_successor $previous]
     set feed [$successor getNet]
