@@ -121,6 +121,15 @@ if {$sdc_failed} {
 set sdc_warnings [regexp -all -line {^Warning} $sdc_log]
 judge {$sdc_warnings == 0} constraints "$sdc_warnings warnings while reading $sdc"
 
+# port budgets' reference registers
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock label
+    note [format "port budgets of %s against %s (mean clock arrival %.1f ps)" \
+      $clock $label [mean_clock_arrival $clock]]
+  }
+}
+
 # An unbuilt tree would be propagated as one huge net, so clocks stay
 # ideal before clock-tree synthesis.
 if {[tree_built]} {
