@@ -444,6 +444,16 @@ The records give the commands, the report lines and the diagnosis.
      - 0 after the ECO route; routing passes in sign-off
      -
      - closure5.rst, section 10
+   * - top-10, third ECO round
+     - ndps_top
+     - top-10's second ECO round, third round (four slew drivers sized up, three port registers to a nearer leaf, 15 hold buffers, 41 nets rerouted), final, GDS; whole sign-off run with --record
+     - +3.0 (final)
+     - 0 (final)
+     - +13.0 (final)
+     -
+     - 0 after the ECO route (six passes)
+     -
+     - closure5.rst, section 11
    * - eco-10
      - ndps_top (ECO revision)
      - top-10's first ECO round, third-loss form of the patch (cone copy 117 cells, 8 register-read buffers), ECO placement and route, final on the route, GDS; sign-off checks with --only

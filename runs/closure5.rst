@@ -560,3 +560,40 @@ files of commit c241b52 (four jobs, 41 min): SIGNOFF OPEN, 27 passed, open
 on routing alone (its 4 violations at the keep-out's west edge), its
 figures unchanged. With it, the top's levels check (--only levels) reads
 OPEN instead of FAIL: the slice passes and the search partition is open.
+
+11 Top-10: third ECO round
+==========================
+
+The second round had left four pins over the 320 ps slew limit, and its
+repair_design had neither buffered nor resized their drivers: wire4957, a
+BUFx2 that drives u_xbar.g_engine[5].west_data[17] about 100 um across
+the search partition, where no row can take a buffer, and three INVx1
+(_38456_, _38753_, _38795_) that drive u_slice1's read-request pins
+160 um down the channel. The ECO stage now sizes up the driver of every
+pin that repair_design leaves over the limit (flow/lib/eco_upsize.tcl,
+commit fe4c28e): the driver takes the smallest cell of its function and
+threshold voltage whose slews on its net and at its own inputs are within
+the limit less 5 %, on the SPEF that the stage read. Clock nets are left
+alone.
+
+The third round (eight threads, flow of commit fe4c28e before the clock
+net guard, which changed nothing here) ran on the second round's database
+and its own extraction. It moved three port registers of u_jobs to a
+nearer leaf, sized the four drivers up and inserted 15 hold buffers, and
+rerouted 41 nets. The report lines follow.
+
+.. code-block:: text
+
+   wire4957   BUFx2_ASAP7_75t_SL  -> BUFx4_ASAP7_75t_SL   362.1 -> 298.0 ps
+   _38456_    INVx1_ASAP7_75t_L   -> INVx2_ASAP7_75t_L    334.5 -> 181.6 ps
+   _38753_    INVx1_ASAP7_75t_L   -> INVx2_ASAP7_75t_L    331.2 -> 179.8 ps
+   _38795_    INVx1_ASAP7_75t_L   -> INVx2_ASAP7_75t_L    333.3 -> 183.9 ps
+   [INFO FLW-0133] legalized ECO: setup WNS 3.0 ps, hold WNS 15.0 ps on the SPEF and estimates
+   [INFO FLW-0091] 41 nets rerouted, 0 router violations read
+   [INFO FLW-0051] final setup WNS 3.0 TNS 0.0, hold WNS 13.0 TNS 0.0 ps
+
+The detailed route took 52 min (119, 58, 53, 4, 4 and 0 violations in its
+passes), and the whole round with its final stage and GDS 63 min. The
+allocator loop stays at +113.7 ps in the final stage. make's recipe runs
+a fourth round after this one, which was not run; the final stage was
+run on the third round's database (5_5_eco).
