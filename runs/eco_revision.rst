@@ -556,3 +556,67 @@ at 164 against the limit of 150, and the port-register skew and slew
 pins are the first-round base's. Its other checks were not run. DRC, gate-level simulation, IR
 drop and the whole run of the ECO revision were not run on eco-10; LVS
 passed (7 of 7 items, --only).
+
+12 Kept nets and the speed map (eco-11)
+=======================================
+
+In eco-10 the worst path ran from the grant through seven new gates, and
+the repair round's 39 cells put the revision over its limit of 150 added
+cells. Two causes were read from the cone copy. ABC's area script maps
+the patched top with the whole period as its target, so it chained the
+OR of the eight starved flags behind the grant, and it merged the mask
+term into each register's next-state logic, so the copy rebuilt much of
+that logic instead of reusing the base gates. The repair round's hold
+buffers sat mostly on the scan hops that the new flops made into flops of
+other clock leaves, and most of its long-wire buffers on base nets that
+the new gates had lengthened.
+
+The forms below were synthesized and copied against top-10 after its
+second ECO round. The levels are counted in the copy from the nearest
+engine_grant net to each mask register's D pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch, map
+     - New gates
+     - Cells added by the copy
+     - Gate levels after the grant
+   * - Committed third-loss form, area script (eco-10, first round's base)
+     - 101
+     - 117
+     - 6 to 7
+   * - Base next state, starved flags and their OR kept, area script
+     - 112
+     - 128
+     - 6 to 7
+   * - Base next state kept, area script
+     - 99
+     - 115
+     - 7 to 8
+   * - Base next state kept, speed script
+     - 111
+     - 127
+     - 3 to 4
+   * - All three kept, speed script
+     - 97
+     - 113
+     - 3 to 4
+
+A shorter delay target (-D 500) with the area script gave the same
+netlist, since that script takes no target. The last form was committed
+(commit d5d57c3). The patch keeps the three nets with a keep attribute,
+and eco.mk maps the patched top with SYNTH_ABC_SCRIPT=speed. Alone
+against the base allocator the patch now adds 104 gates and 16 flops
+(make eco-size), since the kept nets stop the mapper from sharing logic
+across them. make eco-function passes on it
+(eco-alloc 6 of 6, eco-bench 12 of 12, eco-port-trace with no
+conflict-free run differing), and sign-off's function checks on the ECO
+design (lock, design, bench 16 of 16, coverage, mutants, files of commit
+6108067) pass with six survivors, none of them in the new logic.
+
+The revision stage also changed. A new flop now goes first behind a chain
+flop of its own leaf whose successor is on that leaf too, and the repair
+round sizes drivers up before repair_design (ECO_UPSIZE_FIRST=1). A
+sort option that Tcl lacks stopped the first try after the gates were
+placed (commit 6108067).
