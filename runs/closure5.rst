@@ -597,3 +597,62 @@ passes), and the whole round with its final stage and GDS 63 min. The
 allocator loop stays at +113.7 ps in the final stage. make's recipe runs
 a fourth round after this one, which was not run; the final stage was
 run on the third round's database (5_5_eco).
+
+The top's whole sign-off run was made with --record on the files of
+commit fe4c28e (four jobs, 2 h 28 min, DRC alone 2 h 28 min on the die's
+160 windows beside the layout runs):
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, equiv, grid, placement, crossings,
+         parasitics, electrical, slack, corners, clocks, constrained,
+         exceptions, sdc, power, rtl, coverage, ir, bench, lvs, routing,
+         macros, gatesim, mutants, drc, goals
+   OPEN  levels   ndps_search: its report says OPEN (its router violations)
+   figures: setup_slack_ns=0.002112 hold_slack_ns=0.012985 power_mw=151.52
+   SIGNOFF OPEN ndps_top (not signed off): 28 passed; open: levels
+
+Every check of the top itself passes, DRC included, and the top stays
+open on the search partition's run alone. ``make checks-final`` on the
+same databases (files of commit d5d57c3, whose check scripts are those of
+fe4c28e) passes the top's and the slice's final checks and the IR drop
+of every level; flat timing fails in the functional mode as before (setup
+-156.0 ps at SS on scan_in[6] into u_slice2's chain and -94.5 ps on
+report_ready, hold -42.4 ps at FF on the report_data outputs), and the
+search partition fails utilization and its keep-out wires. ``make
+scan-shift`` passes on all 16 chains (2,153 cycles).
+
+The flat check's port budgets were then traced. The SDC takes them
+against the register nearest the mean clock arrival of every register in
+the view. In the top view that is u_xbar.bank_data[2][14] at a mean of
+271.0 ps at SS; in the flat view, which holds every partition register
+too, it is u_slice1/u_despread.i1[2] at 395.0 ps (flat check's report
+lines, commit 4054042). The flat view's input and output budgets are thus
+124.0 ps later than the top's, which accounts for the report_ready and
+report_data misses. Against the top's reference the scan_in paths into
+u_slice2 would still read about -32 ps; that remainder was not traced.
+The check was not changed to take the top's reference.
+
+The table below gives the rounds side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item in sign-off
+     - second round (--only)
+     - third round (whole run)
+   * - Setup at SS / hold at FF
+     - pass / pass
+     - pass / pass (+2.1 / +13.0 ps)
+   * - Slew pins over 320 ps at SS
+     - 4
+     - 0
+   * - Router violations / DRC
+     - 0 / not run
+     - 0 / pass
+   * - LVS, clocks, RTL comparison
+     - pass
+     - pass
+   * - Verdict
+     - FAIL (electrical, levels)
+     - OPEN (levels)
