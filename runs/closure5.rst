@@ -599,8 +599,8 @@ a fourth round after this one, which was not run; the final stage was
 run on the third round's database (5_5_eco).
 
 The top's whole sign-off run was made with --record on the files of
-commit fe4c28e (four jobs, 2 h 28 min, DRC alone 2 h 28 min on the die's
-160 windows beside the layout runs):
+commit fe4c28e (four jobs, beside the layout runs; DRC on the die's 160
+windows ended last, after 8,876 s):
 
 .. code-block:: text
 

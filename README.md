@@ -9,7 +9,7 @@ in ASAP7 at 960 MHz as three levels: four hardened antenna slices, one
 hardened search partition, and the top with the job table, read allocator,
 corner-turn crossbar, report port and configuration ring.
 
-![Top level after its second ECO round, run top-10](doc/images/ndps_top_routed.png)
+![Top level after its third ECO round, run top-10](doc/images/ndps_top_routed.png)
 
 The design is **not signed off**: the slice is, the search partition
 and the top are not. The slice's close-5 database ends `SIGNOFF PASS`
@@ -104,7 +104,7 @@ Timing is setup at SS and hold at FF with 5 % OCV.
 | Top setup / hold on the global route's estimates | 0 / 0 | -71.2 ps / -180.5 ps (top-5m: -427.2 / -15.2 ps; top-4: -574.4 / -349.3 ps) | top-10 | open |
 | Top router violations | 0 | 0 after top-10's second ECO round (ten passes, 756 to 0); 1 after its first round (a VSS short), 57 on its route before it (top-7's route: 497; top-3: 15,840) | top-10, second and first ECO round; top-10r | met in the route |
 | Top setup / hold, extracted, in sign-off | 0 / 0 | pass / pass at every corner and mode after top-10's second ECO round (flow: +3.1 / +11.0 ps); after its first round -28.0 ps (7 endpoints) / pass; top-8 after its round: -551.7 ps / pass | top-10 second round, `--only`; top-10 first round; top-8, whole run | met |
-| Top slew limits in sign-off | 320 ps | 4 pins over at SS after top-10's second ECO round (worst 362.1 ps, u_xbar.g_engine[5].west_data[17]/D, driven across the search partition), capacitance passes; 7 after the first round; top-8: 710 | top-10 second round, `--only`; top-8, whole run | open |
+| Top slew limits in sign-off | 320 ps | pass after top-10's third ECO round, which sized the four drivers up; 4 pins over after the second round (worst 362.1 ps, driven across the search partition), 7 after the first; top-8: 710 | top-10 third round, whole run; second round, `--only`; top-8, whole run | met |
 | Top LVS | pass | pass after top-10's second ECO round (1 short after its first round, the router's VSS short; top-7: 39 shorts; top-3: 353) | top-10 second round, `--only` | met |
 | Top DRC | pass | pass on 160 of the die's 800 windows on top-8 (top-3: 16 rules failed); not run on top-10 | top-8, whole run | open |
 | Top clocks and crossings in sign-off | pass | pass after top-10's second ECO round (port-register skew within the bar after eleven flops joined earlier leaves; 82.3 ps against 52.1 ps after the first round) | top-10 second round, `--only` | met |
@@ -118,9 +118,9 @@ Timing is setup at SS and hold at FF with 5 % OCV.
 | Scan shift through every chain, final netlists (own check) | pass | slice (3 chains, 763 cycles), search (2 chains, 2,153 cycles) and whole chip (16 chains, 2,153 cycles) pass; the bad chains are refused | `make scan-shift` on close-5, search close-1 and top-10 after its second ECO round | met |
 | Reset X check, synthesized netlists (own check) | pass | pass at all three levels (top: top-10's netlist after DR-19); the bad input is refused | `make reset-xcheck` | met |
 | Port traces of the frozen RTL against the current RTL | no difference | 10 of 10 runs identical after DR-19 | `make port-trace` | met |
-| ECO revision: cells added (function) | at most 150, under 120 gates | 55 (16 flops, 39 gates) in the third-loss form; 84 (16 flops, 68 gates) in the first form | `make eco-size` | met |
+| ECO revision: cells added (function) | at most 150, under 120 gates | 120 (16 flops, 104 gates) with the kept nets of commit `d5d57c3`; 55 (16 flops, 39 gates) in the third-loss form without them; 84 in the first form | `make eco-size` | met |
 | ECO revision: worst-case report time | stated | 66,345 cycles (base 66,225), the same in both forms; a registered-only form gave 99,030 and was dropped | `make eco-schedule` | given |
-| ECO revision function checks | pass | lock, design, bench (16 of 16), coverage and mutants pass on the third-loss form; one survivor sits in the new logic (the grant term of the starved flag stuck at 0) | ECO function record; sign-off `--only` on commit `64554ec` | met, survivor listed |
+| ECO revision function checks | pass | lock, design, bench (16 of 16), coverage and mutants pass with the kept nets and the starved run's held-round search; six survivors, none in the new logic (the grant term of the starved flag, survivor 93 before, is caught at the ports) | ECO function record, section 10; sign-off `--only` on the files of commit `6108067` | met |
 | ECO revision: cells added / moved in the layout | at most 150 / 400 | 125 / 0 on top-10 after its first ECO round (117 in the cone copy, 8 buffers for register reads; frozen, equivalence and placement pass); top-8: 146 / 0 | eco-10, `--only`; eco-8 | met |
 | ECO revision: allocator setup after the patch | 0 | -86.4 ps (8 endpoints, hold passing) after the repair round (eco-10r, 164 cells added); -285.4 ps into the mask registers in sign-off on eco-10 (66 endpoints; +1.6 ps in the stage after SLVT swaps and sizing on estimates), hold -9.2 ps on one new scan hop; eco-8: -1,759.8 ps | eco-10r and eco-10, `--only`; eco-8 | open |
 | ECO revision: router violations of the ECO route | 0 | 0 on eco-10 (nine passes, 2,137 to 0; routing passes in sign-off); eco-8: 29 | eco-10; eco-8 | met |
@@ -219,7 +219,7 @@ closure record, section 1).
 | ndps_search (96 x 180 um), placed | [doc/images/ndps_search_placed.png](doc/images/ndps_search_placed.png) | close-1 (5 ps) |
 | ndps_search, routed | [doc/images/ndps_search_routed.png](doc/images/ndps_search_routed.png) | close-1, first ECO round |
 | ndps_top (392 x 196 um), placed | [doc/images/ndps_top_placed.png](doc/images/ndps_top_placed.png) | top-5 (top-5n and top-5m start from it) |
-| ndps_top, routed | [doc/images/ndps_top_routed.png](doc/images/ndps_top_routed.png) | top-10 (second ECO round) |
+| ndps_top, routed | [doc/images/ndps_top_routed.png](doc/images/ndps_top_routed.png) | top-10 (third ECO round) |
 
 ## Documents
 
