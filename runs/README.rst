@@ -474,6 +474,26 @@ The records give the commands, the report lines and the diagnosis.
      - 0 after the route
      -
      - eco_revision.rst, section 11
+   * - eco-11
+     - ndps_top (ECO revision)
+     - top-10's third ECO round, patch with kept nets mapped with the speed script (cone copy 113 cells, 8 register-read buffers), ECO placement and route, final, GDS; sign-off checks with --only
+     - -20.8 (stage, estimates); -193.5 (final); -193.5 (sign-off, 143 endpoints)
+     - -5,571.9 (final)
+     - +13.0 (final)
+     -
+     - 0 after the ECO route (eight passes)
+     -
+     - eco_revision.rst, sections 12 and 13
+   * - eco-11r
+     - ndps_top (ECO revision)
+     - eco-11's route, repair round of the ECO stage (4 drivers sized up, 10 buffers, 2 hold buffers, 133 cells added), final, GDS; sign-off checks with --only
+     - -9.5 (final)
+     - -24.8 (final)
+     - +14.6 (final)
+     -
+     - 4 after the route (M3 spacings at u_slice1's north edge)
+     -
+     - eco_revision.rst, section 13
    * - search-3
      - ndps_search
      - close-1's first round, second ECO round with an M4 strip beside the keep-out (three tries: DRT-1231 twice on one scan input, then its neighbourhood freed ahead of the route), final, views, GDS; set aside

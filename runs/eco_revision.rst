@@ -620,3 +620,90 @@ flop of its own leaf whose successor is on that leaf too, and the repair
 round sizes drivers up before repair_design (ECO_UPSIZE_FIRST=1). A
 sort option that Tcl lacks stopped the first try after the gates were
 placed (commit 6108067).
+
+13 Layout on top-10 after its third ECO round (eco-11, eco-11r)
+================================================================
+
+The committed form was copied against top-10 after its third ECO round,
+the base of the top's whole run, and laid out with the revision stage of
+commit 6108067 (four threads). The copy added 97 gates and 16 flops, and
+the stage read 8 register outputs through buffers of their own (121 cells
+added). The stage's figures on placement estimates follow.
+
+.. code-block:: text
+
+   [INFO FLW-0120] worst setup slack into the ECO registers -54.7 ps
+   [INFO FLW-0125] 3 new cells to SLVT, worst setup slack into the ECO registers -41.5 ps
+   [INFO FLW-0126] 4 new cells resized, worst setup slack into the ECO registers -20.8 ps
+   [INFO FLW-0121] 230 nets changed, 109 routed wires freed
+
+The route took 1 h 24 min and ended clean (2,584, 650, 560, 137, 24, 4, 4
+and 0 violations), and the final stage on it (eco-11) read setup -193.5
+ps and hold +13.0 ps. Sign-off ran with --only on it (files of commit
+f07396c, three jobs). Size, equivalence, placement, frozen, parasitics,
+routing and clocks passed. The other results are listed below.
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS: 32 pins over; worst eco_67/C 1.222 ns;
+                      capacitance: _37580_/Y 74.47 fF (at most 46.08)
+   FAIL  slack        setup/func/SS: -0.19352 ns, u_alloc.engine_enable[6]
+                      to u_alloc.engine_enable[3]; 143 of 7793 endpoints miss
+   FAIL  lvs          u_slice2 and u_slice3 not at their places in the GDS
+
+The slews and most of the setup miss have one cause. _37580_ is an INVx1
+that inverts u_reset.top_rst_q, and the copy took its output as the reset
+term of the new loss counters and mask gates, so that one small driver
+gained long wires into the allocator (1.2 ns of slew at the new gates'
+inputs) and its own loads on the xbar's line registers were slowed (-168
+ps from u_reset.top_rst_n). The LVS failure is the hand-run GDS script's:
+a test without quotes left the partitions' LEFs out for the folder name
+ndps_top-eco, so the two flipped slices were streamed without their
+width's offset. eco.mk's GDS rule was not affected. eco-11's GDS was
+written again with the script corrected, and LVS was not run on it again.
+
+The repair round of eco.mk (ECO stage as round 2, clock tree kept, drivers
+sized up ahead of repair_design, eight threads) was run on eco-11 as
+eco-11r. It sized four drivers up (_37580_ and _27278_ to INVx13, still
+over the limit on their wires), inserted 10 buffers in 21 nets and 2 hold
+buffers (22 in eco-10r, whose new flops sat before flops of other
+leaves), and rerouted 302 nets. Its route ran ten passes in 52 min
+(2,578, 390, 272, 19, 9, 9 and then 4 violations), ending on four M3
+spacings at u_slice1's north edge beside new and changed nets. Its final
+stage reads setup -9.5 ps (TNS -24.8 ps) and hold +14.6 ps, with 19 slew
+pins over the limit (worst eco_27/C 880 ps). The cells added come to 133.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - eco-10r (first round's base)
+     - eco-11 (third round's base)
+     - eco-11r
+   * - Cells added
+     - 164
+     - 121
+     - 133
+   * - Setup at SS, final stage
+     - -86.4 ps
+     - -193.5 ps
+     - -9.5 ps
+   * - Hold at FF, final stage
+     - +11.0 ps
+     - +13.0 ps
+     - +14.6 ps
+   * - Router violations
+     - 0
+     - 0
+     - 4
+   * - Slew pins over 320 ps at SS
+     - 5 (the base's)
+     - 32 in sign-off
+     - 19 (final stage)
+
+The next fix follows from the cause. A new gate that reads a base net
+whose driver is small and far from it must read it through a buffer of
+its own beside the new gates, as the register reads already do, and the
+reset term can then be shared by all new gates from one such buffer. A
+third round of the ECO stage would put strips beside u_slice1's north
+edge for the four spacings (eco_macro_edge_round). Neither was run.

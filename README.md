@@ -13,30 +13,29 @@ corner-turn crossbar, report port and configuration ring.
 
 The design is **not signed off**: the slice is, the search partition
 and the top are not. The slice's close-5 database ends `SIGNOFF PASS`
-(28 passed) in a whole run with `--record`, made again on the current
-files after the crossbar change DR-19. The search partition's close-1
-database after its first ECO round ends `SIGNOFF OPEN` (27 passed, whole
-run made again on the files of commit `c241b52`) with its 4 router
+(28 passed) in a whole run with `--record`. The search partition's
+close-1 database after its first ECO round ends `SIGNOFF OPEN` (27
+passed, whole run on the files of commit `c241b52`) with its 4 router
 violations at the keep-out's west edge open alone; a second round with
 an M4 strip beside the keep-out (search-3) and a third that moved every
 cell out of a 0.5 um band around it (search-4, 102 violations along the
-band) did not clear them. The top (top-10, laid out again after DR-19)
-went through a second ECO round that moved eleven port registers to
-earlier clock leaves, buffered long wires and routed to 0 violations.
-Sign-off's checks on it (`--only`, every check but DRC and mutants, not a
-whole run) pass setup and hold at every corner and mode, clocks (port-
-register skew included), routing, LVS, the RTL comparison and
-equivalence, gate-level simulation and IR drop (25 passed); they fail on
-4 pins over the slew limit (worst 362.1 ps, a D pin driven across the
-search partition), and the levels check stays open on the search
-partition's run. The scan shift through all 16 chains passes on the new
-netlists. The allocator loop reads +113.7
-ps against the 150 ps that the ECO assumes. The ECO revision now uses a
-third-loss form of the starvation rule (55 cells in the function, report
-times unchanged); laid out on top-10 after its first ECO round it routes
-clean and passes equivalence, frozen, placement and LVS, but misses setup
-by 285.4 ps into the allocator's mask registers. The release run was not
-made. Every miss is a row of `signoff/pending`.
+band) did not clear them. The top (top-10) went through a third ECO
+round that sized up the drivers of its last four slew pins and routed to
+0 violations. Its whole sign-off run with `--record` (files of commit
+`fe4c28e`) ends `SIGNOFF OPEN` with 28 checks passed, DRC, LVS, timing
+at every corner and mode (setup +2.1 ps, hold +13.0 ps), clocks and
+mutants among them; it is open on the levels check alone, which reads
+the search partition's OPEN run. The allocator loop reads +113.7 ps
+against the 150 ps that the ECO assumes, and the flat timing check (own
+check) fails in the functional mode. The ECO
+revision now keeps three nets of its patch and is mapped with the speed
+script, which puts the mask three to four gates behind the grant (121
+cells added by its layout on the third round's base, eco-11, against 150).
+Its repair round (eco-11r, 133 cells added) reads setup -9.5 ps at SS in
+the final stage, with 19 slew pins and 4 router violations open; the
+slews come from new gates that read a small base inverter of the reset.
+One mutant that survived in the new logic is now caught at the ports.
+The release run was not made. Every miss is a row of `signoff/pending`.
 
 ## Targets and results
 
@@ -80,6 +79,15 @@ search-4 used the ECO stage of commits `d40cc5e` and `5c0d2f0`. Run
 eco-10 laid the ECO revision's third-loss form (commit `7ecbe3a`) out on
 top-10 after its first ECO round with the revision stage of commit
 `5c0d2f0`, and its sign-off checks ran on the files of commit `64554ec`.
+Top-10's third ECO round and final stage used the ECO stage of commit
+`fe4c28e` (before its clock-net guard) on the second round's database;
+its whole sign-off run was made with `--record` on the files of commit
+`fe4c28e`, and `make checks-final` and `make scan-shift` ran on the
+files of commit `d5d57c3`, whose check scripts are those of `fe4c28e`.
+Runs eco-11 and eco-11r laid the ECO revision of commit `d5d57c3` out on
+top-10 after its third ECO round with the revision stage of commit
+`6108067`, and their sign-off checks (`--only`) ran on the files of
+commit `f07396c`.
 Timing is setup at SS and hold at FF with 5 % OCV.
 
 | Target | Required | Measured | Run | Status |
@@ -102,28 +110,28 @@ Timing is setup at SS and hold at FF with 5 % OCV.
 | Top hold buffers after the tree | | 14, the repair stopping at -183.6 ps on the ring's scan hops; the first ECO round put in 504 and the second 36 (top-5m's tree: 1,513; first pass: 3,971) | top-10 (top-5m) | |
 | Top global route overflow | 0 | 0 after 3 passes (2 min; top-5m: 25 passes, 11 min) | top-10 | met |
 | Top setup / hold on the global route's estimates | 0 / 0 | -71.2 ps / -180.5 ps (top-5m: -427.2 / -15.2 ps; top-4: -574.4 / -349.3 ps) | top-10 | open |
-| Top router violations | 0 | 0 after top-10's second ECO round (ten passes, 756 to 0); 1 after its first round (a VSS short), 57 on its route before it (top-7's route: 497; top-3: 15,840) | top-10, second and first ECO round; top-10r | met in the route |
-| Top setup / hold, extracted, in sign-off | 0 / 0 | pass / pass at every corner and mode after top-10's second ECO round (flow: +3.1 / +11.0 ps); after its first round -28.0 ps (7 endpoints) / pass; top-8 after its round: -551.7 ps / pass | top-10 second round, `--only`; top-10 first round; top-8, whole run | met |
+| Top router violations | 0 | 0 after top-10's third ECO round (six passes, 119 to 0) and after its second (ten passes, 756 to 0); 1 after its first round (a VSS short), 57 on its route before it (top-7's route: 497; top-3: 15,840) | top-10, third to first ECO round; top-10r | met |
+| Top setup / hold, extracted, in sign-off | 0 / 0 | +2.1 ps / +13.0 ps at every corner and mode after top-10's third ECO round (flow's final stage: +3.0 / +13.0 ps); pass / pass after its second; -28.0 ps (7 endpoints) after its first; top-8: -551.7 ps / pass | top-10 third round, whole run (recorded); second round, `--only`; top-8, whole run | met |
 | Top slew limits in sign-off | 320 ps | pass after top-10's third ECO round, which sized the four drivers up; 4 pins over after the second round (worst 362.1 ps, driven across the search partition), 7 after the first; top-8: 710 | top-10 third round, whole run; second round, `--only`; top-8, whole run | met |
-| Top LVS | pass | pass after top-10's second ECO round (1 short after its first round, the router's VSS short; top-7: 39 shorts; top-3: 353) | top-10 second round, `--only` | met |
-| Top DRC | pass | pass on 160 of the die's 800 windows on top-8 (top-3: 16 rules failed); not run on top-10 | top-8, whole run | open |
-| Top clocks and crossings in sign-off | pass | pass after top-10's second ECO round (port-register skew within the bar after eleven flops joined earlier leaves; 82.3 ps against 52.1 ps after the first round) | top-10 second round, `--only` | met |
+| Top LVS | pass | pass after top-10's third and second ECO rounds (1 short after its first round, the router's VSS short; top-7: 39 shorts; top-3: 353) | top-10 third round, whole run | met |
+| Top DRC | pass | pass on 160 of the die's 800 windows after top-10's third ECO round (92,659 markers in 15 rules that the command does not judge) and on top-8 (top-3: 16 rules failed) | top-10 third round, whole run; top-8, whole run | met |
+| Top clocks and crossings in sign-off | pass | pass after top-10's third and second ECO rounds (port-register skew within the bar after the port registers joined nearer leaves; 82.3 ps against 52.1 ps after the first round) | top-10 third round, whole run | met |
 | Flow's final timing against sign-off, same database | agree | equal to 0.1 ps once the final stage reads its SPEF | correlation record | met |
 | Top RTL comparison | pass | pass on top-10's final netlists after either ECO round and on top-8's (register-keeping synthesis); 1,243 registers differed in top-3's | top-10, `--only`; top-8, whole run | met |
-| Allocator loop slack | at least 150 ps | top-10: +7.9 ps after the tree, +112.3 ps on the global route's estimates, +76.2 ps on its route, +112.0 ps after its first ECO round and +113.7 ps after its second (final stage); top-5m to top-9: +3.2, -43.3, -87.9 (top-7's route), -119.2 (top-8), -43.9 ps (top-9) | top-10, top-10r; top-5m to top-9 | open |
+| Allocator loop slack | at least 150 ps | top-10: +7.9 ps after the tree, +112.3 ps on the global route's estimates, +76.2 ps on its route, +112.0 ps after its first ECO round and +113.7 ps after its second and third (final stage); top-5m to top-9: +3.2, -43.3, -87.9 (top-7's route), -119.2 (top-8), -43.9 ps (top-9) | top-10, top-10r; top-5m to top-9 | open |
 | Ring domain hold cells at the top | | 265 after the tree (1,443 in top-3) | top-4 | |
-| Flat timing across the hierarchy (own check) | 0 / 0 | top-10 after its second ECO round: func setup -154.9 ps at SS (scan_in[6] into u_slice2's chain), hold -42.6 ps at FF (report_data outputs); shift passes (top-10r: -147.3 / -183.5 ps; top-8: -552.0 / -29.5 ps) | `make checks-final` on close-5, search close-1 and top-10 second round | open |
-| Own final checks: utilization, channels, keep-out, SLVT share, clock slew, IR drop | pass | slice and top pass, IR drop passes at every level and summed; search fails utilization (55.40 % against 54 %) and 2 routed M1 to M4 shapes in its keep-out (the router's shorts at its west edge) | `make checks-final` on close-5, search close-1 and top-10 second round | open |
+| Flat timing across the hierarchy (own check) | 0 / 0 | top-10 after its third ECO round: func setup -156.0 ps at SS (scan_in[6] into u_slice2's chain; report_ready -94.5 ps), hold -42.4 ps at FF (report_data outputs); shift passes. The flat view takes its port budgets against a reference 124.0 ps later than the top view's (mean over every register it holds), which accounts for the report port's misses (top-10r: -147.3 / -183.5 ps; top-8: -552.0 / -29.5 ps) | `make checks-final` on close-5, search close-1 and top-10 third round | open |
+| Own final checks: utilization, channels, keep-out, SLVT share, clock slew, IR drop | pass | slice and top pass, IR drop passes at every level and summed; search fails utilization (55.40 % against 54 %) and 2 routed M1 to M4 shapes in its keep-out (the router's shorts at its west edge) | `make checks-final` on close-5, search close-1 and top-10 third round | open |
 | Own checks fail on bad inputs | 9 of 9 | 9 of 9 cases fail on the item named | `make checks-cases` on close-5, search close-1 and top-8 | met |
-| Scan shift through every chain, final netlists (own check) | pass | slice (3 chains, 763 cycles), search (2 chains, 2,153 cycles) and whole chip (16 chains, 2,153 cycles) pass; the bad chains are refused | `make scan-shift` on close-5, search close-1 and top-10 after its second ECO round | met |
+| Scan shift through every chain, final netlists (own check) | pass | slice (3 chains, 763 cycles), search (2 chains, 2,153 cycles) and whole chip (16 chains, 2,153 cycles) pass; the bad chains are refused | `make scan-shift` on close-5, search close-1 and top-10 after its third ECO round | met |
 | Reset X check, synthesized netlists (own check) | pass | pass at all three levels (top: top-10's netlist after DR-19); the bad input is refused | `make reset-xcheck` | met |
 | Port traces of the frozen RTL against the current RTL | no difference | 10 of 10 runs identical after DR-19 | `make port-trace` | met |
 | ECO revision: cells added (function) | at most 150, under 120 gates | 120 (16 flops, 104 gates) with the kept nets of commit `d5d57c3`; 55 (16 flops, 39 gates) in the third-loss form without them; 84 in the first form | `make eco-size` | met |
 | ECO revision: worst-case report time | stated | 66,345 cycles (base 66,225), the same in both forms; a registered-only form gave 99,030 and was dropped | `make eco-schedule` | given |
 | ECO revision function checks | pass | lock, design, bench (16 of 16), coverage and mutants pass with the kept nets and the starved run's held-round search; six survivors, none in the new logic (the grant term of the starved flag, survivor 93 before, is caught at the ports) | ECO function record, section 10; sign-off `--only` on the files of commit `6108067` | met |
-| ECO revision: cells added / moved in the layout | at most 150 / 400 | 125 / 0 on top-10 after its first ECO round (117 in the cone copy, 8 buffers for register reads; frozen, equivalence and placement pass); top-8: 146 / 0 | eco-10, `--only`; eco-8 | met |
-| ECO revision: allocator setup after the patch | 0 | -86.4 ps (8 endpoints, hold passing) after the repair round (eco-10r, 164 cells added); -285.4 ps into the mask registers in sign-off on eco-10 (66 endpoints; +1.6 ps in the stage after SLVT swaps and sizing on estimates), hold -9.2 ps on one new scan hop; eco-8: -1,759.8 ps | eco-10r and eco-10, `--only`; eco-8 | open |
-| ECO revision: router violations of the ECO route | 0 | 0 on eco-10 (nine passes, 2,137 to 0; routing passes in sign-off); eco-8: 29 | eco-10; eco-8 | met |
+| ECO revision: cells added / moved in the layout | at most 150 / 400 | 121 / 0 on top-10 after its third ECO round (113 in the cone copy, 8 buffers for register reads; frozen, equivalence and placement pass); 133 after its repair round (eco-11r); eco-10: 125 / 0, eco-10r: 164 | eco-11 and eco-11r, `--only`; eco-10, eco-10r | met |
+| ECO revision: allocator setup after the patch | 0 | -9.5 ps in the final stage after the repair round (eco-11r); -193.5 ps at SS on 143 endpoints in sign-off on eco-11 (-20.8 ps in the stage on estimates); eco-10r: -86.4 ps, eco-10: -285.4 ps, eco-8: -1,759.8 ps | eco-11r, eco-11, `--only`; eco-10r, eco-10, eco-8 | open |
+| ECO revision: router violations of the ECO route | 0 | 0 on eco-11 (eight passes, 2,584 to 0; routing passes in sign-off); 4 M3 spacings at u_slice1's north edge after the repair round (eco-11r); eco-10: 0, eco-8: 29 | eco-11, eco-11r; eco-10; eco-8 | open |
 | SLVT share | at most 28 % of cells | 0 % at synthesis | synth-1 | met |
 | Slice cells (estimate 20,000) | | 20,190 synthesized | synth-1 | |
 | Search cells (estimate 24,000) | | 62,120 synthesized | synth-1 | over |
@@ -134,11 +142,9 @@ Timing is setup at SS and hold at FF with 5 % OCV.
 - Sign-off: the slice passes (close-5, whole run made again after DR-19).
   The search partition's whole run (close-1, first ECO round, made again
   on the files of commit `c241b52`) ends OPEN on its 4 router violations
-  at the keep-out's west edge. The top's checks after top-10's second ECO
-  round (`--only`, every check but DRC and mutants) fail on 4 slew pins,
-  and the levels check is open on the search partition's run; DRC was not
-  run on top-10 (it passed on top-8's 160 sampled windows) and a whole
-  run of the top was not made in this round. Every miss is a row of
+  at the keep-out's west edge. The top's whole run after top-10's third
+  ECO round (files of commit `fe4c28e`) ends OPEN on the levels check
+  alone, which reads the search partition's run. Every miss is a row of
   `signoff/pending`.
 - Search partition: the violations are vias and wire ends of nets that
   pass the keep-out's corner, standing on its edge beside cells that abut
@@ -149,51 +155,59 @@ Timing is setup at SS and hold at FF with 5 % OCV.
   room west of the keep-out has not been tried. The partition is also
   over its utilization target (55.40 % against 54 %): its synthesized
   logic and flops alone fill 52.2 % of its free area.
-- Top: 4 pins over the slew limit remain after the second ECO round. One
-  is a D pin that wire4957, a BUFx2, drives 98 um across the search
-  partition, where no row can take a buffer; the other three are INVx1
-  outputs that drive u_slice1's read-request pins 160 um along the
-  channel. The ECO stage's second repair pass found them and inserted
-  nothing; a larger driver needs another ECO round (about 2 h 20 min of
-  route at the top). The allocator loop stays short of the 150 ps that
-  the ECO assumes (+113.7 ps). Flat timing across the hierarchy (own
-  check) fails in the functional mode on the scan inputs into u_slice2's
-  and u_slice3's chains (-154.9 ps) and on hold at the report_data
-  outputs (-42.6 ps), which sign-off's view-based timing passes; the
-  difference has not been traced.
-- ECO revision: the committed form of the starvation rule put about
-  seven gates after the arbiters and read -108 ps into the mask registers
-  on estimates. The third-loss form grants exactly as the committed form
-  without captures and differs at captures only (specification, section
-  9.1). Its layout (eco-10) stands on top-10 after its first ECO round,
-  the base database at hand when it started, not on the second round's.
-  It routes clean but misses setup by 285.4 ps at SS into the mask
-  registers in sign-off (the synthesized netlist puts seven new gates
-  after the grant, where four would do), has 34 slew pins at the new
-  gates' inputs and 1 hold miss (-9.2 ps) on a new scan hop, and keeps
-  the first round's port-register skew (82.2 ps). A repair round of the
-  ECO stage on it (eco.mk, 5_4_eco; eco-10r) inserted 17 buffers and 22
-  hold buffers, routed clean and brought sign-off's setup to -86.4 ps on
-  8 endpoints with hold passing (`--only slack,electrical,frozen` on the
-  files of commit `c73d362`), but puts the cells added at 164 against
-  the limit of 150. One mutant survives in the new logic.
+- Top: the allocator loop stays short of the 150 ps that the ECO
+  assumes (+113.7 ps after the third ECO round). Flat timing across the
+  hierarchy (own check) fails in the functional mode on the scan inputs
+  into u_slice2's and u_slice3's chains (-156.0 ps), on report_ready
+  (-94.5 ps) and on hold at the report_data outputs (-42.4 ps), which
+  sign-off's view-based timing passes. The flat view takes its port
+  budgets against the register nearest the mean clock arrival of every
+  register it holds, 124.0 ps later at SS than the top view's reference,
+  which accounts for the report port's misses; about -32 ps on the scan
+  inputs remains untraced. The check still judges against its own
+  reference. make's recipe would run a fourth ECO round after the third,
+  which was not run; the final stage ran on the third round's database.
+- ECO revision: the patch keeps the base's next state of each mask
+  register, the starved flags and their OR as nets, and the patched top
+  is mapped with the speed script (commit `d5d57c3`), so that the copy
+  into the routed top adds 97 gates and 16 flops with three to four gate
+  levels after the grant (specification, section 9.4). Laid out on
+  top-10 after its third ECO round (eco-11, 121 cells added, 0 moved) it
+  routes clean and passes size, equivalence, placement, frozen,
+  parasitics, routing and clocks in sign-off (`--only`), but misses setup
+  by 193.5 ps at SS on 143 endpoints and has 32 slew pins, because the
+  cone copy took the output of a small base inverter of the reset
+  (_37580_, INVx1) as the reset term of every new gate. Its LVS failed
+  on the hand-run GDS script's missing partition LEFs (the script was
+  corrected and the GDS written again; LVS was not run again on it). The
+  repair round (eco-11r: drivers sized up, 10 buffers, 2 hold buffers,
+  133 cells added) reads setup -9.5 ps and hold +14.6 ps in the final
+  stage, with 19 slew pins (worst 880 ps) and 4 M3 spacings at
+  u_slice1's north edge left by its route. The fix that follows, a
+  buffer of their own for new gates that read a small, distant base
+  driver, and a third ECO round for the spacings were not run.
+  Sign-off `--only` on eco-11r (files of commit `f07396c`): size,
+  equivalence, placement, frozen, parasitics and clocks pass; slack
+  (setup -9.5 ps on 8 endpoints), electrical (19 pins) and routing (4
+  violations) fail.
 - Hand-off: `make handoff HANDOFF_REBUILD=0` gathered all 124 files of
   both revisions (close-5, the search partition's close-1 and top-10
-  after its second ECO round as the base; eco-10 as the ECO revision)
-  with their manifest, on the files of commit `c241b52`. The layouts in
-  it are not signed off: its flat timing reports fail in the functional
-  mode (base: setup -154.9 ps, hold -42.6 ps; ECO revision: setup -285.4
-  ps, hold -42.9 ps), and its port-trace reports pass (10 of 10 runs
-  identical to the frozen RTL; no conflict-free run of the ECO revision
-  differs from the base).
+  after its third ECO round as the base; eco-11r as the ECO revision)
+  with their manifest, on a clean clone of commit `4c982cc`. The layouts
+  in it are not signed off: its flat timing reports fail in the
+  functional mode (base: setup -156.0 ps, hold -42.4 ps; ECO revision:
+  setup -157.4 ps, hold -42.4 ps, the top alone -9.5 ps in setup), and its
+  port-trace reports pass (10 of 10 runs identical to the frozen RTL; no
+  conflict-free run of the ECO revision differs from the base).
 - `make checks-cases` last ran on top-8 (9 of 9 bad inputs fail on the
   item named). `make scan-shift` passed on close-5, the search
-  partition's close-1 and top-10 after its second round (16 chains,
+  partition's close-1 and top-10 after its third round (16 chains,
   2,153 cycles; the bad chains refused), and the reset X check runs in CI
   on the synthesized netlists. The release run (`make signoff` from a
   clean checkout) was not made.
 - Six mutant survivors remain in the base bench (listed in the first
-  pass's records), and seven in the ECO revision's allocator draw.
+  pass's records), and six in the ECO revision's allocator draw, none of
+  them in the new logic (ECO function record, section 10).
 
 ## RTL freeze
 
