@@ -671,7 +671,19 @@ leaves), and rerouted 302 nets. Its route ran ten passes in 52 min
 (2,578, 390, 272, 19, 9, 9 and then 4 violations), ending on four M3
 spacings at u_slice1's north edge beside new and changed nets. Its final
 stage reads setup -9.5 ps (TNS -24.8 ps) and hold +14.6 ps, with 19 slew
-pins over the limit (worst eco_27/C 880 ps). The cells added come to 133.
+pins over the limit (worst eco_27/C 880 ps). Sign-off ran with --only on
+it (files of commit f07396c, four jobs).
+
+.. code-block:: text
+
+   PASS  size, equiv, placement, frozen, parasitics, clocks, lvs
+         frozen: cells_added 133, cells_removed 10, cells_moved 63,
+         cells_resized 103
+   FAIL  slack        setup/func/SS: -0.009534 ns, u_alloc.engine_enable[1]
+                      to u_alloc.engine_enable[2]; 8 of 7793 endpoints miss
+   FAIL  electrical   slew: 19 pins over at every corner; worst eco_27/C 0.8801 ns
+   FAIL  routing      rules/Metal_Spacing/M3: 4, _01722_ and eco_net_15
+                      against u_slice1
 
 .. list-table::
    :header-rows: 1

@@ -129,7 +129,7 @@ Timing is setup at SS and hold at FF with 5 % OCV.
 | ECO revision: cells added (function) | at most 150, under 120 gates | 120 (16 flops, 104 gates) with the kept nets of commit `d5d57c3`; 55 (16 flops, 39 gates) in the third-loss form without them; 84 in the first form | `make eco-size` | met |
 | ECO revision: worst-case report time | stated | 66,345 cycles (base 66,225), the same in both forms; a registered-only form gave 99,030 and was dropped | `make eco-schedule` | given |
 | ECO revision function checks | pass | lock, design, bench (16 of 16), coverage and mutants pass with the kept nets and the starved run's held-round search; six survivors, none in the new logic (the grant term of the starved flag, survivor 93 before, is caught at the ports) | ECO function record, section 10; sign-off `--only` on the files of commit `6108067` | met |
-| ECO revision: cells added / moved in the layout | at most 150 / 400 | 121 / 0 on top-10 after its third ECO round (113 in the cone copy, 8 buffers for register reads; frozen, equivalence and placement pass); 133 after its repair round (eco-11r); eco-10: 125 / 0, eco-10r: 164 | eco-11 and eco-11r, `--only`; eco-10, eco-10r | met |
+| ECO revision: cells added / moved in the layout | at most 150 / 400 | 121 / 0 on top-10 after its third ECO round (113 in the cone copy, 8 buffers for register reads; frozen, equivalence and placement pass); 133 / 63 after its repair round (eco-11r, 103 base cells resized; LVS passes); eco-10: 125 / 0, eco-10r: 164 | eco-11 and eco-11r, `--only`; eco-10, eco-10r | met |
 | ECO revision: allocator setup after the patch | 0 | -9.5 ps in the final stage after the repair round (eco-11r); -193.5 ps at SS on 143 endpoints in sign-off on eco-11 (-20.8 ps in the stage on estimates); eco-10r: -86.4 ps, eco-10: -285.4 ps, eco-8: -1,759.8 ps | eco-11r, eco-11, `--only`; eco-10r, eco-10, eco-8 | open |
 | ECO revision: router violations of the ECO route | 0 | 0 on eco-11 (eight passes, 2,584 to 0; routing passes in sign-off); 4 M3 spacings at u_slice1's north edge after the repair round (eco-11r); eco-10: 0, eco-8: 29 | eco-11, eco-11r; eco-10; eco-8 | open |
 | SLVT share | at most 28 % of cells | 0 % at synthesis | synth-1 | met |
@@ -187,7 +187,8 @@ Timing is setup at SS and hold at FF with 5 % OCV.
   buffer of their own for new gates that read a small, distant base
   driver, and a third ECO round for the spacings were not run.
   Sign-off `--only` on eco-11r (files of commit `f07396c`): size,
-  equivalence, placement, frozen, parasitics and clocks pass; slack
+  equivalence, placement, frozen (133 cells added, 63 moved), parasitics,
+  clocks and LVS pass; slack
   (setup -9.5 ps on 8 endpoints), electrical (19 pins) and routing (4
   violations) fail.
 - Hand-off: `make handoff HANDOFF_REBUILD=0` gathered all 124 files of
