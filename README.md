@@ -319,7 +319,14 @@ and record changes of this round) passed all 11 steps in 2,736 s at
 `CI_THREADS=4` beside the search partition's whole run, the hand-off and
 a layout run. A clean clone of commit `c73d362` with an empty HOME
 passed all 11 steps in 1,110 s at `CI_THREADS=10`; the later commit
-changes the README, the pending rows' text and the records only.
+changes the README, the pending rows' text and the records only. A clean clone of commit `6108067` (the ECO stage's driver sizing, the
+ECO revision's kept nets and the starved run's held-round search) with an
+empty HOME passed all 11 steps in 3,003 s at `CI_THREADS=4` beside the
+top's whole sign-off run and the ECO revision's route, and a clean clone
+of commit `dc1f918` (every flow, bench, pending and record change of this
+round but the last record lines) passed all 11 steps in 1,130 s at
+`CI_THREADS=10`; the later commits change the README, the pending rows'
+text and the records only.
 
 | Step | Cores | `8857fb9` | `e2aa70e` |
 |---|---|---|---|
