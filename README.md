@@ -325,8 +325,9 @@ empty HOME passed all 11 steps in 3,003 s at `CI_THREADS=4` beside the
 top's whole sign-off run and the ECO revision's route, and a clean clone
 of commit `dc1f918` (every flow, bench, pending and record change of this
 round but the last record lines) passed all 11 steps in 1,130 s at
-`CI_THREADS=10`; the later commits change the README, the pending rows'
-text and the records only.
+`CI_THREADS=10`. A clean clone of commit `d30f916` with an empty HOME
+passed all 11 steps in 1,029 s at `CI_THREADS=12`; the later commit
+changes the README only.
 
 | Step | Cores | `8857fb9` | `e2aa70e` |
 |---|---|---|---|
