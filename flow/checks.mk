@@ -127,7 +127,7 @@ endef
 
 CHECK_CASE_ENV = CHECK_STAGE=$(CHECK_STAGE) CHECK_VIEWS=$(CHECK_VIEWS) BUILD=$(BUILD) THREADS=1
 
-CHECK_CASES := short_clock keepout_intrusion keepout_intrusion_top wide_channel slvt_share \
+CHECK_CASES := short_clock flat_reference keepout_intrusion keepout_intrusion_top wide_channel slvt_share \
                blocked_core clock_load bank_power ir_sum_over
 
 .PHONY: checks-final checks-jobs checks-cases $(addprefix checks-case-,$(CHECK_CASES))
@@ -135,10 +135,28 @@ CHECK_CASES := short_clock keepout_intrusion keepout_intrusion_top wide_channel 
 checks-cases:
 	$(MAKE) --no-print-directory -k -j$(THREADS) $(addprefix checks-case-,$(CHECK_CASES))
 
+# The flat view takes its port budgets against the top view's reference
+# registers, so each case times the top view first.
 checks-case-short_clock: $(call check_views,$(CHECK_LEVELS))
+	@mkdir -p $(CHECK_CASES_OUT)/short_clock
+	-TIMING_VIEW=top TIMING_CORNER=slow TIMING_MODE=func TIMING_SDC=tests/cases/short_clock_func.sdc \
+	  CHECKS_OUT=$(CHECK_CASES_OUT)/short_clock $(CHECK_CASE_ENV) \
+	  $(CHECK_STA) scripts/flat_timing.tcl > $(CHECK_CASES_OUT)/short_clock/top.log 2>&1
 	$(call expect_failure,short_clock,TIMING_VIEW=flat TIMING_CORNER=slow TIMING_MODE=func \
 	  TIMING_SDC=tests/cases/short_clock_func.sdc CHECKS_OUT=$(CHECK_CASES_OUT)/short_clock $(CHECK_CASE_ENV) \
 	  $(CHECK_STA) scripts/flat_timing.tcl,$(CHECK_CASES_OUT)/short_clock/timing_flat_slow_func.rpt,setup WNS)
+
+# The top view's figures without its reference registers: the flat view
+# cannot take the top's port budgets and fails on its constraints.
+checks-case-flat_reference: $(call check_views,$(CHECK_LEVELS))
+	@mkdir -p $(CHECK_CASES_OUT)/flat_reference
+	-TIMING_VIEW=top TIMING_CORNER=fast TIMING_MODE=func CHECKS_OUT=$(CHECK_CASES_OUT)/flat_reference \
+	  $(CHECK_CASE_ENV) $(CHECK_STA) scripts/flat_timing.tcl > $(CHECK_CASES_OUT)/flat_reference/top.log 2>&1
+	grep -q '^reference ' $(CHECK_CASES_OUT)/flat_reference/timing_top_fast_func.fig
+	sed -i '/^reference /d' $(CHECK_CASES_OUT)/flat_reference/timing_top_fast_func.fig
+	$(call expect_failure,flat_reference,TIMING_VIEW=flat TIMING_CORNER=fast TIMING_MODE=func \
+	  CHECKS_OUT=$(CHECK_CASES_OUT)/flat_reference $(CHECK_CASE_ENV) \
+	  $(CHECK_STA) scripts/flat_timing.tcl,$(CHECK_CASES_OUT)/flat_reference/timing_flat_fast_func.rpt,constraints)
 
 checks-case-keepout_intrusion:
 	$(call expect_failure,keepout_intrusion,CHECK_LEVEL=ndps_search \
