@@ -48,13 +48,14 @@ eco-survivor-case: eco-rtl
 include flow/handoff.mk
 
 # ---------------------------------------------------------------- sign-off
-# The sign-off command at every level, partitions first, then the
-# project's own checks.  Every step runs, and the target fails if any
-# step failed.
+# The sign-off command at every level of both revisions, partitions
+# first, then the project's own checks.  Every step runs, and the target
+# fails if any step failed.  The ECO revision's design names its patched
+# RTL under $BUILD, which the command reads from the environment.
 signoff: handoff
 	status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
+	for level in $(LEVELS) ndps_top-eco; do \
+	  BUILD=$(abspath $(BUILD)) signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
 	done; \
 	$(MAKE) checks-final checks-cases || status=1; \
 	$(MAKE) scan-shift reset-xcheck port-trace || status=1; \

@@ -102,6 +102,15 @@ off with.
 The block's own latency from its core_clk pin is given on every path of
 the hand-off timing reports as the clock network delay (section 8).
 
+The partitions' timing views give each input's setup and hold constraint
+as one value, taken at the view's own input slew, while the cells behind
+the pin are slower at a slower slew. Timed flat through the partitions'
+netlists, u_slice2's scan_in[0] read 77.5 ps worse than through the view
+at 278.9 ps of slew (top-10's third ECO round). The top therefore keeps
+the slew at partition inputs within 150 ps of a setup miss at 80 ps (its
+fourth ECO round), and the flat timing reports of section 8 are the
+reference at the partitions' boundaries.
+
 2.3 Port budgets
 ----------------
 

@@ -106,6 +106,20 @@ repair_design {*}$eco_design_args
 set upsized [eco_upsize_drivers $out/reports/${eco_prefix}_upsize.rpt 5]
 utl::info FLW 140 "$upsized drivers sized up for slew"
 
+# In the round that the level's eco_partition_round names, the partitions'
+# input pins near a setup miss get sharp slews (eco_upsize.tcl), and the
+# setup repair keeps eco_partition_setup_margin ps in place of 5 ps, for
+# the difference that the flat check reads against the partitions' views
+# at their boundaries (up to 6.7 ps at u_search's outputs after top-10's
+# third round).
+set setup_margin 5
+if {[info exists eco_partition_round] && $eco_round == $eco_partition_round} {
+  lassign [eco_partition_inputs $out/reports/${eco_prefix}_partition_inputs.rpt \
+    $eco_partition_slew $eco_partition_slack] sized buffered
+  utl::info FLW 143 "$sized partition input drivers sized up, $buffered buffers beside partition inputs"
+  set setup_margin $eco_partition_setup_margin
+}
+
 # ports that meet logic directly
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -147,7 +161,7 @@ utl::info FLW 90 "$port_buffers port buffers inserted"
 read_built_sdc $sdc
 
 # setup and hold against the extracted wires
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
@@ -205,7 +219,7 @@ utl::info FLW 132 "$far new cells legalized more than 5 um from the repair's pla
 set legal_passes [expr {[info exists eco_legal_passes] ? $eco_legal_passes : 2}]
 for {set pass 1} {$pass <= $legal_passes && $far > 0} {incr pass} {
   repair_design {*}$eco_design_args
-  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]

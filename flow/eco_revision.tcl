@@ -308,19 +308,146 @@ foreach register $changed {
     }
   }
 }
-for {set round 0} {$round < 12} {incr round} {
-  foreach inst [concat $new_cells $new_flops] {
-    if {[dict exists $anchored [$inst getName]]} {
-      $inst setLocation {*}[dict get $anchored [$inst getName]]
-      continue
-    }
-    set place [mean_place [neighbours $inst]]
-    if {$place ne ""} {
-      $inst setLocation {*}$place
+proc refine_places {rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    foreach inst [concat $::new_cells $::new_flops] {
+      if {[dict exists $::anchored [$inst getName]]} {
+        $inst setLocation {*}[dict get $::anchored [$inst getName]]
+        continue
+      }
+      set place [mean_place [neighbours $inst]]
+      if {$place ne ""} {
+        $inst setLocation {*}$place
+      }
     }
   }
 }
+refine_places 12
 utl::info FLW 127 "[dict size $anchored] new gates placed beside the registers they drive"
+
+# ---------------------------------------------------------------- nearer copies
+# A new gate that reads a base net whose driver stands more than
+# ECO_READ_REACH um away reads the nearest copy of the same signal instead:
+# a net that the base drives from that net through buffers alone, whose
+# driver stands nearer, has at most 24 pins and at least 20 ps of setup
+# slack at its output.  eco-11's copy hung 20 new gates, 30 to 135 um
+# away, on the reset's nets u_reset.top_rst_q and _14088_ beside their
+# inverters: 32 pins over the slew limit and setup -193.5 ps in its final
+# stage, and the repair round's buffer there slowed the base's reset paths.
+# The base's reset tree has copies of both beside the new gates.  No cell
+# is added; the copy's driver gains a load and a short wire.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc copies_of {net} {
+  set found {}
+  set queue [list $net]
+  set seen [dict create [$net getName] 1]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[lsearch -exact $::new_cells $inst] >= 0 || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL" || [$out isSpecial] || [$out getSigType] in {CLOCK POWER GROUND}
+          || [dict exists $seen [$out getName]]} {
+        continue
+      }
+      dict set seen [$out getName] 1
+      lappend found [list $out $inst]
+      lappend queue $out
+    }
+  }
+  return $found
+}
+
+# The timer reads slack on one thread from here until the route: its
+# required-time search stopped the session (ORD-2018 in
+# sta::dbNetwork::id) on four threads at the first slack read after the
+# edit, as on top-8 (below).
+set_thread_count 1
+if {$spef eq ""} {
+  estimate_parasitics -placement
+}
+set reach [expr {[env_or ECO_READ_REACH 25] * [$block getDbUnitsPerMicron]}]
+set tap_report {}
+set far_report {}
+foreach inst $new_cells {
+  lassign [location_of $inst] x y
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set source [$driver getInst]
+    if {[lsearch -exact $new_cells $source] >= 0 || [lsearch -exact $new_flops $source] >= 0} {
+      continue
+    }
+    lassign [location_of $source] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance <= $reach} {
+      continue
+    }
+    set best ""
+    set best_distance $distance
+    foreach entry [copies_of $net] {
+      lassign $entry copy buffer
+      if {[llength [$copy getITerms]] > 24} {
+        continue
+      }
+      lassign [location_of $buffer] bx by
+      set d [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$d >= $best_distance} {
+        continue
+      }
+      set slack [get_property [sta::find_pin "[$buffer getName]/Y"] slack_max]
+      if {$slack eq "INF" || $slack < 20} {
+        continue
+      }
+      set best $copy
+      set best_distance $d
+    }
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    set um [$block getDbUnitsPerMicron]
+    if {$best eq ""} {
+      lappend far_report [format "%-12s %-28s %7.1f  (no nearer copy)" $pin [$net getName] [expr {$distance / double($um)}]]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    dict set edited_nets [$net getName] 1
+    dict set edited_nets [$best getName] 1
+    lappend tap_report [format "%-12s %-28s %7.1f  %-28s %7.1f" $pin [$net getName] \
+      [expr {$distance / double($um)}] [$best getName] [expr {$best_distance / double($um)}]]
+  }
+}
+set stream [open $out/reports/eco_revision_copies.rpt w]
+puts $stream "New gates' inputs moved to a nearer copy of their base net (distances in um, driver to gate)"
+puts $stream [format "%-12s %-28s %7s  %-28s %7s" Pin Net Far Copy Near]
+puts $stream [join $tap_report \n]
+puts $stream "\nInputs left over ECO_READ_REACH from their driver"
+puts $stream [join $far_report \n]
+close $stream
+utl::info FLW 130 "[llength $tap_report] new gate inputs read a nearer copy of their base net, [llength $far_report] left far"
+refine_places 12
 
 # Each new flop joins the leaf net of the nearest flop of its unit that
 # the same clock port drives through buffers alone, and follows that flop
@@ -450,6 +577,78 @@ foreach register [$block getInsts] {
   }
 }
 utl::info FLW 128 "$isolated register outputs read by the new gates through a buffer"
+
+# ---------------------------------------------------------------- far reads
+# A new gate that still reads a net more than ECO_READ_REACH um from the
+# net's base driver, with no nearer copy (above), reads it through a BUFx4
+# of its own beside that driver, which then drives the new gates' wire
+# alone; a register-read buffer (above) with such loads becomes a BUFx4.
+# With nearer copies alone (eco-12), setup read -233.9 ps after the
+# revision's route: the base NAND2x1 _21646_ drove a new gate's long wire
+# (15.5 fF, 216.5 ps of slew, 180.9 ps of delay), and base registers such
+# as u_alloc.active_near[1] drove theirs at 422.6 ps of slew.
+set far_nets [dict create]
+foreach inst $new_cells {
+  lassign [location_of $inst] x y
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set source [$driver getInst]
+    if {[lsearch -exact $new_flops $source] >= 0 ||
+        ([lsearch -exact $new_cells $source] >= 0 && ![string match eco_read_* [$source getName]])} {
+      continue
+    }
+    lassign [location_of $source] dx dy
+    if {abs($dx - $x) + abs($dy - $y) > $reach} {
+      dict lappend far_nets [$net getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+set far_taps 0
+set far_sized 0
+set far_report {}
+dict for {name loads} $far_nets {
+  set net [$block findNet $name]
+  set source [[driver_of $net] getInst]
+  if {[string match eco_read_* [$source getName]]} {
+    replace_cell [sta::find_instance [$source getName]] [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
+    incr far_sized
+    lappend far_report [format "%-28s %-24s sized to BUFx4, %d far loads" $name [$source getName] [llength $loads]]
+    continue
+  }
+  lassign [location_of $source] dx dy
+  set buffer_name eco_far_[incr far_taps]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+    -location [list [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]] \
+    -load_pins [pins_of $loads] -buffer_name $buffer_name]
+  if {[catch {$buffer getName}]} {
+    set buffer [sta::sta_to_db_inst $buffer]
+  }
+  if {$buffer eq "NULL" || $buffer eq ""} {
+    utl::error FLW 129 "no buffer inserted on $name"
+  }
+  lappend new_cells $buffer
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      dict set edited_nets [[$iterm getNet] getName] 1
+    }
+  }
+  lappend far_report [format "%-28s %-24s %s beside it, %d far loads" $name [$source getName] $buffer_name [llength $loads]]
+}
+set stream [open $out/reports/eco_revision_copies.rpt a]
+puts $stream "\nFar reads through a buffer of their own beside the driver"
+puts $stream [join $far_report \n]
+close $stream
+utl::info FLW 131 "$far_taps far base nets read through a buffer beside their driver, $far_sized register-read buffers sized up"
 
 # ---------------------------------------------------------------- legalize
 # Only the new cells move.

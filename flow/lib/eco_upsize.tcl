@@ -139,3 +139,100 @@ proc eco_upsize_drivers {report_file margin_percent} {
   close $out_report
   return $changed
 }
+
+# ---------------------------------------------------------------- partition inputs
+# A partition's timing view holds its input constraints as scalars, taken
+# at the view's own input slew, while the flat netlist times the cells
+# behind the pin at the slew that the top delivers.  On top-10's third
+# round, u_slice2's scan_in[0] came in at 278.9 ps through a BUFx2 that
+# drove 29.7 fF, the hold buffer inside the slice behind it took 210.4 ps,
+# and the flat check read -21.3 ps where the top view read +56.2 ps.  So
+# the driver of each partition input pin with less than slack_limit ps of
+# setup slack and more than target ps of slew is sized up as above, and
+# where no size brings the pin within the target a buffer of its own goes
+# beside the pin.
+proc eco_partition_inputs {report_file target slack_limit} {
+  set block [ord::get_db_block]
+  set out_report [open $report_file w]
+  puts $out_report "Partition input pins over $target ps of slew with less than $slack_limit ps of setup slack"
+  puts $out_report [format "%-28s %-22s %-22s %-22s %9s %9s %9s" Pin Driver From To Slack Before After]
+  set changed 0
+  set buffers 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set db_net [$iterm getNet]
+      if {![$iterm isInputSignal] || $db_net eq "NULL" || [$db_net getSigType] in {CLOCK POWER GROUND}} {
+        continue
+      }
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set pin [sta::find_pin $name]
+      set slack [get_property $pin slack_max]
+      set before [get_property $pin slew_max]
+      if {$slack eq "INF" || $slack >= $slack_limit || $before eq "" || $before <= $target} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        puts $out_report "$name: no single driving cell pin, not sized"
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      set best_master $master
+      set best_slew $before
+      if {[regexp {^([A-Za-z0-9]+?)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} $master - family suffix]} {
+        set lib_cell [get_lib_cells -of_objects $cell]
+        set area [get_property $lib_cell area]
+        set candidates {}
+        set seen {}
+        foreach other [get_lib_cells */${family}x*${suffix}] {
+          set other_name [get_property $other name]
+          if {[lsearch -exact $seen $other_name] >= 0 || ![regexp "^${family}x\[0-9p\]+f?${suffix}\$" $other_name]} {
+            continue
+          }
+          lappend seen $other_name
+          if {[get_property $other dont_use] || [get_property $other area] <= $area
+              || ![sta::equiv_cells $lib_cell $other]} {
+            continue
+          }
+          lappend candidates [list [get_property $other area] $other_name]
+        }
+        foreach candidate [lsort -real -index 0 $candidates] {
+          lassign $candidate - candidate_name
+          replace_cell $cell $candidate_name
+          set slew [get_property $pin slew_max]
+          if {$slew < $best_slew && [eco_driver_worst_slew $cell $net] <= 304.0} {
+            set best_master $candidate_name
+            set best_slew $slew
+          }
+          if {$slew <= $target} {
+            break
+          }
+        }
+        if {[get_property $cell ref_name] ne $best_master} {
+          replace_cell $cell $best_master
+        }
+        if {$best_master ne $master} {
+          incr changed
+        }
+      }
+      set to $best_master
+      if {$best_slew > $target} {
+        lassign [$iterm getAvgXY] - x y
+        set buffer_name eco_partition_[incr buffers]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $pin] -buffer_name $buffer_name \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        set best_slew [get_property $pin slew_max]
+        set to "$best_master + $buffer_name"
+      }
+      puts $out_report [format "%-28s %-22s %-22s %-22s %9.1f %9.1f %9.1f" $name [get_full_name $cell] \
+        $master $to $slack $before $best_slew]
+    }
+  }
+  close $out_report
+  return [list $changed $buffers]
+}

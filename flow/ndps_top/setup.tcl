@@ -100,3 +100,14 @@ set eco_macro_edge_round 2
 # clock arrival in sign-off after top-10's first round (bar 52.1 ps): the
 # ECO joins such flops to a nearer leaf (flow/lib/eco_port_skew.tcl).
 set eco_port_skew 1
+
+# The flat check after top-10's third round read u_slice2's scan_in[0]
+# 77.5 ps worse than the top view (278.9 ps of slew into the slice, whose
+# view holds its input constraints as scalars) and u_search's scan output
+# 6.7 ps worse.  The fourth round sharpens the slew at partition inputs
+# within 150 ps of a setup miss to 80 ps, and repairs setup to a margin
+# of 12 ps (flow/eco.tcl).
+set eco_partition_round        4
+set eco_partition_slew         80
+set eco_partition_slack        150
+set eco_partition_setup_margin 12
