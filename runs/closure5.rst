@@ -656,3 +656,69 @@ The table below gives the rounds side by side.
    * - Verdict
      - FAIL (electrical, levels)
      - OPEN (levels)
+
+12 Flat timing against the top's port budgets, and top-10's fourth ECO round (top-11)
+=====================================================================================
+
+The flat check now takes the port budgets that the top's SDC gives in
+the top view (commit 4626265). Its flat view reads a copy of the SDC,
+written beside its report, in which each at_mean_arrival call names the
+top view's reference register, which the top view writes into its
+figures; a view without that figure fails on its constraints (new case
+flat_reference, which fails as it must, as does short_clock, which now
+times the top view first). On top-10's third round the check then read
+(files of commit 4626265, the b15 databases):
+
+.. code-block:: text
+
+   flat view   setup at SS, func   -21.3 ps  scan_in[6] -> u_slice2 chain (top view +56.2 ps)
+                                    -3.7 ps  u_search scan_out[0] -> scan_out[12] (top view +3.0 ps)
+               hold at FF, func     +0.7 ps  fft2_i[9] -> u_slice2 (was -42.4 ps)
+   before      setup -156.0 ps, hold -42.4 ps against the flat view's own reference
+
+The report port's misses were the reference alone. The scan input's
+77.5 ps between the views has another cause. The slice's timing view
+gives scan_in[0] a scalar setup constraint (26.6 / 36.7 ps), taken at
+the view's own input slew, while the top drove the pin through a BUFx2
+with 29.7 fF at 278.9 ps of slew; flat, the hold buffer behind the pin
+inside u_slice2 then took 210.4 ps. Only two partition inputs had less
+than 150 ps of setup slack and more than 60 ps of slew (u_slice2 and
+u_slice3 scan_in[0]), and u_search's scan output read 6.7 ps worse flat,
+from the search view's clock-to-output.
+
+The ECO stage's fourth round (make's recipe ends with it; level setting
+eco_partition_round) therefore sizes up the driver of each partition
+input with less than 150 ps of setup slack and more than 80 ps of slew,
+puts a BUFx4 beside the pin where no size reaches 80 ps, and repairs
+setup to a margin of 12 ps instead of 5 ps (commit 3b9ceba). Run top-11
+took top-10's third round through it (six threads, beside the ECO
+revision's runs):
+
+.. code-block:: text
+
+   u_slice2/scan_in[0]  place2998  BUFx2 -> BUFx24 + eco_partition_1   278.9 -> 13.9 ps
+   u_slice3/scan_in[0]  place2999  BUFx3 -> BUFx12f                    125.7 -> 77.8 ps
+   [INFO FLW-0139] 3 clock nets changed for port-register skew
+   [INFO FLW-0133] legalized ECO: setup WNS 3.0 ps, hold WNS 15.0 ps on the SPEF and estimates
+   [INFO FLW-0091] 25 nets rerouted, 0 router violations read
+   [INFO FLW-0051] final setup WNS 3.5 TNS 0.0, hold WNS 14.2 TNS 0.0 ps
+
+No size of place2998 reached 80 ps, so it kept the size that gave the
+lowest slew (BUFx24) and the buffer came beside the pin as well; with
+the buffer, the smaller size would have served, which the step does not
+try. The setup repair to 12 ps could not speed up the scan_out[12] path
+(three buffers over 175 um, +3.5 ps). The detailed route took 1 h 58 min
+at six threads, beside eight-thread runs (420, 87, 71, 16, 10, 6, 6 and
+0 violations), and ended clean; the allocator loop reads +115.8 ps and
+no pin is over the slew limit in the final stage.
+
+``make checks-final`` on top-11 (files of commit 3b9ceba, three jobs,
+950 s) passes the top's and the slice's final checks, the IR drop of
+every level and every view's timing, and flat timing in the shift mode
+and at FF in the functional mode (hold +0.2 ps). It fails on:
+
+.. code-block:: text
+
+   timing_flat_slow_func   setup -4.3 ps  u_search/u_dispatch.pin_tone_first[6] -> scan_out[12]
+                                          (top view +2.3 ps; u_slice2's input +13.2 ps, was -21.3)
+   final_ndps_search       utilization 55.40 % against 54 %; 2 routed M1 to M4 shapes in the keep-out

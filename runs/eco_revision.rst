@@ -719,3 +719,48 @@ its own beside the new gates, as the register reads already do, and the
 reset term can then be shared by all new gates from one such buffer. A
 third round of the ECO stage would put strips beside u_slice1's north
 edge for the four spacings (eco_macro_edge_round). Neither was run.
+
+14 Nearer copies and far reads (eco-12, eco-13)
+===============================================
+
+The revision stage now looks at every input of a new gate whose net's
+base driver stands more than 25 um away (ECO_READ_REACH). Such an input
+first moves to the nearest copy of the same signal, a net that the base
+drives from the original one through buffers alone, if that copy's
+driver stands nearer, has at most 24 pins and at least 20 ps of setup
+slack (FLW 130, commit 3b9ceba). On top-10's third round this moved 24
+inputs, 20 of them the reset terms that eco-11 had hung on
+u_reset.top_rst_q and _14088_ (up to 136.6 um away) to copies of the
+base's reset tree 2.8 to 38.0 um from them; 15 inputs on ten nets had no
+nearer copy. No cell is added by it.
+
+Run eco-12 laid the revision out with that step alone on top-10's third
+round (eight threads; cone copy and edit of eco-11). The stage read
+-12.7 ps on estimates into the ECO registers, the stage with its route
+took 1 h 4 min and the route ended clean (2,405 to 0 in nine passes), and the final stage on it
+read setup -233.9 ps with 14 pins over the slew limit, now on base nets:
+the NAND2x1 _21646_ drove a new gate's long wire (15.5 fF, 216.5 ps of
+slew, 180.9 ps of delay), and the register u_alloc.active_near[1] drove
+its new loads at 422.6 ps. eco.mk's repair round on it (eco-12r) sized
+two drivers up ahead of repair_design, inserted 7 buffers and 3 hold
+buffers, resized 111 cells (89 by threshold voltage) and rerouted 233
+nets in 1 h 1 min; its route ended clean (1,816 to 0 in eight passes),
+and its final
+stage reads:
+
+.. code-block:: text
+
+   [INFO FLW-0051] final setup WNS -52.0 TNS -52.0, hold WNS 14.8 TNS 0.0 ps
+   -52.0  u_alloc.engine_enable[5] -> u_alloc.engine_enable[3]  (23 levels; _21646_ 162.2 ps,
+          then eco_31, eco_33, eco_34, eco_38, eco_40)
+    -0.1  u_alloc.engine_enable[5] -> u_alloc.g_engine[7].loss[0]
+   no pin over the slew limit; router violations 0
+
+Against eco-11r the slews and the router violations are gone, and setup
+is worse on one endpoint. The input left far is the cause: a base gate
+drove the new gates' wire itself. The stage therefore also reads each
+remaining far input through a BUFx4 of its own beside the base driver,
+which then drives the new gates' wire alone, and sizes a register-read
+buffer with such loads up to BUFx4 (FLW 131, commit 3b9ceba). On the
+third round's base this added 8 buffers and sized 3 register-read
+buffers up.
