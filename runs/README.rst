@@ -494,6 +494,56 @@ The records give the commands, the report lines and the diagnosis.
      - 4 after the route (M3 spacings at u_slice1's north edge)
      -
      - eco_revision.rst, section 13
+   * - top-11
+     - ndps_top
+     - top-10's third round through the fourth ECO round (partition inputs' slew, setup repair to 12 ps, 3 port registers to nearer leaves), final, GDS; whole sign-off run (recorded), checks-final, checks-cases, scan-shift
+     - +3.5 (final); +3.1 (sign-off)
+     - 0
+     - +14.2 (final and sign-off)
+     -
+     - 0 after the route (eight passes, 420 to 0)
+     -
+     - closure5.rst, section 12
+   * - eco-12
+     - ndps_top (ECO revision)
+     - top-10's third round, revision stage with nearer copies of far base nets (24 inputs moved), ECO placement and route, final on the route
+     - -12.7 (stage, estimates); -233.9 (final)
+     - -1,596.7 (final)
+     - +13.0 (final)
+     -
+     - 0 after the ECO route (nine passes)
+     -
+     - eco_revision.rst, section 14
+   * - eco-12r
+     - ndps_top (ECO revision)
+     - eco-12's route, repair round of the ECO stage (7 buffers, 3 hold buffers, 111 cells resized), final, GDS
+     - -52.0 (final, 1 endpoint)
+     - -52.0 (final)
+     - +14.8 (final)
+     -
+     - 0 after the route (eight passes)
+     -
+     - eco_revision.rst, section 14
+   * - eco-13
+     - ndps_top (ECO revision)
+     - top-11, cone copy against its netlist, revision stage with nearer copies and far reads (8 buffers beside base drivers), ECO placement and route, final on the route
+     - +3.1 (stage, estimates); -153.8 (final)
+     - -1,020.7 (final)
+     - +14.2 (final)
+     -
+     - 0 after the ECO route (nine passes)
+     -
+     - eco_revision.rst, section 14
+   * - eco-13r
+     - ndps_top (ECO revision)
+     - eco-13's route, repair round of the ECO stage (7 buffers, 4 hold buffers, 113 cells resized; 140 cells added, 58 moved), final, GDS; sign-off checks with --only
+     - -12.6 (final and sign-off, 14 endpoints on the base's reset paths)
+     - -63.9 (final)
+     - +15.0 (final and sign-off)
+     -
+     - 0 after the route (five passes); routing passes in sign-off
+     -
+     - eco_revision.rst, section 14
    * - search-3
      - ndps_search
      - close-1's first round, second ECO round with an M4 strip beside the keep-out (three tries: DRT-1231 twice on one scan input, then its neighbourhood freed ahead of the route), final, views, GDS; set aside

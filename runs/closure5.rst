@@ -722,3 +722,23 @@ and at FF in the functional mode (hold +0.2 ps). It fails on:
    timing_flat_slow_func   setup -4.3 ps  u_search/u_dispatch.pin_tone_first[6] -> scan_out[12]
                                           (top view +2.3 ps; u_slice2's input +13.2 ps, was -21.3)
    final_ndps_search       utilization 55.40 % against 54 %; 2 routed M1 to M4 shapes in the keep-out
+
+The top's whole sign-off run was made with --record on top-11 (files of
+commit 3b9ceba, four jobs, beside the ECO revision's runs; DRC on the
+die's 160 windows ended last, after 9,477 s):
+
+.. code-block:: text
+
+   PASS  lock, size, structure, equiv, placement, design, electrical,
+         parasitics, crossings, rtl, corners, slack, constrained, clocks,
+         exceptions, sdc, grid, bench, lvs, power, routing, coverage, ir,
+         macros, gatesim, mutants, drc, goals
+   OPEN  levels
+   figures: setup_slack_ns=0.00311 hold_slack_ns=0.014161 power_mw=10.4393
+   SIGNOFF OPEN ndps_top (not signed off): 28 passed; open: levels
+
+The power figure is the command's, from its own activity run; it read
+151.52 mW on the third round's database, and the difference was not
+traced. ``make checks-cases`` on top-11 (two jobs) made all 10 bad inputs
+fail on the item named, and ``make scan-shift`` passed on all 16 chains
+(2,153 cycles) with the bad chains refused.

@@ -764,3 +764,59 @@ which then drives the new gates' wire alone, and sizes a register-read
 buffer with such loads up to BUFx4 (FLW 131, commit 3b9ceba). On the
 third round's base this added 8 buffers and sized 3 register-read
 buffers up.
+
+Run eco-13 laid the revision out with both steps on top-11, the base
+after its fourth ECO round (cone copy made again against top-11's final
+netlist; revision stage of commit 3b9ceba, eight threads, beside the
+top's sign-off run). The stage's lines follow.
+
+.. code-block:: text
+
+   [INFO FLW-0115] 97 gates and 16 flops created, 8 registers rewired
+   [INFO FLW-0116] 10 gates swept
+   [INFO FLW-0130] 24 new gate inputs read a nearer copy of their base net, 15 left far
+   [INFO FLW-0128] 8 register outputs read by the new gates through a buffer
+   [INFO FLW-0131] 8 far base nets read through a buffer beside their driver, 3 register-read buffers sized up
+   [INFO FLW-0126] 3 new cells resized, worst setup slack into the ECO registers 3.1 ps
+   [INFO FLW-0121] 244 nets changed, 115 routed wires freed
+
+The stage took 1 h 13 min with its route (2,476 to 0 in nine passes). The
+final stage on it read setup -153.8 ps (engine_enable[6] to
+engine_enable[3]) with 11 pins over the slew limit, among them
+u_alloc.g_engine[7].point_valid's output at 539.2 ps. eco.mk's repair
+round (eco-13r) sized two drivers up ahead of repair_design, inserted 7
+buffers and 4 hold buffers, resized 113 cells (95 by threshold voltage)
+and rerouted 266 nets in 48 min (1,992 to 0 in five passes). Its final stage reads:
+
+.. code-block:: text
+
+   [INFO FLW-0051] final setup WNS -12.6 TNS -63.9, hold WNS 15.0 TNS 0.0 ps
+   -12.6  u_reset.top_rst_n -> u_xbar.rd_req_valid[7]   (place2303 27.2 fF, place2299 30.8 fF,
+          106.6 ps; -7.8 to -5.6 ps on rd_req_valid[5], [4], [0], [2])
+   allocator loop, worst path into the ECO registers  +33.5 ps
+   no pin over the slew limit; router violations 0
+
+The allocator paths through the new mask gates now pass; the misses are
+on base paths of the reset tree, whose copies (place2298, place2299 and
+their neighbours) took the new gates' reset inputs. The stage's guard of
+20 ps at a copy's output is read on placement estimates, and the repair
+round's estimate before its route read +4.4 ps; the routed wires of the
+266 rerouted nets took it to -12.6 ps. A second repair round on the
+routed parasitics, as the base's rounds did, or a tighter guard on the
+copies was not run.
+
+Sign-off ran with --only on eco-13r (files of commit ae67bd2, six jobs):
+
+.. code-block:: text
+
+   PASS  size, equiv, parasitics, electrical, placement, frozen, clocks,
+         routing, lvs
+         frozen: cells_added 140, cells_removed 10, cells_moved 58,
+         cells_resized 90
+   FAIL  slack   setup/func/SS: -0.012585 ns, u_reset.top_rst_n to
+                 u_xbar.rd_req_valid[7]; 14 of 7793 endpoints miss, by
+                 0.06387 ns in all
+   SIGNOFF FAIL ndps_top-eco (not signed off): 9 passed; failed: slack
+
+DRC, IR drop, gate-level simulation and a whole run were not made on it,
+and the hand-off was not gathered again for it.

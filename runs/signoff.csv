@@ -29,17 +29,17 @@ ndps_slice,timed_endpoints,9826
 ndps_slice,wire_length_um,154688
 ndps_top,bench_bins_per_sweep,1
 ndps_top,bench_search_cycles,32319
-ndps_top,cell_area_um2,3485.19
+ndps_top,cell_area_um2,3486.06
 ndps_top,core_area_um2,76519.6
 ndps_top,die_area_um2,76832
 ndps_top,excepted_endpoints,356
 ndps_top,exceptions,32
-ndps_top,hold_slack_ns,0.012985
+ndps_top,hold_slack_ns,0.014161
 ndps_top,max_delays_ns,3.1251
 ndps_top,period_ns,1.0417
-ndps_top,power_mw,151.523
+ndps_top,power_mw,10.4393
 ndps_top,search_cycles_times_bins,32319
-ndps_top,setup_slack_ns,0.002112
+ndps_top,setup_slack_ns,0.00311
 ndps_top,synth_cells,22269
 ndps_top,timed_endpoints,15718
-ndps_top,wire_length_um,261552
+ndps_top,wire_length_um,261627

@@ -9,7 +9,7 @@ in ASAP7 at 960 MHz as three levels: four hardened antenna slices, one
 hardened search partition, and the top with the job table, read allocator,
 corner-turn crossbar, report port and configuration ring.
 
-![Top level after its third ECO round, run top-10](doc/images/ndps_top_routed.png)
+![Top level after its fourth ECO round, run top-11](doc/images/ndps_top_routed.png)
 
 The design is **not signed off**: the slice is, the search partition
 and the top are not. The slice's close-5 database ends `SIGNOFF PASS`
@@ -19,23 +19,28 @@ passed, whole run on the files of commit `c241b52`) with its 4 router
 violations at the keep-out's west edge open alone; a second round with
 an M4 strip beside the keep-out (search-3) and a third that moved every
 cell out of a 0.5 um band around it (search-4, 102 violations along the
-band) did not clear them. The top (top-10) went through a third ECO
-round that sized up the drivers of its last four slew pins and routed to
-0 violations. Its whole sign-off run with `--record` (files of commit
-`fe4c28e`) ends `SIGNOFF OPEN` with 28 checks passed, DRC, LVS, timing
-at every corner and mode (setup +2.1 ps, hold +13.0 ps), clocks and
-mutants among them; it is open on the levels check alone, which reads
-the search partition's OPEN run. The allocator loop reads +113.7 ps
-against the 150 ps that the ECO assumes, and the flat timing check (own
-check) fails in the functional mode. The ECO
-revision now keeps three nets of its patch and is mapped with the speed
-script, which puts the mask three to four gates behind the grant (121
-cells added by its layout on the third round's base, eco-11, against 150).
-Its repair round (eco-11r, 133 cells added) reads setup -9.5 ps at SS in
-the final stage, with 19 slew pins and 4 router violations open; the
-slews come from new gates that read a small base inverter of the reset.
-One mutant that survived in the new logic is now caught at the ports.
-The release run was not made. Every miss is a row of `signoff/pending`.
+band) did not clear them. The top went through the fourth ECO round of
+make's recipe (top-11), which sharpens the slew at partition inputs near
+a setup miss, and routed to 0 violations with setup +3.5 ps and hold
++14.2 ps in the final stage. Its whole sign-off run with `--record`
+(files of commit `3b9ceba`) ends `SIGNOFF OPEN` with 28 checks passed,
+DRC, LVS, timing at every corner and mode (setup +3.1 ps, hold +14.2
+ps), electrical, clocks and mutants among them; it is open on the levels
+check alone, which reads the search partition's OPEN run. The flat timing check
+(own check) now takes the top's port budgets and fails on one path alone
+(-4.3 ps at SS from u_search to the scan_out[12] port, +2.3 ps in the top
+view); the allocator loop reads +115.8 ps against the 150 ps that the ECO
+assumes. The ECO revision's new gates now read a
+nearer copy of a far base net, or the net through a buffer of their own
+beside its driver; laid out on top-11 and taken through eco.mk's repair
+round (eco-13r, 140 cells added, 58 moved), it routes clean and passes
+size, equivalence, placement, frozen, electrical, clocks, routing and
+LVS in sign-off (`--only`), and misses setup by 12.6 ps on 14 of the
+base's reset paths, whose tree now carries the new gates' reset inputs;
+the paths through the new mask gates pass. The release run was not made: from an empty build
+it repeats every stage, and the top's detailed route and four ECO rounds
+alone took 9 h 47 min in runs top-10 and top-11, more than a session of
+eight hours. Every miss is a row of `signoff/pending`.
 
 ## Targets and results
 
@@ -87,7 +92,13 @@ files of commit `d5d57c3`, whose check scripts are those of `fe4c28e`.
 Runs eco-11 and eco-11r laid the ECO revision of commit `d5d57c3` out on
 top-10 after its third ECO round with the revision stage of commit
 `6108067`, and their sign-off checks (`--only`) ran on the files of
-commit `f07396c`.
+commit `f07396c`. Run top-11 took top-10's third round through the
+fourth ECO round of commit `3b9ceba`, whose files also made its whole
+sign-off run (`--record`), `make checks-final`, `make checks-cases` and
+`make scan-shift`. Runs eco-12 (on top-10's third round) and eco-13 (on
+top-11) used the revision stage of commit `3b9ceba` (eco-12 before its
+far-read step) and eco.mk's repair round (eco-12r, eco-13r); eco-13r's
+sign-off checks (`--only`) ran on the files of commit `ae67bd2`.
 Timing is setup at SS and hold at FF with 5 % OCV.
 
 | Target | Required | Measured | Run | Status |
@@ -97,6 +108,7 @@ Timing is setup at SS and hold at FF with 5 % OCV.
 | Bench coverage, lines / branches | 90 % / 90 % | top 99.6 / 99.1 %, slice and search 100 / 100 % | coverage at each level (first pass) | met |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 18, slice 29 / 19, search 29 / 20 | mutants at each level (first pass) | met |
 | Slice whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 passed (again on the files after DR-19) | close-5, whole run (recorded) | met |
+| Top whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open on the levels check alone (the search partition's run) | top-11, whole run (recorded, files of commit `3b9ceba`) | open |
 | Slice setup / hold, extracted, in sign-off | 0 / 0 | +5.1 ps / +12.8 ps (close-4: +5.5 / +13.0 ps) | close-5, whole run | met |
 | Slice router violations, DRC, LVS | 0 / pass / pass | 0 / pass / pass (close-4: 1 M3 spacing at SRAM bank 3) | close-5, whole run | met |
 | Slice port-register skew / clock slew at TT | 52 ps / 60 ps | 45.2 ps / 29.3 ps (close-2: 61 ps / 106 ps) | close-5, whole run | met |
@@ -110,28 +122,28 @@ Timing is setup at SS and hold at FF with 5 % OCV.
 | Top hold buffers after the tree | | 14, the repair stopping at -183.6 ps on the ring's scan hops; the first ECO round put in 504 and the second 36 (top-5m's tree: 1,513; first pass: 3,971) | top-10 (top-5m) | |
 | Top global route overflow | 0 | 0 after 3 passes (2 min; top-5m: 25 passes, 11 min) | top-10 | met |
 | Top setup / hold on the global route's estimates | 0 / 0 | -71.2 ps / -180.5 ps (top-5m: -427.2 / -15.2 ps; top-4: -574.4 / -349.3 ps) | top-10 | open |
-| Top router violations | 0 | 0 after top-10's third ECO round (six passes, 119 to 0) and after its second (ten passes, 756 to 0); 1 after its first round (a VSS short), 57 on its route before it (top-7's route: 497; top-3: 15,840) | top-10, third to first ECO round; top-10r | met |
-| Top setup / hold, extracted, in sign-off | 0 / 0 | +2.1 ps / +13.0 ps at every corner and mode after top-10's third ECO round (flow's final stage: +3.0 / +13.0 ps); pass / pass after its second; -28.0 ps (7 endpoints) after its first; top-8: -551.7 ps / pass | top-10 third round, whole run (recorded); second round, `--only`; top-8, whole run | met |
-| Top slew limits in sign-off | 320 ps | pass after top-10's third ECO round, which sized the four drivers up; 4 pins over after the second round (worst 362.1 ps, driven across the search partition), 7 after the first; top-8: 710 | top-10 third round, whole run; second round, `--only`; top-8, whole run | met |
-| Top LVS | pass | pass after top-10's third and second ECO rounds (1 short after its first round, the router's VSS short; top-7: 39 shorts; top-3: 353) | top-10 third round, whole run | met |
-| Top DRC | pass | pass on 160 of the die's 800 windows after top-10's third ECO round (92,659 markers in 15 rules that the command does not judge) and on top-8 (top-3: 16 rules failed) | top-10 third round, whole run; top-8, whole run | met |
-| Top clocks and crossings in sign-off | pass | pass after top-10's third and second ECO rounds (port-register skew within the bar after the port registers joined nearer leaves; 82.3 ps against 52.1 ps after the first round) | top-10 third round, whole run | met |
+| Top router violations | 0 | 0 after top-10's fourth ECO round (top-11: eight passes, 420 to 0), third (six passes, 119 to 0) and second (ten passes, 756 to 0); 1 after its first round (a VSS short), 57 on its route before it (top-7's route: 497; top-3: 15,840) | top-11; top-10, third to first ECO round; top-10r | met |
+| Top setup / hold, extracted, in sign-off | 0 / 0 | +3.1 ps / +14.2 ps at every corner and mode on top-11 (flow's final stage: +3.5 / +14.2 ps); +2.1 / +13.0 ps after top-10's third ECO round; -28.0 ps (7 endpoints) after its first; top-8: -551.7 ps / pass | top-11, whole run (recorded); top-10 third round, whole run; top-8, whole run | met |
+| Top slew limits in sign-off | 320 ps | pass on top-11 and after top-10's third ECO round, which sized the last four drivers up; 4 pins over after the second round (worst 362.1 ps), 7 after the first; top-8: 710 | top-11, whole run; top-10 third round, whole run; top-8, whole run | met |
+| Top LVS | pass | pass on top-11 and after top-10's third and second ECO rounds (1 short after its first round, the router's VSS short; top-7: 39 shorts; top-3: 353) | top-11, whole run | met |
+| Top DRC | pass | pass on 160 of the die's 800 windows on top-11 and after top-10's third ECO round, and on top-8 (top-3: 16 rules failed) | top-11, whole run; top-10 third round, whole run; top-8, whole run | met |
+| Top clocks and crossings in sign-off | pass | pass on top-11 and after top-10's third and second ECO rounds (port-register skew 82.3 ps against 52.1 ps after the first round) | top-11, whole run | met |
 | Flow's final timing against sign-off, same database | agree | equal to 0.1 ps once the final stage reads its SPEF | correlation record | met |
-| Top RTL comparison | pass | pass on top-10's final netlists after either ECO round and on top-8's (register-keeping synthesis); 1,243 registers differed in top-3's | top-10, `--only`; top-8, whole run | met |
-| Allocator loop slack | at least 150 ps | top-10: +7.9 ps after the tree, +112.3 ps on the global route's estimates, +76.2 ps on its route, +112.0 ps after its first ECO round and +113.7 ps after its second and third (final stage); top-5m to top-9: +3.2, -43.3, -87.9 (top-7's route), -119.2 (top-8), -43.9 ps (top-9) | top-10, top-10r; top-5m to top-9 | open |
+| Top RTL comparison | pass | pass on top-11 (whole run), on top-10's final netlists after its ECO rounds and on top-8's (register-keeping synthesis); 1,243 registers differed in top-3's | top-11, whole run; top-10, `--only`; top-8, whole run | met |
+| Allocator loop slack | at least 150 ps | top-11: +115.8 ps (final stage); top-10: +7.9 ps after the tree, +112.3 ps on the global route's estimates, +76.2 ps on its route, +112.0 ps after its first ECO round and +113.7 ps after its second and third; top-5m to top-9: +3.2, -43.3, -87.9 (top-7's route), -119.2 (top-8), -43.9 ps (top-9) | top-11, top-10, top-10r; top-5m to top-9 | open |
 | Ring domain hold cells at the top | | 265 after the tree (1,443 in top-3) | top-4 | |
-| Flat timing across the hierarchy (own check) | 0 / 0 | top-10 after its third ECO round: func setup -156.0 ps at SS (scan_in[6] into u_slice2's chain; report_ready -94.5 ps), hold -42.4 ps at FF (report_data outputs); shift passes. The flat view takes its port budgets against a reference 124.0 ps later than the top view's (mean over every register it holds), which accounts for the report port's misses (top-10r: -147.3 / -183.5 ps; top-8: -552.0 / -29.5 ps) | `make checks-final` on close-5, search close-1 and top-10 third round | open |
-| Own final checks: utilization, channels, keep-out, SLVT share, clock slew, IR drop | pass | slice and top pass, IR drop passes at every level and summed; search fails utilization (55.40 % against 54 %) and 2 routed M1 to M4 shapes in its keep-out (the router's shorts at its west edge) | `make checks-final` on close-5, search close-1 and top-10 third round | open |
-| Own checks fail on bad inputs | 9 of 9 | 9 of 9 cases fail on the item named | `make checks-cases` on close-5, search close-1 and top-8 | met |
-| Scan shift through every chain, final netlists (own check) | pass | slice (3 chains, 763 cycles), search (2 chains, 2,153 cycles) and whole chip (16 chains, 2,153 cycles) pass; the bad chains are refused | `make scan-shift` on close-5, search close-1 and top-10 after its third ECO round | met |
+| Flat timing across the hierarchy (own check) | 0 / 0 | top-11: func setup -4.3 ps at SS on one path (u_search's scan_out[0] to the scan_out[12] port; +2.3 ps in the top view), hold +0.2 ps at FF; shift passes. The check takes the top view's port-budget reference since commit `4626265` (top-10's third round then read -21.3 / +0.7 ps, against -156.0 / -42.4 ps with the flat view's own reference); u_slice2's scan input, -77.5 ps against the top view there from a slice view's scalar input constraint at 278.9 ps of slew, reads +13.2 ps after the fourth round | `make checks-final` on close-5, search close-1 and top-11 | open |
+| Own final checks: utilization, channels, keep-out, SLVT share, clock slew, IR drop | pass | slice and top pass, IR drop passes at every level and summed; search fails utilization (55.40 % against 54 %) and 2 routed M1 to M4 shapes in its keep-out (the router's shorts at its west edge) | `make checks-final` on close-5, search close-1 and top-11 | open |
+| Own checks fail on bad inputs | 10 of 10 | 10 of 10 cases fail on the item named (flat_reference new) | `make checks-cases` on close-5, search close-1 and top-11 | met |
+| Scan shift through every chain, final netlists (own check) | pass | slice (3 chains, 763 cycles), search (2 chains, 2,153 cycles) and whole chip (16 chains, 2,153 cycles) pass; the bad chains are refused | `make scan-shift` on close-5, search close-1 and top-11 | met |
 | Reset X check, synthesized netlists (own check) | pass | pass at all three levels (top: top-10's netlist after DR-19); the bad input is refused | `make reset-xcheck` | met |
 | Port traces of the frozen RTL against the current RTL | no difference | 10 of 10 runs identical after DR-19 | `make port-trace` | met |
 | ECO revision: cells added (function) | at most 150, under 120 gates | 120 (16 flops, 104 gates) with the kept nets of commit `d5d57c3`; 55 (16 flops, 39 gates) in the third-loss form without them; 84 in the first form | `make eco-size` | met |
 | ECO revision: worst-case report time | stated | 66,345 cycles (base 66,225), the same in both forms; a registered-only form gave 99,030 and was dropped | `make eco-schedule` | given |
 | ECO revision function checks | pass | lock, design, bench (16 of 16), coverage and mutants pass with the kept nets and the starved run's held-round search; six survivors, none in the new logic (the grant term of the starved flag, survivor 93 before, is caught at the ports) | ECO function record, section 10; sign-off `--only` on the files of commit `6108067` | met |
-| ECO revision: cells added / moved in the layout | at most 150 / 400 | 121 / 0 on top-10 after its third ECO round (113 in the cone copy, 8 buffers for register reads; frozen, equivalence and placement pass); 133 / 63 after its repair round (eco-11r, 103 base cells resized; LVS passes); eco-10: 125 / 0, eco-10r: 164 | eco-11 and eco-11r, `--only`; eco-10, eco-10r | met |
-| ECO revision: allocator setup after the patch | 0 | -9.5 ps in the final stage after the repair round (eco-11r); -193.5 ps at SS on 143 endpoints in sign-off on eco-11 (-20.8 ps in the stage on estimates); eco-10r: -86.4 ps, eco-10: -285.4 ps, eco-8: -1,759.8 ps | eco-11r, eco-11, `--only`; eco-10r, eco-10, eco-8 | open |
-| ECO revision: router violations of the ECO route | 0 | 0 on eco-11 (eight passes, 2,584 to 0; routing passes in sign-off); 4 M3 spacings at u_slice1's north edge after the repair round (eco-11r); eco-10: 0, eco-8: 29 | eco-11, eco-11r; eco-10; eco-8 | open |
+| ECO revision: cells added / moved in the layout | at most 150 / 400 | 140 / 58 (10 removed, 90 resized) on top-11 after eco.mk's repair round (eco-13r; frozen, equivalence, placement, clocks and LVS pass); eco-11r: 133 / 63, eco-11: 121 / 0, eco-10: 125 / 0, eco-10r: 164 | eco-13r, eco-11r, eco-11, `--only`; eco-10, eco-10r | met |
+| ECO revision: setup after the patch | 0 | eco-13r: -12.6 ps at SS on 14 of 7,793 endpoints in sign-off, all on the base's reset paths from u_reset.top_rst_n to u_xbar.rd_req_valid (the reset tree's copies carry the new gates' reset inputs); the paths through the new mask gates pass (+33.5 ps into the ECO registers); hold +15.0 ps; eco-12r: -52.0 ps, eco-11r: -9.5 ps, eco-11: -193.5 ps, eco-10r: -86.4 ps, eco-8: -1,759.8 ps | eco-13r, `--only`; eco-12r to eco-8 | open |
+| ECO revision: router violations and slew limits | 0 / pass | eco-13r: 0 violations (routing passes in sign-off), electrical passes; eco-12r: 0 / pass (final stage); eco-11r: 4 M3 spacings at u_slice1's north edge and 19 slew pins; eco-10: 0, eco-8: 29 | eco-13r, `--only`; eco-12r; eco-11r; eco-10; eco-8 | met |
 | SLVT share | at most 28 % of cells | 0 % at synthesis | synth-1 | met |
 | Slice cells (estimate 20,000) | | 20,190 synthesized | synth-1 | |
 | Search cells (estimate 24,000) | | 62,120 synthesized | synth-1 | over |
@@ -142,9 +154,8 @@ Timing is setup at SS and hold at FF with 5 % OCV.
 - Sign-off: the slice passes (close-5, whole run made again after DR-19).
   The search partition's whole run (close-1, first ECO round, made again
   on the files of commit `c241b52`) ends OPEN on its 4 router violations
-  at the keep-out's west edge. The top's whole run after top-10's third
-  ECO round (files of commit `fe4c28e`) ends OPEN on the levels check
-  alone, which reads the search partition's run. Every miss is a row of
+  at the keep-out's west edge. The top's whole run on top-11 (files of commit `3b9ceba`) ends
+  OPEN on the levels check alone, which reads the search partition's run. Every miss is a row of
   `signoff/pending`.
 - Search partition: the violations are vias and wire ends of nets that
   pass the keep-out's corner, standing on its edge beside cells that abut
@@ -156,56 +167,50 @@ Timing is setup at SS and hold at FF with 5 % OCV.
   over its utilization target (55.40 % against 54 %): its synthesized
   logic and flops alone fill 52.2 % of its free area.
 - Top: the allocator loop stays short of the 150 ps that the ECO
-  assumes (+113.7 ps after the third ECO round). Flat timing across the
-  hierarchy (own check) fails in the functional mode on the scan inputs
-  into u_slice2's and u_slice3's chains (-156.0 ps), on report_ready
-  (-94.5 ps) and on hold at the report_data outputs (-42.4 ps), which
-  sign-off's view-based timing passes. The flat view takes its port
-  budgets against the register nearest the mean clock arrival of every
-  register it holds, 124.0 ps later at SS than the top view's reference,
-  which accounts for the report port's misses; about -32 ps on the scan
-  inputs remains untraced. The check still judges against its own
-  reference. make's recipe would run a fourth ECO round after the third,
-  which was not run; the final stage ran on the third round's database.
-- ECO revision: the patch keeps the base's next state of each mask
-  register, the starved flags and their OR as nets, and the patched top
-  is mapped with the speed script (commit `d5d57c3`), so that the copy
-  into the routed top adds 97 gates and 16 flops with three to four gate
-  levels after the grant (specification, section 9.4). Laid out on
-  top-10 after its third ECO round (eco-11, 121 cells added, 0 moved) it
-  routes clean and passes size, equivalence, placement, frozen,
-  parasitics, routing and clocks in sign-off (`--only`), but misses setup
-  by 193.5 ps at SS on 143 endpoints and has 32 slew pins, because the
-  cone copy took the output of a small base inverter of the reset
-  (_37580_, INVx1) as the reset term of every new gate. Its LVS failed
-  on the hand-run GDS script's missing partition LEFs (the script was
-  corrected and the GDS written again; LVS was not run again on it). The
-  repair round (eco-11r: drivers sized up, 10 buffers, 2 hold buffers,
-  133 cells added) reads setup -9.5 ps and hold +14.6 ps in the final
-  stage, with 19 slew pins (worst 880 ps) and 4 M3 spacings at
-  u_slice1's north edge left by its route. The fix that follows, a
-  buffer of their own for new gates that read a small, distant base
-  driver, and a third ECO round for the spacings were not run.
-  Sign-off `--only` on eco-11r (files of commit `f07396c`): size,
-  equivalence, placement, frozen (133 cells added, 63 moved), parasitics,
-  clocks and LVS pass; slack
-  (setup -9.5 ps on 8 endpoints), electrical (19 pins) and routing (4
-  violations) fail.
-- Hand-off: `make handoff HANDOFF_REBUILD=0` gathered all 124 files of
-  both revisions (close-5, the search partition's close-1 and top-10
-  after its third ECO round as the base; eco-11r as the ECO revision)
-  with their manifest, on a clean clone of commit `4c982cc`. The layouts
-  in it are not signed off: its flat timing reports fail in the
-  functional mode (base: setup -156.0 ps, hold -42.4 ps; ECO revision:
-  setup -157.4 ps, hold -42.4 ps, the top alone -9.5 ps in setup), and its
-  port-trace reports pass (10 of 10 runs identical to the frozen RTL; no
-  conflict-free run of the ECO revision differs from the base).
-- `make checks-cases` last ran on top-8 (9 of 9 bad inputs fail on the
+  assumes (+115.8 ps after the fourth ECO round). Flat timing across the
+  hierarchy (own check) fails at SS in the functional mode on one path,
+  from u_search's scan_out[0] to the scan_out[12] port (-4.3 ps, +2.3 ps
+  in the top view): the flat netlist gives that path 6.7 ps more than the
+  search partition's view, and the fourth round's setup repair to 12 ps
+  could not speed up the top's three buffers over 175 um. The check now
+  takes the top view's port-budget reference, which removed the report
+  port's misses, and the fourth round sharpened the slew at u_slice2's
+  and u_slice3's scan inputs, whose views hold their input constraints as
+  scalars (u_slice2: -21.3 to +13.2 ps).
+- ECO revision: run eco-13r (revision stage of commit `3b9ceba` on
+  top-11, then eco.mk's repair round; sign-off `--only` on the files of
+  commit `ae67bd2`) passes size, equivalence, placement, frozen (140
+  cells added, 58 moved, 10 removed, 90 resized), parasitics, electrical,
+  clocks, routing and LVS, and fails slack: setup -12.6 ps at SS on 14 of
+  7,793 endpoints, all from u_reset.top_rst_n to u_xbar.rd_req_valid.
+  The new gates' reset inputs moved to the reset tree's copies beside
+  them (no cell added), and two of those copies (place2299, place2303)
+  now drive 27 to 31 fF on the base's longest reset paths; the copy
+  guard of 20 ps is read on placement estimates, and the repair round's
+  estimate before its route read +4.4 ps. The paths through the new mask
+  gates pass (+33.5 ps into the ECO registers), hold +15.0 ps. A second
+  repair round on the routed parasitics, or a copy guard on extracted
+  wires, was not run. DRC, IR drop, gate-level simulation and a whole
+  run were not made on the ECO revision. Earlier layouts: eco-12r on
+  top-10's third round (nearer copies alone) read setup -52.0 ps in its
+  final stage with clean routing and slews; eco-11r -9.5 ps with 19 slew
+  pins and 4 router violations.
+- Hand-off: the files were last gathered (`make handoff
+  HANDOFF_REBUILD=0`, 124 of 124 with their manifest) on a clean clone of
+  commit `4c982cc`, with top-10's third round as the base and eco-11r as
+  the ECO revision. They were not gathered again for top-11 and eco-13r.
+  Its port-trace reports pass (10 of 10 runs identical to the frozen RTL;
+  no conflict-free run of the ECO revision differs from the base).
+- `make checks-cases` ran on top-11 (10 of 10 bad inputs fail on the
   item named). `make scan-shift` passed on close-5, the search
-  partition's close-1 and top-10 after its third round (16 chains,
-  2,153 cycles; the bad chains refused), and the reset X check runs in CI
-  on the synthesized netlists. The release run (`make signoff` from a
-  clean checkout) was not made.
+  partition's close-1 and top-11 (16 chains, 2,153 cycles; the bad chains
+  refused), and the reset X check runs in CI on the synthesized netlists.
+- Release 1.0 (`make signoff` from a clean checkout, now with the ECO
+  revision's sign-off in the same target) was not made. From an empty
+  build it repeats every stage of every level, and the top's detailed
+  route and its four ECO rounds alone took 9 h 47 min in runs top-10 and
+  top-11 (3 h 8 min, 1 h 32 min, 2 h 17 min, 52 min and 1 h 58 min), more
+  than a session of eight hours.
 - Six mutant survivors remain in the base bench (listed in the first
   pass's records), and six in the ECO revision's allocator draw, none of
   them in the new logic (ECO function record, section 10).
@@ -234,7 +239,7 @@ closure record, section 1).
 | ndps_search (96 x 180 um), placed | [doc/images/ndps_search_placed.png](doc/images/ndps_search_placed.png) | close-1 (5 ps) |
 | ndps_search, routed | [doc/images/ndps_search_routed.png](doc/images/ndps_search_routed.png) | close-1, first ECO round |
 | ndps_top (392 x 196 um), placed | [doc/images/ndps_top_placed.png](doc/images/ndps_top_placed.png) | top-5 (top-5n and top-5m start from it) |
-| ndps_top, routed | [doc/images/ndps_top_routed.png](doc/images/ndps_top_routed.png) | top-10 (third ECO round) |
+| ndps_top, routed | [doc/images/ndps_top_routed.png](doc/images/ndps_top_routed.png) | top-11 (top-10 after its fourth ECO round) |
 
 ## Documents
 
@@ -327,7 +332,13 @@ of commit `dc1f918` (every flow, bench, pending and record change of this
 round but the last record lines) passed all 11 steps in 1,130 s at
 `CI_THREADS=10`. A clean clone of commit `d30f916` with an empty HOME
 passed all 11 steps in 1,029 s at `CI_THREADS=12`; the later commit
-changes the README only.
+changes the README only. A clean clone of commit `ae67bd2` (every flow
+and check change of the sixth closure round: the flat check's reference,
+the fourth ECO round's partition inputs, the revision stage's nearer
+copies and far reads) with an empty HOME passed all 11 steps in 3,462 s
+at `CI_THREADS=4` beside the ECO revision's route and the top's whole
+sign-off run; the later commit changes the README, the records and the
+pending rows' text only.
 
 | Step | Cores | `8857fb9` | `e2aa70e` |
 |---|---|---|---|
