@@ -240,6 +240,7 @@ closure record, section 1).
 | ndps_search, routed | [doc/images/ndps_search_routed.png](doc/images/ndps_search_routed.png) | close-1, first ECO round |
 | ndps_top (392 x 196 um), placed | [doc/images/ndps_top_placed.png](doc/images/ndps_top_placed.png) | top-5 (top-5n and top-5m start from it) |
 | ndps_top, routed | [doc/images/ndps_top_routed.png](doc/images/ndps_top_routed.png) | top-11 (top-10 after its fourth ECO round) |
+| ndps_top, ECO revision, routed | [doc/images/ndps_top-eco_routed.png](doc/images/ndps_top-eco_routed.png) | eco-13r |
 
 ## Documents
 
