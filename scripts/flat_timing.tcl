@@ -126,7 +126,7 @@ if {$view eq "flat"} {
   }
   set top_figures [read_figures $top_file]
   # the SDC's text with the project's SDC files that it sources put in
-  # their place (the sign-off helper stays sourced)
+  # their place (the sign-off command's sdc.tcl stays sourced)
   proc sdc_text {file} {
     set stream [open $file]
     set lines [split [read $stream] \n]

@@ -39,8 +39,7 @@ LVS in sign-off (`--only`), and misses setup by 12.6 ps on 14 of the
 base's reset paths, whose tree now carries the new gates' reset inputs;
 the paths through the new mask gates pass. The release run was not made: from an empty build
 it repeats every stage, and the top's detailed route and four ECO rounds
-alone took 9 h 47 min in runs top-10 and top-11, more than a session of
-eight hours. Every miss is a row of `signoff/pending`.
+alone took 9 h 47 min in runs top-10 and top-11, so it was not started. Every miss is a row of `signoff/pending`.
 
 ## Targets and results
 
@@ -209,8 +208,8 @@ Timing is setup at SS and hold at FF with 5 % OCV.
   revision's sign-off in the same target) was not made. From an empty
   build it repeats every stage of every level, and the top's detailed
   route and its four ECO rounds alone took 9 h 47 min in runs top-10 and
-  top-11 (3 h 8 min, 1 h 32 min, 2 h 17 min, 52 min and 1 h 58 min), more
-  than a session of eight hours.
+  top-11 (3 h 8 min, 1 h 32 min, 2 h 17 min, 52 min and 1 h 58 min), so
+  it was not started.
 - Six mutant survivors remain in the base bench (listed in the first
   pass's records), and six in the ECO revision's allocator draw, none of
   them in the new logic (ECO function record, section 10).
