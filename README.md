@@ -337,8 +337,10 @@ and check change of the sixth closure round: the flat check's reference,
 the fourth ECO round's partition inputs, the revision stage's nearer
 copies and far reads) with an empty HOME passed all 11 steps in 3,462 s
 at `CI_THREADS=4` beside the ECO revision's route and the top's whole
-sign-off run; the later commit changes the README, the records and the
-pending rows' text only.
+sign-off run, and a clean clone of commit `0af4294` (the same code with
+this round's records and pending rows) with an empty HOME passed all 11
+steps in 867 s at `CI_THREADS=12`; the later commits change the README,
+one picture and one comment only.
 
 | Step | Cores | `8857fb9` | `e2aa70e` |
 |---|---|---|---|
