@@ -818,5 +818,14 @@ Sign-off ran with --only on eco-13r (files of commit ae67bd2, six jobs):
                  0.06387 ns in all
    SIGNOFF FAIL ndps_top-eco (not signed off): 9 passed; failed: slack
 
-DRC, IR drop, gate-level simulation and a whole run were not made on it,
-and the hand-off was not gathered again for it.
+DRC, IR drop, gate-level simulation and a whole run were not made on it.
+
+``make handoff HANDOFF_REBUILD=0`` then gathered all 124 files of both
+revisions on a clean clone of commit 426d04a (base: close-5, the search
+partition's close-1 and top-11; ECO revision: eco-13r). Its flat timing
+reports read, at SS in the functional mode, -4.3 ps for the base
+(scan_out[12]) and -13.4 ps for the ECO revision (the reset paths into
+u_xbar.rd_req_valid; u_search's output -2.5 ps); hold and the shift mode
+pass in both. Its port traces pass: 10 of 10 runs identical to the
+frozen RTL, and no conflict-free run of the ECO revision differs from
+the base.

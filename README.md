@@ -194,12 +194,16 @@ Timing is setup at SS and hold at FF with 5 % OCV.
   top-10's third round (nearer copies alone) read setup -52.0 ps in its
   final stage with clean routing and slews; eco-11r -9.5 ps with 19 slew
   pins and 4 router violations.
-- Hand-off: the files were last gathered (`make handoff
-  HANDOFF_REBUILD=0`, 124 of 124 with their manifest) on a clean clone of
-  commit `4c982cc`, with top-10's third round as the base and eco-11r as
-  the ECO revision. They were not gathered again for top-11 and eco-13r.
-  Its port-trace reports pass (10 of 10 runs identical to the frozen RTL;
-  no conflict-free run of the ECO revision differs from the base).
+- Hand-off: `make handoff HANDOFF_REBUILD=0` gathered all 124 files of
+  both revisions (close-5, the search partition's close-1 and top-11 as
+  the base; eco-13r as the ECO revision) with their manifest, on a clean
+  clone of commit `426d04a`. The layouts in it are not signed off: its
+  flat timing reports fail at SS in the functional mode (base: -4.3 ps
+  on scan_out[12]; ECO revision: -13.4 ps on the reset paths into
+  u_xbar.rd_req_valid and -2.5 ps on u_search's output) and pass in hold
+  and in the shift mode, and its port-trace reports pass (10 of 10 runs
+  identical to the frozen RTL; no conflict-free run of the ECO revision
+  differs from the base).
 - `make checks-cases` ran on top-11 (10 of 10 bad inputs fail on the
   item named). `make scan-shift` passed on close-5, the search
   partition's close-1 and top-11 (16 chains, 2,153 cycles; the bad chains
