@@ -343,8 +343,9 @@ copies and far reads) with an empty HOME passed all 11 steps in 3,462 s
 at `CI_THREADS=4` beside the ECO revision's route and the top's whole
 sign-off run, and a clean clone of commit `0af4294` (the same code with
 this round's records and pending rows) with an empty HOME passed all 11
-steps in 867 s at `CI_THREADS=12`; the later commits change the README,
-one picture and one comment only.
+steps in 867 s at `CI_THREADS=12`. A clean clone of commit `d712ddb`
+(every change of the round but this line) with an empty HOME passed all
+11 steps in 670 s at `CI_THREADS=14`.
 
 | Step | Cores | `8857fb9` | `e2aa70e` |
 |---|---|---|---|
