@@ -29,6 +29,33 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   incr renamed
 }
 utl::info FLW 97 "$renamed port nets renamed after their ports"
+
+# ---------------------------------------------------------------- threshold swap
+# Cells that the level names (final_vt_swap) take their SLVT twin.  The
+# twin has the same footprint and pins, so no wire changes; a cell that is
+# missing, already SLVT or whose twin differs in size stops the stage.
+set vt_swapped 0
+if {[info exists final_vt_swap]} {
+  foreach name $final_vt_swap {
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1} {
+      utl::error FLW 150 "final_vt_swap: no cell $name"
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] - stem]} {
+      utl::error FLW 151 "final_vt_swap: $name is [$master getName], not LVT or RVT"
+    }
+    set twin [[ord::get_db] findMaster ${stem}SL]
+    if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+      utl::error FLW 151 "final_vt_swap: ${stem}SL missing or not of [$master getName]'s size"
+    }
+    $inst swapMaster $twin
+    utl::info FLW 152 "$name [$master getName] -> ${stem}SL"
+    incr vt_swapped
+  }
+}
+utl::info FLW 153 "$vt_swapped cells swapped to SLVT"
 write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog $out/6_final.v

@@ -77,5 +77,19 @@ set eco_free_pins {{g_engine\[4\].u_engine.g_lane\[0\].u_lane.u_mac_imag.held_ca
 set eco_keepout_margin 0.5
 set eco_keepout_round  3
 
+# ------------------------------------------------------------------ final
+# The flat check on top-11 read -4.3 ps at SS from this scan output's last
+# register through its port buffer (a BUFx2 into 16.2 fF of the top's
+# wire) to the top's scan_out[12] port; the top's own three buffers on
+# the path were SLVT already.  The final stage gives both cells their SLVT
+# twin, which leaves every wire as it is: on close-1's first round with
+# the top's 16.2 fF at the pin, the path to scan_out[0] read 35.4 ps less
+# at SS, and the register's shortest path inside the partition kept 41.1
+# ps of hold at FF.
+set final_vt_swap {
+  {u_dispatch.pin_tone_first[6]$_DFF_P_}
+  scan_out_buffer_0
+}
+
 # ------------------------------------------------------------------ run
 set threads [env_or THREADS 4]
