@@ -200,8 +200,35 @@ $(ECO_TOP)/5_4_eco.odb: $(ECO_TOP)/repair.key
 	DESIGN=ndps_top OUT=$(ECO_TOP) ECO_ROUND=2 ECO_PORT_SKEW=0 ECO_UPSIZE_FIRST=1 ECO_LAST_DRC=eco_revision_drc.rpt \
 	  $(OPENROAD) -log $(ECO_TOP)/logs/5_4_eco.log flow/eco.tcl
 
-$(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef &: $(ECO_TOP)/5_4_eco.odb flow/final.tcl
-	DESIGN=ndps_top OUT=$(ECO_TOP) FINAL_INPUT=5_4_eco $(OPENROAD) -log $(ECO_TOP)/logs/6_final.log flow/final.tcl
+# A second repair round of the same form on the first one's extraction:
+# the first round's repairs were timed on the SPEF with its new nets
+# unwired, and their routed wires took eco-13r from +4.4 ps on those
+# estimates to -12.6 ps (the base's reset paths into u_xbar, whose tree's
+# copies the new gates load).
+$(ECO_TOP)/5_4_eco.spef: $(ECO_TOP)/5_4_eco.odb flow/extract.tcl
+	DESIGN=ndps_top EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(ECO_TOP)/logs/5_4_extract.log flow/extract.tcl
+
+$(ECO_TOP)/repair2.key: $(ECO_TOP)/5_4_eco.odb $(ECO_TOP)/5_4_eco.spef FORCE
+	@scripts/stage_key $@ $(ROUTE_DEPS) flow/eco.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_keepout.tcl flow/lib/eco_upsize.tcl flow/ndps_top/setup.tcl \
+	  constraints/ndps_top/func.sdc $(filter-out FORCE,$^)
+
+$(ECO_TOP)/5_5_eco.odb: $(ECO_TOP)/repair2.key
+	DESIGN=ndps_top OUT=$(ECO_TOP) ECO_ROUND=3 ECO_PORT_SKEW=0 ECO_UPSIZE_FIRST=1 \
+	  $(OPENROAD) -log $(ECO_TOP)/logs/5_5_eco.log flow/eco.tcl
+
+# The base's threshold swap for the allocator loop, on the revision's
+# own loop paths.
+$(ECO_TOP)/5_5_eco.spef: $(ECO_TOP)/5_5_eco.odb flow/extract.tcl
+	DESIGN=ndps_top EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(ECO_TOP)/logs/5_5_extract.log flow/extract.tcl
+
+$(ECO_TOP)/vt.key: $(ECO_TOP)/5_5_eco.odb $(ECO_TOP)/5_5_eco.spef FORCE
+	@scripts/stage_key $@ $(ROUTE_DEPS) flow/vt_loop.tcl flow/ndps_top/setup.tcl constraints/ndps_top/func.sdc $(filter-out FORCE,$^)
+
+$(ECO_TOP)/5_6_vt.odb: $(ECO_TOP)/vt.key
+	DESIGN=ndps_top OUT=$(ECO_TOP) VT_INPUT=5_5_eco VT_OUTPUT=5_6_vt $(OPENROAD) -log $(ECO_TOP)/logs/5_6_vt.log flow/vt_loop.tcl
+
+$(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef &: $(ECO_TOP)/5_6_vt.odb flow/final.tcl
+	DESIGN=ndps_top OUT=$(ECO_TOP) FINAL_INPUT=5_6_vt $(OPENROAD) -log $(ECO_TOP)/logs/6_final.log flow/final.tcl
 
 $(ECO_TOP)/klayout.lyt: $(ECO_TOP)/6_final.def
 	$(PYTHON_EXE) $(LYT_TOOL) --template $(ASAP7)/KLayout/asap7.lyt --output $@ \

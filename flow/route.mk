@@ -90,11 +90,11 @@ $(BUILD)/$(1)/eco4.key: $(BUILD)/$(1)/5_5_eco.odb $(BUILD)/$(1)/5_5_eco.spef FOR
 $(BUILD)/$(1)/5_6_eco.odb: $(BUILD)/$(1)/eco4.key
 	DESIGN=$(1) ECO_ROUND=4 $(OPENROAD) -log $(BUILD)/$(1)/logs/5_6_eco.log flow/eco.tcl
 
-$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/5_6_eco.odb FORCE
+$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/$(or $(5),5_6_eco).odb FORCE
 	scripts/stage_key $$@ $(ROUTE_DEPS) flow/final.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/final.key
-	DESIGN=$(1) $(OPENROAD) -log $(BUILD)/$(1)/logs/6_final.log flow/final.tcl
+	DESIGN=$(1) FINAL_INPUT=$(or $(5),5_6_eco) $(OPENROAD) -log $(BUILD)/$(1)/logs/6_final.log flow/final.tcl
 
 # The layer table's LEF paths count from the DEF's folder, so it is
 # written beside the DEF.
@@ -120,7 +120,18 @@ PARTITION_LEFS := $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/$(b).lef)
 
 $(foreach level,$(PARTITIONS),$(eval $(call route_level,$(level),,$(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram_256x64.lef)))
 PARTITION_INSERTION := $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/$(b)_slow_insertion.txt)
-$(eval $(call route_level,ndps_top,$(PARTITION_GDS),$(PARTITION_LEFS),$(PARTITION_INSERTION)))
+$(eval $(call route_level,ndps_top,$(PARTITION_GDS),$(PARTITION_LEFS),$(PARTITION_INSERTION),5_7_vt))
+
+# The top's last ECO round is followed by the allocator loop's threshold
+# swap (flow/vt_loop.tcl), timed on the round's own extraction.
+$(BUILD)/ndps_top/5_6_eco.spef: $(BUILD)/ndps_top/5_6_eco.odb flow/extract.tcl
+	DESIGN=ndps_top EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(BUILD)/ndps_top/logs/5_6_extract.log flow/extract.tcl
+
+$(BUILD)/ndps_top/vt.key: $(BUILD)/ndps_top/5_6_eco.odb $(BUILD)/ndps_top/5_6_eco.spef FORCE
+	scripts/stage_key $@ $(ROUTE_DEPS) flow/vt_loop.tcl flow/ndps_top/setup.tcl constraints/ndps_top/func.sdc $(filter-out FORCE,$^)
+
+$(BUILD)/ndps_top/5_7_vt.odb: $(BUILD)/ndps_top/vt.key
+	DESIGN=ndps_top VT_INPUT=5_6_eco VT_OUTPUT=5_7_vt $(OPENROAD) -log $(BUILD)/ndps_top/logs/5_7_vt.log flow/vt_loop.tcl
 
 # ---------------------------------------------------------------- partition views
 # One session a corner, so that each view keeps its own clock-to-output.

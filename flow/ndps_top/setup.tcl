@@ -111,3 +111,12 @@ set eco_partition_round        4
 set eco_partition_slew         80
 set eco_partition_slack        150
 set eco_partition_setup_margin 12
+
+# ------------------------------------------------------------------ allocator loop
+# The specification keeps 150 ps of the allocator loop's slack for the
+# ECO; top-11 read +115.8 ps on its routed loop.  After the last ECO
+# round, every LVT cell on a loop path under 155 ps takes its SLVT twin
+# (flow/vt_loop.tcl), 5 ps above the specification's figure as the setup
+# repairs keep.
+set vt_loop_target 155
+set vt_loop_passes 4
