@@ -10,7 +10,11 @@
 # loop path under the level's vt_loop_target takes its SLVT twin, which
 # has the same footprint and pins: no cell moves and no wire changes.
 # The paths are found again after each pass, up to vt_loop_passes times.
-# The stage stops if hold at the fast corner falls below zero.
+# Then every path of the design under vt_setup_margin is swapped in the
+# same way: on the ECO revision, the second repair round's routed wires
+# left one mask-register path 2.2 ps short (eco-13s), which no further
+# route then needs.  The stage stops if hold at the fast corner falls
+# below zero.
 
 source flow/lib/stage.tcl
 read_corners
@@ -49,15 +53,11 @@ proc slacks {} {
 set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
 utl::info FLW 155 "before the swap: [slacks]"
 set report [open $out/reports/vt_loop.rpt w]
-puts $report "# cells of allocator loop paths under $target ps swapped to SLVT ($input to $output)"
+puts $report "# cells of allocator loop paths under $target ps, then of paths under the setup margin, swapped to SLVT ($input to $output)"
 puts $report "# pass  cell  from  to"
 set swapped [dict create]
-for {set pass 1} {$pass <= $passes} {incr pass} {
-  set paths [find_timing_paths -from $pointers -to $pointers -path_delay max -corner slow \
-    -group_path_count 1000 -endpoint_path_count 4 -slack_max $target]
-  if {![llength $paths]} {
-    break
-  }
+proc swap_paths {paths pass} {
+  upvar swapped swapped report report
   set count 0
   foreach path $paths {
     foreach point [get_property $path points] {
@@ -83,7 +83,33 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
       incr count
     }
   }
-  utl::info FLW 156 "pass $pass: [llength $paths] loop paths under $target ps, $count cells swapped; [slacks]"
+  return $count
+}
+
+# allocator loop
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  set paths [find_timing_paths -from $pointers -to $pointers -path_delay max -corner slow \
+    -group_path_count 1000 -endpoint_path_count 4 -slack_max $target]
+  if {![llength $paths]} {
+    break
+  }
+  set count [swap_paths $paths loop$pass]
+  utl::info FLW 156 "loop pass $pass: [llength $paths] loop paths under $target ps, $count cells swapped; [slacks]"
+  if {!$count} {
+    break
+  }
+}
+
+# every path under the setup margin
+set margin [expr {[info exists vt_setup_margin] ? $vt_setup_margin : 5}]
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  set paths [find_timing_paths -path_delay max -corner slow \
+    -group_path_count 1000 -endpoint_path_count 4 -slack_max $margin]
+  if {![llength $paths]} {
+    break
+  }
+  set count [swap_paths $paths setup$pass]
+  utl::info FLW 160 "setup pass $pass: [llength $paths] paths under $margin ps, $count cells swapped; [slacks]"
   if {!$count} {
     break
   }

@@ -120,3 +120,6 @@ set eco_partition_setup_margin 12
 # repairs keep.
 set vt_loop_target 155
 set vt_loop_passes 4
+# Then paths of the whole design under 5 ps, as the ECO stage's setup
+# repair keeps.
+set vt_setup_margin 5
