@@ -738,8 +738,11 @@ grant passed through the next count into each engine's starved flag, which
 also took enable_next, itself a function of the grant through the job
 start. The flags then passed through the OR of the eight engines into the
 mask register. That path is about seven gates after the arbiters, on a loop whose slack in the
-base layout is about 90 to 110 ps at the slow corner against the 150 ps that
-the ECO needs. Laid out on the routed top, the first form missed setup into
+base layout was about 90 to 110 ps at the slow corner against the 150 ps that
+the ECO needs. The base layout now keeps that margin: after the top's last
+ECO round, every LVT cell of a loop path under 155 ps takes its SLVT twin,
+with no cell moved and no wire changed (closure record, sixth round,
+section 2). Laid out on the routed top, the first form missed setup into
 the mask registers, by 184.7 ps on the ECO stage's placement estimates and
 by 1,759.8 ps in sign-off (ECO layout record). It cost 68 gates and 16
 flip-flops (84 cells).

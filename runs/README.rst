@@ -544,6 +544,36 @@ The records give the commands, the report lines and the diagnosis.
      - 0 after the route (five passes); routing passes in sign-off
      -
      - eco_revision.rst, section 14
+   * - search-5
+     - ndps_search
+     - close-1's first round, final stage with two SLVT swaps on the scan_out[0] path (final_vt_swap), views, GDS; whole sign-off run (recorded)
+     - +7.95 (sign-off)
+     - 0
+     - +3.07 (sign-off)
+     -
+     - 4 in sign-off, at the keep-out's west edge (unchanged)
+     -
+     - closure6.rst, section 1
+   * - top-12
+     - ndps_top
+     - top-11's fourth round, extraction, threshold swap of the allocator loop's paths (380 cells to SLVT, no wire changed), final with search-5's views, GDS; checks-final, scan-shift; whole sign-off run (recorded)
+     - +14.2 (final and sign-off); allocator loop +175.1
+     - 0
+     - +8.6 (final and sign-off)
+     -
+     - 0 (top-11's route)
+     -
+     - closure6.rst, sections 2 to 4
+   * - eco-13s
+     - ndps_top (ECO revision)
+     - eco-13r's 5_4_eco, extraction, second repair round of the ECO stage (4 cells resized, 11 nets rerouted), threshold swap (317 cells), final with search-5's views, GDS; whole sign-off run (recorded)
+     - -2.2 (final before the swap); +11.7 (final and sign-off)
+     - 0 (final)
+     - +10.3 (final and sign-off)
+     -
+     - 0 after the route (seven passes); routing passes in sign-off
+     -
+     - eco_revision.rst, section 15
    * - search-3
      - ndps_search
      - close-1's first round, second ECO round with an M4 strip beside the keep-out (three tries: DRT-1231 twice on one scan input, then its neighbourhood freed ahead of the route), final, views, GDS; set aside

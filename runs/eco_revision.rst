@@ -829,3 +829,73 @@ u_xbar.rd_req_valid; u_search's output -2.5 ps); hold and the shift mode
 pass in both. Its port traces pass: 10 of 10 runs identical to the
 frozen RTL, and no conflict-free run of the ECO revision differs from
 the base.
+
+15 Second repair round and the threshold swap (eco-13s)
+=======================================================
+
+eco-13r's misses were the base's reset paths into u_xbar.rd_req_valid,
+whose wires the repair round had timed as unrouted (section 14). make's
+recipe for the ECO revision now runs the same repair round a second
+time, on the first one's extraction (ECO stage round 3, 5_5_eco), and
+then the base's threshold swap for the allocator loop (closure record,
+sixth round, section 2) before its final stage. Run eco-13s took
+eco-13r's 5_4_eco through both (eight threads for the round, files of
+commit 31c8258 with the round's make rule as in commit 2799989; four
+threads for the swap, commit aab934a, with the search partition's
+search-5 views):
+
+.. code-block:: text
+
+   [INFO FLW-0140] 0 drivers sized up for slew ahead of repair_design
+   setup repair   -12.6 ps (23 endpoints, u_xbar.rd_req_valid[7]) -> +4.6 ps,
+                  4 cells resized (2 up, 2 to SLVT), 2 pin swaps; no hold violation
+   [INFO FLW-0091] 11 nets rerouted, 0 router violations read
+   route          320, 48, 42, 21, 5, 5 and 0 violations (round with its route 52 min)
+   final stage    setup -2.2 ps (u_alloc.engine_enable[1] -> engine_enable[5]),
+                  hold +15.0 ps; reset paths +19.4 ps
+
+   [INFO FLW-0155] before the swap: allocator loop 33.5 ps, setup -2.2 ps, hold 15.0 ps
+   [INFO FLW-0156] loop pass 1 to 4: 263, 18, 13 and 23 cells swapped; allocator loop 134.7 ps
+   [INFO FLW-0157] 317 cells swapped to SLVT; allocator loop 134.7 ps (target 155 ps),
+                   hold 10.3 ps (15.0 before)
+   [INFO FLW-0051] final setup WNS 11.7 TNS 0.0, hold WNS 10.3 TNS 0.0 ps
+
+The mask-register path that the route left 2.2 ps short shares its
+cells with the loop's paths and passed after the loop passes, so the
+stage's pass over the whole design's setup margin found no path under 5
+ps. The revision's loop reads +134.7 ps after the swap: its new loss
+counters and mask gates lie on it, which is what the base's margin was
+kept for. eco-13s was laid out on top-11 before the base's swap (the
+base's swap came after it), so that in make's order, which lays the
+revision out on the swapped base, the base's 380 cells would already be
+SLVT when the revision's rounds run; the revision's own swap took 317.
+
+Sign-off ran whole with --record on eco-13s (files of commit aab934a,
+with the pending row of its slack taken out; four jobs, beside the top's
+whole run; DRC ended last, after 5,427 s), and its levels and power
+checks again with --record beside the partitions' runs:
+
+.. code-block:: text
+
+   PASS  lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+         structure, crossings, frozen, placement, macros, grid, routing,
+         power, ir, drc, lvs, corners, parasitics, slack, clocks,
+         electrical, sdc, constrained, exceptions, goals
+   OPEN  levels (the search partition's run)
+   frozen   cells_added 140, cells_moved 59, cells_removed 10, cells_resized 308,
+            nets_rerouted 1,026 against top-12; clock tree, ports, pins and
+            outline unchanged
+   slack    setup/func/SS +11.7 ps  u_alloc.engine_enable[0] -> engine_enable[3]; hold +10.3 ps
+   figures: setup_slack_ns=0.011724 hold_slack_ns=0.010255 power_mw=151.59
+   SIGNOFF OPEN ndps_top-eco (not signed off): 29 passed; open: levels
+
+The resized cells count the threshold swaps too: top-12 took 380 cells
+to SLVT and eco-13s 317, so the cells that one of them swapped and the
+other did not differ between the two databases. ``make handoff
+HANDOFF_REBUILD=0`` on a clean clone of commit aab934a gathered all 124
+files of both revisions (base close-5, search-5 and top-12; ECO revision
+eco-13s). Its flat timing reports pass in both: at SS in the functional
+mode +6.8 ps for both, at FF +0.2 ps (base) and +0.2 ps (ECO revision),
+in the shift mode +113.6 and +5.7 ps (base) and +113.6 and +5.6 ps (ECO
+revision). Its port traces pass: 10 of 10 runs identical to the frozen
+RTL, and no conflict-free run of the ECO revision differs from the base.

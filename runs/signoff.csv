@@ -8,7 +8,7 @@ ndps_search,excepted_endpoints,0
 ndps_search,exceptions,4
 ndps_search,hold_slack_ns,0.003068
 ndps_search,period_ns,1.0417
-ndps_search,power_mw,31.0461
+ndps_search,power_mw,31.0463
 ndps_search,setup_slack_ns,0.00795
 ndps_search,synth_cells,62118
 ndps_search,timed_endpoints,17154
@@ -34,12 +34,29 @@ ndps_top,core_area_um2,76519.6
 ndps_top,die_area_um2,76832
 ndps_top,excepted_endpoints,356
 ndps_top,exceptions,32
-ndps_top,hold_slack_ns,0.014161
+ndps_top,hold_slack_ns,0.008631
 ndps_top,max_delays_ns,3.1251
 ndps_top,period_ns,1.0417
-ndps_top,power_mw,10.4393
+ndps_top,power_mw,151.551
 ndps_top,search_cycles_times_bins,32319
-ndps_top,setup_slack_ns,0.00311
+ndps_top,setup_slack_ns,0.014195
 ndps_top,synth_cells,22269
 ndps_top,timed_endpoints,15718
 ndps_top,wire_length_um,261627
+ndps_top-eco,bench_antenna_order_cycles,64478
+ndps_top-eco,bench_bins_per_sweep,1
+ndps_top-eco,bench_search_cycles,32319
+ndps_top-eco,cell_area_um2,3503.91
+ndps_top-eco,core_area_um2,76519.6
+ndps_top-eco,die_area_um2,76832
+ndps_top-eco,excepted_endpoints,356
+ndps_top-eco,exceptions,32
+ndps_top-eco,hold_slack_ns,0.010255
+ndps_top-eco,max_delays_ns,3.1251
+ndps_top-eco,period_ns,1.0417
+ndps_top-eco,power_mw,151.588
+ndps_top-eco,search_cycles_times_bins,32319
+ndps_top-eco,setup_slack_ns,0.011724
+ndps_top-eco,synth_cells,19713
+ndps_top-eco,timed_endpoints,15782
+ndps_top-eco,wire_length_um,266358
