@@ -190,6 +190,12 @@ Timing is setup at SS and hold at FF with 5 % OCV.
   placement or clock scheduling. The ECO revision's own loop reads +134.7
   ps after its swap (317 cells), its new logic on it; the revision needs
   only setup, which passes.
+- The search partition's timing view gives its scan output path less
+  delay than its netlist does flat (6.7 ps on top-10's third round, 5.2
+  ps of it up to the partition's pin); the cause was not traced. The flat
+  check now passes there with +17.1 ps, so the top's view-based slack
+  (sign-off's) can stand about that much above the flat figure at the
+  search partition's outputs.
 - The ECO revision was laid out on top-11, before the base's threshold
   swap, and took its own swap after its repair rounds; in make's order it
   is laid out on the swapped base. Its frozen check, against top-12,
@@ -354,7 +360,10 @@ steps in 867 s at `CI_THREADS=12`. A clean clone of commit `d712ddb`
 (the final stage's named swaps, the threshold swap stage and the ECO
 revision's second repair round) with an empty HOME passed all 11 steps
 in 2,353 s at `CI_THREADS=4` beside the top's and the ECO revision's
-whole sign-off runs.
+whole sign-off runs, and a clean clone of commit `faea0ad` (the same code
+with this round's records and pending rows) with an empty HOME passed all
+11 steps in 644 s at `CI_THREADS=14`; the later commit changes the README
+only.
 
 | Step | Cores | `8857fb9` | `e2aa70e` |
 |---|---|---|---|
