@@ -155,7 +155,8 @@ mW, and the levels check passed the slice and left the top open on the
 search partition's OPEN run.
 
 The top's whole run was made with --record on top-12 (files of commit
-aab934a, four jobs, beside the ECO revision's whole run; DRC on the
+2799989, which differ from aab934a's only in the threshold swap stage;
+four jobs, beside the ECO revision's whole run; DRC on the
 die's 160 windows ended last, after 5,614 s):
 
 .. code-block:: text
@@ -172,7 +173,7 @@ die's 160 windows ended last, after 5,614 s):
    SIGNOFF OPEN ndps_top (not signed off): 28 passed; open: levels
 
 The levels and power checks alone were then run again with --record
-beside the slice's and search-5's runs (files of commit aab934a): power
+beside the slice's and search-5's runs (files of commit 2799989): power
 151.55 mW, and levels open on the search partition's run alone. The
 top's figures in the run record are those of the two runs. The top
 passes every check of its own; it is open only because the search

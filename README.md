@@ -26,7 +26,7 @@ is top-11 (fourth ECO round, routed to 0 violations) after a new stage
 that gives every LVT cell of an allocator loop path under 155 ps its SLVT
 twin, with no cell moved and no wire changed: the loop reads +175.1 ps
 against the 150 ps that the ECO assumes (+115.8 ps before). Its whole
-sign-off run with `--record` (files of commit `aab934a`) ends `SIGNOFF
+sign-off run with `--record` (files of commit `2799989`, whose sign-off inputs are those of `aab934a`) ends `SIGNOFF
 OPEN` with 28 checks passed, DRC, LVS, timing at every corner and mode
 (setup +14.2 ps, hold +8.6 ps), electrical, clocks and mutants among
 them; it is open on the levels check alone, which passes the slice's
@@ -110,11 +110,13 @@ fourth round through the threshold swap of commits `2799989` and
 `aab934a` (the same 380 cells with either) and the final stage with
 search-5's views; run eco-13s took eco-13r through the ECO stage's second
 repair round (files of commit `31c8258`, the make rule of commit
-`2799989`) and the threshold swap of commit `aab934a`. The whole runs
-of top-12 and eco-13s (`--record`, then levels and power again with
-`--record` beside the partitions' runs), the slice's whole run on
-close-5, `make checks-final`, `make checks-cases`, `make scan-shift` and
-the hand-off used the files of commit `aab934a`.
+`2799989`) and the threshold swap of commit `aab934a`. The whole run
+of top-12 and its levels and power run (both `--record`) used the files
+of commit `2799989`, which differ from those of `aab934a` only in the
+threshold swap stage; the whole run of eco-13s and its levels and power
+run (`--record`), the slice's whole run on close-5, `make checks-final`,
+`make checks-cases`, `make scan-shift` and the hand-off used the files
+of commit `aab934a`.
 Timing is setup at SS and hold at FF with 5 % OCV.
 
 | Target | Required | Measured | Run | Status |
@@ -124,7 +126,7 @@ Timing is setup at SS and hold at FF with 5 % OCV.
 | Bench coverage, lines / branches | 90 % / 90 % | top 99.6 / 99.1 %, slice and search 100 / 100 % | coverage at each level (first pass) | met |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 18, slice 29 / 19, search 29 / 20 | mutants at each level (first pass) | met |
 | Slice whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 passed (again on the files of commit `aab934a`); 28 in its recorded run | close-5, whole run (recorded; again without `--record`) | met |
-| Top whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open on the levels check alone, which passes the slice's run and reads the search partition's OPEN run (top-11: the same) | top-12, whole run and levels and power again (recorded, files of commit `aab934a`) | open |
+| Top whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open on the levels check alone, which passes the slice's run and reads the search partition's OPEN run (top-11: the same) | top-12, whole run and levels and power again (recorded, files of commit `2799989`) | open |
 | Slice setup / hold, extracted, in sign-off | 0 / 0 | +5.1 ps / +12.8 ps (close-4: +5.5 / +13.0 ps) | close-5, whole run | met |
 | Slice router violations, DRC, LVS | 0 / pass / pass | 0 / pass / pass (close-4: 1 M3 spacing at SRAM bank 3) | close-5, whole run | met |
 | Slice port-register skew / clock slew at TT | 52 ps / 60 ps | 45.2 ps / 29.3 ps (close-2: 61 ps / 106 ps) | close-5, whole run | met |
@@ -172,7 +174,7 @@ Timing is setup at SS and hold at FF with 5 % OCV.
   of commit `aab934a`). The search partition's whole run (search-5, files
   of commit `818e7a9`) ends OPEN on its 4 router violations at the
   keep-out's west edge. The top's whole run on top-12 and the ECO
-  revision's on eco-13s (files of commit `aab934a`) end OPEN on the
+  revision's on eco-13s (files of commits `2799989` and `aab934a`) end OPEN on the
   levels check alone, which reads the search partition's run; every other
   check of theirs passes. Every miss is a row of `signoff/pending`.
 - Search partition: the violations are vias and wire ends of nets that
