@@ -554,6 +554,16 @@ The records give the commands, the report lines and the diagnosis.
      - 4 in sign-off, at the keep-out's west edge (unchanged)
      -
      - closure6.rst, section 1
+   * - search-6
+     - ndps_search
+     - close-1's first round, second ECO round with V4 kept out of the keep-out's M4 obstruction grown by 0.15 um (4 nets freed), final, views, GDS; set aside
+     - +6.7 (final)
+     - 0
+     - +4.4 (final)
+     -
+     - 23 after the route (12 shorts, 8 V4 cut shorts, 3 spacings), along the keep-out's west edge
+     -
+     - closure6.rst, section 5
    * - top-12
      - ndps_top
      - top-11's fourth round, extraction, threshold swap of the allocator loop's paths (380 cells to SLVT, no wire changed), final with search-5's views, GDS; checks-final, scan-shift; whole sign-off run (recorded)

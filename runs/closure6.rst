@@ -178,3 +178,47 @@ beside the slice's and search-5's runs (files of commit 2799989): power
 top's figures in the run record are those of the two runs. The top
 passes every check of its own; it is open only because the search
 partition is.
+
+5 Search partition: V4 kept out beside the keep-out (search-6)
+==============================================================
+
+search-5's four router violations (section 4) read, in its DEF, as the
+M4 landings of V4 cuts from M5 tracks that cross the keep-out's west
+edge:
+
+.. code-block:: text
+
+   _039112_  M4 (46.557 -> 47.580, y 87.708), VIA45 at x 47.580, M5 north to y 115.212
+   net2213   M4 (45.981 -> 47.676, y 88.956), VIA45 at x 47.676, M5 south to y 71.772
+   _030515_  M4 (47.313 -> 47.484, y 107.388), VIA45 at x 47.484
+   _039022_  M4 (47.385 -> 47.484, y 86.220), VIA45 at x 47.484
+   keep-out obstruction on M1 to M4 from x 47.547 um (the keep-out itself from 47.664 um)
+
+M5 is free over the keep-out, so the router dropped from M5 to M4 at
+the edge itself. The ECO stage got a step for this (flow/eco.tcl, level
+settings eco_keepout_via_round and eco_keepout_via_margin): in the round
+named, V4 is blocked over each M4 obstruction of the block grown by the
+margin, for that round's route only, and the wires of every net with a
+V4 cut there are freed. Run search-6 took close-1's first round (its own
+extraction) through a second round with a margin of 0.15 um, eight
+threads, with the step as the commit after 8d16083 holds it and the two
+settings (round 2, 0.15 um) in the search partition's setup for this run
+only:
+
+.. code-block:: text
+
+   [INFO FLW-0131] routing obstruction on M4, 0.1 um along the west edge of the obstruction
+   [INFO FLW-0163] V4 obstruction over (47.397, 73.710) - (87.945, 114.234) um
+   [INFO FLW-0164] 4 nets with a V4 cut beside the keep-out freed
+   [INFO FLW-0136] wires of 143 nets around ...held_carry[9]$_DFF_P_/SI freed ahead of the route
+   route   739, 277, 273, 26, 26, 23, 23, 23 and 23 violations (57 min)
+   left    12 shorts, 8 cut shorts on V4 and 3 spacings along the same edge (x 47.40 to
+           47.74 um), on 7 nets, 4 of them the freed ones
+   final   setup +6.7 ps, hold +4.4 ps
+
+The router set 8 V4 cuts inside the V4 obstruction where it found no
+other landing, so the obstruction moved the violations rather than
+removing them. This is the fourth round aimed at them (search-2, search-3
+and search-4 before it), and none cleared them. The step stays in the ECO
+stage for the record, and no level sets it; search-5 stays the search
+partition's result, and its row of signoff/pending stays.

@@ -19,8 +19,9 @@ because the search partition is. The slice's close-5 database ends
 database (close-1's first ECO round, whose final stage gives the two
 cells of one scan output path their SLVT twins) ends `SIGNOFF OPEN` (27
 passed, whole run with `--record` on the files of commit `818e7a9`) with
-its 4 router violations at the keep-out's west edge open alone; three
-rounds aimed at them (search-2 to search-4) did not clear them, and it
+its 4 router violations at the keep-out's west edge open alone; four
+rounds aimed at them (search-2 to search-4, and search-6, which kept V4
+cuts away from the keep-out) did not clear them, and it
 is 55.40 % utilized against 54 % (own check). The top's top-12 database
 is top-11 (fourth ECO round, routed to 0 violations) after a new stage
 that gives every LVT cell of an allocator loop path under 155 ps its SLVT
@@ -134,7 +135,7 @@ Timing is setup at SS and hold at FF with 5 % OCV.
 | Slice hold buffers after the tree | | 488 (1,048 in the first pass) | close-4 | |
 | Search setup / hold, extracted, in sign-off | 0 / 0 | +7.95 ps / +3.07 ps (close-1's first round: the same) | search-5, whole run (recorded) | met |
 | Search slew limits | 320 ps | pass | search-5, whole run | met |
-| Search router violations | 0 | 4 at the keep-out's west edge (31 in route-3; 4 again after a second round with a strip beside the keep-out, search-3; 102 after a third round with a 0.5 um band around it, search-4) | search-5 and close-1, first ECO round, whole run; search-3, `--only routing`; search-4 | open |
+| Search router violations | 0 | 4 at the keep-out's west edge (31 in route-3; 4 again after a second round with a strip beside the keep-out, search-3; 102 after a third round with a 0.5 um band around it, search-4; 23 after a second round with V4 kept out beside it, search-6) | search-5 and close-1, first ECO round, whole run; search-3, `--only routing`; search-4; search-6 | open |
 | Search utilization | 54 % | 55.40 % (7,855 um2 in 14,179 um2) | search-5, `make checks-final` | open |
 | Search hold buffers after the tree | | 717 (2,558 in the first pass) | close-1, 5 ps | |
 | Top hold buffers after the tree | | 14, the repair stopping at -183.6 ps on the ring's scan hops; the first ECO round put in 504 and the second 36 (top-5m's tree: 1,513; first pass: 3,971) | top-10 (top-5m) | |
@@ -182,7 +183,10 @@ Timing is setup at SS and hold at FF with 5 % OCV.
   it. An M4 strip beside the edge (search-3) moved them along the edge; a
   0.5 um band cleared of cells and of M1 to M4 (search-4) left 102
   violations along the band's west side, where the nets that pass the
-  keep-out north and south then run in fewer tracks. A new placement with
+  keep-out north and south then run in fewer tracks. The four are M4
+  landings of V4 cuts from M5 tracks that cross the keep-out's edge; a
+  round that blocked V4 over the obstruction grown by 0.15 um (search-6)
+  left 23, the router setting 8 cuts inside the blocked area. A new placement with
   room west of the keep-out has not been tried. The partition is also
   over its utilization target (55.40 % against 54 %): its synthesized
   logic and flops alone fill 52.2 % of its free area.
@@ -364,8 +368,9 @@ revision's second repair round) with an empty HOME passed all 11 steps
 in 2,353 s at `CI_THREADS=4` beside the top's and the ECO revision's
 whole sign-off runs, and a clean clone of commit `faea0ad` (the same code
 with this round's records and pending rows) with an empty HOME passed all
-11 steps in 644 s at `CI_THREADS=14`; the later commit changes the README
-only.
+11 steps in 644 s at `CI_THREADS=14`; a clean clone of commit `8d16083`
+(its record corrections) passed all 11 steps in 691 s at
+`CI_THREADS=14`.
 
 | Step | Cores | `8857fb9` | `e2aa70e` |
 |---|---|---|---|
