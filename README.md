@@ -370,7 +370,9 @@ whole sign-off runs, and a clean clone of commit `faea0ad` (the same code
 with this round's records and pending rows) with an empty HOME passed all
 11 steps in 644 s at `CI_THREADS=14`; a clean clone of commit `8d16083`
 (its record corrections) passed all 11 steps in 691 s at
-`CI_THREADS=14`.
+`CI_THREADS=14`, and a clean clone of commit `e56bcef` (the ECO stage's
+V4 step, set by no level) in 645 s at `CI_THREADS=14`; the later commit
+changes the README only.
 
 | Step | Cores | `8857fb9` | `e2aa70e` |
 |---|---|---|---|
