@@ -34,9 +34,56 @@ utl::info FLW 97 "$renamed port nets renamed after their ports"
 # Cells that the level names (final_vt_swap) take their SLVT twin.  The
 # twin has the same footprint and pins, so no wire changes; a cell that is
 # missing, already SLVT or whose twin differs in size stops the stage.
-set vt_swapped 0
+# An entry that names an output port stands for the cell that drives the
+# port and, where that cell is a buffer, the cell that drives the
+# buffer's input, since a scan chain's last register follows the
+# placement while its port and port buffer do not.
+proc final_port_path {port_name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
+  set cells {}
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  while {$net ne "NULL" && [llength $cells] < 2} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    lappend cells [$driver getName]
+    if {![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return $cells
+}
+set vt_names {}
 if {[info exists final_vt_swap]} {
   foreach name $final_vt_swap {
+    if {[[ord::get_db_block] findBTerm $name] ne "NULL"} {
+      set path [final_port_path $name]
+      if {![llength $path]} {
+        utl::error FLW 150 "final_vt_swap: no driver of port $name"
+      }
+      utl::info FLW 165 "final_vt_swap: port $name is driven through [join $path {, }]"
+      lappend vt_names {*}$path
+    } else {
+      lappend vt_names $name
+    }
+  }
+}
+set vt_swapped 0
+if {[llength $vt_names]} {
+  foreach name $vt_names {
     set cell [get_cells -quiet $name]
     if {[llength $cell] != 1} {
       utl::error FLW 150 "final_vt_swap: no cell $name"

@@ -72,3 +72,65 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
 
 # ---------------------------------------------------------------- supply grid
 partition_grid fakeram_256x64
+
+# ---------------------------------------------------------------- M5 over the keep-out
+# The keep-out closes M1 to M4 and leaves M5 free, so the router took M5
+# tracks over it and dropped to M4 at its west edge: close-1's route kept
+# four V4 landings there (two inside the M4 obstruction, two within its
+# spacing) through every ECO round that was tried (search-2 to search-6).
+# The partition's own nets therefore keep off M5 over the keep-out as
+# well: an M5 obstruction covers the M4 obstruction grown by
+# keepout_m5_margin um, in the gaps between the supply straps, which stay
+# outside it by M5's minimum spacing.  Cells reach no wire there, so only
+# nets passing over the keep-out lose their way; they pass west or east
+# of it.  The obstruction stays in the database and draws no shape.
+proc keepout_m5_obstruction {guard margin_um} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer M5]
+  set spacing [$layer getSpacing]
+  set margin [ord::microns_to_dbu $margin_um]
+  lassign [lmap v $guard {ord::microns_to_dbu $v}] llx lly urx ury
+  set x0 [expr {$llx - $margin}]
+  set y0 [expr {$lly - $margin}]
+  set x1 [expr {$urx + $margin}]
+  set y1 [expr {$ury + $margin}]
+  # x spans of the supply straps on M5 across the box, grown by the spacing
+  set spans {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M5"} {
+          continue
+        }
+        if {[$sbox xMax] <= $x0 || [$sbox xMin] >= $x1 || [$sbox yMax] <= $y0 || [$sbox yMin] >= $y1} {
+          continue
+        }
+        if {[$sbox yMin] > $y0 || [$sbox yMax] < $y1} {
+          utl::error FLW 166 "M5 supply wire at x [ord::dbu_to_microns [$sbox xMin]] um ends over the keep-out"
+        }
+        lappend spans [list [expr {[$sbox xMin] - $spacing}] [expr {[$sbox xMax] + $spacing}]]
+      }
+    }
+  }
+  set count 0
+  set x $x0
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span s0 s1
+    if {$s0 > $x} {
+      odb::dbObstruction_create $block $layer $x $y0 [expr {min($s0, $x1)}] $y1
+      incr count
+    }
+    set x [expr {max($x, $s1)}]
+  }
+  if {$x < $x1} {
+    odb::dbObstruction_create $block $layer $x $y0 $x1 $y1
+    incr count
+  }
+  utl::info FLW 167 [format "M5 obstruction over (%.3f, %.3f) - (%.3f, %.3f) um in %d pieces between %d supply straps" \
+    [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1] \
+    $count [llength $spans]]
+}
+keepout_m5_obstruction $keepout_guard $keepout_m5_margin

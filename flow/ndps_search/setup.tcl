@@ -59,23 +59,12 @@ set recover_area      1
 # the routed partition (run close-1): route the ECO in full from the guides.
 set eco_full_reroute  1
 
-# Close-1's first round left four M4 wire ends at the keep-out's west
-# edge; from the second round on, the ECO stage keeps the violation's
-# layer out of a 0.1 um strip along that edge during its route.
-set eco_macro_edge_round 2
-
-# The second round's route stopped twice with DRT-1231 on this scan input
-# (runs search-2 and search-3), after 30 and 75 minutes; the wires around
-# it are freed before the route.
-set eco_free_pins {{g_engine\[4\].u_engine.g_lane\[0\].u_lane.u_mac_imag.held_carry\[9\]$_DFF_P_/SI}}
-
-# The strip moved the four violations along the same edge (search-3): vias
-# and wire ends of nets that pass the keep-out's corner stand on its edge
-# beside cells that abut it.  The third round moves every cell out of a
-# 0.5 um band around the keep-out and keeps M1 to M4 out of the band for
-# its route.
-set eco_keepout_margin 0.5
-set eco_keepout_round  3
+# M5 is closed to the partition's nets over the keep-out and a margin of
+# 0.3 um around its M1 to M4 obstruction (floorplan.tcl): a V4 landing then
+# stands at least 0.3 um from that obstruction.  Four ECO rounds aimed at
+# the landings that close-1 left there (an M4 strip, a band clear of cells,
+# a V4 obstruction) moved them along the edge without removing them.
+set keepout_m5_margin 0.3
 
 # ------------------------------------------------------------------ final
 # The flat check on top-11 read -4.3 ps at SS from this scan output's last
@@ -85,11 +74,9 @@ set eco_keepout_round  3
 # twin, which leaves every wire as it is: on close-1's first round with
 # the top's 16.2 fF at the pin, the path to scan_out[0] read 35.4 ps less
 # at SS, and the register's shortest path inside the partition kept 41.1
-# ps of hold at FF.
-set final_vt_swap {
-  {u_dispatch.pin_tone_first[6]$_DFF_P_}
-  scan_out_buffer_0
-}
+# ps of hold at FF.  The port is named rather than the two cells, since
+# the chain's last register follows the placement.
+set final_vt_swap {scan_out[0]}
 
 # ------------------------------------------------------------------ run
 set threads [env_or THREADS 4]
