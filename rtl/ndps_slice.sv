@@ -28,7 +28,8 @@ module ndps_slice (
   output logic              status_order_error,
   output logic              status_tracking,
   output logic              status_capture_start,
-  output logic              status_lost
+  output logic              status_lost,
+  output logic              status_pending
 );
 
   // Scan chains are stitched after synthesis.
@@ -55,6 +56,8 @@ module ndps_slice (
   logic              ndp_lost;
   logic              capture_next;
   logic              tracking_next;
+  logic              pending_early;
+  logic              beat_cancel;
 
   logic [3:0]        bank_read;
   logic [7:0]        read_address;
@@ -91,12 +94,14 @@ module ndps_slice (
     .capture_next         (capture_next),
     .tracking_next        (tracking_next),
     .delays_done          (delays_done),
+    .pending_early        (pending_early),
     .status_active        (status_active),
     .status_finished      (status_finished),
     .status_order_error   (status_order_error),
     .status_tracking      (status_tracking),
     .status_capture_start (status_capture_start),
-    .status_lost          (status_lost)
+    .status_lost          (status_lost),
+    .status_pending       (status_pending)
   );
 
   slice_input u_input (
@@ -109,6 +114,7 @@ module ndps_slice (
     .fft_symbol      (fft_symbol),
     .timeout         (timeout),
     .release_capture (release_capture),
+    .finished        (status_finished),
     .beat_valid      (beat_valid),
     .beat_tone       (beat_tone),
     .beat_symbol     (beat_symbol),
@@ -121,7 +127,9 @@ module ndps_slice (
     .capture_error   (capture_error),
     .ndp_lost        (ndp_lost),
     .capture_next    (capture_next),
-    .tracking_next   (tracking_next)
+    .tracking_next   (tracking_next),
+    .pending_early   (pending_early),
+    .beat_cancel     (beat_cancel)
   );
 
   slice_despread u_despread (
@@ -136,6 +144,7 @@ module ndps_slice (
     .beat_zero       (beat_zero),
     .beat_negative   (beat_negative),
     .capture_end     (capture_end),
+    .beat_cancel     (beat_cancel),
     .bank_read       (bank_read),
     .read_address    (read_address),
     .bank_data       (bank_data),

@@ -82,6 +82,7 @@ module ndps_top
   logic [ANTENNAS-1:0]              status_tracking;
   logic [ANTENNAS-1:0]              status_capture_start;
   logic [ANTENNAS-1:0]              status_lost;
+  logic [ANTENNAS-1:0]              status_pending;
 
   ndps_slice u_slice0 (
     .core_clk             (core_clk),
@@ -108,7 +109,8 @@ module ndps_top
     .status_order_error   (status_order_error[0]),
     .status_tracking      (status_tracking[0]),
     .status_capture_start (status_capture_start[0]),
-    .status_lost          (status_lost[0])
+    .status_lost          (status_lost[0]),
+    .status_pending       (status_pending[0])
   );
 
   ndps_slice u_slice1 (
@@ -136,7 +138,8 @@ module ndps_top
     .status_order_error   (status_order_error[1]),
     .status_tracking      (status_tracking[1]),
     .status_capture_start (status_capture_start[1]),
-    .status_lost          (status_lost[1])
+    .status_lost          (status_lost[1]),
+    .status_pending       (status_pending[1])
   );
 
   ndps_slice u_slice2 (
@@ -164,7 +167,8 @@ module ndps_top
     .status_order_error   (status_order_error[2]),
     .status_tracking      (status_tracking[2]),
     .status_capture_start (status_capture_start[2]),
-    .status_lost          (status_lost[2])
+    .status_lost          (status_lost[2]),
+    .status_pending       (status_pending[2])
   );
 
   ndps_slice u_slice3 (
@@ -192,7 +196,8 @@ module ndps_top
     .status_order_error   (status_order_error[3]),
     .status_tracking      (status_tracking[3]),
     .status_capture_start (status_capture_start[3]),
-    .status_lost          (status_lost[3])
+    .status_lost          (status_lost[3]),
+    .status_pending       (status_pending[3])
   );
 
   // ------------------------------------------------------------------ search partition
@@ -301,6 +306,7 @@ module ndps_top
     .status_tracking      (status_tracking),
     .status_capture_start (status_capture_start),
     .status_lost          (status_lost),
+    .status_pending       (status_pending),
     .coarse_delay         (coarse_delay),
     .coarse_sel           (coarse_sel),
     .cfg_release          (cfg_release),

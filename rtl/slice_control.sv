@@ -20,13 +20,15 @@ module slice_control (
   input  logic        capture_next,
   input  logic        tracking_next,
   input  logic        delays_done,
+  input  logic        pending_early,
 
   output logic        status_active,
   output logic        status_finished,
   output logic        status_order_error,
   output logic        status_tracking,
   output logic        status_capture_start,
-  output logic        status_lost
+  output logic        status_lost,
+  output logic        status_pending
 );
 
   // --------------------------------------------------------------------------
@@ -75,6 +77,7 @@ module slice_control (
       status_tracking      <= 1'b0;
       status_capture_start <= 1'b0;
       status_lost          <= 1'b0;
+      status_pending       <= 1'b0;
     end else begin
       status_active        <= capture_next | computing_next;
       status_finished      <= (status_finished | delays_done) & ~release_capture;
@@ -82,6 +85,7 @@ module slice_control (
       status_tracking      <= tracking_next;
       status_capture_start <= capture_start;
       status_lost          <= ndp_lost;
+      status_pending       <= pending_early;
     end
   end
 

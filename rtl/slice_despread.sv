@@ -16,6 +16,7 @@ module slice_despread (
   input  logic                beat_zero,
   input  logic                beat_negative,
   input  logic                capture_end,
+  input  logic                beat_cancel,
 
   output logic [3:0]          bank_read,
   output logic [7:0]          read_address,
@@ -123,11 +124,11 @@ module slice_despread (
       select2 <= 4'd0;
       write2  <= 4'd0;
     end else begin
-      valid2  <= valid1;
+      valid2  <= valid1 & ~beat_cancel;
       end2    <= end1;
       select2 <= bank_read;
       for (int b = 0; b < 4; b++)
-        write2[b] <= valid1 & (tone1[1:0] == 2'(b));
+        write2[b] <= valid1 & ~beat_cancel & (tone1[1:0] == 2'(b));
     end
   end
 
@@ -185,9 +186,9 @@ module slice_despread (
       estimate_end   <= 1'b0;
       bank_write     <= 4'd0;
     end else begin
-      estimate_valid <= valid2;
+      estimate_valid <= valid2 & ~beat_cancel;
       estimate_end   <= end2;
-      bank_write     <= write2;
+      bank_write     <= write2 & ~{4{beat_cancel}};
     end
   end
 

@@ -16,6 +16,7 @@ module top_jobs
   input  logic [ANTENNAS-1:0]               status_tracking,
   input  logic [ANTENNAS-1:0]               status_capture_start,
   input  logic [ANTENNAS-1:0]               status_lost,
+  input  logic [ANTENNAS-1:0]               status_pending,
   input  logic [ANTENNAS-1:0][DELAY_W-1:0]  coarse_delay,
   output logic [2:0]                        coarse_sel,
   output logic                              cfg_release,
@@ -66,6 +67,7 @@ module top_jobs
   logic [ANTENNAS-1:0]              tracking_q;
   logic [ANTENNAS-1:0]              capture_q;
   logic [ANTENNAS-1:0]              lost_q;
+  logic [ANTENNAS-1:0]              pending_q;
   logic [ANTENNAS-1:0][DELAY_W-1:0] coarse_q;
   logic [ENGINES-1:0]               ready_q;
 
@@ -79,6 +81,7 @@ module top_jobs
       tracking_q <= '0;
       capture_q  <= '0;
       lost_q     <= '0;
+      pending_q  <= '0;
       ready_q    <= '0;
     end else begin
       active_q   <= status_active;
@@ -87,6 +90,7 @@ module top_jobs
       tracking_q <= status_tracking;
       capture_q  <= status_capture_start;
       lost_q     <= status_lost;
+      pending_q  <= status_pending;
       ready_q    <= job_ready;
     end
   end
@@ -110,8 +114,11 @@ module top_jobs
   // The coarse delays are read while every slice is still finished, and
   // the search starts only if no slice has begun to follow a rejected NDP
   // in the meantime. A user's row is written four edges after its select,
-  // so phase 12 comes after the last of the eight rows.
-  assign can_start = (&finished_q) & ~(|tracking_q);
+  // so phase 12 comes after the last of the eight rows. A slice flags a
+  // start beat from its pins a cycle before its tracking status would
+  // show it, so that every start beat that this decision misses meets the
+  // release at the slice and is captured there.
+  assign can_start = (&finished_q) & ~(|tracking_q) & ~(|pending_q);
   assign start     = (state == COLLECT) & (phase == 4'd12) & can_start;
   assign running   = state == RUN;
 

@@ -23,7 +23,8 @@ from scan_shift import BUFFER, INVERTER, CLOCK_GATE, SCAN_FLOP, OTHER_STATE  # n
 # so it is left out.
 CONTROL_OUTPUTS = {
     "ndps_slice": {"core_clk": ["status_active", "status_finished", "status_order_error",
-                                "status_tracking", "status_capture_start", "status_lost"]},
+                                "status_tracking", "status_capture_start", "status_lost",
+                                "status_pending"]},
     "ndps_search": {"core_clk": ["job_ready", "result_valid"]},
     "ndps_top": {"core_clk": ["report_valid"], "ring_clk": ["ring_out_valid"]},
 }
