@@ -11,7 +11,9 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 # ------------------------------------------------------------------ ring_clk
 # ring_clk is asynchronous to core_clk. No clock group is set, so that every
 # crossing keeps the bound given below and any other one is timed and seen.
-create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+# The ring inputs are taken on the falling edge, so the least high time
+# that the block accepts (4.9 ns) is modelled by the falling edge.
+create_clock -name ring_clk -period 10000 -waveform {0 4900} [get_ports ring_clk]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 300 [get_clocks ring_clk]
 # The ring node launches on one edge and captures on the other, so its
@@ -57,7 +59,7 @@ set_output_delay {*}$core_outside -min 0   [get_ports {report_valid report_data*
 
 # configuration ring
 # ring_in_* is taken on the falling edge, so the block's share of the
-# input path is the 500 ps left of the half period.
+# input path is the 400 ps left of the least high time.
 set_input_delay  {*}$ring_outside -max 4500 [get_ports ring_in_*]
 set_input_delay  {*}$ring_outside -min 0    [get_ports ring_in_*]
 set_output_delay {*}$ring_outside -max 4500 [get_ports ring_out_*]
