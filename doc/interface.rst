@@ -13,7 +13,8 @@ the ports of the two hardened partitions for integration inside the top.
 =======
 
 The top-level ports are listed below. Every input is sampled and every
-output is launched on the rising edge of its clock.
+output is launched on the rising edge of its clock, except ring_in_valid and
+ring_in_data, which are sampled on the falling edge of ring_clk.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +157,9 @@ finished. After reset it is idle.
   with TIMEOUT at every multiple of 64 cycles, so a TIMEOUT written below
   the wait already elapsed ends the capture at the next such multiple.
 * A capture that has ended, completed or not, computes the coarse delays of
-  its eight users (section 3.3) and the antenna becomes finished.
+  its eight users (section 3.3) and the antenna becomes finished. While its
+  coarse delays are computed, the antenna rejects a new NDP as a finished
+  antenna does, and STATUS shows it capturing.
 
 A finished antenna keeps its data until the next search starts on it. An
 NDP ended by an order error or a time-out is still searched, and every
@@ -169,13 +172,14 @@ did not reach keep older data.
 
 A (symbol 0, tone 0) beat that reaches a finished antenna is not captured,
 and the NDP is counted as lost. The antenna follows the rejected NDP's beats
-with the same order check until it completes, breaks order or times out.
-While any antenna follows a rejected NDP, no search starts. The next search
-therefore either starts before the first beat of that NDP on every antenna
-or after its last beat on every antenna, and all four antennas make the same
-decision for one NDP. A (symbol 0, tone 0) beat that arrives while a
-rejected NDP is followed starts following a new rejected NDP and counts as a
-second lost NDP.
+with the same order check until it completes, breaks order or times out. A
+followed NDP that breaks order or times out leaves the antenna's order error
+unchanged. While any antenna follows a rejected NDP, no search starts. The
+next search therefore either starts before the first beat of that NDP on
+every antenna or after its last beat on every antenna, and all four antennas
+make the same decision for one NDP. A (symbol 0, tone 0) beat that arrives
+while a rejected NDP is followed starts following a new rejected NDP and
+counts as a second lost NDP.
 
 2.4 Lost NDPs
 -------------
@@ -375,12 +379,16 @@ the next.
 -----------------------
 
 report_data is stable while report_valid is high and report_ready is low,
-and a report is taken in a cycle with both high. report_ready may be held
-low for any time. The order in which the 32 reports of one search leave is
-free, and all of them leave before any report of the next search. A search
-starts only when every antenna is finished, no antenna follows a rejected
-NDP and every report of the previous search has been taken, so
-back-pressure delays the next search and never loses a report.
+and a report is taken in a cycle with both high. report_valid, once high,
+stays high until the report is taken. report_ready may be held low for any
+time. The order in which the 32 reports of one search leave is free, and all
+of them leave before any report of the next search. A search starts only
+when every antenna is finished, no antenna follows a rejected NDP and every
+report of the previous search has been taken, so back-pressure delays the
+next search and never loses a report. A search starts within 15 core_clk
+cycles after these conditions hold. An antenna becomes finished about 130
+core_clk cycles after its capture ends, when its coarse delays have been
+computed, and the start of the search makes it idle again (section 4.3).
 
 4.3 Overrun
 -----------
@@ -397,9 +405,17 @@ While an antenna captures, no search read is made on it.
 
 With the default job order and report_ready held high, the 32 reports of an
 NDP have all been taken within 32,768 / b core cycles (b = BINS_PER_SWEEP)
-from the last beat of that NDP on the last antenna. Round r of the default
-order reads code r for both groups on all four antennas, one job on each
-engine, so no two reads meet on one bank.
+for a sweep range of at most 501 tones in each group and with no capture
+starting during the search. The time is counted from the last beat of that
+NDP on the last antenna, or from the moment its search can otherwise start
+(section 4.2) if that is later. Round r of the default order reads code r
+for both groups on all four antennas, one job on each engine, so no two
+reads meet on one bank.
+
+A capture that starts during the search delays it by holding its antenna's
+reads until the capture ends (section 4.3), which for a capture that stops
+short is TIMEOUT x 64 cycles after its last beat and, with TIMEOUT = 0, the
+next (symbol 0, tone 0) beat on that antenna.
 
 With CONTROL.job_order = 1, round r reads all eight users of antenna r. Reads
 then meet on the banks, a losing read retries in the next cycle, and the
@@ -461,9 +477,10 @@ accepted read request.
 
 The node forwards each access to the register file through a handshake. From
 an accepted access until the handshake has completed, which takes up to ten
-ring_clk cycles, the node is busy. A frame that finds the node busy or the
-core in reset is passed on with accepted clear, has no effect, and firmware
-retries it. Two frames to one node in consecutive frame slots therefore have
+ring_clk cycles, the node is busy. A fetch is answered by the node alone
+and does not make it busy. A frame that finds the node busy or the core in
+reset is passed on with accepted clear, has no effect, and firmware retries
+it. Two frames to one node in consecutive frame slots therefore have
 the second refused.
 
 6 Registers
@@ -517,7 +534,8 @@ accepted.
      - RO
      - 0x0000
      - [3:0] capture per antenna, [7:4] finished per antenna,
-       [8] search active, [12:9] order error per antenna,
+       [8] search active, from its start until its last report is taken,
+       [12:9] order error per antenna,
        [13] a rejected NDP is followed
    * - 0x07
      - NDP_COUNT
@@ -556,26 +574,28 @@ listed below.
    * - core_rst_n
      - 48 core_clk cycles (50 ns), with ring_clk running
      - Capture states, banks' validity, job table, engines, reports,
-       registers to their reset values, counters, parity
+       registers to their reset values, counters, parity, the pending lost
+       flag
      - The ring node and frames passing it
    * - ring_rst_n
      - 4 ring_clk cycles, ring_clk running
      - The ring node, its framing and its handshake state
      - Every register and the core state
 
-While core_rst_n is low and for up to 16 core_clk cycles after it rises, the
-FFT inputs ignore beats and report_valid is low. From the 16th core_clk cycle
-after core_rst_n rises the FFT inputs take beats. Every frame addressed to
-the node is passed on with accepted clear from at most 4 ring_clk cycles
-after core_rst_n falls until at most 4 ring_clk cycles after it rises, and is
-accepted from then on. The
-minimum length lets the ring node see every core reset, so that it cancels
-a request in progress (section 7, last paragraph).
+From at most 4 core_clk cycles after core_rst_n falls until at most 16
+core_clk cycles after it rises, the FFT inputs ignore beats and report_valid
+is low. From the 16th core_clk cycle after core_rst_n rises the FFT inputs
+take beats. Every frame addressed to the node is passed on with accepted
+clear from at most 4 ring_clk cycles after core_rst_n falls until at most 4
+ring_clk cycles after it rises, and is accepted from then on. The minimum
+length lets the ring node see every core reset, so that it cancels a
+request in progress (section 7, last paragraph).
 
-While ring_rst_n is low and for up to 4 ring_clk cycles after it rises,
-ring_out_valid is low and incoming beats are dropped. The first valid beat
-after that is taken as a header. A frame that arrives while the node is
-still waiting for the handshake to settle after a reset is refused.
+From at most 3 ring_clk cycles after ring_rst_n falls until at most 4
+ring_clk cycles after it rises, ring_out_valid is low and incoming beats are
+dropped. The first valid beat after that is taken as a header. A frame that
+arrives while the node is still waiting for the handshake to settle after a
+reset is refused.
 
 A core reset in the middle of a ring access cancels it. A write that was
 accepted before the core reset either took effect before it, and is then
