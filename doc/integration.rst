@@ -64,6 +64,9 @@ is farther away, to the north. The pin plan is the same in both revisions.
 
 core_clk is 960 MHz with 31 ps of setup and 8 ps of hold uncertainty.
 ring_clk is 100 MHz, asynchronous to core_clk, with 300 ps of uncertainty.
+It must be high for at least 4.9 ns of each 10 ns cycle, because the ring
+inputs are taken on its falling edge after their 4.5 ns input budget
+(section 2.3) and the 300 ps uncertainty.
 In scan shift both clocks run at 100 MHz. The resets and test_mode are
 asynchronous or static inputs (Gardena-NDPS design specification,
 sections 5.1 and 5.2).
@@ -377,7 +380,10 @@ last report taken with report_ready held high at b = 1, is listed below
 from the model's search schedule over every range of 40 to 1,024 tones
 (``make eco-schedule``, as recorded in the run record of the ECO
 revision's function checks, section 3). The MAC's time-out for the reports
-of one NDP must cover the ECO revision's figure.
+of one NDP must cover the ECO revision's figure. It must also cover a
+capture that starts during the search, which can hold the search until
+TIMEOUT x 64 cycles after the capture's last beat, and for an unbounded
+time with TIMEOUT = 0 (Gardena-NDPS interface specification, section 4.4).
 
 .. list-table::
    :header-rows: 1
