@@ -497,12 +497,13 @@ about 270 ps at SS. Three rules are added to the stock tree.
 3. The scan enable and test mode nets, which case analysis hides from
    repair, are buffered as trees before the clock tree is built.
 
-Hold is repaired with a 15 ps margin, which covers the few picoseconds that
-flat timing reads worse than a partition's own run. The HB delay cells are
-allowed for hold repair alone. The top's tree treats each partition's clock
-pin as a sink with the insertion delay that the partition's timing view
-gives, so the top's registers are balanced against the partitions'
-registers and not against their pins.
+The slice and the top repair hold with a 15 ps margin, which covers the few
+picoseconds that flat timing reads worse than a partition's own run. The
+search partition repairs hold with a 5 ps margin, both before routing and in
+its ECO rounds. The HB delay cells are allowed for hold repair alone. The
+top's tree treats each partition's clock pin as a sink with the insertion
+delay that the partition's timing view gives, so the top's registers are
+balanced against the partitions' registers and not against their pins.
 
 7 Budgets
 =========
