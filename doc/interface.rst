@@ -723,7 +723,8 @@ Every slice port is registered next to its pin. The ports are listed below.
    * - status_tracking
      - out
      - 1
-     - A rejected NDP is being followed
+     - A rejected NDP is being followed, or a start beat at a finished slice
+       is held for a release
    * - status_capture_start
      - out
      - 1
@@ -732,6 +733,11 @@ Every slice port is registered next to its pin. The ports are listed below.
      - out
      - 1
      - One-cycle pulse: an NDP was abandoned or rejected
+   * - status_pending
+     - out
+     - 1
+     - One-cycle pulse: a start beat reached the FFT pins of a finished slice
+       one cycle earlier
 
 A read request registered by the slice at edge n returns its 32-bit field on
 rd_data for sampling by the top at edge n + 3. The coarse delay of

@@ -181,6 +181,18 @@ rejected NDP. The rules are those of the interface specification, section
 a search, so a later NDP can neither overwrite a capture that waits for its
 search nor mix two NDPs across the antennas.
 
+The top decides a start on slice status that is two cycles old, and its
+release reaches the slices two cycles later. A (symbol 0, tone 0) beat at a
+finished slice that follows nothing is therefore held for two cycles, while
+its beats go on into the despread pipeline. The slice flags such a start
+beat from its FFT pins (status_pending), one cycle ahead of its tracking
+status, so that the top starts no search after the beat. A release during
+the hold confirms the capture. Without one, the held beats are cancelled in
+the pipeline before they write a bank or reach the coarse correlation, and
+the NDP is rejected and followed. Every antenna thus takes the same decision
+for one NDP at every arrival cycle, and a rejection is counted two cycles
+after its start beat.
+
 4 Allocator, crossbar and search
 ================================
 
