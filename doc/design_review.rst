@@ -224,6 +224,26 @@ it. Bench runs are named by their +test argument.
        crossbar path among the 20 worst.
      - top bench (14 of 14 runs), port trace, closure record
 
+   * - DR-20
+     - high
+     - Four antennas out of step. The last report of a search is taken,
+       and antenna 0's (symbol 0, tone 0) beat arrives 13 to 15 edges
+       later, antennas 1 to 3 eight edges after it. The top decided the
+       next start on status that did not yet show the beat, antenna 0
+       rejected the NDP before the release reached it, and antennas 1 to 3
+       captured it after the release. Antenna 0 then dropped its follow,
+       and the search after mixed two NDPs across the antennas.
+     - A start beat at a finished slice that follows nothing is held for
+       two cycles, as long as a release can still be on its way, with its
+       beats going on into the despread pipeline (specification, section
+       3.4). A release in that time confirms the capture, and otherwise
+       the held beats are cancelled before any bank write and the NDP is
+       rejected. The slice flags the start beat from its pins a cycle
+       before its tracking status, so that the top starts no search after
+       it. The port traces of the ten comparison runs are identical to the
+       frozen RTL's.
+     - startrace, port trace
+
 2 Open items
 ============
 
@@ -231,12 +251,6 @@ The runs that cover each finding are listed in the run records together
 with their results. The weaknesses below were found by reasoning and are
 not yet closed.
 
-* A (symbol 0, tone 0) beat that reaches one antenna up to about three
-  cycles before a search starts can be rejected there while a later antenna
-  captures the same NDP after the release. The window is the latency from a
-  slice's tracking status to the top's start decision. It needs antennas
-  that are out of step by those cycles at that moment. No bench run
-  provokes it.
 * The ECO's masking form stalls every engine that is not starved while
   any engine is starved, also on other banks. The first estimate had the
   antenna order slowed from about 68,500 to about 131,000 cycles; the
