@@ -416,12 +416,23 @@ package ndps_tb_pkg;
     longint      taken [4][8];
     int          count = 0;
 
+    // start held by a rejected NDP, and the one-NDP check at the close
+    bit          deferred       = 0;
+    bit          early_shown    = 0;
+    bit          one_ndp        = 0;
+    int          matched [4];
+    int          differed [4];
+
     function new();
       capture = new;
       foreach (capture_start[a])
         capture_start[a] = -1;
       foreach (seen[a, u])
         seen[a][u] = 0;
+      foreach (matched[a]) begin
+        matched[a]  = 0;
+        differed[a] = 0;
+      end
     endfunction
 
     function void predict();

@@ -59,9 +59,20 @@ module ndps_tb_score (
 
   longint        last_search_cycles = -1;
 
-  initial
+  // Start race: a start beat that arrives after the search condition and
+  // before the first report, which the design may capture or reject
+  bit            race_allowed  = 0;
+  bit            race_open     = 0;
+  bit            race_antenna  [4];
+  longint        race_begin    [4];
+  search_record  race_record   = null;
+  bit            race_next_one = 0;
+
+  initial begin
     for (int a = 0; a < 4; a++)
       idle_antenna(a);
+    clear_race();
+  end
 
   function automatic void idle_antenna(int a);
     state[a]         = IDLE;
@@ -75,9 +86,24 @@ module ndps_tb_score (
     received[a]      = 0;
   endfunction
 
+  function automatic void new_race();
+    race_open   = 0;
+    race_record = null;
+    for (int a = 0; a < 4; a++) begin
+      race_antenna[a] = 0;
+      race_begin[a]   = -1;
+    end
+  endfunction
+
+  function automatic void clear_race();
+    new_race();
+    race_next_one = 0;
+  endfunction
+
   function automatic void clear_all();
     for (int a = 0; a < 4; a++)
       idle_antenna(a);
+    clear_race();
     lost_count    = 0;
     lost_pending  = 0;
     searches      = 0;
@@ -181,9 +207,13 @@ module ndps_tb_score (
       compare_field(where, "overrun", overrun, word[60]);
     // A capture ended by an order error leaves older data in the banks, so
     // only the flags of its reports are defined.
-    if (!word[60] && !record.order_error && {word[61], word[58:5]} !== {expected[61], expected[58:5]}) begin
-      fail($sformatf("%s: expected %s", where, describe(expected)));
-      fail($sformatf("%s: seen     %s", where, describe(word)));
+    if (!word[60] && !record.order_error) begin
+      if ({word[61], word[58:5]} !== {expected[61], expected[58:5]}) begin
+        record.differed[a]++;
+        fail($sformatf("%s: expected %s", where, describe(expected)));
+        fail($sformatf("%s: seen     %s", where, describe(word)));
+      end else
+        record.matched[a]++;
     end
 
     if (record.count == 32) begin
@@ -191,7 +221,18 @@ module ndps_tb_score (
       last_search_cycles = c - record.last_beat_cycle;
       void'(open_records.pop_front());
       closed.push_back(record);
+      if (record.one_ndp)
+        check_one_ndp(record);
     end
+  endfunction
+
+  // Every antenna must show at least one report with defined values, and
+  // all of them from the NDP that the tracker gave that antenna.
+  function automatic void check_one_ndp(search_record record);
+    for (int a = 0; a < 4; a++)
+      if (record.matched[a] == 0 || record.differed[a] != 0)
+        fail($sformatf("search %0d (%s) is not from one NDP: antenna %0d has %0d reports that match it and %0d that differ",
+                       record.index, record.scenario, a, record.matched[a], record.differed[a]));
   endfunction
 
   function automatic void report_port(longint c);
@@ -214,8 +255,15 @@ module ndps_tb_score (
         if (!stray_shown)
           fail($sformatf("report_valid high with no search running: %s", describe(report_data)));
         stray_shown = 1;
-      end else if (report_ready)
-        check_report(record, report_data, c);
+      end else begin
+        if ((race_open || record.deferred) && !record.early_shown) begin
+          fail($sformatf("search %0d (%s) shows a report while a rejected or raced NDP still streams: %s",
+                         record.index, record.scenario, describe(report_data)));
+          record.early_shown = 1;
+        end
+        if (report_ready)
+          check_report(record, report_data, c);
+      end
     end else
       stray_shown = 0;
 
@@ -277,11 +325,23 @@ module ndps_tb_score (
   endfunction
 
   // A slice is released some time after the search condition, so a start
-  // beat must not fall between the condition and the first report.
+  // beat must not fall between the condition and the first report. The
+  // startrace test sends one there on purpose, and the beat is taken as a
+  // capture until settle_race() gives the design's decision.
   function automatic void check_start_window(int a, longint c);
-    if (newest != null && newest.count == 0 && c - newest.condition_cycle < START_MAX)
+    if (newest == null)
+      return;
+    if (newest.count != 0 || c - newest.condition_cycle >= START_MAX)
+      return;
+    if (!race_allowed)
       fail($sformatf("bench: start beat on antenna %0d only %0d cycles after search %0d could start",
                      a, c - newest.condition_cycle, newest.index));
+    else begin
+      race_open       = 1;
+      race_antenna[a] = 1;
+      race_begin[a]   = c;
+      race_record     = newest;
+    end
   endfunction
 
   function automatic void antenna_edge(int a, longint c);
@@ -370,13 +430,24 @@ module ndps_tb_score (
   // --------------------------------------------------------------------------
   // Search start
   // --------------------------------------------------------------------------
-  function automatic void search_condition(longint c);
-    search_record record;
-    if (in_reset || c - reset_rise < TAKE_EDGE - 1 || current() != null)
-      return;
+  function automatic bit condition_holds();
     for (int a = 0; a < 4; a++)
       if (state[a] != FINISHED || following[a])
-        return;
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void search_condition(longint c);
+    search_record record;
+    if (in_reset || c - reset_rise < TAKE_EDGE - 1)
+      return;
+    if (current() != null) begin
+      if (current().deferred && condition_holds())
+        deferred_start(current(), c);
+      return;
+    end
+    if (!condition_holds())
+      return;
 
     record = new;
     record.index           = searches;
@@ -402,10 +473,79 @@ module ndps_tb_score (
       state[a] = IDLE;
     end
     record.predict();
-    lost_pending = 0;
+    record.one_ndp = race_next_one;
+    race_next_one  = 0;
+    lost_pending   = 0;
     searches++;
     open_records.push_back(record);
     newest = record;
+  endfunction
+
+  // The rejected NDP's last beat lets the held search start. Its data are
+  // those of the capture before, and its reports carry the lost flag.
+  function automatic void deferred_start(search_record record, longint c);
+    record.deferred        = 0;
+    record.lost            = lost_pending;
+    record.fraction        = int'(shadow[ADDR_FRACTION]);
+    record.tone_first      = int'(shadow[ADDR_TONE_FIRST]);
+    record.tone_last       = int'(shadow[ADDR_TONE_LAST]);
+    record.job_order       = int'(shadow[ADDR_CONTROL][0]);
+    record.condition_cycle = c;
+    record.predict();
+    lost_pending = 0;
+    for (int a = 0; a < 4; a++)
+      state[a] = IDLE;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Start race decision
+  // --------------------------------------------------------------------------
+  // STATUS and the growth of LOST_COUNT, read while the raced NDP streams,
+  // give the design's decision. Captured on all four antennas or rejected on
+  // all four are legal, and the tracker follows the one taken. Anything
+  // else is a split. Returns 1 for captured, 0 for rejected, -1 for a split.
+  function automatic int settle_race(logic [15:0] value, int growth);
+    bit    captured = growth == 0 && value[8] && !value[13];
+    bit    rejected = growth == 4 && !value[8] && value[13];
+    string antennas = "";
+    if (!race_open || race_record == null) begin
+      fail("bench: no raced NDP to settle");
+      return -1;
+    end
+    for (int a = 0; a < 4; a++) begin
+      if (!race_antenna[a] || state[a] != CAPTURE) begin
+        fail($sformatf("bench: antenna %0d has no raced capture to settle", a));
+        return -1;
+      end
+      captured &= value[a] && !value[4 + a];
+      rejected &= !value[a] && value[4 + a];
+      if (value[a])
+        antennas = {antennas, $sformatf(" %0d capture", a)};
+      else if (value[4 + a])
+        antennas = {antennas, $sformatf(" %0d finished", a)};
+      else
+        antennas = {antennas, $sformatf(" %0d idle", a)};
+    end
+    race_open = 0;
+
+    if (captured) begin
+      race_next_one = 1;
+      return 1;
+    end
+    if (rejected) begin
+      for (int a = 0; a < 4; a++) begin
+        lose(a);
+        state[a]     = FINISHED;
+        following[a] = 1;
+        race_record.capture_start[a] = -1;
+      end
+      race_record.deferred = 1;
+      race_record.one_ndp  = 1;
+      return 0;
+    end
+    fail($sformatf("NDP split between capture and rejection: STATUS 0x%04h (antenna%s, search active %0d, followed %0d) and LOST_COUNT grown by %0d, where all four antennas must capture it (+0) or reject it (+4)",
+                   value, antennas, value[8], value[13], growth));
+    return -1;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -466,7 +606,7 @@ module ndps_tb_score (
       value[9 + a] = order_error[a];
       value[13]    = value[13] | following[a];
     end
-    value[8] = open_records.size() != 0;
+    value[8] = open_records.size() != 0 && !open_records[0].deferred;
     return value;
   endfunction
 
