@@ -32,6 +32,7 @@ module ndps_tb;
   int           ready_percent = 0;
   int           ready_spacing = 0;
   int           ready_wait    = 0;
+  int           ready_budget  = -1;
 
   // --------------------------------------------------------------------------
   // Design ports
@@ -148,9 +149,14 @@ module ndps_tb;
     else fail("assertion: ring_out_valid unknown");
 
   // With a spacing set, report_ready is high for single cycles after random
-  // waits of up to that many, so every report waits inside the block.
+  // waits of up to that many, so every report waits inside the block. A
+  // budget of zero or more takes that many reports and then holds the next.
   always @(posedge core_clk)
-    if (ready_spacing > 0) begin
+    if (ready_budget >= 0) begin
+      if (report_valid && report_ready && ready_budget > 0)
+        ready_budget--;
+      report_ready <= ready_budget > 0;
+    end else if (ready_spacing > 0) begin
       report_ready <= ready_wait <= 0;
       ready_wait    = ready_wait <= 0 ? ready_source.range(1, ready_spacing) : ready_wait - 1;
     end else
@@ -1517,6 +1523,332 @@ module ndps_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // startrace
+  // --------------------------------------------------------------------------
+  // An NDP whose first beat on antenna 0 comes 5 to 25 cycles after the
+  // start condition of a search, and eight cycles later on antennas 1 to 3,
+  // for each of the three conditions that can come last: the previous
+  // search's last report taken, a followed NDP's last beat, and the coarse
+  // delays of the last capture.
+  localparam int RACE_FIRST = 100;
+  localparam int RACE_LAST  = 139;
+  localparam int RACE_EARLY = 5;
+  localparam int RACE_LATE  = 25;
+  localparam int RACE_SKEW  = 8;
+  localparam int RACE_WAIT  = 20000;
+
+  typedef enum int {BY_REPORT, BY_FOLLOWED, BY_COARSE} race_way_t;
+
+  string  race_name [3] = '{"(a) last report taken", "(b) followed NDP ends", "(c) coarse delays done"};
+  longint race_after_capture = -1;
+  int     race_coarse        = -1;
+  int     race_base          = 0;
+
+  task automatic set_budget(int value);
+    @(posedge core_clk);
+    #(core_period * 0.25);
+    ready_budget = value;
+  endtask
+
+  task automatic read_lost(output int value);
+    logic [15:0] word;
+    bit          ok;
+    u_ring.read(ADDR_LOST_COUNT, word, ok);
+    value = int'(word);
+  endtask
+
+  // ---------------------------------------------------------------- waits
+  // A held last report means that every job of its search has been read.
+  task automatic wait_held(search_record skip, output bit ok);
+    longint       deadline = u_score.cycle + RACE_WAIT;
+    search_record record;
+    ok = 0;
+    while (u_score.cycle < deadline) begin
+      record = u_score.current();
+      if (record != null && record != skip)
+        if (record.count == 31 && report_valid && !report_ready) begin
+          ok = 1;
+          return;
+        end
+      @(posedge core_clk);
+    end
+    fail("no search came to a held last report");
+  endtask
+
+  task automatic wait_finished(output bit ok);
+    longint deadline = u_score.cycle + RACE_WAIT;
+    longint last     = 0;
+    ok = 0;
+    while (u_score.cycle < deadline) begin
+      if (u_score.condition_holds()) begin
+        for (int a = 0; a < 4; a++)
+          if (u_score.capture_end[a] > last)
+            last = u_score.capture_end[a];
+        if (last + COARSE_MAX > u_score.cycle)
+          core_cycles(int'(last + COARSE_MAX - u_score.cycle));
+        ok = 1;
+        return;
+      end
+      @(posedge core_clk);
+    end
+    fail("the NDP behind the held report did not finish");
+  endtask
+
+  task automatic wait_settled(output bit ok);
+    longint deadline = u_score.cycle + RACE_WAIT;
+    while (!u_score.settled() && u_score.cycle < deadline)
+      @(posedge core_clk);
+    ok = u_score.settled();
+    if (!ok)
+      fail("the searches did not end");
+  endtask
+
+  task automatic wait_first_report(search_record skip, output search_record record, output bit ok);
+    longint deadline = u_score.cycle + RACE_WAIT;
+    ok     = 0;
+    record = null;
+    while (u_score.cycle < deadline) begin
+      record = u_score.current();
+      if (record != null && record != skip)
+        if (record.first_report >= 0) begin
+          ok = 1;
+          return;
+        end
+      @(posedge core_clk);
+    end
+    fail("no first report");
+  endtask
+
+  // ---------------------------------------------------------------- held state
+  // A search with its last report held and the next NDP finished behind it
+  task automatic race_hold(search_record skip, output bit ok);
+    wait_held(skip, ok);
+    if (!ok)
+      return;
+    send(new_ndp(8));
+    wait_finished(ok);
+  endtask
+
+  task automatic race_start(output bit ok);
+    set_budget(31);
+    send(new_ndp(8));
+    race_hold(null, ok);
+  endtask
+
+  task automatic race_recover();
+    note("core reset, the next point starts afresh");
+    core_reset_fall();
+    u_fft.flush();
+    ready_budget = -1;
+    core_reset_rise(48);
+    core_cycles(TAKE_EDGE);
+    configure(128, RACE_FIRST, RACE_LAST, 0);
+  endtask
+
+  // ---------------------------------------------------------------- calibration
+  // A capture's start condition is taken to hold race_coarse cycles after
+  // its last beat: the first report after a capture with nothing else
+  // pending, less the first report after a held last report is taken.
+  task automatic race_calibrate(output bit ok);
+    search_record record;
+    search_record next;
+    longint       after_report;
+    scenario = "startrace: calibration";
+    configure(128, RACE_FIRST, RACE_LAST, 0);
+    set_budget(31);
+    send(new_ndp(8));
+    wait_first_report(null, record, ok);
+    if (!ok)
+      return;
+    race_after_capture = record.first_report - record.last_beat_cycle;
+    race_hold(null, ok);
+    if (!ok)
+      return;
+
+    set_budget(32);
+    wait_first_report(record, next, ok);
+    if (!ok)
+      return;
+    after_report = next.first_report - next.condition_cycle;
+    race_coarse  = int'(race_after_capture - after_report);
+    note($sformatf("first report %0d cycles after a last beat and %0d after a held report is taken, so the condition holds %0d cycles after the last beat",
+                   race_after_capture, after_report, race_coarse));
+    if (race_coarse <= 0 || race_coarse >= COARSE_MAX) begin
+      fail($sformatf("bench: condition %0d cycles after the last beat, outside 1 to %0d", race_coarse, COARSE_MAX - 1));
+      ok = 0;
+      return;
+    end
+    race_hold(null, ok);
+  endtask
+
+  // The same latency once more from a quiet block
+  task automatic race_recheck(output bit ok);
+    search_record record;
+    longint       after_capture;
+    scenario = "startrace: calibration again";
+    send(new_ndp(8));
+    wait_first_report(null, record, ok);
+    if (!ok)
+      return;
+    after_capture = record.first_report - record.last_beat_cycle;
+    wait_settled(ok);
+    if (after_capture != race_after_capture) begin
+      fail($sformatf("bench: first report %0d cycles after a last beat, %0d in the calibration",
+                     after_capture, race_after_capture));
+      ok = 0;
+    end
+  endtask
+
+  // ---------------------------------------------------------------- one point
+  // The raced NDP's first beats are checked against the condition, and the
+  // design's decision is read from STATUS and LOST_COUNT while it streams.
+  task automatic race_decide(int offset, int shift, output int decision);
+    longint      deadline = u_score.cycle + RACE_WAIT;
+    longint      condition;
+    logic [15:0] status;
+    logic [15:0] lost;
+    bit          status_ok;
+    bit          lost_ok;
+    decision = -1;
+    while (!(u_score.race_antenna[0] && u_score.race_antenna[1] && u_score.race_antenna[2] && u_score.race_antenna[3])
+           && u_score.cycle < deadline)
+      @(posedge core_clk);
+    if (u_score.cycle >= deadline) begin
+      fail("bench: the NDP did not start on every antenna inside the start window");
+      return;
+    end
+    condition = u_score.race_record.condition_cycle + shift;
+    for (int a = 0; a < 4; a++)
+      if (u_score.race_begin[a] - condition != offset + (a == 0 ? 0 : RACE_SKEW)) begin
+        fail($sformatf("bench: first beat on antenna %0d came %0d cycles after the condition, not %0d",
+                       a, u_score.race_begin[a] - condition, offset + (a == 0 ? 0 : RACE_SKEW)));
+        return;
+      end
+
+    core_cycles(4);
+    u_ring.read(ADDR_STATUS, status, status_ok);
+    u_ring.read(ADDR_LOST_COUNT, lost, lost_ok);
+    if (!status_ok || !lost_ok)
+      return;
+    decision = u_score.settle_race(status, int'(16'(lost - 16'(race_base))));
+    if (decision >= 0)
+      note($sformatf("%s on all four antennas", decision ? "captured" : "rejected"));
+  endtask
+
+  task automatic race_point(race_way_t way, int offset, output int decision);
+    ndp_signal  earlier;
+    ndp_signal  signal = new_ndp(8);
+    beat_list_t beats;
+    beat_list_t rest;
+    scenario = $sformatf("startrace %s, offset %0d", race_name[way], offset);
+    u_score.new_race();
+    case (way)
+      BY_REPORT: begin
+        read_lost(race_base);
+        @(posedge core_clk);
+        #(core_period * 0.25);
+        ready_budget = 32;
+        for (int a = 0; a < 4; a++) begin
+          beats = signal.beats(a);
+          beats[0].gap = offset + (a == 0 ? 0 : RACE_SKEW);
+          u_fft.send(a, beats);
+        end
+        race_decide(offset, 0, decision);
+      end
+
+      // The held report is released while the rejected NDP streams, so its
+      // last beat is the last condition.
+      BY_FOLLOWED: begin
+        earlier = new_ndp(8);
+        for (int a = 0; a < 4; a++) begin
+          beats = earlier.beats(a);
+          rest  = signal.beats(a);
+          rest[0].gap = offset + (a == 0 ? 0 : RACE_SKEW) - 1;
+          foreach (rest[k])
+            beats.push_back(rest[k]);
+          u_fft.send(a, beats);
+        end
+        while (!(u_score.following[0] && u_score.following[1] && u_score.following[2] && u_score.following[3])
+               && !u_fft.idle())
+          @(posedge core_clk);
+        read_lost(race_base);
+        set_budget(32);
+        race_decide(offset, 0, decision);
+      end
+
+      default: begin
+        earlier = new_ndp(8);
+        for (int a = 0; a < 4; a++) begin
+          beats = earlier.beats(a);
+          rest  = signal.beats(a);
+          rest[0].gap = race_coarse + offset + (a == 0 ? 0 : RACE_SKEW) - 1;
+          foreach (rest[k])
+            beats.push_back(rest[k]);
+          u_fft.send(a, beats);
+        end
+        read_lost(race_base);
+        race_decide(offset, race_coarse, decision);
+      end
+    endcase
+  endtask
+
+  // ---------------------------------------------------------------- sweep
+  // Ways (a) and (b) start from a search whose last report is held, with
+  // the next NDP finished. A captured NDP is searched after the raced
+  // search, and the search of the NDP that won is held in its turn.
+  task automatic race_sweep(race_way_t way, output bit ok);
+    int           decision;
+    search_record raced;
+    ok = 1;
+    for (int offset = RACE_EARLY; offset <= RACE_LATE && ok; offset++) begin
+      race_point(way, offset, decision);
+      raced = u_score.race_record;
+      if (decision == 1 && way != BY_COARSE) begin
+        @(posedge core_clk);
+        #(core_period * 0.25);
+        ready_budget += 32;
+      end
+      if (decision < 0)
+        ok = 0;
+      else if (way == BY_COARSE)
+        wait_settled(ok);
+      else
+        race_hold(decision == 1 ? raced : null, ok);
+      if (!ok) begin
+        race_recover();
+        if (way == BY_COARSE)
+          ok = 1;
+        else
+          race_start(ok);
+      end
+    end
+  endtask
+
+  task automatic test_startrace();
+    bit ok;
+    ready_percent        = 100;
+    u_score.race_allowed = 1;
+    race_calibrate(ok);
+    if (ok)
+      race_sweep(BY_REPORT, ok);
+    if (ok)
+      race_sweep(BY_FOLLOWED, ok);
+
+    if (ok) begin
+      scenario = "startrace: release";
+      set_budget(-1);
+      wait_settled(ok);
+    end
+    if (ok)
+      race_recheck(ok);
+    if (ok)
+      race_sweep(BY_COARSE, ok);
+    if (!ok)
+      fail("sweep stopped");
+    ready_budget = -1;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
   task automatic watchdog();
@@ -1535,6 +1867,7 @@ module ndps_tb;
       "overrun":      limit = 60000;
       "priority":     limit = 150000;
       "starved":      limit = 110000;
+      "startrace":    limit = 1000000;
       default:        limit = 10000;
     endcase
     while (u_score.cycle < limit) begin
@@ -1551,6 +1884,9 @@ module ndps_tb;
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    // one line for each failing point of the start race sweep
+    if (test == "startrace")
+      max_errors = 100;
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("period_ns=%f", core_period));
     source       = new(seed);
@@ -1591,6 +1927,7 @@ module ndps_tb;
       "overrun":      test_overrun();
       "priority":     test_priority();
       "starved":      test_starved();
+      "startrace":    test_startrace();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
