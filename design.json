@@ -56,7 +56,8 @@
       "+test=gated +seed=7",
       "+test=firstpath +seed=8",
       "+test=tones +seed=9",
-      "+test=overrun +seed=10"
+      "+test=overrun +seed=10",
+      "+test=startrace +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -21,6 +21,14 @@ BENCH_EXTRA = ["scripts/sim_cells.v", "scripts/port_trace.sv"]
 SRAM_MODELS = ["models/fakeram_256x128.v", "models/fakeram_256x64.v"]
 RUN_SECONDS = 300
 
+# Runs that the frozen RTL is known to fail, by run name, with the reason.
+# Their stimulus follows the design's decisions, so the frozen and current
+# traces part wherever the RTL was mended. They stay out of the comparison.
+FROZEN_FAILS = {
+    "test=startrace,seed=13": "a search starts while an antenna follows a rejected NDP "
+                              "(interface.rst section 2.3)",
+}
+
 
 class TraceError(Exception):
     pass
@@ -187,7 +195,12 @@ def main():
     os.chdir(ROOT)
     with open("design.json") as handle:
         design = json.load(handle)
-    runs = design["bench"]["plusargs"]
+    runs = [plusargs for plusargs in design["bench"]["plusargs"]
+            if run_name(plusargs) not in FROZEN_FAILS]
+    for plusargs in design["bench"]["plusargs"]:
+        if run_name(plusargs) in FROZEN_FAILS:
+            print(f"{run_name(plusargs):<28} left out, the frozen RTL fails it: "
+                  f"{FROZEN_FAILS[run_name(plusargs)]}")
     period = design["clocks"][0]["period_ns"]
     out = os.path.abspath(arguments.out)
     os.makedirs(out, exist_ok=True)
