@@ -122,7 +122,7 @@ it. Bench runs are named by their +test argument.
        starts while any slice follows one, so all four antennas decide
        alike. The next search's reports carry the lost flag, and
        LOST_COUNT counts the loss.
-     - backpressure
+     - backpressure, startrace
    * - DR-13
      - high
      - The receiver aborts NDP 2 after symbol 1. The slices stay in

@@ -248,6 +248,10 @@ top's port traces of the frozen RTL with the current RTL over the ten
 bench runs, and they must not differ in any cycle; after the ring change
 all ten were identical (ring hold record), and again after DR-19 (fifth
 closure record, section 1).
+The startrace run, added later, is left out of that comparison by name in
+scripts/port_trace.py, because the frozen RTL fails it (a search starts
+while an antenna follows a rejected NDP, interface specification section
+2.3).
 
 ## Layout
 
