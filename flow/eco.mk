@@ -123,7 +123,7 @@ eco-function: eco-size eco-alloc eco-alloc-case eco-bench eco-port-trace
 ECO_TOP      := $(BUILD)/ndps_top-eco
 ECO_RTL_TOP   = $(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_ndps_top))
 
-.PHONY: eco-synth eco-cones eco-cones-case eco-layout
+.PHONY: eco-synth eco-cones eco-cones-case eco-layout eco-views
 eco-synth: $(ECO_TOP)/synth.v
 
 $(ECO_TOP)/synth.key: $(ECO_RTL)/.applied FORCE
@@ -246,3 +246,10 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.def $(ECO_TOP)/klayout.lyt $(PARTITIO
 	test -s $@
 
 eco-layout: $(ECO_TOP)/6_final.gds
+
+# ---------------------------------------------------------------- views
+# The revision's top has its own abstract and timing views, written as
+# the base top's are, beside the base partitions' views.
+$(eval $(call top_views,$(ECO_TOP)))
+
+eco-views: $(call top_view_files,$(ECO_TOP))

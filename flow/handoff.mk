@@ -16,14 +16,15 @@ HANDOFF_OPENROAD  := openroad -no_init -exit
 handoff_layout = $(strip $(if $(filter eco/ndps_top,$(1)/$(2)),$(BUILD)/ndps_top-eco,$(BUILD)/$(2)))
 
 HANDOFF_LAYOUT_FILES := 6_final.gds 6_final.v 6_final.spef
-HANDOFF_VIEW_FILES    = $(1).lef $(foreach corner,slow fast typical,$(1)_$(corner).lib $(1)_$(corner)_insertion.txt)
+HANDOFF_VIEW_FILES    = $(1).lef $(foreach corner,slow fast typical,$(1)_$(corner).lib \
+                          $(if $(filter ndps_top,$(1)),,$(1)_$(corner)_insertion.txt))
 HANDOFF_SDC_FILES    := func.sdc shift.sdc
 HANDOFF_TIMING_FILES := $(foreach mode,func shift,timing_$(mode)_slow_setup.rpt timing_$(mode)_fast_hold.rpt \
                           timing_$(mode)_typical_setup.rpt timing_$(mode)_typical_hold.rpt)
 HANDOFF_FLAT_FILES   := $(foreach run,slow_func slow_shift fast_func fast_shift,timing_flat_$(run).rpt timing_flat_$(run)_worst.txt)
 
 handoff_level_files = $(HANDOFF_LAYOUT_FILES) $(HANDOFF_SDC_FILES) $(HANDOFF_TIMING_FILES) \
-  $(if $(filter ndps_top,$(1)),$(HANDOFF_FLAT_FILES) port_trace.rpt,$(call HANDOFF_VIEW_FILES,$(1)))
+  $(call HANDOFF_VIEW_FILES,$(1)) $(if $(filter ndps_top,$(1)),$(HANDOFF_FLAT_FILES) port_trace.rpt)
 
 HANDOFF_FILES := $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
                    $(addprefix $(revision)/$(level)/,$(call handoff_level_files,$(level)))))
@@ -52,8 +53,11 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
   $(foreach file,$(HANDOFF_SDC_FILES),$(eval $(call handoff_copy,$(HANDOFF)/$(revision)/$(level)/$(file),\
     constraints/$(level)/$(file))))))
 
+# The top's views are each revision's own, the partitions' the base's.
 $(foreach level,$(PARTITIONS),$(foreach file,$(call HANDOFF_VIEW_FILES,$(level)),\
   $(eval $(call handoff_copy,$(HANDOFF)/base/$(level)/$(file),$(BUILD)/$(level)/$(file)))))
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach file,$(call HANDOFF_VIEW_FILES,ndps_top),\
+  $(eval $(call handoff_copy,$(HANDOFF)/$(revision)/ndps_top/$(file),$(call handoff_layout,$(revision),ndps_top)/$(file)))))
 
 $(foreach level,$(PARTITIONS),$(HANDOFF)/eco/$(level)): FORCE
 	@mkdir -p $(@D)
@@ -131,7 +135,7 @@ $(HANDOFF)/eco/ndps_top/port_trace.rpt: FORCE
 # one too, and fails on it.
 handoff-files: $(HANDOFF_TARGETS)
 
-handoff: $(if $(filter 1,$(HANDOFF_REBUILD)),gds views eco-layout)
+handoff: $(if $(filter 1,$(HANDOFF_REBUILD)),gds views eco-layout eco-views)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	status=0; \

@@ -9,6 +9,9 @@ LYT_TOOL   := $(FLOW_HOME)/util/generate_klayout_tech.py
 STREAM     := $(FLOW_HOME)/util/def2stream.py
 ASAP7      := $(FLOW_HOME)/platforms/asap7
 
+top_view_files = $(1)/ndps_top.lef $(foreach c,$(BLOCK_CORNERS),$(1)/ndps_top_$(c).lib)
+TOP_VIEWS      = $(call top_view_files,$(BUILD)/ndps_top)
+
 .PHONY: cts grt route final gds views \
         $(addprefix cts-,$(PLACE_LEVELS)) $(addprefix grt-,$(PLACE_LEVELS)) \
         $(addprefix route-,$(PLACE_LEVELS)) $(addprefix final-,$(PLACE_LEVELS)) \
@@ -19,7 +22,7 @@ grt:   $(addprefix grt-,$(PLACE_LEVELS))
 route: $(addprefix route-,$(PLACE_LEVELS))
 final: $(addprefix final-,$(PLACE_LEVELS))
 gds:   $(addprefix gds-,$(PLACE_LEVELS))
-views: $(BLOCK_VIEWS)
+views: $(BLOCK_VIEWS) $(TOP_VIEWS)
 
 # ---------------------------------------------------------------- stages
 # $(1) level, $(2) GDS of the hardened blocks inside it, $(3) their LEFs
@@ -147,3 +150,22 @@ $(BUILD)/$(1)/$(1)_typical.lib: $(BUILD)/$(1)/6_final.odb flow/views.tcl
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call block_views,$(level))))
+
+# ---------------------------------------------------------------- top views
+# The top is handed over as one macro, in each revision.  Each corner's
+# session reads the partitions' views of that corner alone.
+# $(1) folder of the top's layout
+partition_libs = $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/$(b)_$(1).lib)
+
+define top_views
+$(1)/ndps_top.lef $(1)/ndps_top_slow.lib &: $(1)/6_final.odb flow/views.tcl $(call partition_libs,slow)
+	DESIGN=ndps_top OUT=$(1) CORNER=slow $(OPENROAD) -log $(1)/logs/views_slow.log flow/views.tcl
+
+$(1)/ndps_top_fast.lib: $(1)/6_final.odb flow/views.tcl $(call partition_libs,fast)
+	DESIGN=ndps_top OUT=$(1) CORNER=fast $(OPENROAD) -log $(1)/logs/views_fast.log flow/views.tcl
+
+$(1)/ndps_top_typical.lib: $(1)/6_final.odb flow/views.tcl $(call partition_libs,typical)
+	DESIGN=ndps_top OUT=$(1) CORNER=typical $(OPENROAD) -log $(1)/logs/views_typical.log flow/views.tcl
+endef
+
+$(eval $(call top_views,$(BUILD)/ndps_top))

@@ -1,18 +1,25 @@
 # ============================================================================
 # views.tcl
-# Partition views: abstract and timing model
+# Level views: abstract and timing model
 # ============================================================================
 
 source flow/lib/stage.tcl
 set corner $::env(CORNER)
 
-# A partition's timing view is written with one corner loaded, from the
+# A level's timing view is written with one corner loaded, from the
 # extracted parasitics and an SDC without driving cells, since
 # write_timing_model would fold the clock port's driver into every arc.
+# At the top the partitions are macros, timed by their own view of the
+# same corner.
 switch $corner {
   slow    { set libs $lib_setup }
   fast    { set libs $lib_hold }
   typical { set libs [concat [kit_libs TT $vt_list] [macro_libs $macros]] }
+}
+if {[info exists hard_blocks]} {
+  foreach block $hard_blocks {
+    lappend libs $build/$block/${block}_$corner.lib
+  }
 }
 foreach lib $libs {
   read_liberty $lib
@@ -28,22 +35,26 @@ if {$corner eq "slow"} {
 
 # ---------------------------------------------------------------- insertion
 # mean clock arrival at the registers, from which the top clocks the
-# partition's pin ahead of its own registers
-set sum 0.0
-set count 0
-foreach pin [all_registers -clock_pins] {
-  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-    continue
+# partition's pin ahead of its own registers.  The top writes none: no
+# level above it builds a tree, and its views carry its clock latency in
+# every arc.
+if {![info exists hard_blocks]} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "INF" && $arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
   }
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival ne "INF" && $arrival ne ""} {
-    set sum [expr {$sum + $arrival}]
-    incr count
+  if {!$count} {
+    utl::error FLW 88 "no register clock arrival in $design"
   }
+  set file [open $out/${design}_${corner}_insertion.txt w]
+  puts $file [format "%.1f" [expr {$sum / $count}]]
+  close $file
 }
-if {!$count} {
-  utl::error FLW 88 "no register clock arrival in $design"
-}
-set file [open $out/${design}_${corner}_insertion.txt w]
-puts $file [format "%.1f" [expr {$sum / $count}]]
-close $file
