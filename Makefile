@@ -51,7 +51,9 @@ include flow/handoff.mk
 # The sign-off command at every level of both revisions, partitions
 # first, then the project's own checks.  Every step runs, and the target
 # fails if any step failed.  The ECO revision's design names its patched
-# RTL under $BUILD, which the command reads from the environment.
+# RTL under $BUILD, which the command reads from the environment.  The
+# scan shift covers the whole chip of both revisions (units chip and
+# chip-eco), each from its own top netlist.
 signoff: handoff
 	status=0; \
 	for level in $(LEVELS) ndps_top-eco; do \

@@ -24,7 +24,7 @@ must_fail = if [ $$status -eq 0 ]; then echo "FAIL: the bad input passed, see $(
 	grep -q '$(2)' $(1) || { echo "FAIL: failed without '$(2)', see $(1)"; exit 1; }; \
 	echo "bad input refused as it must be: $$(grep -m 1 'FAIL' $(1))"
 
-SCAN_UNITS := ndps_slice ndps_search chip
+SCAN_UNITS := ndps_slice ndps_search chip chip-eco
 SCAN_CASES := scan_flop_left_out scan_chain_cut scan_ring_copy_apart
 
 .PHONY: scan-shift scan-shift-case reset-xcheck reset-xcheck-case port-trace \
@@ -56,6 +56,11 @@ $(SIM_CELLS): flow/sim.mk
 SCAN_LEVELS_ndps_slice  := ndps_slice
 SCAN_LEVELS_ndps_search := ndps_search
 SCAN_LEVELS_chip        := ndps_top ndps_slice ndps_search
+# The ECO revision's top, whose 16 new flops join chain 2, in its own
+# folder and with the base partitions.
+SCAN_LEVELS_chip-eco    := ndps_top-eco ndps_slice ndps_search
+SCAN_TOP_chip-eco       := ndps_top
+scan_top = $(or $(SCAN_TOP_$(1)),$(firstword $(SCAN_LEVELS_$(1))))
 # The bench shifts the scan-mode cone of the netlists by default.  With
 # SCAN_FULL=1 it shifts the netlists as they are, which takes about four
 # minutes longer on the chip.  Verilator's DFG pass is left out on the
@@ -84,7 +89,7 @@ endef
 define scan_unit
 scan-shift-$(1): $(SIM_CELLS)
 	@$$(call need_files,$$(call netlists,$$(SCAN_NETLIST),$(SCAN_LEVELS_$(1))))
-	$$(call scan_run,$(1),$(firstword $(SCAN_LEVELS_$(1))),$$(call netlists,$$(SCAN_NETLIST),$(SCAN_LEVELS_$(1))),$(SIM)/scan/$(1),$(if $(filter chip,$(1)),,--level-balance))
+	$$(call scan_run,$(1),$(call scan_top,$(1)),$$(call netlists,$$(SCAN_NETLIST),$(SCAN_LEVELS_$(1))),$(SIM)/scan/$(1),$(if $(filter chip chip-eco,$(1)),,--level-balance))
 endef
 
 $(foreach unit,$(SCAN_UNITS),$(eval $(call scan_unit,$(unit))))
