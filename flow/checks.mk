@@ -128,7 +128,7 @@ endef
 CHECK_CASE_ENV = CHECK_STAGE=$(CHECK_STAGE) CHECK_VIEWS=$(CHECK_VIEWS) BUILD=$(BUILD) THREADS=1
 
 CHECK_CASES := short_clock flat_reference keepout_intrusion keepout_intrusion_top wide_channel slvt_share \
-               blocked_core clock_load bank_power ir_sum_over
+               blocked_core clock_load bank_power ir_sum_over clock_cut_figures
 
 .PHONY: checks-final checks-jobs checks-cases $(addprefix checks-case-,$(CHECK_CASES))
 
@@ -202,3 +202,13 @@ checks-case-ir_sum_over:
 	cp tests/cases/ir_sum_over/*.fig $(CHECK_CASES_OUT)/ir_sum_over/ir/
 	$(call expect_failure,ir_sum_over,CHECKS_OUT=$(CHECK_CASES_OUT)/ir_sum_over CHECK_STAGE=6_final \
 	  tclsh scripts/ir_sum.tcl,$(CHECK_CASES_OUT)/ir_sum_over/ir/ir_sum.rpt,VDD ndps_slice + top)
+
+# The hand-off SDC's generator on a clock that reaches no register: it
+# must stop on the clock and leave no file behind.
+checks-case-clock_cut_figures:
+	$(call expect_failure,clock_cut_figures,SDC_LEVEL=ndps_search SDC_MODE=func SDC_LAYOUT=$(BUILD)/ndps_search \
+	  SDC_VIEWS=$(BUILD) SDC_OUT=$(CHECK_CASES_OUT)/clock_cut_figures/func.sdc \
+	  SDC_PATCH=tests/cases/clock_cut_figures.tcl $(CHECK_OPENROAD) scripts/sdc_figures.tcl,\
+	  $(CHECK_CASES_OUT)/clock_cut_figures/run.log,figures core_clk)
+	@test ! -e $(CHECK_CASES_OUT)/clock_cut_figures/func.sdc \
+	  || { echo "FAIL  case clock_cut_figures: a file was written"; exit 1; }

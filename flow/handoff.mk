@@ -49,9 +49,7 @@ endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
   $(foreach file,$(HANDOFF_LAYOUT_FILES),$(eval $(call handoff_copy,$(HANDOFF)/$(revision)/$(level)/$(file),\
-    $(call handoff_layout,$(revision),$(level))/$(file)))) \
-  $(foreach file,$(HANDOFF_SDC_FILES),$(eval $(call handoff_copy,$(HANDOFF)/$(revision)/$(level)/$(file),\
-    constraints/$(level)/$(file))))))
+    $(call handoff_layout,$(revision),$(level))/$(file))))))
 
 # The top's views are each revision's own, the partitions' the base's.
 $(foreach level,$(PARTITIONS),$(foreach file,$(call HANDOFF_VIEW_FILES,$(level)),\
@@ -63,6 +61,44 @@ $(foreach level,$(PARTITIONS),$(HANDOFF)/eco/$(level)): FORCE
 	@mkdir -p $(@D)
 	rm -rf $@
 	ln -s ../base/$(@F) $@
+
+# ---------------------------------------------------------------- constraints
+# The hand-off SDC is the committed one with each at_mean_arrival written
+# out as the clock and reference register that it names on the level's
+# layout, so that a timer without the sign-off command's sdc.tcl reads
+# it.  The sign-off command reads the committed SDC from constraints/, so
+# the written one takes its place here under the same name.  The written
+# SDC is read back in plain sta, the committed one as sign-off reads it,
+# and the port delays and port slacks of the two must be equal, or
+# nothing is handed over.
+HANDOFF_STA := sta -no_init -no_splash -threads 1 -exit
+
+# $(1) revision, $(2) level, $(3) mode
+define handoff_sdc
+$(HANDOFF)/$(1)/$(2)/$(3).sdc: SDC_WORK = $(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3)
+$(HANDOFF)/$(1)/$(2)/$(3).sdc: SDC_LAYOUT = $(call handoff_layout,$(1),$(2))
+$(HANDOFF)/$(1)/$(2)/$(3).sdc: FORCE
+	@mkdir -p $$(@D) $$(SDC_WORK)
+	rm -f $$@ $$(SDC_WORK)/*
+	SDC_LEVEL=$(2) SDC_MODE=$(3) SDC_LAYOUT=$$(SDC_LAYOUT) SDC_VIEWS=$(BUILD) SDC_OUT=$$(SDC_WORK)/$(3).sdc \
+	  $(HANDOFF_OPENROAD) -log $$(SDC_WORK)/figures.log scripts/sdc_figures.tcl > /dev/null \
+	  || { grep -h '^FAIL' $$(SDC_WORK)/figures.log; \
+	       echo "handoff: SDC of $(1) $(2), $(3) mode, could not be written"; exit 1; }
+	PORTS_LEVEL=$(2) PORTS_LAYOUT=$$(SDC_LAYOUT) PORTS_VIEWS=$(BUILD) PORTS_SDC=constraints/$(2)/$(3).sdc \
+	  PORTS_OUT=$$(SDC_WORK)/ports_committed.txt $(HANDOFF_OPENROAD) scripts/sdc_ports.tcl \
+	  > $$(SDC_WORK)/ports_committed.log 2>&1 || { tail -n 5 $$(SDC_WORK)/ports_committed.log; exit 1; }
+	PORTS_LEVEL=$(2) PORTS_LAYOUT=$$(SDC_LAYOUT) PORTS_VIEWS=$(BUILD) PORTS_SDC=$$(SDC_WORK)/$(3).sdc PORTS_PLAIN=1 \
+	  PORTS_OUT=$$(SDC_WORK)/ports_written.txt $(HANDOFF_STA) scripts/sdc_ports.tcl \
+	  > $$(SDC_WORK)/ports_written.log 2>&1 || { tail -n 5 $$(SDC_WORK)/ports_written.log; exit 1; }
+	diff $$(SDC_WORK)/ports_committed.txt $$(SDC_WORK)/ports_written.txt > $$(SDC_WORK)/ports.diff \
+	  || { head -n 20 $$(SDC_WORK)/ports.diff; \
+	       echo "handoff: the written SDC of $(1) $(2), $(3) mode, times the ports otherwise"; exit 1; }
+	cp $$(SDC_WORK)/$(3).sdc $$@
+endef
+
+$(foreach mode,func shift,\
+  $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_sdc,base,$(level),$(mode)))) \
+  $(eval $(call handoff_sdc,eco,ndps_top,$(mode))))
 
 # ---------------------------------------------------------------- level timing
 # One session a mode and corner, each with its own SPEF annotation.
