@@ -9,7 +9,8 @@ revision adds starvation priority to the top's read allocator
 (Gardena-NDPS design specification, section 9) and is built from the base
 revision's routed top with its clock tree, ports, pins and outline
 unchanged. Both revisions contain the same partitions, so their abstracts
-and timing views are shared. What is seen at the ports and registers is
+and timing views are shared, while the top's own abstract and timing views
+are written for each revision. What is seen at the ports and registers is
 given in the Gardena-NDPS interface specification, and these notes give
 what the chip integrator needs beyond it.
 
@@ -230,7 +231,9 @@ scan_en and test_mode are both high. The scan flip-flops of ASAP7 have an
 inverting output, so a chain may invert the shifted data. The chain order
 is given by the netlist. The ECO revision's 16 new flip-flops join existing
 chains of the top, so its chain lengths can differ from the base
-revision's by those flip-flops.
+revision's by those flip-flops. Every chain of both revisions is shifted
+through the whole chip's final netlists before sign-off, the ECO
+revision's top with the base partitions.
 
 8 Hand-off files
 ================
@@ -260,17 +263,19 @@ The files of each level are listed below.
      - every level
      - Extracted parasitics
    * - <level>.lef
-     - partitions
-     - Abstract
+     - every level
+     - Abstract (ndps_top.lef at the top)
    * - <level>_<corner>.lib
-     - partitions
-     - Timing view at slow, fast and typical
+     - every level
+     - Timing view at slow, fast and typical (ndps_top_slow.lib,
+       ndps_top_fast.lib and ndps_top_typical.lib at the top)
    * - <level>_<corner>_insertion.txt
      - partitions
      - Insertion delay of section 2.2, in ps
    * - func.sdc, shift.sdc
      - every level
-     - Constraints of each mode
+     - Constraints of each mode, with each clock's reference register
+       written out
    * - timing_<mode>_<corner>_<check>.rpt
      - every level
      - Setup at slow, hold at fast, and both at typical, in func and shift
@@ -294,6 +299,41 @@ runs, made here on the revision's own top.
 The SDC derates every cell and net by 5 % and the fakeram cells, whose
 views are typical only, by 10 %, so timing through the macros is an
 estimate.
+
+The abstracts and timing views are written by flow/views.tcl from the
+level's final database and SPEF, one OpenROAD session for each corner with
+only that corner's libraries loaded. With several corners loaded, the
+fast view would take the slow clock-to-output and hide hold misses. The
+functional SDC is read without its driving cell (NDPS_TIMING_VIEW set),
+because write_timing_model would count the clock port's driver into every
+arc. At the top, each partition is read through its own view of the same
+corner. The top has no insertion-delay file, because its views carry its
+clock latency in every arc and nothing in the block builds a tree above
+it.
+
+The committed SDC takes each clock's port budgets from the register whose
+clock arrives nearest the mean, through the at_mean_arrival procedure of
+the sign-off command, which no other timer has. The hand-off SDC is
+therefore written by scripts/sdc_figures.tcl from the level's final
+database, its SPEF and the committed SDC. It is the committed SDC with the
+procedure's source and calls removed and each reference written out as its
+clock and register, for example ``-clock core_clk -reference_pin
+[get_pins {...}]``, and its first line names the script, the SDC and the
+database. The registers are those that at_mean_arrival names with the
+slow corner loaded, because sign-off calls it in a session of its own for
+each corner and judges the budgets' setup at slow. A timer that reads the
+hand-off SDC at another corner takes that register's own arrival there,
+while sign-off's session at that corner may name another register near
+the mean. On the search partition's clock tree database, with parasitics
+estimated from placement, this moved the port slacks at fast by 3.1 ps of
+setup and 2.1 ps of hold, and at typical by 2.0 ps and 0.8 ps.
+
+Before the SDC is handed over, it is read back in plain OpenSTA on the
+final netlist and SPEF, and the committed SDC is read on the final
+database as sign-off reads it. Every port delay and every port's worst
+setup and hold slack at the slow corner must be equal in the two. The
+sign-off command reads the committed SDC from the project, so the hand-off
+holds the written one alone.
 
 In the ECO revision the top's files come from build/ndps_top-eco. Its
 partition folders are links to the base revision's.
@@ -363,7 +403,9 @@ of 10 runs, and the ECO RTL differed from the base only in the priority and
 starved runs, which have conflicts. The search partition's and the top's
 final databases and the ECO revision's layout did not exist, so the target
 failed on every file of theirs and on the flat timing of both revisions.
-No complete hand-off of either revision has been made.
+No complete hand-off of either revision has been made. The top's abstract
+and timing views and the written SDC were added after this gathering, and
+the hand-off now holds 132 files.
 
 9 ECO revision
 ==============

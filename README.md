@@ -412,11 +412,15 @@ level's rows as its run wrote them. `make pictures` and
 `make` builds every level of both revisions to GDS, and `make handoff`
 gathers in `build/handoff/base` and `build/handoff/eco` each level's GDS,
 netlist, SPEF, SDC by mode, setup and hold reports for each mode and
-corner, the partitions' LEF and Liberty views, the flat timing reports and
-the port-trace comparison, with a manifest of each file's revision, level,
-commit and sha256. `make signoff` runs the
+corner, every level's LEF and Liberty views (the top's for each revision),
+the flat timing reports and the port-trace comparison, with a manifest of
+each file's revision, level, commit and sha256. The handed-over SDC names
+each clock's reference register in place of the sign-off command's
+`at_mean_arrival`, so that any timer reads it (`scripts/sdc_figures.tcl`,
+checked against the committed SDC in plain sta). `make signoff` runs the
 sign-off command at every level and the project's own checks: flat timing
 across the hierarchy, utilization, top channels, keep-out, SLVT share,
 clock slew and IR drop of the two levels added (`make checks-final`, with
 `make checks-cases` for their failing inputs), the scan shift through every
-chain (`make scan-shift`), the reset check and the port-trace comparison.
+chain of both revisions (`make scan-shift`), the reset check and the
+port-trace comparison.
