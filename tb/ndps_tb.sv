@@ -536,6 +536,91 @@ module ndps_tb;
     check_counters("after the reset");
     for (int r = 1; r < 6; r++)
       u_ring.expect_register(r, RESET_VALUE[r], "after the reset");
+
+    scenario = "capture: time-out lowered in a wait";
+    wait_fft();
+    u_score.timeout_open = 1;
+    for (int round = 0; round < 4; round++)
+      lowered_timeout(20 + 24 * round);
+    u_score.timeout_open = 0;
+    check_counters("after the lowered time-outs");
+  endtask
+
+  // Beats (0, 0) and (0, 1) at edges stop - 1 and stop, (0, 2) after a wait
+  // of pause cycles, then beats every KEEP_SPACING cycles
+  localparam int KEEP_SPACING = 40;
+  localparam int KEEP_BEATS   = 12;
+  localparam int HEADER_LEAD  = 9;    // ring edges from the alignment to the header
+
+  function automatic beat_list_t paused_beats(int stop, int pause);
+    beat_list_t beats;
+    for (int t = 0; t < 3 + KEEP_BEATS; t++)
+      beats.push_back('{symbol: 0, tone: t, i: source.range(-900, 900), q: source.range(-900, 900),
+                        gap: t == 0 ? stop - 1 : t == 1 ? 0 : t == 2 ? pause - 1 : KEEP_SPACING - 1});
+    return beats;
+  endfunction
+
+  // TIMEOUT goes from its reset value to 1 while antennas 0 to 2 wait. The
+  // write can land anywhere from its data beat at the node (edge land) to
+  // the end of the handshake, so only antenna 0 has a fixed outcome. Its
+  // wait reaches 64 cycles about 7 cycles before land, so it must live
+  // through its pause of 112 and must not end at 96. Antenna 1 reaches 64 at
+  // edge land + pair and pauses 112, antenna 2 reaches 64 four cycles later
+  // and pauses 80. Under the 64-cycle rule antenna 1 can only have ended if
+  // antenna 2 has. A comparison at 96 ends antenna 1 alone for a landing
+  // from about land + pair + 6 to land + pair + 31.
+  task automatic lowered_timeout(int pair);
+    ring_result_t result;
+    logic [15:0]  value;
+    bit           ok;
+    real          ring_edge;
+    real          first_edge;
+    int           land;
+    int           id;
+
+    core_cycles(40);
+    u_ring.wait_free();
+
+    // beat timing against the ring edge that carries the header
+    @(posedge ring_clk);
+    ring_edge = $realtime;
+    @(posedge core_clk);
+    first_edge = $realtime + core_period;
+    land = int'($ceil((ring_edge + (HEADER_LEAD + 1) * ring_period - first_edge) / core_period));
+    #(core_period / 4.0);
+    u_fft.send(0, paused_beats(land - 72, 112));
+    u_fft.send(1, paused_beats(land + pair - 64, 112));
+    u_fft.send(2, paused_beats(land + pair - 60, 80));
+
+    repeat (HEADER_LEAD - 1) @(posedge ring_clk);
+    #1;
+    id = u_ring.queue_frame(header(0, OP_WRITE, 0, 0, ADDR_TIMEOUT), 16'd1, 1);
+    u_ring.queue_idle(1);
+    u_ring.wait_result(id, result);
+    if (!result.accepted)
+      fail("ring: TIMEOUT write refused by a free node");
+
+    // STATUS while the antennas that live still get beats
+    while ($realtime < first_edge + (land + pair + 150) * core_period)
+      @(posedge core_clk);
+    u_ring.read(ADDR_STATUS, value, ok);
+    if (ok) begin
+      note($sformatf("pair at land + %0d: STATUS 0x%04h", pair, value));
+      if (value[0] !== 1'b1 || value[4] !== 1'b0 || value[9] !== 1'b0)
+        fail($sformatf("STATUS 0x%04h: antenna 0 ended, its wait passed 64 cycles before TIMEOUT was lowered", value));
+      if (value[5] && !value[6])
+        fail($sformatf("STATUS 0x%04h: antenna 1 ended and antenna 2 lives, the wait was not compared at 64 cycles",
+                       value));
+      for (int a = 1; a < 3; a++)
+        if (value[a] == value[4 + a] || value[9 + a] !== value[4 + a])
+          fail($sformatf("STATUS 0x%04h: antenna %0d is neither capturing nor ended by a time-out", value, a));
+      if (value[3] || value[7] || value[8] || value[12] || value[13])
+        fail($sformatf("STATUS 0x%04h: antenna 3 or the search is not idle", value));
+    end
+
+    core_reset_fall();
+    u_fft.flush();
+    core_reset_rise(48);
   endtask
 
   // --------------------------------------------------------------------------

@@ -32,6 +32,11 @@ module ndps_tb_score (
   longint        reset_fall    = 0;
   longint        reset_rise    = -1;
 
+  // Set while a test lowers TIMEOUT inside a wait. The landing of the write
+  // is open by some ten ring cycles, so the test reads STATUS itself and ends
+  // with a core reset, and no capture is ended by a time-out here.
+  bit            timeout_open  = 0;
+
   state_t        state         [4];
   bit            following     [4];
   int            expect_symbol [4];
@@ -367,7 +372,7 @@ module ndps_tb_score (
     if ((state[a] == CAPTURE || following[a]) && limit != 0) begin
       if (valid && quiet >= limit - TIMEOUT_TOL && quiet <= limit + TIMEOUT_TOL)
         fail($sformatf("bench: beat on antenna %0d %0d cycles after the last one, at the time-out", a, quiet));
-      if (!valid && quiet == limit) begin
+      if (!valid && quiet == limit && !timeout_open) begin
         if (state[a] == CAPTURE)
           end_capture(a, c, 1);
         else
