@@ -316,10 +316,14 @@ if {[file exists $out/reports/$drc_report]} {
 }
 # A violation that has outlived an ECO round's route (the slice's close-4
 # kept one M3 spacing at an SRAM's edge through both rounds) gets room:
-# from the third round on, the wires of every signal net on a standard
-# cell within 2 um of it are freed as well.
+# from the third round, the wires of every signal net on a standard cell
+# within 2 um of it are freed as well.  The round that blocks a macro's
+# edge (below) frees only the nets that the violations name: on the
+# slice's close-6 its fourth round, with the 37 nets around the one
+# violation freed as well, still held seven after its eighth pass.
+set macro_edge_round [expr {[info exists eco_macro_edge_round] ? $eco_macro_edge_round : 4}]
 set neighbours 0
-if {$eco_round >= 3 && [llength $violation_boxes]} {
+if {$eco_round >= 3 && $eco_round < $macro_edge_round && [llength $violation_boxes]} {
   set margin [ord::microns_to_dbu 2.0]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -358,7 +362,6 @@ if {$eco_round >= 3 && [llength $violation_boxes]} {
 # partitions' north pins are on M5.  It guides this round's route only
 # and is removed after it, so it draws no shape and stays in no view.
 set macro_blockages {}
-set macro_edge_round [expr {[info exists eco_macro_edge_round] ? $eco_macro_edge_round : 4}]
 if {$eco_round >= $macro_edge_round} {
   set grow [ord::microns_to_dbu 0.1]
   foreach violation $macro_violations {

@@ -55,9 +55,10 @@ set supply_layer    M5
 set level_hold_margin 5
 set recover_area      1
 
-# The incremental ECO route stopped with DRT-1231 after its second pass on
-# the routed partition (run close-1): route the ECO in full from the guides.
-set eco_full_reroute  1
+# The ECO routes incrementally (no eco_full_reroute): with every wire
+# freed ahead of it, the incremental global route had the whole partition
+# to route and stopped with GRT-0232.  A pin that the detailed router then
+# finds without access is handled in flow/eco.tcl.
 
 # M5 is closed to the partition's nets over the keep-out and a margin of
 # 0.3 um around its M1 to M4 obstruction (floorplan.tcl): a V4 landing then
