@@ -480,8 +480,8 @@ an accepted access until the handshake has completed, which takes up to ten
 ring_clk cycles, the node is busy. A fetch is answered by the node alone
 and does not make it busy. A frame that finds the node busy or the core in
 reset is passed on with accepted clear, has no effect, and firmware retries
-it. Two frames to one node in consecutive frame slots therefore have
-the second refused.
+it. Two frames to one node in consecutive frame slots, the first an
+accepted read request or write, therefore have the second refused.
 
 6 Registers
 ===========
@@ -536,7 +536,8 @@ accepted.
      - [3:0] capture per antenna, [7:4] finished per antenna,
        [8] search active, from its start until its last report is taken,
        [12:9] order error per antenna,
-       [13] a rejected NDP is followed
+       [13] a rejected NDP is followed, or for up to two cycles a start
+       beat at a finished antenna waits for a search start
    * - 0x07
      - NDP_COUNT
      - RO
