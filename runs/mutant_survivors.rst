@@ -1,6 +1,6 @@
-==========================================
-Mutant survivors of the top's sign-off run
-==========================================
+=================================================
+Mutant survivors of the top's and slice's checks
+=================================================
 
 The mutants check of the top (fn-top) passed with 29 of 30 and 19 of 20
 caught and named two survivors. Both were examined against the interface
@@ -97,3 +97,40 @@ mutants 13 and 90 and without a mutant. The pair check has only seen
 landings inside the window of antenna 0 and has not caught a mutant. Roles
 are fixed to antennas 0 to 2, so the same mutant in slice 3 would not be
 seen.
+
+5 Survivor 105 of the slice's run
+=================================
+
+The mutants check of the slice (fn-slice, the function checks run with
+``--only lock,design,bench,coverage,mutants`` after the search-start mend)
+passed and named three survivors. Survivors 10 and 91 are reset terms of a
+clock gate and of the despread pipeline's valid1, as in earlier runs.
+Survivor 105 is in the mend's new logic:
+
+.. code-block:: text
+
+   survivor 105 (control): rtl/slice_input.sv:154: '~follow' stuck at 1, in the
+     logic of u_input.hold
+
+With the term stuck, a (symbol 0, tone 0) beat that reaches a finished
+antenna which already follows a rejected NDP is held for two cycles, as a
+start beat at a finished antenna that follows nothing is, instead of being
+rejected at once. Without a release in those cycles the hold ends in a
+reject: LOST_COUNT grows by one two cycles later, the held beats are
+cancelled in the despread pipeline, and the antenna follows the new NDP
+with the same order check. A release cannot come in those cycles. The
+antenna reports tracking from the cycle after its earlier start beat was
+held or rejected, through the following, and no later than it reports
+finished (status_tracking and status_finished are registered alike in
+slice_control), so the top never saw this antenna finished without
+tracking and no release is on its way. The
+mutant therefore moves the cycle in which LOST_COUNT grows and changes no
+other value that the interface specification, sections 2.3 and 2.4,
+defines: the count, the following, STATUS and the lost flag of the next
+search are the same.
+
+This is an argument from the RTL, not a test. The bench reads LOST_COUNT
+through the ring, whose sampling cycle it does not place within two
+cycles, and the specification gives no cycle for the count, so no test of
+the bench catches the mutant. This is listed as a weakness of the bench.
+The design was not changed.
