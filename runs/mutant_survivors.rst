@@ -1,6 +1,6 @@
-=================================================
-Mutant survivors of the top's and slice's checks
-=================================================
+==============================================================
+Mutant survivors of the top's, slice's and search's checks
+==============================================================
 
 The mutants check of the top (fn-top) passed with 29 of 30 and 19 of 20
 caught and named two survivors. Both were examined against the interface
@@ -134,3 +134,25 @@ through the ring, whose sampling cycle it does not place within two
 cycles, and the specification gives no cycle for the count, so no test of
 the bench catches the mutant. This is listed as a weakness of the bench.
 The design was not changed.
+
+6 Survivor 23 of the search partition's run
+===========================================
+
+The search partition's function checks (fn-search, the same ``--only``
+groups, on the same bench) passed and named one survivor:
+
+.. code-block:: text
+
+   survivor 23 (all): rtl/search_firstpath.sv:142: u_firstpath.result_ready stuck at 0
+     in '(state == RESULT) & result_ready', in the logic of u_firstpath.handoff
+
+With the term stuck, a peak pass that is complete when the waiting result
+is taken no longer hands over in that cycle: the first-path unit goes to
+IDLE and hands over on the next edge, where the original goes straight to
+the next job. Every value is the same; each such hand-over comes one cycle
+later, and so may the next pick of the peak pass. Over a search of 32
+results that is at most 32 cycles, and the workload run's 32,319 cycles
+stay under the 32,768 that the bench checks. The interface specification
+gives no cycle for a report, so no test of the bench catches the mutant.
+This is an argument from the RTL, not a test, and is listed as a weakness
+of the bench. The design was not changed.
