@@ -193,7 +193,7 @@ $(ECO_TOP)/5_3_eco.spef: $(ECO_TOP)/5_3_eco.odb flow/extract.tcl
 	DESIGN=ndps_top EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(ECO_TOP)/logs/5_3_extract.log flow/extract.tcl
 
 $(ECO_TOP)/repair.key: $(ECO_TOP)/5_3_eco.odb $(ECO_TOP)/5_3_eco.spef FORCE
-	@scripts/stage_key $@ $(ROUTE_DEPS) flow/eco.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_keepout.tcl flow/lib/eco_upsize.tcl flow/ndps_top/setup.tcl \
+	@scripts/stage_key $@ $(ROUTE_DEPS) flow/eco.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_upsize.tcl flow/ndps_top/setup.tcl \
 	  constraints/ndps_top/func.sdc $(filter-out FORCE,$^)
 
 $(ECO_TOP)/5_4_eco.odb: $(ECO_TOP)/repair.key
@@ -209,7 +209,7 @@ $(ECO_TOP)/5_4_eco.spef: $(ECO_TOP)/5_4_eco.odb flow/extract.tcl
 	DESIGN=ndps_top EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(ECO_TOP)/logs/5_4_extract.log flow/extract.tcl
 
 $(ECO_TOP)/repair2.key: $(ECO_TOP)/5_4_eco.odb $(ECO_TOP)/5_4_eco.spef FORCE
-	@scripts/stage_key $@ $(ROUTE_DEPS) flow/eco.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_keepout.tcl flow/lib/eco_upsize.tcl flow/ndps_top/setup.tcl \
+	@scripts/stage_key $@ $(ROUTE_DEPS) flow/eco.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_upsize.tcl flow/ndps_top/setup.tcl \
 	  constraints/ndps_top/func.sdc $(filter-out FORCE,$^)
 
 $(ECO_TOP)/5_5_eco.odb: $(ECO_TOP)/repair2.key

@@ -56,7 +56,7 @@ $(BUILD)/$(1)/5_2_route.spef: $(BUILD)/$(1)/5_2_route.odb flow/extract.tcl
 	DESIGN=$(1) EXTRACT_DB=$$< EXTRACT_SPEF=$$@ $(OPENROAD) -log $(BUILD)/$(1)/logs/5_2_extract.log flow/extract.tcl
 
 $(BUILD)/$(1)/eco.key: $(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/5_2_route.spef FORCE
-	scripts/stage_key $$@ $(ROUTE_DEPS) flow/eco.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_keepout.tcl flow/lib/eco_upsize.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
+	scripts/stage_key $$@ $(ROUTE_DEPS) flow/eco.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_upsize.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
 
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/eco.key
 	DESIGN=$(1) ECO_ROUND=1 $(OPENROAD) -log $(BUILD)/$(1)/logs/5_3_eco.log flow/eco.tcl
@@ -66,7 +66,7 @@ $(BUILD)/$(1)/5_3_eco.spef: $(BUILD)/$(1)/5_3_eco.odb flow/extract.tcl
 	DESIGN=$(1) EXTRACT_DB=$$< EXTRACT_SPEF=$$@ $(OPENROAD) -log $(BUILD)/$(1)/logs/5_3_extract.log flow/extract.tcl
 
 $(BUILD)/$(1)/eco2.key: $(BUILD)/$(1)/5_3_eco.odb $(BUILD)/$(1)/5_3_eco.spef FORCE
-	scripts/stage_key $$@ $(ROUTE_DEPS) flow/eco.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_keepout.tcl flow/lib/eco_upsize.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
+	scripts/stage_key $$@ $(ROUTE_DEPS) flow/eco.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_upsize.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
 
 $(BUILD)/$(1)/5_4_eco.odb: $(BUILD)/$(1)/eco2.key
 	DESIGN=$(1) ECO_ROUND=2 $(OPENROAD) -log $(BUILD)/$(1)/logs/5_4_eco.log flow/eco.tcl
@@ -77,7 +77,7 @@ $(BUILD)/$(1)/5_4_eco.spef: $(BUILD)/$(1)/5_4_eco.odb flow/extract.tcl
 	DESIGN=$(1) EXTRACT_DB=$$< EXTRACT_SPEF=$$@ $(OPENROAD) -log $(BUILD)/$(1)/logs/5_4_extract.log flow/extract.tcl
 
 $(BUILD)/$(1)/eco3.key: $(BUILD)/$(1)/5_4_eco.odb $(BUILD)/$(1)/5_4_eco.spef FORCE
-	scripts/stage_key $$@ $(ROUTE_DEPS) flow/eco.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_keepout.tcl flow/lib/eco_upsize.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
+	scripts/stage_key $$@ $(ROUTE_DEPS) flow/eco.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_upsize.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
 
 $(BUILD)/$(1)/5_5_eco.odb: $(BUILD)/$(1)/eco3.key
 	DESIGN=$(1) ECO_ROUND=3 $(OPENROAD) -log $(BUILD)/$(1)/logs/5_5_eco.log flow/eco.tcl
@@ -88,7 +88,7 @@ $(BUILD)/$(1)/5_5_eco.spef: $(BUILD)/$(1)/5_5_eco.odb flow/extract.tcl
 	DESIGN=$(1) EXTRACT_DB=$$< EXTRACT_SPEF=$$@ $(OPENROAD) -log $(BUILD)/$(1)/logs/5_5_extract.log flow/extract.tcl
 
 $(BUILD)/$(1)/eco4.key: $(BUILD)/$(1)/5_5_eco.odb $(BUILD)/$(1)/5_5_eco.spef FORCE
-	scripts/stage_key $$@ $(ROUTE_DEPS) flow/eco.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_keepout.tcl flow/lib/eco_upsize.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
+	scripts/stage_key $$@ $(ROUTE_DEPS) flow/eco.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_upsize.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
 
 $(BUILD)/$(1)/5_6_eco.odb: $(BUILD)/$(1)/eco4.key
 	DESIGN=$(1) ECO_ROUND=4 $(OPENROAD) -log $(BUILD)/$(1)/logs/5_6_eco.log flow/eco.tcl
