@@ -79,10 +79,10 @@ Each partition's clock pin is a sink of the top's tree. The top balances
 it by the partition's insertion delay, which is the mean clock arrival at
 the partition's registers as its timing view gives it (design
 specification, section 6.6). The figures are listed below, read from the
-views of the slice's run close-4 and of the search partition's run
-close-1 after its first ECO round. They change with each layout run of a
-partition, and the top's tree must be built for the views it is signed
-off with.
+views of the slice's run close-6 and of the search partition's run
+search-7 (closure record, seventh round). They change with each layout
+run of a partition, and the top's tree must be built for the views it is
+signed off with.
 
 .. list-table::
    :header-rows: 1
@@ -93,15 +93,15 @@ off with.
      - Fast (ps)
      - Run
    * - ndps_slice
-     - 238.0
-     - 179.4
-     - 146.6
-     - close-4
+     - 240.2
+     - 180.8
+     - 147.6
+     - close-6
    * - ndps_search
-     - 232.2
-     - 175.6
-     - 143.5
-     - close-1, first ECO round
+     - 235.2
+     - 177.8
+     - 145.7
+     - search-7
 
 The block's own latency from its core_clk pin is given on every path of
 the hand-off timing reports as the clock network delay (section 8).
@@ -374,38 +374,12 @@ note.
 8.3 State of the hand-off
 -------------------------
 
-The hand-off was gathered once with HANDOFF_REBUILD=0 from the slice's
-close-1 layout alone, at commit 0458bd3. Every slice file was made, 50 of
-the 124 files in all. The slice's reports are listed below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - Setup, slow (ps)
-     - Hold, fast (ps)
-     - Setup, typical (ps)
-     - Hold, typical (ps)
-   * - func
-     - -2.9 (TNS -6.9)
-     - +2.9
-     - +100.3
-     - +22.8
-   * - shift
-     - +8,933.9
-     - +15.0
-     - +9,044.5
-     - +23.2
-
-The setup figure is that of the slice's sign-off run close-1. Both port
-traces passed. The base RTL gave traces identical to the frozen RTL in 10
-of 10 runs, and the ECO RTL differed from the base only in the priority and
-starved runs, which have conflicts. The search partition's and the top's
-final databases and the ECO revision's layout did not exist, so the target
-failed on every file of theirs and on the flat timing of both revisions.
-No complete hand-off of either revision has been made. The top's abstract
-and timing views and the written SDC were added after this gathering, and
-the hand-off now holds 132 files.
+The hand-off has not been gathered for the current RTL. The slice and
+the search partition are laid out on it (runs close-6 and search-7), the
+top and the ECO revision are not, so the target would fail on every file
+of theirs and on the flat timing of both revisions. The hand-off holds
+132 files, the top's abstract and timing views and the written SDC among
+them.
 
 9 ECO revision
 ==============

@@ -604,6 +604,26 @@ The records give the commands, the report lines and the diagnosis.
      - 102 after the route, all along the band's west side
      -
      - closure5.rst, section 9
+   * - close-6
+     - ndps_slice
+     - search-start mend's RTL, from empty: route, four ECO rounds (the fourth with an M3 strip along SRAM bank 3's north edge), final, views, GDS
+     - +5.9 (final); +7.1 (sign-off)
+     - 0
+     - +11.7 (final and sign-off)
+     - 0
+     - 1 after the route; 61, 253, 1 and 2 (shorts with the strip, removed with it) after the rounds; routing and DRC pass in sign-off
+     - 2,797 (sign-off)
+     - closure7.rst, section 1
+   * - search-7
+     - ndps_search
+     - M5 closed over the keep-out, from empty: route, four ECO rounds (the first, with every wire freed, stopped with GRT-0232 and was run again incrementally), final, views, GDS
+     - -9.1 (global route); +8.8 (final)
+     - 0
+     - +5.2 (final)
+     - 0
+     - 33 after the route; 1, 1, 0 and 0 after the rounds
+     - 55.49 % (own final check)
+     - closure7.rst, section 2
 
 Utilization in parentheses is standard-cell area over the core less macros
 and blockages. The run names are those used in the records.
