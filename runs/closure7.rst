@@ -128,3 +128,18 @@ views, from a clone at commit fca952b, eight threads. The top's
 synthesis is that of the early constraint check on the new RTL (files
 of commit 750918f, whose top RTL and synthesis scripts are those of
 fca952b).
+
+.. code-block:: text
+
+   placement      setup WNS +8.3 ps on ideal clocks, 22.8 % utilization
+   clock tree     setup WNS +5.0 ps, hold WNS +12.4 ps, 1,673 hold buffers
+   global route   no overflow (3 passes); setup WNS -94.7 ps (TNS -1,013.5 ps),
+                  hold WNS -19.3 ps on the global route's estimates
+
+Floorplan to global route took seven minutes. The allocator loop read
++5.0 ps after the tree and +88.3 ps on the global route's estimates,
+against the 150 ps that the ECO assumes. The previous RTL's top-10 went
+into its detailed route from -71.2 ps and -180.5 ps on the same
+estimates and closed in its ECO rounds; top-13's detailed route was
+started from this global route, and the ECO rounds, the allocator
+loop's threshold swap and the final stage follow it in make's order.
