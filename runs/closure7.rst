@@ -103,6 +103,15 @@ router still checked the whole partition and read 63 M1 and M2 spacings
 on its first pass, which it cleared in its stubborn-tile passes. The
 final stage read setup +8.8 ps and hold +5.2 ps.
 
+Sign-off, whole run with ``--record`` on search-7 (files of commit
+6c2c4f1, four threads): every check passed but routing, which failed on
+its pending row alone: nothing failed under the row that named the
+keep-out violations of search-5, and a row under which nothing fails
+must go. With the row removed, the whole run with ``--record`` (files of
+commit 23b2435, 1,500 s or so) ended SIGNOFF PASS, 28 passed: setup +8.9
+ps, hold +5.2 ps, routing with 0 violations, DRC, LVS, IR drop 0.17 %,
+mutants 29 of 30 and 20 of 20.
+
 The partition's own final check on search-7 (files of commit fca952b)
 fails on utilization alone, 55.49 % against 54 % (7,868 um2 of cells,
 diodes and taps in 14,179 um2). Every keep-out item passes, routed

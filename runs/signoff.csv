@@ -1,32 +1,32 @@
 name,figure,value
 ndps_search,bench_bins_per_sweep,1
 ndps_search,bench_search_cycles,32319
-ndps_search,cell_area_um2,7784.87
+ndps_search,cell_area_um2,7798.08
 ndps_search,core_area_um2,17203.4
 ndps_search,die_area_um2,17280
 ndps_search,excepted_endpoints,0
 ndps_search,exceptions,4
-ndps_search,hold_slack_ns,0.003068
+ndps_search,hold_slack_ns,0.005201
 ndps_search,period_ns,1.0417
-ndps_search,power_mw,31.0463
-ndps_search,setup_slack_ns,0.00795
+ndps_search,power_mw,31.1511
+ndps_search,setup_slack_ns,0.008926
 ndps_search,synth_cells,62118
 ndps_search,timed_endpoints,17154
-ndps_search,wire_length_um,278641
+ndps_search,wire_length_um,282554
 ndps_slice,bench_bins_per_sweep,1
 ndps_slice,bench_search_cycles,32319
-ndps_slice,cell_area_um2,2798.72
+ndps_slice,cell_area_um2,2797.26
 ndps_slice,core_area_um2,11113.9
 ndps_slice,die_area_um2,11160
 ndps_slice,excepted_endpoints,0
 ndps_slice,exceptions,4
-ndps_slice,hold_slack_ns,0.012793
+ndps_slice,hold_slack_ns,0.01174
 ndps_slice,period_ns,1.0417
-ndps_slice,power_mw,27.5107
-ndps_slice,setup_slack_ns,0.005099
-ndps_slice,synth_cells,20186
-ndps_slice,timed_endpoints,9826
-ndps_slice,wire_length_um,154688
+ndps_slice,power_mw,27.5475
+ndps_slice,setup_slack_ns,0.007127
+ndps_slice,synth_cells,20109
+ndps_slice,timed_endpoints,9852
+ndps_slice,wire_length_um,154759
 ndps_top,bench_bins_per_sweep,1
 ndps_top,bench_search_cycles,32319
 ndps_top,cell_area_um2,3486.06
