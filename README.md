@@ -71,12 +71,15 @@ Timing is setup at SS and hold at FF with 5 % OCV. "fn-" runs are
   hand-off and the release run (`make signoff`) have not run on the
   current RTL.
 - The search partition is over its utilization target: 55.49 % against
-  54 %, with its synthesized logic and flops alone filling 52.2 % of its
-  free area.
+  54 %; the synthesized cells of its RTL alone filled 52.2 % of its free
+  area in the earlier layouts (search-5).
 - Mutant survivors that no test catches: slice 105 and search 23 move a
   cycle and change no value that the interface specification defines,
   and slice 10 and 91 are reset terms (mutant survivors record, sections
-  5 and 6). They are weaknesses of the bench.
+  5 and 6); the top's survivor 90 is equivalent (section 2). They are
+  weaknesses of the bench. The slice's coverage misses the branches of a
+  held start beat whose confirming release meets an order break or the
+  NDP's end (slice_input, lines 176 to 179).
 - The partitions' ECO rounds after a flow edit were kept without running
   them again where the edit touched only steps that they do not take:
   their stage keys were written again from the new files (seventh
