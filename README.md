@@ -41,7 +41,7 @@ Timing is setup at SS and hold at FF with 5 % OCV. "fn-" runs are
 | Search time, 8 users x 4 antennas, b = 1 | at most 32,768 cycles | 32,319 cycles | bench `test=workload` in close-6's whole run | met |
 | Bins per sweep b | 1 or 2 | 1 | synthesis | chosen |
 | Start beat and search start decided alike on every antenna (interface specification, section 2.3) | LOST_COUNT +0 or +4, one NDP in the next search | pass on the current RTL for antenna 0's first beat 5 to 25 cycles after each of the three start conditions; the frozen RTL fails 9 of the 63 points | bench `test=startrace` | met |
-| Bench coverage, lines / branches | 90 % / 90 % | top 99.6 / 99.1 %; slice 98.6 / 95.9 % (the confirm branches of slice_input's pending state not reached); search 100 / 100 % | fn-top (files of commit `fca952b`); close-6 and search-7, whole runs | met |
+| Bench coverage, lines / branches | 90 % / 90 % | top 99.6 / 99.1 %; slice 98.6 / 95.9 % (a held start beat's confirm branches not reached); search 100 / 100 % | fn-top (files of commit `fca952b`); close-6 and search-7, whole runs | met |
 | Mutants caught, all / control | 85 % / 70 % | top 30 of 30 / 19 of 20; slice 29 of 30 / 18 of 20; search 29 of 30 / 20 of 20 | fn-top; close-6 and search-7, whole runs | met |
 | Port traces of the frozen RTL against the current RTL | no difference | 10 of 10 runs identical after DR-20 | `make port-trace` | met |
 | Slice setup / hold, extracted, in sign-off | 0 / 0 | +7.1 ps / +11.7 ps | close-6, whole run | met |
@@ -77,9 +77,10 @@ Timing is setup at SS and hold at FF with 5 % OCV. "fn-" runs are
   cycle and change no value that the interface specification defines,
   and slice 10 and 91 are reset terms (mutant survivors record, sections
   5 and 6); the top's survivor 90 is equivalent (section 2). They are
-  weaknesses of the bench. The slice's coverage misses the branches of a
-  held start beat whose confirming release meets an order break or the
-  NDP's end (slice_input, lines 176 to 179).
+  weaknesses of the bench. The slice's coverage in close-6's whole run
+  misses the branches of a held start beat that a release confirms
+  (slice_input, lines 176 to 179); the top's (fn-top) reaches the
+  confirm but not one that meets an order break or the NDP's end.
 - The partitions' ECO rounds after a flow edit were kept without running
   them again where the edit touched only steps that they do not take:
   their stage keys were written again from the new files (seventh
