@@ -215,8 +215,9 @@ The process and thermal monitor of the SoC sits in the 40 x 40 um keep-out
 at x 195.6 to 235.6 um, y 78 to 118 um of the block. The area lies inside
 the search partition, which carries it as a placement and M1 to M4 routing
 blockage, so no cell and no M1 to M4 wire of any level is placed there
-(design specification, section 6.2). The search partition's M5 wires and
-the top's M6 and M7 straps cross it. The keep-out is the same in both
+(design specification, section 6.2). The search partition's M5 supply
+straps and the top's M6 and M7 straps cross it; no signal wire of the
+search partition does. The keep-out is the same in both
 revisions.
 
 7 Scan

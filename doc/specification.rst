@@ -454,7 +454,9 @@ The keep-out of the process and thermal monitor is 40 x 40 um, centred at
 118). With the re-derived row it lies inside the search partition, at x
 47.6 to 87.6 and y 74 to 114 of the partition, 8.4 um from its east edge.
 The search partition carries it as a placement and M1 to M4 routing
-blockage, and no top channel meets it. Top nets pass over it on M6 and M7.
+blockage, and closes M5 to its signal nets over it and 0.3 um around it,
+between its M5 supply straps, so that no via lands at its edge. No top
+channel meets it. Top nets pass over it on M6 and M7.
 
 6.3 Slice
 ---------
