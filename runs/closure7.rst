@@ -152,3 +152,16 @@ into its detailed route from -71.2 ps and -180.5 ps on the same
 estimates and closed in its ECO rounds; top-13's detailed route was
 started from this global route, and the ECO rounds, the allocator
 loop's threshold swap and the final stage follow it in make's order.
+
+The detailed route took 2 h 3 min and left 12 violations, 9 of them M3
+spacings at y = 184.032 um, the partitions' north edge, where the top's
+second ECO round blocks the macro edge (eco_macro_edge_round 2); the
+previous RTL's top-10 route left 57. The first ECO round, on the route's
+extraction, found no setup miss, sized 3 drivers and buffered 71 nets
+for slew, put in 273 hold buffers at 235 endpoints, joined 2 clock nets
+for port-register skew, and read setup +5.0 ps and hold +15.0 ps on the
+extraction and estimates after legalizing; its route of the 847 nets
+that it freed was running when this record was written. The rounds
+after it, the allocator loop's threshold swap, the final stage, the
+top's views, the ECO revision and every sign-off run of the top and the
+ECO revision have not run on the current RTL.
