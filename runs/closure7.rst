@@ -160,8 +160,11 @@ previous RTL's top-10 route left 57. The first ECO round, on the route's
 extraction, found no setup miss, sized 3 drivers and buffered 71 nets
 for slew, put in 273 hold buffers at 235 endpoints, joined 2 clock nets
 for port-register skew, and read setup +5.0 ps and hold +15.0 ps on the
-extraction and estimates after legalizing; its route of the 847 nets
-that it freed was running when this record was written. The rounds
-after it, the allocator loop's threshold swap, the final stage, the
+extraction and estimates after legalizing. It routed the 847 nets that
+it freed in 28 minutes to 2 violations, both M3 spacings of one net
+(u_report.result_peak[37]) at the search partition's north edge. The
+second round read setup +9.1 ps and hold +15.0 ps after its repairs (15
+hold buffers), blocked M3 along that edge and freed 248 nets; its route
+was running when this record was written. The rounds after it, the allocator loop's threshold swap, the final stage, the
 top's views, the ECO revision and every sign-off run of the top and the
 ECO revision have not run on the current RTL.

@@ -23,7 +23,7 @@ that of the files that made them.
 |---|---|---|
 | ndps_slice | close-6: routed, four ECO rounds, 0 router violations | `SIGNOFF PASS`, 28 passed (with `--record`, files of commit `6c2c4f1`) |
 | ndps_search | search-7: routed, four ECO rounds, 0 router violations | `SIGNOFF PASS`, 28 passed (with `--record`, files of commit `23b2435`) |
-| ndps_top | top-13: placed, tree and global route built (no overflow; setup -94.7 ps, hold -19.3 ps on the global route's estimates), routed to 12 violations; first ECO round under way (setup +5.0 ps, hold +15.0 ps after its repairs) | not run |
+| ndps_top | top-13: placed, tree and global route built (no overflow; setup -94.7 ps, hold -19.3 ps on the global route's estimates), routed to 12 violations, 2 after the first ECO round; second round under way (setup +9.1 ps, hold +15.0 ps after its repairs) | not run |
 | ndps_top-eco | not laid out | not run |
 
 The top and the ECO revision were closed on the RTL before the mend
