@@ -624,6 +624,16 @@ The records give the commands, the report lines and the diagnosis.
      - 33 after the route; 1, 1, 0 and 0 after the rounds
      - 55.49 % (own final check)
      - closure7.rst, section 2
+   * - top-13
+     - ndps_top
+     - search-start mend's RTL with close-6's and search-7's views: placed, tree, global route, detailed route, first ECO round; second round running
+     - -94.7 (global route); +9.1 (second round's repairs)
+     - -1,013.5 (global route)
+     - -19.3 (global route); +15.0 (second round's repairs)
+     - 0
+     - 12 after the route; 2 after the first round
+     - 24.6 %
+     - closure7.rst, section 4
 
 Utilization in parentheses is standard-cell area over the core less macros
 and blockages. The run names are those used in the records.
