@@ -159,10 +159,10 @@ synthesized netlists with its failing case, and `signoff run --early` on
 each level. The three function runs and the flow run side by side, and
 `CI_THREADS` (15 unless set, in `.ci/run`) is shared out among them: 6
 cores for the top's function run, 3 each for the slice's and the search
-partition's, and 3 for the flow. A clean clone of commit `ec79baa` with
-an empty HOME passed all 11 steps in 765 s at `CI_THREADS=6` beside the
-top's detailed route (eight threads); the later commits change
-documents and records only.
+partition's, and 3 for the flow. A clean clone of commit `2c4708c` with
+an empty HOME passed all 11 steps in 872 s at `CI_THREADS=6` beside the
+top's ECO round (eight threads); the later commits change the README
+only.
 
 `runs/signoff.csv` is written by `signoff run --record` and holds each
 level's main figures from its last whole run: close-6 for the slice,
