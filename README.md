@@ -23,7 +23,7 @@ that of the files that made them.
 |---|---|---|
 | ndps_slice | close-6: routed, four ECO rounds, 0 router violations | `SIGNOFF PASS`, 28 passed (with `--record`, files of commit `6c2c4f1`) |
 | ndps_search | search-7: routed, four ECO rounds, 0 router violations | `SIGNOFF PASS`, 28 passed (with `--record`, files of commit `23b2435`) |
-| ndps_top | top-13: placed, tree and global route built (no overflow; setup -94.7 ps, hold -19.3 ps on the global route's estimates), routed to 12 violations, 2 after the first ECO round; second round under way (setup +9.1 ps, hold +15.0 ps after its repairs) | not run |
+| ndps_top | top-13 (files of commit `fca952b`): placed, tree and global route built (no overflow; setup -94.7 ps, hold -19.3 ps on the global route's estimates), routed to 12 violations, 2 after the first ECO round; second round under way (setup +9.1 ps, hold +15.0 ps after its repairs) | not run |
 | ndps_top-eco | not laid out | not run |
 
 The top and the ECO revision were closed on the RTL before the mend
@@ -39,11 +39,11 @@ Timing is setup at SS and hold at FF with 5 % OCV. "fn-" runs are
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
 | Search time, 8 users x 4 antennas, b = 1 | at most 32,768 cycles | 32,319 cycles | bench `test=workload` in close-6's whole run | met |
-| Bins per sweep b | 1 or 2 | 1 | synthesis | chosen |
-| Start beat and search start decided alike on every antenna (interface specification, section 2.3) | LOST_COUNT +0 or +4, one NDP in the next search | pass on the current RTL for antenna 0's first beat 5 to 25 cycles after each of the three start conditions; the frozen RTL fails 9 of the 63 points | bench `test=startrace` | met |
+| Bins per sweep b | 1 or 2 | 1 | close-6 and search-7, whole runs | chosen |
+| Start beat and search start decided alike on every antenna (interface specification, section 2.3) | LOST_COUNT +0 or +4, one NDP in the next search | pass on the current RTL for antenna 0's first beat 5 to 25 cycles after each of the three start conditions; the frozen RTL fails 9 of the 63 points | bench `test=startrace` in fn-top (files of commit `fca952b`); the frozen RTL's points with the bench of commit `9292e82` | met |
 | Bench coverage, lines / branches | 90 % / 90 % | top 99.6 / 99.1 %; slice 98.6 / 95.9 % (a held start beat's confirm branches not reached); search 100 / 100 % | fn-top (files of commit `fca952b`); close-6 and search-7, whole runs | met |
 | Mutants caught, all / control | 85 % / 70 % | top 30 of 30 / 19 of 20; slice 29 of 30 / 18 of 20; search 29 of 30 / 20 of 20 | fn-top; close-6 and search-7, whole runs | met |
-| Port traces of the frozen RTL against the current RTL | no difference | 10 of 10 runs identical after DR-20 | `make port-trace` | met |
+| Port traces of the frozen RTL against the current RTL | no difference | 10 of 10 runs identical after DR-20 | `make port-trace` on the files of commit `ce1c597` | met |
 | Slice setup / hold, extracted, in sign-off | 0 / 0 | +7.1 ps / +11.7 ps | close-6, whole run | met |
 | Slice router violations, DRC, LVS | 0 / pass / pass | 0 / pass / pass | close-6, whole run | met |
 | Slice port-register skew / clock slew at TT | 52 ps / 60 ps | 35.0 ps / 29.2 ps | close-6, whole run | met |
