@@ -349,6 +349,57 @@ if {$eco_round >= 3 && $eco_round < $macro_edge_round && [llength $violation_box
 # between the macro and the first cell row, where no cell pin is; the
 # partitions' north pins are on M5.  It guides this round's route only
 # and is removed after it, so it draws no shape and stays in no view.
+# whether a macro has a pin on the layer along one of its edges
+proc macro_edge_has_pin {macro layer_name side} {
+  set inst [[ord::get_db_block] findInst $macro]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  # the edge in the master's own frame
+  set orient [$inst getOrient]
+  if {$orient in {MY R180} && $side in {west east}} {
+    set side [dict get {west east east west} $side]
+  }
+  if {$orient in {MX R180} && $side in {north south}} {
+    set side [dict get {north south south north} $side]
+  }
+  if {$orient ni {R0 MX MY R180}} {
+    utl::error FLW 170 "macro $macro has orientation $orient, for which no edge is mapped"
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer_name} {
+          continue
+        }
+        switch $side {
+          north { set hit [expr {[$box yMax] >= $height}] }
+          south { set hit [expr {[$box yMin] <= 0}] }
+          west  { set hit [expr {[$box xMin] <= 0}] }
+          east  { set hit [expr {[$box xMax] >= $width}] }
+        }
+        if {$hit} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+# whether a box lies within a distance outside a macro's edge
+proc near_macro_edge {x0 y0 x1 y1 distance} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x1 >= [$box xMin] - $distance && $x0 <= [$box xMax] + $distance &&
+        $y1 >= [$box yMin] - $distance && $y0 <= [$box yMax] + $distance} {
+      return 1
+    }
+  }
+  return 0
+}
 set macro_blockages {}
 if {$eco_round >= $macro_edge_round} {
   set grow [ord::microns_to_dbu 0.1]
@@ -369,6 +420,13 @@ if {$eco_round >= $macro_edge_round} {
       [list [expr {abs($vx0 - $mx1)}] east  [list $mx1 $my0 [expr {$mx1 + $grow}] $my1]]]
     lassign [lindex [lsort -integer -index 0 $edges] 0] distance side strip
     lassign $strip sx0 sy0 sx1 sy1
+    # A strip on a layer that holds the macro's pins along that edge would
+    # bar the pins' access (the partitions' north pins are on M5): the
+    # violation's nets are then rerouted without it.
+    if {[macro_edge_has_pin $macro $layer_name $side]} {
+      utl::info FLW 168 "no routing obstruction on $layer_name along the $side edge of $macro, which has pins there, for the violation at ($x0, $y0) - ($x1, $y1)"
+      continue
+    }
     lappend macro_blockages [odb::dbObstruction_create $block $layer $sx0 $sy0 $sx1 $sy1]
     utl::info FLW 97 "routing obstruction on $layer_name, 0.1 um along the $side edge of $macro, for the violation at ($x0, $y0) - ($x1, $y1)"
   }
@@ -410,6 +468,13 @@ if {$eco_round >= $macro_edge_round} {
       }
     }
     if {![llength $best]} {
+      # The last round's macro-edge strips were removed after its route,
+      # so a short with one of them names no obstruction now; its net is
+      # freed above.  Any other such violation stops the round.
+      if {[near_macro_edge $vx0 $vy0 $vx1 $vy1 $grow]} {
+        utl::info FLW 169 "violation at ($x0, $y0) - ($x1, $y1) on $layer_name was against the last round's strip beside a macro, removed after its route"
+        continue
+      }
       utl::error FLW 130 "no obstruction on $layer_name at the violation ($x0, $y0) - ($x1, $y1) whose sources name one"
     }
     lassign $best distance side strip
