@@ -123,7 +123,7 @@ PARTITION_LEFS := $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/$(b).lef)
 
 $(foreach level,$(PARTITIONS),$(eval $(call route_level,$(level),,$(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram_256x64.lef)))
 PARTITION_INSERTION := $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/$(b)_slow_insertion.txt)
-$(eval $(call route_level,ndps_top,$(PARTITION_GDS),$(PARTITION_LEFS),$(PARTITION_INSERTION),5_7_vt))
+$(eval $(call route_level,ndps_top,$(PARTITION_GDS),$(PARTITION_LEFS),$(PARTITION_INSERTION),5_8_edge))
 
 # The top's last ECO round is followed by the allocator loop's threshold
 # swap (flow/vt_loop.tcl), timed on the round's own extraction.
@@ -135,6 +135,17 @@ $(BUILD)/ndps_top/vt.key: $(BUILD)/ndps_top/5_6_eco.odb $(BUILD)/ndps_top/5_6_ec
 
 $(BUILD)/ndps_top/5_7_vt.odb: $(BUILD)/ndps_top/vt.key
 	DESIGN=ndps_top VT_INPUT=5_6_eco VT_OUTPUT=5_7_vt $(OPENROAD) -log $(BUILD)/ndps_top/logs/5_7_vt.log flow/vt_loop.tcl
+
+# Wires left at a partition's pin edge by the last ECO round are routed
+# again with every layer under the pins kept out of the edge
+# (flow/eco_edge.tcl); the swap changed no wire.
+$(BUILD)/ndps_top/edge.key: $(BUILD)/ndps_top/5_7_vt.odb $(BUILD)/ndps_top/5_6_eco.odb FORCE
+	scripts/stage_key $@ $(ROUTE_DEPS) flow/eco_edge.tcl flow/ndps_top/setup.tcl $(filter-out FORCE,$^) \
+	  $(BUILD)/ndps_top/reports/eco4_drc.rpt
+
+$(BUILD)/ndps_top/5_8_edge.odb: $(BUILD)/ndps_top/edge.key
+	DESIGN=ndps_top EDGE_INPUT=5_7_vt EDGE_OUTPUT=5_8_edge EDGE_LAST_DRC=eco4_drc.rpt \
+	  $(OPENROAD) -log $(BUILD)/ndps_top/logs/5_8_edge.log flow/eco_edge.tcl
 
 # ---------------------------------------------------------------- partition views
 # One session a corner, so that each view keeps its own clock-to-output.
