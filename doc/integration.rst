@@ -375,12 +375,16 @@ note.
 8.3 State of the hand-off
 -------------------------
 
-The hand-off has not been gathered for the current RTL. The slice and
-the search partition are laid out on it (runs close-6 and search-7), the
-top and the ECO revision are not, so the target would fail on every file
-of theirs and on the flat timing of both revisions. The hand-off holds
-132 files, the top's abstract and timing views and the written SDC among
-them.
+``make handoff HANDOFF_REBUILD=0`` gathered all 132 files of both
+revisions on the current RTL: base close-6, search-7 and top-13, ECO
+revision eco-14 (files of commit f4cd05e; the manifest names the commit
+of the build folder's checkout, fca952b, marked dirty, whose flow and
+documents had been brought to f4cd05e's content). The top's abstract and
+its timing views at slow, fast and typical are among them for each
+revision. Its flat timing reports pass in the ECO revision and fail in
+the base on one input, hold at FF in the functional mode -0.4 ps
+(fft1_q[9] into u_slice1); its port traces pass in both. The ECO
+revision's sign-off fails its cells_added goal (195 against 150).
 
 9 ECO revision
 ==============

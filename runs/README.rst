@@ -626,14 +626,24 @@ The records give the commands, the report lines and the diagnosis.
      - closure7.rst, section 2
    * - top-13
      - ndps_top
-     - search-start mend's RTL with close-6's and search-7's views: placed, tree, global route, detailed route, first ECO round; second round running
-     - -94.7 (global route); +9.1 (second round's repairs)
-     - -1,013.5 (global route)
-     - -19.3 (global route); +15.0 (second round's repairs)
+     - search-start mend's RTL with close-6's and search-7's views: placed, tree, global route, detailed route, four ECO rounds (the third stopped once with FLW-0130 and ran again), threshold swap, edge route stage, final, views, GDS
+     - -94.7 (global route); +15.6 (final); +15.6 (sign-off)
+     - -1,013.5 (global route); 0 (final)
+     - -19.3 (global route); +9.2 (final); +9.2 (sign-off)
      - 0
-     - 12 after the route; 2 after the first round
-     - 24.6 %
+     - 12 after the route; 2, 40, 1 and 17 after the rounds, 7 after the edge stage (shorts with the strips, removed with them); routing and DRC pass in sign-off
+     - 3,463.5 (sign-off)
      - closure7.rst, section 4
+   * - eco-14
+     - ndps_top-eco
+     - the ECO revision on top-13's final: cone copy, revision stage, two repair rounds, threshold swap, final, views, GDS
+     - +6.0 (revision stage, estimates); +12.0 (final); +12.0 (sign-off)
+     - 0 (final)
+     - +9.9 (final); +9.9 (sign-off)
+     - 0
+     - 0 after the revision stage's route and after each repair round
+     - 3,488.4; 195 cells added, over the 150 of the goal (sign-off)
+     - eco_revision.rst, section 16
 
 Utilization in parentheses is standard-cell area over the core less macros
 and blockages. The run names are those used in the records.

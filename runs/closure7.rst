@@ -164,7 +164,68 @@ extraction and estimates after legalizing. It routed the 847 nets that
 it freed in 28 minutes to 2 violations, both M3 spacings of one net
 (u_report.result_peak[37]) at the search partition's north edge. The
 second round read setup +9.1 ps and hold +15.0 ps after its repairs (15
-hold buffers), blocked M3 along that edge and freed 248 nets; its route
-was running when this record was written. The rounds after it, the allocator loop's threshold swap, the final stage, the
-top's views, the ECO revision and every sign-off run of the top and the
-ECO revision have not run on the current RTL.
+hold buffers, 100 cells resized), kept M3 out of a strip along that edge
+and freed 248 nets. Its route (37 min) ended with 40 violations: 30 M3
+shorts with the strip, which went with it, and 10 M4 and M5 spacings of
+five nets at u_search's M5 north pins, which the router had reached on M4
+with M3 kept out. The third round then stopped at once (FLW-0130): it
+read the shorts as violations against an obstruction, and the strip had
+been removed. From commit 81f30df a short with the last round's removed
+strip is logged and its net rerouted, and no strip is laid on a layer
+that holds the macro's pins along that edge (the stage's keys of both
+partitions and of the top's first two rounds were written again, since
+no round that had run took either branch). The third round (setup +13.1
+ps, hold +15.0 ps, 4 hold buffers) kept M4 out of the edge and routed 18
+nets to one M3 spacing at the same edge; the fourth (setup +12.5 ps,
+hold +15.0 ps; 2 partition input drivers sized up) kept M3 out again and
+ended with 13 M3 shorts with its strip and four M4 and M5 spacings of two
+nets (net182 and u_report.result_peak[24]) at their M5 pins. The
+allocator loop's threshold swap then took 335 cells to SLVT: the loop
+went from +82.9 ps to +155.6 ps (target 155 ps), hold from +15.0 to
++9.2 ps. The final stage on the swap read setup +15.5 ps and hold +9.2 ps, and
+sign-off's routing check on it (--only routing, files of commit 81f30df)
+failed on exactly those four spacings.
+
+The edge route stage that follows the swap from commit f4cd05e
+(flow/eco_edge.tcl, 5_8_edge) read the fourth round's report, kept M3
+and M4 out of a 0.1 um strip along u_search's north edge, whose pins
+there are on M5, and rerouted the two nets in 40 minutes: the router
+ended with seven M3 shorts with the strips only (wire ends 49 nm and more
+from the edge), which went with them. No cell changed. The final stage
+on it reads:
+
+.. code-block:: text
+
+   [INFO FLW-0051] final setup WNS 15.6 TNS 0.0, hold WNS 9.2 TNS 0.0 ps
+   allocator loop after the swap  +155.6 ps (target 155 ps; 335 cells to SLVT)
+
+Sign-off ran whole with --record on top-13's final (files of commit
+f4cd05e, five jobs, beside the ECO revision's layout): every check passed
+but levels, which found no run of the partitions' own in the clone's
+build folder. Their whole runs (close-6, search-7) were copied into it
+from the clones that made them, the levels check then passed alone (--only
+levels), and the whole run was made again (seven jobs):
+
+.. code-block:: text
+
+   PASS  lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+         structure, crossings, placement, macros, grid, routing, power, ir,
+         drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+         constrained, exceptions, levels, goals
+   slack    setup/func/SS +15.6 ps  u_report.lookup_id[0] -> u_report.report_data[14];
+            hold/func/FF +9.2 ps  u_alloc.g_engine[3].last -> u_alloc.engine_addr[16]/SI
+   routing  0 violations, 0 opens, 0 shorts; drc passes (258 rules, 2,763 s)
+   port skew 24.2 ps (bar 52.1 ps); IR drop 0.31 % (VDD), 0.27 % (VSS)
+   coverage lines 99.6 %, branches 99.1 %; mutants 30 of 30, control 19 of 20
+   figures: setup_slack_ns=0.015608 hold_slack_ns=0.00923 power_mw=151.68 cell_area_um2=3463.5
+   SIGNOFF PASS ndps_top: 29 passed
+
+The project's own checks on top-13 (make checks-final, two jobs, 535 s)
+pass but for two reports. Flat timing misses hold at FF in the functional
+mode by 0.4 ps, on the input fft1_q[9] into u_slice1's input register
+(u_input.beat_q[9]), where the top view and the slice's view each pass;
+the slow corner and the shift mode pass flat. The search partition's
+utilization stays at 55.49 % against 54 %. make scan-shift-chip shifted
+all 16 chains of the whole chip (2,153 cycles) and make reset-xcheck
+passed at every level and refused its case.
+

@@ -899,3 +899,72 @@ mode +6.8 ps for both, at FF +0.2 ps (base) and +0.2 ps (ECO revision),
 in the shift mode +113.6 and +5.7 ps (base) and +113.6 and +5.6 ps (ECO
 revision). Its port traces pass: 10 of 10 runs identical to the frozen
 RTL, and no conflict-free run of the ECO revision differs from the base.
+
+16 The revision on the search-start mend's base (eco-14)
+========================================================
+
+Run eco-14 laid the revision out on top-13's final, the base of the
+search-start mend's RTL (closure record, seventh round, section 4), in
+the clone that made top-13 (files of commit f4cd05e, eight threads).
+The revision's RTL is the patch on the current RTL; top_alloc, which
+the patch changes, is the same as before the mend. make's recipe ran
+from the cone copy to the GDS in 1 h 37 min:
+
+.. code-block:: text
+
+   ECO CONES PASS 119 cells added                      (19 min, against top-13's final netlist)
+   [INFO FLW-0115] 103 gates and 16 flops created, 8 registers rewired
+   [INFO FLW-0116] 1 gates swept
+   [INFO FLW-0130] 30 new gate inputs read a nearer copy of their base net, 38 left far
+   [INFO FLW-0128] 8 register outputs read by the new gates through a buffer
+   [INFO FLW-0131] 22 far base nets read through a buffer beside their driver, 6 register-read buffers sized up
+   [INFO FLW-0120] worst setup slack into the ECO registers -26.8 ps
+   [INFO FLW-0125] 1 new cells to SLVT, worst setup slack into the ECO registers -20.3 ps
+   [INFO FLW-0126] 5 new cells resized, worst setup slack into the ECO registers 6.0 ps
+   [INFO FLW-0121] 273 nets changed, 124 routed wires freed
+   route          3,139, 744, 668, 196, 28, 1 and 0 violations (22 min)
+   repair round 1 setup +7.0 ps, hold +15.0 ps after repairs (39 hold buffers, 37 cells resized);
+                  175 nets rerouted, 0 violations
+   repair round 2 setup +8.7 ps, hold +15.0 ps after repairs (2 hold buffers, 32 cells resized);
+                  85 nets rerouted, 0 violations
+   [INFO FLW-0155] before the swap: allocator loop 55.8 ps, setup -16.9 ps, hold 15.0 ps
+   [INFO FLW-0157] 270 cells swapped to SLVT; allocator loop 99.3 ps (target 155 ps), hold 9.9 ps (15.0 before)
+   [INFO FLW-0051] final setup WNS 12.0 TNS 0.0, hold WNS 9.9 TNS 0.0 ps
+
+The swap's loop passes took the revision's loop from +55.8 to +99.3 ps,
+short of the base's 155 ps target (FLW-0158): the base keeps that margin
+for the ECO, whose new gates lie on the loop, and the revision's own
+paths need only meet timing. Its pass over the whole design's setup
+margin then took the two paths under 5 ps (-16.9 ps) to +12.0 ps. A
+trial of the revision stage on top-13's first ECO round, before the
+base's threshold swap (same files, six threads, not a deliverable), had
+read -97.8 ps into u_alloc.engine_enable[6] after its repairs, on a loop
+path whose cells were still LVT; on the swapped base the stage starts at
+-26.8 ps.
+
+``make scan-shift-chip-eco`` shifted all 16 chains of the revision's
+whole chip (2,153 cycles) from its own top netlist.
+
+Sign-off ran whole with --record on eco-14 (files of commit f4cd05e,
+five jobs, beside top-13's whole run):
+
+.. code-block:: text
+
+   PASS  lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+         structure, crossings, frozen, placement, macros, grid, routing,
+         power, ir, drc, lvs, corners, parasitics, slack, clocks,
+         electrical, sdc, constrained, exceptions, levels
+   FAIL  goals   cells_added 195 (at most 150); cells_moved 33 (at most 400)
+   frozen   clock tree, ports, pins and outline unchanged against top-13
+   slack    setup/func/SS +12.0 ps  u_alloc.engine_enable[7] -> engine_enable[6]; hold +9.9 ps
+   figures: setup_slack_ns=0.012016 hold_slack_ns=0.009908 power_mw=151.74 cell_area_um2=3488.4
+   SIGNOFF FAIL ndps_top-eco (not signed off): 29 passed; failed: goals
+
+The revision adds 195 cells to the base: the cone copy's 119 (103 gates
+and 16 flops), 30 buffers of the revision stage (8 on register outputs
+that the new gates read, 22 beside the drivers of far base nets) and 46
+of the repair rounds (5 for slew, 39 and 2 for hold). eco-13s added 140
+on the previous RTL's base, with 8 far-net buffers. The hold buffers of
+the first repair round and the far-net buffers were not traced to their
+endpoints and nets here, and no run with fewer of them was made; the
+item is a row of the pending list.

@@ -29,34 +29,34 @@ ndps_slice,timed_endpoints,9852
 ndps_slice,wire_length_um,154759
 ndps_top,bench_bins_per_sweep,1
 ndps_top,bench_search_cycles,32319
-ndps_top,cell_area_um2,3486.06
+ndps_top,cell_area_um2,3463.48
 ndps_top,core_area_um2,76519.6
 ndps_top,die_area_um2,76832
 ndps_top,excepted_endpoints,356
 ndps_top,exceptions,32
-ndps_top,hold_slack_ns,0.008631
+ndps_top,hold_slack_ns,0.00923
 ndps_top,max_delays_ns,3.1251
 ndps_top,period_ns,1.0417
-ndps_top,power_mw,151.551
+ndps_top,power_mw,151.68
 ndps_top,search_cycles_times_bins,32319
-ndps_top,setup_slack_ns,0.014195
-ndps_top,synth_cells,22269
-ndps_top,timed_endpoints,15718
-ndps_top,wire_length_um,261627
+ndps_top,setup_slack_ns,0.015608
+ndps_top,synth_cells,22232
+ndps_top,timed_endpoints,15734
+ndps_top,wire_length_um,263911
 ndps_top-eco,bench_antenna_order_cycles,64478
 ndps_top-eco,bench_bins_per_sweep,1
 ndps_top-eco,bench_search_cycles,32319
-ndps_top-eco,cell_area_um2,3503.91
+ndps_top-eco,cell_area_um2,3488.38
 ndps_top-eco,core_area_um2,76519.6
 ndps_top-eco,die_area_um2,76832
 ndps_top-eco,excepted_endpoints,356
 ndps_top-eco,exceptions,32
-ndps_top-eco,hold_slack_ns,0.010255
+ndps_top-eco,hold_slack_ns,0.009908
 ndps_top-eco,max_delays_ns,3.1251
 ndps_top-eco,period_ns,1.0417
-ndps_top-eco,power_mw,151.588
+ndps_top-eco,power_mw,151.745
 ndps_top-eco,search_cycles_times_bins,32319
-ndps_top-eco,setup_slack_ns,0.011724
-ndps_top-eco,synth_cells,19713
-ndps_top-eco,timed_endpoints,15782
-ndps_top-eco,wire_length_um,266358
+ndps_top-eco,setup_slack_ns,0.012016
+ndps_top-eco,synth_cells,19658
+ndps_top-eco,timed_endpoints,15798
+ndps_top-eco,wire_length_um,271296

@@ -9,27 +9,25 @@ in ASAP7 at 960 MHz as three levels: four hardened antenna slices, one
 hardened search partition, and the top with the job table, read allocator,
 corner-turn crossbar, report port and configuration ring.
 
-![Search partition after its fourth ECO round, run search-7](doc/images/ndps_search_routed.png)
+![Top after its edge route stage, run top-13](doc/images/ndps_top_routed.png)
 
 ## Status
 
-The design is **not signed off**. The search-start mend (design review
-record, DR-20, commit `ce1c597`) changed the slice's and the top's RTL,
-so every level that it touches is being laid out again. Figures below
-are of the current RTL unless they name another; the commit given is
+The design is **not signed off**. Every level of the base revision has
+`SIGNOFF PASS` on the RTL of the search-start mend (design review
+record, DR-20, commit `ce1c597`); the ECO revision fails one sign-off
+goal (cells added), and the base's flat timing misses hold by 0.4 ps in
+an own check. Figures below are of the current RTL; the commit given is
 that of the files that made them.
 
 | Level | Layout on the current RTL | Sign-off (whole run) |
 |---|---|---|
 | ndps_slice | close-6: routed, four ECO rounds, 0 router violations | `SIGNOFF PASS`, 28 passed (with `--record`, files of commit `6c2c4f1`) |
 | ndps_search | search-7: routed, four ECO rounds, 0 router violations | `SIGNOFF PASS`, 28 passed (with `--record`, files of commit `23b2435`) |
-| ndps_top | top-13 (files of commit `fca952b`): placed, tree and global route built (no overflow; setup -94.7 ps, hold -19.3 ps on the global route's estimates), routed to 12 violations, 2 after the first ECO round; second round under way (setup +9.1 ps, hold +15.0 ps after its repairs) | not run |
-| ndps_top-eco | not laid out | not run |
+| ndps_top | top-13 (files of commit `f4cd05e`): routed, four ECO rounds, threshold swap, edge route stage, 0 router violations; final setup +15.6 ps, hold +9.2 ps | `SIGNOFF PASS`, 29 passed (with `--record`, files of commit `f4cd05e`) |
+| ndps_top-eco | eco-14 on top-13 (files of commit `f4cd05e`): 119 cells added, routed, two repair rounds, threshold swap, 0 router violations; final setup +12.0 ps, hold +9.9 ps | `SIGNOFF FAIL`, 29 passed, failed: goals (cells_added 195 against 150; with `--record`, files of commit `f4cd05e`) |
 
-The top and the ECO revision were closed on the RTL before the mend
-(runs top-12 and eco-13s, files of commit `aab934a`, sixth closure
-record); those layouts are not of the current RTL and are not handed
-over. Every miss is a row of `signoff/pending`.
+Every miss is a row of `signoff/pending`.
 
 ## Targets and results
 
@@ -41,8 +39,8 @@ Timing is setup at SS and hold at FF with 5 % OCV. "fn-" runs are
 | Search time, 8 users x 4 antennas, b = 1 | at most 32,768 cycles | 32,319 cycles | bench `test=workload` in close-6's whole run | met |
 | Bins per sweep b | 1 or 2 | 1 | close-6 and search-7, whole runs | chosen |
 | Start beat and search start decided alike on every antenna (interface specification, section 2.3) | LOST_COUNT +0 or +4, one NDP in the next search | pass on the current RTL for antenna 0's first beat 5 to 25 cycles after each of the three start conditions; the frozen RTL fails 9 of the 63 points | bench `test=startrace` in fn-top (files of commit `fca952b`); the frozen RTL's points with the bench of commit `9292e82` | met |
-| Bench coverage, lines / branches | 90 % / 90 % | top 99.6 / 99.1 %; slice 98.6 / 95.9 % (a held start beat's confirm branches not reached); search 100 / 100 % | fn-top (files of commit `fca952b`); close-6 and search-7, whole runs | met |
-| Mutants caught, all / control | 85 % / 70 % | top 30 of 30 / 19 of 20; slice 29 of 30 / 18 of 20; search 29 of 30 / 20 of 20 | fn-top; close-6 and search-7, whole runs | met |
+| Bench coverage, lines / branches | 90 % / 90 % | top 99.6 / 99.1 %; slice 98.6 / 95.9 % (a held start beat's confirm branches not reached); search 100 / 100 % | top-13, close-6 and search-7, whole runs | met |
+| Mutants caught, all / control | 85 % / 70 % | top 30 of 30 / 19 of 20; slice 29 of 30 / 18 of 20; search 29 of 30 / 20 of 20 | top-13, close-6 and search-7, whole runs | met |
 | Port traces of the frozen RTL against the current RTL | no difference | 10 of 10 runs identical after DR-20 | `make port-trace` on the files of commit `ce1c597` | met |
 | Slice setup / hold, extracted, in sign-off | 0 / 0 | +7.1 ps / +11.7 ps | close-6, whole run | met |
 | Slice router violations, DRC, LVS | 0 / pass / pass | 0 / pass / pass | close-6, whole run | met |
@@ -53,23 +51,33 @@ Timing is setup at SS and hold at FF with 5 % OCV. "fn-" runs are
 | Search utilization (own check) | 54 % | 55.49 % (7,868 um2 in 14,179 um2) | `make build/checks/final_ndps_search.rpt` on search-7 (files of commit `fca952b`) | open |
 | Search keep-out, SLVT share, clock slew (own check) | pass | pass (0 routed shapes in the keep-out; SLVT 0.24 %) | the same | met |
 | Scan shift through every chain, partitions (own check) | pass | slice 3 chains, 765 cycles; search 2 chains, 2,153 cycles | `make scan-shift-ndps_slice scan-shift-ndps_search` on close-6 and search-7 (files of commit `fca952b`) | met |
-| Top and ECO revision: layout, sign-off, flat timing, scan shift of the whole chip, hand-off | SIGNOFF PASS, pass | not measured on the current RTL | top-13 under way | open |
+| Top setup / hold, extracted, in sign-off | 0 / 0 | +15.6 ps / +9.2 ps | top-13, whole run | met |
+| Top router violations, DRC, LVS | 0 / pass / pass | 0 / pass / pass | top-13, whole run | met |
+| Top port-register skew / IR drop | 52 ps / 1.5 % | 24.2 ps / 0.31 % | top-13, whole run | met |
+| Allocator loop slack kept for the ECO | 150 ps | +155.6 ps after the threshold swap (335 cells to SLVT) | top-13, 5_7_vt stage | met |
+| ECO revision setup / hold, extracted, in sign-off | 0 / 0 | +12.0 ps / +9.9 ps | eco-14, whole run | met |
+| ECO revision: cells added (layout, sign-off goal) | at most 150 | 195: 119 by the cone copy (103 gates, 16 flops), 30 buffers of the revision stage, 46 of its repair rounds (41 for hold) | eco-14, whole run | open |
+| Flat timing, both revisions (own check) | pass | base: hold at FF in the functional mode -0.4 ps (fft1_q[9] into u_slice1), setup at SS +13.2 ps, shift mode pass; ECO revision: every report passes (setup +9.2 ps, hold +0.8 ps on the same input) | `make checks-final` on top-13; `make handoff HANDOFF_REBUILD=0` on top-13 and eco-14 (files of commit `f4cd05e`) | open |
+| Scan shift through every chain of the whole chip (own check) | pass | base 16 chains, 2,153 cycles; ECO revision 16 chains, 2,153 cycles | `make scan-shift-chip scan-shift-chip-eco` on top-13 and eco-14 | met |
+| Reset check on the netlists (own check) | pass | pass at every level, case refused | `make reset-xcheck` (files of commit `f4cd05e`) | met |
 | ECO revision: cells added (function) | at most 150, under 120 gates | 120 (16 flops, 104 gates) | `make eco-size` (top_alloc, which DR-20 did not change) | met |
 | ECO revision: worst-case report time | stated | 66,345 cycles (base 66,225) | `make eco-schedule` (the schedule model) | given |
-| SLVT share | at most 28 % of cells | search 0.24 %, slice 0.31 % | own final checks on search-7 and close-6 | met |
+| SLVT share | at most 28 % of cells | search 0.24 %, slice 0.31 %, top 2.15 % | own final checks on search-7, close-6 and top-13 | met |
 | Slice cells (estimate 20,000) | | 20,109 synthesized | close-6 | |
 | Search cells (estimate 24,000) | | 62,118 synthesized | search-7 | over |
 
 ## What is open
 
-- Sign-off of the top and the ECO revision on the current RTL. Run
-  top-13 lays the top out with close-6's and search-7's views; the ECO
-  revision is then built on it. The last layouts of the previous RTL
-  needed a detailed route and four ECO rounds taking 9 h 47 min at the
-  top (runs top-10 and top-11), so neither is done yet. Until then the
-  flat timing, the whole chip's scan shift of both revisions, the
-  hand-off and the release run (`make signoff`) have not run on the
-  current RTL.
+- The ECO revision (eco-14) adds 195 cells against the 150 of the
+  sign-off goal: 119 from the cone copy, 30 buffers of the revision
+  stage for far reads and register outputs, and 46 of its repair rounds,
+  41 of them for hold (ECO layout record, section 16). Its sign-off ends
+  `SIGNOFF FAIL` on that goal alone; the pending list holds the row.
+- Flat timing across the hierarchy (`make checks-final`, own check)
+  misses hold at FF in the functional mode by 0.4 ps on top-13, from the
+  input fft1_q[9] into u_slice1's input register; the top's and the
+  slice's views each pass that path, and the slow corner and the shift
+  mode pass flat. The ECO revision's flat timing passes (hold +0.8 ps on that input, in the hand-off's reports).
 - The search partition is over its utilization target: 55.49 % against
   54 %; the synthesized cells of its RTL alone filled 52.2 % of its free
   area in the earlier layouts (search-5).
@@ -81,11 +89,12 @@ Timing is setup at SS and hold at FF with 5 % OCV. "fn-" runs are
   misses the branches of a held start beat that a release confirms
   (slice_input, lines 176 to 179); the top's (fn-top) reaches the
   confirm but not one that meets an order break or the NDP's end.
-- The partitions' ECO rounds after a flow edit were kept without running
-  them again where the edit touched only steps that they do not take:
-  their stage keys were written again from the new files (seventh
-  closure record, sections 1 to 3). A run from an empty build repeats
-  them.
+- ECO rounds that had run before a flow edit were kept without running
+  them again where the edit touched only branches that they do not take:
+  their stage keys were written again from the new files. This holds for
+  both partitions' rounds (edits of commits `fca952b` and `81f30df`) and
+  the top's first two rounds (`81f30df`); see the seventh closure
+  record, sections 1 to 4. A run from an empty build repeats them.
 
 ## RTL freeze
 
@@ -110,8 +119,8 @@ specification, section 2.3).
 | ndps_search (96 x 180 um), placed | [doc/images/ndps_search_placed.png](doc/images/ndps_search_placed.png) | search-7 |
 | ndps_search, routed | [doc/images/ndps_search_routed.png](doc/images/ndps_search_routed.png) | search-7 |
 | ndps_top (392 x 196 um), placed | [doc/images/ndps_top_placed.png](doc/images/ndps_top_placed.png) | top-13 |
-| ndps_top, routed | [doc/images/ndps_top_routed.png](doc/images/ndps_top_routed.png) | top-11, previous RTL |
-| ndps_top, ECO revision, routed | [doc/images/ndps_top-eco_routed.png](doc/images/ndps_top-eco_routed.png) | eco-13s, previous RTL |
+| ndps_top, routed | [doc/images/ndps_top_routed.png](doc/images/ndps_top_routed.png) | top-13 |
+| ndps_top, ECO revision, routed | [doc/images/ndps_top-eco_routed.png](doc/images/ndps_top-eco_routed.png) | eco-14 |
 
 ### Flow steps no longer in use
 
@@ -159,15 +168,15 @@ synthesized netlists with its failing case, and `signoff run --early` on
 each level. The three function runs and the flow run side by side, and
 `CI_THREADS` (15 unless set, in `.ci/run`) is shared out among them: 6
 cores for the top's function run, 3 each for the slice's and the search
-partition's, and 3 for the flow. A clean clone of commit `2c4708c` with
-an empty HOME passed all 11 steps in 872 s at `CI_THREADS=6` beside the
-top's ECO round (eight threads); the later commits change the README
-only.
+partition's, and 3 for the flow. A clean clone of commit `f4cd05e` with
+an empty HOME passed all 11 steps in 1,920 s at `CI_THREADS=4`, beside
+both revisions' whole sign-off runs; the later commits change documents,
+run records and the pending list only.
 
 `runs/signoff.csv` is written by `signoff run --record` and holds each
 level's main figures from its last whole run: close-6 for the slice,
-search-7 for the search partition, and top-12 (previous RTL) for the top,
-whose rows are not of the current design. `make pictures` and
+search-7 for the search partition, top-13 for the top and eco-14 for
+the ECO revision. `make pictures` and
 `make pictures-routed` draw the layout pictures in `doc/images`.
 
 `make` builds every level of both revisions to GDS, and `make handoff`
