@@ -964,7 +964,13 @@ The revision adds 195 cells to the base: the cone copy's 119 (103 gates
 and 16 flops), 30 buffers of the revision stage (8 on register outputs
 that the new gates read, 22 beside the drivers of far base nets) and 46
 of the repair rounds (5 for slew, 39 and 2 for hold). eco-13s added 140
-on the previous RTL's base, with 8 far-net buffers. The hold buffers of
-the first repair round and the far-net buffers were not traced to their
-endpoints and nets here, and no run with fewer of them was made; the
-item is a row of the pending list.
+on the previous RTL's base, with 8 far-net buffers. The first repair
+round's log shows no hold miss before it: hold WNS +9.4 ps (at
+u_alloc.engine_addr[16]/SI), which its repair took to +15.0 ps, the
+stage's hold margin, with 39 buffers at 37 endpoints. Those are base
+paths that the base's threshold swap left at +9.2 ps; eco-13s was laid
+out before its base's swap, when such paths stood at the margin. Without
+those buffers the revision would add 154 cells, still over the goal, so
+the far-net buffers (22, against 8 in eco-13s) count too; they were not
+traced to their nets here. No run with fewer cells was made; the item is
+a row of the pending list.

@@ -71,7 +71,10 @@ Timing is setup at SS and hold at FF with 5 % OCV. "fn-" runs are
 - The ECO revision (eco-14) adds 195 cells against the 150 of the
   sign-off goal: 119 from the cone copy, 30 buffers of the revision
   stage for far reads and register outputs, and 46 of its repair rounds,
-  41 of them for hold (ECO layout record, section 16). Its sign-off ends
+  41 of them for hold (ECO layout record, section 16). The first repair
+  round found no hold miss (+9.4 ps) and took 37 endpoints of the base
+  up to its 15 ps margin, which the base's threshold swap had left at
+  +9.2 ps; without them the count would still be 154. Its sign-off ends
   `SIGNOFF FAIL` on that goal alone; the pending list holds the row.
 - Flat timing across the hierarchy (`make checks-final`, own check)
   misses hold at FF in the functional mode by 0.4 ps on top-13, from the
