@@ -81,6 +81,11 @@ Timing is setup at SS and hold at FF with 5 % OCV. "fn-" runs are
   input fft1_q[9] into u_slice1's input register; the top's and the
   slice's views each pass that path, and the slow corner and the shift
   mode pass flat. The ECO revision's flat timing passes (hold +0.8 ps on that input, in the hand-off's reports).
+- `make signoff` was not run as one command on the current layouts; its
+  parts were run one by one on top-13 and eco-14 (whole sign-off runs,
+  `make checks-final`, `make scan-shift-chip scan-shift-chip-eco`,
+  `make reset-xcheck`, and the port traces inside `make handoff`).
+  `make checks-cases` and `signoff run --release` were not run.
 - The search partition is over its utilization target: 55.49 % against
   54 %; the synthesized cells of its RTL alone filled 52.2 % of its free
   area in the earlier layouts (search-5).
