@@ -25,7 +25,7 @@ that of the files that made them.
 | ndps_slice | close-6: routed, four ECO rounds, 0 router violations | `SIGNOFF PASS`, 28 passed (with `--record`, files of commit `6c2c4f1`) |
 | ndps_search | search-7: routed, four ECO rounds, 0 router violations | `SIGNOFF PASS`, 28 passed (with `--record`, files of commit `23b2435`) |
 | ndps_top | top-13 (files of commit `f4cd05e`): routed, four ECO rounds, threshold swap, edge route stage, 0 router violations; final setup +15.6 ps, hold +9.2 ps | `SIGNOFF PASS`, 29 passed (with `--record`, files of commit `f4cd05e`) |
-| ndps_top-eco | eco-14 on top-13 (files of commit `f4cd05e`): 119 cells added, routed, two repair rounds, threshold swap, 0 router violations; final setup +12.0 ps, hold +9.9 ps | `SIGNOFF FAIL`, 29 passed, failed: goals (cells_added 195 against 150; with `--record`, files of commit `f4cd05e`) |
+| ndps_top-eco | eco-14 on top-13 (files of commit `f4cd05e`): cone copy of 119 cells (195 added in all), routed, two repair rounds, threshold swap, 0 router violations; final setup +12.0 ps, hold +9.9 ps | `SIGNOFF FAIL`, 29 passed, failed: goals (cells_added 195 against 150; with `--record`, files of commit `f4cd05e`) |
 
 Every miss is a row of `signoff/pending`.
 
