@@ -176,10 +176,10 @@ synthesized netlists with its failing case, and `signoff run --early` on
 each level. The three function runs and the flow run side by side, and
 `CI_THREADS` (15 unless set, in `.ci/run`) is shared out among them: 6
 cores for the top's function run, 3 each for the slice's and the search
-partition's, and 3 for the flow. A clean clone of commit `f4cd05e` with
-an empty HOME passed all 11 steps in 1,920 s at `CI_THREADS=4`, beside
-both revisions' whole sign-off runs; the later commits change documents,
-run records and the pending list only.
+partition's, and 3 for the flow. A clean clone of commit `a2dc4aa` with
+an empty HOME passed all 11 steps in 556 s at `CI_THREADS=12` (and one of
+`f4cd05e` in 1,920 s at `CI_THREADS=4`, beside both revisions' whole
+sign-off runs); the later commits change the README only.
 
 `runs/signoff.csv` is written by `signoff run --record` and holds each
 level's main figures from its last whole run: close-6 for the slice,
