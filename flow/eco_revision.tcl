@@ -587,6 +587,12 @@ utl::info FLW 128 "$isolated register outputs read by the new gates through a bu
 # revision's route: the base NAND2x1 _21646_ drove a new gate's long wire
 # (15.5 fF, 216.5 ps of slew, 180.9 ps of delay), and base registers such
 # as u_alloc.active_near[1] drove theirs at 422.6 ps of slew.
+# Such a buffer is added only where the driver, loaded with the far
+# wire, is slow on the placement estimate: a slew over ECO_FAR_SLEW ps at
+# a new gate's pin, or less than ECO_FAR_SLACK ps of setup slack at the
+# driver.  eco-14 buffered every far read, 22 of them, most on the strong
+# base buffers that the nearer copies had chosen, and the revision added
+# 195 cells against its limit of 150.
 set far_nets [dict create]
 foreach inst $new_cells {
   lassign [location_of $inst] x y
@@ -615,14 +621,40 @@ foreach inst $new_cells {
 }
 set far_taps 0
 set far_sized 0
+set far_kept 0
 set far_report {}
+set far_slew [env_or ECO_FAR_SLEW 120]
+set far_slack [env_or ECO_FAR_SLACK 80]
+if {$spef eq ""} {
+  estimate_parasitics -placement
+}
 dict for {name loads} $far_nets {
   set net [$block findNet $name]
-  set source [[driver_of $net] getInst]
+  set driver [driver_of $net]
+  set source [$driver getInst]
   if {[string match eco_read_* [$source getName]]} {
     replace_cell [sta::find_instance [$source getName]] [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
     incr far_sized
     lappend far_report [format "%-28s %-24s sized to BUFx4, %d far loads" $name [$source getName] [llength $loads]]
+    continue
+  }
+  set slew 0.0
+  foreach load $loads {
+    set value [get_property [sta::find_pin $load] slew_max]
+    if {![string is double -strict $value]} {
+      utl::error FLW 186 "no slew at $load"
+    }
+    set slew [expr {max($slew, $value)}]
+  }
+  set slack [get_property [sta::find_pin "[$source getName]/[[$driver getMTerm] getName]"] slack_max]
+  if {$slack ne "INF" && ![string is double -strict $slack]} {
+    utl::error FLW 186 "no setup slack at [$source getName]"
+  }
+  set slack_text [expr {$slack eq "INF" ? "INF" : [format %.1f $slack]}]
+  if {$slew <= $far_slew && ($slack eq "INF" || $slack >= $far_slack)} {
+    incr far_kept
+    lappend far_report [format "%-28s %-24s kept, %d far loads, slew %.1f ps, slack %s ps" \
+      $name [$source getName] [llength $loads] $slew $slack_text]
     continue
   }
   lassign [location_of $source] dx dy
@@ -642,13 +674,14 @@ dict for {name loads} $far_nets {
       dict set edited_nets [[$iterm getNet] getName] 1
     }
   }
-  lappend far_report [format "%-28s %-24s %s beside it, %d far loads" $name [$source getName] $buffer_name [llength $loads]]
+  lappend far_report [format "%-28s %-24s %s beside it, %d far loads, slew %.1f ps, slack %s ps" \
+    $name [$source getName] $buffer_name [llength $loads] $slew $slack_text]
 }
 set stream [open $out/reports/eco_revision_copies.rpt a]
-puts $stream "\nFar reads through a buffer of their own beside the driver"
+puts $stream "\nFar reads through a buffer of their own beside the driver, or kept on it (slew at the new gates' pins and setup slack at the driver, placement estimate)"
 puts $stream [join $far_report \n]
 close $stream
-utl::info FLW 131 "$far_taps far base nets read through a buffer beside their driver, $far_sized register-read buffers sized up"
+utl::info FLW 131 "$far_taps far base nets read through a buffer beside their driver, $far_kept read from it directly, $far_sized register-read buffers sized up"
 
 # ---------------------------------------------------------------- legalize
 # Only the new cells move.
