@@ -195,7 +195,7 @@ $(ECO_TOP)/5_3_eco.spef: $(ECO_TOP)/5_3_eco.odb flow/extract.tcl
 # The rounds mend hold up to the base's final hold slack less 1 ps, not
 # to the level's 15 ps margin, so that base paths which the base's
 # threshold swap left below that margin, and which sign-off passes, get no
-# buffer (eco.tcl).
+# buffer (eco_revision_repair.tcl).
 $(ECO_TOP)/hold_margin.txt: $(ECO_BASE)/6_final.odb
 	awk '$$1 == "hold_wns" { m = $$2 - 1; found = 1 } \
 	  END { if (!found) exit 1; if (m > 15) m = 15; if (m < 0) m = 0; printf "%.1f\n", m }' \
@@ -203,13 +203,13 @@ $(ECO_TOP)/hold_margin.txt: $(ECO_BASE)/6_final.odb
 	mv $@.tmp $@
 
 $(ECO_TOP)/repair.key: $(ECO_TOP)/5_3_eco.odb $(ECO_TOP)/5_3_eco.spef $(ECO_TOP)/hold_margin.txt FORCE
-	@scripts/stage_key $@ $(ROUTE_DEPS) flow/eco.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_upsize.tcl flow/ndps_top/setup.tcl \
-	  constraints/ndps_top/func.sdc $(filter-out FORCE,$^)
+	@scripts/stage_key $@ $(ROUTE_DEPS) flow/eco.tcl flow/eco_revision_repair.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_upsize.tcl \
+	  flow/ndps_top/setup.tcl constraints/ndps_top/func.sdc $(filter-out FORCE,$^)
 
 $(ECO_TOP)/5_4_eco.odb: $(ECO_TOP)/repair.key
 	DESIGN=ndps_top OUT=$(ECO_TOP) ECO_ROUND=2 ECO_PORT_SKEW=0 ECO_UPSIZE_FIRST=1 ECO_LAST_DRC=eco_revision_drc.rpt \
 	  ECO_HOLD_MARGIN=$$(cat $(ECO_TOP)/hold_margin.txt) \
-	  $(OPENROAD) -log $(ECO_TOP)/logs/5_4_eco.log flow/eco.tcl
+	  $(OPENROAD) -log $(ECO_TOP)/logs/5_4_eco.log flow/eco_revision_repair.tcl
 
 # A second repair round of the same form on the first one's extraction:
 # the first round's repairs were timed on the SPEF with its new nets
@@ -220,13 +220,13 @@ $(ECO_TOP)/5_4_eco.spef: $(ECO_TOP)/5_4_eco.odb flow/extract.tcl
 	DESIGN=ndps_top EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(ECO_TOP)/logs/5_4_extract.log flow/extract.tcl
 
 $(ECO_TOP)/repair2.key: $(ECO_TOP)/5_4_eco.odb $(ECO_TOP)/5_4_eco.spef $(ECO_TOP)/hold_margin.txt FORCE
-	@scripts/stage_key $@ $(ROUTE_DEPS) flow/eco.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_upsize.tcl flow/ndps_top/setup.tcl \
-	  constraints/ndps_top/func.sdc $(filter-out FORCE,$^)
+	@scripts/stage_key $@ $(ROUTE_DEPS) flow/eco.tcl flow/eco_revision_repair.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_upsize.tcl \
+	  flow/ndps_top/setup.tcl constraints/ndps_top/func.sdc $(filter-out FORCE,$^)
 
 $(ECO_TOP)/5_5_eco.odb: $(ECO_TOP)/repair2.key
 	DESIGN=ndps_top OUT=$(ECO_TOP) ECO_ROUND=3 ECO_PORT_SKEW=0 ECO_UPSIZE_FIRST=1 \
 	  ECO_HOLD_MARGIN=$$(cat $(ECO_TOP)/hold_margin.txt) \
-	  $(OPENROAD) -log $(ECO_TOP)/logs/5_5_eco.log flow/eco.tcl
+	  $(OPENROAD) -log $(ECO_TOP)/logs/5_5_eco.log flow/eco_revision_repair.tcl
 
 # The base's threshold swap for the allocator loop, on the revision's
 # own loop paths.

@@ -76,16 +76,6 @@ if {$eco_port_skew} {
 }
 
 # ---------------------------------------------------------------- repairs
-# The ECO revision's rounds mend hold up to ECO_HOLD_MARGIN (eco.mk: the
-# base's own final hold slack less 1 ps) in place of the level's margin.
-# At the level's 15 ps, eco-14's first round found no hold miss (+9.4 ps)
-# and still put 39 buffers on 37 endpoints of the base, which its
-# threshold swap had left between +9.2 and 15 ps and which sign-off
-# passes as they are.
-if {[env_or ECO_HOLD_MARGIN ""] ne ""} {
-  set hold_margin $::env(ECO_HOLD_MARGIN)
-  utl::info FLW 185 "hold repaired up to $hold_margin ps"
-}
 # scan enable and test mode trees against the routed loads
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_max_fanout 32 [current_design]
