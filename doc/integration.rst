@@ -107,8 +107,9 @@ The block's own latency from its core_clk pin is given on every path of
 the hand-off timing reports as the clock network delay (section 8).
 
 The partitions' timing views give each input's setup and hold constraint
-as one value, taken at the view's own input slew, while the cells behind
-the pin are slower at a slower slew. Timed flat through the partitions'
+as one value, with the level's derates, taken at the view's own input
+slew and an ideal clock at the core_clk pin, while the cells behind the
+pin are slower at a slower slew. Timed flat through the partitions'
 netlists, u_slice2's scan_in[0] read 77.5 ps worse than through the view
 at 278.9 ps of slew (top-10's third ECO round). The top therefore keeps
 the slew at partition inputs within 150 ps of a setup miss at 80 ps (its
@@ -307,8 +308,12 @@ only that corner's libraries loaded. With several corners loaded, the
 fast view would take the slow clock-to-output and hide hold misses. The
 functional SDC is read without its driving cell (NDPS_TIMING_VIEW set),
 because write_timing_model would count the clock port's driver into every
-arc. At the top, each partition is read through its own view of the same
-corner. The top has no insertion-delay file, because its views carry its
+arc. write_timing_model also leaves the SDC's derates out of every arc. A
+level that reads the view derates its delay arcs (clock to output) with
+its own SDC, but not its setup and hold arcs, so flow/views.tcl moves each
+input's setup and hold values by the change in the input's slack that
+the derates make inside the level. At the top, each partition is read
+through its own view of the same corner. The top has no insertion-delay file, because its views carry its
 clock latency in every arc and nothing in the block builds a tree above
 it.
 

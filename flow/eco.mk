@@ -176,7 +176,7 @@ eco-cones-case:
 # by ECO, and then written by the base's own final stage.  The stage times
 # on placement estimates: with the base's SPEF read, the timer stopped the
 # session after the edit (eco_revision.tcl).
-$(ECO_TOP)/revision.key: $(ECO_EDIT) $(ECO_BASE)/6_final.odb FORCE
+$(ECO_TOP)/revision.key: $(ECO_EDIT) $(ECO_BASE)/6_final.odb $(PARTITION_VIEW_LIBS) FORCE
 	@scripts/stage_key $@ $(ROUTE_DEPS) flow/eco_revision.tcl flow/ndps_top/setup.tcl \
 	  constraints/ndps_top/func.sdc $(filter-out FORCE,$^)
 
@@ -202,7 +202,7 @@ $(ECO_TOP)/hold_margin.txt: $(ECO_BASE)/6_final.odb
 	  $(ECO_BASE)/reports/final_timing.rpt > $@.tmp
 	mv $@.tmp $@
 
-$(ECO_TOP)/repair.key: $(ECO_TOP)/5_3_eco.odb $(ECO_TOP)/5_3_eco.spef $(ECO_TOP)/hold_margin.txt FORCE
+$(ECO_TOP)/repair.key: $(ECO_TOP)/5_3_eco.odb $(ECO_TOP)/5_3_eco.spef $(ECO_TOP)/hold_margin.txt $(PARTITION_VIEW_LIBS) FORCE
 	@scripts/stage_key $@ $(ROUTE_DEPS) flow/eco.tcl flow/eco_revision_repair.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_upsize.tcl \
 	  flow/ndps_top/setup.tcl constraints/ndps_top/func.sdc $(filter-out FORCE,$^)
 
@@ -219,7 +219,7 @@ $(ECO_TOP)/5_4_eco.odb: $(ECO_TOP)/repair.key
 $(ECO_TOP)/5_4_eco.spef: $(ECO_TOP)/5_4_eco.odb flow/extract.tcl
 	DESIGN=ndps_top EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(ECO_TOP)/logs/5_4_extract.log flow/extract.tcl
 
-$(ECO_TOP)/repair2.key: $(ECO_TOP)/5_4_eco.odb $(ECO_TOP)/5_4_eco.spef $(ECO_TOP)/hold_margin.txt FORCE
+$(ECO_TOP)/repair2.key: $(ECO_TOP)/5_4_eco.odb $(ECO_TOP)/5_4_eco.spef $(ECO_TOP)/hold_margin.txt $(PARTITION_VIEW_LIBS) FORCE
 	@scripts/stage_key $@ $(ROUTE_DEPS) flow/eco.tcl flow/eco_revision_repair.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_upsize.tcl \
 	  flow/ndps_top/setup.tcl constraints/ndps_top/func.sdc $(filter-out FORCE,$^)
 
@@ -233,7 +233,7 @@ $(ECO_TOP)/5_5_eco.odb: $(ECO_TOP)/repair2.key
 $(ECO_TOP)/5_5_eco.spef: $(ECO_TOP)/5_5_eco.odb flow/extract.tcl
 	DESIGN=ndps_top EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(ECO_TOP)/logs/5_5_extract.log flow/extract.tcl
 
-$(ECO_TOP)/vt.key: $(ECO_TOP)/5_5_eco.odb $(ECO_TOP)/5_5_eco.spef FORCE
+$(ECO_TOP)/vt.key: $(ECO_TOP)/5_5_eco.odb $(ECO_TOP)/5_5_eco.spef $(PARTITION_VIEW_LIBS) FORCE
 	@scripts/stage_key $@ $(ROUTE_DEPS) flow/vt_loop.tcl flow/ndps_top/setup.tcl constraints/ndps_top/func.sdc $(filter-out FORCE,$^)
 
 $(ECO_TOP)/5_6_vt.odb: $(ECO_TOP)/vt.key

@@ -20,7 +20,8 @@ floorplan: $(addprefix floorplan-,$(PLACE_LEVELS))
 place: $(addprefix place-,$(PLACE_LEVELS))
 
 # ---------------------------------------------------------------- stages
-# $(1) level, $(2) extra floorplan inputs
+# $(1) level, $(2) the hardened blocks' views, which every stage of the
+# level reads (the placer's timing and repairs take their Liberty arcs)
 define place_level
 floorplan-$(1): $(BUILD)/$(1)/1_floorplan.odb
 place-$(1): $(BUILD)/$(1)/3_place_detail.odb
@@ -32,13 +33,13 @@ $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/floorplan.key
 	mkdir -p $(BUILD)/$(1)/logs
 	DESIGN=$(1) $(OPENROAD) -log $(BUILD)/$(1)/logs/1_floorplan.log flow/floorplan.tcl
 
-$(BUILD)/$(1)/global.key: $(BUILD)/$(1)/1_floorplan.odb FORCE
+$(BUILD)/$(1)/global.key: $(BUILD)/$(1)/1_floorplan.odb $(2) FORCE
 	scripts/stage_key $$@ $(PLACE_DEPS) flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
 
 $(BUILD)/$(1)/2_place_global.odb: $(BUILD)/$(1)/global.key
 	DESIGN=$(1) STAGE=global $(OPENROAD) -log $(BUILD)/$(1)/logs/2_place_global.log flow/place.tcl
 
-$(BUILD)/$(1)/detail.key: $(BUILD)/$(1)/2_place_global.odb FORCE
+$(BUILD)/$(1)/detail.key: $(BUILD)/$(1)/2_place_global.odb $(2) FORCE
 	scripts/stage_key $$@ $(PLACE_DEPS) flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
 
 $(BUILD)/$(1)/3_place_detail.odb: $(BUILD)/$(1)/detail.key

@@ -25,7 +25,10 @@ gds:   $(addprefix gds-,$(PLACE_LEVELS))
 views: $(BLOCK_VIEWS) $(TOP_VIEWS)
 
 # ---------------------------------------------------------------- stages
-# $(1) level, $(2) GDS of the hardened blocks inside it, $(3) their LEFs
+# $(1) level, $(2) GDS of the hardened blocks inside it, $(3) their LEFs,
+# $(4) their clock insertion, $(5) the stage that the final stage reads,
+# $(6) their timing views, which every stage of the level reads: a stage
+# is run again when a view changes, as when its own inputs do
 define route_level
 cts-$(1):   $(BUILD)/$(1)/4_cts.odb
 eco-$(1):   $(BUILD)/$(1)/5_6_eco.odb
@@ -34,19 +37,19 @@ route-$(1): $(BUILD)/$(1)/5_2_route.odb
 final-$(1): $(BUILD)/$(1)/6_final.odb
 gds-$(1):   $(BUILD)/$(1)/6_final.gds
 
-$(BUILD)/$(1)/cts.key: $(BUILD)/$(1)/3_place_detail.odb $(4) FORCE
+$(BUILD)/$(1)/cts.key: $(BUILD)/$(1)/3_place_detail.odb $(4) $(6) FORCE
 	scripts/stage_key $$@ $(ROUTE_DEPS) flow/cts.tcl flow/scan_swap.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.key
 	DESIGN=$(1) $(OPENROAD) -log $(BUILD)/$(1)/logs/4_cts.log flow/cts.tcl
 
-$(BUILD)/$(1)/grt.key: $(BUILD)/$(1)/4_cts.odb FORCE
+$(BUILD)/$(1)/grt.key: $(BUILD)/$(1)/4_cts.odb $(6) FORCE
 	scripts/stage_key $$@ $(ROUTE_DEPS) flow/grt.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
 
 $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/grt.key
 	DESIGN=$(1) $(OPENROAD) -log $(BUILD)/$(1)/logs/5_1_grt.log flow/grt.tcl
 
-$(BUILD)/$(1)/route.key: $(BUILD)/$(1)/5_1_grt.odb FORCE
+$(BUILD)/$(1)/route.key: $(BUILD)/$(1)/5_1_grt.odb $(6) FORCE
 	scripts/stage_key $$@ $(ROUTE_DEPS) flow/droute.tcl flow/$(1)/setup.tcl $$(filter-out FORCE,$$^)
 
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/route.key
@@ -55,7 +58,7 @@ $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/route.key
 $(BUILD)/$(1)/5_2_route.spef: $(BUILD)/$(1)/5_2_route.odb flow/extract.tcl
 	DESIGN=$(1) EXTRACT_DB=$$< EXTRACT_SPEF=$$@ $(OPENROAD) -log $(BUILD)/$(1)/logs/5_2_extract.log flow/extract.tcl
 
-$(BUILD)/$(1)/eco.key: $(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/5_2_route.spef FORCE
+$(BUILD)/$(1)/eco.key: $(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/5_2_route.spef $(6) FORCE
 	scripts/stage_key $$@ $(ROUTE_DEPS) flow/eco.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_upsize.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
 
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/eco.key
@@ -65,7 +68,7 @@ $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/eco.key
 $(BUILD)/$(1)/5_3_eco.spef: $(BUILD)/$(1)/5_3_eco.odb flow/extract.tcl
 	DESIGN=$(1) EXTRACT_DB=$$< EXTRACT_SPEF=$$@ $(OPENROAD) -log $(BUILD)/$(1)/logs/5_3_extract.log flow/extract.tcl
 
-$(BUILD)/$(1)/eco2.key: $(BUILD)/$(1)/5_3_eco.odb $(BUILD)/$(1)/5_3_eco.spef FORCE
+$(BUILD)/$(1)/eco2.key: $(BUILD)/$(1)/5_3_eco.odb $(BUILD)/$(1)/5_3_eco.spef $(6) FORCE
 	scripts/stage_key $$@ $(ROUTE_DEPS) flow/eco.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_upsize.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
 
 $(BUILD)/$(1)/5_4_eco.odb: $(BUILD)/$(1)/eco2.key
@@ -76,7 +79,7 @@ $(BUILD)/$(1)/5_4_eco.odb: $(BUILD)/$(1)/eco2.key
 $(BUILD)/$(1)/5_4_eco.spef: $(BUILD)/$(1)/5_4_eco.odb flow/extract.tcl
 	DESIGN=$(1) EXTRACT_DB=$$< EXTRACT_SPEF=$$@ $(OPENROAD) -log $(BUILD)/$(1)/logs/5_4_extract.log flow/extract.tcl
 
-$(BUILD)/$(1)/eco3.key: $(BUILD)/$(1)/5_4_eco.odb $(BUILD)/$(1)/5_4_eco.spef FORCE
+$(BUILD)/$(1)/eco3.key: $(BUILD)/$(1)/5_4_eco.odb $(BUILD)/$(1)/5_4_eco.spef $(6) FORCE
 	scripts/stage_key $$@ $(ROUTE_DEPS) flow/eco.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_upsize.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
 
 $(BUILD)/$(1)/5_5_eco.odb: $(BUILD)/$(1)/eco3.key
@@ -87,13 +90,13 @@ $(BUILD)/$(1)/5_5_eco.odb: $(BUILD)/$(1)/eco3.key
 $(BUILD)/$(1)/5_5_eco.spef: $(BUILD)/$(1)/5_5_eco.odb flow/extract.tcl
 	DESIGN=$(1) EXTRACT_DB=$$< EXTRACT_SPEF=$$@ $(OPENROAD) -log $(BUILD)/$(1)/logs/5_5_extract.log flow/extract.tcl
 
-$(BUILD)/$(1)/eco4.key: $(BUILD)/$(1)/5_5_eco.odb $(BUILD)/$(1)/5_5_eco.spef FORCE
+$(BUILD)/$(1)/eco4.key: $(BUILD)/$(1)/5_5_eco.odb $(BUILD)/$(1)/5_5_eco.spef $(6) FORCE
 	scripts/stage_key $$@ $(ROUTE_DEPS) flow/eco.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_upsize.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
 
 $(BUILD)/$(1)/5_6_eco.odb: $(BUILD)/$(1)/eco4.key
 	DESIGN=$(1) ECO_ROUND=4 $(OPENROAD) -log $(BUILD)/$(1)/logs/5_6_eco.log flow/eco.tcl
 
-$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/$(or $(5),5_6_eco).odb FORCE
+$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/$(or $(5),5_6_eco).odb $(6) FORCE
 	scripts/stage_key $$@ $(ROUTE_DEPS) flow/final.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/final.key
@@ -123,14 +126,15 @@ PARTITION_LEFS := $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/$(b).lef)
 
 $(foreach level,$(PARTITIONS),$(eval $(call route_level,$(level),,$(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram_256x64.lef)))
 PARTITION_INSERTION := $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/$(b)_slow_insertion.txt)
-$(eval $(call route_level,ndps_top,$(PARTITION_GDS),$(PARTITION_LEFS),$(PARTITION_INSERTION),5_8_edge))
+PARTITION_VIEW_LIBS := $(foreach b,$(PARTITIONS),$(foreach c,$(BLOCK_CORNERS),$(BUILD)/$(b)/$(b)_$(c).lib))
+$(eval $(call route_level,ndps_top,$(PARTITION_GDS),$(PARTITION_LEFS),$(PARTITION_INSERTION),5_8_edge,$(PARTITION_VIEW_LIBS)))
 
 # The top's last ECO round is followed by the allocator loop's threshold
 # swap (flow/vt_loop.tcl), timed on the round's own extraction.
 $(BUILD)/ndps_top/5_6_eco.spef: $(BUILD)/ndps_top/5_6_eco.odb flow/extract.tcl
 	DESIGN=ndps_top EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(BUILD)/ndps_top/logs/5_6_extract.log flow/extract.tcl
 
-$(BUILD)/ndps_top/vt.key: $(BUILD)/ndps_top/5_6_eco.odb $(BUILD)/ndps_top/5_6_eco.spef FORCE
+$(BUILD)/ndps_top/vt.key: $(BUILD)/ndps_top/5_6_eco.odb $(BUILD)/ndps_top/5_6_eco.spef $(PARTITION_VIEW_LIBS) FORCE
 	scripts/stage_key $@ $(ROUTE_DEPS) flow/vt_loop.tcl flow/ndps_top/setup.tcl constraints/ndps_top/func.sdc $(filter-out FORCE,$^)
 
 $(BUILD)/ndps_top/5_7_vt.odb: $(BUILD)/ndps_top/vt.key
@@ -139,7 +143,7 @@ $(BUILD)/ndps_top/5_7_vt.odb: $(BUILD)/ndps_top/vt.key
 # Wires left at a partition's pin edge by the last ECO round are routed
 # again with every layer under the pins kept out of the edge
 # (flow/eco_edge.tcl); the swap changed no wire.
-$(BUILD)/ndps_top/edge.key: $(BUILD)/ndps_top/5_7_vt.odb $(BUILD)/ndps_top/5_6_eco.odb FORCE
+$(BUILD)/ndps_top/edge.key: $(BUILD)/ndps_top/5_7_vt.odb $(BUILD)/ndps_top/5_6_eco.odb $(PARTITION_VIEW_LIBS) FORCE
 	scripts/stage_key $@ $(ROUTE_DEPS) flow/eco_edge.tcl flow/ndps_top/setup.tcl $(filter-out FORCE,$^) \
 	  $(BUILD)/ndps_top/reports/eco4_drc.rpt
 

@@ -585,3 +585,128 @@ not run again on build/ndps_top/6_final.odb, which still holds the
 previous synthesis. The pending row ndps_top:rtl therefore stays until the
 top is placed and routed again. Gate-level simulation, the size check and
 'equiv' against a new final netlist were not run on the new synthesis.
+
+8 Derates in the partitions' views (top-13)
+===========================================
+
+Flat timing of top-13 (make checks-final, files of commit f4cd05e) missed
+hold at FF in the functional mode by 0.4 ps, at the input fft1_q[9] into
+u_slice1's u_input.beat_q[9], a path that the top view passed. The runs
+below were made on top-13's final netlists and SPEF and on close-6's
+slice. Sign-off was not run on them.
+
+8.1 The path in each analysis
+-----------------------------
+
+scripts/flat_timing.tcl was run in a scratch copy with one report_checks
+added (-from fft1_q[9] through u_slice1's pins), for the top view and the
+flat view at FF in mode func. The slice was timed alone in OpenROAD with
+its FF libraries, final database and SPEF, and its functional SDC read as
+flow/views.tcl reads it. Times are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top view
+     - Flat
+     - Slice alone, derated
+   * - Clock at u_slice1's core_clk pin
+     - 153.1
+     -
+     - 0 (ideal)
+   * - Clock at u_input.beat_q[9]
+     - (in the arc)
+     - 332.3
+     - 175.6
+   * - Data at the pin fft_q[9]
+     - 231.7
+     -
+     - 0
+   * - Data at u_input.beat_q[9]/D
+     - (in the arc)
+     - 334.7
+     - 100.7
+   * - Hold arc of the view, rise
+     - 56.0
+     -
+     -
+   * - Slack
+     - +14.6
+     - -0.4
+     -
+
+The derated path inside the slice needs a hold arc of 175.6 - 100.7 +
+(-5.2, the flop's hold) = 69.7 ps; the view gave 56.0, the figure of the
+same path without derates. write_timing_model was then run twice in one
+session, with the SDC's derates and after unset_timing_derate: the two
+files were identical. The top does derate a view's delay arcs:
+u_slice0/rd_data[80] at 1.0 fF reads 191.3 ps in the fast view's table
+and 181.7 ps in the top's hold report, 0.95 times as much. Setup and
+hold arcs are not derated there, so each partition input was timed at the
+top without the derates of the cells and wires behind it inside the
+partition: 13.7 of the 15.0 ps between the top view and flat timing on
+this path.
+
+8.2 The change
+--------------
+
+flow/views.tcl (commit 57fa81e) writes the model as before and then, for
+each input with setup or hold arcs, reads the input's slack and arrival,
+rise and fall, at max and min, with the SDC's derates and after
+unset_timing_derate. Each setup value moves by the change in max slack
+less the change in the input's launch, and each hold value by the change
+in min slack plus the change in its launch, since the SDC launches inputs
+from a register's clock pin whose clock path the derates move as well. A
+constraint of any other form, a pin without a single related clock, or a
+pin timed in one of the two sessions only stops the session. Delay arcs
+are left as written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Values moved
+     - Largest move, SS / FF / TT (ps)
+   * - ndps_slice (close-6)
+     - 420 of 105 inputs
+     - 25.3 / 16.3 / 19.5
+   * - ndps_search (search-7)
+     - 1,288 of 322 inputs
+     - 25.0 / 14.6 / 18.3
+
+The slice's fast view now gives fft_q[9] a hold arc of 69.7 ps rise and
+64.8 ps fall (56.0 and 50.4 before).
+
+8.3 The top on the new views
+----------------------------
+
+scripts/flat_timing.tcl (top view, unchanged) on top-13's netlist with
+the new partition views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Worst slack (ps)
+     - Path
+   * - FF, func, hold
+     - +0.8
+     - fft1_symbol[0] into u_slice1 (fft1_q[9]: +0.9)
+   * - FF, shift, hold
+     - +2.1
+     - fft1_symbol[0] into u_slice1
+   * - SS, func, setup
+     - +14.0
+     - scan_in[10] into u_slice3
+
+The top view and flat timing still differ by 1.3 ps on fft1_q[9]. The
+flat clock reaches the register 3.6 ps later than the top's pin arrival
+plus the slice's derated insertion (332.3 against 153.1 + 175.6), since
+the pin sees the top's clock slew where the view had an ideal clock, and
+the flat data 2.3 ps later (334.7 against 231.7 + 100.7), at 19.7 ps of
+slew at the pin where the view had an ideal input. This difference is not
+mended; it is the one that section 3.2 describes.
+
+Every stage of the top from its floorplan reads the partitions' views,
+so the top is laid out again on the new views (run top-14).
