@@ -625,9 +625,10 @@ set far_kept 0
 set far_report {}
 set far_slew [env_or ECO_FAR_SLEW 120]
 set far_slack [env_or ECO_FAR_SLACK 80]
-if {$spef eq ""} {
-  estimate_parasitics -placement
-}
+# The figures come from the estimate made ahead of the register-output
+# buffers, after the new gates' last move.  An estimate here, after
+# insert_buffer and before legalization, stops the session (EST-0104,
+# inconsistent parasitics state, trial eco-15 on top-13).
 dict for {name loads} $far_nets {
   set net [$block findNet $name]
   set driver [driver_of $net]
