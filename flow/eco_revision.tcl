@@ -588,11 +588,13 @@ utl::info FLW 128 "$isolated register outputs read by the new gates through a bu
 # (15.5 fF, 216.5 ps of slew, 180.9 ps of delay), and base registers such
 # as u_alloc.active_near[1] drove theirs at 422.6 ps of slew.
 # Such a buffer is added only where the driver, loaded with the far
-# wire, is slow on the placement estimate: a slew over ECO_FAR_SLEW ps at
-# a new gate's pin, or less than ECO_FAR_SLACK ps of setup slack at the
-# driver.  eco-14 buffered every far read, 22 of them, most on the strong
-# base buffers that the nearer copies had chosen, and the revision added
-# 195 cells against its limit of 150.
+# wire, is slow on the placement estimate: a slew over ECO_FAR_SLEW ps
+# (160, half the library's 320 ps limit, so that a routed wire twice the
+# estimate's length stays under it) at a new gate's pin, or less than
+# ECO_FAR_SLACK ps of setup slack at the driver.  eco-14 buffered every
+# far read, 22 of them, most on the strong base buffers that the nearer
+# copies had chosen, and the revision added 195 cells against its limit
+# of 150.
 set far_nets [dict create]
 foreach inst $new_cells {
   lassign [location_of $inst] x y
@@ -623,7 +625,7 @@ set far_taps 0
 set far_sized 0
 set far_kept 0
 set far_report {}
-set far_slew [env_or ECO_FAR_SLEW 120]
+set far_slew [env_or ECO_FAR_SLEW 160]
 set far_slack [env_or ECO_FAR_SLACK 80]
 # The figures come from the estimate made ahead of the register-output
 # buffers, after the new gates' last move.  An estimate here, after
