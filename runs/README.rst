@@ -644,6 +644,26 @@ The records give the commands, the report lines and the diagnosis.
      - 0 after the revision stage's route and after each repair round
      - 3,488.4; 195 cells added, over the 150 of the goal (sign-off)
      - eco_revision.rst, section 16
+   * - eco-15
+     - ndps_top-eco
+     - trial on top-13's final with the revision's new repair margin (8.2 ps) and far-read rule: revision stage, two repair rounds, threshold swap, final, GDS
+     - +5.8 (revision stage, estimates); +11.4 (final)
+     - 0 (final)
+     - +9.3 (final)
+     - 0
+     - 0 after the revision stage's route and after each repair round
+     - 141 cells added (sign-off's frozen check)
+     - eco_revision.rst, section 17
+   * - top-14
+     - ndps_top
+     - the search-start mend's RTL on close-6's and search-7's derated views: placed, tree, global route; detailed route running when these records were written
+     - -77.1 (global route)
+     - -475.8 (global route)
+     - -52.8 (global route)
+     - 0
+     -
+     -
+     - correlation.rst, section 8
 
 Utilization in parentheses is standard-cell area over the core less macros
 and blockages. The run names are those used in the records.

@@ -974,3 +974,66 @@ those buffers the revision would add 154 cells, still over the goal, so
 the far-net buffers (22, against 8 in eco-13s) count too; they were not
 traced to their nets here. No run with fewer cells was made; the item is
 a row of the pending list.
+
+17 Repair margin and far reads (eco-15, a trial on top-13)
+==========================================================
+
+Two causes of eco-14's 195 cells were mended in the flow:
+
+- The revision's repair rounds run flow/eco_revision_repair.tcl, which
+  sets the level's hold margin to ECO_HOLD_MARGIN and then runs the
+  base's ECO stage. eco.mk writes the margin from the base's final timing
+  report: its hold WNS less 1 ps, at most the level's 15 ps. On top-13
+  (hold +9.2 ps) that is 8.2 ps. The base's own rounds are unchanged.
+- A far read gets a BUFx4 beside its driver only where, on the placement
+  estimate made after the new gates' last move, a new gate's pin sees
+  more than 160 ps of slew (half the library's 320 ps limit) or the
+  driver has less than 80 ps of setup slack (ECO_FAR_SLEW, ECO_FAR_SLACK).
+  The reasons are listed in reports/eco_revision_copies.rpt. In eco-14 the
+  nearer copies' gates had moved after their inputs were chosen, so that
+  14 of the 22 buffered far reads were on copies that the stage had
+  picked for being near.
+
+Run eco-15 laid the revision out with these scripts on top-13's final,
+in a clone whose partition views and stage keys were those of top-13
+(files of commit 441818d with flow/eco_revision.tcl of commit 11dd5f9 and
+flow/views.tcl of commit 9aab123, six threads). It is a trial: the base
+is laid out again on the derated views (timing correlation record,
+section 8), and the revision is then laid out on that base. make's
+recipe ran from the revision stage to the GDS in 1 h 3 min:
+
+.. code-block:: text
+
+   [INFO FLW-0115] 103 gates and 16 flops created, 8 registers rewired
+   [INFO FLW-0130] 30 new gate inputs read a nearer copy of their base net, 38 left far
+   [INFO FLW-0128] 8 register outputs read by the new gates through a buffer
+   [INFO FLW-0131] 9 far base nets read through a buffer beside their driver, 13 read from it directly, 6 register-read buffers sized up
+   [INFO FLW-0126] 4 new cells resized, worst setup slack into the ECO registers 5.8 ps
+   route          2,907, 768, 710, 171, 38, 12, 6, 6 and 0 violations
+   repair round 1 hold repaired up to 8.2 ps; 5 slew buffers, no hold miss, 41 cells resized;
+                  setup +5.3 ps, hold +10.1 ps; 109 nets rerouted, 0 violations
+   repair round 2 no buffer, no hold miss, 76 cells resized; setup +15.7 ps, hold +10.1 ps;
+                  187 nets rerouted, 0 violations
+   [INFO FLW-0157] 251 cells swapped to SLVT; allocator loop 130.3 ps (target 155 ps), hold 9.3 ps (10.1 before)
+   [INFO FLW-0051] final setup WNS 11.4 TNS 0.0, hold WNS 9.3 TNS 0.0 ps
+
+An earlier start of the same trial at a slew bound of 120 ps buffered 15
+far reads and kept 7; six of the 15 read 121 to 149 ps of slew with 114
+to 513 ps of setup slack. Of the 9 buffered at 160 ps, 7 read over 160 ps
+(up to 231 ps) and 2 had under 80 ps of setup slack (+28.1 and -26.1 ps).
+A start before that stopped in the revision stage with EST-0104
+(inconsistent parasitics state) at an estimate made after insert_buffer;
+the far reads are now judged on the estimate made before the
+register-output buffers, after which the new gates do not move.
+
+The sign-off command's frozen and goals checks on eco-15:
+
+.. code-block:: text
+
+   signoff run signoff/ndps_top-eco.toml --only frozen,goals --out <scratch>
+   PASS  frozen       5 of 5 items passed
+   goals  cells_added 141 (at most 150): pass; cells_moved 50 (at most 400): pass
+          (the goals on bench and die figures could not be judged in a run of these two checks)
+
+The revision adds 141 cells: the cone copy's 119, 8 register-read
+buffers, 9 far-read buffers and 5 slew buffers of the first repair round.

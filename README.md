@@ -14,18 +14,23 @@ corner-turn crossbar, report port and configuration ring.
 ## Status
 
 The design is **not signed off**. Every level of the base revision has
-`SIGNOFF PASS` on the RTL of the search-start mend (design review
-record, DR-20, commit `ce1c597`); the ECO revision fails one sign-off
-goal (cells added), and the base's flat timing misses hold by 0.4 ps in
-an own check. Figures below are of the current RTL; the commit given is
-that of the files that made them.
+had `SIGNOFF PASS` on the RTL of the search-start mend (design review
+record, DR-20, commit `ce1c597`), but the top's layout, top-13, was made
+and signed off against partition views whose setup and hold arcs lacked
+the SDC's derates. The views now carry them (commit `57fa81e`; timing
+correlation record, section 8), every stage of the top holds the views
+in its key, and `make` lays the top out again on them (run top-14, which
+had reached detailed routing at this commit). The ECO revision, the flat
+timing reports and `make signoff` as one command wait for that layout.
+Figures below are of the current RTL; the commit given is that of the
+files that made them.
 
 | Level | Layout on the current RTL | Sign-off (whole run) |
 |---|---|---|
 | ndps_slice | close-6: routed, four ECO rounds, 0 router violations | `SIGNOFF PASS`, 28 passed (with `--record`, files of commit `6c2c4f1`) |
 | ndps_search | search-7: routed, four ECO rounds, 0 router violations | `SIGNOFF PASS`, 28 passed (with `--record`, files of commit `23b2435`) |
-| ndps_top | top-13 (files of commit `f4cd05e`): routed, four ECO rounds, threshold swap, edge route stage, 0 router violations; final setup +15.6 ps, hold +9.2 ps | `SIGNOFF PASS`, 29 passed (with `--record`, files of commit `f4cd05e`) |
-| ndps_top-eco | eco-14 on top-13 (files of commit `f4cd05e`): cone copy of 119 cells (195 added in all), routed, two repair rounds, threshold swap, 0 router violations; final setup +12.0 ps, hold +9.9 ps | `SIGNOFF FAIL`, 29 passed, failed: goals (cells_added 195 against 150; with `--record`, files of commit `f4cd05e`) |
+| ndps_top | top-13 (files of commit `f4cd05e`), on the views without derated constraint arcs: routed, four ECO rounds, threshold swap, edge route stage, 0 router violations; final setup +15.6 ps, hold +9.2 ps. top-14 on the derated views: global route with no overflow (setup -77.1 ps, hold -52.8 ps), detailed route running | top-13: `SIGNOFF PASS`, 29 passed (with `--record`, files of commit `f4cd05e`); top-14: not run |
+| ndps_top-eco | eco-14 on top-13 (files of commit `f4cd05e`): 195 cells added, final setup +12.0 ps, hold +9.9 ps. eco-15, a trial of the current revision scripts on top-13: 141 cells added, final setup +11.4 ps, hold +9.3 ps | eco-14: `SIGNOFF FAIL`, 29 passed, failed: goals (cells_added 195 against 150; with `--record`). eco-15: frozen passes, goals cells_added 141 and cells_moved 50 within their bounds (`--only frozen,goals`) |
 
 Every miss is a row of `signoff/pending`.
 
@@ -56,8 +61,8 @@ Timing is setup at SS and hold at FF with 5 % OCV. "fn-" runs are
 | Top port-register skew / IR drop | 52 ps / 1.5 % | 24.2 ps / 0.31 % | top-13, whole run | met |
 | Allocator loop slack kept for the ECO | 150 ps | +155.6 ps after the threshold swap (335 cells to SLVT) | top-13, 5_7_vt stage | met |
 | ECO revision setup / hold, extracted, in sign-off | 0 / 0 | +12.0 ps / +9.9 ps | eco-14, whole run | met |
-| ECO revision: cells added (layout, sign-off goal) | at most 150 | 195: 119 by the cone copy (103 gates, 16 flops), 30 buffers of the revision stage, 46 of its repair rounds (41 for hold) | eco-14, whole run | open |
-| Flat timing, both revisions (own check) | pass | base: hold at FF in the functional mode -0.4 ps (fft1_q[9] into u_slice1), setup at SS +13.2 ps, shift mode pass; ECO revision: every report passes (setup +9.2 ps, hold +0.8 ps on the same input) | `make checks-final` on top-13; `make handoff HANDOFF_REBUILD=0` on top-13 and eco-14 (files of commit `f4cd05e`) | open |
+| ECO revision: cells added (layout, sign-off goal) | at most 150 | eco-14: 195 (119 by the cone copy, 30 buffers of the revision stage, 46 of its repair rounds, 41 of them for hold); eco-15, current scripts on top-13: 141 (119, 17 of the revision stage, 5 slew buffers) | eco-14, whole run; eco-15, `signoff run --only frozen,goals` | open (no revision on the derated views yet) |
+| Flat timing, both revisions (own check) | pass | base: hold at FF in the functional mode -0.4 ps (fft1_q[9] into u_slice1), setup at SS +13.2 ps, shift mode pass; ECO revision: every report passes (setup +9.2 ps, hold +0.8 ps on the same input). The top view of top-13 on the derated partition views reads hold +0.8 ps at FF (+0.9 ps on fft1_q[9]) | `make checks-final` on top-13; `make handoff HANDOFF_REBUILD=0` on top-13 and eco-14 (files of commit `f4cd05e`); scripts/flat_timing.tcl, top view, on top-13 with the views of commit `57fa81e` | open (top-14 not finished) |
 | Scan shift through every chain of the whole chip (own check) | pass | base 16 chains, 2,153 cycles; ECO revision 16 chains, 2,153 cycles | `make scan-shift-chip scan-shift-chip-eco` on top-13 and eco-14 | met |
 | Reset check on the netlists (own check) | pass | pass at every level, case refused | `make reset-xcheck` (files of commit `f4cd05e`) | met |
 | ECO revision: cells added (function) | at most 150, under 120 gates | 120 (16 flops, 104 gates) | `make eco-size` (top_alloc, which DR-20 did not change) | met |
@@ -68,20 +73,25 @@ Timing is setup at SS and hold at FF with 5 % OCV. "fn-" runs are
 
 ## What is open
 
-- The ECO revision (eco-14) adds 195 cells against the 150 of the
-  sign-off goal: 119 from the cone copy, 30 buffers of the revision
-  stage for far reads and register outputs, and 46 of its repair rounds,
-  41 of them for hold (ECO layout record, section 16). The first repair
-  round found no hold miss (+9.4 ps) and took 37 endpoints of the base
-  up to its 15 ps margin, which the base's threshold swap had left at
-  +9.2 ps; without them the count would still be 154. Its sign-off ends
-  `SIGNOFF FAIL` on that goal alone; the pending list holds the row.
-- Flat timing across the hierarchy (`make checks-final`, own check)
-  misses hold at FF in the functional mode by 0.4 ps on top-13, from the
-  input fft1_q[9] into u_slice1's input register; the top's and the
-  slice's views each pass that path, and the slow corner and the shift
-  mode pass flat. The ECO revision's flat timing passes (hold +0.8 ps on that input, in the hand-off's reports).
-- `make signoff` was not run as one command on the current layouts; its
+- The top is being laid out again (top-14) on the partition views that
+  now carry the SDC's derates on their setup and hold arcs. On the views
+  before, the top read the partitions' inputs 13.7 ps too early at FF on
+  fft1_q[9], and top-13's flat timing misses hold there by 0.4 ps (timing
+  correlation record, section 8). On the derated views top-13 reads hold
+  +0.8 ps in the top view; the view and flat timing still differ by
+  1.3 ps on that input, from the clock and data slews at the slice's pins,
+  which the views take as ideal. top-14 has not been signed off, nor timed
+  flat.
+- The ECO revision has not been laid out on top-14. eco-14 on top-13
+  added 195 cells against the 150 of the sign-off goal. The revision's
+  repair rounds now mend hold up to the base's own final hold slack less
+  1 ps, and its far reads get a buffer only where slow; with these the
+  trial eco-15 on top-13 added 141 (ECO layout record, section 17). The
+  pending list holds the row until the revision on the new base signs
+  off.
+- `make signoff` has not been run as one command from a clean checkout:
+  at the last stage times, the partitions, the top and the revision take
+  more than one eight-hour working session to lay out from empty. Its
   parts were run one by one on top-13 and eco-14 (whole sign-off runs,
   `make checks-final`, `make scan-shift-chip scan-shift-chip-eco`,
   `make reset-xcheck`, and the port traces inside `make handoff`).
