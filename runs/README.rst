@@ -647,12 +647,12 @@ The records give the commands, the report lines and the diagnosis.
    * - eco-15
      - ndps_top-eco
      - trial on top-13's final with the revision's new repair margin (8.2 ps) and far-read rule: revision stage, two repair rounds, threshold swap, final, GDS
-     - +5.8 (revision stage, estimates); +11.4 (final)
+     - +5.8 (revision stage, estimates); +11.4 (final); +11.4 (sign-off)
      - 0 (final)
-     - +9.3 (final)
+     - +9.3 (final); +9.3 (sign-off)
      - 0
-     - 0 after the revision stage's route and after each repair round
-     - 141 cells added (sign-off's frozen check)
+     - 0 after the revision stage's route and after each repair round; routing and DRC pass in sign-off
+     - 3,482.7; 141 cells added (sign-off, whole run: 30 passed, goals failed only on the pending row that no longer has a miss)
      - eco_revision.rst, section 17
    * - top-14
      - ndps_top

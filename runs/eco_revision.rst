@@ -1037,3 +1037,22 @@ The sign-off command's frozen and goals checks on eco-15:
 
 The revision adds 141 cells: the cone copy's 119, 8 register-read
 buffers, 9 far-read buffers and 5 slew buffers of the first repair round.
+
+Sign-off then ran whole on eco-15 (without --record, six jobs, in the
+same clone, with the partitions' and top-13's whole runs copied in):
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, parasitics, electrical, placement, slack, equiv,
+         crossings, frozen, corners, grid, rtl, constrained, clocks, exceptions, sdc,
+         routing, bench, power, macros, coverage, gatesim, ir, mutants, lvs, drc,
+         levels, record
+   FAIL  goals   4 of 5 items passed: nothing fails under the pending row
+                 ndps_top-eco:goals:cells_added: remove the row
+   figures: setup_slack_ns=0.011369 hold_slack_ns=0.009275 cell_area_um2=3482.7 power_mw=151.74
+   SIGNOFF FAIL ndps_top-eco (not signed off): 30 passed; failed: goals
+
+Every check passes on eco-15, and the goals fail only on the pending row,
+which no longer has a miss under it in this run. The row stays, since
+eco-15's base is top-13 on the views before the derate change, not the
+base that make now builds.

@@ -30,7 +30,7 @@ files that made them.
 | ndps_slice | close-6: routed, four ECO rounds, 0 router violations | `SIGNOFF PASS`, 28 passed (with `--record`, files of commit `6c2c4f1`) |
 | ndps_search | search-7: routed, four ECO rounds, 0 router violations | `SIGNOFF PASS`, 28 passed (with `--record`, files of commit `23b2435`) |
 | ndps_top | top-13 (files of commit `f4cd05e`), on the views without derated constraint arcs: routed, four ECO rounds, threshold swap, edge route stage, 0 router violations; final setup +15.6 ps, hold +9.2 ps. top-14 on the derated views: global route with no overflow (setup -77.1 ps, hold -52.8 ps), detailed route running | top-13: `SIGNOFF PASS`, 29 passed (with `--record`, files of commit `f4cd05e`); top-14: not run |
-| ndps_top-eco | eco-14 on top-13 (files of commit `f4cd05e`): 195 cells added, final setup +12.0 ps, hold +9.9 ps. eco-15, a trial of the current revision scripts on top-13: 141 cells added, final setup +11.4 ps, hold +9.3 ps | eco-14: `SIGNOFF FAIL`, 29 passed, failed: goals (cells_added 195 against 150; with `--record`). eco-15: frozen passes, goals cells_added 141 and cells_moved 50 within their bounds (`--only frozen,goals`) |
+| ndps_top-eco | eco-14 on top-13 (files of commit `f4cd05e`): 195 cells added, final setup +12.0 ps, hold +9.9 ps. eco-15, a trial of the current revision scripts on top-13: 141 cells added, final setup +11.4 ps, hold +9.3 ps | eco-14: `SIGNOFF FAIL`, 29 passed, failed: goals (cells_added 195 against 150; with `--record`). eco-15 (whole run, without `--record`): 30 passed, failed: goals, only because the pending row for cells_added has no miss under it in this run |
 
 Every miss is a row of `signoff/pending`.
 
@@ -61,7 +61,7 @@ Timing is setup at SS and hold at FF with 5 % OCV. "fn-" runs are
 | Top port-register skew / IR drop | 52 ps / 1.5 % | 24.2 ps / 0.31 % | top-13, whole run | met |
 | Allocator loop slack kept for the ECO | 150 ps | +155.6 ps after the threshold swap (335 cells to SLVT) | top-13, 5_7_vt stage | met |
 | ECO revision setup / hold, extracted, in sign-off | 0 / 0 | +12.0 ps / +9.9 ps | eco-14, whole run | met |
-| ECO revision: cells added (layout, sign-off goal) | at most 150 | eco-14: 195 (119 by the cone copy, 30 buffers of the revision stage, 46 of its repair rounds, 41 of them for hold); eco-15, current scripts on top-13: 141 (119, 17 of the revision stage, 5 slew buffers) | eco-14, whole run; eco-15, `signoff run --only frozen,goals` | open (no revision on the derated views yet) |
+| ECO revision: cells added (layout, sign-off goal) | at most 150 | eco-14: 195 (119 by the cone copy, 30 buffers of the revision stage, 46 of its repair rounds, 41 of them for hold); eco-15, current scripts on top-13: 141 (119, 17 of the revision stage, 5 slew buffers) | eco-14 and eco-15, whole runs | open (no revision on the derated views yet) |
 | Flat timing, both revisions (own check) | pass | base: hold at FF in the functional mode -0.4 ps (fft1_q[9] into u_slice1), setup at SS +13.2 ps, shift mode pass; ECO revision: every report passes (setup +9.2 ps, hold +0.8 ps on the same input). The top view of top-13 on the derated partition views reads hold +0.8 ps at FF (+0.9 ps on fft1_q[9]) | `make checks-final` on top-13; `make handoff HANDOFF_REBUILD=0` on top-13 and eco-14 (files of commit `f4cd05e`); scripts/flat_timing.tcl, top view, on top-13 with the views of commit `57fa81e` | open (top-14 not finished) |
 | Scan shift through every chain of the whole chip (own check) | pass | base 16 chains, 2,153 cycles; ECO revision 16 chains, 2,153 cycles | `make scan-shift-chip scan-shift-chip-eco` on top-13 and eco-14 | met |
 | Reset check on the netlists (own check) | pass | pass at every level, case refused | `make reset-xcheck` (files of commit `f4cd05e`) | met |
@@ -186,10 +186,10 @@ synthesized netlists with its failing case, and `signoff run --early` on
 each level. The three function runs and the flow run side by side, and
 `CI_THREADS` (15 unless set, in `.ci/run`) is shared out among them: 6
 cores for the top's function run, 3 each for the slice's and the search
-partition's, and 3 for the flow. A clean clone of commit `a2dc4aa` with
-an empty HOME passed all 11 steps in 556 s at `CI_THREADS=12` (and one of
-`f4cd05e` in 1,920 s at `CI_THREADS=4`, beside both revisions' whole
-sign-off runs); the later commits change the README only.
+partition's, and 3 for the flow. A clean clone of commit `b82460f` with
+an empty HOME passed all 11 steps in 1,472 s at `CI_THREADS=4`, beside
+the top's layout run and a whole sign-off run; the later commits change
+documents only.
 
 `runs/signoff.csv` is written by `signoff run --record` and holds each
 level's main figures from its last whole run: close-6 for the slice,
