@@ -50,6 +50,19 @@ set nets_before [dict create]
 foreach net [$block getNets] {
   dict set nets_before [$net getName] 1
 }
+# every cell pin's net, so that a round that changed only connections
+# (a repair's pin swap) is seen to have changed something
+proc connectivity {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend pins [$iterm getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+  }
+  return $pins
+}
+set connectivity_before [connectivity]
 report_check_types -max_slew -max_capacitance -violators > $out/reports/${eco_prefix}_electrical_before.rpt
 
 # With the estimate on, the repairs run outside the global router's
@@ -507,6 +520,23 @@ dict for {name net} $reroute {
 }
 utl::info FLW 91 "[dict size $reroute] nets rerouted, $violations router violations read"
 
+# A round that changed no cell and no net, after a route that left no
+# violation, has nothing to route: the detailed router would still take
+# the whole level's pin access and checks again (search-7's fourth round:
+# 26 minutes with no net freed, 0 violations before and after).  The
+# global router's incremental mode is closed, the detailed route is left
+# out, and the round's violation report is written empty, as the route
+# would leave it.
+set nothing_to_route [expr {![dict size $reroute] && !$violations && ![llength $macro_blockages] &&
+                              [connectivity] eq $connectivity_before}]
+if {$nothing_to_route} {
+  if {!$eco_estimate} {
+    global_route -end_incremental -congestion_report_file $out/reports/${eco_prefix}_congestion.rpt
+  }
+  close [open $out/reports/${eco_prefix}_drc.rpt w]
+  utl::info FLW 187 "no cell or net changed and no router violation read: detailed route left out"
+}
+
 # With the estimate on, the whole design is routed globally again, so that every net whose wires
 # were freed has guides; the detailed router keeps the wires that remain.
 # In the global router's incremental mode, started after the edits, the
@@ -514,7 +544,8 @@ utl::info FLW 91 "[dict size $reroute] nets rerouted, $violations router violati
 # on top-7's route), and a route to no overflow took 30 congestion passes
 # there and began to drop the clock nets' non-default rules.  The guides
 # matter only for the freed nets, so the route stops after a few passes.
-if {$eco_estimate} {
+if {$nothing_to_route} {
+} elseif {$eco_estimate} {
   set_global_routing_layer_adjustment M2-$max_layer 0.10
   global_route -congestion_iterations 3 -allow_congestion \
     -congestion_report_file $out/reports/${eco_prefix}_congestion.rpt
@@ -578,7 +609,7 @@ proc free_around_pin {pin_name margin_um} {
 set stage_log $out/logs/$eco_output.log
 set tries 0
 set seen_pins {}
-while 1 {
+while {!$nothing_to_route} {
   if {![catch {detailed_route -droute_end_iter $eco_iterations -or_seed 2 -verbose 1 \
                  -output_drc $out/reports/${eco_prefix}_drc.rpt} message]} {
     break
