@@ -560,11 +560,10 @@ if {[env_or ECO_TRIAL 0]} {
 
 # A pin that the router finds without access (DRT-1231) stops it, even on
 # an unchanged database: the routed wires of its neighbours block every
-# access point that the pin had before its own wire went.  The pin is read
-# from the stage's log (logs/<output>.log, as the make recipe and the run
-# scripts name it); the wires of every net on its cell and on the cells
-# within 1.5 um of it are freed, and the route runs again, up to three
-# times.  The search partition's second round stopped so twice on one
+# access point that the pin had before its own wire went.  The pins are
+# read from the router's output; the wires of every net on their cells and
+# on the cells within 1.5 um of them are freed, and the route runs again,
+# up to three times.  The search partition's second round stopped so twice on one
 # scan input (held_carry[9]/SI) and then, with every signal wire freed,
 # took over two hours to route the die again.  Without a pin name, or
 # after three tries, every signal wire is freed and the route starts
@@ -606,30 +605,38 @@ proc free_around_pin {pin_name margin_um} {
   }
   return $freed
 }
-set stage_log $out/logs/$eco_output.log
 set tries 0
 set seen_pins {}
 while {!$nothing_to_route} {
-  if {![catch {detailed_route -droute_end_iter $eco_iterations -or_seed 2 -verbose 1 \
-                 -output_drc $out/reports/${eco_prefix}_drc.rpt} message]} {
+  # The router's messages are read from its own output, held in a string
+  # while it runs: the stage's log file did not yet hold the DRT-1231
+  # line when the route had stopped (both partitions in the first run
+  # from an empty build, which then freed every wire and routed the
+  # whole level again).
+  utl::teeStringBegin
+  set failed [catch {detailed_route -droute_end_iter $eco_iterations -or_seed 2 -verbose 1 \
+                       -output_drc $out/reports/${eco_prefix}_drc.rpt} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
   if {![string match *DRT-1231* $message] || $tries >= 4} {
     error "ECO route failed: $message"
   }
   incr tries
-  set pin ""
-  if {[file readable $stage_log]} {
-    set log [open $stage_log]
-    foreach {- name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]] {
-      set pin $name
+  set pins {}
+  foreach {- name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+    if {$name ni $pins && $name ni $seen_pins} {
+      lappend pins $name
     }
-    close $log
   }
-  if {$pin ne "" && $tries <= 3 && $pin ni $seen_pins} {
-    lappend seen_pins $pin
-    set freed [free_around_pin $pin 1.5]
-    utl::warn FLW 94 "detailed route stopped ($message) at $pin; wires of $freed nets on its cell and the cells within 1.5 um freed"
+  if {[llength $pins] && $tries <= 3} {
+    set freed 0
+    foreach pin $pins {
+      lappend seen_pins $pin
+      incr freed [free_around_pin $pin 1.5]
+    }
+    utl::warn FLW 94 "detailed route stopped ($message) at [join $pins {, }]; wires of $freed nets on their cells and the cells within 1.5 um freed"
     continue
   }
   set freed 0

@@ -846,15 +846,20 @@ global_route -end_incremental -congestion_report_file $out/reports/eco_revision_
 set attempts 0
 while {$route} {
   incr attempts
-  if {![catch {detailed_route -droute_end_iter 10 -or_seed 2 -verbose 1 \
-                 -output_drc $out/reports/eco_revision_drc.rpt} message]} {
+  # the router's own output names the pin; the error message holds only
+  # the message's number
+  utl::teeStringBegin
+  set failed [catch {detailed_route -droute_end_iter 10 -or_seed 2 -verbose 1 \
+                       -output_drc $out/reports/eco_revision_drc.rpt} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
   if {![string match *DRT-1231* $message] || $attempts > 4} {
     utl::error FLW 122 "ECO route failed: $message"
   }
   global_route -start_incremental
-  if {$attempts <= 3 && [regexp {Pin (\S+)/([^/\s]+) does not have access point} $message - inst_name pin_name]} {
+  if {$attempts <= 3 && [regexp {Pin (\S+)/([^/\s]+) does not have access point} $output - inst_name pin_name]} {
     set names {}
     set inst [$block findInst [string map {\\ {}} $inst_name]]
     if {$inst eq "NULL"} {
