@@ -514,7 +514,11 @@ about 270 ps at SS. Three rules are added to the stock tree.
 The slice and the top repair hold with a 15 ps margin, which covers the few
 picoseconds that flat timing reads worse than a partition's own run. The
 search partition repairs hold with a 5 ps margin, both before routing and in
-its ECO rounds. The HB delay cells are allowed for hold repair alone. The
+its ECO rounds. The ECO revision's repair rounds repair hold up to the base
+top's final hold slack less 1 ps, and at most 15 ps: a base path that the
+base's threshold swap left below 15 ps, and that sign-off passes, then gets
+no new buffer, while a path that the revision's own cells or wires move
+below the base's slack is mended. The HB delay cells are allowed for hold repair alone. The
 top's tree treats each partition's clock pin as a sink with the insertion
 delay that the partition's timing view gives, so the top's registers are
 balanced against the partitions' registers and not against their pins.

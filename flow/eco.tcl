@@ -503,15 +503,16 @@ if {$eco_round >= $macro_edge_round} {
 }
 
 # On the routed slice the router stopped with DRT-1231 even when no cell
-# had changed, so a level may route the ECO again in full from the guides
-# at once (eco_full_reroute) instead of trying the incremental route first.
-if {$eco_round == 1 && [info exists eco_full_reroute] && $eco_full_reroute} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set reroute [$net getName] $net
-    }
-  }
-}
+# had changed, so a level may route its first round again in full
+# (eco_full_reroute) instead of trying the incremental route first.  The
+# global router then routes only the nets that the round changed, and
+# every signal wire is freed after it, so that the detailed router starts
+# from the guides of the level's own global route.  With every wire freed
+# ahead of the global route, the global router had the whole level to
+# route at once: the slice's first round passed so twice (21,942 nets)
+# and then stopped with GRT-0232 on a route whose repairs differed by a
+# few cells.
+set full_reroute [expr {$eco_round == 1 && [info exists eco_full_reroute] && $eco_full_reroute}]
 dict for {name net} $reroute {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -527,8 +528,8 @@ utl::info FLW 91 "[dict size $reroute] nets rerouted, $violations router violati
 # global router's incremental mode is closed, the detailed route is left
 # out, and the round's violation report is written empty, as the route
 # would leave it.
-set nothing_to_route [expr {![dict size $reroute] && !$violations && ![llength $macro_blockages] &&
-                              [connectivity] eq $connectivity_before}]
+set nothing_to_route [expr {!$full_reroute && ![dict size $reroute] && !$violations &&
+                              ![llength $macro_blockages] && [connectivity] eq $connectivity_before}]
 if {$nothing_to_route} {
   if {!$eco_estimate} {
     global_route -end_incremental -congestion_report_file $out/reports/${eco_prefix}_congestion.rpt
@@ -551,6 +552,16 @@ if {$nothing_to_route} {
     -congestion_report_file $out/reports/${eco_prefix}_congestion.rpt
 } else {
   global_route -end_incremental -congestion_report_file $out/reports/${eco_prefix}_congestion.rpt
+}
+if {$full_reroute} {
+  set freed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  utl::info FLW 188 "wires of the other $freed signal nets freed after the global route: the detailed route runs in full from the guides"
 }
 if {[env_or ECO_TRIAL 0]} {
   # a trial of the repairs and the global route, without the detailed route
