@@ -124,7 +124,23 @@ endef
 PARTITION_GDS  := $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/6_final.gds)
 PARTITION_LEFS := $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/$(b).lef)
 
-$(foreach level,$(PARTITIONS),$(eval $(call route_level,$(level),,$(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram_256x64.lef)))
+$(foreach level,$(PARTITIONS),$(eval $(call route_level,$(level),,$(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram_256x64.lef,,5_7_eco)))
+
+# A partition's fifth round frees the nets around what the fourth left,
+# as the third round does, and blocks no macro edge (flow/eco_round5.tcl).
+# After a fourth round that left no violation and a fifth that changes
+# nothing, the round's detailed route is left out.
+define partition_round5
+$(BUILD)/$(1)/5_6_eco.spef: $(BUILD)/$(1)/5_6_eco.odb flow/extract.tcl
+	DESIGN=$(1) EXTRACT_DB=$$< EXTRACT_SPEF=$$@ $(OPENROAD) -log $(BUILD)/$(1)/logs/5_6_extract.log flow/extract.tcl
+
+$(BUILD)/$(1)/eco5.key: $(BUILD)/$(1)/5_6_eco.odb $(BUILD)/$(1)/5_6_eco.spef FORCE
+	scripts/stage_key $$@ $(ROUTE_DEPS) flow/eco.tcl flow/eco_round5.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_upsize.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
+
+$(BUILD)/$(1)/5_7_eco.odb: $(BUILD)/$(1)/eco5.key
+	DESIGN=$(1) ECO_ROUND=5 $(OPENROAD) -log $(BUILD)/$(1)/logs/5_7_eco.log flow/eco_round5.tcl
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call partition_round5,$(level))))
 PARTITION_INSERTION := $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/$(b)_slow_insertion.txt)
 PARTITION_VIEW_LIBS := $(foreach b,$(PARTITIONS),$(foreach c,$(BLOCK_CORNERS),$(BUILD)/$(b)/$(b)_$(c).lib))
 $(eval $(call route_level,ndps_top,$(PARTITION_GDS),$(PARTITION_LEFS),$(PARTITION_INSERTION),5_8_edge,$(PARTITION_VIEW_LIBS)))
