@@ -124,23 +124,25 @@ endef
 PARTITION_GDS  := $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/6_final.gds)
 PARTITION_LEFS := $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/$(b).lef)
 
-$(foreach level,$(PARTITIONS),$(eval $(call route_level,$(level),,$(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram_256x64.lef,,5_7_eco)))
+$(foreach level,$(PARTITIONS),$(eval $(call route_level,$(level),,$(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram_256x64.lef,,5_8_eco)))
 
 # A partition's fifth round frees the nets around what the fourth left,
-# as the third round does, and blocks no macro edge (flow/eco_round5.tcl).
-# After a fourth round that left no violation and a fifth that changes
-# nothing, the round's detailed route is left out.
-define partition_round5
-$(BUILD)/$(1)/5_6_eco.spef: $(BUILD)/$(1)/5_6_eco.odb flow/extract.tcl
-	DESIGN=$(1) EXTRACT_DB=$$< EXTRACT_SPEF=$$@ $(OPENROAD) -log $(BUILD)/$(1)/logs/5_6_extract.log flow/extract.tcl
+# as the third round does, and blocks no macro edge (flow/eco_round5.tcl);
+# its sixth round blocks a macro's edge again where a violation against
+# the macro outlived the fifth, as the fourth round does.  A round that
+# reads no violation and changes nothing leaves its detailed route out.
+define partition_round
+$(BUILD)/$(1)/5_$(3)_eco.spef: $(BUILD)/$(1)/5_$(3)_eco.odb flow/extract.tcl
+	DESIGN=$(1) EXTRACT_DB=$$< EXTRACT_SPEF=$$@ $(OPENROAD) -log $(BUILD)/$(1)/logs/5_$(3)_extract.log flow/extract.tcl
 
-$(BUILD)/$(1)/eco5.key: $(BUILD)/$(1)/5_6_eco.odb $(BUILD)/$(1)/5_6_eco.spef FORCE
-	scripts/stage_key $$@ $(ROUTE_DEPS) flow/eco.tcl flow/eco_round5.tcl flow/lib/eco_port_skew.tcl flow/lib/eco_upsize.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
+$(BUILD)/$(1)/eco$(2).key: $(BUILD)/$(1)/5_$(3)_eco.odb $(BUILD)/$(1)/5_$(3)_eco.spef FORCE
+	scripts/stage_key $$@ $(ROUTE_DEPS) flow/eco.tcl $(filter-out flow/eco.tcl,$(4)) flow/lib/eco_port_skew.tcl flow/lib/eco_upsize.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $$(filter-out FORCE,$$^)
 
-$(BUILD)/$(1)/5_7_eco.odb: $(BUILD)/$(1)/eco5.key
-	DESIGN=$(1) ECO_ROUND=5 $(OPENROAD) -log $(BUILD)/$(1)/logs/5_7_eco.log flow/eco_round5.tcl
+$(BUILD)/$(1)/5_$(5)_eco.odb: $(BUILD)/$(1)/eco$(2).key
+	DESIGN=$(1) ECO_ROUND=$(2) $(OPENROAD) -log $(BUILD)/$(1)/logs/5_$(5)_eco.log $(4)
 endef
-$(foreach level,$(PARTITIONS),$(eval $(call partition_round5,$(level))))
+$(foreach level,$(PARTITIONS),$(eval $(call partition_round,$(level),5,6,flow/eco_round5.tcl,7)))
+$(foreach level,$(PARTITIONS),$(eval $(call partition_round,$(level),6,7,flow/eco.tcl,8)))
 PARTITION_INSERTION := $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/$(b)_slow_insertion.txt)
 PARTITION_VIEW_LIBS := $(foreach b,$(PARTITIONS),$(foreach c,$(BLOCK_CORNERS),$(BUILD)/$(b)/$(b)_$(c).lib))
 $(eval $(call route_level,ndps_top,$(PARTITION_GDS),$(PARTITION_LEFS),$(PARTITION_INSERTION),5_8_edge,$(PARTITION_VIEW_LIBS)))
