@@ -12,12 +12,8 @@
 # third round runs it: the wires of every signal net on a standard cell
 # within 2 um of each violation that the fourth round left are freed, and
 # no edge is blocked.  The macro-edge rounds are set to begin after it,
-# which a partition's setup leaves at the default, so that the sixth
-# round (flow/eco.tcl) blocks a macro's edge again where a violation
-# against the macro outlived this one: close-8's fifth round mended the
-# M4 spacing and brought back the M3 spacing at the bank's north edge
-# that the fourth round's strip had kept away.  The top has its own
-# stages after its fourth round and runs neither.
+# which a partition's setup leaves at the default; the top has its own
+# stages after its fourth round and does not run this one.
 # A level whose setup names its own macro-edge round would override the
 # setting below when eco.tcl reads the setup, so such a level stops here.
 set setup_file flow/$::env(DESIGN)/setup.tcl

@@ -129,8 +129,11 @@ $(foreach level,$(PARTITIONS),$(eval $(call route_level,$(level),,$(ASAP7)/lef/f
 # A partition's fifth round frees the nets around what the fourth left,
 # as the third round does, and blocks no macro edge (flow/eco_round5.tcl);
 # its sixth round blocks a macro's edge again where a violation against
-# the macro outlived the fifth, as the fourth round does.  A round that
-# reads no violation and changes nothing leaves its detailed route out.
+# the macro outlived the fifth, as the fourth round does: close-8's fifth
+# round mended the M4 spacing at SRAM bank 3's west edge and brought back
+# the M3 spacing at its north edge that the fourth round's strip had kept
+# away.  A round that reads no violation and changes nothing leaves its
+# detailed route out.
 define partition_round
 $(BUILD)/$(1)/5_$(3)_eco.spef: $(BUILD)/$(1)/5_$(3)_eco.odb flow/extract.tcl
 	DESIGN=$(1) EXTRACT_DB=$$< EXTRACT_SPEF=$$@ $(OPENROAD) -log $(BUILD)/$(1)/logs/5_$(3)_extract.log flow/extract.tcl
