@@ -656,7 +656,7 @@ The records give the commands, the report lines and the diagnosis.
      - eco_revision.rst, section 17
    * - top-14
      - ndps_top
-     - the search-start mend's RTL on close-6's and search-7's derated views: placed, tree, global route; detailed route running when these records were written
+     - the search-start mend's RTL on close-6's and search-7's derated views: placed, tree, global route; detailed route, which did not end: the build folder is gone, and nothing after the global route was read
      - -77.1 (global route)
      - -475.8 (global route)
      - -52.8 (global route)
@@ -664,6 +664,46 @@ The records give the commands, the report lines and the diagnosis.
      -
      -
      - correlation.rst, section 8
+   * - close-7
+     - ndps_slice
+     - from empty, files of commit ed56ea5 through the route and 453267a in the ECO rounds (seven threads): route, three ECO rounds, final and GDS; figures after the second round not read, build folder gone
+     - -5.7 (global route); +9.5 (second round, legalized)
+     - -21.2 (global route)
+     - +10.5 (second round, legalized)
+     - 0
+     - 1 after the route; 61 after the first round, about 219 after the second
+     -
+     - closure8.rst, section 1
+   * - search-8
+     - ndps_search
+     - from empty, as close-7 (seven threads): route, two ECO rounds (the first stopped twice with DRT-1231 and freed the nets around the named pins), third round running; build folder gone
+     - +1.4 (global route); +8.4 (second round, legalized)
+     - 0
+     - +1.9 (global route); +5.0 (second round, legalized)
+     - 0
+     - 124 after the route; 952 after the first round, about 83 after the second, 18 in the third round's route when last read
+     - 53.5 % (placement)
+     - closure8.rst, section 1
+   * - close-8
+     - ndps_slice
+     - from empty, files of commit c69088d (seven threads): route, six ECO rounds (the first stopped once with GRT-0232 and ran again with the wires freed after the global route; the fifth and sixth added to the flow), final, views, GDS; own final check, scan shift; whole sign-off run (recorded)
+     - -5.7 (global route); +10.1 (final and sign-off)
+     - -21.2 (global route); 0 (final)
+     - +13.8 (global route); +10.7 (final and sign-off)
+     - 0
+     - 2 after the route; 4, 1, 1, 3, 1 and 2 (the last two shorts with the strip, removed with it) after the rounds
+     - 2,796.2 (sign-off); 51.77 % (own final check)
+     - closure8.rst, section 2
+   * - search-9
+     - ndps_search
+     - from empty, files of commit c69088d (seven threads): route, three ECO rounds; fourth round running when these records were written
+     - +1.4 (global route); +8.7 (third round, legalized)
+     - 0
+     - +1.9 (global route); +5.1 (third round, legalized)
+     - 0
+     - 124 after the route; 952, 22 and 18 after the rounds
+     - 53.5 % (placement)
+     - closure8.rst, section 3
 
 Utilization in parentheses is standard-cell area over the core less macros
 and blockages. The run names are those used in the records.

@@ -15,18 +15,18 @@ ndps_search,timed_endpoints,17154
 ndps_search,wire_length_um,282554
 ndps_slice,bench_bins_per_sweep,1
 ndps_slice,bench_search_cycles,32319
-ndps_slice,cell_area_um2,2797.26
+ndps_slice,cell_area_um2,2796.23
 ndps_slice,core_area_um2,11113.9
 ndps_slice,die_area_um2,11160
 ndps_slice,excepted_endpoints,0
 ndps_slice,exceptions,4
-ndps_slice,hold_slack_ns,0.01174
+ndps_slice,hold_slack_ns,0.010668
 ndps_slice,period_ns,1.0417
-ndps_slice,power_mw,27.5475
-ndps_slice,setup_slack_ns,0.007127
+ndps_slice,power_mw,27.5407
+ndps_slice,setup_slack_ns,0.010102
 ndps_slice,synth_cells,20109
 ndps_slice,timed_endpoints,9852
-ndps_slice,wire_length_um,154759
+ndps_slice,wire_length_um,154808
 ndps_top,bench_bins_per_sweep,1
 ndps_top,bench_search_cycles,32319
 ndps_top,cell_area_um2,3463.48
