@@ -136,7 +136,7 @@ stage reads 5_8_eco:
 
    [INFO FLW-0051] final setup WNS 10.1 TNS 0.0, hold WNS 10.7 TNS 0.0 ps
 
-The final stage, the GDS and the views (one session a corner) were
+The final stage, the GDS and the views (one OpenROAD run a corner) were
 written 5 h 19 min after the run started; the GRT-0232 stop cost about
 50 minutes of that.
 

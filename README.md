@@ -203,10 +203,9 @@ synthesized netlists with its failing case, and `signoff run --early` on
 each level. The three function runs and the flow run side by side, and
 `CI_THREADS` (15 unless set, in `.ci/run`) is shared out among them: 6
 cores for the top's function run, 3 each for the slice's and the search
-partition's, and 3 for the flow. A clean clone of commit `b82460f` with
-an empty HOME passed all 11 steps in 1,472 s at `CI_THREADS=4`, beside
-the top's layout run and a whole sign-off run; the later commits change
-documents only.
+partition's, and 3 for the flow. A clean clone of commit `c69088d` with
+an empty HOME passed all 11 steps in 1,391 s at `CI_THREADS=4`, beside
+the partitions' layout runs; the later commits change documents only.
 
 `runs/signoff.csv` is written by `signoff run --record` and holds each
 level's main figures from its last whole run: close-8 for the slice,
