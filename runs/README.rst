@@ -696,12 +696,12 @@ The records give the commands, the report lines and the diagnosis.
      - closure8.rst, section 2
    * - search-9
      - ndps_search
-     - from empty, files of commit c69088d (seven threads): route, three ECO rounds; fourth round running when these records were written
+     - from empty, files of commit c69088d (seven threads): route, four ECO rounds; fifth round running when these records were written
      - +1.4 (global route); +8.7 (third round, legalized)
      - 0
      - +1.9 (global route); +5.1 (third round, legalized)
      - 0
-     - 124 after the route; 952, 22 and 18 after the rounds
+     - 124 after the route; 952, 22, 18 and 47 after the rounds
      - 53.5 % (placement)
      - closure8.rst, section 3
 

@@ -179,7 +179,9 @@ first round's route it repeats search-8 figure for figure:
           pins of two DRT-1231 stops
    2      304                                  22                             50 min
    3      205 (186 around the 22)              18                             52 min
-   4      14, with strips along the keep-out   running when this was written
+   4      14, with strips along the keep-out   47 (18 of them against           60 min
+          (M2, M3, M4)                         obstructions)
+   5      running when this was written
 
 The first round's 952 violations are 542 metal spacings, 166 end-of-line
 keep-outs, 150 shorts and 94 others; 378 of them name VDD or VSS, 314
@@ -211,7 +213,8 @@ it has not been run as one command.
 ==============
 
 - The search partition's rebuild (search-9) had not reached its final
-  stage; search-7 stays its last finished layout.
+  stage (fifth round running, after 47 violations from the fourth);
+  search-7 stays its last finished layout.
 - The top has not been laid out on the partitions' derated views, so
   flat timing at FF, the ECO revision's cell count and ``make signoff``
   as one command stay open, with their rows in the pending list.

@@ -25,7 +25,7 @@ every stage of the top holds the views in its key. No top has been
 finished on the derated views: top-14 stopped in its detailed route.
 With the files of commit `c69088d`, `make` has rebuilt the slice from
 empty (close-8, with the fifth and sixth ECO rounds that the partitions
-now run); the search partition's rebuild (search-9) was in its fourth
+now run); the search partition's rebuild (search-9) was in its fifth
 ECO round when this was written, and the top on the new views, the ECO
 revision, the flat timing reports and `make signoff` as one command had
 not started. Figures below are of
@@ -34,7 +34,7 @@ the current RTL; the commit given is that of the files that made them.
 | Level | Layout on the current RTL | Sign-off (whole run) |
 |---|---|---|
 | ndps_slice | close-8 (files of commit `c69088d`, from empty): routed, six ECO rounds, 0 router violations; final setup +10.1 ps, hold +10.7 ps | close-8: `SIGNOFF PASS`, 28 passed (with `--record`, files of commit `c69088d`) |
-| ndps_search | search-7 (files of commit `23b2435`): routed, four ECO rounds, 0 router violations. search-9 (from empty, files of commit `c69088d`): routed, three ECO rounds, 18 router violations at the keep-out's west edge, fourth round running | search-7: `SIGNOFF PASS`, 28 passed (with `--record`, files of commit `23b2435`); search-9: not run |
+| ndps_search | search-7 (files of commit `23b2435`): routed, four ECO rounds, 0 router violations. search-9 (from empty, files of commit `c69088d`): routed, four ECO rounds, 47 router violations (18 of them against the fourth round's strips), fifth round running | search-7: `SIGNOFF PASS`, 28 passed (with `--record`, files of commit `23b2435`); search-9: not run |
 | ndps_top | top-13 (files of commit `f4cd05e`), on the views without derated constraint arcs: routed, four ECO rounds, threshold swap, edge route stage, 0 router violations; final setup +15.6 ps, hold +9.2 ps. top-14 on close-6's and search-7's derated views: global route with no overflow (setup -77.1 ps, hold -52.8 ps), then stopped in its detailed route | top-13: `SIGNOFF PASS`, 29 passed (with `--record`, files of commit `f4cd05e`); top-14: not run |
 | ndps_top-eco | eco-14 on top-13 (files of commit `f4cd05e`): 195 cells added, final setup +12.0 ps, hold +9.9 ps. eco-15, a trial of the current revision scripts on top-13: 141 cells added, final setup +11.4 ps, hold +9.3 ps | eco-14: `SIGNOFF FAIL`, 29 passed, failed: goals (cells_added 195 against 150; with `--record`). eco-15 (whole run, without `--record`): 30 passed, failed: goals, only because the pending row for cells_added has no miss under it in this run |
 
