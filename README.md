@@ -149,9 +149,9 @@ specification, section 2.3).
 
 | Level | Picture | Run |
 |---|---|---|
-| ndps_slice (62 x 180 um), placed | [doc/images/ndps_slice_placed.png](doc/images/ndps_slice_placed.png) | close-6 |
+| ndps_slice (62 x 180 um), placed | [doc/images/ndps_slice_placed.png](doc/images/ndps_slice_placed.png) | close-6; `make pictures` on close-8 drew the same file, byte for byte |
 | ndps_slice, routed | [doc/images/ndps_slice_routed.png](doc/images/ndps_slice_routed.png) | close-8 |
-| ndps_search (96 x 180 um), placed | [doc/images/ndps_search_placed.png](doc/images/ndps_search_placed.png) | search-7 |
+| ndps_search (96 x 180 um), placed | [doc/images/ndps_search_placed.png](doc/images/ndps_search_placed.png) | search-7; `make pictures` on search-9 drew the same file, byte for byte |
 | ndps_search, routed | [doc/images/ndps_search_routed.png](doc/images/ndps_search_routed.png) | search-7 |
 | ndps_top (392 x 196 um), placed | [doc/images/ndps_top_placed.png](doc/images/ndps_top_placed.png) | top-13 |
 | ndps_top, routed | [doc/images/ndps_top_routed.png](doc/images/ndps_top_routed.png) | top-13 |
@@ -203,9 +203,10 @@ synthesized netlists with its failing case, and `signoff run --early` on
 each level. The three function runs and the flow run side by side, and
 `CI_THREADS` (15 unless set, in `.ci/run`) is shared out among them: 6
 cores for the top's function run, 3 each for the slice's and the search
-partition's, and 3 for the flow. A clean clone of commit `c69088d` with
-an empty HOME passed all 11 steps in 1,391 s at `CI_THREADS=4`, beside
-the partitions' layout runs; the later commits change documents only.
+partition's, and 3 for the flow. A clean clone of commit `434734f` with
+an empty HOME passed all 11 steps in 383 s at `CI_THREADS=12` (and one
+of commit `c69088d` in 1,391 s at `CI_THREADS=4`, beside the partitions'
+layout runs); the later commits change documents only.
 
 `runs/signoff.csv` is written by `signoff run --record` and holds each
 level's main figures from its last whole run: close-8 for the slice,
